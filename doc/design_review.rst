@@ -1,0 +1,178 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice against the requirements by engineers who had no
+part in it. Each finding is a case worked step by step through the plan that
+shows a fault. The tables give the failing case, its severity, the fix that
+the plan now carries (or why there is none) and the testbench run or script
+that covers it. The testbench runs are those of the Design plan, section
+Verification and sign-off.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Four single-camera links send back-to-back 2,048-pixel lines in phase.
+       With one bank a stream, the fourth record waits about 1,926 cycles,
+       and its bank is overwritten by the next line 10 cycles after the end.
+     - serious
+     - The banks of a partition are pooled, max(2, STREAMS) of them. The
+       descriptor and every command name the bank.
+     - ``lines_in_phase``, ``workload``
+   * - DR-02
+     - A bank that is drained while the next line is written gives reads four
+       cycles in five, and a command sent only after the last word adds 32
+       idle cycles a line period. At 25 pixels a record took 19 cycles of a
+       38.75-cycle packet period.
+     - serious
+     - A bank is never written and drained at once, so drains run one word a
+       cycle. Credits let the formatter command the next record before the
+       current one ends.
+     - ``short_packets``, ``workload``
+   * - DR-03
+     - A retransmission of sequence 100 on the same link, while 100 still
+       waits, becomes a marker equal in stream, sequence and CRC. The window
+       dropped it as a copy and discarded line 100.
+     - serious
+     - The copy rule applies only between different links and never to
+       descriptor-only records. Discards name the bank.
+     - ``replays``
+   * - DR-04
+     - Stream 2 runs on links 1 and 3, and the arrival order flips at
+       sequence 11. A discard by lane removed sequence 10's line, and 11's
+       pixels were logged under 10's descriptor.
+     - serious
+     - Every drain and discard names its bank, as in DR-01.
+     - ``alternating_links``
+   * - DR-05
+     - An entry waited for an older packet that had ended but was still
+       queued, and left ahead of it. With the recorder stalled, 16 short
+       entries from one link filled the window while all waited for a packet
+       that could no longer enter.
+     - serious
+     - ``order_`` shows every packet not yet accepted, open or queued, until
+       its descriptor handshake. One window slot is reserved for each
+       partition. The age of entries comes from timestamp comparisons.
+     - Murphi message model, ``window_full``
+   * - DR-06
+     - Link 2 is idle and gated with both FIFO pointers at 9. A link reset
+       clears the write pointer, nothing opens the gate, and the reader later
+       sees 24 stale words or waits for a clock that waits for a word.
+     - serious
+     - A link reset holds ``gate_wake`` until the core side has flushed, and
+       the link side accepts no word before the acknowledgement.
+     - ``link_reset``, ``resets``
+   * - DR-07
+     - Ungated flip-flops hung off the trunk see the clock at 1.8 ns while
+       the regions see it at up to 4.3 ns, 2.5 ns of skew against 0.5 ns, and
+       192 time-base bits need hold padding.
+     - serious
+     - Every ungated flip-flop sits on an ungated branch balanced to the
+       regional trees. The enable path keeps about 4.5 ns.
+     - Clock script (insertion delay, skew, trunk arrival) at both corners on
+       the routed top
+   * - DR-08
+     - ``rec_ready`` falls for two cycles. Words in flight fill the
+       single-port output SRAM, which then needs a write every cycle, and
+       the stall costs about 300 cycles.
+     - moderate
+     - A flip-flop skid buffer at least as deep as the credit round trip
+       stands ahead of the SRAM, which is written only while it is full.
+     - ``recorder_stall``
+   * - DR-09
+     - The 784 um output SRAM in a 250 um strip covers at least 324 um of a
+       partition's pin row, leaving about 190 tracks above it for more than
+       500 signals.
+     - moderate
+     - ``u_link1`` and ``u_link3`` are mirrored and every pin to the top lies
+       at the east end of the south edge, which frees the strip's centre for
+       the SRAM.
+     - Floorplan check (pin sides, macro places and orientation, channels),
+       top-level global route without overflow
+
+Checked, no change
+------------------
+
+The ``rec_`` and ``reg_`` port budgets seemed to fail once the top's 4.3 ns
+insertion delay was added to the output delays. The sign-off's port model
+counts each budget from the mean clock arrival at the port registers, so the
+insertion delay does not enter it. The port registers must still lie within
+300 ps of their mean, which the sign-off's clocks check holds.
+
+Also checked without a fault: the area and outline at the estimated cell
+area, the 16-entry compare in one cycle, the SRAM read margin with the read
+data registered beside the macro, the five-cycle wake path, the 16-word
+crossing FIFO, forwarding in the replay filter, and a wrap of the sequence
+number.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-10
+     - Link 1 stops after 1,000 pixels of a 2,048-pixel line. Its ``order_``
+       port keeps showing the open packet, so no later entry of any link
+       leaves the window, and all four links back up until they overflow.
+     - serious
+     - An open packet that receives no word for TIMEOUT cycles (partition
+       register, reset 4096) is logged as TRUNC, ``order_`` releases it, and
+       link words are ignored until the next ``sop``.
+     - ``window_full``
+   * - DR-11
+     - Three links finish 2,048-pixel lines just before link 0 starts a
+       burst of 25-pixel packets. About 40 packets arrive in the 1,542
+       cycles that the three records take, but link 0's share of the window
+       (13) and its descriptor queue (16) hold about 29.
+     - moderate
+     - In part. A bank holds several packets, each with its start address in
+       the descriptor, so short packets no longer take a bank each. The
+       queue depth still limits such a burst. Open unless the run shows no
+       loss.
+     - ``short_packets``
+   * - DR-12
+     - Sequence 7 finds every bank full and is logged as OVERFLOW, but its
+       CRC is written to the filter. The retransmission matches it and
+       becomes a marker, so line 7 is never stored.
+     - serious
+     - The CRC is written only when the packet was stored whole and its
+       descriptor queued.
+     - ``replays``
+   * - DR-13
+     - The top's 4.3 ns insertion delay and the 3.6 ns output delay of
+       ``rec_data`` leave 0.1 ns of the 8 ns cycle, less than nothing after
+       derate, unless the recorder's clock is assumed as late as the block's.
+     - moderate
+     - None in the design. The port budgets count from the mean clock arrival
+       at the port registers, which is the sign-off's port model. The
+       Interface chapter and the Integration notes state it, with the
+       requirement that the recorder and the register bridge be clocked with
+       the same insertion delay.
+     - The sign-off's timing and clocks checks
+   * - DR-14
+     - A register access opens gate 2 two cycles before a word arrives on
+       the quiet link 2. The word is read without the wake-up delay, and a
+       fixed correction in the decoder would move its timestamp about four
+       cycles too early.
+     - serious
+     - Each FIFO word carries a tag, and ``gate_control`` captures a wake
+       stamp on the ungated clock only when the region was stopped. The
+       decoder uses the stamp for the next tagged start word.
+     - ``gating``

@@ -1,0 +1,999 @@
+=========
+Interface
+=========
+
+You see SANICLE-PLF through four link inputs, the record output to the
+recorder, the time base, the register port and the scan ports. This chapter
+gives everything that you can observe there, in enough detail to build a
+checking testbench. Port timing and the chip-level requirements on clocks and
+resets are in the Integration notes.
+
+Ports
+=====
+
+Every port of ``plf_top`` is declared on a line of its own. ``N`` runs from 0
+to 3, and link N enters the partition ``u_linkN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 6 14 52
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 125 MHz (25 MHz in shift mode)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``lnk_clkN``
+     - in
+     - 1
+     -
+     - Clock forwarded by link receiver N, 100 MHz, asynchronous to every
+       other clock
+   * - ``lnk_rst_nN``
+     - in
+     - 1
+     - async
+     - Reset of link N, active low
+   * - ``lnkN_data``
+     - in
+     - 16
+     - ``lnk_clkN``
+     - Link word
+   * - ``lnkN_valid``
+     - in
+     - 1
+     - ``lnk_clkN``
+     - A word is present at this edge
+   * - ``lnkN_sop``, ``lnkN_eop``
+     - in
+     - 1
+     - ``lnk_clkN``
+     - First and last word of a packet, valid only with ``lnkN_valid``
+   * - ``rec_data``
+     - out
+     - 64
+     - ``core_clk``
+     - Record word
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - A record word is offered
+   * - ``rec_first``, ``rec_last``
+     - out
+     - 1
+     - ``core_clk``
+     - First and last word of a record
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The recorder takes the word at this edge
+   * - ``time_base``
+     - in
+     - 48
+     - ``core_clk``
+     - Time of the chip, one count a core cycle
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - ``core_clk``
+     - Register request and its direction (1 for a write)
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``core_clk``
+     - Register address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``core_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``core_clk``
+     - End of a register transfer, one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``core_clk``
+     - Read data, valid with ``reg_ack``, 0 otherwise
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - as chain
+     - Scan chains, see Scan
+
+The links have no back pressure. A word moves at every ``lnk_clkN`` edge at
+which ``lnkN_valid`` is high, at most one a cycle.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, not from the clock pin. The recorder and the register bridge must
+therefore be clocked with the same insertion delay as those registers. The
+Integration notes give the budgets in section Port timing.
+
+Link packets
+============
+
+Packet words
+------------
+
+A packet is four header words, L payload words (pixels) and two CRC words.
+The word index i counts from the ``sop`` word, which has i = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Word
+     - Content
+   * - 0 (``sop``)
+     - [15:13] stream ID, [12] reserved, [11:0] payload length L in pixels
+   * - 1
+     - [15:0] sequence number
+   * - 2
+     - [15:0] reserved
+   * - 3
+     - CRC-16 over words 0 to 2
+   * - 4 to 3+L
+     - One 16-bit pixel each
+   * - 4+L
+     - CRC-32 bits [31:16]
+   * - 5+L (``eop``)
+     - CRC-32 bits [15:0]
+
+Stream IDs 0 to 3 are video streams and 4 is the control stream. IDs 5 to 7
+are invalid. A video packet carries 0 to 2,048 pixels and a control packet 0
+to 32. The reserved bits are sent as 0, are covered by both CRCs, and are
+otherwise ignored.
+
+CRCs
+----
+
+Both CRCs work on the words as a bit stream, most significant bit first, 16
+bits a step. That is the same as working on the bytes of each word high byte
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 12 12 12 20
+
+   * - CRC
+     - Polynomial
+     - Initial
+     - Reflected
+     - Final XOR
+     - Known as
+   * - CRC-16
+     - 0x1021
+     - 0xFFFF
+     - no
+     - 0x0000
+     - CRC-16/CCITT-FALSE
+   * - CRC-32
+     - 0x04C11DB7
+     - 0xFFFFFFFF
+     - no
+     - 0xFFFFFFFF
+     - CRC-32/BZIP2
+
+The CRC-16 covers words 0 to 2. The CRC-32 covers words 0 to 3+L, that is the
+header with its CRC-16 and the payload. Over the ASCII bytes "123456789" the
+two give 0x29B1 and 0xFC891918. As a packet example, stream 1 with sequence
+0x1234 and five pixels 0x0101 to 0x0505 is sent as::
+
+   0x2005 0x1234 0x0000 0xF7E5 0x0101 0x0202 0x0303 0x0404 0x0505 0x7549 0xC8FE
+
+Header errors
+-------------
+
+A packet has a header error when any of these holds:
+
+* the CRC-16 does not match,
+* the stream ID is 5, 6 or 7,
+* it is a video stream at or above STREAMS,
+* L is above 2,048,
+* it is a control packet with L above 32.
+
+The header is checked when word 3 is read. Such a packet is logged as a
+descriptor-only record with status HDR_ERR, which holds the header fields as
+received and a CRC field of 0. All further words up to its ``eop`` or the
+next ``sop`` are dropped without being counted as DROPPED.
+
+A packet that ends before its header is complete cannot be routed to a lane,
+so it is logged as HDR_ERR too. Its record holds the stream and length of
+word 0, the sequence number if word 1 arrived and 0 otherwise, and a CRC
+field of 0. HDR_ERRORS counts both kinds.
+
+Framing
+-------
+
+The end of a packet is taken from its length, so the packet is complete when
+word 5+L carries ``eop``. Any other framing cuts the packet short. After a
+good header the packet is logged as a descriptor-only record with status
+TRUNC, and before it as HDR_ERR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Seen on the link
+     - Outcome
+   * - ``eop`` on word 5+L
+     - Complete packet, CRC-32 checked
+   * - ``eop`` on a word 4 to 4+L, or on word 3 of a good header
+     - TRUNC, the packet ends at that word
+   * - ``eop`` on a word 1 to 3 otherwise
+     - HDR_ERR, the packet ends at that word
+   * - ``sop`` on a word 4 to 5+L
+     - TRUNC for the open packet, and that word starts a new packet
+   * - ``sop`` on a word 1 to 3
+     - HDR_ERR for the open packet, and that word starts a new packet
+   * - No ``eop`` on word 5+L
+     - TRUNC. The words after it up to the next ``eop`` or ``sop`` are
+       dropped without a count.
+   * - A word outside any packet without ``sop``
+     - Dropped and counted in DROPPED
+   * - ``sop`` and ``eop`` on one word
+     - HDR_ERR, a packet that ends before its header
+
+A TRUNC record holds the header fields and a CRC field of 0.
+
+Open-packet timeout
+-------------------
+
+An open packet that receives no word for TIMEOUT core cycles is cut short,
+as TRUNC after its header and as HDR_ERR before it. The top no longer waits
+for it, and the partition ignores link words until the next ``sop`` without
+counting them. The region keeps its clock while a packet is open, so the
+timeout runs even when nothing else does. TIMEOUT is a partition register,
+and 0 turns the timeout off. With the timeout off, a link that stops in
+mid-packet holds back the records of every stream on every link until it
+sends its next word.
+
+Capture enable
+--------------
+
+While CTRL bit 0 of a partition is 0, every packet whose ``sop`` the partition
+reads is dropped whole up to its ``eop`` or the next ``sop``, without a record
+and without a count. Words outside packets are not counted either. A packet
+that is open when the bit is cleared ends normally.
+
+Records
+=======
+
+Record words
+------------
+
+A record is a two-word descriptor followed by its payload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Word
+     - Bits
+     - Content
+   * - Descriptor 0 (``rec_first``)
+     - [63:48]
+     - Sequence number
+   * -
+     - [47:0]
+     - Timestamp
+   * - Descriptor 1
+     - [63:62]
+     - Link, 0 to 3
+   * -
+     - [61:59]
+     - Stream ID
+   * -
+     - [58:56]
+     - 0
+   * -
+     - [55:44]
+     - Length L in pixels, as in the header
+   * -
+     - [43:36]
+     - Status
+   * -
+     - [35:32]
+     - 0
+   * -
+     - [31:0]
+     - CRC-32 as received, 0 for HDR_ERR and TRUNC
+   * - Payload k, k = 0 to ceil(L/4) - 1
+     - [16j+15:16j]
+     - Pixel 4k + j, j = 0 to 3, and 0 for a pixel past L
+
+``rec_last`` marks the last word of a record: descriptor 1 for a
+descriptor-only record or a packet without pixels, the last payload word
+otherwise. The example packet above, received on link 2, gives this record,
+with T the timestamp::
+
+   0x1234_TTTT_TTTT_TTTT  0x8800_5000_7549_C8FE
+   0x0404_0303_0202_0101  0x0000_0000_0000_0505
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50 28
+
+   * - Bit
+     - Name
+     - Set when
+     - Record
+   * - 0
+     - HDR_ERR
+     - The header check failed, or the packet ended before its header was
+       complete
+     - Descriptor only
+   * - 1
+     - CRC_ERR
+     - The CRC-32 does not match
+     - Payload
+   * - 2
+     - SEQ_GAP
+     - The sequence number is not the one expected
+     - Payload
+   * - 3
+     - REPLAY
+     - The packet is a retransmitted copy (marker)
+     - Descriptor only
+   * - 4
+     - OVERFLOW
+     - No space was left for the payload, or the descriptor queue was
+       nearly full at the packet's end
+     - Descriptor only
+   * - 5
+     - TRUNC
+     - Framing, link reset, core reset of the link side or timeout cut the
+       packet short after its header
+     - Descriptor only
+   * - 6, 7
+     -
+     - Always 0
+     -
+
+A record with any of HDR_ERR, REPLAY, OVERFLOW or TRUNC is descriptor-only and
+has two words. Any other record carries ceil(L/4) payload words, so a
+zero-length packet gives two words. HDR_ERR, TRUNC and REPLAY are always set
+alone. OVERFLOW can come together with CRC_ERR or SEQ_GAP, which are decided
+at the packet's end as for a stored packet.
+
+Descriptor queue
+----------------
+
+Each partition queues up to 16 descriptors for the top. A packet with payload
+that ends while 15 or 16 entries are taken gives up its payload and is logged
+as OVERFLOW, keeping its CRC_ERR and SEQ_GAP bits. The last entry is thus
+kept for descriptor-only records. A packet that ends while all 16 entries are
+taken gets no record at all. It is still counted, as an OVERFLOW record would
+be, in PACKETS_s and CUT_s, so such a loss shows as a difference between the
+counters and the records.
+
+The crossing FIFO cannot fill at the link rate while the region runs. Should
+a word meet a full FIFO, that word and the rest of its packet are dropped on
+the link side, and the packet ends as TRUNC.
+
+Handshake
+---------
+
+A word moves at a ``core_clk`` edge at which ``rec_valid`` and ``rec_ready``
+are both high. Once ``rec_valid`` is high, it stays high and ``rec_data``,
+``rec_first`` and ``rec_last`` hold until the word moves. Only a core reset
+breaks this rule. ``rec_valid`` never depends on ``rec_ready`` in the same
+cycle. While the next record may leave, its payload is not held by a bank
+still being written, and the recorder is ready, records follow each other
+without idle cycles.
+
+Timestamps
+==========
+
+The design takes the time-base value as it is and adds no offset, so the
+timestamp depends only on when the start word crossed.
+
+The timestamp of a packet is the value on ``time_base`` at the core edge at
+which the partition's synchronized write pointer first shows the packet's
+start word, with the clock running. Measured at the ports, let t\ :sub:`w` be
+the ``lnk_clkN`` edge after the one at which the ``sop`` word is present at the
+pins (the edge that writes it into the crossing FIFO). Let E be the first
+``core_clk`` edge after t\ :sub:`w`. The timestamp is the ``time_base`` value
+at E + 1 cycle or at E + 2 cycles. The two synchronizer stages leave this one
+cycle of uncertainty, and a testbench must accept either value.
+
+The timestamp does not depend on whether the partition's clock was gated when
+the word arrived. When the region was stopped, the wake stamp of the Design
+plan supplies the same value within the same uncertainty.
+
+Sequence window
+===============
+
+Each partition keeps an expected sequence number for each of its video
+streams. A packet takes part in the check when its header and CRC-32 are good
+and it is not a replay, whether or not its payload found space. The expected
+number then becomes its sequence number plus 1, modulo 2\ :sup:`16`.
+
+SEQ_GAP is set on such a packet whose sequence number differs from the
+expected one. The first such packet of a stream after a core reset never
+has SEQ_GAP. A link reset does not reset the window. Control packets have no
+sequence check.
+
+Replays and copies
+==================
+
+Replays on one link
+-------------------
+
+Each partition keeps, for each video stream, the CRC-32 of the last packet
+stored under each value of sequence[5:0], with a valid bit that a core reset
+clears. A video packet is a replay when its header and CRC-32 are good, the
+entry for its stream and sequence[5:0] is valid, and the stored CRC equals its
+own. A replay is logged as a descriptor-only marker (REPLAY), and its payload
+is not sent. It is a marker whether or not it found space in a bank. Control
+packets are never replays.
+
+The CRC is written only for a packet that is good, not a replay, and whose
+whole payload was stored and whose descriptor was queued. Packets with
+OVERFLOW, TRUNC, CRC_ERR or HDR_ERR leave the entry as it was, so a later
+retransmission of such a packet is stored as a normal record. A write that
+has not reached the SRAM is forwarded to a following packet with the same
+address, so a retransmission sent back to back with its original is still
+caught.
+
+Copies across links
+-------------------
+
+The top drops a copy. A copy is a record from another link with the same
+stream, sequence number and CRC as a record in the merge window, where
+neither is descriptor-only or has CRC_ERR. The window holds records that wait
+and, as history, records already sent, until their slot is needed. A new
+record takes a free slot, or else the slot of the history record that was
+sent first. A record that can never be a copy (descriptor-only or with
+CRC_ERR) frees its slot as soon as it is sent. The dropped copy's payload is
+discarded and COPIES counts it. Markers, other
+descriptor-only records and records with CRC_ERR are never copies, because
+their CRC field proves nothing about the payload.
+
+The copy whose descriptor the window accepts first is logged. Which link
+that is, is free when both descriptors are ready in the same cycle. A copy
+that arrives after its original's slot has been reused is logged as a record
+of its own.
+
+Order of records
+================
+
+Records with the same stream ID leave in timestamp order, and records with
+equal timestamps leave in link order. Descriptor-only records keep this order
+too. The order of records of different streams is free. Every packet gives
+one record, except copies dropped by the window, packets lost at a full
+descriptor queue, and packets that the partition drops whole as this chapter
+states.
+
+Registers
+=========
+
+Register port
+-------------
+
+A transfer starts at a ``core_clk`` edge at which ``reg_req`` is high and was
+low at the edge before. ``reg_addr``, ``reg_write`` and ``reg_wdata`` must be
+stable from two cycles before that edge until ``reg_ack``. ``reg_ack`` is a
+one-cycle pulse with ``reg_rdata`` valid in that cycle, and ``reg_rdata`` is 0
+in every other cycle. The bridge lowers ``reg_req`` after the ack, and
+``reg_req`` must be low for at least one edge before the next request. A rise
+of ``reg_req`` before the ack of the last request is not allowed.
+
+For a top register, ``reg_ack`` rises at the first edge after the starting
+edge, so the bridge samples it high at the second. For a partition register
+the bridge samples it high within 16 edges of the start, the wake-up of a
+gated partition included. A write returns ``reg_rdata`` = 0.
+
+Access types:
+
+* RW is read and write.
+* RO is read only, and writes are ignored.
+* RC is a counter that saturates at all ones and is cleared by any write,
+  whatever the data. Reading does not clear it.
+
+Bits that the tables do not list read 0 and ignore writes. Addresses that the
+map does not list read 0, ignore writes and are acknowledged like the others.
+
+Top registers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x504C4601
+   * - 0x001
+     - CTRL
+     - RW
+     - [0] gating enable, reset 1
+   * - 0x002
+     - IDLE
+     - RW
+     - [7:0] idle cycles before a gate closes, reset 16. It reads back as
+       written, and values below 4 act as 4.
+   * - 0x003
+     - GATES
+     - RO
+     - [4:0] regional gate open, bit N for partition N, bit 4 for the top
+   * - 0x010
+     - RECORDS
+     - RC
+     - [31:0] records whose last word the recorder has taken
+   * - 0x011
+     - COPIES
+     - RC
+     - [15:0] copies dropped by the window
+   * - 0x100 x (N+1) + a
+     - link N
+     -
+     - Partition N register a, a = 0x00 to 0xFF
+
+Partition registers
+-------------------
+
+The table gives the address a within a partition's block. Stream s is 0 to 3
+for video and 4 for control, so the stream counters lie at 0x10 to 0x23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - a
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - CTRL
+     - RW
+     - [0] capture enable, reset 1
+   * - 0x01
+     - TIMEOUT
+     - RW
+     - [15:0] open-packet timeout in core cycles, reset 4096, 0 = off
+   * - 0x02
+     - HDR_ERRORS
+     - RC
+     - [15:0] packets with a header error
+   * - 0x03
+     - CRC_ERRORS
+     - RC
+     - [15:0] packets with a CRC-32 error
+   * - 0x04
+     - DROPPED
+     - RC
+     - [15:0] words outside packets
+   * - 0x10 + 4s
+     - PACKETS_s
+     - RC
+     - [15:0] packets of stream s that the partition logs, whatever their
+       status
+   * - 0x11 + 4s
+     - GAPS_s
+     - RC
+     - [15:0] packets of stream s with SEQ_GAP
+   * - 0x12 + 4s
+     - REPLAYS_s
+     - RC
+     - [15:0] markers of stream s
+   * - 0x13 + 4s
+     - CUT_s
+     - RC
+     - [15:0] packets of stream s with OVERFLOW or TRUNC, one count a
+       packet
+
+Stream counters of a video stream at or above STREAMS read 0. PACKETS_s also
+counts a packet lost at a full descriptor queue, and a packet that the window
+then drops as a copy. HDR_ERRORS counts every header error, whatever stream
+the header names. Over all partitions the sum of PACKETS_s therefore equals
+RECORDS plus COPIES once every record has left, as long as no packet was lost
+and no header named a stream without counters.
+
+Gating and wake-up
+==================
+
+Gating changes no record, timestamp or register value. It changes only when
+things happen, within these bounds:
+
+* After reset every gate is open, and it closes when IDLE cycles have passed
+  without a reason to stay open.
+* A word arriving on a quiet link wakes its partition, which reads the word
+  within 5 core cycles of the synchronized wake flag. The first record of a
+  woken link may therefore leave about 10 cycles later than on a running
+  clock.
+* A register access to partition N opens gate N for its duration, which is
+  why partition registers take longer than top registers.
+* A link reset opens its partition's gate until the flush is done.
+* With CTRL bit 0 at 0, or with ``scan_en`` high, every gate is open.
+
+GATES shows the gate enables. Its bit 4 always reads 1, because the read
+itself keeps the top's gate open. With the links quiet, the recorder idle and
+no register traffic, all five gates are closed IDLE cycles later, and only the
+ungated branch keeps running.
+
+Resets
+======
+
+Lengths and timing
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Reset
+     - Minimum low time
+     - Leaving reset
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles, with ``core_clk`` running
+     - The block leaves reset at the third ``core_clk`` edge after the pin
+       rises, and its logic runs from the fourth edge on
+   * - ``lnk_rst_nN``
+     - 4 ``lnk_clkN`` cycles, with ``lnk_clkN`` running
+     - The link side leaves reset at the second ``lnk_clkN`` edge after the
+       pin rises, then flushes the crossing FIFO with the core side
+
+Assertion is asynchronous for every reset. A reset may assert in any cycle,
+also in the middle of a transfer between the clocks. Both may be asserted and
+released in any order.
+
+Link N is ready for packets when the flush is done. That takes at most 48
+``lnk_clkN`` cycles from the later of the end of ``lnk_rst_nN`` and the moment
+the block leaves a core reset, whether or not the region was gated. A packet
+whose ``sop`` arrives before link N is ready is dropped whole, without a
+record and without a count. A packet is never cut by the end of a reset, so
+each is either dropped whole or logged whole.
+
+Core reset
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - During the reset
+     - After it
+   * - ``lnkN_*``
+     - Ignored. The link side is held in reset too.
+     - Ignored until link N is ready
+   * - ``rec_*``
+     - ``rec_valid``, ``rec_first`` and ``rec_last`` are low. A record that was
+       being sent is cut, and the recorder must drop a record whose
+       ``rec_last`` it has not seen.
+     - The first word sent is descriptor 0 of a new record
+   * - ``time_base``
+     - Ignored
+     - Sampled every cycle
+   * - ``reg_*``
+     - No request is taken, ``reg_ack`` is low and ``reg_rdata`` is 0. A
+       transfer in progress is abandoned without an ack.
+     - A request whose ``reg_req`` is high when the logic starts to run is
+       taken then, so a request raised in the first cycle after the pin
+       rises is served
+   * - Registers
+     - Reset values, counters 0
+     -
+   * - Inside
+     - Window, queues, banks, replay valid bits, sequence windows, drains and
+       the output buffer are emptied. Every gate is open.
+     - Gates close IDLE cycles after the logic starts to run
+
+Link reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Ports
+     - During the reset
+     - After it
+   * - ``lnkN_*``
+     - Ignored
+     - Ignored until link N is ready
+   * - Other links
+     - Not affected
+     - Not affected
+   * - ``rec_*``
+     - Records keep flowing. A packet of link N whose start word the decoder
+       had read is cut (TRUNC, or HDR_ERR before its header was complete).
+       Words still in the FIFO are dropped without a record.
+     - Not affected
+   * - ``reg_*``
+     - Not affected, and the registers of partition N keep their values
+     - Not affected
+   * - Gates
+     - Gate N opens for the flush
+     - Gate N closes IDLE cycles after the flush
+
+A core reset and a link reset together behave as a core reset. Link N is then
+ready within 48 ``lnk_clkN`` cycles of the later release.
+
+Scan
+====
+
+In shift mode ``scan_en`` is high, every clock pin carries the 25 MHz scan
+clock, and ``core_rst_n`` and every ``lnk_rst_nN`` must stay high. Every
+regional gate is open while ``scan_en`` is high. The chains shift at the rising
+edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - ``scan_in[4N+2:4N]``
+     - ``core_clk``
+     - Partition N, core domain
+   * - ``scan_in[4N+3]``
+     - ``lnk_clkN``
+     - Partition N, link domain
+   * - ``scan_in[19:16]``
+     - ``core_clk``
+     - Top
+
+Each chain leaves on the ``scan_out`` bit of the same index. The chains are
+stitched after placement, so their length and order come from the layout, and
+``scan_out`` is tied to 0 in the RTL.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A write to a counter and an event that it counts, in the same cycle
+     - The write clears the counter and the event is counted after it, so the
+       counter reads 1
+   * - A read of a counter and an event that it counts, in the same cycle
+     - The read returns the value before the event
+   * - A write to TIMEOUT while a packet is open
+     - The new value applies from the next cycle to the time already waited
+   * - Writes to the top's CTRL or IDLE while a gate counts idle cycles
+     - The new value applies at the next reason to open
+   * - Two partitions with a descriptor ready in the same cycle
+     - The window takes one a cycle, in turn. The record order stays as
+       Order of records states.
+   * - A copy arriving as its original leaves the window
+     - The original stays as history, and the copy is dropped
+   * - Two copies ready in the same cycle
+     - The first accepted is logged, the second dropped. Which link is kept
+       is free.
+   * - A retransmission while its original waits in the window, is being
+       sent or is history
+     - A marker, and the original is logged unchanged. The marker follows the
+       original, since its timestamp is later.
+   * - A retransmission right behind its original, before the CRC reaches
+       the SRAM
+     - A marker, by forwarding
+   * - A retransmission of a packet that was not stored (OVERFLOW, TRUNC,
+       CRC_ERR)
+     - Stored and logged as a normal record
+   * - A drain of the bank that a lane is still writing
+     - The payload waits until the write ends, and the record's descriptor
+       words may already be out. The output then pauses, and no word of
+       another packet enters the record.
+   * - A discard of a bank that is being drained for another packet
+     - Both complete, because the space of each packet is released on its own
+   * - A core reset during a register transfer
+     - The transfer is abandoned without an ack. If ``reg_req`` is still high
+       when the logic starts to run, the request is taken again as a new one.
+   * - A link reset during a register transfer to its partition
+     - The transfer completes normally
+   * - A link reset while a packet of that link is being drained
+     - The drain completes. Only the packet still arriving is cut.
+   * - A ``sop`` in the cycle in which the timeout expires
+     - The open packet is cut (TRUNC, or HDR_ERR before its header was
+       complete), and the ``sop`` starts the next packet
+   * - A wake of a partition while a register access already opened its gate
+     - The timestamp is the running-clock value, since no stamp is taken
+       when the gate was open in the four cycles before
+
+Partition boundary
+==================
+
+The partition ``plf_link`` is hardened and placed four times. Its ports are
+internal to ``plf_top``, and every one of them is registered inside the
+partition. Its ``core_clk`` is the gated region clock, and its ``core_rst_n``
+is the distributed core reset.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 6 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``lnk_clk``, ``lnk_rst_n``
+     - in
+     - 1
+     - Link clock and reset
+   * - ``lnk_data``, ``lnk_valid``, ``lnk_sop``, ``lnk_eop``
+     - in
+     - 16, 1
+     - Link word, as at the top
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Region clock and reset
+   * - ``time_base``
+     - in
+     - 48
+     - Time from the top's time-base register
+   * - ``desc_valid``, ``desc_ready``
+     - out, in
+     - 1
+     - Descriptor handshake
+   * - ``desc_stream``, ``desc_seq``, ``desc_time``, ``desc_length``
+     - out
+     - 3, 16, 48, 12
+     - Descriptor fields as in the record
+   * - ``desc_status``, ``desc_crc``
+     - out
+     - 8, 32
+     - Status and CRC-32 as in the record
+   * - ``desc_bank``, ``desc_addr``
+     - out
+     - 3, 9
+     - Bank 0 to 3, control buffer 4 or 5, or 7 for none, and the first
+       payload word in it
+   * - ``drain_cmd_valid``, ``drain_cmd_ready``
+     - in, out
+     - 1
+     - Drain command handshake
+   * - ``drain_cmd_discard``
+     - in
+     - 1
+     - 1 releases the space, 0 sends it
+   * - ``drain_cmd_bank``, ``drain_cmd_addr``, ``drain_cmd_words``
+     - in
+     - 3, 9, 10
+     - Bank, first word, and ceil(L/4) words, 1 to 512
+   * - ``drain_hold``
+     - out
+     - 1
+     - The oldest send waits for its bank to be written
+   * - ``drain_credit``
+     - in
+     - 1
+     - Read the next word of the oldest send
+   * - ``drain_valid``, ``drain_first``, ``drain_last``
+     - out
+     - 1
+     - Payload word and its place in the record
+   * - ``drain_data``
+     - out
+     - 64
+     - Payload word, 0 while ``drain_valid`` is low
+   * - ``order_valid``, ``order_stream``, ``order_time``
+     - out
+     - 1, 3, 48
+     - Oldest packet that the window has not accepted
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 8, 32
+     - Register request
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - Register acknowledge and read data
+   * - ``gate_busy``
+     - out
+     - 1
+     - The region has work, ``core_clk`` domain
+   * - ``gate_wake``
+     - out
+     - 1
+     - FIFO not empty or flush in progress, ``lnk_clk`` domain
+   * - ``gate_stamp``, ``gate_stamp_valid``
+     - in
+     - 48, 1
+     - Wake stamp, held until taken
+   * - ``gate_stamp_taken``
+     - out
+     - 1
+     - The decoder has taken the stamp
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Chains 0 to 2 on ``core_clk``, chain 3 on ``lnk_clk``
+
+Descriptors and order
+---------------------
+
+A descriptor moves at an edge where ``desc_valid`` and ``desc_ready`` are both
+high, and its fields hold while it waits. Descriptors leave a partition in the
+order of their packets. ``order_valid`` is high while the partition holds a
+packet that the window has not accepted, open or queued. ``order_stream`` and
+``order_time`` then describe the oldest of them, and ``order_time`` is never
+later than that packet's final timestamp. ``order_valid`` falls at the
+handshake of the last such descriptor. A packet cut by timeout or flush is
+queued as a descriptor-only record like any other, so the window stops
+waiting for it as soon as it accepts that record.
+
+An entry of the window may leave when, for every other link L,
+``order_valid`` of L is low or (``order_time``, L) is later than the entry's
+(timestamp, link), whatever ``order_stream`` of L shows. ``order_`` names
+only the oldest packet of a link, so it cannot tell whether a younger packet
+of the entry's stream waits behind it. A descriptor that the window has taken
+but not yet written into a slot counts as such a packet of its link, because
+the handshake has already moved that link's ``order_`` past it. Of the
+entries that may leave, the oldest by (timestamp, link) leaves first.
+
+The window reserves one slot for each link that has no waiting entry. A link
+may place a descriptor when the slots not held by waiting entries outnumber
+the other links that have no waiting entry. The window takes one descriptor
+a cycle, turning round the links that may place one.
+
+Drains
+------
+
+Drain commands queue in order, four deep. ``drain_cmd_ready`` is registered
+and low while fewer than two slots are free. A discard releases the packet's
+space at once. A send reads ``drain_cmd_words`` words from
+``drain_cmd_addr`` of ``drain_cmd_bank`` (4 and 5 are the control buffers).
+Each ``drain_credit`` reads the next word of the oldest send, and that word
+appears on ``drain_data`` exactly 4 cycles after the credit is sampled at the
+partition's input register, with ``drain_first`` on the first word and
+``drain_last`` on the last. When the window accepts a descriptor whose bank
+is still being written by a later packet, the bank is closed to further
+packets, and ``drain_hold`` stays high until that write has ended.
+
+The formatter sends each command at least two cycles ahead of its first
+credit, sends no credit while ``drain_hold`` is high, and never interleaves
+the credits of two partitions that share a pair bus.
+
+Register access and gating
+--------------------------
+
+A ``cfg_req`` pulse of one cycle carries ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata``. ``cfg_ack`` pulses once, 1 to 4 cycles later, with
+``cfg_rdata`` valid in that cycle and 0 otherwise. No request follows before
+the ack.
+
+``gate_wake`` is a register on ``lnk_clk``, and the top synchronizes it in two
+stages. Each FIFO word carries a tag that is set when the word was written
+into an empty FIFO, so one tagged word follows each rise of ``gate_wake``.
+When a synchronized wake flag rises and the region's clock was stopped in any
+of the four cycles before, the top captures the time of that edge in
+``gate_stamp`` and raises ``gate_stamp_valid`` until ``gate_stamp_taken``. The
+decoder uses a valid stamp as the timestamp of the next tagged start word,
+which it sees within 4 cycles of reading it, and its own time otherwise.

@@ -1,0 +1,635 @@
+===========
+Design plan
+===========
+
+SANICLE-PLF is the camera-link logger front end of the capture chip. It taps
+four serializer links, checks every packet, and sends each packet once to the
+recorder as a record of 64-bit words, in timestamp order per stream. It is
+built in IHP SG13G2 for 125 MHz at the slow corner (1.08 V, 125 C).
+
+Each link carries 16-bit words at 100 MHz, so the four links bring 6.4 Gbit/s.
+A packet holds a stream ID (up to four video streams and one control stream
+per link), a sequence number, a header with its own CRC-16, up to 2,048
+pixels and a CRC-32. A record is a two-word descriptor (link, stream,
+sequence, timestamp, length, status) followed by the payload, four pixels a
+word. The Interface chapter fixes both formats bit by bit, together with every
+rule that you can observe at the ports and registers.
+
+This plan is the specification of the implementation. Figures marked as
+estimates rest on the first cell-area estimate or on the SRAM models, and are
+replaced by measured ones at RTL freeze.
+
+Data flow
+=========
+
+A link enters its partition at the north edge and leaves it as records at the
+south edge.
+
+#. ``link_capture`` registers the link words at the pins on ``lnk_clk`` and
+   writes them with their ``sop`` and ``eop`` flags into the crossing FIFO.
+#. ``link_fifo`` hands the words to ``core_clk`` through Gray pointers.
+#. ``packet_decoder`` reads one word a cycle, checks the header and the
+   CRC-32 at 16 bits a cycle, gives the packet its timestamp and routes it to
+   the lane of its stream.
+#. ``replay_filter`` looks up the CRC that was last stored for the packet's
+   stream and sequence number, and turns a retransmitted copy into a marker.
+#. A ``stream_lane`` packs the pixels into 64-bit words, checks the sequence
+   window and writes the payload into a bank of the pool. Control packets go
+   to ``control_lane`` instead.
+#. ``link_drain`` queues each finished descriptor, shows the oldest packet that
+   the top has not yet accepted on ``order_``, and reads the banks on the
+   formatter's commands.
+
+In the top, ``merge_window`` takes one descriptor a cycle from the four
+partitions, drops copies of a packet that arrived on two links, and releases
+entries oldest first once no older packet can still arrive.
+``record_formatter`` sends each record's descriptor words and pulls its payload
+from the partition against credits. ``output_buffer`` absorbs stalls of the
+recorder. ``reg_block`` serves the register port, and ``gate_control`` holds
+the regional clock gates, the synchronizers and the time-base register.
+
+Levels and units
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``plf_top``
+   * - Link partition, hardened, placed four times
+     - ``plf_link``, instances ``u_link0`` to ``u_link3`` from west to east
+   * - Sizing parameter
+     - ``STREAMS``, video streams per link, 1 to 4, planned 4 (the default
+       in ``plf_link``, never overridden)
+   * - Top units
+     - ``u_window``, ``u_formatter``, ``u_output``, ``u_regs``, ``u_gates``
+   * - Modes
+     - ``func``, and ``shift`` (scan shift, every regional gate open)
+   * - Sign-off configurations
+     - ``plf_top`` and ``plf_link``, each including its locked limits
+
+Link partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``link_capture``
+     - ``lnk_clk``
+     - Input registers at the pins, FIFO write side, link reset synchronizer,
+       flush handshake, ``gate_wake`` register
+   * - ``link_fifo``
+     - both
+     - 16 words of 19 bits (data, ``sop``, ``eop``, wake tag) in flip-flops,
+       Gray pointers through ``sync_cell``
+   * - ``packet_decoder``
+     - ``core_clk``
+     - Framing, CRC-16 and CRC-32 checks, timestamp and wake stamp, open-packet
+       timeout, routing to a lane
+   * - ``replay_filter``
+     - ``core_clk``
+     - 256 x 32 SRAM of CRCs at {stream, sequence[5:0]}, 256 valid
+       flip-flops, forwarding of a write that has not reached the SRAM
+   * - ``stream_lane`` (one per video stream)
+     - ``core_clk``
+     - Realignment to 64 bits, sequence window, payload writes into the pool
+   * - ``bank_pool``
+     - ``core_clk``
+     - max(2, STREAMS) banks of 512 x 64, open-bank and free-bank tracking
+   * - ``control_lane``
+     - ``core_clk``
+     - Two control buffers of eight words in flip-flops (bank codes 4 and 5)
+   * - ``link_drain``
+     - ``core_clk``
+     - Descriptor queue of 16, ``order_`` report, drain command queue of 4,
+       bank reads, boundary registers
+   * - ``link_status``
+     - ``core_clk``
+     - Partition registers and counters behind ``cfg_``
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``merge_window``
+     - 16 entries with one slot reserved for each partition. One descriptor
+       enters a cycle (round robin among the partitions) and is compared with
+       every entry in that cycle. Copies are dropped and their payload
+       discarded. The age of each entry is set by timestamp comparisons at
+       entry. Sent entries stay as history until their slot is needed.
+   * - ``record_formatter``
+     - Descriptor words and drain commands for the next entry, payload merge
+       from the two pair buses, next command and credits issued before the
+       current record ends
+   * - ``output_buffer``
+     - Flip-flop skid buffer at least as deep as the credit round trip, backed
+       by a 512 x 64 SRAM that is written only while the skid buffer is full
+   * - ``reg_block``
+     - ``reg_`` port, top registers and counters, ``cfg_`` master to the
+       partitions
+   * - ``gate_control``
+     - Five regional gates, wake synchronizers, wake stamps, core reset
+       synchronizer and its distribution, time-base input register
+
+Drain data from ``u_link0`` and ``u_link1``, and from ``u_link2`` and
+``u_link3``, share one 64-bit bus for each pair. A partition drives zeros
+while it sends nothing, so the pair's buses are ORed after one register stage
+at each partition, and the formatter never lets the credits of two partitions
+interleave on one bus.
+
+Clocks, gates and resets
+========================
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner of the die. Its trunk runs east
+along the top's strip to the strip's centre and splits there into a balanced
+tree, with equal wire length and buffer count, to the five regional gates.
+Four gates stand in the strip directly below the ``core_clk`` pins of the
+partitions, and the fifth serves the top's own region. Each gate drives the
+regional tree of its partition or of the top.
+
+The flip-flops that must see the clock while the regions are stopped (gate
+enable registers, wake synchronizers, wake stamp registers, the reset
+synchronizer and its distribution stages, and the time-base input register)
+sit on an ungated branch. The skew limits hold for them as for every other
+``core_clk`` flip-flop, so the ungated branch is balanced to the mean latency
+of the regional trees rather than hung off the trunk.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Item
+     - Budget
+     - Limit
+   * - Trunk, ``core_clk`` pin to gate input
+     - 1.8 ns
+     -
+   * - Regional gate
+     - 0.2 ns
+     -
+   * - Regional tree
+     - 2.3 ns
+     -
+   * - Insertion delay to any flip-flop or bank
+     - 4.3 ns
+     - 5.1 ns
+   * - Spread of the trunk arrival at the five gates, both corners
+     - 0.15 ns
+     - 0.3 ns
+   * - Skew within a region
+     - 0.35 ns
+     - 0.5 ns
+   * - Mean latencies of the regions and the ungated branch
+     - within 0.1 ns
+     -
+   * - Skew across ``core_clk``
+     - 0.8 ns at worst
+     - 0.8 ns
+   * - Link clock tree, ``lnk_clkN`` pin to any flip-flop
+     - 1.5 ns
+     - 2.7 ns
+
+The skew across ``core_clk`` is at most the difference of two regional means
+plus the distance of each region's extreme leaves from its mean. With leaves
+spread evenly about the mean that is 0.1 + 0.35 = 0.45 ns, and even two trees
+whose leaves all lie on opposite sides of their means stay at 0.8 ns.
+
+Regional gates
+--------------
+
+Each gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``. Its enable
+register sits beside the gate on the ungated branch, so the enable is launched
+at about 4.3 ns while the gate sees the clock at 1.8 ns. The enable path is one
+cycle. Of the 8 ns, about 4.5 ns are left for the enable logic and the gate's
+setup after the 2.5 ns offset, derate and uncertainty.
+
+A partition's gate is open while any of these holds:
+
+* its wake flag is set (``gate_wake`` after two synchronizer stages),
+* the partition reports ``gate_busy``,
+* a register access to it runs, the formatter serves it, or it offers a
+  descriptor,
+* a wake stamp for it waits to be taken,
+* the region is in reset,
+* gating is disabled by the top's CTRL register,
+* ``scan_en`` is high (on the gate's test enable).
+
+It closes after IDLE cycles in which none of them holds. The top's gate is
+open while any partition gate is open, while ``reg_req`` is high or a register
+transfer runs, and while the window, the formatter or the output buffer holds
+data. Because the top's gate may be closed when ``reg_req`` rises, the request
+is registered on the ungated branch, and the register block reads address and
+data at the pins in the first cycle of its clock. From the rise of the
+synchronized wake flag, the region must read its FIFO within 5 core cycles,
+and an assertion checks it. The FIFO's 16 words leave room
+for the 8 words or so that arrive meanwhile.
+
+A packet's timestamp must not depend on gating. Every FIFO word carries a tag
+bit that is set when it was written into an empty FIFO, so exactly one tagged
+word follows each rise of ``gate_wake``. When a synchronized wake flag rises
+and the region's clock was stopped in any of the four cycles before,
+``gate_control`` captures the time base of that edge into ``gate_stamp`` and
+holds it until the partition takes it. The decoder uses a valid stamp as the
+timestamp of the next tagged start word, and its own time otherwise. The wake
+flag and the write pointer change at the same link edge and pass synchronizers
+of equal depth, so the stamp equals the running-clock timestamp within the
+cycle of uncertainty that the crossing leaves.
+
+A partition must show a packet on ``order_`` before a packet of another link
+that started later can reach the head of the window, or that later packet
+could leave first. The shortest packet takes 7.5 core cycles on its link, and
+its descriptor needs at least five more through the decoder, the queue and
+the window's arrival register. A partition therefore has about 12 cycles from
+a packet's timestamp edge, wake-up included, to raise ``order_valid``. The
+window also treats a descriptor in its arrival register as a packet still in
+flight.
+
+Link clocks
+-----------
+
+Each ``lnk_clkN`` enters at the north edge above its partition, over the
+spine, and feeds a local tree at the partition's north edge. Its loads are the
+input registers, the FIFO array and write pointer, the reset synchronizer, the
+flush handshake and the ``gate_wake`` register. Every signal that crosses
+between ``lnk_clk`` and ``core_clk`` passes a ``sync_cell`` or is a FIFO word
+that a synchronized Gray pointer qualifies.
+
+Resets
+------
+
+``core_rst_n`` is synchronized once in ``gate_control`` by a two-stage
+``sync_reset`` on the ungated branch, and reaches each of the five regions
+through one distribution register. Assertion is asynchronous everywhere, and
+every region leaves reset at the same edge. Inside a partition, ``core_rst_n``
+is the asynchronous reset of every core-domain flip-flop and also holds the
+link side in reset through the link reset synchronizer.
+
+Each ``lnk_rst_nN`` is synchronized in ``link_capture``. A reset of either
+domain alone flushes the crossing FIFO on both sides through a handshake.
+The link side raises a flush request and holds ``gate_wake`` high, which opens
+the region's gate even when it was closed. The core side drops any partial
+packet, logs it as cut short if it had started, clears its read pointer and
+acknowledges. The link side accepts no word until the acknowledgement has
+come back, and then starts at the next ``sop``. The Interface chapter gives
+each reset's minimum length and what every port does during and after it.
+
+Scan
+----
+
+In shift mode, every clock pin carries the 25 MHz scan clock and ``scan_en``
+opens every regional gate through its test enable. Each partition has three
+``core_clk`` chains and one ``lnk_clk`` chain, and the top has four
+``core_clk`` chains, 20 in all. The chains are stitched by location after the
+first global placement. The reset synchronizers and the distribution
+registers are kept out of the chains, so that shifting never resets a
+flip-flop.
+
+Boundary budgets
+----------------
+
+Every partition port is registered inside the partition, and the top places a
+register beside each partition's pin row. The partition is timed with these
+budgets, counted like the top's from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Partition ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``core_clk`` domain, ``core_rst_n`` included
+     - ``core_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``lnk_data``, ``lnk_valid``, ``lnk_sop``, ``lnk_eop``
+     - ``lnk_clk``
+     - 5.0 ns
+     -
+   * - ``gate_wake``
+     - ``lnk_clk``
+     -
+     - 5.0 ns
+   * - ``scan_in``, ``scan_out``
+     - chain clock
+     - 2.0 ns
+     - 2.0 ns
+
+The top's side of a ``core_clk`` port holds a register, the channel wire and
+the clock offset between two regions, so it takes 5 ns and the partition keeps
+3 ns. The link inputs get 0.5 ns of wire beyond the die's 4.5 ns, because the
+partition's link pins lie right below the die's. Every crossing between
+``lnk_clk`` and ``core_clk``, and ``lnk_rst_n``, is bounded by a maximum delay
+of one core cycle without clock latency, and its hold is not timed.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 14 12 22
+
+   * - Macro
+     - Size (um)
+     - Per partition
+     - Top
+     - Read at slow corner
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - max(2, STREAMS)
+     - 1
+     - 6.42 ns (model)
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 1
+     -
+     - 5.13 ns (model)
+
+At STREAMS = 4 the design holds 21 SRAMs. The wrappers are ``sram_512x64``
+and ``sram_256x32``, with instances ``u_bank0`` to ``u_bank3``,
+``u_filter_ram`` and ``u_out_ram``. A 512 x 64 read leaves about 0.8 ns of the
+cycle after derate and uncertainty, so every read goes straight into a
+flip-flop beside the macro. BIST inputs are tied inactive, the bit mask is all
+ones, and ``A_DLY`` is tied to 1. A bank is never read and written in the same
+cycle, because the pool never drains the bank that a lane is writing.
+
+Floorplan
+=========
+
+The die is a rectangle of about 1.7:1. The four partitions stand in a row
+along the north edge with 40 um channels between them, and the top's strip
+runs along the south edge. The outline below is the first estimate. At RTL
+freeze the floorplan scripts solve the same equations with the synthesized
+cell area, and the outline they give replaces this one.
+
+Utilization is standard-cell area (buffers included, fill excluded) over the
+area left for cells after macros and their halos. The target is 63% in a
+partition and 60% in the top. Macro halos are 18.66 um wide, heights are
+rounded up to whole rows of 3.78 um and widths to sites of 0.48 um, and a
+7.56 um margin lies inside each outline.
+
+Partition
+---------
+
+A 512 x 64 SRAM is 784 um long, and a partition is only about 830 um wide.
+Metal1 to Metal4 are blocked over an SRAM and Metal5 runs horizontally, so a
+bank lying across the partition would stop every north-south signal. The
+banks therefore stand in two columns along the partition's west and east
+edges, rotated (R90 in the west column, R270 in the east) so that their pins
+face a logic spine in the middle. The filter SRAM stands rotated (R90) in the
+spine, about three quarters of the way up.
+
+.. list-table:: Partition outline estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Standard-cell area
+     - 24,000 x 17 um² = 408,000 um²
+   * - Area for cells at 63%
+     - 408,000 / 0.63 = 647,600 um²
+   * - Height, two banks, two halos and an 80 um band
+     - 2 x 784.48 + 2 x 18.66 + 80 = 1,686.3, 1,689.66 um in rows
+   * - Band below the columns
+     - 1,689.66 - 2 x 784.48 - 2 x 18.66 = 83.4 um
+   * - Bank columns with halos
+     - 2 x 210.0 x (1,689.66 - 83.4 + 18.66) = 682,500 um²
+   * - Filter SRAM with halo
+     - 156.1 x 454.0 = 70,900 um²
+   * - Width
+     - (647,600 + 682,500 + 70,900) / 1,689.66 = 829.4 um
+   * - Spine between the column halos
+     - 829.44 - 2 x 210.0 = 409.4 um
+   * - Left for cells
+     - 648,100 um², 62.9%
+
+The band below the columns holds the drain, the descriptor queue and the
+boundary registers. Every pin to the top lies in the east 240 um of the south
+edge, alternating between Metal2 and Metal4. The 465 pins need about 223 um at
+0.96 um a pin on each layer. The 21 link pins lie on the north edge over the
+spine, within 200 um of its centre. At STREAMS below 3 the west column holds
+one bank, and the outline is recomputed at RTL freeze.
+
+Top strip
+---------
+
+``u_link1`` and ``u_link3`` are placed mirrored (MY), so the pin rows and
+regional gates of ``u_link0`` and ``u_link1``, and of ``u_link2`` and
+``u_link3``, face each other across their channels.
+
+.. list-table:: Top outline estimate
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - Die width
+     - 4 x 829.44 + 3 x 40 = 3,437.8 um
+   * - Area for cells at 60%
+     - 408,000 / 0.60 = 680,000 um²
+   * - Output SRAM with halo on three sides
+     - 821.8 x 210.0 = 172,600 um²
+   * - Strip height for 60%
+     - (680,000 + 172,600) / 3,422.4 = 249.1 um
+   * - Strip height for the SRAM and a 40 um logic band
+     - 191.34 + 18.66 + 40 = 250.0, 253.26 um in rows
+   * - Left for cells in the strip
+     - 694,200 um², 58.8%
+   * - Core height, strip, partition with its margins, north band
+     - 253.26 + 1,704.78 + 7.56 = 1,965.6 um
+   * - Die height with the top's margins
+     - 1,965.6 + 2 x 7.56 = 1,980.7 um
+   * - Die
+     - 3,437.8 x 1,980.7 um = 6.81 mm², 1.74:1
+
+The SRAM sets the strip's height, so the top stays a little below 60%. The
+pin rows of ``u_link1`` and ``u_link2`` end at x = 1,117 um and begin at
+x = 2,336 um, which leaves about 1,220 um of the strip's centre free of
+partition pins. The output SRAM stands there (x = 1,327 to 2,111 um) against
+the south edge, mirrored about its horizontal axis (MX) so that its pins face
+north into the logic band above it. The merge window and the formatter sit on
+either side of it. The output path runs east along the strip through register
+stages to the ``rec_`` pins, where the skid buffer answers ``rec_ready``. A
+784 um SRAM anywhere else in a 250 um strip would cover a partition's pin
+row.
+
+The channels and the 7.56 um band along the north edge belong to the top but
+are left out of its utilization. They carry the wires between the partitions
+and the power straps, and hold only the port buffers of the link pins and
+repeaters.
+
+Pins of the top
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - North
+     - ``lnkN_*``, ``lnk_clkN``, ``lnk_rst_nN``
+     - 4 x 21
+     - above the spine of partition N
+   * - East
+     - ``rec_*``
+     - 68
+     - along the strip
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - west corner
+   * - South
+     - ``time_base``, ``reg_*``, ``scan_*``
+     - 168
+     - outside the output SRAM's span
+
+Power grid
+==========
+
+A partition routes signals on Metal1 to Metal5 and carries its grid on Metal5
+(horizontal straps) and TopMetal1 (vertical straps), with its supply pins on
+TopMetal1. The TopMetal1 straps cross the rotated banks and reach their Metal4
+supply pins through stacked vias. The top routes signals up to TopMetal1 and
+adds TopMetal2 straps, which carry power only and join the partitions'
+TopMetal1 pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels because
+their drops add. A partition may lose 1.5% from its TopMetal1 pins to its
+cells, and the top 1.5% from its supply sources to the partitions' pins and to
+its own cells.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Budget
+   * - Link words into the core
+     - 100 M words/s a link against 125 M reads/s
+   * - Output load, four links at full rate, 2,048-pixel lines
+     - 4 x 514 words in 2,054 link cycles, 100.1 M words/s against 125 M (80%).
+       Drains read one word a cycle from banks that are not being written.
+   * - Output load, packets of 24 pixels or more
+     - At most 116 M words/s (25 pixels, 4 x 9 words in 38.75 cycles, 93%),
+       only if records follow each other without the command round trip
+       between them. Shorter packets on all links at once can exceed the
+       output and are absorbed only as bursts.
+   * - Wait of a finished packet
+     - Up to three records ahead (3 x 514 = 1,542 cycles) at the output, and
+       up to one line time (2,054 link cycles, about 2,570 core cycles) for an
+       older packet on another link
+   * - Crossing FIFO
+     - 16 words, against about 8 words written during a wake-up
+   * - Descriptor queue
+     - 16 packets, and 13 window slots a link while the other three keep
+       their reserved ones
+   * - Cells
+     - 24,000 a partition and 24,000 in the top, counted at first synthesis.
+       STREAMS is then set within 1 to 4.
+   * - Flip-flops
+     - About 15% of the cells, which the 17 um² a cell assumes (a scan
+       flip-flop is 63.5 um², a NAND2 7.3 um²). Counters, queues and the
+       window keep only the bits their function needs, because more
+       flip-flops grow the outline past 7 mm².
+
+Two banks are enough for a stream at full rate. A finished 2,048-pixel line
+waits at most 1,542 cycles at the output while the next line fills the other
+bank for about 2,570 cycles. The descriptor queue is the tighter limit for
+short packets, as the Design review records.
+
+Verification and sign-off
+=========================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The merge and replay rules are model-checked in Murphi before ``merge_window``
+and ``replay_filter`` are written. One self-checking top-level testbench,
+written from the Interface chapter by an engineer other than the RTL's author,
+tests the partitions where they stand.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it drives and checks
+   * - ``workload``
+     - All four links at full rate with four interleaved streams. Prints
+       ``FIGURE link_gbps`` and gives the activity for power.
+   * - ``lines_in_phase``
+     - One stream a link, 2,048-pixel lines in phase on all links, no loss
+   * - ``short_packets``
+     - 25-pixel packets at full rate on all links for a bounded burst, and a
+       burst behind three full lines, with no idle output cycle between
+       records while data is ready
+   * - ``replays``
+     - Retransmissions while the original waits in the window, while it is
+       history, and after the original was cut short
+   * - ``alternating_links``
+     - One stream on two links whose arrival order alternates, checked word
+       by word
+   * - ``window_full``
+     - A long line on one link, short lines of its stream on another, a
+       recorder stall that fills the window, and a link that stops in
+       mid-packet
+   * - ``link_reset``
+     - Link resets alone at minimum length on an idle gated link, in
+       mid-packet, and in each cycle of the flush handshake
+   * - ``recorder_stall``
+     - Full-rate workload with ``rec_ready`` low one cycle in 16
+   * - ``resets``
+     - Core and link resets alone and together at minimum length from a
+       random start state, and an access in the first cycle after each
+   * - ``gating``
+     - Timestamps against a free-running model with gates opening for wake,
+       busy, register access and stamps
+   * - ``idle``
+     - Quiet links and closed gates, for the idle-power figure
+
+The project's own scripts measure what the sign-off command does not:
+insertion delay, skew, trunk arrival at the five gates at both corners, idle
+power against workload power, utilization and channels, flat timing across
+the hierarchy, a scan shift through every chain, and a four-state reset
+simulation in which no control output is unknown. Both levels are signed off
+with ``signoff`` against the locked limits, the partition first.
+
+Model checking
+--------------
+
+The Model checking chapter describes the two Murphi models, the message model
+of partitions and window and the cycle model of the replay filter, with
+their sizes, what they leave out, and their counterexamples. The rules that
+they settled stand in the Interface chapter. Two of them bind the partition's
+pipeline and are not visible at the ports:
+
+* a lane pushes a packet's descriptor, and with it the filter's CRC write, at
+  most 5 cycles after the decoder's end of packet, because the next good
+  packet's compare can follow 6 cycles after it,
+* the replay filter's read has priority at the SRAM port, and one forward
+  register carries the pending write and every write request to the same
+  address from the read to the compare.
+
+``make model`` runs both models outside CI.
