@@ -1,0 +1,74 @@
+# Tool commands
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis: gatesyn, with the level, its folder, the thread count and the sources
+SYNTH = gatesyn --run-record $(@D)/1_synth.run.json tools/synth.tcl
+
+# reference for equivalence, as written by synthesis but without the scan outputs
+REFERENCE = gatesyn ref $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
+
+# layout: laypnr, with OpenROAD's command line
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# simulation
+SIM = poppy
+
+# equivalence: eqcheck on a job from tools/eqcheck/job.yaml
+EQUIV = eqcheck
+EQUIV_JOB = tools/eqcheck/job.yaml
+EQUIV_IGNORED = sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
+
+CLOCKS_plf_link = core_clk lnk_clk
+CLOCKS_plf_top = core_clk lnk_clk0 lnk_clk1 lnk_clk2 lnk_clk3
+
+# Turn the scan outputs of the top module into plain wires
+UNSCAN = s{(module\s+\Q$$top\E\s*\()(.*?)(\)\s*;)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
+  $$list =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$head$$list$$tail"}se; \
+  s{\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;}{wire $$1scan_out;}
+
+comma = ,
+quoted = $(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+# Prove NETLIST against the RTL of LEVEL in FOLDER: $(call prove,LEVEL,NETLIST,FOLDER,SOURCES)
+# Where the reference holds x (a read past the end of an array, an open input),
+# the netlist may take any value there, as its findings file lists.
+# eqcheck refuses a path through a symbolic link and inputs in its own folder,
+# so it runs in the real folder with its inputs one folder below.
+define prove
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(REFERENCE) --top $(1) $(if $(filter plf_top,$(1)),--blackbox plf_link) \
+	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(4)
+	perl -s -0pe '$(UNSCAN)' -- -top=$(1) $(2) > $(3)/in/netlist.v
+	cp -r $(BUILD)/$(1)/1_synth_stages $(3)/in/stages
+	x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/reference.findings && echo dont_care || echo free) && \
+	sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$$x|" -e "s|@LIBS@|$(call quoted,$(SLOW_LIBS))|" \
+	  -e "s|@CLOCKS@|$(call quoted,$(CLOCKS_$(1)))|" -e "s|@IGNORED@|$(call quoted,$(EQUIV_IGNORED))|" \
+	  -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIV) --config job.yaml
+endef
+
+.PHONY: tools-check synth-constraints
+
+# Installed tools and their versions
+tools-check:
+	@for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator; do \
+	  command -v $$tool || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	gatesyn --version
+	laypnr -version
+	eqcheck --version
+	poppy --version
+
+# Fail on a constraint that synthesis could not apply or whose names match nothing
+synth-constraints: $(BUILD)/plf_link/1_synth.v $(BUILD)/plf_top/1_synth.v
+	! grep -H 'SDC-[0-9]*' $(BUILD)/plf_link/1_synth.log $(BUILD)/plf_top/1_synth.log
