@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module sync_reset #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst_n_out
+);
+
+  logic [STAGES-1:0] stage;
+
+  // Assert at once, release after STAGES edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], 1'b1};
+    end
+  end
+
+  assign rst_n_out = stage[STAGES-1];
+
+endmodule
