@@ -1,0 +1,181 @@
+// Link status and registers
+
+module link_status #(
+  parameter int STREAMS = 4
+) (
+  input  logic        core_clk,
+  // The reset also disables the assertion, which lint takes for synchronous use
+  // verilator lint_off SYNCASYNCNET
+  input  logic        core_rst_n,
+  // verilator lint_on SYNCASYNCNET
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  // No register holds more than 16 bits
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] cfg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        cfg_capture_enable,
+  output logic [15:0] cfg_timeout,
+  input  logic        dec_start,
+  input  logic        dec_hdr_err,
+  input  logic        dec_dropped,
+  input  logic        log_valid,
+  input  logic [2:0]  log_stream,
+  input  logic [7:0]  log_status
+);
+
+  import plf_pkg::*;
+
+  // Place three partition counters first, then four for each video stream and the control stream
+  localparam int STREAM_SLOTS = STREAMS + 1;
+  localparam int COMMON_COUNTERS = 3;
+  localparam int COUNTERS = COMMON_COUNTERS + 4 * STREAM_SLOTS;
+  localparam int HDR_INDEX = 0;
+  localparam int CRC_INDEX = 1;
+  localparam int DROPPED_INDEX = 2;
+  localparam logic [CFG_ADDR_W-1:0] CONTROL_BASE = REG_STREAM_BASE + CFG_ADDR_W'(4 * VIDEO_STREAMS_MAX);
+
+  logic                  request_q;
+  logic                  write_q;
+  logic [CFG_ADDR_W-1:0] addr_q;
+  logic [COUNTER_W-1:0]  wdata_q;
+  logic                  write_now;
+  logic [COUNTER_W-1:0]  read_value;
+  logic [COUNTER_W-1:0]  count [COUNTERS];
+  logic [COUNTERS-1:0]   count_event;
+  logic [COUNTERS-1:0]   count_clear;
+
+  // Register the request
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= cfg_req;
+    end
+  end
+
+  // Only the low half of the write data reaches any register
+  always_ff @(posedge core_clk) begin
+    if (cfg_req) begin
+      write_q <= cfg_write;
+      addr_q <= cfg_addr;
+      wdata_q <= cfg_wdata[COUNTER_W-1:0];
+    end
+  end
+
+  assign write_now = request_q && write_q;
+
+  // Write the configuration
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_capture_enable <= 1'b1;
+      cfg_timeout <= TIMEOUT_RESET;
+    end else if (write_now) begin
+      if (addr_q == REG_CTRL) begin
+        cfg_capture_enable <= wdata_q[0];
+      end
+      if (addr_q == REG_TIMEOUT) begin
+        cfg_timeout <= wdata_q;
+      end
+    end
+  end
+
+  // Map the count events and the clearing writes
+  always_comb begin
+    count_event = '0;
+    count_clear = '0;
+    count_event[HDR_INDEX] = dec_start && dec_hdr_err;
+    count_event[CRC_INDEX] = log_valid && log_status[ST_CRC_ERR];
+    count_event[DROPPED_INDEX] = dec_dropped;
+    count_clear[HDR_INDEX] = write_now && (addr_q == REG_HDR_ERRORS);
+    count_clear[CRC_INDEX] = write_now && (addr_q == REG_CRC_ERRORS);
+    count_clear[DROPPED_INDEX] = write_now && (addr_q == REG_DROPPED);
+    for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        count_clear[COMMON_COUNTERS + 4 * slot + kind] = write_now && (addr_q == slot_address(slot, kind));
+      end
+      if (log_valid && (log_stream == slot_stream(slot))) begin
+        count_event[COMMON_COUNTERS + 4 * slot + REG_PACKETS] = 1'b1;
+        count_event[COMMON_COUNTERS + 4 * slot + REG_GAPS] = log_status[ST_SEQ_GAP];
+        count_event[COMMON_COUNTERS + 4 * slot + REG_REPLAYS] = log_status[ST_REPLAY];
+        count_event[COMMON_COUNTERS + 4 * slot + REG_CUT] = log_status[ST_OVERFLOW] || log_status[ST_TRUNC];
+      end
+    end
+  end
+
+  // Count, saturating, and clear on any write
+  // An event in the cycle of the clearing write is counted after the clear.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (count_clear[i]) begin
+          count[i] <= COUNTER_W'(count_event[i]);
+        end else if (count_event[i] && (count[i] != '1)) begin
+          count[i] <= count[i] + COUNTER_W'(1);
+        end
+      end
+    end
+  end
+
+  // Select the read value
+  always_comb begin
+    read_value = '0;
+    case (addr_q)
+      REG_CTRL: read_value = {{(COUNTER_W-1){1'b0}}, cfg_capture_enable};
+      REG_TIMEOUT: read_value = cfg_timeout;
+      REG_HDR_ERRORS: read_value = count[HDR_INDEX];
+      REG_CRC_ERRORS: read_value = count[CRC_INDEX];
+      REG_DROPPED: read_value = count[DROPPED_INDEX];
+      default: begin
+        for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
+          for (int kind = 0; kind < 4; kind++) begin
+            if (addr_q == slot_address(slot, kind)) begin
+              read_value = count[COMMON_COUNTERS + 4 * slot + kind];
+            end
+          end
+        end
+      end
+    endcase
+  end
+
+  // Answer two cycles after the request
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cfg_ack <= 1'b0;
+      cfg_rdata[COUNTER_W-1:0] <= '0;
+    end else begin
+      cfg_ack <= request_q;
+      cfg_rdata[COUNTER_W-1:0] <= (request_q && !write_q) ? read_value : '0;
+    end
+  end
+
+  assign cfg_rdata[31:COUNTER_W] = '0;
+
+  // Map a per-stream counter to its address and stream, the last slot being the control stream
+  function automatic logic [CFG_ADDR_W-1:0] slot_address(input int slot, input int kind);
+    if (slot == STREAMS) begin
+      return CONTROL_BASE + CFG_ADDR_W'(kind);
+    end
+    return REG_STREAM_BASE + CFG_ADDR_W'(4 * slot + kind);
+  endfunction
+
+  function automatic logic [STREAM_W-1:0] slot_stream(input int slot);
+    if (slot == STREAMS) begin
+      return STREAM_CONTROL;
+    end
+    return STREAM_W'(slot);
+  endfunction
+
+  // Check the request rule
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !cfg_req || !request_q)
+    else $error("link register request before the last one was acknowledged");
+
+endmodule

@@ -1,0 +1,552 @@
+// Link partition
+
+module plf_link
+  import plf_pkg::*;
+#(
+  parameter int STREAMS = 4
+) (
+  input  logic        lnk_clk,
+  input  logic        lnk_rst_n,
+  input  logic [15:0] lnk_data,
+  input  logic        lnk_valid,
+  input  logic        lnk_sop,
+  input  logic        lnk_eop,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [47:0] time_base,
+  output logic        desc_valid,
+  input  logic        desc_ready,
+  output logic [2:0]  desc_stream,
+  output logic [15:0] desc_seq,
+  output logic [47:0] desc_time,
+  output logic [11:0] desc_length,
+  output logic [7:0]  desc_status,
+  output logic [31:0] desc_crc,
+  output logic [2:0]  desc_bank,
+  output logic [8:0]  desc_addr,
+  input  logic        drain_cmd_valid,
+  output logic        drain_cmd_ready,
+  input  logic        drain_cmd_discard,
+  input  logic [2:0]  drain_cmd_bank,
+  input  logic [8:0]  drain_cmd_addr,
+  input  logic [9:0]  drain_cmd_words,
+  output logic        drain_hold,
+  input  logic        drain_credit,
+  output logic        drain_valid,
+  output logic        drain_first,
+  output logic        drain_last,
+  output logic [63:0] drain_data,
+  output logic        order_valid,
+  output logic [2:0]  order_stream,
+  output logic [47:0] order_time,
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        gate_busy,
+  output logic        gate_wake,
+  input  logic [47:0] gate_stamp,
+  input  logic        gate_stamp_valid,
+  output logic        gate_stamp_taken,
+  // Scan is stitched after placement
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic        scan_en,
+  input  logic [3:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]  scan_out
+);
+
+  assign scan_out = '0;
+
+  // Link side and crossing FIFO
+  logic       link_rst_n;
+  logic       pointer_rst_n;
+  logic       fifo_write;
+  fifo_word_t fifo_in;
+  logic       write_clear;
+  logic       fifo_full;
+  logic       fifo_occupied;
+  logic       flush_request;
+  logic       flush_done;
+  logic       read_clear;
+  logic       fifo_read;
+  logic       fifo_available;
+  fifo_word_t fifo_out;
+  logic       start_waiting;
+
+  link_capture u_capture (
+    .lnk_clk       (lnk_clk),
+    .lnk_rst_n     (lnk_rst_n),
+    .lnk_data      (lnk_data),
+    .lnk_valid     (lnk_valid),
+    .lnk_sop       (lnk_sop),
+    .lnk_eop       (lnk_eop),
+    .core_rst_n    (core_rst_n),
+    .link_rst_n    (link_rst_n),
+    .pointer_rst_n (pointer_rst_n),
+    .fifo_write    (fifo_write),
+    .fifo_word     (fifo_in),
+    .fifo_clear    (write_clear),
+    .fifo_full     (fifo_full),
+    .fifo_occupied (fifo_occupied),
+    .flush_request (flush_request),
+    .flush_done    (flush_done),
+    .gate_wake     (gate_wake)
+  );
+
+  link_fifo u_fifo (
+    .lnk_clk          (lnk_clk),
+    .link_rst_n       (link_rst_n),
+    .pointer_rst_n    (pointer_rst_n),
+    .wr_clear         (write_clear),
+    .wr_en            (fifo_write),
+    .wr_word          (fifo_in),
+    .wr_full          (fifo_full),
+    .wr_occupied      (fifo_occupied),
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .rd_clear         (read_clear),
+    .rd_en            (fifo_read),
+    .rd_available     (fifo_available),
+    .rd_word          (fifo_out),
+    .rd_start_waiting (start_waiting)
+  );
+
+  // Decoder
+  logic        capture_enable;
+  logic [15:0] timeout;
+  logic        dec_start;
+  logic [2:0]  dec_stream;
+  logic [15:0] dec_seq;
+  logic [11:0] dec_length;
+  logic [47:0] dec_time;
+  logic        dec_hdr_err;
+  logic        dec_pixel_valid;
+  logic [15:0] dec_pixel;
+  logic        dec_end;
+  logic        dec_crc_err;
+  logic        dec_trunc;
+  logic [31:0] dec_crc;
+  logic        dec_open;
+  logic [2:0]  dec_open_stream;
+  logic [47:0] dec_open_time;
+  logic        dec_dropped;
+  logic        dec_busy;
+
+  packet_decoder #(
+    .STREAMS (STREAMS)
+  ) u_decoder (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .time_base          (time_base),
+    .gate_stamp         (gate_stamp),
+    .gate_stamp_valid   (gate_stamp_valid),
+    .gate_stamp_taken   (gate_stamp_taken),
+    .cfg_capture_enable (capture_enable),
+    .cfg_timeout        (timeout),
+    .fifo_available     (fifo_available),
+    .fifo_word          (fifo_out),
+    .fifo_start_waiting (start_waiting),
+    .fifo_read          (fifo_read),
+    .fifo_clear         (read_clear),
+    .flush_request      (flush_request),
+    .flush_done         (flush_done),
+    .dec_start          (dec_start),
+    .dec_stream         (dec_stream),
+    .dec_seq            (dec_seq),
+    .dec_length         (dec_length),
+    .dec_time           (dec_time),
+    .dec_hdr_err        (dec_hdr_err),
+    .dec_pixel_valid    (dec_pixel_valid),
+    .dec_pixel          (dec_pixel),
+    .dec_end            (dec_end),
+    .dec_crc_err        (dec_crc_err),
+    .dec_trunc          (dec_trunc),
+    .dec_crc            (dec_crc),
+    .dec_open           (dec_open),
+    .dec_open_stream    (dec_open_stream),
+    .dec_open_time      (dec_open_time),
+    .dec_dropped        (dec_dropped),
+    .dec_busy           (dec_busy)
+  );
+
+  // Replay filter
+  logic        verdict_replay;
+  logic [31:0] packet_crc;
+  logic        commit;
+  logic        filter_busy;
+
+  replay_filter u_filter (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .dec_start      (dec_start),
+    .dec_stream     (dec_stream),
+    .dec_seq        (dec_seq[5:0]),
+    .dec_hdr_err    (dec_hdr_err),
+    .dec_end        (dec_end),
+    .dec_crc_err    (dec_crc_err),
+    .dec_trunc      (dec_trunc),
+    .dec_crc        (dec_crc),
+    .verdict_replay (verdict_replay),
+    .packet_crc     (packet_crc),
+    .commit         (commit),
+    .busy           (filter_busy)
+  );
+
+  // Stream lanes
+  logic [STREAMS-1:0]        alloc_req;
+  logic [STREAMS-1:0][9:0]   alloc_words;
+  logic                      alloc_done;
+  logic                      alloc_ok;
+  logic [1:0]                alloc_bank;
+  logic [8:0]                alloc_addr;
+  logic [STREAMS-1:0]        write_valid;
+  logic [STREAMS-1:0][63:0]  write_data;
+  logic [STREAMS-1:0]        release_valid;
+  logic [STREAMS-1:0][1:0]   release_bank;
+  logic [STREAMS-1:0]        result_valid;
+  logic [STREAMS-1:0][5:0]   result_status;
+  logic [STREAMS-1:0][1:0]   result_bank;
+  logic [STREAMS-1:0][8:0]   result_addr;
+  logic [STREAMS-1:0]        result_stored;
+  logic [STREAMS-1:0]        result_good;
+  logic [15:0]               packet_seq;
+
+  stream_lane #(
+    .INDEX (0)
+  ) u_lane0 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .dec_start       (dec_start),
+    .dec_stream      (dec_stream),
+    .dec_length      (dec_length),
+    .dec_hdr_err     (dec_hdr_err),
+    .dec_pixel_valid (dec_pixel_valid),
+    .dec_pixel       (dec_pixel),
+    .dec_end         (dec_end),
+    .dec_crc_err     (dec_crc_err),
+    .dec_trunc       (dec_trunc),
+    .packet_seq      (packet_seq),
+    .alloc_req       (alloc_req[0]),
+    .alloc_words     (alloc_words[0]),
+    .alloc_done      (alloc_done),
+    .alloc_ok        (alloc_ok),
+    .alloc_bank      (alloc_bank),
+    .alloc_addr      (alloc_addr),
+    .write_valid     (write_valid[0]),
+    .write_data      (write_data[0]),
+    .release_valid   (release_valid[0]),
+    .release_bank    (release_bank[0]),
+    .verdict_replay  (verdict_replay),
+    .result_valid    (result_valid[0]),
+    .result_status   (result_status[0]),
+    .result_bank     (result_bank[0]),
+    .result_addr     (result_addr[0]),
+    .result_stored   (result_stored[0]),
+    .result_good     (result_good[0])
+  );
+
+  if (STREAMS > 1) begin : g_lane1
+    stream_lane #(
+      .INDEX (1)
+    ) u_lane1 (
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .dec_start       (dec_start),
+      .dec_stream      (dec_stream),
+      .dec_length      (dec_length),
+      .dec_hdr_err     (dec_hdr_err),
+      .dec_pixel_valid (dec_pixel_valid),
+      .dec_pixel       (dec_pixel),
+      .dec_end         (dec_end),
+      .dec_crc_err     (dec_crc_err),
+      .dec_trunc       (dec_trunc),
+      .packet_seq      (packet_seq),
+      .alloc_req       (alloc_req[1]),
+      .alloc_words     (alloc_words[1]),
+      .alloc_done      (alloc_done),
+      .alloc_ok        (alloc_ok),
+      .alloc_bank      (alloc_bank),
+      .alloc_addr      (alloc_addr),
+      .write_valid     (write_valid[1]),
+      .write_data      (write_data[1]),
+      .release_valid   (release_valid[1]),
+      .release_bank    (release_bank[1]),
+      .verdict_replay  (verdict_replay),
+      .result_valid    (result_valid[1]),
+      .result_status   (result_status[1]),
+      .result_bank     (result_bank[1]),
+      .result_addr     (result_addr[1]),
+      .result_stored   (result_stored[1]),
+      .result_good     (result_good[1])
+    );
+  end
+
+  if (STREAMS > 2) begin : g_lane2
+    stream_lane #(
+      .INDEX (2)
+    ) u_lane2 (
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .dec_start       (dec_start),
+      .dec_stream      (dec_stream),
+      .dec_length      (dec_length),
+      .dec_hdr_err     (dec_hdr_err),
+      .dec_pixel_valid (dec_pixel_valid),
+      .dec_pixel       (dec_pixel),
+      .dec_end         (dec_end),
+      .dec_crc_err     (dec_crc_err),
+      .dec_trunc       (dec_trunc),
+      .packet_seq      (packet_seq),
+      .alloc_req       (alloc_req[2]),
+      .alloc_words     (alloc_words[2]),
+      .alloc_done      (alloc_done),
+      .alloc_ok        (alloc_ok),
+      .alloc_bank      (alloc_bank),
+      .alloc_addr      (alloc_addr),
+      .write_valid     (write_valid[2]),
+      .write_data      (write_data[2]),
+      .release_valid   (release_valid[2]),
+      .release_bank    (release_bank[2]),
+      .verdict_replay  (verdict_replay),
+      .result_valid    (result_valid[2]),
+      .result_status   (result_status[2]),
+      .result_bank     (result_bank[2]),
+      .result_addr     (result_addr[2]),
+      .result_stored   (result_stored[2]),
+      .result_good     (result_good[2])
+    );
+  end
+
+  if (STREAMS > 3) begin : g_lane3
+    stream_lane #(
+      .INDEX (3)
+    ) u_lane3 (
+      .clk             (core_clk),
+      .rst_n           (core_rst_n),
+      .dec_start       (dec_start),
+      .dec_stream      (dec_stream),
+      .dec_length      (dec_length),
+      .dec_hdr_err     (dec_hdr_err),
+      .dec_pixel_valid (dec_pixel_valid),
+      .dec_pixel       (dec_pixel),
+      .dec_end         (dec_end),
+      .dec_crc_err     (dec_crc_err),
+      .dec_trunc       (dec_trunc),
+      .packet_seq      (packet_seq),
+      .alloc_req       (alloc_req[3]),
+      .alloc_words     (alloc_words[3]),
+      .alloc_done      (alloc_done),
+      .alloc_ok        (alloc_ok),
+      .alloc_bank      (alloc_bank),
+      .alloc_addr      (alloc_addr),
+      .write_valid     (write_valid[3]),
+      .write_data      (write_data[3]),
+      .release_valid   (release_valid[3]),
+      .release_bank    (release_bank[3]),
+      .verdict_replay  (verdict_replay),
+      .result_valid    (result_valid[3]),
+      .result_status   (result_status[3]),
+      .result_bank     (result_bank[3]),
+      .result_addr     (result_addr[3]),
+      .result_stored   (result_stored[3]),
+      .result_good     (result_good[3])
+    );
+  end
+
+  // Line bank pool
+  logic        accept_valid;
+  logic [1:0]  accept_bank;
+  logic        drop_valid;
+  logic [1:0]  drop_bank;
+  logic        discard_valid;
+  logic [1:0]  discard_bank;
+  logic        sent_valid;
+  logic [1:0]  sent_bank;
+  logic        read_valid;
+  logic [1:0]  read_bank;
+  logic [8:0]  read_addr;
+  logic [63:0] read_data;
+  logic        pool_hold;
+  logic        pool_busy;
+
+  bank_pool #(
+    .STREAMS (STREAMS)
+  ) u_pool (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .alloc_req     (alloc_req),
+    .alloc_words   (alloc_words),
+    .alloc_done    (alloc_done),
+    .alloc_ok      (alloc_ok),
+    .alloc_bank    (alloc_bank),
+    .alloc_addr    (alloc_addr),
+    .write_valid   (write_valid),
+    .write_data    (write_data),
+    .packet_end    (dec_end),
+    .release_valid (release_valid),
+    .release_bank  (release_bank),
+    .drop_valid    (drop_valid),
+    .drop_bank     (drop_bank),
+    .accept_valid  (accept_valid),
+    .accept_bank   (accept_bank),
+    .discard_valid (discard_valid),
+    .discard_bank  (discard_bank),
+    .sent_valid    (sent_valid),
+    .sent_bank     (sent_bank),
+    .read_valid    (read_valid),
+    .read_bank     (read_bank),
+    .read_addr     (read_addr),
+    .read_data     (read_data),
+    .hold          (pool_hold),
+    .busy          (pool_busy)
+  );
+
+  // Control lane
+  logic        control_result_valid;
+  logic [5:0]  control_result_status;
+  logic        control_result_buffer;
+  logic        control_result_stored;
+  logic [1:0]  control_release;
+  logic        control_read_valid;
+  logic        control_read_buffer;
+  logic [2:0]  control_read_word;
+  logic [63:0] control_read_data;
+  logic        control_busy;
+
+  control_lane u_control (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .dec_start       (dec_start),
+    .dec_stream      (dec_stream),
+    .dec_length      (dec_length),
+    .dec_hdr_err     (dec_hdr_err),
+    .dec_pixel_valid (dec_pixel_valid),
+    .dec_pixel       (dec_pixel),
+    .dec_end         (dec_end),
+    .dec_crc_err     (dec_crc_err),
+    .dec_trunc       (dec_trunc),
+    .result_valid    (control_result_valid),
+    .result_status   (control_result_status),
+    .result_buffer   (control_result_buffer),
+    .result_stored   (control_result_stored),
+    .release_mask    (control_release),
+    .read_valid      (control_read_valid),
+    .read_buffer     (control_read_buffer),
+    .read_word       (control_read_word),
+    .read_data       (control_read_data),
+    .busy            (control_busy)
+  );
+
+  // Descriptor queue and drain
+  logic       log_valid;
+  logic [2:0] log_stream;
+  logic [7:0] log_status;
+
+  link_drain #(
+    .STREAMS (STREAMS)
+  ) u_drain (
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_n),
+    .dec_start              (dec_start),
+    .dec_stream             (dec_stream),
+    .dec_seq                (dec_seq),
+    .dec_length             (dec_length),
+    .dec_time               (dec_time),
+    .dec_hdr_err            (dec_hdr_err),
+    .dec_end                (dec_end),
+    .dec_trunc              (dec_trunc),
+    .dec_open               (dec_open),
+    .dec_open_stream        (dec_open_stream),
+    .dec_open_time          (dec_open_time),
+    .dec_busy               (dec_busy),
+    .lane_result_valid      (result_valid),
+    .lane_result_status     (result_status),
+    .lane_result_bank       (result_bank),
+    .lane_result_addr       (result_addr),
+    .lane_result_stored     (result_stored),
+    .lane_result_good       (result_good),
+    .control_result_valid   (control_result_valid),
+    .control_result_status  (control_result_status),
+    .control_result_buffer  (control_result_buffer),
+    .control_result_stored  (control_result_stored),
+    .packet_crc             (packet_crc),
+    .packet_seq             (packet_seq),
+    .commit                 (commit),
+    .filter_busy            (filter_busy),
+    .accept_valid           (accept_valid),
+    .accept_bank            (accept_bank),
+    .drop_valid             (drop_valid),
+    .drop_bank              (drop_bank),
+    .discard_valid          (discard_valid),
+    .discard_bank           (discard_bank),
+    .sent_valid             (sent_valid),
+    .sent_bank              (sent_bank),
+    .read_valid             (read_valid),
+    .read_bank              (read_bank),
+    .read_addr              (read_addr),
+    .read_data              (read_data),
+    .pool_hold              (pool_hold),
+    .pool_busy              (pool_busy),
+    .control_release        (control_release),
+    .control_read_valid     (control_read_valid),
+    .control_read_buffer    (control_read_buffer),
+    .control_read_word      (control_read_word),
+    .control_read_data      (control_read_data),
+    .control_busy           (control_busy),
+    .log_valid              (log_valid),
+    .log_stream             (log_stream),
+    .log_status             (log_status),
+    .desc_valid             (desc_valid),
+    .desc_ready             (desc_ready),
+    .desc_stream            (desc_stream),
+    .desc_seq               (desc_seq),
+    .desc_time              (desc_time),
+    .desc_length            (desc_length),
+    .desc_status            (desc_status),
+    .desc_crc               (desc_crc),
+    .desc_bank              (desc_bank),
+    .desc_addr              (desc_addr),
+    .drain_cmd_valid        (drain_cmd_valid),
+    .drain_cmd_ready        (drain_cmd_ready),
+    .drain_cmd_discard      (drain_cmd_discard),
+    .drain_cmd_bank         (drain_cmd_bank),
+    .drain_cmd_addr         (drain_cmd_addr),
+    .drain_cmd_words        (drain_cmd_words),
+    .drain_hold             (drain_hold),
+    .drain_credit           (drain_credit),
+    .drain_valid            (drain_valid),
+    .drain_first            (drain_first),
+    .drain_last             (drain_last),
+    .drain_data             (drain_data),
+    .order_valid            (order_valid),
+    .order_stream           (order_stream),
+    .order_time             (order_time),
+    .gate_busy              (gate_busy)
+  );
+
+  // Registers and counters
+  link_status #(
+    .STREAMS (STREAMS)
+  ) u_status (
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .cfg_req            (cfg_req),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_ack            (cfg_ack),
+    .cfg_rdata          (cfg_rdata),
+    .cfg_capture_enable (capture_enable),
+    .cfg_timeout        (timeout),
+    .dec_start          (dec_start),
+    .dec_hdr_err        (dec_hdr_err),
+    .dec_dropped        (dec_dropped),
+    .log_valid          (log_valid),
+    .log_stream         (log_stream),
+    .log_status         (log_status)
+  );
+
+endmodule

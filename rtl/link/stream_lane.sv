@@ -1,0 +1,187 @@
+// Video stream lane
+
+module stream_lane
+  import plf_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        dec_start,
+  input  logic [2:0]  dec_stream,
+  input  logic [11:0] dec_length,
+  input  logic        dec_hdr_err,
+  input  logic        dec_pixel_valid,
+  input  logic [15:0] dec_pixel,
+  input  logic        dec_end,
+  input  logic        dec_crc_err,
+  input  logic        dec_trunc,
+  input  logic [15:0] packet_seq,
+
+  output logic        alloc_req,
+  output logic [9:0]  alloc_words,
+  input  logic        alloc_done,
+  input  logic        alloc_ok,
+  input  logic [1:0]  alloc_bank,
+  input  logic [8:0]  alloc_addr,
+
+  output logic        write_valid,
+  output logic [63:0] write_data,
+  output logic        release_valid,
+  output logic [1:0]  release_bank,
+
+  input  logic        verdict_replay,
+
+  output logic        result_valid,
+  output logic [5:0]  result_status,
+  output logic [1:0]  result_bank,
+  output logic [8:0]  result_addr,
+  output logic        result_stored,
+  output logic        result_good
+);
+
+  // Take the packets of this stream
+  logic take;
+  logic mine;
+  logic ended;
+  logic has_payload;
+  logic space;
+  logic crc_bad;
+  logic cut;
+  logic [1:0] bank;
+  logic [8:0] addr;
+
+  assign take = dec_start && (dec_stream == 3'(INDEX)) && !dec_hdr_err;
+  assign alloc_words = payload_words(dec_length);
+  assign alloc_req = take && !dec_end && (alloc_words != '0);
+
+  // Keep the space that the pool gave
+  logic space_now;
+
+  assign space_now = alloc_done ? alloc_ok : space;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mine <= 1'b0;
+      ended <= 1'b0;
+      has_payload <= 1'b0;
+      space <= 1'b0;
+      bank <= '0;
+      addr <= '0;
+      crc_bad <= 1'b0;
+      cut <= 1'b0;
+    end else begin
+      if (take) begin
+        mine <= 1'b1;
+        ended <= dec_end;
+        has_payload <= alloc_req;
+        space <= 1'b0;
+        crc_bad <= dec_crc_err;
+        cut <= dec_trunc || dec_end;
+      end else begin
+        if (result_valid) begin
+          mine <= 1'b0;
+          ended <= 1'b0;
+        end
+        if (mine && dec_end) begin
+          ended <= 1'b1;
+          crc_bad <= dec_crc_err;
+          cut <= dec_trunc;
+        end
+        if (mine && alloc_done) begin
+          space <= alloc_ok;
+          bank <= alloc_bank;
+          addr <= alloc_addr;
+        end
+      end
+    end
+  end
+
+  // Pack four pixels a word, pixel 4k+j in bits 16j+15:16j
+  logic [1:0]       phase;
+  logic [2:0][15:0] held;
+  logic [63:0]      word;
+  logic             pixel;
+  logic             flush;
+
+  assign pixel = mine && dec_pixel_valid && space_now;
+  assign flush = mine && dec_end && space_now && (phase != 2'd0);
+
+  always_comb begin
+    word = '0;
+    for (int j = 0; j < 3; j++) begin
+      if (2'(j) < phase) begin
+        word[16*j +: 16] = held[j];
+      end
+    end
+    if (pixel) begin
+      word[16*phase +: 16] = dec_pixel;
+    end
+  end
+
+  assign write_valid = (pixel && phase == 2'd3) || flush;
+  assign write_data = word & {64{write_valid}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      held <= '0;
+    end else if (take || write_valid) begin
+      phase <= '0;
+    end else if (pixel) begin
+      held[phase] <= dec_pixel;
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // Follow the sequence numbers of good packets
+  logic        seen;
+  logic [15:0] expected;
+  logic        good;
+  logic        replay;
+  logic        accepted;
+  logic        gap;
+  logic        stored;
+
+  assign good = !crc_bad && !cut;
+  assign replay = good && verdict_replay;
+  assign accepted = good && !replay;
+  assign gap = accepted && seen && (packet_seq != expected);
+  assign stored = has_payload && space && !cut && !replay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen <= 1'b0;
+      expected <= '0;
+    end else if (result_valid && accepted) begin
+      seen <= 1'b1;
+      expected <= packet_seq + 16'd1;
+    end
+  end
+
+  // Decide the record one cycle after the end
+  assign result_valid = mine && ended;
+  assign result_stored = stored;
+  assign result_bank = bank;
+  assign result_addr = stored ? addr : 9'd0;
+  assign result_good = accepted && (stored || !has_payload);
+
+  always_comb begin
+    result_status = '0;
+    if (cut) begin
+      result_status = 6'(STATUS_TRUNC);
+    end else if (replay) begin
+      result_status = 6'(STATUS_REPLAY);
+    end else begin
+      result_status[ST_CRC_ERR] = crc_bad;
+      result_status[ST_SEQ_GAP] = gap;
+      result_status[ST_OVERFLOW] = has_payload && !space;
+    end
+  end
+
+  // Give back the space of a record without payload
+  assign release_valid = result_valid && has_payload && space && !stored;
+  assign release_bank = bank;
+
+endmodule
