@@ -1,0 +1,241 @@
+// Regional clock gates and resets
+
+module gate_control (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             scan_en,
+  input  logic [47:0]      time_base,
+  output logic [47:0]      time_now,
+  input  logic             gating_enable,
+  input  logic [7:0]       idle_cycles,
+  input  logic [3:0]       gate_wake,
+  input  logic [3:0]       gate_busy,
+  input  logic [3:0]       link_demand,
+  input  logic             top_demand,
+  input  logic             reg_req,
+  output logic             request_seen,
+  output logic [4:0]       gate_open,
+  output logic [3:0]       gate_open_next,
+  output logic [4:0]       region_clk,
+  output logic [4:0]       region_rst_n,
+  output logic [3:0][47:0] gate_stamp,
+  output logic [3:0]       gate_stamp_valid,
+  input  logic [3:0]       gate_stamp_taken
+);
+
+  localparam int LINKS = 4;
+  localparam int REGIONS = 5;
+  localparam int TOP = 4;
+  localparam logic [7:0] IDLE_MIN = 8'd4;
+  localparam logic [7:0] IDLE_AFTER_RESET = 8'd15;
+
+  logic              reset_sync_n;
+  logic [REGIONS:0]  reset_stage_n;
+  // Assertions use the reset synchronously in disable iff
+  // verilator lint_off SYNCASYNCNET
+  logic              control_rst_n;
+  // verilator lint_on SYNCASYNCNET
+  logic [LINKS-1:0]  wake_sync;
+  logic [LINKS-1:0]  wake_last;
+  logic [LINKS-1:0]  wake_rise;
+  logic [REGIONS-1:0][7:0] idle_count;
+  logic [REGIONS-1:0] demand;
+  logic [REGIONS-1:0] open_next;
+  logic [LINKS-1:0][3:0] open_history;
+  logic [LINKS-1:0]  stopped_recently;
+  logic [LINKS-1:0]  stamp_taken;
+  logic [7:0]        idle_reload;
+
+  // Synchronize the core reset once
+  sync_reset u_reset_sync (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .rst_n_out (reset_sync_n)
+  );
+
+  // Distribute it through one stage per region and one for this unit
+  always_ff @(posedge core_clk or negedge reset_sync_n) begin
+    if (!reset_sync_n) begin
+      reset_stage_n <= '0;
+    end else begin
+      reset_stage_n <= '1;
+    end
+  end
+
+  // Assert through the synchronizer output as well, release by the stage
+  // A flip-flop model resets on an edge of its reset, so a simulation that
+  // starts with the reset low and random state would otherwise leave the
+  // regions running until the first clock edge.
+  assign region_rst_n = reset_stage_n[REGIONS-1:0] & {REGIONS{reset_sync_n}};
+  assign control_rst_n = reset_stage_n[REGIONS] & reset_sync_n;
+
+  // Register the time base
+  always_ff @(posedge core_clk) begin
+    time_now <= time_base;
+  end
+
+  // Register the request pin on the ungated branch
+  // The top's gate may be closed when reg_req rises, so the port register runs
+  // on the ungated clock to keep the access latency independent of gating.
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= reg_req;
+    end
+  end
+
+  // Synchronize the wake flags
+  sync_cell #(
+    .STAGES (2),
+    .WIDTH  (LINKS)
+  ) u_wake_sync (
+    .clk   (core_clk),
+    .rst_n (control_rst_n),
+    .d     (gate_wake),
+    .q     (wake_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      wake_last <= '0;
+    end else begin
+      wake_last <= wake_sync;
+    end
+  end
+
+  assign wake_rise = wake_sync & ~wake_last;
+
+  // Collect the reasons to open each gate
+  assign idle_reload = ((idle_cycles < IDLE_MIN) ? IDLE_MIN : idle_cycles) - 8'd1;
+
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      demand[link] = wake_sync[link]
+                   | gate_busy[link]
+                   | link_demand[link]
+                   | gate_stamp_valid[link]
+                   | ~region_rst_n[link]
+                   | ~gating_enable;
+      open_next[link] = demand[link] | (idle_count[link] != 8'd0);
+    end
+    demand[TOP] = (|open_next[LINKS-1:0])
+                | top_demand
+                | reg_req
+                | ~region_rst_n[TOP]
+                | ~gating_enable;
+    open_next[TOP] = demand[TOP] | (idle_count[TOP] != 8'd0);
+  end
+
+  // Count idle cycles and register the enables
+  // The count starts as if the reset had been a demand, so the gates stay open
+  // for the reset value of IDLE after the regions leave reset.
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      gate_open <= '1;
+      idle_count <= {REGIONS{IDLE_AFTER_RESET}};
+    end else begin
+      gate_open <= open_next;
+      for (int region = 0; region < REGIONS; region++) begin
+        if (demand[region]) begin
+          idle_count[region] <= idle_reload;
+        end else if (idle_count[region] != 8'd0) begin
+          idle_count[region] <= idle_count[region] - 8'd1;
+        end
+      end
+    end
+  end
+
+  // Keep the last four enables of each partition gate
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      open_history <= '1;
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        open_history[link] <= {open_history[link][2:0], gate_open[link]};
+      end
+    end
+  end
+
+  assign gate_open_next = open_next[LINKS-1:0];
+
+  assign stopped_recently = ~{&open_history[3], &open_history[2], &open_history[1], &open_history[0]};
+
+  // Accept a taken pulse only if the partition was clocked when it launched it
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      stamp_taken[link] = gate_stamp_taken[link] & open_history[link][0];
+    end
+  end
+
+  // Capture the time of the edge at which the wake flag rose
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      gate_stamp_valid <= '0;
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (wake_rise[link] && stopped_recently[link]) begin
+          gate_stamp_valid[link] <= 1'b1;
+        end else if (stamp_taken[link]) begin
+          gate_stamp_valid[link] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (wake_rise[link] && stopped_recently[link]) begin
+        gate_stamp[link] <= time_now;
+      end
+    end
+  end
+
+  // Gate the region clocks
+  clock_gate u_gate0 (
+    .clk         (core_clk),
+    .enable      (gate_open[0]),
+    .test_enable (scan_en),
+    .gclk        (region_clk[0])
+  );
+
+  clock_gate u_gate1 (
+    .clk         (core_clk),
+    .enable      (gate_open[1]),
+    .test_enable (scan_en),
+    .gclk        (region_clk[1])
+  );
+
+  clock_gate u_gate2 (
+    .clk         (core_clk),
+    .enable      (gate_open[2]),
+    .test_enable (scan_en),
+    .gclk        (region_clk[2])
+  );
+
+  clock_gate u_gate3 (
+    .clk         (core_clk),
+    .enable      (gate_open[3]),
+    .test_enable (scan_en),
+    .gclk        (region_clk[3])
+  );
+
+  clock_gate u_gate4 (
+    .clk         (core_clk),
+    .enable      (gate_open[TOP]),
+    .test_enable (scan_en),
+    .gclk        (region_clk[TOP])
+  );
+
+  // Check that a rising wake flag opens its gate at the next edge
+  for (genvar link = 0; link < LINKS; link++) begin : g_check
+    assert property (@(posedge core_clk) disable iff (!control_rst_n)
+      wake_rise[link] |-> open_next[link])
+      else $error("gate %0d stays closed after its wake flag rose", link);
+
+    assert property (@(posedge core_clk) disable iff (!control_rst_n)
+      gate_open[link] |-> gate_open[TOP])
+      else $error("partition gate %0d open while the top gate is closed", link);
+  end
+
+endmodule

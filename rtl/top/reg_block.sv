@@ -1,0 +1,213 @@
+// Register port and top registers
+
+module reg_block (
+  input  logic             clk,
+  // Assertions use the reset synchronously in disable iff
+  // verilator lint_off SYNCASYNCNET
+  input  logic             rst_n,
+  // verilator lint_on SYNCASYNCNET
+  input  logic             request_seen,
+  input  logic             reg_write,
+  input  logic [11:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  output logic             reg_ack,
+  output logic [31:0]      reg_rdata,
+  output logic [3:0]       cfg_req,
+  output logic             cfg_write,
+  output logic [7:0]       cfg_addr,
+  output logic [31:0]      cfg_wdata,
+  input  logic [3:0]       cfg_ack,
+  input  logic [3:0][31:0] cfg_rdata,
+  output logic [3:0]       cfg_open,
+  output logic             busy,
+  output logic             gating_enable,
+  output logic [7:0]       idle_cycles,
+  input  logic [4:0]       gate_open,
+  input  logic             record_sent,
+  input  logic             copy_dropped
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h504C4601;
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CTRL = 8'h01;
+  localparam logic [7:0] ADDR_IDLE = 8'h02;
+  localparam logic [7:0] ADDR_GATES = 8'h03;
+  localparam logic [7:0] ADDR_RECORDS = 8'h10;
+  localparam logic [7:0] ADDR_COPIES = 8'h11;
+  localparam logic [7:0] IDLE_RESET = 8'd16;
+
+  typedef enum logic [1:0] {
+    ST_IDLE,
+    ST_OPEN,
+    ST_WAIT
+  } state_t;
+
+  state_t       state;
+  logic         request_last;
+  logic         start;
+  logic         write_q;
+  logic [11:0]  addr_q;
+  logic [31:0]  wdata_q;
+  logic [1:0]   link_index;
+  logic [1:0]   target;
+  logic         to_link;
+  logic         to_top;
+  logic         top_write;
+  logic [31:0]  top_rdata;
+  logic [31:0]  records;
+  logic [15:0]  copies;
+
+  // Find the rising edge of the registered request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_last <= 1'b0;
+    end else begin
+      request_last <= request_seen;
+    end
+  end
+
+  assign start = request_seen & ~request_last & (state == ST_IDLE);
+
+  // Capture address and data for the partition access
+  // The start decision itself reads the pins, which are stable from two
+  // cycles before the request, because the top's clock may have been stopped
+  // until the edge that saw the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_q <= 1'b0;
+      addr_q <= '0;
+      wdata_q <= '0;
+    end else if (start) begin
+      write_q <= reg_write;
+      addr_q <= reg_addr;
+      wdata_q <= reg_wdata;
+    end
+  end
+
+  // Decode the address
+  assign to_top = (reg_addr[11:8] == 4'd0);
+  assign to_link = (reg_addr[11:8] >= 4'd1) && (reg_addr[11:8] <= 4'd4);
+  assign link_index = 2'(reg_addr[11:8] - 4'd1);
+  assign target = 2'(addr_q[11:8] - 4'd1);
+  assign top_write = start & reg_write & to_top;
+
+  // Select the top register
+  always_comb begin
+    case (reg_addr[7:0])
+      ADDR_ID:      top_rdata = ID_VALUE;
+      ADDR_CTRL:    top_rdata = {31'd0, gating_enable};
+      ADDR_IDLE:    top_rdata = {24'd0, idle_cycles};
+      ADDR_GATES:   top_rdata = {27'd0, gate_open};
+      ADDR_RECORDS: top_rdata = records;
+      ADDR_COPIES:  top_rdata = {16'd0, copies};
+      default:      top_rdata = '0;
+    endcase
+  end
+
+  // Run the transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      cfg_open <= '0;
+      cfg_req <= '0;
+    end else begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+      cfg_req <= '0;
+      case (state)
+        ST_IDLE: begin
+          if (start && to_link) begin
+            cfg_open[link_index] <= 1'b1;
+            state <= ST_OPEN;
+          end else if (start) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= (to_top && !reg_write) ? top_rdata : '0;
+          end
+        end
+        // Send the request once the gate has seen a cycle of demand
+        ST_OPEN: begin
+          cfg_req[target] <= 1'b1;
+          state <= ST_WAIT;
+        end
+        ST_WAIT: begin
+          if (cfg_ack[target]) begin
+            reg_ack <= 1'b1;
+            reg_rdata <= write_q ? '0 : cfg_rdata[target];
+            cfg_open <= '0;
+            state <= ST_IDLE;
+          end
+        end
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = (state != ST_IDLE);
+  assign cfg_write = write_q;
+  assign cfg_addr = addr_q[7:0];
+  assign cfg_wdata = wdata_q;
+
+  // Write the control registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gating_enable <= 1'b1;
+      idle_cycles <= IDLE_RESET;
+    end else if (top_write) begin
+      if (reg_addr[7:0] == ADDR_CTRL) begin
+        gating_enable <= reg_wdata[0];
+      end
+      if (reg_addr[7:0] == ADDR_IDLE) begin
+        idle_cycles <= reg_wdata[7:0];
+      end
+    end
+  end
+
+  // Count records and copies, saturating, cleared by any write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records <= '0;
+      copies <= '0;
+    end else begin
+      if (top_write && reg_addr[7:0] == ADDR_RECORDS) begin
+        records <= '0;
+      end else if (record_sent && records != '1) begin
+        records <= records + 32'd1;
+      end
+      if (top_write && reg_addr[7:0] == ADDR_COPIES) begin
+        copies <= '0;
+      end else if (copy_dropped && copies != '1) begin
+        copies <= copies + 16'd1;
+      end
+    end
+  end
+
+  // Check the partition handshake
+  logic [2:0] check_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_wait <= '0;
+    end else if (state != ST_WAIT) begin
+      check_wait <= '0;
+    end else if (check_wait != 3'd7) begin
+      check_wait <= check_wait + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (check_wait == 3'd6) |-> (state != ST_WAIT || cfg_ack[target]))
+    else $error("partition %0d did not acknowledge a register access", target);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    reg_ack |=> !reg_ack)
+    else $error("reg_ack longer than one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (state == ST_IDLE) |-> (cfg_ack == '0))
+    else $error("partition acknowledge without a request");
+
+endmodule
