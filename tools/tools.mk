@@ -72,3 +72,20 @@ tools-check:
 # Fail on a constraint that synthesis could not apply or whose names match nothing
 synth-constraints: $(BUILD)/plf_link/1_synth.v $(BUILD)/plf_top/1_synth.v
 	! grep -H 'SDC-[0-9]*' $(BUILD)/plf_link/1_synth.log $(BUILD)/plf_top/1_synth.log
+
+# One bench run in the four-state simulator: make bench-4state TEST=replay SEED=1
+TEST ?= workload
+SEED ?= 1
+BENCH_MODELS = +define+FUNCTIONAL \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+.PHONY: bench-4state
+bench-4state:
+	mkdir -p $(BUILD)/bench4
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(BUILD)/bench4/plf_tb.f
+	$(SIM) sim -f $(BUILD)/bench4/plf_tb.f --top plf_tb --seed $(SEED) +test=$(TEST) +period_ns=8
