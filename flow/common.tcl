@@ -1,0 +1,63 @@
+# Shared stage steps
+
+set flow_dir [file dirname [file normalize [info script]]]
+set stage_start [clock milliseconds]
+set level $::env(LEVEL)
+set stage_dir $::env(STAGE_DIR)
+source $flow_dir/settings/kit.tcl
+source $flow_dir/settings/$level.tcl
+
+proc read_views {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs { read_lef $lef }
+  foreach lib $::slow_libs { read_liberty $lib }
+  if {$::level eq "plf_top"} {
+    read_lef $::env(LINK_LEF)
+    read_liberty $::env(LINK_LIB)
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  source $::rc_script
+  set_dont_use $::dont_use_cells
+}
+
+proc open_stage {name} {
+  read_views
+  read_db $::stage_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+  write_def $::stage_dir/$name.def
+  puts [format "stage: %s of %s took %.1f s" $name $::level [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+
+# Instances of cell whose names match pattern
+proc find_macros {cell pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $cell && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_macro {cell pattern} {
+  set found [find_macros $cell $pattern]
+  if {[llength $found] != 1} {
+    error "expected one $cell matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

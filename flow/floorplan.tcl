@@ -1,0 +1,196 @@
+# Floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $level
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc master_size {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+# Place inst with its rotated outline's lower left corner at x y.
+proc put_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "placed %-40s %-5s at %9.2f %9.2f to %9.2f %9.2f" [$inst getName] $orient \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc make_all_tracks {} {
+  foreach {layer pitch} $::tracks {
+    lassign $pitch x_pitch y_pitch x_offset y_offset
+    make_tracks $layer -x_pitch $x_pitch -y_pitch $y_pitch -x_offset $x_offset -y_offset $y_offset
+  }
+}
+
+lassign [master_size $bank_master] bank_length bank_depth
+lassign [master_size $filter_master] filter_length filter_depth
+lassign $core_space space_bottom space_top space_left space_right
+
+if {$level eq "plf_link"} {
+
+  # Size the outline
+  # Rotated banks are bank_depth wide. Each column keeps a halo towards the
+  # spine and between its two banks; the south banks stand on the drain band.
+  set column_width [expr {$bank_depth + $halo}]
+  set core_height [snap [expr {2 * $bank_length + 2 * $halo + $drain_band}] $row_height]
+  set band [expr {$core_height - 2 * $bank_length - 2 * $halo}]
+  set column_keepout [expr {2 * $column_width * ($core_height - $band + $halo)}]
+  set filter_keepout [expr {($filter_depth + 2 * $halo) * ($filter_length + 2 * $halo)}]
+  set free_area [expr {$cell_area_um2 / $utilization}]
+  set core_width [snap [expr {($free_area + $column_keepout + $filter_keepout) / $core_height}] $site_width]
+  set spine [expr {$core_width - 2 * $column_width}]
+  puts [format "outline: core %.2f x %.2f um, spine %.2f um, drain band %.2f um, free %.0f um2 for %.0f um2 of cells" \
+    $core_width $core_height $spine $band \
+    [expr {$core_width * $core_height - $column_keepout - $filter_keepout}] $cell_area_um2]
+
+  set core_x0 $space_left
+  set core_y0 $space_bottom
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 [expr {$core_x1 + $space_right}] [expr {$core_y1 + $space_top}]] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  make_all_tracks
+
+  # Place the bank columns
+  # West banks turn R90 and east banks R270, so that their pin edges face the spine.
+  foreach {side names} $bank_columns {
+    lassign $names north_name south_name
+    if {$side eq "west"} {
+      set x $core_x0
+      set orient R90
+    } else {
+      set x [expr {$core_x1 - $bank_depth}]
+      set orient R270
+    }
+    put_macro [find_macro $bank_master "${north_name}\\M"] $x [expr {$core_y1 - $bank_length}] $orient
+    put_macro [find_macro $bank_master "${south_name}\\M"] $x [expr {$core_y0 + $band}] $orient
+  }
+
+  # Place the filter SRAM in the north half of the spine, pins east
+  set spine_x0 [expr {$core_x0 + $column_width}]
+  set filter_x [snap [expr {$spine_x0 + ($spine - $filter_depth) / 2}] $site_width]
+  set filter_y [snap [expr {$core_y0 + $filter_centre * $core_height - $filter_length / 2}] $row_height]
+  set filter [find_macros $filter_master {u_filter_ram\M}]
+  if {[llength $filter] == 1} {
+    put_macro $filter $filter_x $filter_y R90
+  } else {
+    puts "floorplan: warning: [llength $filter] filter SRAMs in the netlist, none placed"
+  }
+
+  # Pins
+  # Link pins enter over the spine. Every pin to the top leaves at the east
+  # end of the south edge, so that mirrored copies face each other.
+  set spine_centre [expr {$core_x0 + $core_width / 2}]
+  set north_region [format "top:%.2f-%.2f" [expr {$spine_centre - $north_pin_span / 2}] \
+    [expr {$spine_centre + $north_pin_span / 2}]]
+  set south_region [format "bottom:%.2f-%.2f" [expr {$core_x1 - $south_pin_span}] $core_x1]
+  set north_ports [get_ports $north_pins]
+  set south_ports {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $north_ports $port] < 0} { lappend south_ports $port }
+  }
+  set_io_pin_constraint -pin_names $north_ports -region $north_region
+  set_io_pin_constraint -pin_names $south_ports -region $south_region
+  puts "pins: [llength $north_ports] on $north_region, [llength $south_ports] on $south_region"
+
+} else {
+
+  # Size the outline
+  # The four partitions stand in a row along the north edge. The strip below
+  # them is as tall as the top's cells at 60 % need, and no less than the
+  # output SRAM with its halo and a logic band.
+  set link_master [$db findMaster plf_link]
+  set link_width [microns [$link_master getWidth]]
+  set link_height [microns [$link_master getHeight]]
+  set die_width [snap [expr {4 * $link_width + 3 * $channel}] $site_width]
+  set core_width [snap_down [expr {$die_width - $space_left - $space_right}] $site_width]
+  set sram_keepout [expr {($bank_length + 2 * $halo) * ($bank_depth + $halo)}]
+  set strip_height [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width}]
+  set strip_height [snap [expr {max($strip_height, $bank_depth + $halo + $logic_band)}] $row_height]
+  set link_y [expr {$space_bottom + $strip_height}]
+  set core_height [snap [expr {$strip_height + $link_height + $north_gap}] $row_height]
+  set die_height [expr {$space_bottom + $core_height + $space_top}]
+  puts [format "outline: die %.2f x %.2f um (%.3f mm2), strip %.2f x %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height * 1e-6}] $core_width $strip_height]
+
+  set core_x0 $space_left
+  set core_y0 $space_bottom
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set core_y1 [expr {$core_y0 + $core_height}]
+  initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  make_all_tracks
+
+  # Place the partitions
+  # u_link1 and u_link3 are mirrored, so that each pair's pins and gates
+  # face each other across their channel.
+  for {set n 0} {$n < 4} {incr n} {
+    set x [expr {$n * ($link_width + $channel)}]
+    put_macro [find_macro plf_link "u_link${n}\\M"] $x $link_y [expr {$n % 2 ? "MY" : "R0"}]
+  }
+
+  # Place the output SRAM in the strip's centre, pins facing north
+  set sram_x [snap [expr {$die_width / 2 - $bank_length / 2}] $site_width]
+  put_macro [find_macro $bank_master {u_out_ram\M}] $sram_x $core_y0 MX
+
+  # Keep rows to the strip
+  foreach row [$block getRows] {
+    if {[microns [[$row getBBox] yMax]] > $link_y + 1e-3} { odb::dbRow_destroy $row }
+  }
+
+  # Pins
+  # Link pins stand straight above the partition pins that they feed.
+  set north_y $die_height
+  set placed 0
+  foreach port [get_ports {lnk*}] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set target {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "plf_link"} { set target $iterm }
+    }
+    if {$target eq {}} {
+      error "top port $name does not reach a partition pin"
+    }
+    set box [$target getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set layer [[[lindex [[lindex [[$target getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    place_pin -pin_name $name -layer $layer -location [list $x [expr {$north_y - 1.0}]] -force_to_die_boundary
+    incr placed
+  }
+  puts "pins: $placed link pins above their partitions"
+
+  set strip_top [expr {$core_y0 + $strip_height}]
+  set_io_pin_constraint -pin_names [get_ports {rec_*}] \
+    -region [format "right:%.2f-%.2f" $core_y0 $strip_top]
+  set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
+    -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$core_x0 + 20}]]
+  set_io_pin_constraint -pin_names [get_ports {time_base* reg_* scan_*}] \
+    -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 40}] $core_x1]
+}
+
+# Cut rows under macros and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan

@@ -1,0 +1,64 @@
+# Layout stages
+
+BUILD ?= build
+PD_SDC_plf_link ?= constraints/plf_link.func.sdc
+PD_SDC_plf_top ?= constraints/plf_top.func.sdc
+OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
+LINK_VIEWS = $(BUILD)/plf_link/plf_link.lef $(BUILD)/plf_link/plf_link_slow.lib
+PD_COMMON = flow/common.tcl flow/settings/kit.tcl
+PD_LEVELS = plf_link plf_top
+
+pd_env = LEVEL=$* STAGE_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(PD_SDC_$*) \
+  LINK_LEF=$(BUILD)/plf_link/plf_link.lef LINK_LIB=$(BUILD)/plf_link/plf_link_slow.lib
+check_env = LINK_LEF=$(BUILD)/plf_link/plf_link.lef SYNTH_COUNTS=$(BUILD)/$(1)/1_synth.counts
+
+.PHONY: pd-link pd-top pd-pictures check-floorplan check-floorplan-bad
+
+pd-link: $(BUILD)/plf_link/5_place.odb $(LINK_VIEWS)
+pd-top: $(BUILD)/plf_top/5_place.odb
+
+# stages
+.SECONDEXPANSION:
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/settings/%.tcl $(PD_COMMON) \
+    $$(if $$(filter plf_top,$$*),$(LINK_VIEWS))
+	$(pd_env) $(PNR) -log $(BUILD)/$*/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/3_pdn.log flow/pdn.tcl
+
+$(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/4_scan.log flow/scan.tcl
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place.log flow/place.tcl
+
+# partition views for the top
+$(LINK_VIEWS) &: $(BUILD)/plf_link/5_place.odb flow/abstract.tcl
+	LEVEL=plf_link STAGE_DIR=$(BUILD)/plf_link SDC_FILE=$(PD_SDC_plf_link) \
+	  $(PNR) -log $(BUILD)/plf_link/abstract.log flow/abstract.tcl
+
+# pictures of the placed levels
+pd-pictures: doc/images/plf_link_place.png doc/images/plf_top_place.png
+
+doc/images/%_place.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/$*/5_place.def IMAGE=$@ \
+	  LINK_LEF=$(BUILD)/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
+
+# floorplan and scan check of the placed levels
+check-floorplan: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_top/5_place.odb
+	status=0; for level in $(PD_LEVELS); do \
+	  LEVEL=$$level DEF_FILE=$(BUILD)/$$level/5_place.def $(call check_env,$$level) \
+	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
+
+# The same check on a partition with a bank turned and a link pin moved must fail.
+check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
+	@if LEVEL=plf_link DEF_FILE=$(BUILD)/plf_link/5_place.def EDIT=tests/cases/floorplan_bad.tcl \
+	    $(call check_env,plf_link) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/plf_link/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi
+	@grep -E 'check: FAIL' $(BUILD)/plf_link/check_floorplan_bad.log
+	@grep -q 'FAIL  u_pool.u_bank0.u_macro R0' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  .*lnk_valid' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"

@@ -1,0 +1,44 @@
+# IHP SG13G2 views
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
+  $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $sram_views/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
+
+# slow corner only: placement is judged at 1.08 V, 125 C
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+
+set rc_script $platform/setRC.tcl
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# Tracks on the site and row pitch, so that every cell pin lies on a track.
+set tracks {
+  Metal1    {0.48 0.42 0.0 0.0}
+  Metal2    {0.48 0.42 0.0 0.0}
+  Metal3    {0.48 0.42 0.0 0.0}
+  Metal4    {0.48 0.42 0.0 0.0}
+  Metal5    {0.48 0.42 0.0 0.0}
+  TopMetal1 {2.28 2.28 1.64 1.64}
+  TopMetal2 {4.0 4.0 2.0 2.0}
+}
+
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set filter_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# cells that repair and placement leave alone
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# flop to scan flop
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}

@@ -1,0 +1,439 @@
+# Floorplan and scan check
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+set level $::env(LEVEL)
+set def_file $::env(DEF_FILE)
+source $root/flow/settings/kit.tcl
+source $root/flow/settings/$level.tcl
+if {[info exists ::env(EDIT)]} {
+  puts "check: applying $::env(EDIT) to the layout"
+}
+
+puts "check: $level from $def_file"
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+if {$level eq "plf_top"} { read_lef $::env(LINK_LEF) }
+read_def $def_file
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+if {[info exists ::env(EDIT)]} { source $::env(EDIT) }
+
+set passed 0
+set failed 0
+proc verdict {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "check: ok    $text"
+  } else {
+    incr ::failed
+    puts "check: FAIL  $text"
+  }
+}
+
+proc um {dbu} { return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
+proc box {object} {
+  if {[catch {$object getBBox} b]} { set b $object }
+  return [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
+}
+proc near {a b} { return [expr {abs($a - $b) < 0.01}] }
+proc layer_level {name} { return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel] }
+
+lassign [box [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+
+# Routing layers
+set limits [read [open $root/signoff/$level.limits.toml]]
+regexp {top_layer = "([^"]+)"} $limits -> limit_top
+regexp {top_supply_layer = "([^"]+)"} $limits -> limit_supply
+set settings_top [lindex [split $signal_layers -] 1]
+verdict [expr {$settings_top eq $limit_top && $top_routing_layer eq $limit_top}] \
+  "signal layers $signal_layers end on the limit's $limit_top"
+verdict [expr {$supply_pin_layer eq $limit_supply}] \
+  "supply pins on $supply_pin_layer, the limit's top supply layer $limit_supply"
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $limit_supply : $limit_top}]
+      if {[layer_level $layer] > [layer_level $limit]} { lappend high "[$bterm getName] on $layer" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { continue }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} { continue }
+      if {[$layer getRoutingLevel] > [layer_level $limit_supply]} { lappend high "[$net getName] on [$layer getName]" }
+    }
+  }
+}
+verdict [expr {[llength $high] == 0}] "no pin or supply wire above its layer [lrange [lsort -unique $high] 0 4]"
+
+# Macros
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { lappend macros $inst } elseif {[$master isCore]} { lappend cells $inst }
+}
+proc macro {pattern} {
+  foreach inst $::macros {
+    if {[regexp $pattern [$inst getName]]} { return $inst }
+  }
+  return {}
+}
+proc pin_side {inst} {
+  lassign [box $inst] x0 y0 x1 y1
+  lassign [box [$inst findITerm A_CLK]] px0 py0 px1 py1
+  set px [expr {($px0 + $px1) / 2}]
+  set py [expr {($py0 + $py1) / 2}]
+  return [lindex [lsort -real -index 1 [list [list west [expr {$px - $x0}]] [list east [expr {$x1 - $px}]] \
+    [list south [expr {$py - $y0}]] [list north [expr {$y1 - $py}]]]] 0 0]
+}
+
+if {$level eq "plf_link"} {
+  verdict [expr {[llength $macros] == 5}] "[llength $macros] SRAMs placed, 5 expected"
+  set spine_x0 $core_x0
+  set spine_x1 $core_x1
+  foreach {side names} $bank_columns {
+    lassign $names north_name south_name
+    set north [macro "${north_name}\\M"]
+    set south [macro "${south_name}\\M"]
+    if {$north eq {} || $south eq {}} {
+      verdict 0 "$side bank column holds $north_name and $south_name"
+      continue
+    }
+    set orient [expr {$side eq "west" ? "R90" : "R270"}]
+    set facing [expr {$side eq "west" ? "east" : "west"}]
+    foreach inst [list $north $south] {
+      lassign [box $inst] x0 y0 x1 y1
+      set flush [expr {$side eq "west" ? [near $x0 $core_x0] : [near $x1 $core_x1]}]
+      verdict [expr {[$inst getOrient] eq $orient && $flush && [pin_side $inst] eq $facing}] \
+        "[$inst getName] [$inst getOrient] on the $side edge, pins facing $facing"
+      if {$side eq "west"} { set spine_x0 [expr {max($spine_x0, $x1)}] } else { set spine_x1 [expr {min($spine_x1, $x0)}] }
+    }
+    lassign [box $north] - north_y0 - north_y1
+    lassign [box $south] - south_y0 - south_y1
+    verdict [expr {[near $north_y1 $core_y1] && $north_y0 - $south_y1 >= 2 * $halo - 0.01}] \
+      "$side column stacked from the north edge, banks $halo um halos apart"
+  }
+  set filter [macro {u_filter_ram\M}]
+  if {$filter eq {}} {
+    verdict 0 "filter SRAM u_filter_ram placed"
+  } else {
+    lassign [box $filter] x0 y0 x1 y1
+    verdict [expr {[$filter getOrient] in {R90 R270} && $x0 >= $spine_x0 + $halo - 0.01 \
+      && $x1 <= $spine_x1 - $halo + 0.01 && ($y0 + $y1) / 2 > ($core_y0 + $core_y1) / 2}] \
+      "filter SRAM [$filter getOrient] in the spine's north half"
+  }
+} else {
+  set links {}
+  for {set n 0} {$n < 4} {incr n} { lappend links [macro "u_link${n}\\M"] }
+  if {[lsearch $links {}] >= 0} {
+    verdict 0 "four partitions u_link0 to u_link3 placed"
+  } else {
+    set row_ok 1
+    set widest 0.0
+    lassign [box [lindex $links 0]] - link_y0 - link_y1
+    for {set n 0} {$n < 4} {incr n} {
+      set inst [lindex $links $n]
+      lassign [box $inst] x0 y0 x1 y1
+      set want [expr {$n % 2 ? "MY" : "R0"}]
+      verdict [expr {[$inst getOrient] eq $want}] "u_link$n placed $want"
+      if {![near $y0 $link_y0] || $die_y1 - $y1 > $north_gap + [lindex $core_space 1] + $row_height} { set row_ok 0 }
+      if {$n > 0} {
+        set gap [expr {$x0 - $previous_x1}]
+        verdict [expr {$gap > 0 && $gap <= min($channel, 40.0) + 0.01}] \
+          [format "channel u_link%d to u_link%d is %.2f um" [expr {$n - 1}] $n $gap]
+      }
+      set previous_x1 $x1
+      # Pins to the top face the pair's shared channel
+      set xs {}
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[string match lnk* $name] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        lassign [box $iterm] px0 - px1 -
+        lappend xs [expr {($px0 + $px1) / 2}]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set toward [expr {$n % 2 ? $mean < ($x0 + $x1) / 2 : $mean > ($x0 + $x1) / 2}]
+      verdict $toward "u_link$n pins to the top face its pair's channel"
+    }
+    verdict $row_ok "partitions in one row along the north edge"
+  }
+  set sram [macro {u_out_ram\M}]
+  if {$sram eq {}} {
+    verdict 0 "output SRAM u_out_ram placed"
+  } else {
+    lassign [box $sram] x0 y0 x1 y1
+    set centre [expr {($x0 + $x1) / 2 - ($die_x0 + $die_x1) / 2}]
+    verdict [expr {[$sram getOrient] eq "MX" && [pin_side $sram] eq "north" && abs($centre) < 0.01 * $die_x1 \
+      && [near $y0 $core_y0] && $y1 + $halo <= $link_y0 + 0.01}] \
+      "output SRAM [$sram getOrient] in the strip's centre, pins facing north"
+  }
+  verdict [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) < 7e6}] \
+    [format "die %.0f x %.0f um, %.3f mm2" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+      [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) * 1e-6}]]
+}
+
+# Keep-outs
+set intruders {}
+foreach inst $macros {
+  set keep [expr {[[$inst getMaster] getName] eq "plf_link" ? 0.0 : $halo}]
+  lassign [box $inst] x0 y0 x1 y1
+  set kx0 [expr {$x0 - $keep + 0.001}]
+  set ky0 [expr {$y0 - $keep + 0.001}]
+  set kx1 [expr {$x1 + $keep - 0.001}]
+  set ky1 [expr {$y1 + $keep - 0.001}]
+  foreach cell $cells {
+    lassign [box $cell] cx0 cy0 cx1 cy1
+    if {$cx0 < $kx1 && $cx1 > $kx0 && $cy0 < $ky1 && $cy1 > $ky0} { lappend intruders [$cell getName] }
+  }
+}
+verdict [expr {[llength $intruders] == 0}] \
+  "no cell within a macro or its $halo um halo [lrange $intruders 0 2]"
+set outside 0
+foreach cell $cells {
+  lassign [box $cell] cx0 cy0 cx1 cy1
+  if {$cx0 < $core_x0 - 0.001 || $cy0 < $core_y0 - 0.001 || $cx1 > $core_x1 + 0.001 || $cy1 > $core_y1 + 0.001} { incr outside }
+}
+verdict [expr {$outside == 0}] "every cell inside the core ($outside outside)"
+
+# Pin sides
+proc pin_place {bterm} {
+  set edges {}
+  foreach bpin [$bterm getBPins] {
+    lassign [box $bpin] x0 y0 x1 y1
+    if {[near $y1 $::die_y1]} { lappend edges [list top [expr {($x0 + $x1) / 2}]] }
+    if {[near $y0 $::die_y0]} { lappend edges [list bottom [expr {($x0 + $x1) / 2}]] }
+    if {[near $x0 $::die_x0]} { lappend edges [list left [expr {($y0 + $y1) / 2}]] }
+    if {[near $x1 $::die_x1]} { lappend edges [list right [expr {($y0 + $y1) / 2}]] }
+  }
+  return [lindex $edges 0]
+}
+set rules {}
+if {$level eq "plf_link"} {
+  set middle [expr {($core_x0 + $core_x1) / 2}]
+  foreach pattern $north_pins {
+    lappend rules [list $pattern top [expr {$middle - $north_pin_span / 2}] [expr {$middle + $north_pin_span / 2}]]
+  }
+  lappend rules [list * bottom [expr {$core_x1 - $south_pin_span}] $core_x1]
+} else {
+  for {set n 0} {$n < 4} {incr n} {
+    lassign [box [macro "u_link${n}\\M"]] x0 - x1 -
+    foreach pattern [list "lnk${n}_*" "lnk_clk$n" "lnk_rst_n$n"] { lappend rules [list $pattern top $x0 $x1] }
+  }
+  lappend rules [list rec_* right $core_y0 $link_y0]
+  lappend rules [list core_clk bottom $die_x0 [expr {$die_x0 + 40}]]
+  lappend rules [list core_rst_n bottom $die_x0 [expr {$die_x0 + 40}]]
+  foreach pattern {time_base* reg_* scan_*} { lappend rules [list $pattern bottom $die_x0 $die_x1] }
+}
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  set rule {}
+  foreach candidate $rules {
+    if {[string match [lindex $candidate 0] $name]} { set rule $candidate; break }
+  }
+  if {$rule eq {}} { lappend misplaced "$name (no rule)"; continue }
+  lassign $rule - edge from to
+  lassign [pin_place $bterm] side at
+  if {$side ne $edge || $at < $from - 0.01 || $at > $to + 0.01} { lappend misplaced "$name ($side $at)" }
+  incr count
+}
+verdict [expr {[llength $misplaced] == 0}] "$count pins on their edges [lrange $misplaced 0 3]"
+
+# Utilization
+set cell_area 0.0
+foreach cell $cells {
+  set master [$cell getMaster]
+  if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} { continue }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  lassign [box $row] x0 y0 x1 y1
+  set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+}
+set sized [expr {$cell_area_um2 / $row_area}]
+verdict [expr {$sized <= $utilization + 0.03}] \
+  [format "outline holds the synthesized %.0f um2 at %.1f %% (target %.0f %%)" $cell_area_um2 [expr {100 * $sized}] [expr {100 * $utilization}]]
+set counts $root/build/$level/1_synth.counts
+if {[info exists ::env(SYNTH_COUNTS)]} { set counts $::env(SYNTH_COUNTS) }
+if {[file exists $counts] && [regexp {cell_area_um2 ([0-9.]+)} [read [open $counts]] -> synthesized]} {
+  verdict [expr {abs($synthesized - $cell_area_um2) <= 0.05 * $cell_area_um2}] \
+    [format "outline's cell area %.0f um2 within 5 %% of the netlist's %.0f um2" $cell_area_um2 $synthesized]
+} else {
+  verdict 0 "synthesized cell area readable from $counts"
+}
+set placed [expr {$cell_area / $row_area}]
+verdict [expr {$placed <= $placed_limit}] \
+  [format "placed cells fill %.1f %% of the rows (limit %.0f %%)" [expr {100 * $placed}] [expr {100 * $placed_limit}]]
+
+# Scan chains
+set scan_masters [lmap {plain scan} $scan_swap { set scan }]
+proc is_scan {inst} { return [expr {[[$inst getMaster] getName] in $::scan_masters}] }
+proc driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return {}
+}
+proc passes_through {inst} {
+  set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]} }]
+  if {[string match *lgcp* [[$inst getMaster] getName]]} { return CLK }
+  if {$inputs eq {A}} { return A }
+  return {}
+}
+proc clock_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set out [driver $net]
+    if {$out eq {}} { return {} }
+    set through [passes_through [$out getInst]]
+    if {$through eq {}} { return {} }
+    set iterm [[$out getInst] findITerm $through]
+  }
+  return {}
+}
+# Clocks that launch data into pin, "const" for a constant, nothing for ports
+proc launching {pin} {
+  set found {}
+  set todo [list [$pin getNet]]
+  set seen [dict create]
+  while {[llength $todo] > 0 && [dict size $seen] < 20000} {
+    set todo [lassign $todo net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    set out [driver $net]
+    if {$out eq {}} { continue }
+    set inst [$out getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_tie* [$master getName]]} { lappend found const; continue }
+    if {[is_scan $inst]} { lappend found [clock_of [$inst findITerm CLK]]; continue }
+    if {[$master isBlock]} {
+      if {[$master getName] eq "plf_link"} {
+        set pin_name [expr {[[$out getMTerm] getName] eq "gate_wake" ? "lnk_clk" : "core_clk"}]
+      } else {
+        set pin_name A_CLK
+      }
+      lappend found [clock_of [$inst findITerm $pin_name]]
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} { lappend todo [$input getNet] }
+    }
+  }
+  return [lsort -unique $found]
+}
+# Loads behind net, looking through buffers
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![is_scan $inst] && [passes_through $inst] eq "A" && [llength [$inst getITerms]] <= 4} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[loads [$out getNet]] }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] { lappend found $bterm }
+  return $found
+}
+
+set on_chain [dict create]
+set chain_count 0
+foreach {index clock} $scan_chains {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    verdict 0 "chain $index has a scan_in port"
+    continue
+  }
+  set net [$bterm getNet]
+  set flops {}
+  set broken {}
+  set end {}
+  while {1} {
+    set scan_loads {}
+    set out {}
+    foreach load [loads $net] {
+      if {[string match *dbBTerm* $load]} {
+        if {[$load getName] eq "scan_out\[$index\]"} { set out $load }
+      } elseif {[[$load getMTerm] getName] eq "SCD" && [is_scan [$load getInst]]} {
+        lappend scan_loads [$load getInst]
+      }
+    }
+    if {[llength $scan_loads] == 1 && $out eq {}} {
+      set inst [lindex $scan_loads 0]
+      if {[dict exists $on_chain [$inst getName]]} { set broken "loops at [$inst getName]"; break }
+      dict set on_chain [$inst getName] $index
+      lappend flops $inst
+      set net [[$inst findITerm Q] getNet]
+      if {$net eq "NULL"} { set broken "stops at [$inst getName]"; break }
+    } elseif {[llength $scan_loads] == 0 && $out ne {}} {
+      set end $out
+      break
+    } else {
+      set broken "forks or ends after [llength $flops] flops ([llength $scan_loads] scan inputs)"
+      break
+    }
+  }
+  if {$broken ne {}} {
+    verdict 0 "chain $index from scan_in to scan_out: $broken"
+    continue
+  }
+  incr chain_count
+  set length [llength $flops]
+  verdict [expr {$length > 0 && $length <= 1.1 * $chain_limit}] "chain $index holds $length flops (about $chain_limit at most)"
+  set strays [lsearch -all -inline -not -exact [lmap inst $flops { clock_of [$inst findITerm CLK] }] $clock]
+  verdict [expr {[llength $strays] == 0}] "chain $index runs on $clock alone [lrange [lsort -unique $strays] 0 2]"
+  set last [lindex $flops end]
+  set own [clock_of [$last findITerm CLK]]
+  set sources [launching [$last findITerm D]]
+  set foreign [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $sources $own] const]
+  set first_stage [expr {[llength $foreign] > 0 || $sources eq {const}}]
+  verdict [expr {!$first_stage}] "chain $index ends on [$last getName], no first synchronizer stage"
+}
+verdict [expr {$chain_count == [llength $scan_chains] / 2}] \
+  "$chain_count chains traced, [expr {[llength $scan_chains] / 2}] set"
+set loose 0
+foreach inst $cells {
+  if {[is_scan $inst] && ![dict exists $on_chain [$inst getName]]} { incr loose }
+}
+verdict [expr {$loose == 0}] "every scan flop on a chain ($loose off)"
+
+# Scan enable tree
+set enable [$block findBTerm scan_en]
+set widest 0
+set reached 0
+set todo [list [$enable getNet]]
+while {[llength $todo] > 0} {
+  set todo [lassign $todo net]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCE" && [is_scan $inst]} { incr reached; continue }
+    if {[passes_through $inst] eq "A"} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend todo [$out getNet] }
+      }
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+set scan_flops [llength [lsearch -all [lmap inst $cells { is_scan $inst }] 1]]
+verdict [expr {$reached == $scan_flops && $widest <= 8}] \
+  "scan_en reaches $reached of $scan_flops scan flops through a tree of fanout $widest at most (8)"
+
+puts "check: $level $passed passed, $failed failed"
+if {$failed > 0} { exit 1 }
