@@ -1,0 +1,73 @@
+# SANICLE-PLF build
+
+SHELL := /bin/bash
+BUILD ?= build
+PD_SDC_plf_link = constraints/plf_link.func.sdc
+PD_SDC_plf_top = constraints/plf_top.func.sdc
+
+include tools/tools.mk
+include flow/flow.mk
+
+sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LINK_RTL := $(call sources,designs/plf_link.json)
+TOP_RTL := $(call sources,design.json)
+RTL_plf_link = $(LINK_RTL)
+RTL_plf_top = $(TOP_RTL)
+
+.PHONY: all synth equiv equiv-synth equiv-placed checks early model ci clean
+
+all: synth pd-link pd-top
+
+# synthesis
+synth: $(BUILD)/plf_link/1_synth.v $(BUILD)/plf_top/1_synth.v
+
+$(BUILD)/plf_link/1_synth.v: $(LINK_RTL) constraints/plf_link.func.sdc tools/synth.tcl designs/plf_link.json
+	mkdir -p $(@D)
+	$(SYNTH) plf_link $(@D) $(THREADS) $(LINK_RTL) 2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/plf_top/1_synth.v: $(TOP_RTL) constraints/plf_top.func.sdc tools/synth.tcl design.json
+	mkdir -p $(@D)
+	$(SYNTH) plf_top $(@D) $(THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# equivalence of the synthesized and the placed netlists with the RTL
+equiv: equiv-synth equiv-placed
+equiv-synth: $(BUILD)/plf_link/equiv_synth.ok $(BUILD)/plf_top/equiv_synth.ok
+equiv-placed: $(BUILD)/plf_link/equiv_place.ok $(BUILD)/plf_top/equiv_place.ok
+
+$(BUILD)/%/equiv_synth.ok: $(BUILD)/%/1_synth.v $(EQUIV_JOB)
+	$(call prove,$*,$<,$(BUILD)/$*/equiv_synth,$(RTL_$*))
+	touch $@
+
+$(BUILD)/%/5_place.v: $(BUILD)/%/5_place.odb tools/netlist.tcl
+	STAGE_DEF=$(BUILD)/$*/5_place.def NETLIST=$@ LINK_LEF=$(BUILD)/plf_link/plf_link.lef \
+	  $(PNR) -log $(BUILD)/$*/5_place.netlist.log tools/netlist.tcl
+
+$(BUILD)/%/equiv_place.ok: $(BUILD)/%/5_place.v $(BUILD)/%/1_synth.v $(EQUIV_JOB)
+	$(call prove,$*,$<,$(BUILD)/$*/equiv_place,$(RTL_$*))
+	touch $@
+
+# sign-off checks that need no layout
+checks:
+	signoff run signoff/plf_link.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_link
+	signoff run signoff/plf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_top
+
+# constraints and taps on the placed levels
+# The top takes the partition as a black box until its views exist at every corner.
+early: $(BUILD)/plf_link/5_place.def $(BUILD)/plf_top/5_place.def
+	signoff run signoff/plf_link.toml -j $(THREADS) --early $(BUILD)/plf_link/5_place.def --out $(BUILD)/early/plf_link
+	views=$(BUILD)/plf_link/plf_link; \
+	  if [ -f $${views}_typ.lib ] && [ -f $${views}_fast.lib ]; then box=; else box="-D link_slow=$$views.none"; fi; \
+	  signoff run signoff/plf_top.toml -j $(THREADS) --early $(BUILD)/plf_top/5_place.def $$box --out $(BUILD)/early/plf_top
+
+$(BUILD)/%/5_place.def: $(BUILD)/%/5_place.odb
+	@test -f $@
+
+# protocol models
+model:
+	model/run.sh
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/plf_link $(BUILD)/plf_top $(BUILD)/checks $(BUILD)/early $(BUILD)/ci
