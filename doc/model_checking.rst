@@ -31,7 +31,7 @@ fails when a plan run finds an error or leaves a ``cover`` unhit, when a
 rejected rule passes or fails with another message, and when ``rumur`` is
 missing. ``make model`` is not part of CI.
 
-The whole script took 6 min 55 s on the project machine, of which the
+The whole script took 5 min 53 s on the project machine, of which the
 checkers' own time is below. Most of the rest is the C compiler. The plan
 runs gave these figures:
 
@@ -48,7 +48,7 @@ runs gave these figures:
        descriptor queue of 3 a link, 5 packets, at most one of them with a
        CRC error or a stop
      - 21,029,272
-     - 182 s
+     - 174 s
    * - ``filter``
      - 2 addresses, 2 CRC values, 6 packets, queue push 1 to 5 cycles
        after the compare
@@ -57,10 +57,10 @@ runs gave these figures:
    * - ``filter_wide``
      - 3 addresses, 3 CRC values, 4 packets
      - 113,164
-     - 18 s
+     - 17 s
 
-Each rejected rule fails within a few seconds, because the checker searches
-breadth first and stops at the shortest trace. A trace is in its log as a
+The checker searches breadth first and stops at the first error, so most
+rejected rules fail within a second. A trace is in its log as a
 list of the rules fired, each with the state variables that changed.
 
 Message model
@@ -170,8 +170,11 @@ The plan leaves these rules open, and the model fixes them:
 Findings
 --------
 
-Each trace below is the shortest one that the checker found, with t the
-time step of a packet's timestamp.
+Each trace below is the shortest one, with t the time step of a packet's
+timestamp. The checker searches for it with one thread, so it is the same in
+every run. The two deadlocks and the late copy lie deep in the state space
+and are searched with 4 threads, so their traces can differ in detail from
+run to run.
 
 DR-03, marker dropped as a copy (``dr03_marker_copy``)
    Link 0 sends packet A at t0 and again at t1, and the second one becomes
@@ -181,37 +184,41 @@ DR-03, marker dropped as a copy (``dr03_marker_copy``)
    passes.
 
 DR-04, discard by lane (``dr04_discard_by_lane``)
-   Link 1 sends A with a CRC error at t0 and A again, good, at t1. Link 0
-   sends A at t1. The window takes link 0's A, link 1's CRC_ERR record, and
-   then link 1's good A, which is a copy. The discard by lane frees link 1's
+   Link 0 sends A with a CRC error at t0 and A again, good, at t1. Link 1
+   sends A at t1. The window takes link 0's CRC_ERR record, link 1's A, and
+   then link 0's good A, which is a copy. The discard by lane frees link 0's
    oldest line of the stream, which belongs to the CRC_ERR record. Naming
    the bank fixes it.
 
 DR-05, order by packets in progress only (``dr05_order_in_progress``)
-   Link 0's packet P of stream 1 (t0) has ended and waits in its queue.
-   Link 1's Q of stream 1 (t1) is accepted and sent, because ``order_`` of
-   link 0 shows no packet in progress. P then leaves after Q.
+   Link 0's packet P and link 1's Q of one stream, both stamped t0, have
+   ended. P waits in link 0's queue while Q is accepted and sent, because
+   ``order_`` of link 0 shows no packet in progress. P, older by link
+   number, leaves after Q.
 
 DR-05, no reserved slot (``dr05_no_reserved_slot``)
-   Link 1's packet Q (t1) waits in its queue. Link 0 places three entries
-   stamped t2 to t4 and fills the window of 3. None may leave while Q is
-   unaccepted, and Q finds no slot. The checker reports a deadlock.
+   A packet of one link waits in its queue while the other link places
+   three entries stamped later and fills the window of 3. None may leave
+   while the older packet is unaccepted, and it finds no slot. The checker
+   reports a deadlock.
 
 DR-05, age by arrival (``dr05_age_by_arrival``)
-   Link 0's P (t0) and link 1's Q (t1) of one stream both wait. Q was
-   accepted first, so an arrival-order age matrix sends it first.
+   Link 0's P and link 1's Q of one stream, both stamped t0, wait in the
+   window. Q was accepted first, so an arrival-order age matrix sends it
+   ahead of P, which is older by link number.
 
 Timeout releasing ``order_`` (``timeout_releases_order``)
-   Link 0's P (t0) stops in mid-packet. Link 1's Q of the same stream (t1)
-   ends. The timeout cuts P, and if ``order_`` drops P at that moment, Q
-   leaves while P's TRUNC descriptor still waits in link 0's queue. Rule
-   changed: ``order_`` holds the TRUNC descriptor until its handshake.
+   Link 0's P and link 1's Q of one stream start at t0. Q ends and P stops
+   in mid-packet. The timeout cuts P, and if ``order_`` drops P at that
+   moment, Q leaves while P's TRUNC descriptor, older by link number, still
+   waits in link 0's queue. Rule changed: ``order_`` holds the TRUNC
+   descriptor until its handshake.
 
 ``order_`` filtered by stream (``order_by_stream``)
-   Link 1's R of stream 1 (t0), cut by the timeout, waits in its queue, and
-   its S of stream 0 (t1) is open. Link 0's Q of stream 0 (t2) ends. A rule
-   that skips links whose ``order_stream`` differs lets Q leave ahead of S.
-   Rule fixed: the stream is not used.
+   Link 0's P of stream 1 (t0) waits in its queue, and its R of stream 0
+   (t1) is open. Link 1's Q of stream 0 (t1) ends. A rule that skips links
+   whose ``order_stream`` differs lets Q leave ahead of R, which is older by
+   link number. Rule fixed: the stream is not used.
 
 CRC_ERR record as a copy (``crc_error_as_copy``)
    Link 0 receives A good and link 1 receives A with a CRC error, both at
@@ -220,24 +227,24 @@ CRC_ERR record as a copy (``crc_error_as_copy``)
    good records are compared.
 
 Descriptor in flight (``descriptor_in_flight``)
-   Link 1's Q of stream 0 (t1) and link 0's R of stream 0 (t2) both end.
-   Once Q's handshake has cleared ``order_`` of link 1, but before Q's entry
-   is written into the window, R is written and sent ahead of it. The
-   window must see a descriptor's entry no later than the change on
-   ``order_`` that its handshake causes.
+   Link 0's P and link 1's Q of one stream, both stamped t0, end. Both
+   handshakes clear ``order_``, Q's entry is written first, and Q is sent
+   before P's entry reaches the window. The window must see a descriptor's
+   entry no later than the change on ``order_`` that its handshake
+   causes.
 
 Late copy (``late_copy``, checked with each packet required once)
-   Link 0 sends A at t0 and a retransmission at t2, which becomes a marker,
-   and link 1 carries a copy of A stamped t2. A is sent while the marker
-   and another entry wait, so the next descriptor takes A's history slot,
-   the only one free. Link 1's copy of A, accepted after it, finds no
+   One link's A is sent and becomes history. While the other two slots of
+   the window of 3 hold waiting entries, the next descriptor takes A's
+   slot, and the other link's copy of A, accepted after it, finds no
    original and is logged a second time. This is allowed: the Interface
    chapter states that a copy arriving after its original's slot has been
    reused is logged as a record of its own.
 
 Stopped link without timeout (``stopped_link_no_timeout``)
-   Link 0 stops in mid-packet at t2 with TIMEOUT set to 0. Link 1's later
-   entries wait for it, the window and queues fill, and nothing moves. With
+   One link stops in mid-packet with TIMEOUT set to 0. The other link's
+   later entries wait for it, the window and queues fill, and nothing
+   moves. With
    the timeout on, the plan run has no such state. A TIMEOUT of 0 therefore
    stops the logging of every stream on every link when one link stops in
    mid-packet.

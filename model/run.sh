@@ -37,7 +37,8 @@ build() {
   "$cc" -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || return 1
 }
 
-# Run a checker: pass must find no error, a rejected rule must fail with its message
+# Run a checker: pass must find no error, a rejected rule must fail with its message.
+# A deep counterexample is searched with all threads, so its trace can vary from run to run.
 check() {
   local name=$1 expect=$2 source=$3 deadlock=$4
   shift 4
@@ -45,8 +46,11 @@ check() {
 
   # One thread keeps the search order, and so the counterexample, the same from run to run
   local count=1
-  if [ "$expect" = pass ]; then
+  if [ "$expect" = pass ] || [ "${1:-}" = deep ]; then
     count=$threads
+  fi
+  if [ "${1:-}" = deep ]; then
+    shift
   fi
   if ! build "$name" "$source" "$deadlock" "$count" "$@"; then
     echo "model: $name FAILED to build"
@@ -90,14 +94,14 @@ check messages pass messages.m stuck
 check dr03_marker_copy 'dropped as a copy without a good original' messages.m stuck VARIANT=1 ERRORS=0
 check dr04_discard_by_lane 'discard removes the line of another packet' messages.m stuck VARIANT=2
 check dr05_order_in_progress "$order" messages.m stuck VARIANT=3
-check dr05_no_reserved_slot 'deadlock' messages.m stuck VARIANT=4
+check dr05_no_reserved_slot 'deadlock' messages.m stuck deep VARIANT=4
 check dr05_age_by_arrival "$order" messages.m stuck VARIANT=5
 check timeout_releases_order "$order" messages.m stuck VARIANT=6
 check order_by_stream "$order" messages.m stuck VARIANT=7
 check crc_error_as_copy 'dropped as a copy without a good original' messages.m stuck VARIANT=8
 check descriptor_in_flight "$order" messages.m stuck VARIANT=9
-check late_copy 'logged twice in full' messages.m stuck STRICT_ONCE=true
-check stopped_link_no_timeout 'deadlock' messages.m stuck TIMEOUT_ON=false
+check late_copy 'logged twice in full' messages.m stuck deep STRICT_ONCE=true
+check stopped_link_no_timeout 'deadlock' messages.m stuck deep TIMEOUT_ON=false
 
 # Replay filter pipeline
 check filter pass filter.m off PACKETS=6
