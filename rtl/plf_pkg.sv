@@ -46,15 +46,12 @@ package plf_pkg;
   localparam int BANK_WORDS_W = 10;
   localparam logic [BANK_W-1:0] BANK_LINE0 = 3'd0;
   localparam logic [BANK_W-1:0] BANK_LINE3 = 3'd3;
-  localparam logic [BANK_W-1:0] BANK_CONTROL0 = 3'd4;
-  localparam logic [BANK_W-1:0] BANK_CONTROL1 = 3'd5;
   localparam logic [BANK_W-1:0] BANK_NONE = 3'd7;
-  localparam int CONTROL_BUFFER_WORDS = 8;
 
   // Drain timing, credit sampled at the input register to word on drain_data
   localparam int DRAIN_LATENCY = 4;
   localparam int DRAIN_QUEUE_DEPTH = 4;
-  localparam int DESC_QUEUE_DEPTH = 16;
+  localparam int DESC_QUEUE_DEPTH = 8;
 
   // Crossing FIFO
   localparam int FIFO_DEPTH = 16;

@@ -9,19 +9,20 @@ module bank_pool #(
   input  logic                     rst_n,
   // verilator lint_on SYNCASYNCNET
 
-  input  logic [STREAMS-1:0]       alloc_req,
-  input  logic [STREAMS-1:0][9:0]  alloc_words,
+  // Lanes 0 to STREAMS-1 carry the video streams and lane STREAMS the control stream
+  input  logic [STREAMS:0]         alloc_req,
+  input  logic [STREAMS:0][9:0]    alloc_words,
   output logic                     alloc_done,
   output logic                     alloc_ok,
   output logic [1:0]               alloc_bank,
   output logic [8:0]               alloc_addr,
 
-  input  logic [STREAMS-1:0]       write_valid,
-  input  logic [STREAMS-1:0][63:0] write_data,
+  input  logic [STREAMS:0]         write_valid,
+  input  logic [STREAMS:0][63:0]   write_data,
   input  logic                     packet_end,
 
-  input  logic [STREAMS-1:0]       release_valid,
-  input  logic [STREAMS-1:0][1:0]  release_bank,
+  input  logic [STREAMS:0]         release_valid,
+  input  logic [STREAMS:0][1:0]    release_bank,
   input  logic                     drop_valid,
   input  logic [1:0]               drop_bank,
 
@@ -41,6 +42,7 @@ module bank_pool #(
   output logic                     busy
 );
 
+  localparam int LANES = STREAMS + 1;
   localparam int BANKS = (STREAMS > 2) ? STREAMS : 2;
   localparam int COUNT_W = 5;
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
@@ -70,7 +72,7 @@ module bank_pool #(
     write_any = |write_valid;
     write_word = '0;
     released = '0;
-    for (int i = 0; i < STREAMS; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       request_words = request_words | (alloc_words[i] & {10{alloc_req[i]}});
       write_word = write_word | (write_data[i] & {64{write_valid[i]}});
       for (int b = 0; b < BANKS; b++) begin
@@ -137,6 +139,10 @@ module bank_pool #(
   assign place = request && place_ok;
 
   // Count packets by bank
+  // Both counts are formed ahead and the placement only picks one, because
+  // the placement depends on the descriptor handshake late in the cycle.
+  logic [BANKS-1:0] place_here;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       packets_left[b] = packets[b];
@@ -144,7 +150,8 @@ module bank_pool #(
       packets_left[b] = packets_left[b] - COUNT_W'(drop_valid && drop_bank == 2'(b));
       packets_left[b] = packets_left[b] - COUNT_W'(discard_valid && discard_bank == 2'(b));
       packets_left[b] = packets_left[b] - COUNT_W'(sent_valid && sent_bank == 2'(b));
-      packets_next[b] = packets_left[b] + COUNT_W'(place && place_bank == 2'(b));
+      place_here[b] = place && (place_bank == 2'(b));
+      packets_next[b] = place_here[b] ? (packets_left[b] + COUNT_W'(1)) : packets_left[b];
     end
   end
 
@@ -165,7 +172,7 @@ module bank_pool #(
     end else if (place) begin
       open_valid <= 1'b1;
       open_bank <= place_bank;
-      open_fill <= {1'b0, place_addr} + request_words;
+      open_fill <= fits ? fill_sum[9:0] : request_words;
     end else if (close_now || (open_valid && close_empty)) begin
       open_valid <= 1'b0;
     end

@@ -19,22 +19,24 @@ module control_lane
   input  logic        dec_crc_err,
   input  logic        dec_trunc,
 
+  output logic        alloc_req,
+  output logic [9:0]  alloc_words,
+  input  logic        alloc_done,
+  input  logic        alloc_ok,
+  input  logic [1:0]  alloc_bank,
+  input  logic [8:0]  alloc_addr,
+
+  output logic        write_valid,
+  output logic [63:0] write_data,
+  output logic        release_valid,
+  output logic [1:0]  release_bank,
+
   output logic        result_valid,
   output logic [5:0]  result_status,
-  output logic        result_buffer,
-  output logic        result_stored,
-
-  input  logic [1:0]  release_mask,
-
-  input  logic        read_valid,
-  input  logic        read_buffer,
-  input  logic [2:0]  read_word,
-  output logic [63:0] read_data,
-
-  output logic        busy
+  output logic [1:0]  result_bank,
+  output logic [8:0]  result_addr,
+  output logic        result_stored
 );
-
-  localparam int WORDS = CONTROL_BUFFER_WORDS;
 
   // Take the control packets
   logic take;
@@ -42,19 +44,19 @@ module control_lane
   logic ended;
   logic has_payload;
   logic space;
-  logic buffer;
   logic crc_bad;
   logic cut;
-  logic [1:0] used;
+  logic [1:0] bank;
+  logic [8:0] addr;
 
   assign take = dec_start && (dec_stream == STREAM_CONTROL) && !dec_hdr_err;
+  assign alloc_words = payload_words(dec_length);
+  assign alloc_req = take && !dec_end && (alloc_words != '0);
 
-  // Pick a free buffer at the start word
-  logic want;
-  logic free_buffer;
+  // Keep the space that the pool gave
+  logic space_now;
 
-  assign want = take && !dec_end && (dec_length != '0);
-  assign free_buffer = used[0];
+  assign space_now = alloc_done ? alloc_ok : space;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,16 +64,16 @@ module control_lane
       ended <= 1'b0;
       has_payload <= 1'b0;
       space <= 1'b0;
-      buffer <= 1'b0;
+      bank <= '0;
+      addr <= '0;
       crc_bad <= 1'b0;
       cut <= 1'b0;
     end else begin
       if (take) begin
         mine <= 1'b1;
         ended <= dec_end;
-        has_payload <= want;
-        space <= want && !(&used);
-        buffer <= free_buffer;
+        has_payload <= alloc_req;
+        space <= 1'b0;
         crc_bad <= dec_crc_err;
         cut <= dec_trunc || dec_end;
       end else begin
@@ -84,17 +86,66 @@ module control_lane
           crc_bad <= dec_crc_err;
           cut <= dec_trunc;
         end
+        if (mine && alloc_done) begin
+          space <= alloc_ok;
+          bank <= alloc_bank;
+          addr <= alloc_addr;
+        end
       end
     end
   end
 
+  // Pack four pixels a word, pixel 4k+j in bits 16j+15:16j
+  logic [1:0]       phase;
+  logic [2:0][15:0] held;
+  logic [15:0]      incoming;
+  logic [63:0]      word;
+  logic             pixel;
+  logic             flush;
+
+  assign pixel = mine && dec_pixel_valid && space_now;
+  assign flush = mine && dec_end && space_now && (phase != 2'd0);
+  assign incoming = pixel ? dec_pixel : 16'd0;
+
+  // Place the held pixels below the new one, phase by phase as in the video lanes
+  always_comb begin
+    case (phase)
+      2'd0: word = {48'd0, incoming};
+      2'd1: word = {32'd0, incoming, held[0]};
+      2'd2: word = {16'd0, incoming, held[1], held[0]};
+      default: word = {incoming, held[2], held[1], held[0]};
+    endcase
+  end
+
+  assign write_valid = (pixel && phase == 2'd3) || flush;
+  assign write_data = word & {64{write_valid}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      held <= '0;
+    end else if (take || write_valid) begin
+      phase <= '0;
+    end else if (pixel) begin
+      phase <= phase + 2'd1;
+      case (phase)
+        2'd0: held[0] <= dec_pixel;
+        2'd1: held[1] <= dec_pixel;
+        default: held[2] <= dec_pixel;
+      endcase
+    end
+  end
+
   // Decide the record one cycle after the end
+  // Control packets have no sequence window and never reach the replay filter,
+  // so a CRC error is the only status that keeps the payload.
   logic stored;
 
   assign stored = has_payload && space && !cut;
   assign result_valid = mine && ended;
-  assign result_buffer = buffer;
   assign result_stored = stored;
+  assign result_bank = bank;
+  assign result_addr = stored ? addr : 9'd0;
 
   always_comb begin
     result_status = '0;
@@ -106,107 +157,15 @@ module control_lane
     end
   end
 
-  // Mark buffers in use until sent, discarded or cut
-  logic [1:0] claim;
-  logic [1:0] give_back;
+  // Give back the space of a record without payload
+  assign release_valid = result_valid && has_payload && space && !stored;
+  assign release_bank = bank;
 
-  always_comb begin
-    claim = '0;
-    give_back = '0;
-    if (take && want && !(&used)) begin
-      claim[free_buffer] = 1'b1;
-    end
-    if (result_valid && has_payload && space && cut) begin
-      give_back[buffer] = 1'b1;
-    end
-    give_back = give_back | release_mask;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      used <= '0;
-    end else begin
-      used <= (used | claim) & ~give_back;
-    end
-  end
-
-  assign busy = |used;
-
-  // Pack pixels into the buffer, four a word
-  logic [1:0]  phase;
-  logic [2:0]  fill;
-  logic [2:0][15:0] held;
-  logic [63:0] word;
-  logic        pixel;
-  logic        flush;
-  logic        write;
-  logic [1:0][WORDS-1:0][63:0] store;
-
-  assign pixel = mine && space && dec_pixel_valid;
-  assign flush = mine && space && dec_end && (phase != 2'd0);
-  assign write = (pixel && phase == 2'd3) || flush;
-
-  always_comb begin
-    word = '0;
-    for (int j = 0; j < 3; j++) begin
-      if (2'(j) < phase) begin
-        word[16*j +: 16] = held[j];
-      end
-    end
-    if (pixel) begin
-      word[16*phase +: 16] = dec_pixel;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase <= '0;
-      fill <= '0;
-      held <= '0;
-    end else if (take) begin
-      phase <= '0;
-      fill <= '0;
-    end else if (write) begin
-      phase <= '0;
-      fill <= fill + 3'd1;
-    end else if (pixel) begin
-      held[phase] <= dec_pixel;
-      phase <= phase + 2'd1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store <= '0;
-    end else if (write) begin
-      store[buffer][fill] <= word;
-    end
-  end
-
-  // Delay the read two cycles to match the bank pipeline
-  logic [1:0] read_step;
-  logic [1:0] read_from;
-  logic [1:0][2:0] read_at;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_step <= '0;
-      read_from <= '0;
-      read_at <= '0;
-      read_data <= '0;
-    end else begin
-      read_step <= {read_step[0], read_valid};
-      read_from <= {read_from[0], read_buffer};
-      read_at <= {read_at[0], read_word};
-      read_data <= read_step[1] ? store[read_from[1]][read_at[1]] : 64'd0;
-    end
-  end
-
-  // Check buffer releases
+  // Check that no packet is longer than a control packet may be
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((release_mask & ~used) == '0)
-        else $error("release of a control buffer not in use");
+      assert (!(take && (dec_length > 12'(MAX_CONTROL_LENGTH))))
+        else $error("control packet of %0d pixels", dec_length);
     end
   end
 

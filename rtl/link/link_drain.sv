@@ -24,16 +24,13 @@ module link_drain
   input  logic [47:0]             dec_open_time,
   input  logic                    dec_busy,
 
-  input  logic [STREAMS-1:0]      lane_result_valid,
-  input  logic [STREAMS-1:0][5:0] lane_result_status,
-  input  logic [STREAMS-1:0][1:0] lane_result_bank,
-  input  logic [STREAMS-1:0][8:0] lane_result_addr,
-  input  logic [STREAMS-1:0]      lane_result_stored,
-  input  logic [STREAMS-1:0]      lane_result_good,
-  input  logic                    control_result_valid,
-  input  logic [5:0]              control_result_status,
-  input  logic                    control_result_buffer,
-  input  logic                    control_result_stored,
+  // Lanes 0 to STREAMS-1 carry the video streams and lane STREAMS the control stream
+  input  logic [STREAMS:0]        lane_result_valid,
+  input  logic [STREAMS:0][5:0]   lane_result_status,
+  input  logic [STREAMS:0][1:0]   lane_result_bank,
+  input  logic [STREAMS:0][8:0]   lane_result_addr,
+  input  logic [STREAMS:0]        lane_result_stored,
+  input  logic [STREAMS:0]        lane_result_good,
   input  logic [31:0]             packet_crc,
   output logic [15:0]             packet_seq,
   output logic                    commit,
@@ -53,13 +50,6 @@ module link_drain
   input  logic [63:0]             read_data,
   input  logic                    pool_hold,
   input  logic                    pool_busy,
-
-  output logic [1:0]              control_release,
-  output logic                    control_read_valid,
-  output logic                    control_read_buffer,
-  output logic [2:0]              control_read_word,
-  input  logic [63:0]             control_read_data,
-  input  logic                    control_busy,
 
   output logic                    log_valid,
   output logic [2:0]              log_stream,
@@ -93,6 +83,7 @@ module link_drain
   output logic                    gate_busy
 );
 
+  localparam int LANES = STREAMS + 1;
   localparam int DEPTH = DESC_QUEUE_DEPTH;
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam logic [5:0] KEEP_WITH_OVERFLOW = 6'(STATUS_CRC_ERR | STATUS_SEQ_GAP);
@@ -134,16 +125,13 @@ module link_drain
   logic       result_good;
 
   always_comb begin
-    result_valid = control_result_valid;
-    result_status = control_result_status & {6{control_result_valid}};
+    result_valid = 1'b0;
+    result_status = '0;
     result_bank = '0;
     result_addr = '0;
-    result_stored = control_result_valid && control_result_stored;
+    result_stored = 1'b0;
     result_good = 1'b0;
-    if (control_result_valid) begin
-      result_bank = control_result_stored ? {2'b10, control_result_buffer} : BANK_NONE;
-    end
-    for (int i = 0; i < STREAMS; i++) begin
+    for (int i = 0; i < LANES; i++) begin
       result_valid = result_valid | lane_result_valid[i];
       result_status = result_status | (lane_result_status[i] & {6{lane_result_valid[i]}});
       result_addr = result_addr | (lane_result_addr[i] & {9{lane_result_valid[i]}});
@@ -253,7 +241,7 @@ module link_drain
 
   // Keep the last entry for records without payload
   // A packet that holds space needs two free entries and becomes OVERFLOW
-  // otherwise. A descriptor that finds all 16 in use is lost and only counted.
+  // otherwise. A descriptor that finds every entry in use is lost and only counted.
   assign queue_full = (queued == COUNT_W'(DEPTH));
   assign space_kept = (queued < COUNT_W'(DEPTH - 1));
   assign overflowed = push_stored && !space_kept;
@@ -304,6 +292,20 @@ module link_drain
     return (index == INDEX_W'(RING - 1)) ? '0 : index + INDEX_W'(1);
   endfunction
 
+  // Index the ring entry by entry
+  // The ring holds DEPTH - 1 entries, which is no power of two, so an indexed
+  // access could reach past its end, where tools disagree on the value.
+  entry_t ring_out;
+
+  always_comb begin
+    ring_out = '0;
+    for (int i = 0; i < RING; i++) begin
+      if (ring_read == INDEX_W'(i)) begin
+        ring_out = ring[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring <= '0;
@@ -311,8 +313,12 @@ module link_drain
       ring_read <= '0;
       ring_count <= '0;
     end else begin
+      for (int i = 0; i < RING; i++) begin
+        if (ring_put && (ring_write == INDEX_W'(i))) begin
+          ring[i] <= incoming;
+        end
+      end
       if (ring_put) begin
-        ring[ring_write] <= incoming;
         ring_write <= ring_step(ring_write);
       end
       if (ring_take) begin
@@ -330,7 +336,7 @@ module link_drain
     end else if (head_load) begin
       desc_valid <= ring_take || enqueue;
       if (ring_take) begin
-        head <= ring[ring_read];
+        head <= ring_out;
       end else if (enqueue) begin
         head <= incoming;
       end
@@ -518,26 +524,10 @@ module link_drain
   assign read_valid = credit && !send_bank[0][2];
   assign read_bank = send_bank[0][1:0];
   assign read_addr = send_addr[0];
-  assign control_read_valid = credit && send_bank[0][2];
-  assign control_read_buffer = send_bank[0][0];
-  assign control_read_word = send_addr[0][2:0];
 
   // Free the space after the last read
   assign sent_valid = send_out && !send_bank[0][2];
   assign sent_bank = send_bank[0][1:0];
-
-  always_comb begin
-    control_release = '0;
-    if (discard_now && command_bank[2]) begin
-      control_release[command_bank[0]] = 1'b1;
-    end
-    if (send_out && send_bank[0][2]) begin
-      control_release[send_bank[0][0]] = 1'b1;
-    end
-    if (drop_now && push_bank[2]) begin
-      control_release[push_bank[0]] = 1'b1;
-    end
-  end
 
   // Mark first and last words on the way out
   logic [2:0] flag_valid;
@@ -560,7 +550,7 @@ module link_drain
       drain_valid <= flag_valid[2];
       drain_first <= flag_first[2];
       drain_last <= flag_last[2];
-      drain_data <= read_data | control_read_data;
+      drain_data <= read_data;
     end
   end
 
@@ -573,7 +563,7 @@ module link_drain
     end else begin
       gate_busy <= dec_busy || live || (queued != '0) || command_valid || credit ||
                    (send_valid != '0) || (flag_valid != '0) || drain_valid ||
-                   pool_busy || control_busy || filter_busy;
+                   pool_busy || filter_busy;
     end
   end
 
@@ -604,6 +594,8 @@ module link_drain
         else $error("packet started before the last one was decided");
       assert (drain_valid || (drain_data == '0))
         else $error("drain data not zero while idle");
+      assert (!desc_valid || (head.bank == BANK_NONE) || !head.bank[2])
+        else $error("descriptor names bank code %0d", head.bank);
     end
   end
 

@@ -266,6 +266,7 @@ module packet_decoder #(
             if (word.eop) begin
               cut = 1'b1;
               cut_error = (header_index != LAST_HEADER_WORD) || header_error;
+              load_seq = (header_index == 2'd1) && !word_opened;
               state_next = IDLE;
             end else begin
               check_step = 1'b1;
@@ -373,9 +374,16 @@ module packet_decoder #(
   end
 
   // Register the word and its time
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word <= '0;
+    end else if (fifo_read) begin
+      word <= fifo_word;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (fifo_read) begin
-      word <= fifo_word;
       word_time <= start_time_valid ? start_time : time_base;
     end
   end
@@ -404,36 +412,53 @@ module packet_decoder #(
   end
 
   // Step the packet registers
-  always_ff @(posedge core_clk) begin
-    skip_to_eop <= skip_to_eop_next;
-    if (pend_end) begin
-      pending_trunc <= pend_trunc;
-    end
-    if (open_new) begin
-      header_index <= 2'd1;
-      remaining <= word_length;
-      field_error <= word_field_error;
-      open_seq <= '0;
-    end else if (check_step && (state == HEADER)) begin
-      header_index <= header_index + 2'd1;
-    end
-    if (load_seq) begin
-      open_seq <= word.data;
-    end
-    if (pixel_now) begin
-      remaining <= remaining - LENGTH_W'(1);
-    end
-    if (open_new || check_step) begin
-      crc16 <= crc16_next;
-      crc32 <= crc32_next;
-    end
-    if (check_high) begin
-      crc_high_ok <= (crc32_final[31:16] == word.data);
-    end
-    if (packet_open && !word_valid && !flushing && !end_pending) begin
-      idle_count <= idle_count + 16'd1;
-    end else begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      skip_to_eop <= 1'b0;
+      pending_trunc <= 1'b0;
+      header_index <= '0;
+      remaining <= '0;
+      field_error <= 1'b0;
+      crc16 <= '0;
+      crc32 <= '0;
+      crc_high_ok <= 1'b0;
       idle_count <= '0;
+    end else begin
+      skip_to_eop <= skip_to_eop_next;
+      if (pend_end) begin
+        pending_trunc <= pend_trunc;
+      end
+      if (open_new) begin
+        header_index <= 2'd1;
+        remaining <= word_length;
+        field_error <= word_field_error;
+      end else if (check_step && (state == HEADER)) begin
+        header_index <= header_index + 2'd1;
+      end
+      if (pixel_now) begin
+        remaining <= remaining - LENGTH_W'(1);
+      end
+      if (open_new || check_step) begin
+        crc16 <= crc16_next;
+        crc32 <= crc32_next;
+      end
+      if (check_high) begin
+        crc_high_ok <= (crc32_final[31:16] == word.data);
+      end
+      if (packet_open && !word_valid && !flushing && !end_pending) begin
+        idle_count <= idle_count + 16'd1;
+      end else begin
+        idle_count <= '0;
+      end
+    end
+  end
+
+  // Take the sequence number of the open packet
+  always_ff @(posedge core_clk) begin
+    if (open_new) begin
+      open_seq <= '0;
+    end else if (load_seq) begin
+      open_seq <= word.data;
     end
   end
 
@@ -548,8 +573,9 @@ module packet_decoder #(
   end
 
   always_ff @(posedge core_clk) begin
+    // Take a sequence word that also ends the packet straight into the record
     if (start_now) begin
-      dec_seq <= open_seq;
+      dec_seq <= load_seq ? word.data : open_seq;
       dec_length <= remaining;
     end
     if (pixel_now) begin

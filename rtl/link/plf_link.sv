@@ -195,23 +195,23 @@ module plf_link
     .busy           (filter_busy)
   );
 
-  // Stream lanes
-  logic [STREAMS-1:0]        alloc_req;
-  logic [STREAMS-1:0][9:0]   alloc_words;
+  // Stream lanes, the control lane last
+  logic [STREAMS:0]          alloc_req;
+  logic [STREAMS:0][9:0]     alloc_words;
   logic                      alloc_done;
   logic                      alloc_ok;
   logic [1:0]                alloc_bank;
   logic [8:0]                alloc_addr;
-  logic [STREAMS-1:0]        write_valid;
-  logic [STREAMS-1:0][63:0]  write_data;
-  logic [STREAMS-1:0]        release_valid;
-  logic [STREAMS-1:0][1:0]   release_bank;
-  logic [STREAMS-1:0]        result_valid;
-  logic [STREAMS-1:0][5:0]   result_status;
-  logic [STREAMS-1:0][1:0]   result_bank;
-  logic [STREAMS-1:0][8:0]   result_addr;
-  logic [STREAMS-1:0]        result_stored;
-  logic [STREAMS-1:0]        result_good;
+  logic [STREAMS:0]          write_valid;
+  logic [STREAMS:0][63:0]    write_data;
+  logic [STREAMS:0]          release_valid;
+  logic [STREAMS:0][1:0]     release_bank;
+  logic [STREAMS:0]          result_valid;
+  logic [STREAMS:0][5:0]     result_status;
+  logic [STREAMS:0][1:0]     result_bank;
+  logic [STREAMS:0][8:0]     result_addr;
+  logic [STREAMS:0]          result_stored;
+  logic [STREAMS:0]          result_good;
   logic [15:0]               packet_seq;
 
   stream_lane #(
@@ -356,6 +356,39 @@ module plf_link
     );
   end
 
+  // Control lane
+  control_lane u_control (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .dec_start       (dec_start),
+    .dec_stream      (dec_stream),
+    .dec_length      (dec_length),
+    .dec_hdr_err     (dec_hdr_err),
+    .dec_pixel_valid (dec_pixel_valid),
+    .dec_pixel       (dec_pixel),
+    .dec_end         (dec_end),
+    .dec_crc_err     (dec_crc_err),
+    .dec_trunc       (dec_trunc),
+    .alloc_req       (alloc_req[STREAMS]),
+    .alloc_words     (alloc_words[STREAMS]),
+    .alloc_done      (alloc_done),
+    .alloc_ok        (alloc_ok),
+    .alloc_bank      (alloc_bank),
+    .alloc_addr      (alloc_addr),
+    .write_valid     (write_valid[STREAMS]),
+    .write_data      (write_data[STREAMS]),
+    .release_valid   (release_valid[STREAMS]),
+    .release_bank    (release_bank[STREAMS]),
+    .result_valid    (result_valid[STREAMS]),
+    .result_status   (result_status[STREAMS]),
+    .result_bank     (result_bank[STREAMS]),
+    .result_addr     (result_addr[STREAMS]),
+    .result_stored   (result_stored[STREAMS])
+  );
+
+  // Keep control packets out of the replay filter
+  assign result_good[STREAMS] = 1'b0;
+
   // Line bank pool
   logic        accept_valid;
   logic [1:0]  accept_bank;
@@ -404,42 +437,6 @@ module plf_link
     .busy          (pool_busy)
   );
 
-  // Control lane
-  logic        control_result_valid;
-  logic [5:0]  control_result_status;
-  logic        control_result_buffer;
-  logic        control_result_stored;
-  logic [1:0]  control_release;
-  logic        control_read_valid;
-  logic        control_read_buffer;
-  logic [2:0]  control_read_word;
-  logic [63:0] control_read_data;
-  logic        control_busy;
-
-  control_lane u_control (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .dec_start       (dec_start),
-    .dec_stream      (dec_stream),
-    .dec_length      (dec_length),
-    .dec_hdr_err     (dec_hdr_err),
-    .dec_pixel_valid (dec_pixel_valid),
-    .dec_pixel       (dec_pixel),
-    .dec_end         (dec_end),
-    .dec_crc_err     (dec_crc_err),
-    .dec_trunc       (dec_trunc),
-    .result_valid    (control_result_valid),
-    .result_status   (control_result_status),
-    .result_buffer   (control_result_buffer),
-    .result_stored   (control_result_stored),
-    .release_mask    (control_release),
-    .read_valid      (control_read_valid),
-    .read_buffer     (control_read_buffer),
-    .read_word       (control_read_word),
-    .read_data       (control_read_data),
-    .busy            (control_busy)
-  );
-
   // Descriptor queue and drain
   logic       log_valid;
   logic [2:0] log_stream;
@@ -468,10 +465,6 @@ module plf_link
     .lane_result_addr       (result_addr),
     .lane_result_stored     (result_stored),
     .lane_result_good       (result_good),
-    .control_result_valid   (control_result_valid),
-    .control_result_status  (control_result_status),
-    .control_result_buffer  (control_result_buffer),
-    .control_result_stored  (control_result_stored),
     .packet_crc             (packet_crc),
     .packet_seq             (packet_seq),
     .commit                 (commit),
@@ -490,12 +483,6 @@ module plf_link
     .read_data              (read_data),
     .pool_hold              (pool_hold),
     .pool_busy              (pool_busy),
-    .control_release        (control_release),
-    .control_read_valid     (control_read_valid),
-    .control_read_buffer    (control_read_buffer),
-    .control_read_word      (control_read_word),
-    .control_read_data      (control_read_data),
-    .control_busy           (control_busy),
     .log_valid              (log_valid),
     .log_stream             (log_stream),
     .log_status             (log_status),

@@ -101,23 +101,25 @@ module stream_lane
   // Pack four pixels a word, pixel 4k+j in bits 16j+15:16j
   logic [1:0]       phase;
   logic [2:0][15:0] held;
+  logic [15:0]      incoming;
   logic [63:0]      word;
   logic             pixel;
   logic             flush;
 
   assign pixel = mine && dec_pixel_valid && space_now;
   assign flush = mine && dec_end && space_now && (phase != 2'd0);
+  assign incoming = pixel ? dec_pixel : 16'd0;
 
+  // Place the held pixels below the new one
+  // Every phase is written out, because a part-select at a variable offset was
+  // read wrongly by one of the tools that take this code.
   always_comb begin
-    word = '0;
-    for (int j = 0; j < 3; j++) begin
-      if (2'(j) < phase) begin
-        word[16*j +: 16] = held[j];
-      end
-    end
-    if (pixel) begin
-      word[16*phase +: 16] = dec_pixel;
-    end
+    case (phase)
+      2'd0: word = {48'd0, incoming};
+      2'd1: word = {32'd0, incoming, held[0]};
+      2'd2: word = {16'd0, incoming, held[1], held[0]};
+      default: word = {incoming, held[2], held[1], held[0]};
+    endcase
   end
 
   assign write_valid = (pixel && phase == 2'd3) || flush;
@@ -130,8 +132,12 @@ module stream_lane
     end else if (take || write_valid) begin
       phase <= '0;
     end else if (pixel) begin
-      held[phase] <= dec_pixel;
       phase <= phase + 2'd1;
+      case (phase)
+        2'd0: held[0] <= dec_pixel;
+        2'd1: held[1] <= dec_pixel;
+        default: held[2] <= dec_pixel;
+      endcase
     end
   end
 
