@@ -3,11 +3,12 @@ Design review
 =============
 
 The plan was reviewed twice against the requirements by engineers who had no
-part in it. Each finding is a case worked step by step through the plan that
-shows a fault. The tables give the failing case, its severity, the fix that
-the plan now carries (or why there is none) and the testbench run or script
-that covers it. The testbench runs are those of the Design plan, section
-Verification and sign-off.
+part in it, and the change of the partition's storage after the first
+synthesis was worked through in the same way. Each finding is a case worked
+step by step through the plan that shows a fault. The tables give the failing
+case, its severity, the fix that the plan now carries (or why there is none)
+and the testbench run or script that covers it. The testbench runs are those
+of the Design plan, section Verification and sign-off.
 
 First review
 ============
@@ -28,7 +29,7 @@ First review
      - serious
      - The banks of a partition are pooled, max(2, STREAMS) of them. The
        descriptor and every command name the bank.
-     - ``lines_in_phase``, ``workload``
+     - ``phase``, ``workload``
    * - DR-02
      - A bank that is drained while the next line is written gives reads four
        cycles in five, and a command sent only after the last word adds 32
@@ -38,7 +39,7 @@ First review
      - A bank is never written and drained at once, so drains run one word a
        cycle. Credits let the formatter command the next record before the
        current one ends.
-     - ``short_packets``, ``workload``
+     - ``short``, ``workload``
    * - DR-03
      - A retransmission of sequence 100 on the same link, while 100 still
        waits, becomes a marker equal in stream, sequence and CRC. The window
@@ -46,14 +47,14 @@ First review
      - serious
      - The copy rule applies only between different links and never to
        descriptor-only records. Discards name the bank.
-     - ``replays``
+     - ``replay``
    * - DR-04
      - Stream 2 runs on links 1 and 3, and the arrival order flips at
        sequence 11. A discard by lane removed sequence 10's line, and 11's
        pixels were logged under 10's descriptor.
      - serious
      - Every drain and discard names its bank, as in DR-01.
-     - ``alternating_links``
+     - ``alternate``
    * - DR-05
      - An entry waited for an older packet that had ended but was still
        queued, and left ahead of it. With the recorder stalled, 16 short
@@ -63,7 +64,7 @@ First review
      - ``order_`` shows every packet not yet accepted, open or queued, until
        its descriptor handshake. One window slot is reserved for each
        partition. The age of entries comes from timestamp comparisons.
-     - Murphi message model, ``window_full``
+     - Murphi message model, ``order``
    * - DR-06
      - Link 2 is idle and gated with both FIFO pointers at 9. A link reset
        clears the write pointer, nothing opens the gate, and the reader later
@@ -88,7 +89,7 @@ First review
      - moderate
      - A flip-flop skid buffer at least as deep as the credit round trip
        stands ahead of the SRAM, which is written only while it is full.
-     - ``recorder_stall``
+     - ``phase``
    * - DR-09
      - The 784 um output SRAM in a 250 um strip covers at least 324 um of a
        partition's pin row, leaving about 190 tracks above it for more than
@@ -133,20 +134,21 @@ Second review
        leaves the window, and all four links back up until they overflow.
      - serious
      - An open packet that receives no word for TIMEOUT cycles (partition
-       register, reset 4096) is logged as TRUNC, ``order_`` releases it, and
-       link words are ignored until the next ``sop``.
-     - ``window_full``
+       register, reset 4096) is logged as TRUNC, and link words are ignored
+       until the next ``sop``. ``order_`` shows the packet until the window
+       accepts its TRUNC descriptor.
+     - ``order``
    * - DR-11
      - Three links finish 2,048-pixel lines just before link 0 starts a
        burst of 25-pixel packets. About 40 packets arrive in the 1,542
        cycles that the three records take, but link 0's share of the window
-       (13) and its descriptor queue (16) hold about 29.
+       (13) and its descriptor queue (8) hold about 21.
      - moderate
-     - In part. A bank holds several packets, each with its start address in
-       the descriptor, so short packets no longer take a bank each. The
-       queue depth still limits such a burst. Open unless the run shows no
-       loss.
-     - ``short_packets``
+     - In part. A bank can hold several packets, each with its start address
+       in the descriptor. The queue of 8 (DR-16) lowers the share, and the
+       bank closing rule (DR-17) keeps about one packet a bank while the
+       output is busy. Open.
+     - ``short``
    * - DR-12
      - Sequence 7 finds every bank full and is logged as OVERFLOW, but its
        CRC is written to the filter. The retransmission matches it and
@@ -154,7 +156,7 @@ Second review
      - serious
      - The CRC is written only when the packet was stored whole and its
        descriptor queued.
-     - ``replays``
+     - ``replay``
    * - DR-13
      - The top's 4.3 ns insertion delay and the 3.6 ns output delay of
        ``rec_data`` leave 0.1 ns of the 8 ns cycle, less than nothing after
@@ -176,3 +178,94 @@ Second review
        stamp on the ungated clock only when the region was stopped. The
        decoder uses the stamp for the next tagged start word.
      - ``gating``
+
+Storage change after the first synthesis
+========================================
+
+The first synthesis of the partition gave 5,970 flip-flops against a budget
+of about 3,600, so control packets are now stored in the line banks and the
+descriptor queue holds 8 entries instead of 16 (Design plan, section
+Flip-flops of the partition). DR-15 and DR-16 work through the change.
+DR-17 records the rule by which the pool closes a bank as built, which is
+still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Link 0 sends 2,048-pixel lines at full rate, each followed by a
+       control packet. Line N waits for an older line on another link and
+       then behind three records, within the plan's budget. Each control
+       packet starts in a free bank, so line N, its control packet, line N+1
+       and its control packet hold all four banks when line N+2 starts about
+       2,660 cycles after line N ended. Line N+2 is logged as OVERFLOW. With
+       two banks (STREAMS below 3), one control packet between two lines
+       takes the bank that the next line needs.
+     - moderate
+     - None. The change saves 1,093 flip-flops in ``control_lane``, which
+       the outline needs. A control packet costs a line only while earlier
+       lines are held back by the waits that the plan budgets.
+     - ``gating`` (control packets through the banks, word by word),
+       ``random``. No run yet sends control packets between full lines.
+   * - DR-16
+     - The burst of DR-11 behind three full lines: link 0's share of window
+       and queue drops from about 29 to about 21 packets against about 40
+       arriving, and a packet with payload finds only 7 of the 8 entries.
+       In the ``order`` run the 24 short lines of link 1 exceed the 20 that
+       window and queue then hold with payload.
+     - moderate
+     - None. The queue of 8 saves 1,032 flip-flops (8 entries of 129 bits).
+       DR-11 stays open and its loss grows.
+     - ``short``, ``order``
+   * - DR-17
+     - A long line on link 0 and 24 short lines of its stream on link 1,
+       with the recorder stalled. Lines 1 to 3 end while another bank is
+       free, so each leaves its bank closed. Line 4 takes the last bank,
+       which stays open, but the window accepts its descriptor while the
+       long line is still open, and that handshake closes the bank, even
+       when line 5 is already being written into it. Every later line finds
+       neither an open bank nor a free one and is logged as OVERFLOW until
+       the queue is full. The burst of DR-11 loses its payload in the same
+       way.
+     - serious
+     - Open. The pool closes the bank at the handshake, so that
+       ``drain_hold`` reaches the formatter before its first credit.
+       Closing at the send command would keep the sharing during a stall,
+       but its hold would arrive after the first credits. A rule that does
+       both is still to be chosen.
+     - ``order``, which fails on these losses
+
+The bench runs on the RTL with control packets in the banks and a queue of 8
+gave these outcomes for the open findings. The ``short`` run reports them and
+passes, because the Interface chapter allows each of them. The ``order`` run
+requires every short line in full and fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Run
+     - Case
+     - Packets
+     - In full
+     - OVERFLOW
+     - No record
+   * - ``short``
+     - DR-11, 25-pixel packets on link 0 behind three full lines
+     - 68
+     - 5
+     - 17
+     - 46
+   * - ``order``
+     - DR-17, 8-pixel lines on link 1 behind a long line on link 0, recorder
+       stalled
+     - 24
+     - 4
+     - 17
+     - 3

@@ -215,15 +215,24 @@ The trunk report lists the arrival at each of the five gates at the slow and
 fast corners. The idle figure comes from the ``idle`` run with the links
 quiet and every regional gate closed, against the ``workload`` run. It is an
 estimate until then, based on the roughly 300 flip-flops of the ungated branch
-against about 18,000 in all.
+against about 19,600 in all (3,842 in each partition and 4,244 in the top at
+first synthesis).
 
 Open limits
 ===========
 
 * The outline is the first estimate and is replaced from the synthesized cell
   area at RTL freeze. The pin places keep their edges and order.
-* A burst of 25-pixel packets behind three full lines can overflow a
-  partition's descriptor queue (Design review, DR-11). It stays open until the
-  ``short_packets`` run shows no loss.
+* While the recorder stalls or the output is busy, each short packet takes a
+  line bank of its own, so a burst of short packets on one link is cut by
+  OVERFLOW once its four banks are taken (Design review, DR-17). The
+  ``order`` run fails on these losses.
+* A burst of 25-pixel packets behind three full lines loses most of its
+  payload by the same rule, and the packets beyond the 21 descriptors that
+  window and descriptor queue hold for one link get no record (Design review,
+  DR-11 and DR-16). It stays open until the ``short`` run shows no loss.
+* Control packets take space in the line banks, so control packets between
+  full lines can leave a line without a bank when earlier lines wait long
+  (Design review, DR-15).
 * The figures of this chapter marked as estimates, and every figure that rests
   on the SRAM models, are replaced by measured ones after sign-off.

@@ -259,13 +259,19 @@ Open-packet timeout
 -------------------
 
 An open packet that receives no word for TIMEOUT core cycles is cut short,
-as TRUNC after its header and as HDR_ERR before it. The top no longer waits
-for it, and the partition ignores link words until the next ``sop`` without
-counting them. The region keeps its clock while a packet is open, so the
-timeout runs even when nothing else does. TIMEOUT is a partition register,
-and 0 turns the timeout off. With the timeout off, a link that stops in
-mid-packet holds back the records of every stream on every link until it
-sends its next word.
+as TRUNC after its header and as HDR_ERR before it, and the partition ignores
+link words until the next ``sop`` without counting them. The cut packet's
+descriptor is queued like any other, and the top waits for it until the
+window has accepted that descriptor (section Descriptors and order). The
+region keeps its clock while a packet is open, so the timeout runs even when
+nothing else does.
+
+TIMEOUT is a partition register, and 0 turns the timeout off. With TIMEOUT
+at 0, one link that stops in mid-packet stops logging on every stream of
+every link. No window entry stamped after the open packet can leave, so the
+output stops once the older records have left. The window, the banks and the
+descriptor queues then fill, and the packets that follow on every link are
+cut by OVERFLOW or lost until that link sends its next word.
 
 Capture enable
 --------------
@@ -359,8 +365,8 @@ Status
      - Descriptor only
    * - 4
      - OVERFLOW
-     - No space was left for the payload, or the descriptor queue was
-       nearly full at the packet's end
+     - No space was left for the payload in the line banks (section Line
+       banks), or the descriptor queue was nearly full at the packet's end
      - Descriptor only
    * - 5
      - TRUNC
@@ -381,12 +387,13 @@ at the packet's end as for a stored packet.
 Descriptor queue
 ----------------
 
-Each partition queues up to 16 descriptors for the top. A packet with payload
-that ends while 15 or 16 entries are taken gives up its payload and is logged
-as OVERFLOW, keeping its CRC_ERR and SEQ_GAP bits. The last entry is thus
-kept for descriptor-only records. A packet that ends while all 16 entries are
-taken gets no record at all. It is still counted, as an OVERFLOW record would
-be, in PACKETS_s and CUT_s, so such a loss shows as a difference between the
+Each partition queues up to 8 descriptors for the top. A packet whose
+payload is held in a bank needs two free entries. If it ends while 7 or 8
+entries are taken, it gives up its payload and is logged as OVERFLOW, keeping
+its CRC_ERR and SEQ_GAP bits. The last entry is thus kept for
+descriptor-only records. A packet that ends while all 8 entries are taken
+gets no record at all. It is still counted, as an OVERFLOW record would be,
+in PACKETS_s and CUT_s, so such a loss shows as a difference between the
 counters and the records.
 
 The crossing FIFO cannot fill at the link rate while the region runs. Should
@@ -462,15 +469,17 @@ Copies across links
 -------------------
 
 The top drops a copy. A copy is a record from another link with the same
-stream, sequence number and CRC as a record in the merge window, where
-neither is descriptor-only or has CRC_ERR. The window holds records that wait
-and, as history, records already sent, until their slot is needed. A new
-record takes a free slot, or else the slot of the history record that was
-sent first. A record that can never be a copy (descriptor-only or with
-CRC_ERR) frees its slot as soon as it is sent. The dropped copy's payload is
-discarded and COPIES counts it. Markers, other
-descriptor-only records and records with CRC_ERR are never copies, because
-their CRC field proves nothing about the payload.
+stream, sequence number and CRC as a record in the merge window. Copies are
+compared only between two good records, that is records that are not
+descriptor-only and have no CRC_ERR. A marker, any other descriptor-only
+record and a record with CRC_ERR is never dropped as a copy and never causes
+one to be dropped, because its CRC field proves nothing about the payload.
+The dropped copy's payload is discarded and COPIES counts it.
+
+The window holds records that wait and, as history, records already sent,
+until their slot is needed. A new record takes a free slot, or else the slot
+of the history record that was sent first. A record that can never be a copy
+frees its slot as soon as it is sent.
 
 The copy whose descriptor the window accepts first is logged. Which link
 that is, is free when both descriptors are ready in the same cycle. A copy
@@ -803,10 +812,12 @@ Requests that meet
    * - A retransmission of a packet that was not stored (OVERFLOW, TRUNC,
        CRC_ERR)
      - Stored and logged as a normal record
-   * - A drain of the bank that a lane is still writing
-     - The payload waits until the write ends, and the record's descriptor
-       words may already be out. The output then pauses, and no word of
-       another packet enters the record.
+   * - The window accepts a descriptor while a later packet is still being
+       written into the same bank
+     - The bank takes no further packet, and ``drain_hold`` keeps the
+       payload back until the write ends. The record's descriptor words may
+       already be out. The output then pauses, and no word of another packet
+       enters the record.
    * - A discard of a bank that is being drained for another packet
      - Both complete, because the space of each packet is released on its own
    * - A core reset during a register transfer
@@ -873,8 +884,8 @@ Partition ports
    * - ``desc_bank``, ``desc_addr``
      - out
      - 3, 9
-     - Bank 0 to 3, control buffer 4 or 5, or 7 for none, and the first
-       payload word in it
+     - Line bank 0 to 3, or 7 when no payload is held, and the first payload
+       word in the bank (0 with bank 7)
    * - ``drain_cmd_valid``, ``drain_cmd_ready``
      - in, out
      - 1
@@ -886,11 +897,11 @@ Partition ports
    * - ``drain_cmd_bank``, ``drain_cmd_addr``, ``drain_cmd_words``
      - in
      - 3, 9, 10
-     - Bank, first word, and ceil(L/4) words, 1 to 512
+     - Line bank 0 to 3, first word, and ceil(L/4) words, 1 to 512
    * - ``drain_hold``
      - out
      - 1
-     - The oldest send waits for its bank to be written
+     - An accepted packet's bank is still being written by a later packet
    * - ``drain_credit``
      - in
      - 1
@@ -945,9 +956,11 @@ order of their packets. ``order_valid`` is high while the partition holds a
 packet that the window has not accepted, open or queued. ``order_stream`` and
 ``order_time`` then describe the oldest of them, and ``order_time`` is never
 later than that packet's final timestamp. ``order_valid`` falls at the
-handshake of the last such descriptor. A packet cut by timeout or flush is
-queued as a descriptor-only record like any other, so the window stops
-waiting for it as soon as it accepts that record.
+handshake of the last such descriptor. A packet cut by the timeout or a flush
+is queued as a descriptor-only record (TRUNC, or HDR_ERR before its header
+was complete) like any other. ``order_`` keeps showing it until the window
+accepts that descriptor, because an entry of another link stamped later must
+not leave ahead of it.
 
 An entry of the window may leave when, for every other link L,
 ``order_valid`` of L is low or (``order_time``, L) is later than the entry's
@@ -963,19 +976,48 @@ may place a descriptor when the slots not held by waiting entries outnumber
 the other links that have no waiting entry. The window takes one descriptor
 a cycle, turning round the links that may place one.
 
+Line banks
+----------
+
+A partition stores payload in max(2, STREAMS) banks of 512 words, four at
+STREAMS = 4. Video and control packets share them, and one packet is
+written at a time. When its header is complete, a packet with payload asks
+for ceil(L/4) words. It starts in the open bank at the next free word if it
+fits there and the bank holds fewer than 31 packets. Otherwise it starts at
+word 0 of a free bank, which becomes the open bank. A bank is free when
+every packet in it has been sent or discarded. The space of a packet that
+ends as a marker, TRUNC or OVERFLOW is released when the packet ends. A
+packet that finds no space is logged as OVERFLOW.
+
+The open bank is closed, so that later packets start elsewhere, in two
+cases:
+
+* at the end of a packet's write, when another bank is free,
+* when the window accepts the descriptor of a packet stored in it.
+
+If a later packet is still being written into a bank when the window accepts
+the descriptor of an earlier packet in it, ``drain_hold`` is high from the
+cycle after that handshake to the cycle of the write's last word or the
+packet's end. A send command closes no bank.
+
+Packets therefore share a bank only while no other bank is free and none of
+them has been accepted. While the recorder stalls or the output is busy with
+other records, the window accepts each descriptor soon after its packet
+ends, so each short packet takes a bank of its own. A burst of more short
+packets than there are banks is then cut by OVERFLOW once every bank is
+taken, and the banks are freed only as their records leave. This is an open
+finding (Design review, DR-17).
+
 Drains
 ------
 
 Drain commands queue in order, four deep. ``drain_cmd_ready`` is registered
 and low while fewer than two slots are free. A discard releases the packet's
 space at once. A send reads ``drain_cmd_words`` words from
-``drain_cmd_addr`` of ``drain_cmd_bank`` (4 and 5 are the control buffers).
-Each ``drain_credit`` reads the next word of the oldest send, and that word
-appears on ``drain_data`` exactly 4 cycles after the credit is sampled at the
-partition's input register, with ``drain_first`` on the first word and
-``drain_last`` on the last. When the window accepts a descriptor whose bank
-is still being written by a later packet, the bank is closed to further
-packets, and ``drain_hold`` stays high until that write has ended.
+``drain_cmd_addr`` of ``drain_cmd_bank``. Each ``drain_credit`` reads the
+next word of the oldest send, and that word appears on ``drain_data`` exactly
+4 cycles after the credit is sampled at the partition's input register, with
+``drain_first`` on the first word and ``drain_last`` on the last.
 
 The formatter sends each command at least two cycles ahead of its first
 credit, sends no credit while ``drain_hold`` is high, and never interleaves

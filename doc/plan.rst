@@ -34,8 +34,9 @@ south edge.
 #. ``replay_filter`` looks up the CRC that was last stored for the packet's
    stream and sequence number, and turns a retransmitted copy into a marker.
 #. A ``stream_lane`` packs the pixels into 64-bit words, checks the sequence
-   window and writes the payload into a bank of the pool. Control packets go
-   to ``control_lane`` instead.
+   window and writes the payload into a bank of the pool. Control packets
+   take the same path through ``control_lane``, which has no sequence window
+   and never writes the replay filter.
 #. ``link_drain`` queues each finished descriptor, shows the oldest packet that
    the top has not yet accepted on ``order_``, and reads the banks on the
    formatter's commands.
@@ -100,15 +101,17 @@ Link partition
    * - ``stream_lane`` (one per video stream)
      - ``core_clk``
      - Realignment to 64 bits, sequence window, payload writes into the pool
-   * - ``bank_pool``
-     - ``core_clk``
-     - max(2, STREAMS) banks of 512 x 64, open-bank and free-bank tracking
    * - ``control_lane``
      - ``core_clk``
-     - Two control buffers of eight words in flip-flops (bank codes 4 and 5)
+     - Realignment of control packets to 64 bits and payload writes into the
+       pool, without sequence window or replay filter
+   * - ``bank_pool``
+     - ``core_clk``
+     - max(2, STREAMS) banks of 512 x 64 shared by all lanes, open bank, packet
+       count of each bank, ``drain_hold``
    * - ``link_drain``
      - ``core_clk``
-     - Descriptor queue of 16, ``order_`` report, drain command queue of 4,
+     - Descriptor queue of 8, ``order_`` report, drain command queue of 4,
        bank reads, boundary registers
    * - ``link_status``
      - ``core_clk``
@@ -368,7 +371,8 @@ and ``sram_256x32``, with instances ``u_bank0`` to ``u_bank3``,
 cycle after derate and uncertainty, so every read goes straight into a
 flip-flop beside the macro. BIST inputs are tied inactive, the bit mask is all
 ones, and ``A_DLY`` is tied to 1. A bank is never read and written in the same
-cycle, because the pool never drains the bank that a lane is writing.
+cycle, because the formatter sends no credit while ``drain_hold`` shows that
+the bank of an accepted packet is still being written.
 
 Floorplan
 =========
@@ -545,21 +549,62 @@ Budgets
    * - Crossing FIFO
      - 16 words, against about 8 words written during a wake-up
    * - Descriptor queue
-     - 16 packets, and 13 window slots a link while the other three keep
-       their reserved ones
+     - 8 packets, of which 7 with payload, and 13 window slots a link while
+       the other three keep their reserved ones
    * - Cells
      - 24,000 a partition and 24,000 in the top, counted at first synthesis.
        STREAMS is then set within 1 to 4.
    * - Flip-flops
-     - About 15% of the cells, which the 17 um² a cell assumes (a scan
-       flip-flop is 63.5 um², a NAND2 7.3 um²). Counters, queues and the
-       window keep only the bits their function needs, because more
-       flip-flops grow the outline past 7 mm².
+     - About 15% of the cells (3,600 a partition), which the 17 um² a cell
+       assumes (a scan flip-flop is 63.5 um², a NAND2 7.3 um²). Counters,
+       queues and the window keep only the bits their function needs,
+       because more flip-flops grow the outline past 7 mm².
 
-Two banks are enough for a stream at full rate. A finished 2,048-pixel line
-waits at most 1,542 cycles at the output while the next line fills the other
-bank for about 2,570 cycles. The descriptor queue is the tighter limit for
-short packets, as the Design review records.
+Two banks are enough for a stream of full lines at full rate. A finished
+2,048-pixel line waits at most 1,542 cycles at the output while the next line
+fills the other bank for about 2,570 cycles. A control packet that follows a
+line starts in a free bank of its own, so control packets between full lines
+can leave a line without a bank (Design review, DR-15). For bursts of short
+packets the pool and the descriptor queue are the limits, as DR-11, DR-16
+and DR-17 record.
+
+Flip-flops of the partition
+---------------------------
+
+The first synthesis of ``plf_link`` gave 5,970 flip-flops against the budget
+of about 3,600. That would have grown the die to about 7.3 mm² and each core
+scan chain to about 1,870 flip-flops. Most of the excess sat in two units,
+the 16-entry descriptor queue in ``link_drain`` (16 entries of 129 bits,
+2,064 flip-flops) and the two 8-word control buffers in ``control_lane``.
+Control packets are therefore stored in the line banks like video packets,
+and the descriptor queue holds 8 entries.
+
+.. list-table:: Partition flip-flops at STREAMS = 4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Before
+     - After
+   * - ``link_drain`` (``u_drain``)
+     - 2,443
+     - 1,408
+   * - ``control_lane`` (``u_control``)
+     - 1,160
+     - 67
+   * - Other units
+     - 2,367
+     - 2,367
+   * - Partition
+     - 5,970
+     - 3,842
+   * - Each core scan chain
+     - about 1,870
+     - about 1,160
+
+After the change the partition synthesizes to 16,640 logic cells and
+309,450 um² of cell area, within the 24,000 cells and 408,000 um² that the
+outline estimate assumes.
 
 Verification and sign-off
 =========================
@@ -572,42 +617,45 @@ tests the partitions where they stand.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 84
 
    * - Run
      - What it drives and checks
    * - ``workload``
      - All four links at full rate with four interleaved streams. Prints
        ``FIGURE link_gbps`` and gives the activity for power.
-   * - ``lines_in_phase``
-     - One stream a link, 2,048-pixel lines in phase on all links, no loss
-   * - ``short_packets``
-     - 25-pixel packets at full rate on all links for a bounded burst, and a
-       burst behind three full lines, with no idle output cycle between
-       records while data is ready
-   * - ``replays``
+   * - ``phase``
+     - One stream a link, 2,048-pixel lines in phase on all links, with
+       ``rec_ready`` low one cycle in 16, no loss
+   * - ``short``
+     - 25-pixel packets at full rate on all links for a bounded burst, with
+       no idle output cycle between records while data is ready, and then a
+       burst behind three full lines, whose outcomes it reports
+   * - ``replay``
      - Retransmissions while the original waits in the window, while it is
        history, and after the original was cut short
-   * - ``alternating_links``
+   * - ``alternate``
      - One stream on two links whose arrival order alternates, checked word
        by word
-   * - ``window_full``
+   * - ``order``
      - A long line on one link, short lines of its stream on another, a
        recorder stall that fills the window, and a link that stops in
        mid-packet
    * - ``link_reset``
      - Link resets alone at minimum length on an idle gated link, in
        mid-packet, and in each cycle of the flush handshake
-   * - ``recorder_stall``
-     - Full-rate workload with ``rec_ready`` low one cycle in 16
    * - ``resets``
      - Core and link resets alone and together at minimum length from a
        random start state, and an access in the first cycle after each
    * - ``gating``
      - Timestamps against a free-running model with gates opening for wake,
-       busy, register access and stamps
+       busy, register access and stamps, every register and counter, errors
+       and control packets
    * - ``idle``
      - Quiet links and closed gates, for the idle-power figure
+   * - ``random``
+     - Mixed video and control traffic with faults, retransmissions and a
+       randomly stalling recorder
 
 The project's own scripts measure what the sign-off command does not:
 insertion delay, skew, trunk arrival at the five gates at both corners, idle
