@@ -8,7 +8,14 @@ module sync_reset #(
   output logic rst_n_out
 );
 
-  logic [STAGES-1:0] stage;
+  // Start the simulation model in reset
+  // A flip-flop model clears only on an edge of its reset, so a simulation
+  // that holds rst_n low from time zero would otherwise leave every region
+  // running until the first clock edge. Hardware clears the stages at once on
+  // the low input, so the start value builds nothing.
+  // verilator lint_off PROCASSINIT
+  logic [STAGES-1:0] stage = '0;
+  // verilator lint_on PROCASSINIT
 
   // Assert at once, release after STAGES edges
   always_ff @(posedge clk or negedge rst_n) begin

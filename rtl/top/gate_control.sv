@@ -15,7 +15,7 @@ module gate_control (
   input  logic             reg_req,
   output logic             request_seen,
   output logic [4:0]       gate_open,
-  output logic [3:0]       gate_open_next,
+  output logic [3:0]       gate_keep,
   output logic [4:0]       region_clk,
   output logic [4:0]       region_rst_n,
   output logic [3:0][47:0] gate_stamp,
@@ -39,6 +39,7 @@ module gate_control (
   logic [LINKS-1:0]  wake_last;
   logic [LINKS-1:0]  wake_rise;
   logic [REGIONS-1:0][7:0] idle_count;
+  logic [REGIONS-1:0] idle_left;
   logic [REGIONS-1:0] demand;
   logic [REGIONS-1:0] open_next;
   logic [LINKS-1:0][3:0] open_history;
@@ -117,30 +118,35 @@ module gate_control (
                    | gate_stamp_valid[link]
                    | ~region_rst_n[link]
                    | ~gating_enable;
-      open_next[link] = demand[link] | (idle_count[link] != 8'd0);
+      open_next[link] = demand[link] | idle_left[link];
     end
     demand[TOP] = (|open_next[LINKS-1:0])
                 | top_demand
                 | reg_req
                 | ~region_rst_n[TOP]
                 | ~gating_enable;
-    open_next[TOP] = demand[TOP] | (idle_count[TOP] != 8'd0);
+    open_next[TOP] = demand[TOP] | idle_left[TOP];
   end
 
   // Count idle cycles and register the enables
   // The count starts as if the reset had been a demand, so the gates stay open
-  // for the reset value of IDLE after the regions leave reset.
+  // for the reset value of IDLE after the regions leave reset. idle_left
+  // holds whether the count is above zero, so the enables and the formatter's
+  // take need no compare of the count. A reload is never below 3.
   always_ff @(posedge core_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
       gate_open <= '1;
       idle_count <= {REGIONS{IDLE_AFTER_RESET}};
+      idle_left <= '1;
     end else begin
       gate_open <= open_next;
       for (int region = 0; region < REGIONS; region++) begin
         if (demand[region]) begin
           idle_count[region] <= idle_reload;
-        end else if (idle_count[region] != 8'd0) begin
+          idle_left[region] <= 1'b1;
+        end else if (idle_left[region]) begin
           idle_count[region] <= idle_count[region] - 8'd1;
+          idle_left[region] <= (idle_count[region] != 8'd1);
         end
       end
     end
@@ -157,7 +163,9 @@ module gate_control (
     end
   end
 
-  assign gate_open_next = open_next[LINKS-1:0];
+  // Tell the formatter which partition gates stay open through the next edge
+  // without a new demand, from registers alone.
+  assign gate_keep = idle_left[LINKS-1:0];
 
   assign stopped_recently = ~{&open_history[3], &open_history[2], &open_history[1], &open_history[0]};
 
@@ -226,6 +234,13 @@ module gate_control (
     .test_enable (scan_en),
     .gclk        (region_clk[TOP])
   );
+
+  // Check the idle flags against their counts
+  for (genvar region = 0; region < REGIONS; region++) begin : g_idle_check
+    assert property (@(posedge core_clk) disable iff (!control_rst_n)
+      idle_left[region] == (idle_count[region] != 8'd0))
+      else $error("idle flag of gate %0d differs from its count", region);
+  end
 
   // Check that a rising wake flag opens its gate at the next edge
   for (genvar link = 0; link < LINKS; link++) begin : g_check

@@ -25,6 +25,7 @@ module merge_window
   output logic             leave_valid,
   output logic [3:0]       leave_index,
   output logic [1:0]       leave_link,
+  output logic             leave_send,
   output logic [2:0]       leave_bank,
   output logic [8:0]       leave_addr,
   output logic [9:0]       leave_words,
@@ -60,6 +61,8 @@ module merge_window
     HISTORY
   } state_t;
 
+  // A stored record names only line banks 0 to 3, because a record without
+  // payload never uses its bank
   typedef struct packed {
     logic [1:0]  link;
     logic [2:0]  stream;
@@ -68,31 +71,41 @@ module merge_window
     logic [11:0] length;
     logic [5:0]  status;
     logic [31:0] crc;
-    logic [2:0]  bank;
+    logic [1:0]  bank;
     logic [8:0]  addr;
   } entry_t;
 
   typedef struct packed {
     logic [1:0] link;
-    logic [2:0] bank;
+    logic [1:0] bank;
     logic [8:0] addr;
     logic [9:0] words;
   } discard_t;
 
+  typedef struct packed {
+    logic [47:0] stamp;
+    logic [11:0] length;
+    logic [1:0]  bank;
+    logic [8:0]  addr;
+  } pick_t;
+
   state_t [ENTRIES-1:0]    state;
   entry_t [ENTRIES-1:0]    entry;
   logic [ENTRIES-1:0][ENTRIES-1:0] upper;
+  logic [ENTRIES-1:0][ENTRIES-1:0] upper_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
 
   logic [LINKS-1:0]        ready_q;
   logic [1:0]              turn;
   logic [LINKS-1:0]        accept;
   logic                    arrive_valid;
   entry_t                  arrive;
+  logic                    arrive_bank_none;
   logic                    arrive_good;
   logic [ENTRIES-1:0]      entry_good;
   logic [ENTRIES-1:0]      match;
-  logic [ENTRIES-1:0]      arrive_older;
+  logic [ENTRIES-1:0]      arrive_later;
   logic                    copy;
   logic                    enter;
   logic [9:0]              arrive_words;
@@ -104,25 +117,39 @@ module merge_window
   logic [ENTRIES-1:0]      first_empty;
   logic [ENTRIES-1:0]      oldest_history;
   logic [ENTRIES-1:0]      slot;
-  logic [3:0]              slot_index;
+  logic [4:0]              usable;
 
-  logic [ENTRIES-1:0]      oldest_waiting;
-  logic                    arrive_oldest;
+  logic                    fresh_valid;
+  logic [ENTRIES-1:0]      fresh_slot;
+  logic [ENTRIES-1:0]      fresh_later;
+  logic [1:0]              fresh_link;
+
+  logic [ENTRIES-1:0]      has_payload;
+  logic [ENTRIES-1:0]      chosen;
+  logic [ENTRIES-1:0]      next_chosen;
+  logic [ENTRIES-1:0]      others;
+  logic [ENTRIES-1:0]      oldest;
+  logic [ENTRIES-1:0]      runner_up;
   logic                    candidate_valid;
   logic [3:0]              candidate_index;
-  logic [47:0]             candidate_time;
   logic [1:0]              candidate_link;
   logic                    candidate_send;
-  logic [3:0]              next_index;
-  entry_t                  next_entry;
-  logic [LINKS-1:0]        blocked;
+  pick_t                   candidate;
+  logic [2:0]              oldest_pick;
+  logic [2:0]              runner_pick;
+  logic                    checked;
+  logic                    blocked;
+  logic [LINKS-1:0]        blocked_by_link;
   logic                    blocked_by_arrival;
+  logic                    blocked_by_fresh;
 
   logic [LINKS-1:0]        holds;
-  logic [4:0]              usable;
-  logic [2:0]              unheld;
+  logic [LINKS-1:0][4:0]   waiting_count;
   logic [1:0]              claims;
+  logic [LINKS-1:0]        spare;
+  logic [LINKS-1:0][1:0]   unheld_others;
   logic [LINKS-1:0]        room;
+  logic                    discard_space;
   logic [LINKS-1:0]        eligible;
   logic [LINKS-1:0]        grant;
 
@@ -134,9 +161,61 @@ module merge_window
   logic                    discard_pop;
 
   // Compare (time, link) pairs, true when a is later than b
+  // The bits are combined in a balanced tree, so that the compare takes about
+  // eight gate levels instead of a carry chain across all 50 bits.
   function automatic logic later(input logic [47:0] time_a, input logic [1:0] link_a,
                                  input logic [47:0] time_b, input logic [1:0] link_b);
-    return (time_a > time_b) || ((time_a == time_b) && (link_a > link_b));
+    logic [49:0] a;
+    logic [49:0] b;
+    logic [63:0] greater;
+    logic [63:0] equal;
+    a = {time_a, link_a};
+    b = {time_b, link_b};
+    greater = '0;
+    equal = '1;
+    for (int i = 0; i < 50; i++) begin
+      greater[i] = a[i] & ~b[i];
+      equal[i] = ~(a[i] ^ b[i]);
+    end
+    for (int width = 1; width < 64; width = width * 2) begin
+      for (int i = 0; i < 64; i = i + 2 * width) begin
+        greater[i] = greater[i+width] | (equal[i+width] & greater[i]);
+        equal[i] = equal[i+width] & equal[i];
+      end
+    end
+    return greater[0];
+  endfunction
+
+  // Tell whether a record carries payload words
+  // payload_words() wraps to 0 above 4092 pixels, so those lengths send nothing.
+  function automatic logic carries_payload(input logic [5:0] status, input logic [11:0] length);
+    return ~descriptor_only({2'b00, status}) & (length != 12'd0) & (length < 12'd4093);
+  endfunction
+
+  // Gather the fields of the entry that a one-hot vector selects
+  function automatic pick_t pick(input logic [ENTRIES-1:0] chosen_one);
+    pick_t result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (chosen_one[i]) begin
+        result.stamp = result.stamp | entry[i].stamp;
+        result.length = result.length | entry[i].length;
+        result.bank = result.bank | entry[i].bank;
+        result.addr = result.addr | entry[i].addr;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] pick_link_send(input logic [ENTRIES-1:0] chosen_one);
+    logic [2:0] result;
+    result = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (chosen_one[i]) begin
+        result = result | {entry[i].link, has_payload[i]};
+      end
+    end
+    return result;
   endfunction
 
   // Decode entry states
@@ -146,18 +225,23 @@ module merge_window
       is_waiting[i] = (state[i] == WAITING);
       is_sending[i] = (state[i] == SENDING);
       is_history[i] = (state[i] == HISTORY);
+      entry_good[i] = ~|({2'b00, entry[i].status} & NOT_COPYABLE);
+      has_payload[i] = carries_payload(entry[i].status, entry[i].length);
     end
   end
 
   // Expand the stored triangle into the full age matrix
   always_comb begin
     older = '0;
+    older_next = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       for (int j = 0; j < ENTRIES; j++) begin
         if (i < j) begin
           older[i][j] = upper[i][j];
+          older_next[i][j] = upper_next[i][j];
         end else if (i > j) begin
           older[i][j] = ~upper[j][i];
+          older_next[i][j] = ~upper_next[j][i];
         end
       end
     end
@@ -188,18 +272,20 @@ module merge_window
         arrive.length <= desc_length[link];
         arrive.status <= desc_status[link][5:0];
         arrive.crc <= desc_crc[link];
-        arrive.bank <= desc_bank[link];
+        arrive.bank <= desc_bank[link][1:0];
+        arrive_bank_none <= (desc_bank[link] == BANK_NONE);
         arrive.addr <= desc_addr[link];
       end
     end
   end
 
-  // Compare the arrival with every entry
+  // Compare the arrival with every entry in the cycle it arrives
+  // The entry written in the previous cycle is already in its slot, so it
+  // takes part like any other.
   assign arrive_good = ~|({2'b00, arrive.status} & NOT_COPYABLE);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      entry_good[i] = ~|({2'b00, entry[i].status} & NOT_COPYABLE);
       match[i] = ~is_empty[i]
                & (entry[i].link != arrive.link)
                & (entry[i].stream == arrive.stream)
@@ -207,7 +293,7 @@ module merge_window
                & (entry[i].crc == arrive.crc)
                & entry_good[i]
                & arrive_good;
-      arrive_older[i] = later(entry[i].stamp, entry[i].link, arrive.stamp, arrive.link);
+      arrive_later[i] = later(entry[i].stamp, entry[i].link, arrive.stamp, arrive.link);
     end
   end
 
@@ -217,7 +303,9 @@ module merge_window
 
   // Choose a free slot, else the oldest history entry
   // Entries leave in (timestamp, link) order, so the oldest history entry is
-  // also the one sent first. Only copy candidates are kept as history.
+  // also the one sent first. Only copy candidates are kept as history. The row
+  // still missing from the age matrix belongs to a waiting entry, so it plays
+  // no part here.
   always_comb begin
     first_empty = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -235,35 +323,58 @@ module merge_window
       end
     end
     slot = (is_empty != '0) ? first_empty : oldest_history;
-    slot_index = '0;
+  end
+
+  // Write the entry
+  always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (slot[i]) begin
-        slot_index = slot_index | 4'(i);
+      if (enter && slot[i]) begin
+        entry[i] <= arrive;
       end
     end
   end
 
-  // Write the entry and its row of the age matrix
-  always_ff @(posedge clk) begin
-    if (enter) begin
-      entry[slot_index] <= arrive;
+  // Keep the new entry's age row for one cycle
+  // The row is written in the cycle after the entry, from the compare made in
+  // the cycle it arrived, so that no timestamp compare feeds the selection.
+  assign fresh_valid = |fresh_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_slot <= '0;
+    end else begin
+      fresh_slot <= enter ? slot : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (enter) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = i + 1; j < ENTRIES; j++) begin
-          if (slot[i]) begin
-            upper[i][j] <= arrive_older[j];
-          end else if (slot[j]) begin
-            upper[i][j] <= ~arrive_older[i];
-          end
+      fresh_later <= arrive_later;
+      fresh_link <= arrive.link;
+    end
+  end
+
+  // Write the fresh entry's row of the age matrix
+  always_comb begin
+    upper_next = upper;
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = i + 1; j < ENTRIES; j++) begin
+        if (fresh_slot[i]) begin
+          upper_next[i][j] = fresh_later[j];
+        end else if (fresh_slot[j]) begin
+          upper_next[i][j] = ~fresh_later[i];
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (fresh_valid) begin
+      upper <= upper_next;
+    end
+  end
+
+  // Step the entry states
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= {ENTRIES{EMPTY}};
@@ -271,7 +382,7 @@ module merge_window
       for (int i = 0; i < ENTRIES; i++) begin
         if (enter && slot[i]) begin
           state[i] <= WAITING;
-        end else if (leave_take && candidate_index == 4'(i)) begin
+        end else if (leave_take && chosen[i]) begin
           state[i] <= SENDING;
         end else if (release_valid && release_index == 4'(i)) begin
           state[i] <= entry_good[i] ? HISTORY : EMPTY;
@@ -280,75 +391,119 @@ module merge_window
     end
   end
 
-  // Find the oldest waiting entry, the arrival included
-  // A taken candidate is dropped for one cycle because its state changes at
-  // the same edge. The formatter needs two slots a record, so no slot is lost.
-  always_comb begin
-    arrive_oldest = enter;
-    for (int j = 0; j < ENTRIES; j++) begin
-      if (is_waiting[j] && !arrive_older[j]) begin
-        arrive_oldest = 1'b0;
-      end
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      oldest_waiting[i] = is_waiting[i] & ~(enter & arrive_older[i]);
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j != i && is_waiting[j] && !older[i][j]) begin
-          oldest_waiting[i] = 1'b0;
+  // Count the waiting entries of each link
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_count <= '0;
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (enter && arrive.link == 2'(link) && !(leave_take && candidate_link == 2'(link))) begin
+          waiting_count[link] <= waiting_count[link] + 5'd1;
+        end else if (leave_take && candidate_link == 2'(link) && !(enter && arrive.link == 2'(link))) begin
+          waiting_count[link] <= waiting_count[link] - 5'd1;
         end
       end
     end
-    next_index = '0;
-    next_entry = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (oldest_waiting[i]) begin
-        next_index = next_index | 4'(i);
-        next_entry = next_entry | entry[i];
-      end
-    end
-    if (arrive_oldest) begin
-      next_index = slot_index;
-      next_entry = arrive;
+  end
+
+  // Count slots that hold no waiting or sending entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      usable <= 5'(ENTRIES);
+    end else begin
+      usable <= usable - 5'(enter) + 5'(release_valid);
     end
   end
+
+  // Select the oldest waiting entry, and the next one for a take
+  // The selection reads the age matrix as it stands after this edge, so the
+  // fresh entry takes part. The entry written at this edge joins in the next
+  // cycle and until then blocks the candidate as an arrival would.
+  always_comb begin
+    others = is_waiting & ~chosen;
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest[i] = is_waiting[i];
+      runner_up[i] = others[i];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j != i && is_waiting[j] && !older_next[i][j]) begin
+          oldest[i] = 1'b0;
+        end
+        if (j != i && others[j] && !older_next[i][j]) begin
+          runner_up[i] = 1'b0;
+        end
+      end
+    end
+    oldest_pick = pick_link_send(oldest);
+    runner_pick = pick_link_send(runner_up);
+  end
+
+  // Take the next candidate for a take, else the oldest
+  // The take arrives late, so it only selects between two choices formed in
+  // full at the registers.
+  assign next_chosen = leave_take ? runner_up : oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_valid <= 1'b0;
-      candidate_index <= '0;
-      candidate_time <= '0;
+      chosen <= '0;
       candidate_link <= '0;
       candidate_send <= 1'b0;
+      checked <= 1'b0;
     end else begin
-      candidate_valid <= ((|oldest_waiting) | arrive_oldest) & ~leave_take;
-      candidate_index <= next_index;
-      candidate_time <= next_entry.stamp;
-      candidate_link <= next_entry.link;
-      candidate_send <= ~descriptor_only({2'b00, next_entry.status}) & (next_entry.length != 12'd0);
+      chosen <= next_chosen;
+      {candidate_link, candidate_send} <= leave_take ? runner_pick : oldest_pick;
+      checked <= ~leave_take & (|(oldest & chosen));
     end
   end
 
-  // Let the candidate leave when no older packet can still arrive
-  // The arrival register counts as a packet in flight, because its partition's
-  // order_ port has already moved past it.
+  // Gather the candidate's fields from its entry
+  // Only the one-hot vector, the link and the payload flag are registered.
+  always_comb begin
+    candidate_valid = |chosen;
+    candidate_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (chosen[i]) begin
+        candidate_index = candidate_index | 4'(i);
+      end
+    end
+    candidate = pick(chosen);
+  end
+
+  // Decide in this cycle whether the candidate may leave in the next
+  // A packet that may be older than the candidate is shown on order_, sits in
+  // the arrival register, or is the fresh entry, which is compared through its
+  // age vector. A candidate that changed at the last edge waits one cycle for
+  // its own verdict.
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      blocked[link] = (candidate_link != 2'(link))
-                    & order_valid[link]
-                    & ~later(order_time[link], 2'(link), candidate_time, candidate_link);
+      blocked_by_link[link] = (candidate_link != 2'(link))
+                            & order_valid[link]
+                            & ~later(order_time[link], 2'(link), candidate.stamp, candidate_link);
     end
   end
 
   assign blocked_by_arrival = arrive_valid
                             & (arrive.link != candidate_link)
-                            & ~later(arrive.stamp, arrive.link, candidate_time, candidate_link);
+                            & ~later(arrive.stamp, arrive.link, candidate.stamp, candidate_link);
 
-  assign leave_valid = candidate_valid & ~(|blocked) & ~blocked_by_arrival;
+  assign blocked_by_fresh = fresh_valid
+                          & (fresh_link != candidate_link)
+                          & (|(fresh_later & chosen));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blocked <= 1'b1;
+    end else begin
+      blocked <= (|blocked_by_link) | blocked_by_arrival | blocked_by_fresh;
+    end
+  end
+
+  assign leave_valid = candidate_valid & checked & ~blocked;
   assign leave_index = candidate_index;
   assign leave_link = candidate_link;
-  assign leave_bank = entry[candidate_index].bank;
-  assign leave_addr = entry[candidate_index].addr;
-  assign leave_words = candidate_send ? payload_words(entry[candidate_index].length) : 10'd0;
+  assign leave_send = candidate_send;
+  assign leave_bank = {1'b0, candidate.bank};
+  assign leave_addr = candidate.addr;
+  assign leave_words = candidate_send ? payload_words(candidate.length) : 10'd0;
 
   // Read descriptor words for the formatter
   assign read_data = read_word
@@ -360,26 +515,31 @@ module merge_window
                    : descriptor_word0(entry[read_index].seq, entry[read_index].stamp);
 
   // Grant one partition a cycle, keeping one slot for every link with nothing waiting
+  // A link has room when the usable slots, less those already claimed,
+  // outnumber the other links that hold nothing. The four possible counts of
+  // such links are compared first and picked per link afterwards.
   always_comb begin
-    usable = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      usable = usable + 5'(is_empty[i] | is_history[i]);
-    end
     claims = 2'(arrive_valid) + 2'(|ready_q);
+    for (int count = 0; count < LINKS; count++) begin
+      spare[count] = (usable > 5'(claims) + 5'(count));
+    end
     for (int link = 0; link < LINKS; link++) begin
-      holds[link] = ready_q[link] | (arrive_valid & (arrive.link == 2'(link)));
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (is_waiting[i] && entry[i].link == 2'(link)) begin
-          holds[link] = 1'b1;
+      holds[link] = ready_q[link]
+                  | (arrive_valid & (arrive.link == 2'(link)))
+                  | (waiting_count[link] != 5'd0);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      unheld_others[link] = '0;
+      for (int other = 0; other < LINKS; other++) begin
+        if (other != link) begin
+          unheld_others[link] = unheld_others[link] + 2'(!holds[other]);
         end
       end
     end
-    unheld = 3'(!holds[0]) + 3'(!holds[1]) + 3'(!holds[2]) + 3'(!holds[3]);
+    discard_space = (discard_count + 3'(arrive_valid) + 3'(|ready_q)) < 3'(DISCARD_DEPTH);
     for (int link = 0; link < LINKS; link++) begin
-      room[link] = (6'(usable) > 6'(claims) + 6'(unheld) - 6'(!holds[link]));
-      eligible[link] = desc_valid[link]
-                     & room[link]
-                     & ((discard_count + 3'(arrive_valid) + 3'(|ready_q)) < 3'(DISCARD_DEPTH));
+      room[link] = spare[unheld_others[link]];
+      eligible[link] = desc_valid[link] & room[link] & discard_space;
     end
     grant = '0;
     for (int step = LINKS - 1; step >= 0; step--) begin
@@ -407,11 +567,14 @@ module merge_window
   assign desc_ready = ready_q;
 
   // Queue discards of dropped copies for the formatter
-  assign discard_push = copy & (arrive_words != 10'd0) & (arrive.bank != BANK_NONE);
+  assign discard_push = copy & (arrive_words != 10'd0) & ~arrive_bank_none;
   assign discard_pop = discard_valid & discard_ready;
 
+  // Write every arrival into the free place at the tail, and let the copy
+  // decision move the tail only. The grant leaves a free place for every
+  // descriptor in flight, so the write never meets the head.
   always_ff @(posedge clk) begin
-    if (discard_push) begin
+    if (arrive_valid && discard_count != 3'(DISCARD_DEPTH)) begin
       discard_queue[discard_tail] <= '{link: arrive.link,
                                        bank: arrive.bank,
                                        addr: arrive.addr,
@@ -437,7 +600,7 @@ module merge_window
 
   assign discard_valid = (discard_count != '0);
   assign discard_link = discard_queue[discard_head].link;
-  assign discard_bank = discard_queue[discard_head].bank;
+  assign discard_bank = {1'b0, discard_queue[discard_head].bank};
   assign discard_addr = discard_queue[discard_head].addr;
   assign discard_words = discard_queue[discard_head].words;
 
@@ -451,23 +614,48 @@ module merge_window
 
   assign pending = (|is_waiting) | (|is_sending) | arrive_valid | (|ready_q) | discard_valid;
 
-  // Check slots, the reservation and the handshakes
+  // Check slots, the reservation, the selection and the handshakes
   logic [4:0] check_sending;
+  logic [4:0] check_usable;
+
+  logic [LINKS-1:0][4:0] check_waiting;
 
   always_comb begin
     check_sending = '0;
+    check_usable = '0;
+    check_waiting = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       check_sending = check_sending + 5'(is_sending[i]);
+      check_usable = check_usable + 5'(is_empty[i] | is_history[i]);
+      if (is_waiting[i]) begin
+        check_waiting[entry[i].link] = check_waiting[entry[i].link] + 5'd1;
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    enter |-> ($onehot(slot) && (is_empty[slot_index] || is_history[slot_index])))
-    else $error("window slot %0d double-booked", slot_index);
+    waiting_count == check_waiting)
+    else $error("waiting entries by link differ from the states");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (6'(usable) + 6'(check_sending)) >= (6'(claims) + 6'(unheld)))
+    enter |-> ($onehot(slot) && ((slot & (is_empty | is_history)) != '0)))
+    else $error("window slot double-booked");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    usable == check_usable)
+    else $error("usable slot count %0d differs from the states (%0d)", usable, check_usable);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (6'(usable) + 6'(check_sending)) >= (6'(claims) + 6'(!holds[0]) + 6'(!holds[1]) + 6'(!holds[2]) + 6'(!holds[3])))
     else $error("a link without a waiting entry has no reserved slot");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    candidate_valid |-> is_waiting[candidate_index])
+    else $error("candidate %0d is not waiting", candidate_index);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    leave_valid |-> (oldest == chosen))
+    else $error("candidate %0d leaves but is not the oldest waiting entry", candidate_index);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     leave_take |-> (leave_valid && is_waiting[candidate_index]))
@@ -485,12 +673,20 @@ module merge_window
     discard_count <= 3'(DISCARD_DEPTH))
     else $error("discard queue overflow");
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (arrive_valid && carries_payload(arrive.status, arrive.length)) |-> !arrive_bank_none)
+    else $error("record with payload names no line bank");
+
   for (genvar link = 0; link < LINKS; link++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       accept[link] |-> (order_valid[link]
                         && order_stream[link] == desc_stream[link]
                         && order_time[link] <= desc_time[link]))
       else $error("partition %0d order_ does not show the descriptor it hands over", link);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (accept[link] && carries_payload(desc_status[link][5:0], desc_length[link])) |-> !desc_bank[link][2])
+      else $error("partition %0d hands over a record with payload outside line banks 0 to 3", link);
   end
 
 endmodule

@@ -29,34 +29,43 @@ module output_buffer
   localparam int COUNT_W = $clog2(SKID_DEPTH + 1);
   localparam int RAM_DEPTH = 512;
 
-  typedef struct packed {
-    logic        last;
-    logic        first;
-    logic [63:0] data;
-  } word_t;
-
   typedef enum logic [1:0] {
     PHASE_DESC0,
     PHASE_DESC1,
     PHASE_PAYLOAD
   } phase_t;
 
-  word_t                skid [ARRAY_DEPTH];
+  logic [63:0]          skid [ARRAY_DEPTH];
+  logic [ARRAY_DEPTH-1:0] skid_last;
   logic [POINTER_W-1:0] skid_head;
   logic [POINTER_W-1:0] skid_tail;
   logic [COUNT_W-1:0]   skid_fill;
   logic [COUNT_W-1:0]   skid_count;
+  logic [COUNT_W-1:0]   skid_claim;
+  logic [COUNT_W-1:0]   claim_stay;
+  logic [COUNT_W-1:0]   claim_leave;
+  logic [COUNT_W-1:0]   fill_stay;
+  logic [COUNT_W-1:0]   fill_load;
   logic                 skid_room;
   logic                 load_output;
   logic                 pop;
   logic                 push;
+  logic                 sent;
   logic [63:0]          push_data;
-  word_t                push_word;
-  word_t                head_word;
+  logic [63:0]          head_data;
+  logic                 head_last;
+  logic [9:0]           push_words;
+  logic                 push_bare;
+  logic                 push_last;
+  logic                 out_last;
+  logic                 after_last;
   phase_t               phase;
   logic [9:0]           remaining;
-  logic [9:0]           record_words;
   logic                 overflow;
+  logic                 held;
+  logic                 bypass;
+  logic                 available;
+  logic [63:0]          out_data;
   logic                 to_skid;
   logic                 to_ram;
   logic                 read_issue;
@@ -66,7 +75,7 @@ module output_buffer
   logic [63:0]          ram_rdata_q;
   logic [8:0]           ram_write_addr;
   logic [8:0]           ram_read_addr;
-  logic [9:0]           ram_count;
+  logic                 ram_empty;
   logic                 drain_done;
 
   // Route each arrival to the skid buffer or, once it has been full, to the SRAM
@@ -78,20 +87,40 @@ module output_buffer
   assign skid_room = (skid_count < COUNT_W'(SKID_DEPTH));
   assign to_skid = arrive_valid & ~overflow & skid_room;
   assign to_ram = arrive_valid & (overflow | ~skid_room);
+  assign sent = rec_valid & rec_ready;
+
+  // Count the skid words and the SRAM reads on their way to it
+  // The counts for a word leaving and for none are formed first, and
+  // rec_ready only picks one, here and for the skid fill below.
+  assign claim_stay = skid_claim + COUNT_W'(to_skid) + COUNT_W'(read_issue);
+  assign claim_leave = claim_stay - COUNT_W'(1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_claim <= '0;
+    end else begin
+      skid_claim <= sent ? claim_leave : claim_stay;
+    end
+  end
+
+  // Tell an empty SRAM by its pointers
+  // The formatter's credits leave at most 510 words for the SRAM, so equal
+  // pointers never mean full.
+  assign ram_empty = (ram_write_addr == ram_read_addr);
 
   // Read the SRAM back only while the formatter is held and nothing is in flight
   assign read_issue = overflow
-                    & hold
+                    & held
                     & flight_empty
                     & ~arrive_valid
-                    & (ram_count != 10'd0)
-                    & ((skid_count + COUNT_W'(read_ram) + COUNT_W'(read_reg)) < COUNT_W'(SKID_DEPTH));
+                    & ~ram_empty
+                    & (skid_claim < COUNT_W'(SKID_DEPTH));
 
   assign drain_done = overflow
-                    & hold
+                    & held
                     & flight_empty
                     & ~arrive_valid
-                    & (ram_count == 10'd0)
+                    & ram_empty
                     & ~read_ram
                     & ~read_reg;
 
@@ -107,21 +136,25 @@ module output_buffer
 
   // Register the read data beside the macro
   always_ff @(posedge clk) begin
-    if (read_ram) begin
-      ram_rdata_q <= ram_rdata;
-    end
+    ram_rdata_q <= ram_rdata;
   end
 
+  // Hold the formatter from the cycle the skid buffer gets room
+  // The formatter sees the condition before it is registered, so one word
+  // less is in flight when the SRAM turns round to reading.
+  assign hold = held | (overflow & skid_room);
+
   // Track SRAM pointers, the read pipeline, overflow and hold
+  // A write and a read never meet, because a read needs a cycle without an
+  // arrival.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_write_addr <= '0;
       ram_read_addr <= '0;
-      ram_count <= '0;
       read_ram <= 1'b0;
       read_reg <= 1'b0;
       overflow <= 1'b0;
-      hold <= 1'b0;
+      held <= 1'b0;
     end else begin
       read_ram <= read_issue;
       read_reg <= read_ram;
@@ -131,33 +164,42 @@ module output_buffer
       if (read_issue) begin
         ram_read_addr <= ram_read_addr + 9'd1;
       end
-      ram_count <= ram_count + 10'(to_ram) - 10'(read_issue);
       if (drain_done) begin
         overflow <= 1'b0;
-        hold <= 1'b0;
+        held <= 1'b0;
       end else begin
         if (to_ram) begin
           overflow <= 1'b1;
         end
         if (overflow && skid_room) begin
-          hold <= 1'b1;
+          held <= 1'b1;
         end
       end
     end
   end
 
-  // Rebuild first and last from the record structure
+  // Fill the skid buffer
   assign push = to_skid | read_reg;
   assign push_data = read_reg ? ram_rdata_q : arrive_data;
-  assign record_words = descriptor_only(push_data[43:36]) ? 10'd0 : payload_words(push_data[55:44]);
+
+  // Mark the last word of each record as it enters
+  // The framing follows the words in record order from the descriptor's
+  // length and status. Only the last flag is kept with each word, because the
+  // first flag is the last flag of the word before.
+  function automatic logic bare(input logic [11:0] length, input logic [7:0] status);
+    return descriptor_only(status) | (length == 12'd0) | (length > 12'd4092);
+  endfunction
+
+  // Decode the SRAM word and the arriving word apart and pick the result
+  assign push_words = descriptor_only(push_data[43:36]) ? 10'd0 : payload_words(push_data[55:44]);
+  assign push_bare = read_reg ? bare(ram_rdata_q[55:44], ram_rdata_q[43:36])
+                              : bare(arrive_data[55:44], arrive_data[43:36]);
 
   always_comb begin
-    push_word.data = push_data;
-    push_word.first = (phase == PHASE_DESC0);
     case (phase)
-      PHASE_DESC1:   push_word.last = (record_words == 10'd0);
-      PHASE_PAYLOAD: push_word.last = (remaining == 10'd1);
-      default:       push_word.last = 1'b0;
+      PHASE_DESC1:   push_last = push_bare;
+      PHASE_PAYLOAD: push_last = (remaining == 10'd1);
+      default:       push_last = 1'b0;
     endcase
   end
 
@@ -171,8 +213,8 @@ module output_buffer
           phase <= PHASE_DESC1;
         end
         PHASE_DESC1: begin
-          remaining <= record_words;
-          phase <= (record_words == 10'd0) ? PHASE_DESC0 : PHASE_PAYLOAD;
+          remaining <= push_words;
+          phase <= push_bare ? PHASE_DESC0 : PHASE_PAYLOAD;
         end
         default: begin
           remaining <= remaining - 10'd1;
@@ -184,39 +226,56 @@ module output_buffer
     end
   end
 
-  // Fill the skid buffer and present its head on rec_
-  assign load_output = ~rec_valid | rec_ready;
-  assign pop = load_output & (skid_fill != '0);
-
   always_ff @(posedge clk) begin
     if (push) begin
-      skid[skid_tail] <= push_word;
+      skid[skid_tail] <= push_data;
+      skid_last[skid_tail] <= push_last;
     end
   end
 
   // Select the head without reading past the last entry
   always_comb begin
-    head_word = '0;
+    head_data = '0;
+    head_last = 1'b0;
     for (int i = 0; i < ARRAY_DEPTH; i++) begin
       if (skid_head == POINTER_W'(i)) begin
-        head_word = skid[i];
+        head_data = skid[i];
+        head_last = skid_last[i];
       end
     end
   end
 
+  // Pass a word straight to the output while the skid buffer is empty
+  // The word is written into the free tail place as well, and the tail moves
+  // only when the output could not take it. The choice of data rests on the
+  // registered fill, and rec_ready only enables the load.
+  assign out_data = (skid_fill == '0) ? push_data : head_data;
+  assign out_last = (skid_fill == '0) ? push_last : head_last;
+
+  assign load_output = ~rec_valid | rec_ready;
+  assign available = (skid_fill != '0) | push;
+  assign pop = load_output & (skid_fill != '0);
+  assign bypass = load_output & (skid_fill == '0) & push;
+
+  // Form the fill for a load of the output and for none
+  // A load takes the head, or the arriving word itself when the buffer is empty.
+  assign fill_stay = skid_fill + COUNT_W'(push);
+  assign fill_load = (skid_fill == '0) ? '0 : skid_fill + COUNT_W'(push) - COUNT_W'(1);
+
+  // Present the head on rec_
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_head <= '0;
       skid_tail <= '0;
       skid_fill <= '0;
     end else begin
-      if (push) begin
+      if (push && !bypass) begin
         skid_tail <= (skid_tail == POINTER_W'(ARRAY_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
       end
       if (pop) begin
         skid_head <= (skid_head == POINTER_W'(ARRAY_DEPTH - 1)) ? '0 : skid_head + 1'b1;
       end
-      skid_fill <= skid_fill + COUNT_W'(push) - COUNT_W'(pop);
+      skid_fill <= load_output ? fill_load : fill_stay;
     end
   end
 
@@ -226,14 +285,16 @@ module output_buffer
       rec_first <= 1'b0;
       rec_last <= 1'b0;
       rec_data <= '0;
+      after_last <= 1'b1;
     end else begin
       if (load_output) begin
-        rec_valid <= pop;
-      end
-      if (pop) begin
-        rec_first <= head_word.first;
-        rec_last <= head_word.last;
-        rec_data <= head_word.data;
+        rec_valid <= available;
+        if (available) begin
+          rec_first <= after_last;
+          rec_last <= out_last;
+          rec_data <= out_data;
+          after_last <= out_last;
+        end
       end
     end
   end
@@ -244,8 +305,8 @@ module output_buffer
       word_sent <= 1'b0;
       record_sent <= 1'b0;
     end else begin
-      word_sent <= rec_valid & rec_ready;
-      record_sent <= rec_valid & rec_ready & rec_last;
+      word_sent <= sent;
+      record_sent <= sent & rec_last;
     end
   end
 
@@ -292,8 +353,16 @@ module output_buffer
     else $error("push into a full skid buffer");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (ram_count <= 10'(RAM_DEPTH)) && !(to_ram && ram_count == 10'(RAM_DEPTH)))
-    else $error("output SRAM overflow");
+    !(to_ram && (ram_write_addr + 9'd2 == ram_read_addr || ram_write_addr + 9'd1 == ram_read_addr)))
+    else $error("output SRAM holds more than %0d words", RAM_DEPTH - 2);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (push && phase == PHASE_DESC1) |-> (push_bare == (push_words == 10'd0)))
+    else $error("record framing of the head word disagrees with its payload count");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    skid_claim == skid_count + COUNT_W'(read_ram) + COUNT_W'(read_reg))
+    else $error("skid claim count %0d differs from its parts", skid_claim);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(to_skid && read_reg))
@@ -304,7 +373,7 @@ module output_buffer
     else $error("SRAM written while the skid buffer has room and no overflow is open");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_issue |-> hold)
+    read_issue |-> held)
     else $error("SRAM read while the formatter runs");
 
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -56,7 +56,7 @@ module plf_top (
   logic [4:0]        region_clk;
   logic [4:0]        region_rst_n;
   logic [4:0]        gate_open;
-  logic [3:0]        gate_open_next;
+  logic [3:0]        gate_keep;
   logic [47:0]       time_now;
   logic [3:0]        link_demand;
   logic              top_demand;
@@ -107,6 +107,7 @@ module plf_top (
   logic              leave_valid;
   logic [3:0]        leave_index;
   logic [1:0]        leave_link;
+  logic              leave_send;
   logic [2:0]        leave_bank;
   logic [8:0]        leave_addr;
   logic [9:0]        leave_words;
@@ -157,7 +158,7 @@ module plf_top (
     .reg_req          (reg_req),
     .request_seen     (request_seen),
     .gate_open        (gate_open),
-    .gate_open_next   (gate_open_next),
+    .gate_keep        (gate_keep),
     .region_clk       (region_clk),
     .region_rst_n     (region_rst_n),
     .gate_stamp       (gate_stamp),
@@ -394,6 +395,7 @@ module plf_top (
     .leave_valid    (leave_valid),
     .leave_index    (leave_index),
     .leave_link     (leave_link),
+    .leave_send     (leave_send),
     .leave_bank     (leave_bank),
     .leave_addr     (leave_addr),
     .leave_words    (leave_words),
@@ -422,6 +424,7 @@ module plf_top (
     .leave_valid       (leave_valid),
     .leave_index       (leave_index),
     .leave_link        (leave_link),
+    .leave_send        (leave_send),
     .leave_bank        (leave_bank),
     .leave_addr        (leave_addr),
     .leave_words       (leave_words),
@@ -451,7 +454,7 @@ module plf_top (
     .drain_data        (drain_data),
     .serve             (serve),
     .gate_open         (gate_open[LINKS-1:0]),
-    .gate_open_next    (gate_open_next),
+    .gate_keep         (gate_keep),
     .arrive_valid      (arrive_valid),
     .arrive_data       (arrive_data),
     .flight_empty      (flight_empty),

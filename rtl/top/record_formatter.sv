@@ -13,6 +13,7 @@ module record_formatter
   input  logic             leave_valid,
   input  logic [3:0]       leave_index,
   input  logic [1:0]       leave_link,
+  input  logic             leave_send,
   input  logic [2:0]       leave_bank,
   input  logic [8:0]       leave_addr,
   input  logic [9:0]       leave_words,
@@ -42,7 +43,7 @@ module record_formatter
   input  logic [3:0][63:0] drain_data,
   output logic [3:0]       serve,
   input  logic [3:0]       gate_open,
-  input  logic [3:0]       gate_open_next,
+  input  logic [3:0]       gate_keep,
   output logic             arrive_valid,
   output logic [63:0]      arrive_data,
   output logic             flight_empty,
@@ -83,6 +84,8 @@ module record_formatter
   logic [9:0]            record_left;
   logic                  record_started;
   logic [FREE_W-1:0]     free;
+  logic [FREE_W-1:0]     free_down;
+  logic [FREE_W-1:0]     free_up;
   logic                  slot_ok;
   logic                  take;
   logic                  take_send;
@@ -96,20 +99,22 @@ module record_formatter
   // verilator lint_off UNUSEDSIGNAL
   tag_t                  emerge;
   // verilator lint_on UNUSEDSIGNAL
-  logic [LINKS-1:0][63:0] side_data;
-  logic [63:0]           pair_data;
+  logic [1:0][63:0]      pair_data;
+  logic [63:0]           drain_word;
   logic [LINKS-1:0][2:0] linger;
   logic [LINKS-1:0]      serve_next;
   logic [LINKS-1:0]      clocked_next;
 
-  // Send to a partition only if its gate passes the next edge
-  // Either its enable register is already set for that edge, or serve was high
-  // in this cycle, which the enable register samples at this edge.
-  assign clocked_next = serve | gate_open_next;
+  // Send to a partition only if its gate passes the edge that delivers the command
+  // Either its idle count keeps the gate open, or serve is high in this cycle,
+  // which the enable register samples at the next edge. Both are registers, so
+  // the late partition outputs that also open a gate stay out of the take. A
+  // gate that was closed costs one cycle while serve rises for the command.
+  assign clocked_next = serve | gate_keep;
 
   // Decide this cycle's slot
   assign slot_ok = ~hold & (free != '0);
-  assign take_send = (leave_words != 10'd0);
+  assign take_send = leave_send;
   assign take = slot_ok
               & (record_state == REC_IDLE)
               & leave_valid
@@ -173,13 +178,20 @@ module record_formatter
   end
 
   // Count output buffer space, words in flight included
+  // Both neighbours of the count are formed from the register, so a late
+  // issue only selects among them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free <= FREE_W'(CAPACITY);
-    end else begin
-      free <= free - FREE_W'(issue) + FREE_W'(word_sent);
+    end else if (issue && !word_sent) begin
+      free <= free_down;
+    end else if (word_sent && !issue) begin
+      free <= free_up;
     end
   end
+
+  assign free_down = free - FREE_W'(1);
+  assign free_up = free + FREE_W'(1);
 
   // Send commands and credits
   always_ff @(posedge clk or negedge rst_n) begin
@@ -249,12 +261,15 @@ module record_formatter
 
   assign emerge = tags[STAGES-1];
 
-  // Register drain data beside each partition and join the pairs
+  // Join each pair's drain data and register it where the pair's pins meet
+  // A partition drives zeros while it returns no word, and the credits of one
+  // record go to one partition, so an OR joins the buses.
   always_ff @(posedge clk) begin
-    side_data <= drain_data;
+    pair_data[0] <= drain_data[0] | drain_data[1];
+    pair_data[1] <= drain_data[2] | drain_data[3];
   end
 
-  assign pair_data = side_data[0] | side_data[1] | side_data[2] | side_data[3];
+  assign drain_word = pair_data[0] | pair_data[1];
 
   // Read the descriptor words from the window as their slots emerge
   assign read_index = emerge.index;
@@ -273,7 +288,7 @@ module record_formatter
 
   always_ff @(posedge clk) begin
     if (emerge.valid) begin
-      arrive_data <= (emerge.slot == SLOT_PAYLOAD) ? pair_data : read_data;
+      arrive_data <= (emerge.slot == SLOT_PAYLOAD) ? drain_word : read_data;
     end
   end
 

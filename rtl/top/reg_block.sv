@@ -56,6 +56,35 @@ module reg_block (
   logic [31:0]  top_rdata;
   logic [31:0]  records;
   logic [15:0]  copies;
+  logic [31:0]  records_next;
+  logic [15:0]  copies_next;
+  logic         records_clear;
+  logic         copies_clear;
+
+  // Add one through a prefix of ANDs
+  // Each bit toggles when every bit below it is set. The prefix is formed in
+  // log2 steps, so the counters need no carry chain.
+  function automatic logic [31:0] increment32(input logic [31:0] value);
+    logic [31:0] all_set;
+    all_set = value;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        all_set[i] = all_set[i] & all_set[i-span];
+      end
+    end
+    return value ^ {all_set[30:0], 1'b1};
+  endfunction
+
+  function automatic logic [15:0] increment16(input logic [15:0] value);
+    logic [15:0] all_set;
+    all_set = value;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 15; i >= span; i--) begin
+        all_set[i] = all_set[i] & all_set[i-span];
+      end
+    end
+    return value ^ {all_set[14:0], 1'b1};
+  endfunction
 
   // Find the rising edge of the registered request
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,20 +196,27 @@ module reg_block (
   end
 
   // Count records and copies, saturating, cleared by any write
+  // A write and an event in the same cycle leave a count of one, because the
+  // event is counted after the clear.
+  assign records_clear = top_write & (reg_addr[7:0] == ADDR_RECORDS);
+  assign copies_clear = top_write & (reg_addr[7:0] == ADDR_COPIES);
+  assign records_next = increment32(records);
+  assign copies_next = increment16(copies);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       records <= '0;
       copies <= '0;
     end else begin
-      if (top_write && reg_addr[7:0] == ADDR_RECORDS) begin
-        records <= '0;
+      if (records_clear) begin
+        records <= 32'(record_sent);
       end else if (record_sent && records != '1) begin
-        records <= records + 32'd1;
+        records <= records_next;
       end
-      if (top_write && reg_addr[7:0] == ADDR_COPIES) begin
-        copies <= '0;
+      if (copies_clear) begin
+        copies <= 16'(copy_dropped);
       end else if (copy_dropped && copies != '1) begin
-        copies <= copies + 16'd1;
+        copies <= copies_next;
       end
     end
   end
