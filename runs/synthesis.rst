@@ -46,11 +46,31 @@ STREAMS  Logic cells  Flip-flops  Cell area (um2)  Line banks
 1        22,086       5,382       425,962          2
 =======  ===========  ==========  ===============  ===========
 
-The count nearest 24,000 cells a partition is at ``STREAMS = 3`` (24,010).
-That value is chosen, and it becomes the default of ``plf_link`` at the next
-RTL update. Going from four streams to one removes only 12% of the cells,
-far less than the 40% that the requirements estimate, because the decoder,
-filter, drain queue and counters do not scale with the number of streams.
+On these counts ``STREAMS = 3`` lay nearest 24,000 cells. The same counts
+showed the partition's flip-flops at 24% of its cells against about 15% in the
+plan, which put the die at 7.30 mm2 after placement and the core scan chains at
+about 1,870 flops. Most of them sat in two blocks that do not scale with the
+number of streams: a 16-entry descriptor queue (2,064 flip-flops) and two
+8-word control buffers (1,024). Choosing a value of ``STREAMS`` would not have
+cured that, so the storage was reworked first: control packets now take space
+in the line banks, and the queue holds 8 entries (design review DR-15 and
+DR-16). The same sweep on the reworked RTL, with ``make synth`` and temporary
+copies for the lower values:
+
+=======  ===========  ==========  ===============  ===========
+STREAMS  Logic cells  Flip-flops  Cell area (um2)  Line banks
+=======  ===========  ==========  ===============  ===========
+4        16,640       3,842       309,450          4
+3        15,161       3,623       287,448          3
+2        14,413       3,404       270,250          2
+1        13,362       3,256       254,292          2
+=======  ===========  ==========  ===============  ===========
+
+``STREAMS = 4`` now lies nearest 24,000 cells and keeps the 21 SRAMs of the
+requirements, so it stays the default of ``plf_link``. Going from four streams
+to one removes 20% of the cells, half of the 40% that the requirements
+estimate, because the decoder, filter, drain, FIFO and counters do not scale
+with the number of streams.
 
 Timing
 ======
