@@ -328,18 +328,31 @@ module link_drain
     end
   end
 
+  // Form the head after this edge, which order_ shows too
+  entry_t head_next;
+  logic   desc_valid_next;
+
+  always_comb begin
+    head_next = head;
+    desc_valid_next = desc_valid;
+    if (head_load) begin
+      desc_valid_next = ring_take || enqueue;
+      if (ring_take) begin
+        head_next = ring_out;
+      end else if (enqueue) begin
+        head_next = incoming;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
       head.bank <= BANK_NONE;
       desc_valid <= 1'b0;
-    end else if (head_load) begin
-      desc_valid <= ring_take || enqueue;
-      if (ring_take) begin
-        head <= ring_out;
-      end else if (enqueue) begin
-        head <= incoming;
-      end
+    end else begin
+      head <= head_next;
+      desc_valid <= desc_valid_next;
     end
   end
 
@@ -388,16 +401,19 @@ module link_drain
   end
 
   // Show the oldest packet not yet accepted, never later than its final time
+  // The queue's part is taken from the head after this edge, so that order_
+  // moves past a descriptor at its handshake and never shows one that the
+  // window already holds.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order_valid <= 1'b0;
       order_stream <= '0;
       order_time <= '0;
     end else begin
-      order_valid <= (queued != '0) || live || dec_open;
-      if (queued != '0) begin
-        order_stream <= head.stream;
-        order_time <= head.stamp;
+      order_valid <= desc_valid_next || live || dec_open;
+      if (desc_valid_next) begin
+        order_stream <= head_next.stream;
+        order_time <= head_next.stamp;
       end else if (live && (ended || !dec_open)) begin
         order_stream <= live_stream;
         if (time_final) begin
