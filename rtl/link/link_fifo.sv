@@ -36,8 +36,13 @@ module link_fifo (
   logic [FIFO_PTR_W-1:0] rd_binary;
   logic [FIFO_PTR_W-1:0] rd_binary_next;
   logic [FIFO_PTR_W-1:0] wr_gray_sync;
-  logic [FIFO_PTR_W-1:0] wr_gray_seen;
-  logic [INDEX_W-1:0]    seen_index;
+  logic [FIFO_PTR_W-1:0] wr_sync_binary;
+  logic [FIFO_PTR_W-1:0] scan_binary;
+  logic [FIFO_PTR_W-1:0] scan_count;
+  logic [INDEX_W-1:0]    scan_second;
+  logic [1:0]            scan_step;
+  logic                  first_start;
+  logic                  second_start;
 
   // Advance the write pointer
   // Only a core reset clears it at once. A link reset alone clears it through
@@ -90,18 +95,40 @@ module link_fifo (
 
   assign rd_available = (rd_gray != wr_gray_sync);
 
-  // Flag a start word in the cycle it becomes visible, unless it is read at once
-  // After a jump of the synchronized pointer only the first new word is checked.
-  assign seen_index = INDEX_W'(from_gray(wr_gray_seen));
-  assign rd_start_waiting = (wr_gray_sync != wr_gray_seen)
-                         && store[seen_index].sop
-                         && !(rd_en && (rd_gray == wr_gray_seen));
+  // Scan the visible words two a cycle and flag each start word not read at once
+  // The scan pointer never falls behind the read pointer, so every start word
+  // that waits is flagged exactly once and in FIFO order. Only a wake-up makes
+  // the synchronized pointer jump, and the double step lets the scan catch up
+  // within a cycle or two, so the words that follow are flagged as they show.
+  assign wr_sync_binary = from_gray(wr_gray_sync);
+  assign scan_count = FIFO_PTR_W'(wr_sync_binary - scan_binary);
+  assign scan_second = scan_binary[INDEX_W-1:0] + INDEX_W'(1);
+  assign first_start = (scan_count != '0)
+                    && store[scan_binary[INDEX_W-1:0]].sop
+                    && !(rd_en && (rd_binary == scan_binary));
+  assign second_start = (scan_count > FIFO_PTR_W'(1))
+                     && store[scan_second].sop;
+
+  // Step once past a start word that another one follows, so each gets a flag
+  always_comb begin
+    if (scan_count == '0) begin
+      scan_step = '0;
+    end else if ((scan_count == FIFO_PTR_W'(1)) || (first_start && second_start)) begin
+      scan_step = 2'd1;
+    end else begin
+      scan_step = 2'd2;
+    end
+  end
+
+  assign rd_start_waiting = first_start || second_start;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      wr_gray_seen <= '0;
+      scan_binary <= '0;
+    end else if (rd_clear) begin
+      scan_binary <= '0;
     end else begin
-      wr_gray_seen <= wr_gray_sync;
+      scan_binary <= scan_binary + FIFO_PTR_W'(scan_step);
     end
   end
 
@@ -134,6 +161,11 @@ module link_fifo (
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !rd_en || (rd_available && !rd_clear))
     else $error("link FIFO read while empty or flushing");
+
+  // Check that the scan stays between the read and synchronized write pointers
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || rd_clear)
+    (FIFO_PTR_W'(scan_binary - rd_binary) <= FIFO_PTR_W'(wr_sync_binary - rd_binary)))
+    else $error("link FIFO scan pointer left the visible words");
 
   // Check the wake-up read
   // Cycle 0 is any region cycle in which the synchronized write pointer differs

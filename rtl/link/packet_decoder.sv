@@ -56,6 +56,8 @@ module packet_decoder #(
   localparam logic [2:0] WINDOW_CYCLES = 3'(STAMP_WINDOW);
   localparam logic [3:0] STALE_CYCLES = 4'(STAMP_STALE_CYCLES);
   localparam logic [1:0] LAST_HEADER_WORD = 2'(HEADER_WORDS - 1);
+  localparam int START_INDEX_W = FIFO_PTR_W - 1;
+  localparam int START_AGE_W = 7;
 
   // Flush handshake
   logic request_sync;
@@ -67,10 +69,16 @@ module packet_decoder #(
   logic              word_fresh;
   logic              word_opened;
   logic [TIME_W-1:0] word_time;
-  logic [TIME_W-1:0] start_time;
-  logic              start_time_valid;
   logic              start_read;
-  logic              start_slot_free;
+
+  // Times of the start words that wait in the FIFO
+  logic [START_AGE_W-1:0] start_low [FIFO_DEPTH];
+  logic [FIFO_PTR_W-1:0]  start_head;
+  logic [FIFO_PTR_W-1:0]  start_tail;
+  logic                   start_queued;
+  logic                   start_push;
+  logic                   start_pop;
+  logic [START_AGE_W-1:0] start_age;
   logic              word_start;
   logic              word_tagged;
   logic              consume;
@@ -349,27 +357,34 @@ module packet_decoder #(
   // Read the FIFO whenever the word register is free or freed
   assign fifo_read = fifo_available && !flushing && (!word_valid || consume);
 
-  // Keep the time at which a waiting start word became visible
+  // Keep the time at which each waiting start word became visible
   // One cycle after the pointer shows a word, the time-base port carries the
-  // value of that earlier edge. A start word that is not read at once keeps
-  // that time here until its read, and every word carries its time while held,
-  // so neither a backlog nor a held word moves the timestamp.
+  // value of that earlier edge. The FIFO flags every start word that is not
+  // read at once, in order, and its low time bits wait here until its read,
+  // which rebuilds the full time from the port. A word waits at most 16 words
+  // of three decoder cycles each plus the wake-up read, well inside 7 bits.
   assign start_read = fifo_read && fifo_word.sop;
-  assign start_slot_free = !start_time_valid || start_read;
+  assign start_queued = (start_head != start_tail);
+  assign start_push = fifo_start_waiting && !flushing;
+  assign start_pop = start_read && start_queued;
+  assign start_age = time_base[START_AGE_W-1:0] - start_low[start_head[START_INDEX_W-1:0]];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      start_time_valid <= 1'b0;
+      start_head <= '0;
+      start_tail <= '0;
     end else if (flushing) begin
-      start_time_valid <= 1'b0;
+      start_head <= '0;
+      start_tail <= '0;
     end else begin
-      start_time_valid <= (start_time_valid && !start_read) || (fifo_start_waiting && start_slot_free);
+      start_head <= start_head + FIFO_PTR_W'(start_pop);
+      start_tail <= start_tail + FIFO_PTR_W'(start_push);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (fifo_start_waiting && start_slot_free) begin
-      start_time <= time_base;
+    if (start_push) begin
+      start_low[start_tail[START_INDEX_W-1:0]] <= time_base[START_AGE_W-1:0];
     end
   end
 
@@ -384,7 +399,7 @@ module packet_decoder #(
 
   always_ff @(posedge core_clk) begin
     if (fifo_read) begin
-      word_time <= start_time_valid ? start_time : time_base;
+      word_time <= start_pop ? (time_base - TIME_W'(start_age)) : time_base;
     end
   end
 
@@ -608,6 +623,11 @@ module packet_decoder #(
                  || (tag_window != 3'd0)
                  || gate_stamp_taken
                  || taken_last;
+
+  // Check the start-time queue
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !start_push || (FIFO_PTR_W'(start_tail - start_head) != FIFO_PTR_W'(FIFO_DEPTH)) || start_pop)
+    else $error("packet decoder start-time queue overflowed");
 
   // Check the event order
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
