@@ -51,13 +51,10 @@ checks:
 	signoff run signoff/plf_link.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_link
 	signoff run signoff/plf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_top
 
-# constraints and taps on the placed levels
-# The top takes the partition as a black box until its views exist at every corner.
-early: $(BUILD)/plf_link/5_place.def $(BUILD)/plf_top/5_place.def
+# constraints and taps on the placed levels, the top on the partition's views
+early: $(BUILD)/plf_link/5_place.def $(BUILD)/plf_top/5_place.def $(LINK_VIEWS)
 	signoff run signoff/plf_link.toml -j $(THREADS) --early $(BUILD)/plf_link/5_place.def --out $(BUILD)/early/plf_link
-	views=$(BUILD)/plf_link/plf_link; \
-	  if [ -f $${views}_typ.lib ] && [ -f $${views}_fast.lib ]; then box=; else box="-D link_slow=$$views.none"; fi; \
-	  signoff run signoff/plf_top.toml -j $(THREADS) --early $(BUILD)/plf_top/5_place.def $$box --out $(BUILD)/early/plf_top
+	signoff run signoff/plf_top.toml -j $(THREADS) --early $(BUILD)/plf_top/5_place.def --out $(BUILD)/early/plf_top
 
 $(BUILD)/%/5_place.def: $(BUILD)/%/5_place.odb
 	@test -f $@

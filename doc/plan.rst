@@ -377,11 +377,14 @@ the bank of an accepted packet is still being written.
 Floorplan
 =========
 
-The die is a rectangle of about 1.7:1. The four partitions stand in a row
-along the north edge with 40 um channels between them, and the top's strip
-runs along the south edge. The outline below is the first estimate. At RTL
-freeze the floorplan scripts solve the same equations with the synthesized
-cell area, and the outline they give replaces this one.
+The four partitions stand in a row along the north edge with 40 um channels
+between them, and the top's strip runs along the south edge. The floorplan
+scripts solve the equations below with the synthesized cell area of each
+level, so the figures here are those of the current netlists (partition of
+3,842 flip-flops, top of 4,111). The requirements ask for a rectangle of
+about 1.7:1. The partitions' height is fixed by their two stacked banks and
+their width by the 63% target, so the die can be at most 1.55:1 whatever the
+strip's height, and it is 1.43:1 with the strip that the top's wires need.
 
 Utilization is standard-cell area (buffers included, fill excluded) over the
 area left for cells after macros and their halos. The target is 63% in a
@@ -392,7 +395,7 @@ rounded up to whole rows of 3.78 um and widths to sites of 0.48 um, and a
 Partition
 ---------
 
-A 512 x 64 SRAM is 784 um long, and a partition is only about 830 um wide.
+A 512 x 64 SRAM is 784 um long, and a partition is only about 740 um wide.
 Metal1 to Metal4 are blocked over an SRAM and Metal5 runs horizontally, so a
 bank lying across the partition would stop every north-south signal. The
 banks therefore stand in two columns along the partition's west and east
@@ -400,16 +403,16 @@ edges, rotated (R90 in the west column, R270 in the east) so that their pins
 face a logic spine in the middle. The filter SRAM stands rotated (R90) in the
 spine, about three quarters of the way up.
 
-.. list-table:: Partition outline estimate
+.. list-table:: Partition outline
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Figure
-   * - Standard-cell area
-     - 24,000 x 17 um² = 408,000 um²
+   * - Standard-cell area, synthesized
+     - 309,450 um²
    * - Area for cells at 63%
-     - 408,000 / 0.63 = 647,600 um²
+     - 309,450 / 0.63 = 491,200 um²
    * - Height, two banks, two halos and an 80 um band
      - 2 x 784.48 + 2 x 18.66 + 80 = 1,686.3, 1,689.66 um in rows
    * - Band below the columns
@@ -419,11 +422,11 @@ spine, about three quarters of the way up.
    * - Filter SRAM with halo
      - 156.1 x 454.0 = 70,900 um²
    * - Width
-     - (647,600 + 682,500 + 70,900) / 1,689.66 = 829.4 um
+     - (491,200 + 682,500 + 70,900) / 1,689.66 = 736.6 um, 736.80 um in sites
    * - Spine between the column halos
-     - 829.44 - 2 x 210.0 = 409.4 um
+     - 736.80 - 2 x 210.0 = 316.8 um
    * - Left for cells
-     - 648,100 um², 62.9%
+     - 491,600 um², 62.9%
 
 The band below the columns holds the drain, the descriptor queue and the
 boundary registers. Every pin to the top lies in the east 240 um of the south
@@ -437,43 +440,60 @@ Top strip
 
 ``u_link1`` and ``u_link3`` are placed mirrored (MY), so the pin rows and
 regional gates of ``u_link0`` and ``u_link1``, and of ``u_link2`` and
-``u_link3``, face each other across their channels.
+``u_link3``, face each other across their channels. The pin rows of
+``u_link1`` and ``u_link2`` end at x = 1,016 um and begin at x = 2,051 um,
+which leaves 1,034 um of the strip's top edge free of partition pins. A
+784 um SRAM anywhere else in the strip would cover a partition's pin row.
 
-.. list-table:: Top outline estimate
+The output SRAM stands at the east end of that stretch (x = 1,247.5 to
+2,032.0 um) against the south edge, mirrored about its horizontal axis (MX)
+so that its pins face north. It stands there rather than in the centre,
+nearer the ``rec_`` pins and ``u_link2``, because on the same netlist and
+strip the east end left 13 gcell edges of global-routing overflow against
+422 in the centre, and its worst setup slack after placement was
+-0.21 ns against -0.73 ns (run record Top strip and output SRAM).
+
+The SRAM blocks Metal1 to Metal4, so every wire between the logic on its two
+sides passes it on Metal5 over it, or on Metal3 and Metal5 in the band above
+it. The merge window is fed by both pairs and spreads to both sides of the
+SRAM, and about 1,200 nets cross the SRAM's span in the placed top. The strip
+is made tall enough for these nets to fill at most 80% of the tracks there,
+which sets its height, far above what the cells need.
+
+.. list-table:: Top outline
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Figure
    * - Die width
-     - 4 x 829.44 + 3 x 40 = 3,437.8 um
-   * - Area for cells at 60%
-     - 408,000 / 0.60 = 680,000 um²
-   * - Output SRAM with halo on three sides
-     - 821.8 x 210.0 = 172,600 um²
-   * - Strip height for 60%
-     - (680,000 + 172,600) / 3,422.4 = 249.1 um
+     - 4 x 736.80 + 3 x 40 = 3,067.2 um
+   * - Strip height for the cells at 60%
+     - (399,781 / 0.60 + 821.8 x 210.0) / 3,051.84 = 274.9 um
    * - Strip height for the SRAM and a 40 um logic band
-     - 191.34 + 18.66 + 40 = 250.0, 253.26 um in rows
+     - 191.34 + 18.66 + 40 = 250.0 um
+   * - Tracks that the passing nets need
+     - 1,200 / 0.80 = 1,500
+   * - Metal5 tracks over the SRAM
+     - 191.34 / 0.42 = 455, less 8 straps of 7 tracks, 399
+   * - Band above the SRAM, Metal3 and Metal5 at 0.42 um
+     - (1,500 - 399) / 2 x 0.42 = 231.2 um
+   * - Strip height for the passing nets
+     - 191.34 + 231.2 = 422.6 um, 423.36 um in rows
    * - Left for cells in the strip
-     - 694,200 um², 58.8%
+     - 1,060,300 um², the synthesized cells at 37.7%
    * - Core height, strip, partition with its margins, north band
-     - 253.26 + 1,704.78 + 7.56 = 1,965.6 um
+     - 423.36 + 1,704.78 + 7.56 = 2,135.7 um
    * - Die height with the top's margins
-     - 1,965.6 + 2 x 7.56 = 1,980.7 um
+     - 2,135.7 + 2 x 7.56 = 2,150.8 um
    * - Die
-     - 3,437.8 x 1,980.7 um = 6.81 mm², 1.74:1
+     - 3,067.2 x 2,150.8 um = 6.60 mm², 1.43:1
 
-The SRAM sets the strip's height, so the top stays a little below 60%. The
-pin rows of ``u_link1`` and ``u_link2`` end at x = 1,117 um and begin at
-x = 2,336 um, which leaves about 1,220 um of the strip's centre free of
-partition pins. The output SRAM stands there (x = 1,327 to 2,111 um) against
-the south edge, mirrored about its horizontal axis (MX) so that its pins face
-north into the logic band above it. The merge window and the formatter sit on
-either side of it. The output path runs east along the strip through register
-stages to the ``rec_`` pins, where the skid buffer answers ``rec_ready``. A
-784 um SRAM anywhere else in a 250 um strip would cover a partition's pin
-row.
+The top's cells take 46.6% of the strip's rows once scan flip-flops and
+buffers are added, well below the 60% target, because the wires and not the
+cells set the strip. The die stays within the 7 mm² limit. The output path
+runs east along the strip through register stages to the ``rec_`` pins, where
+the skid buffer answers ``rec_ready``.
 
 The channels and the 7.56 um band along the north edge belong to the top but
 are left out of its utilization. They carry the wires between the partitions

@@ -2,10 +2,24 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_place
+# Load one corner alone
+# With several corners loaded, every view would take the slow corner's
+# clock-to-output and hide hold at the top.
+set corner $::env(CORNER)
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib [dict get $libs $corner] { read_liberty $lib }
+read_db $stage_dir/5_place.odb
+
+# Read the constraints without their driving cells
+# A driving cell on the clock ports would be counted into every arc of the view.
+read_sdc $::env(VIEW_SDC)
+source $rc_script
 estimate_parasitics -placement
 
 # Block every used layer over the partition; pins and supply straps stay open.
-write_abstract_lef -bloat_occupied_layers $stage_dir/plf_link.lef
-write_timing_model -library_name plf_link_slow $stage_dir/plf_link_slow.lib
-puts [format "stage: views of %s took %.1f s" $level [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/plf_link.lef
+}
+write_timing_model -library_name plf_link_$corner $stage_dir/plf_link_$corner.lib
+puts [format "stage: %s view of %s took %.1f s" $corner $level [expr {([clock milliseconds] - $stage_start) / 1000.0}]]

@@ -44,6 +44,7 @@ lassign [master_size $bank_master] bank_length bank_depth
 lassign [master_size $filter_master] filter_length filter_depth
 lassign $core_space space_bottom space_top space_left space_right
 
+set pin_exclude {}
 if {$level eq "plf_link"} {
 
   # Size the outline
@@ -117,20 +118,47 @@ if {$level eq "plf_link"} {
   # Size the outline
   # The four partitions stand in a row along the north edge. The strip below
   # them is as tall as the top's cells at 60 % need, and no less than the
-  # output SRAM with its halo and a logic band.
+  # output SRAM with its halo and a logic band. It is also tall enough for
+  # the wires that pass the SRAM, which blocks Metal1 to Metal4 and so leaves
+  # them Metal5 over it and the horizontal layers of the band above it.
   set link_master [$db findMaster plf_link]
   set link_width [microns [$link_master getWidth]]
   set link_height [microns [$link_master getHeight]]
   set die_width [snap [expr {4 * $link_width + 3 * $channel}] $site_width]
   set core_width [snap_down [expr {$die_width - $space_left - $space_right}] $site_width]
   set sram_keepout [expr {($bank_length + 2 * $halo) * ($bank_depth + $halo)}]
-  set strip_height [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width}]
-  set strip_height [snap [expr {max($strip_height, $bank_depth + $halo + $logic_band)}] $row_height]
+  set strip_cells [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width}]
+  set strip_band [expr {$bank_depth + $halo + $logic_band}]
+
+  # Count the Metal5 tracks over the SRAM, less those that its straps cover
+  set pitch [lindex [dict get $tracks Metal5] 1]
+  set strap [dict get $sram_straps Metal5]
+  set straps [expr {floor($bank_depth / [dict get $strap pitch])}]
+  set over_sram [expr {floor($bank_depth / $pitch) - $straps * ceil([dict get $strap width] / $pitch + 1)}]
+  set band_tracks [expr {$passing_nets / $passing_fill - $over_sram}]
+  set strip_pass [expr {$bank_depth + $band_tracks * $pitch / [llength $passing_layers]}]
+  set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass)}] $row_height]
+  puts [format "outline: strip of %.2f um for cells at %.0f %%, %.2f um for the SRAM and its band" \
+    $strip_cells [expr {100 * $utilization}] $strip_band]
+  puts [format "outline: strip of %.2f um for %d passing nets, with %.0f tracks over the SRAM and %.0f above it" \
+    $strip_pass $passing_nets $over_sram $band_tracks]
+
+  # Check the die's area against the limit
+  set limits_file [file join [file dirname $flow_dir] signoff $level.limits.toml]
+  if {![regexp {figure = "die_area_um2"\s*max = ([0-9.e]+)} [read [open $limits_file]] -> area_limit]} {
+    error "no die_area_um2 limit in $limits_file"
+  }
+  set strip_room [expr {$area_limit / $die_width - $space_bottom - $space_top - $link_height - $north_gap}]
+  if {$strip_room < $strip_height} {
+    puts [format "outline: warning: the area limit leaves %.2f um for the strip, under the %.2f um it needs" \
+      $strip_room $strip_height]
+  }
   set link_y [expr {$space_bottom + $strip_height}]
   set core_height [snap [expr {$strip_height + $link_height + $north_gap}] $row_height]
   set die_height [expr {$space_bottom + $core_height + $space_top}]
-  puts [format "outline: die %.2f x %.2f um (%.3f mm2), strip %.2f x %.2f um" \
-    $die_width $die_height [expr {$die_width * $die_height * 1e-6}] $core_width $strip_height]
+  puts [format "outline: die %.2f x %.2f um (%.3f mm2, %.2f:1), strip %.2f x %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}] \
+    $core_width $strip_height]
 
   set core_x0 $space_left
   set core_y0 $space_bottom
@@ -148,8 +176,44 @@ if {$level eq "plf_link"} {
     put_macro [find_macro plf_link "u_link${n}\\M"] $x $link_y [expr {$n % 2 ? "MY" : "R0"}]
   }
 
-  # Place the output SRAM in the strip's centre, pins facing north
-  set sram_x [snap [expr {$die_width / 2 - $bank_length / 2}] $site_width]
+  # Find the stretch of the strip's top edge that no partition pin reaches
+  set pin_rows {}
+  foreach inst [find_macros plf_link {u_link}] {
+    set row_x0 1e30
+    set row_x1 -1e30
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+      set box [$iterm getBBox]
+      if {[microns [$box yMin]] > $link_y + 1.0} { continue }
+      set row_x0 [expr {min($row_x0, [microns [$box xMin]])}]
+      set row_x1 [expr {max($row_x1, [microns [$box xMax]])}]
+    }
+    lappend pin_rows [list $row_x0 $row_x1]
+    puts [format "pins: %s reaches the strip from %.2f to %.2f um" [$inst getName] $row_x0 $row_x1]
+  }
+  set free_x0 $core_x0
+  set free_x1 $core_x0
+  set edge $core_x0
+  foreach row [concat [lsort -real -index 0 $pin_rows] [list [list $core_x1 $core_x1]]] {
+    lassign $row row_x0 row_x1
+    if {$row_x0 - $edge > $free_x1 - $free_x0} {
+      set free_x0 $edge
+      set free_x1 $row_x0
+    }
+    set edge [expr {max($edge, $row_x1)}]
+  }
+  puts [format "pins: %.2f um of the strip's top edge is free of pins, from %.2f to %.2f um" \
+    [expr {$free_x1 - $free_x0}] $free_x0 $free_x1]
+
+  # Place the output SRAM in that stretch, pins facing north
+  if {$sram_place eq "east"} {
+    set sram_x [snap_down [expr {$free_x1 - $halo - $bank_length}] $site_width]
+  } else {
+    set sram_x [snap [expr {($free_x0 + $free_x1 - $bank_length) / 2}] $site_width]
+  }
+  if {$sram_x - $halo < $free_x0 - 1e-3 || $sram_x + $bank_length + $halo > $free_x1 + 1e-3} {
+    error "the output SRAM and its halo do not fit between the partitions' pin rows"
+  }
   put_macro [find_macro $bank_master {u_out_ram\M}] $sram_x $core_y0 MX
 
   # Keep rows to the strip
@@ -186,11 +250,15 @@ if {$level eq "plf_link"} {
     -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$core_x0 + 20}]]
   set_io_pin_constraint -pin_names [get_ports {time_base* reg_* scan_*}] \
     -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 40}] $core_x1]
+
+  # Keep the south pins out of the output SRAM's span
+  set pin_exclude [list -exclude [format "bottom:%.2f-%.2f" [expr {$sram_x - $halo}] [expr {$sram_x + $bank_length + $halo}]]]
 }
 
 # Cut rows under macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks \
+  {*}$pin_exclude
 
 save_stage 2_floorplan

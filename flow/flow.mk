@@ -4,7 +4,9 @@ BUILD ?= build
 PD_SDC_plf_link ?= constraints/plf_link.func.sdc
 PD_SDC_plf_top ?= constraints/plf_top.func.sdc
 OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
-LINK_VIEWS = $(BUILD)/plf_link/plf_link.lef $(BUILD)/plf_link/plf_link_slow.lib
+LINK_CORNERS = slow typ fast
+LINK_VIEWS = $(BUILD)/plf_link/plf_link.lef $(foreach corner,$(LINK_CORNERS),$(BUILD)/plf_link/plf_link_$(corner).lib)
+LINK_PLACE_VIEWS = $(BUILD)/plf_link/plf_link.lef $(BUILD)/plf_link/plf_link_slow.lib
 PD_COMMON = flow/common.tcl flow/settings/kit.tcl
 PD_LEVELS = plf_link plf_top
 
@@ -14,13 +16,13 @@ check_env = LINK_LEF=$(BUILD)/plf_link/plf_link.lef SYNTH_COUNTS=$(BUILD)/$(1)/1
 
 .PHONY: pd-link pd-top pd-pictures check-floorplan check-floorplan-bad
 
-pd-link: $(BUILD)/plf_link/5_place.odb $(LINK_VIEWS)
-pd-top: $(BUILD)/plf_top/5_place.odb
+pd-link: $(BUILD)/plf_link/5_place.odb $(LINK_VIEWS) $(BUILD)/plf_link/5_place_groute.rpt
+pd-top: $(BUILD)/plf_top/5_place.odb $(LINK_VIEWS) $(BUILD)/plf_top/5_place_groute.rpt
 
 # stages
 .SECONDEXPANSION:
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/settings/%.tcl $(PD_COMMON) \
-    $$(if $$(filter plf_top,$$*),$(LINK_VIEWS))
+    $$(if $$(filter plf_top,$$*),$(LINK_PLACE_VIEWS))
 	$(pd_env) $(PNR) -log $(BUILD)/$*/2_floorplan.log flow/floorplan.tcl
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
@@ -32,17 +34,33 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
 $(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place.log flow/place.tcl
 
-# partition views for the top
-$(LINK_VIEWS) &: $(BUILD)/plf_link/5_place.odb flow/abstract.tcl
-	LEVEL=plf_link STAGE_DIR=$(BUILD)/plf_link SDC_FILE=$(PD_SDC_plf_link) \
-	  $(PNR) -log $(BUILD)/plf_link/abstract.log flow/abstract.tcl
+# global route of the placement, as a check
+$(BUILD)/%/5_place_groute.rpt: $(BUILD)/%/5_place.odb flow/global_route.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place_groute.log flow/global_route.tcl
 
-# pictures of the placed levels
-pd-pictures: doc/images/plf_link_place.png doc/images/plf_top_place.png
+.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan,$(BUILD)/$(level)/$(stage).odb))
+
+# partition views for the top, one session a corner
+$(BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LINK_VIEWS) &: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_link/views.sdc flow/abstract.tcl $(PD_COMMON)
+	for corner in $(LINK_CORNERS); do \
+	  LEVEL=plf_link STAGE_DIR=$(BUILD)/plf_link VIEW_SDC=$(BUILD)/plf_link/views.sdc CORNER=$$corner \
+	    $(PNR) -log $(BUILD)/plf_link/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+
+# pictures of the placed levels and of the top's congestion
+pd-pictures: doc/images/plf_link_place.png doc/images/plf_top_place.png doc/images/plf_top_congestion.png
 
 doc/images/%_place.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/$*/5_place.def IMAGE=$@ \
 	  LINK_LEF=$(BUILD)/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
+
+doc/images/plf_top_congestion.png: $(BUILD)/plf_top/5_place_groute.rpt scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --def $(BUILD)/plf_top/5_place.def --report $< \
+	  --lef $(BUILD)/plf_link/plf_link.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	  --height 700 --out $@
 
 # floorplan and scan check of the placed levels
 check-floorplan: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_top/5_place.odb
@@ -51,7 +69,8 @@ check-floorplan: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_top/5_place.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-# The same check on a partition with a bank turned and a link pin moved must fail.
+# The same check on a partition with a bank turned, a link pin moved and a
+# reset synchronizer on a chain must fail.
 check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	@if LEVEL=plf_link DEF_FILE=$(BUILD)/plf_link/5_place.def EDIT=tests/cases/floorplan_bad.tcl \
 	    $(call check_env,plf_link) $(OPENROAD) scripts/check_floorplan.tcl \
@@ -61,4 +80,6 @@ check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	@grep -E 'check: FAIL' $(BUILD)/plf_link/check_floorplan_bad.log
 	@grep -q 'FAIL  u_pool.u_bank0.u_macro R0' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  .*lnk_valid' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  .*reset synchronizer flops' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  no chain holds one of' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"

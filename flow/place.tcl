@@ -44,7 +44,7 @@ proc read_registers {macro} {
 # SRAM output reaches through at most three gates is held to a band in front
 # of that SRAM's pin edge, just past its halo. The placer keeps other cells
 # out of such a band, so it is only as deep as its registers need at half
-# density.
+# density, and beside a rotated bank one register wide.
 set claims [dict create]
 set read_pins [dict create]
 set read_bands [dict create]
@@ -87,7 +87,7 @@ foreach sram $srams {
   set widest [tcl::mathfunc::max {*}[lmap inst $members { microns [[$inst getMaster] getWidth] }]]
   if {$side in {west east}} {
     set depth [expr {$member_area / 0.5 / ($y1 - $y0)}]
-    set depth [expr {ceil(max($depth, 2 * $widest) / $site_width) * $site_width}]
+    set depth [expr {ceil(max($depth, $widest + 4 * $site_width) / $site_width) * $site_width}]
   } else {
     set depth [expr {$member_area / 0.5 / ($x1 - $x0)}]
     set depth [expr {ceil($depth / $row_height) * $row_height}]

@@ -93,9 +93,25 @@ if {$enable_net eq "NULL"} {
 # A flop whose data comes from another clock, or is constant as in a reset
 # synchronizer, is a first synchronizer stage, and no chain may end on it.
 set flops {}
+set kept_out {}
 foreach inst [$block getInsts] {
-  if {[dict exists $scan_master [[$inst getMaster] getName]]} { lappend flops $inst }
+  if {![dict exists $scan_master [[$inst getMaster] getName]]} { continue }
+  set keep 0
+  foreach pattern $scan_keep_out {
+    if {[string match $pattern [$inst getName]]} { set keep 1 }
+  }
+  if {$keep} { lappend kept_out $inst } else { lappend flops $inst }
 }
+
+# Leave the reset synchronizers as plain flops
+# Shifting through them would assert the resets they drive and clear the
+# chains, so they stay off every chain.
+foreach pattern $scan_keep_out {
+  if {[llength [lsearch -all -inline [lmap inst $kept_out { $inst getName }] $pattern]] == 0} {
+    error "no flop matches the keep-out pattern $pattern"
+  }
+}
+puts "scan: [llength $kept_out] reset synchronizer flops kept off the chains"
 set domains [dict create]
 set first_stages 0
 set info [dict create]

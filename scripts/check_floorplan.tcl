@@ -169,14 +169,26 @@ if {$level eq "plf_link"} {
     verdict 0 "output SRAM u_out_ram placed"
   } else {
     lassign [box $sram] x0 y0 x1 y1
-    set centre [expr {($x0 + $x1) / 2 - ($die_x0 + $die_x1) / 2}]
-    verdict [expr {[$sram getOrient] eq "MX" && [pin_side $sram] eq "north" && abs($centre) < 0.01 * $die_x1 \
+    set covered {}
+    foreach inst $links {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        lassign [box $iterm] px0 py0 px1 -
+        if {$py0 < $link_y0 + 1.0 && $px1 > $x0 - $halo && $px0 < $x1 + $halo} {
+          lappend covered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    verdict [expr {[$sram getOrient] eq "MX" && [pin_side $sram] eq "north" && [llength $covered] == 0 \
       && [near $y0 $core_y0] && $y1 + $halo <= $link_y0 + 0.01}] \
-      "output SRAM [$sram getOrient] in the strip's centre, pins facing north"
+      [format "output SRAM %s at x = %.2f um on the strip's south edge, pins facing north, clear of every pin row %s" \
+        [$sram getOrient] $x0 [lrange $covered 0 2]]
   }
-  verdict [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) < 7e6}] \
-    [format "die %.0f x %.0f um, %.3f mm2" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
-      [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) * 1e-6}]]
+  set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+  set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+  verdict [expr {$die_area < 7e6 && $aspect >= 1.6 && $aspect <= 1.8}] \
+    [format "die %.0f x %.0f um, %.3f mm2, %.2f:1" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+      [expr {$die_area * 1e-6}] $aspect]
 }
 
 # Keep-outs
@@ -247,6 +259,15 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 verdict [expr {[llength $misplaced] == 0}] "$count pins on their edges [lrange $misplaced 0 3]"
+if {$level eq "plf_top" && [macro {u_out_ram\M}] ne {}} {
+  lassign [box [macro {u_out_ram\M}]] x0 - x1 -
+  set under {}
+  foreach bterm [$block getBTerms] {
+    lassign [pin_place $bterm] side at
+    if {$side eq "bottom" && $at > $x0 - $halo && $at < $x1 + $halo} { lappend under [$bterm getName] }
+  }
+  verdict [expr {[llength $under] == 0}] "no south pin under the output SRAM [lrange $under 0 3]"
+}
 
 # Utilization
 set cell_area 0.0
@@ -409,6 +430,53 @@ foreach inst $cells {
   if {[is_scan $inst] && ![dict exists $on_chain [$inst getName]]} { incr loose }
 }
 verdict [expr {$loose == 0}] "every scan flop on a chain ($loose off)"
+
+# Reset synchronizers off the chains
+set missing {}
+set kept 0
+foreach pattern $scan_keep_out {
+  set found 0
+  foreach inst $cells {
+    if {![string match $pattern [$inst getName]]} { continue }
+    incr found
+    if {[is_scan $inst] || [dict exists $on_chain [$inst getName]]} { lappend missing [$inst getName] }
+  }
+  if {$found == 0} { lappend missing "$pattern (none)" }
+  incr kept $found
+}
+verdict [expr {[llength $missing] == 0}] "$kept reset synchronizer flops are plain and off the chains [lrange $missing 0 2]"
+
+# Walk back from every reset pin through logic to the flops that drive it
+set reset_drivers [dict create]
+set todo {}
+foreach inst [$block getInsts] {
+  set pins [expr {[[$inst getMaster] getName] eq "plf_link" ? {core_rst_n lnk_rst_n} : {RESET_B}}]
+  foreach name $pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend todo [list [$iterm getNet] 0] }
+  }
+}
+set seen [dict create]
+while {[llength $todo] > 0} {
+  set todo [lassign $todo item]
+  lassign $item net depth
+  if {[dict exists $seen [$net getName]] || $depth > 8} { continue }
+  dict set seen [$net getName] 1
+  set out [driver $net]
+  if {$out eq {}} { continue }
+  set inst [$out getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set reset_drivers [$inst getName] 1
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} { continue }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend todo [list [$input getNet] [expr {$depth + 1}]] }
+  }
+}
+set chained [lmap name [dict keys $reset_drivers] { expr {[dict exists $on_chain $name] ? $name : [continue]} }]
+verdict [expr {[llength $chained] == 0}] \
+  "no chain holds one of the [dict size $reset_drivers] flops that drive a reset [lrange $chained 0 2]"
 
 # Scan enable tree
 set enable [$block findBTerm scan_en]

@@ -13,10 +13,13 @@ if {$level eq "plf_top"} { read_lef $::env(LINK_LEF) }
 read_def $def_file
 
 # Hide the supply grid so that cells and macros show
+# The longer side of the die takes 1,600 pixels.
 file mkdir [file dirname $image]
 set area {}
 if {[info exists ::env(AREA)]} { set area [list -area $::env(AREA)] }
-save_image -width 1600 {*}$area \
+set die [[ord::get_db_block] getDieArea]
+set longest [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+save_image -resolution [expr {$longest / 1600.0}] {*}$area \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Misc/Instances/names} true} \

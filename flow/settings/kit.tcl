@@ -8,10 +8,19 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
   $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $sram_views/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef]
 
-# slow corner only: placement is judged at 1.08 V, 125 C
-set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+# Liberty by corner
+# Placement is judged at the slow corner alone (1.08 V, 125 C). The typical
+# and fast ones serve the partition's timing views.
+proc corner_libs {cells srams} {
+  return [list $::platform/lib/sg13g2_stdcell_$cells.lib \
+    $::platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib \
+    $::sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib]
+}
+set libs [dict create \
+  slow [corner_libs slow_1p08V_125C slow_1p08V_125C] \
+  typ  [corner_libs typ_1p20V_25C typ_1p20V_25C] \
+  fast [corner_libs fast_1p32V_m40C fast_1p32V_m55C]]
+set slow_libs [dict get $libs slow]
 
 set rc_script $platform/setRC.tcl
 set site CoreSite

@@ -4,7 +4,7 @@
 # The outline holds two columns of two rotated banks and a spine between them.
 # Its spine width is solved so that the synthesized cell area fills 63 % of
 # the core left after macros and halos.
-set cell_area_um2 473768
+set cell_area_um2 309450
 set utilization 0.63
 set halo 18.66
 set drain_band 80.0
@@ -40,6 +40,8 @@ set scan_chains {
   3 lnk_clk
 }
 set chain_limit 1200
+# reset synchronizers, kept off the chains
+set scan_keep_out {u_capture.u_link_reset.* u_capture.u_core_reset.*}
 
 # placement
 set place_density 0.68

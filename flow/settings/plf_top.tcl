@@ -2,12 +2,20 @@
 
 # floorplan
 # The strip's height is solved so that the synthesized cell area fills 60 %
-# of the strip left after the output SRAM and its halo.
-set cell_area_um2 405672
+# of the strip left after the output SRAM and its halo, or so that the nets
+# that pass the SRAM fill 80 % of the tracks there, whichever needs more.
+set cell_area_um2 399781
 set utilization 0.60
 set halo 18.66
 set channel 40.0
 set logic_band 40.0
+# Nets that pass the output SRAM's span, counted on the placed top, and the
+# share of the tracks that they may fill
+set passing_nets 1200
+set passing_fill 0.8
+set passing_layers {Metal3 Metal5}
+# The output SRAM stands at the east end of the stretch between the pin rows.
+set sram_place east
 set north_gap 7.56
 set core_space {7.56 7.56 7.68 7.68}
 set pin_layers {Metal2 Metal4}
@@ -35,6 +43,8 @@ set scan_chains {
   19 core_clk
 }
 set chain_limit 1200
+# reset synchronizers, kept off the chains
+set scan_keep_out {u_gates.u_reset_sync.* u_gates.reset_stage_n*}
 
 # placement
 set place_density 0.66

@@ -14,3 +14,31 @@ set width [expr {[$box xMax] - [$box xMin]}]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $height}] 400000 [$die xMax] [expr {400000 + $width}]
+
+# Splice the link reset synchronizer's last stage into chain 3, ahead of the
+# link side's valid register
+set block [ord::get_db_block]
+proc find_first {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} { return $inst }
+  }
+  error "no instance matches $pattern"
+}
+set stage [find_first {u_capture.u_link_reset.stage*1*}]
+set next [find_first {u_capture.valid_q*}]
+set chain_net [[$next findITerm SCD] getNet]
+set name [$stage getName]
+set nets {}
+foreach iterm [$stage getITerms] {
+  if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getMTerm] getName] [$iterm getNet] }
+}
+set location [$stage getLocation]
+odb::dbInst_destroy $stage
+set stage [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_2] $name]
+$stage setLocation {*}$location
+$stage setPlacementStatus PLACED
+foreach {pin net} $nets { [$stage findITerm $pin] connect $net }
+[$next findITerm SCD] disconnect
+[$next findITerm SCD] connect [[$stage findITerm Q] getNet]
+[$stage findITerm SCD] connect $chain_net
+[$stage findITerm SCE] connect [[$block findBTerm scan_en] getNet]

@@ -1,0 +1,77 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder, named in the
+first column by its title. Slack is the setup slack at the stage reached,
+with ideal clocks before the clock tree. Overflow is the global router's
+total in tracks, and area is the die's. The synthesis runs are in First
+synthesis count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 8 9 7 10 6 10
+
+   * - Run (record)
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm²)
+   * - First placement (Top strip and output SRAM)
+     - plf_link
+     - placement
+     - +0.017
+     - 0
+     - not timed
+     - not routed
+     - none run
+     - 1.520
+   * - First placement, SRAM in the centre, strip 253 um (Top strip and output SRAM)
+     - plf_top
+     - global route
+     - -0.602
+     - -17.016
+     - not timed
+     - 141,643
+     - none run
+     - 7.300
+   * - Reworked partition, SRAM at the east end, strip 363 um (Top strip and output SRAM)
+     - plf_top
+     - global route
+     - -0.213
+     - -0.781
+     - not timed
+     - 13
+     - none run
+     - 6.411
+   * - Reworked partition, SRAM in the centre, strip 363 um (Top strip and output SRAM)
+     - plf_top
+     - global route
+     - -0.731
+     - -141.975
+     - not timed
+     - 422
+     - none run
+     - 6.411
+   * - Placement of the reworked partition (Placement of the reworked partition)
+     - plf_link
+     - global route
+     - +0.468
+     - 0
+     - not timed
+     - 0
+     - none run
+     - 1.256
+   * - Placement of the reworked partition, strip 423 um (Placement of the reworked partition)
+     - plf_top
+     - global route
+     - +0.523
+     - 0
+     - not timed
+     - 2
+     - none run
+     - 6.597
