@@ -453,6 +453,11 @@ package plf_ref_pkg;
       return time_base_start + 48'(edge_index + sync_stages - 1);
     endfunction
 
+    function bit on_core_edge(plf_packet packet);
+      longint pointer_ps = packet.sample_ps + link_stages * link_period_ps[packet.link];
+      return pointer_ps >= core_start_ps && (pointer_ps - core_start_ps) % core_period_ps == 0;
+    endfunction
+
     function bit is_video(plf_packet packet);
       return packet.stream < STREAMS;
     endfunction

@@ -4,7 +4,6 @@
 package plf_score_pkg;
   import plf_ref_pkg::*;
 
-  localparam int STAMP_TOLERANCE = 2;
   localparam int SEARCH_DEPTH = 96;
 
   class plf_scoreboard;
@@ -239,6 +238,16 @@ package plf_score_pkg;
           break;
         end
       end
+      // a header error with a wrong sequence field still names its packet
+      if (hit < 0 && status[HDR_ERR])
+        for (int i = 0; i < pending[link].size() && i < SEARCH_DEPTH; i++) begin
+          plf_expect candidate = pending[link][i];
+          if (candidate.stream == stream && candidate.length == length && candidate.allows(OUT_HEADER)) begin
+            error($sformatf("%s: sequence field %0d, expected %0d for %s", where, seq, candidate.seq, candidate.packet.describe()));
+            hit = i;
+            break;
+          end
+        end
       if (hit < 0) begin
         error($sformatf("%s: no such packet is pending on link %0d (%0d pending)", where, link, pending[link].size()));
         return;
@@ -256,7 +265,7 @@ package plf_score_pkg;
       end
       prediction = pending[link].pop_front();
       forget_started(prediction);
-      if (seq != prediction.seq && !status[HDR_ERR])
+      if (seq == 0 && seq != prediction.seq && !status[HDR_ERR])
         error($sformatf("%s: sequence 0 is allowed only in the header error of a packet cut before word 1 (%s)", where, prediction.packet.describe()));
       prediction.matched++;
       if (prediction.optional)
@@ -317,10 +326,11 @@ package plf_score_pkg;
       if (prediction.packet.sample_ps < 0) begin
         error($sformatf("%s: its start word was never sampled", where));
       end else begin
+        // E + 1 or E + 2, and E itself when the FIFO write falls exactly on a core edge
         wanted = model.stamp_of(prediction.packet);
         deviation = longint'(stamp) - longint'(wanted);
-        if (deviation > STAMP_TOLERANCE || deviation < -STAMP_TOLERANCE)
-          error($sformatf("%s: timestamp %0d, expected %0d (off by %0d cycles)", where, stamp, wanted, deviation));
+        if (deviation > 1 || deviation < (model.on_core_edge(prediction.packet) ? -1 : 0))
+          error($sformatf("%s: timestamp %0d, expected %0d or %0d (off by %0d cycles)", where, stamp, wanted, wanted + 48'd1, deviation));
         else
           deviation_count[int'(deviation)]++;
       end

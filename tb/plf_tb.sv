@@ -13,6 +13,12 @@ module plf_tb;
   localparam int     READY_MARGIN_CYCLES = 64;
   localparam int     REG_TIMEOUT_CYCLES = 200;
   localparam int     LINE = 2048;
+  localparam int     WINDOW_SLOTS = 16;
+  localparam int     WINDOW_SHARE = WINDOW_SLOTS - (LINKS - 1);
+  localparam int     DESCRIPTOR_QUEUE = 8;
+  localparam int     BANKS = (STREAMS > 2) ? STREAMS : 2;
+  localparam int     BANK_WORDS = 512;
+  localparam int     POOL_LINE_WORDS = 200;
   localparam logic [31:0] ID_VALUE = 32'h504C_4601;
 
   // top registers
@@ -382,8 +388,9 @@ module plf_tb;
         if (ready_check && rec_ready === 1'b1 && rec_valid !== 1'b1 &&
             scoreboard.ready_count($time, READY_MARGIN_CYCLES * core_period_ps) > 0) begin
           if (partial.size() == 0) begin
-            if (idle_between == 0)
-              note("first idle output cycle between records while a record was ready");
+            if (idle_between < 4)
+              note($sformatf("idle output cycle between records while %0d records were ready, the oldest %s",
+                             scoreboard.ready_count($time, READY_MARGIN_CYCLES * core_period_ps), scoreboard.by_start[0].packet.describe()));
             idle_between++;
           end else begin
             if (idle_within == 0)
@@ -518,9 +525,10 @@ module plf_tb;
     return add_packet(packet);
   endfunction
 
-  function automatic void send(plf_packet packet);
+  // Queue the words of a packet from index first up to, but not including, last
+  function automatic void send_words(plf_packet packet, int first, int last);
     drive_entry_t entry;
-    foreach (packet.words[i]) begin
+    for (int i = first; i < last; i++) begin
       entry.valid = packet.words[i].valid;
       entry.sop = packet.words[i].sop;
       entry.eop = packet.words[i].eop;
@@ -530,6 +538,58 @@ module plf_tb;
       entry.last = (i == packet.words.size() - 1);
       link_queue[packet.link].push_back(entry);
     end
+  endfunction
+
+  function automatic void send(plf_packet packet);
+    send_words(packet, 0, packet.words.size());
+  endfunction
+
+  // Tell which packets find bank space under the pool's rules, with nothing
+  // accepted by the window and nothing sent while they arrive
+  function automatic void pool_space(int words[$], ref bit space[$]);
+    int fill[BANKS];
+    int held[BANKS];
+    int open_bank = -1;
+    space.delete();
+    foreach (fill[b]) begin
+      fill[b] = 0;
+      held[b] = 0;
+    end
+    foreach (words[n]) begin
+      int bank = -1;
+      if (open_bank >= 0 && fill[open_bank] + words[n] <= BANK_WORDS && held[open_bank] < 31) begin
+        bank = open_bank;
+      end else begin
+        for (int b = BANKS - 1; b >= 0; b--)
+          if (held[b] == 0)
+            bank = b;
+        if (bank >= 0) begin
+          open_bank = bank;
+          fill[bank] = 0;
+        end
+      end
+      space.push_back(bank >= 0);
+      if (bank < 0)
+        continue;
+      fill[bank] += words[n];
+      held[bank]++;
+
+      // close the open bank at the end of the write when another bank is free
+      for (int b = 0; b < BANKS; b++)
+        if (b != open_bank && held[b] == 0) begin
+          open_bank = -1;
+          break;
+        end
+    end
+  endfunction
+
+  // Send only the first words of a packet, which keeps its own fault
+  function automatic plf_packet send_cut(int link, int stream, int length, fault_t fault, int count);
+    plf_packet packet = make(link, stream, length, fault);
+    while (packet.words.size() > count)
+      void'(packet.words.pop_back());
+    send(packet);
+    return packet;
   endfunction
 
   function automatic plf_packet send_new(int link, int stream, int length, fault_t fault = FAULT_NONE, int cut_at = 0);
@@ -715,6 +775,18 @@ module plf_tb;
     wait_links_quiet();
     note($sformatf("short: burst sent, %0d records so far", scoreboard.records));
     drain();
+
+    // Records of one link follow each other, so its drain commands queue up
+    note("short: each link in turn sends 10 packets of 4 to 8 words with the recorder stalled");
+    for (int link = 0; link < LINKS; link++) begin
+      ready_mode = READY_STALL;
+      for (int n = 0; n < 10; n++)
+        void'(send_new(link, n % STREAMS, 17 + 4 * (n % 4)));
+      wait_link_quiet(link);
+      wait_core(100);
+      ready_mode = READY_ALWAYS;
+      drain();
+    end
     ready_check = 0;
     note($sformatf("short: idle output cycles while a record was ready: %0d between records, %0d within records",
                    idle_between, idle_within));
@@ -782,6 +854,45 @@ module plf_tb;
     drain();
     send(retransmit(old_packet, 1));
     send(retransmit(recent, 1));
+    drain();
+
+    // retransmissions right behind packets of 0 and 1 pixels, before the CRC reaches the SRAM
+    note("replay: on every link, retransmissions right behind short packets and after the CRC is stored");
+    for (int link = 0; link < LINKS; link++) begin
+      for (int length = 0; length < 3; length++) begin
+        plf_packet short_packet = send_new(link, (link + length) % STREAMS, length);
+        send(retransmit(short_packet, link));
+      end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      plf_packet stored[STREAMS];
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        stored[stream] = send_new(link, stream, 12 + stream);
+        idle(link, 20);
+      end
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        send(retransmit(stored[stream], link));
+        idle(link, 20);
+      end
+    end
+    drain();
+
+    // Cut packets and markers give their space back, so later packets of every lane still find space
+    note("replay: on every link and stream, cut packets and markers, then packets that need bank space");
+    for (int link = 0; link < LINKS; link++)
+      for (int stream = 0; stream <= CONTROL_STREAM; stream++) begin
+        plf_packet original;
+        for (int n = 0; n < 5; n++)
+          void'(send_new(link, stream, 20, FAULT_EOP_EARLY, 12));
+        original = send_new(link, stream, 20);
+        if (stream < STREAMS)
+          for (int n = 0; n < 5; n++) begin
+            idle(link, 10);
+            send(retransmit(original, link));
+          end
+        void'(send_new(link, stream, 20));
+        void'(send_new(link, stream, 24));
+      end
     drain();
 
     // a damaged packet and its good retransmission
@@ -854,6 +965,21 @@ module plf_tb;
       idle(0, 70);
       idle(2, 70);
     end
+
+    // copies of packets without pixels
+    note("alternate: four packets without pixels, each on two links at once");
+    for (int n = 0; n < 4; n++) begin
+      int left = n % 2;
+      plf_packet packet = make(left, 3, 0);
+      plf_packet twin = retransmit(packet, left + 2);
+      packet.group = count + n + 1;
+      twin.group = count + n + 1;
+      send(packet);
+      send(twin);
+      idle(left, 20);
+      idle(left + 2, 20);
+    end
+    count += 4;
     drain();
     note($sformatf("alternate: %0d records, %0d copies dropped", scoreboard.records, copies_dropped_now()));
     if (copies_dropped_now() != count)
@@ -877,32 +1003,109 @@ module plf_tb;
     plf_packet long_line;
     plf_packet stopped;
     plf_packet stopped_header;
+    plf_packet stops[$];
     plf_packet shorts[$];
     int timeout_cycles;
-    int cut;
+    int queued;
+    int overflows;
+    int lost;
+    int logged;
+    logic [31:0] data;
     note("order: long line on link 0, 24 short lines of the same stream on link 1, recorder stalled");
     ready_mode = READY_STALL;
     long_line = send_new(0, 0, 1200);
     idle(1, 30);
-    // Each accepted descriptor closes its bank to later packets, so only one
-    // packet per bank is sure to find space while the recorder is stalled.
     for (int n = 0; n < 24; n++) begin
       plf_packet packet = make(1, 0, 8);
-      packet.may_overflow = n >= 4;
       send(packet);
       shorts.push_back(packet);
       idle(1, 2);
     end
     wait_links_quiet();
+
+    // Derive each short line's outcome while the recorder is still stalled.
+    // No record of link 1 may leave before the long line, so no bank of
+    // partition 1 is freed. Each of the first BANKS - 1 lines ends while
+    // another bank is free and closes its bank. The next one takes the last
+    // bank, which the window's acceptance of its descriptor closes, before or
+    // after the line behind it has started there. Later lines find no space.
+    // The window holds the link's share of slots and the descriptor queue the
+    // rest, where a line with payload needs two free entries and any line one.
+    overflows = 0;
+    lost = 0;
+    foreach (shorts[n]) begin
+      plf_expect prediction = shorts[n].prediction;
+      queued = (n > WINDOW_SHARE) ? n - WINDOW_SHARE : 0;
+      if (queued >= DESCRIPTOR_QUEUE) begin
+        prediction.optional = 1;
+        prediction.drop(OUT_FULL);
+        lost++;
+        continue;
+      end
+      if (n == BANKS && queued < DESCRIPTOR_QUEUE - 1) begin
+        prediction.add(OUT_OVERFLOW, prediction.status[0] | 8'h10, prediction.care[0], 1, shorts[n].crc);
+      end else if (n > BANKS || queued >= DESCRIPTOR_QUEUE - 1) begin
+        prediction.add(OUT_OVERFLOW, prediction.status[0] | 8'h10, prediction.care[0], 1, shorts[n].crc);
+        prediction.drop(OUT_FULL);
+        overflows++;
+      end
+    end
+    note($sformatf("order: of %0d short lines, %0d must be cut by overflow and %0d lost at a full descriptor queue, line %0d may be either",
+                   shorts.size(), overflows, lost, BANKS));
     wait_core(400);
     note("order: recorder released");
     ready_mode = READY_ALWAYS;
     drain();
-    cut = 0;
-    foreach (shorts[i])
-      if (shorts[i].prediction.outcome == OUT_OVERFLOW)
-        cut++;
-    note($sformatf("order: %0d of %0d short lines behind the long line were cut by overflow", cut, shorts.size()));
+    foreach (shorts[n])
+      if (shorts[n].prediction.optional && shorts[n].prediction.matched > 0)
+        error($sformatf("%s was logged, but a full descriptor queue leaves it without a record", shorts[n].describe()));
+
+    // a packet lost at a full queue still counts as an OVERFLOW record would
+    reg_read(link_reg(1, 8'h10), data);
+    if (data != 32'(shorts.size()))
+      error($sformatf("link 1 PACKETS_0 reads %0d, expected %0d", data, shorts.size()));
+    reg_read(link_reg(1, 8'h13), data);
+    if (data != 32'(overflows + lost + int'(shorts[BANKS].prediction.outcome == OUT_OVERFLOW)))
+      error($sformatf("link 1 CUT_0 reads %0d, expected %0d", data, overflows + lost + int'(shorts[BANKS].prediction.outcome == OUT_OVERFLOW)));
+    logged = 0;
+    foreach (shorts[n])
+      if (shorts[n].prediction.matched > 0 && shorts[n].prediction.outcome == OUT_FULL)
+        logged++;
+    note($sformatf("order: %0d of %0d short lines logged in full (Design review, DR-16 and DR-17)", logged, shorts.size()));
+
+    // Each link in turn fills the window's share with header errors while
+    // another link holds its packet open with the timeout off. Its lines
+    // then fill the banks by the pool's rules alone, since the window
+    // accepts none of them and nothing is sent.
+    note("order: every link fills its banks while the window holds its share and another link's packet is open");
+    for (int link = 0; link < LINKS; link++) begin
+      int blocker = (link + 1) % LINKS;
+      int words[$];
+      bit space[$];
+      plf_packet hold_back;
+      plf_packet lines[$];
+      reg_write_word(link_reg(blocker, LINK_TIMEOUT), 0);
+      hold_back = make(blocker, 0, 64);
+      send_words(hold_back, 0, 10);
+      idle(link, 20);
+      for (int n = 0; n < WINDOW_SHARE; n++)
+        void'(send_new(link, n % STREAMS, 8, FAULT_HEADER_CRC));
+      for (int n = 0; n < DESCRIPTOR_QUEUE - 1; n++) begin
+        lines.push_back(send_new(link, n % STREAMS, 4 * POOL_LINE_WORDS));
+        words.push_back(POOL_LINE_WORDS);
+      end
+      wait_link_quiet(link);
+      wait_core(100);
+      pool_space(words, space);
+      foreach (lines[n])
+        if (!space[n]) begin
+          lines[n].prediction.add(OUT_OVERFLOW, lines[n].prediction.status[0] | 8'h10, lines[n].prediction.care[0], 1, lines[n].crc);
+          lines[n].prediction.drop(OUT_FULL);
+        end
+      send_words(hold_back, 10, hold_back.words.size());
+      drain();
+      reg_write_word(link_reg(blocker, LINK_TIMEOUT), 4096);
+    end
 
     note("order: link 2 stops in mid-packet, the other links keep sending");
     timeout_cycles = 256;
@@ -919,6 +1122,8 @@ module plf_tb;
     stopped_header = make(2, 1, 200, FAULT_STOP, 2);
     send(stopped_header);
     idle(2, 600);
+    void'(send_cut(2, 1, 200, FAULT_HEADER_CRC, 9));
+    idle(2, 600);
     for (int n = 0; n < 3; n++)
       void'(send_new(2, 1, 32));
 
@@ -934,6 +1139,34 @@ module plf_tb;
     drain();
     if (stopped.prediction.matched == 0 || stopped_header.prediction.matched == 0)
       error("a packet cut by the timeout has no record");
+
+    note("order: every link stops at once, before, at and after the end of its header");
+    for (int link = 0; link < LINKS; link++)
+      if (link != 2)
+        reg_write_word(link_reg(link, LINK_TIMEOUT), timeout_cycles);
+    for (int link = 0; link < LINKS; link++) begin
+      int stop_after[LINKS] = '{3, 9, 4, 1};
+      stops.push_back(make(link, (link + 1) % STREAMS, 100, FAULT_STOP, stop_after[link]));
+      send(stops[link]);
+      idle(link, 400);
+      if (link == 1) begin
+        void'(send_cut(link, 2, 100, FAULT_HEADER_CRC, 7));
+        idle(link, 400);
+      end
+      void'(send_new(link, link, 16));
+    end
+    foreach (stops[link]) begin
+      while (stops[link].end_ps < 0)
+        @(posedge core_clk);
+      stops[link].prediction.earliest_ps = stops[link].end_ps + timeout_cycles * core_period_ps;
+      stops[link].prediction.latest_ps = stops[link].end_ps + (timeout_cycles + 200) * core_period_ps;
+    end
+    drain();
+    foreach (stops[link])
+      if (stops[link].prediction.matched == 0)
+        error($sformatf("%s, cut by the timeout, has no record", stops[link].describe()));
+    for (int link = 0; link < LINKS; link++)
+      reg_write_word(link_reg(link, LINK_TIMEOUT), 4096);
     reg_write_word(link_reg(2, LINK_TIMEOUT), 4096);
     reg_expect(link_reg(2, LINK_TIMEOUT), 32'hFFFF, 4096, "TIMEOUT");
   endtask
@@ -1227,65 +1460,117 @@ module plf_tb;
     note("gating: header errors, CRC errors, framing errors, sequence gaps, control packets and counters");
     clear_counters();
     scoreboard.clear_statistics();
-    void'(send_new(0, 1, 20, FAULT_HEADER_CRC));
-    void'(send_new(0, 2, 20, FAULT_PAYLOAD_CRC));
-    void'(send_new(0, 1, 20, FAULT_CUT_BY_SOP, 10));
-    void'(send_new(0, 1, 20));
-    void'(send_new(1, 6, 20, FAULT_STREAM));
-    void'(send_new(1, 4, 16));
-    seq_next[1][0] = seq_next[1][0] + 16'd5;
-    void'(send_new(1, 0, 12));
-    void'(send_new(1, 0, 12));
-    void'(send_new(2, 0, 3000, FAULT_LENGTH));
-    void'(send_new(2, 3, 30, FAULT_EOP_MISSING));
-    void'(send_new(2, 3, 0));
-    void'(send_new(2, 3, 0, FAULT_PAYLOAD_CRC));
-    void'(send_new(3, 4, 40));
-    void'(send_new(3, 4, 32));
-    void'(send_new(3, 2, 30, FAULT_EOP_EARLY, 12));
-    void'(send_new(3, 2, 30));
-    packet = send_new(3, 1, 9);
-    send(retransmit(packet, 3));
+    for (int link = 0; link < LINKS; link++) begin
+      int first = link % STREAMS;
+      int second = (link + 1) % STREAMS;
+      int third = (link + 2) % STREAMS;
+      int fourth = (link + 3) % STREAMS;
 
-    // cut before the header is complete (HDR_ERR) and right after it (TRUNC)
-    void'(send_new(0, 1, 20, FAULT_CUT_BY_SOP, 2));
-    void'(send_new(0, 2, 20, FAULT_CUT_BY_SOP, 4));
-    void'(send_new(0, 2, 6));
-    void'(send_new(1, 0, 20, FAULT_EOP_EARLY, 1));
-    void'(send_new(1, 4, 20, FAULT_CUT_BY_SOP, 1));
-    void'(send_new(1, 0, 8));
-    void'(send_new(2, 3, 20, FAULT_EOP_EARLY, 3));
-    void'(send_new(2, 1, 20, FAULT_EOP_EARLY, 4));
-    void'(send_new(3, 5, 20, FAULT_EOP_EARLY, 2));
-    void'(send_new(3, 2, 20, FAULT_CUT_BY_SOP, 3));
-    void'(send_new(3, 2, 4));
+      // header, CRC-32 and framing errors after a complete header
+      void'(send_new(link, first, 20, FAULT_HEADER_CRC));
+      void'(send_new(link, second, 20, FAULT_PAYLOAD_CRC));
+      void'(send_new(link, first, 20, FAULT_CUT_BY_SOP, 10));
+      void'(send_new(link, first, 20));
+      void'(send_new(link, 5 + link % 3, 20, FAULT_STREAM));
+      void'(send_new(link, CONTROL_STREAM, 16));
+      seq_next[link][third] = seq_next[link][third] + 16'd5;
+      void'(send_new(link, third, 12));
+      void'(send_new(link, third, 12));
+      void'(send_new(link, third, 3000, FAULT_LENGTH));
+      void'(send_new(link, fourth, 30, FAULT_EOP_MISSING));
+      void'(send_new(link, fourth, 0));
+      void'(send_new(link, fourth, 0, FAULT_PAYLOAD_CRC));
+      void'(send_new(link, CONTROL_STREAM, 40));
+      void'(send_new(link, CONTROL_STREAM, 32));
+      void'(send_new(link, second, 30, FAULT_EOP_EARLY, 12));
+      void'(send_new(link, second, 30));
+      packet = send_new(link, fourth, 9);
+      send(retransmit(packet, link));
+      idle(link, 12);
+
+      // cuts by sop and by eop on each header word, and eop on the first CRC word
+      for (int cut_at = 1; cut_at <= HEADER_WORDS; cut_at++) begin
+        void'(send_new(link, (cut_at == 2) ? CONTROL_STREAM : first, 20, FAULT_CUT_BY_SOP, cut_at));
+        void'(send_new(link, (cut_at == 3) ? CONTROL_STREAM : second, 20, FAULT_EOP_EARLY, cut_at));
+        idle(link, 12);
+      end
+      void'(send_new(link, third, 6, FAULT_EOP_EARLY, 11));
+
+      // a bad header whose dropped words are cut by the next start word
+      void'(send_cut(link, fourth, 20, FAULT_HEADER_CRC, 8));
+      void'(send_new(link, fourth, 4));
+    end
+    drain();
+
+    // Packets of one to four words back to back put several start words in the FIFO at once
+    note("gating: packets cut within their header, back to back on every link");
+    for (int link = 0; link < LINKS; link++) begin
+      packet = send_new(link, link, 9);
+      send(retransmit(packet, link));
+      for (int cut_at = 1; cut_at <= HEADER_WORDS; cut_at++) begin
+        void'(send_new(link, (link + cut_at) % STREAMS, 20, FAULT_CUT_BY_SOP, cut_at));
+        void'(send_new(link, CONTROL_STREAM, 20, FAULT_EOP_EARLY, cut_at));
+      end
+      void'(send_new(link, link, 4));
+    end
     drain();
     note($sformatf("gating: %0d records, %0d records since the counters were cleared", scoreboard.records, scoreboard.records));
     reg_expect(REG_RECORDS, 32'hFFFF_FFFF, scoreboard.records, "RECORDS");
+    for (int link = 0; link < LINKS; link++) begin
+      check_counters(link);
+      reg_expect(link_reg(link, LINK_DROPPED), 32'hFFFF_FFFF, 32'h0, $sformatf("link %0d DROPPED after words dropped inside packets", link));
+    end
+
+    // clear one counter of each link, and every other must keep its value
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write_word(link_reg(link, 8'(8'h10 + 4 * (link % STREAMS))), 32'h0);
+      scoreboard.tally[link][link % STREAMS][0] = 0;
+      reg_write_word(link_reg(link, LINK_HDR_ERRORS), 32'h0);
+      for (int stream = 0; stream < 8; stream++)
+        scoreboard.tally[link][stream][4] = 0;
+    end
     for (int link = 0; link < LINKS; link++)
       check_counters(link);
 
     note("gating: words outside packets are counted");
     for (int link = 0; link < LINKS; link++)
       reg_write_word(link_reg(link, LINK_DROPPED), 0);
-    stray(1, 3);
-    idle(1, 10);
-    void'(send_new(1, 0, 4));
+    for (int link = 0; link < LINKS; link++) begin
+      stray(link, link + 1);
+      idle(link, 10);
+      void'(send_new(link, 0, 4));
+    end
     drain();
     for (int link = 0; link < LINKS; link++)
-      reg_expect(link_reg(link, LINK_DROPPED), 32'hFFFF, (link == 1) ? 3 : 0, $sformatf("link %0d DROPPED", link));
+      reg_expect(link_reg(link, LINK_DROPPED), 32'hFFFF_FFFF, link + 1, $sformatf("link %0d DROPPED", link));
+    for (int link = 0; link < LINKS; link++)
+      reg_write_word(link_reg(link, LINK_DROPPED), 0);
 
-    note("gating: capture disabled on link 3");
-    reg_write_word(link_reg(3, LINK_CTRL), 32'h0);
-    capture_on[3] = 0;
-    void'(send_new(3, 0, 16));
-    wait_link_quiet(3);
+    note("gating: capture disabled on every link");
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write_word(link_reg(link, LINK_CTRL), 32'h0);
+      capture_on[link] = 0;
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      void'(send_new(link, link, 16));
+      void'(send_new(link, (link + 1) % STREAMS, 16, FAULT_EOP_EARLY, 1));
+      stray(link, 2);
+      void'(send_new(link, CONTROL_STREAM, 4));
+    end
+    wait_links_quiet();
     wait_core(100);
-    reg_write_word(link_reg(3, LINK_CTRL), 32'h1);
-    capture_on[3] = 1;
+    for (int link = 0; link < LINKS; link++) begin
+      reg_write_word(link_reg(link, LINK_CTRL), 32'h1);
+      capture_on[link] = 1;
+    end
     wait_core(20);
-    void'(send_new(3, 0, 16));
+    for (int link = 0; link < LINKS; link++)
+      void'(send_new(link, link, 16));
     drain();
+    for (int link = 0; link < LINKS; link++) begin
+      reg_expect(link_reg(link, LINK_DROPPED), 32'hFFFF_FFFF, 32'h0, $sformatf("link %0d DROPPED after capture was off", link));
+      check_counters(link);
+    end
 
     note("gating: counters clear on a write");
     reg_write_word(REG_RECORDS, 32'h0);
@@ -1476,12 +1761,18 @@ module plf_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // Mix the run's name into the random numbers, so that every run sees its own time base
     rng = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    foreach (test[i])
+      rng = (rng ^ 64'(test[i])) * 64'h0000_0100_0000_01B3;
+    if (rng == 0)
+      rng = 64'h1;
     ready_rng = 64'hD1B5_4A32_D192_ED03 ^ 64'(seed);
     void'(random_int());
 
     // idle ports
-    time_base_start = {16'h0123, 32'hFFFF_F000} + 48'(random_range(0, 65535));
+    // Start the time base at random upper bits, just before a 32-bit carry
+    time_base_start = {16'(random_int()), 32'hFFFF_F000} + 48'(random_range(0, 65535));
     time_base = time_base_start;
     rec_ready = 1'b1;
     reg_req = 1'b0;
