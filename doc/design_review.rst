@@ -96,8 +96,9 @@ First review
        500 signals.
      - moderate
      - ``u_link1`` and ``u_link3`` are mirrored and every pin to the top lies
-       at the east end of the south edge, which frees the strip's centre for
-       the SRAM.
+       at the east end of the south edge, which leaves a stretch of the
+       strip free of partition pins for the SRAM (see DR-18 for its place in
+       that stretch and the strip's height).
      - Floorplan check (pin sides, macro places and orientation, channels),
        top-level global route without overflow
 
@@ -255,6 +256,41 @@ still open.
        record boundary in the ``short`` run, and the ``order`` run still
        expects the losses of the handshake rule.
      - ``order``, ``short``
+
+Output SRAM and strip height
+----------------------------
+
+The first placement of the top showed that the strip itself, not only the
+partitions' pin rows, limits where the output SRAM can stand. This change to
+the floorplan was worked through like the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The output SRAM blocks Metal1 to Metal4 over 784 um of a 253 um
+       strip. The merge window is fed by both pairs of partitions, so 1,370
+       to 1,520 of its nets cross the SRAM's span, against about 690
+       horizontal tracks there (Metal5 over the SRAM and Metal3 and Metal5
+       in the band above it). The placed top left 141,643 tracks of global
+       routing overflow.
+     - serious
+     - The strip is sized so that the nets that pass the SRAM fill at most
+       80% of the tracks there (423 um), which the narrower reworked
+       partitions allow within 7 mm2. The SRAM stands at the east end of the
+       stretch that the partitions' pins leave free, which gave less
+       overflow and more slack than the centre. The die is then 1.43:1
+       instead of about 1.7:1, and the top's utilization falls below 60%;
+       both stay listed as open.
+     - Run records Top strip and output SRAM and Placement of the reworked
+       partition, floorplan check, top-level global route (2 tracks of
+       overflow)
 
 The bench runs on the RTL with control packets in the banks and a queue of 8
 gave these outcomes for the open findings. The ``short`` and ``order`` runs
