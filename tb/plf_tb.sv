@@ -856,7 +856,7 @@ module plf_tb;
     send(retransmit(recent, 1));
     drain();
 
-    // retransmissions right behind packets of 0 and 1 pixels, before the CRC reaches the SRAM
+    // retransmit right behind packets of 0 to 2 pixels, and again after the CRC is stored
     note("replay: on every link, retransmissions right behind short packets and after the CRC is stored");
     for (int link = 0; link < LINKS; link++) begin
       for (int length = 0; length < 3; length++) begin
@@ -1090,15 +1090,16 @@ module plf_tb;
       idle(link, 20);
       for (int n = 0; n < WINDOW_SHARE; n++)
         void'(send_new(link, n % STREAMS, 8, FAULT_HEADER_CRC));
-      for (int n = 0; n < DESCRIPTOR_QUEUE - 1; n++) begin
-        lines.push_back(send_new(link, n % STREAMS, 4 * POOL_LINE_WORDS));
-        words.push_back(POOL_LINE_WORDS);
+      for (int n = 0; n < DESCRIPTOR_QUEUE; n++) begin
+        words.push_back((n < DESCRIPTOR_QUEUE - 1) ? POOL_LINE_WORDS : POOL_LINE_WORDS / 2);
+        lines.push_back(send_new(link, n % STREAMS, 4 * words[n]));
       end
       wait_link_quiet(link);
       wait_core(100);
+      // The last line fits in the open bank, but ends with all but one queue entry taken
       pool_space(words, space);
       foreach (lines[n])
-        if (!space[n]) begin
+        if (!space[n] || n >= DESCRIPTOR_QUEUE - 1) begin
           lines[n].prediction.add(OUT_OVERFLOW, lines[n].prediction.status[0] | 8'h10, lines[n].prediction.care[0], 1, lines[n].crc);
           lines[n].prediction.drop(OUT_FULL);
         end
@@ -1167,7 +1168,6 @@ module plf_tb;
         error($sformatf("%s, cut by the timeout, has no record", stops[link].describe()));
     for (int link = 0; link < LINKS; link++)
       reg_write_word(link_reg(link, LINK_TIMEOUT), 4096);
-    reg_write_word(link_reg(2, LINK_TIMEOUT), 4096);
     reg_expect(link_reg(2, LINK_TIMEOUT), 32'hFFFF, 4096, "TIMEOUT");
   endtask
 
