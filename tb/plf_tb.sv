@@ -864,6 +864,19 @@ module plf_tb;
         send(retransmit(short_packet, link));
       end
     end
+    drain();
+
+    // Repeat behind closed gates, so that both packets wait in the FIFO and
+    // the decoder reads them at the core rate
+    note("replay: on every link, short packets and their retransmissions read back to back from the FIFO");
+    for (int length = 0; length < 9; length++) begin
+      wait_gates_closed();
+      for (int link = 0; link < LINKS; link++) begin
+        plf_packet short_packet = send_new(link, (link + length + 1) % STREAMS, length);
+        send(retransmit(short_packet, link));
+      end
+      drain();
+    end
     for (int link = 0; link < LINKS; link++) begin
       plf_packet stored[STREAMS];
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -1285,6 +1298,7 @@ module plf_tb;
 
     note("resets: a link that keeps sending through its reset");
     background(1, 100);
+    reg_write_word(link_reg(3, LINK_DROPPED), 0);
     keep_driving[3] = 1;
     idle(3, 20);
     void'(send_new(3, 0, 200));
@@ -1296,6 +1310,10 @@ module plf_tb;
     wait_core(80);
     void'(send_new(3, 2, 12));
     drain();
+
+    // The words after the flush belong to a packet that started before it, so
+    // they must never reach the decoder, where they would count as dropped.
+    reg_expect(link_reg(3, LINK_DROPPED), 32'hFFFF_FFFF, 32'h0, "link 3 DROPPED after words sent through its reset");
 
     for (int round = 0; round < 3; round++) begin
       note($sformatf("resets: all resets together from a random state, round %0d", round + 1));
@@ -1501,6 +1519,12 @@ module plf_tb;
       void'(send_new(link, fourth, 4));
     end
     drain();
+
+    // End a lone start word with eop at once, long before the timeout
+    note("gating: one-word packets on quiet links, each logged well before TIMEOUT");
+    for (int link = 0; link < LINKS; link++)
+      void'(send_new(link, (link + 1) % STREAMS, 20, FAULT_EOP_EARLY, 1));
+    drain(4);
 
     // Packets of one to four words back to back put several start words in the FIFO at once
     note("gating: packets cut within their header, back to back on every link");
