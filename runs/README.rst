@@ -75,3 +75,21 @@ synthesis count.
      - 2
      - none run
      - 6.597
+   * - CI on a clean checkout, commit fb140ac (Placement of the reworked partition)
+     - plf_link
+     - global route
+     - +0.159
+     - 0
+     - not timed
+     - 2
+     - none run
+     - 1.256
+   * - CI on a clean checkout, commit fb140ac (Placement of the reworked partition)
+     - plf_top
+     - global route
+     - +0.527
+     - 0
+     - not timed
+     - 6
+     - none run
+     - 6.597

@@ -90,3 +90,14 @@ No level has a clock tree or detailed routing yet. The top's RTL changed
 five times during these runs, and the nets that pass the output SRAM moved
 between 1,040 and 1,240 from one netlist to the next, so the global route
 of each new top netlist has to be looked at again.
+
+CI on commit fb140ac
+====================
+
+The decoder's queue of waiting start times, added afterwards to fix late
+timestamps in the gating run, brought the partition to 17,095 logic cells and
+3,915 flip-flops. CI's run on a clean checkout of commit fb140ac then placed
+it at 82.2% (core_clk +0.159 ns, lnk_clk +2.034 ns, 2 tracks of overflow) and
+the top at 45.7% (core_clk +0.527 ns, 6 tracks of overflow on 6 gcell edges).
+The partition's placed utilization is close to the 85% at which detailed
+placement failed once, so the next RTL growth needs a wider partition.
