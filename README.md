@@ -37,7 +37,7 @@ clean checkout), except where the last column names a run record in `runs/`.
 | Routing | no overflow | partition 2 tracks, top 6 tracks of global-route overflow | global route |
 | Equivalence | netlists equal to the RTL | proved, synthesized and placed netlists, both levels | equivalence |
 | Scan chains | about 1,200 flops a chain | partition 1,164 on core_clk, 347 on lnk_clk; top 1,026 | placement |
-| Mutants | 85% of 30, 70% of 20 control | top 76.7%, partition 70% of all: open | CI mutants step |
+| Mutants | 85% of 30, 70% of 20 control | 23 of 30 at each level, open; control draws pass | CI on commit 072ac30 |
 | Insertion delay, skew, trunk arrival, idle power, IR drop | see `doc/plan.rst` | not measured yet (no clock tree or routing) | |
 
 Open items with their figures are in `signoff/pending`, one row each.
