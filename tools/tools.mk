@@ -18,7 +18,7 @@ SYNTH = gatesyn --run-record $(@D)/1_synth.run.json tools/synth.tcl
 REFERENCE = gatesyn ref $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 
 # layout: laypnr, with OpenROAD's command line
-PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 # simulation
 SIM = poppy
