@@ -7,6 +7,9 @@ set stage_dir $::env(STAGE_DIR)
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/$level.tcl
 
+# Router extras
+source $::env(LAYOUT_HOOKS)
+
 proc read_views {} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs { read_lef $lef }

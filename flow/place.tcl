@@ -6,7 +6,7 @@ open_stage 4_scan
 set block [ord::get_db_block]
 set start [clock seconds]
 
-set_effort $place_effort
+stage_effort $place_effort
 
 # Registers that an SRAM's data pins reach through at most three gates, each
 # with its pin and the gates on the way.
@@ -322,7 +322,7 @@ foreach clock [all_clocks] {
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock -fields {fanout capacitance} \
   > $stage_dir/5_place_paths.rpt
-report_failing_paths -format tsv -file $stage_dir/5_place_failing.tsv
-check_routability -report_file $stage_dir/5_place_congestion.rpt
+report_path_causes $stage_dir/5_place_failing.tsv
+report_crowding $stage_dir/5_place_congestion.rpt
 
 save_stage 5_place
