@@ -89,3 +89,7 @@ bench-4state:
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(BUILD)/bench4/plf_tb.f
 	$(SIM) sim -f $(BUILD)/bench4/plf_tb.f --top plf_tb --seed $(SEED) +test=$(TEST) +period_ns=8
+
+# simulations of the layouts and the idle power
+-include tools/sim.mk
+-include tools/power.mk
