@@ -7,6 +7,7 @@ PD_SDC_plf_top = constraints/plf_top.func.sdc
 
 include tools/tools.mk
 include flow/flow.mk
+-include scripts/clock.mk
 
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LINK_RTL := $(call sources,designs/plf_link.json)

@@ -2,7 +2,7 @@ include = "signoff/plf_link.limits.toml"
 design = "designs/plf_link.json"
 
 [vars]
-layout = "build/plf_link/6_final"
+layout = "build/plf_link/8_final"
 
 [files]
 synth = "build/plf_link/1_synth.v"

@@ -2,7 +2,7 @@ include = "signoff/plf_top.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/plf_top/6_final"
+layout = "build/plf_top/8_final"
 link = "build/plf_link"
 link_slow = "build/plf_link/plf_link_slow.lib"
 link_typical = "build/plf_link/plf_link_typ.lib"
@@ -17,7 +17,7 @@ gds = "$layout.gds"
 [[macro]]
 name = "plf_link"
 lef = "$link/plf_link.lef"
-gds = "$link/6_final.gds"
+gds = "$link/8_final.gds"
 lib = { slow = "$link_slow", typical = "$link_typical", fast = "$link_fast" }
 
 # Memories, in the partitions and the output buffer
