@@ -9,6 +9,15 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/clock.mk
 
+# Content stamps
+# Stages depend on stamps of their source files, which change only with the
+# files' content, so a fresh checkout or a touched file redoes nothing.
+.PHONY: FORCE
+.PRECIOUS: $(BUILD)/stamps/%.sha256
+$(BUILD)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D); sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+stamps = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
+
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LINK_RTL := $(call sources,designs/plf_link.json)
 TOP_RTL := $(call sources,design.json)
@@ -22,11 +31,11 @@ all: synth pd-link pd-top
 # synthesis
 synth: $(BUILD)/plf_link/1_synth.v $(BUILD)/plf_top/1_synth.v
 
-$(BUILD)/plf_link/1_synth.v: $(LINK_RTL) constraints/plf_link.func.sdc tools/synth.tcl designs/plf_link.json
+$(BUILD)/plf_link/1_synth.v: $(call stamps,$(LINK_RTL) constraints/plf_link.func.sdc tools/synth.tcl designs/plf_link.json)
 	mkdir -p $(@D)
 	$(SYNTH) plf_link $(@D) $(THREADS) $(LINK_RTL) 2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/plf_top/1_synth.v: $(TOP_RTL) constraints/plf_top.func.sdc tools/synth.tcl design.json
+$(BUILD)/plf_top/1_synth.v: $(call stamps,$(TOP_RTL) constraints/plf_top.func.sdc tools/synth.tcl design.json)
 	mkdir -p $(@D)
 	$(SYNTH) plf_top $(@D) $(THREADS) $(TOP_RTL) 2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
