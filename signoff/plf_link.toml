@@ -2,10 +2,11 @@ include = "signoff/plf_link.limits.toml"
 design = "designs/plf_link.json"
 
 [vars]
-layout = "build/plf_link/8_final"
+build = "build/plf_link"
+layout = "$build/8_final"
 
 [files]
-synth = "build/plf_link/1_synth.v"
+synth = "$build/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

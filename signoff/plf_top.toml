@@ -2,14 +2,12 @@ include = "signoff/plf_top.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/plf_top/8_final"
+build = "build/plf_top"
+layout = "$build/8_final"
 link = "build/plf_link"
-link_slow = "build/plf_link/plf_link_slow.lib"
-link_typical = "build/plf_link/plf_link_typ.lib"
-link_fast = "build/plf_link/plf_link_fast.lib"
 
 [files]
-synth = "build/plf_top/1_synth.v"
+synth = "$build/1_synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -18,7 +16,7 @@ gds = "$layout.gds"
 name = "plf_link"
 lef = "$link/plf_link.lef"
 gds = "$link/8_final.gds"
-lib = { slow = "$link_slow", typical = "$link_typical", fast = "$link_fast" }
+lib = { slow = "$link/plf_link_slow.lib", typical = "$link/plf_link_typ.lib", fast = "$link/plf_link_fast.lib" }
 
 # Memories, in the partitions and the output buffer
 [[macro]]
