@@ -11,11 +11,11 @@ include flow/flow.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the
-# files' content, so a fresh checkout or a touched file redoes nothing.
-.PHONY: FORCE
+# files' content, so a touched file redoes nothing. The stamp of a touched
+# file is compared again at each call, which costs only its checksum.
 .PRECIOUS: $(BUILD)/stamps/%.sha256
-$(BUILD)/stamps/%.sha256: FORCE
-	@mkdir -p $(@D); sha256sum $* | cmp -s - $@ 2>/dev/null || sha256sum $* > $@
+$(BUILD)/stamps/%.sha256: %
+	@mkdir -p $(@D); sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 stamps = $(patsubst %,$(BUILD)/stamps/%.sha256,$(1))
 
 sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
