@@ -544,8 +544,8 @@ module plf_tb;
     send_words(packet, 0, packet.words.size());
   endfunction
 
-  // Tell which packets find bank space under the pool's rules, with nothing
-  // accepted by the window and nothing sent while they arrive
+  // Tell which packets find bank space under the pool's rules, with no send
+  // command to the partition while they arrive
   function automatic void pool_space(int words[$], ref bit space[$]);
     int fill[BANKS];
     int held[BANKS];
@@ -1018,6 +1018,10 @@ module plf_tb;
     plf_packet stopped_header;
     plf_packet stops[$];
     plf_packet shorts[$];
+    plf_packet held_line;
+    plf_packet filling_line;
+    int short_words[$];
+    bit short_space[$];
     int timeout_cycles;
     int queued;
     int overflows;
@@ -1037,13 +1041,15 @@ module plf_tb;
     wait_links_quiet();
 
     // Derive each short line's outcome while the recorder is still stalled.
-    // No record of link 1 may leave before the long line, so no bank of
-    // partition 1 is freed. Each of the first BANKS - 1 lines ends while
-    // another bank is free and closes its bank. The next one takes the last
-    // bank, which the window's acceptance of its descriptor closes, before or
-    // after the line behind it has started there. Later lines find no space.
-    // The window holds the link's share of slots and the descriptor queue the
-    // rest, where a line with payload needs two free entries and any line one.
+    // No record of link 1 may leave before the long line, so the formatter
+    // sends no command to partition 1 and only the end of a write closes a
+    // bank. The pool's rules then give every line space, and the last bank
+    // stays open for the lines after the first BANKS - 1. The window holds
+    // the link's share of slots and the descriptor queue the rest, where a
+    // line with payload needs two free entries and any line one.
+    foreach (shorts[n])
+      short_words.push_back((int'(shorts[n].length) + 3) / 4);
+    pool_space(short_words, short_space);
     overflows = 0;
     lost = 0;
     foreach (shorts[n]) begin
@@ -1053,18 +1059,14 @@ module plf_tb;
         prediction.optional = 1;
         prediction.drop(OUT_FULL);
         lost++;
-        continue;
-      end
-      if (n == BANKS && queued < DESCRIPTOR_QUEUE - 1) begin
-        prediction.add(OUT_OVERFLOW, prediction.status[0] | 8'h10, prediction.care[0], 1, shorts[n].crc);
-      end else if (n > BANKS || queued >= DESCRIPTOR_QUEUE - 1) begin
+      end else if (!short_space[n] || queued >= DESCRIPTOR_QUEUE - 1) begin
         prediction.add(OUT_OVERFLOW, prediction.status[0] | 8'h10, prediction.care[0], 1, shorts[n].crc);
         prediction.drop(OUT_FULL);
         overflows++;
       end
     end
-    note($sformatf("order: of %0d short lines, %0d must be cut by overflow and %0d lost at a full descriptor queue, line %0d may be either",
-                   shorts.size(), overflows, lost, BANKS));
+    note($sformatf("order: of %0d short lines, %0d must be cut by overflow and %0d lost at a full descriptor queue",
+                   shorts.size(), overflows, lost));
     wait_core(400);
     note("order: recorder released");
     ready_mode = READY_ALWAYS;
@@ -1078,13 +1080,35 @@ module plf_tb;
     if (data != 32'(shorts.size()))
       error($sformatf("link 1 PACKETS_0 reads %0d, expected %0d", data, shorts.size()));
     reg_read(link_reg(1, 8'h13), data);
-    if (data != 32'(overflows + lost + int'(shorts[BANKS].prediction.outcome == OUT_OVERFLOW)))
-      error($sformatf("link 1 CUT_0 reads %0d, expected %0d", data, overflows + lost + int'(shorts[BANKS].prediction.outcome == OUT_OVERFLOW)));
+    if (data != 32'(overflows + lost))
+      error($sformatf("link 1 CUT_0 reads %0d, expected %0d", data, overflows + lost));
     logged = 0;
     foreach (shorts[n])
       if (shorts[n].prediction.matched > 0 && shorts[n].prediction.outcome == OUT_FULL)
         logged++;
-    note($sformatf("order: %0d of %0d short lines logged in full (Design review, DR-16 and DR-17)", logged, shorts.size()));
+    note($sformatf("order: %0d of %0d short lines logged in full (Design review, DR-16)", logged, shorts.size()));
+    if (logged != shorts.size() - overflows - lost)
+      error($sformatf("%0d of %0d short lines logged in full, expected %0d", logged, shorts.size(), shorts.size() - overflows - lost));
+
+    // Let a send name the bank that a later line is still filling. Link 1's
+    // short lines take a bank each, the last one stays open, and a long line
+    // follows into it. The line on link 0 holds their records back until
+    // that long line is well under way, so the send of the last short line
+    // must wait for the write to end.
+    note("order: a send names the open bank of link 1 while its next line is written there");
+    void'(send_new(0, 1, 400));
+    idle(1, 30);
+    for (int n = 0; n < BANKS; n++) begin
+      held_line = send_new(1, 1, 8);
+      idle(1, 2);
+    end
+    filling_line = send_new(1, 1, 1000);
+    while (filling_line.sample_ps < 0)
+      @(posedge core_clk);
+    held_line.prediction.earliest_ps = filling_line.sample_ps + (filling_line.words.size() - 8) * link_period(1);
+    drain();
+    if (held_line.prediction.matched == 0 || held_line.prediction.outcome != OUT_FULL)
+      error($sformatf("%s, sharing its bank with a line still written, was not logged in full", held_line.describe()));
 
     // Each link in turn fills the window's share with header errors while
     // another link holds its packet open with the timeout off. Its lines
@@ -1188,6 +1212,7 @@ module plf_tb;
   task automatic run_link_reset();
     plf_packet line;
     plf_packet first;
+    plf_packet last;
     for (int link = 0; link < LINKS; link++)
       void'(send_new(link, 0, 16));
     drain();
@@ -1229,6 +1254,24 @@ module plf_tb;
       wait_link_quiet(0);
     end
     drain();
+
+    // Single-word packets take the decoder several cycles each, so a run of
+    // them at the link rate fills the crossing FIFO, and the words that meet
+    // it full are dropped on the link side. A packet ahead of them wakes the
+    // partition first, because start words that arrive while a stopped
+    // region wakes take the time of the restart.
+    note("link reset: link 3 sends 64 single-word packets back to back, which fill its crossing FIFO");
+    void'(send_new(3, 0, 24));
+    for (int n = 0; n < 64; n++) begin
+      plf_packet packet = make(3, n % STREAMS, 16 + n, FAULT_EOP_EARLY, 1);
+      packet.may_lose = 1;
+      send(packet);
+    end
+    idle(3, 40);
+    last = send_new(3, 1, 24);
+    drain();
+    if (last.prediction.matched == 0 || last.prediction.outcome != OUT_FULL)
+      error($sformatf("%s, after the crossing FIFO was full, was not logged in full", last.describe()));
   endtask
 
   // Release a core reset and request a register read in its first cycle

@@ -26,8 +26,8 @@ module bank_pool #(
   input  logic                     drop_valid,
   input  logic [1:0]               drop_bank,
 
-  input  logic                     accept_valid,
-  input  logic [1:0]               accept_bank,
+  input  logic                     named_valid,
+  input  logic [1:0]               named_bank,
   input  logic                     discard_valid,
   input  logic [1:0]               discard_bank,
   input  logic                     sent_valid,
@@ -110,18 +110,18 @@ module bank_pool #(
   assign write_last = write_any && (write_left == 10'd1);
   assign write_end = writing && (write_last || packet_end);
 
-  // Close the open bank once accepted or when another bank is free at the end
-  // Closing at the handshake keeps every packet that the window may command
-  // out of a bank that a later packet is still filling.
-  logic close_accept;
+  // Close the open bank when a send names it or when another bank is free at the end
+  // A send that names the open bank closes it in the cycle the command is
+  // registered, so no packet is placed there behind the one being drained.
+  logic close_named;
   logic close_end;
   logic close_empty;
   logic close_now;
 
-  assign close_accept = accept_valid && (accept_bank == open_bank);
+  assign close_named = named_valid && (named_bank == open_bank);
   assign close_end = write_end && (|other_free);
   assign close_empty = (packets_left[open_bank] == '0);
-  assign close_now = open_valid && (close_accept || close_end);
+  assign close_now = open_valid && (close_named || close_end);
 
   // Place the request
   logic [10:0] fill_sum;
@@ -216,15 +216,15 @@ module bank_pool #(
     end
   end
 
-  // Hold the drain while an accepted packet shares the bank being written
-  // The hold rises at the handshake, because a hold raised by the send command
-  // would reach the formatter only after its first credits.
+  // Hold the drain while a send names the bank being written
+  // The hold rises in the cycle after the registered command, which is before
+  // the formatter decides on the first credit of that send.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
     end else if (write_end || !writing) begin
       hold <= 1'b0;
-    end else if (accept_valid && accept_bank == write_bank) begin
+    end else if (named_valid && named_bank == write_bank) begin
       hold <= 1'b1;
     end
   end
@@ -337,6 +337,8 @@ module bank_pool #(
       end
       assert (!(request && writing))
         else $error("space requested while a packet is written");
+      assert (!(read_valid && writing && read_bank == write_bank))
+        else $error("bank %0d drained while a packet is written into it", write_bank);
       assert (!(write_any && !writing))
         else $error("payload word outside an allocation");
       assert ((alloc_req & (alloc_req - 1'b1)) == '0)

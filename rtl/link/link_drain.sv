@@ -36,8 +36,8 @@ module link_drain
   output logic                    commit,
   input  logic                    filter_busy,
 
-  output logic                    accept_valid,
-  output logic [1:0]              accept_bank,
+  output logic                    named_valid,
+  output logic [1:0]              named_bank,
   output logic                    drop_valid,
   output logic [1:0]              drop_bank,
   output logic                    discard_valid,
@@ -365,10 +365,6 @@ module link_drain
   assign desc_bank = head.bank;
   assign desc_addr = head.addr;
 
-  // Tell the pool which bank the window took
-  assign accept_valid = pop && !head.bank[2];
-  assign accept_bank = head.bank[1:0];
-
   // Return the space of a stored packet that found the queue full
   logic drop_now;
 
@@ -451,6 +447,10 @@ module link_drain
       credit <= drain_credit;
     end
   end
+
+  // Tell the pool which bank a send names
+  assign named_valid = command_valid && !command_discard && !command_bank[2];
+  assign named_bank = command_bank[1:0];
 
   // Release discarded space at once
   logic discard_now;

@@ -390,8 +390,8 @@ module plf_link
   assign result_good[STREAMS] = 1'b0;
 
   // Line bank pool
-  logic        accept_valid;
-  logic [1:0]  accept_bank;
+  logic        named_valid;
+  logic [1:0]  named_bank;
   logic        drop_valid;
   logic [1:0]  drop_bank;
   logic        discard_valid;
@@ -423,8 +423,8 @@ module plf_link
     .release_bank  (release_bank),
     .drop_valid    (drop_valid),
     .drop_bank     (drop_bank),
-    .accept_valid  (accept_valid),
-    .accept_bank   (accept_bank),
+    .named_valid   (named_valid),
+    .named_bank    (named_bank),
     .discard_valid (discard_valid),
     .discard_bank  (discard_bank),
     .sent_valid    (sent_valid),
@@ -469,8 +469,8 @@ module plf_link
     .packet_seq             (packet_seq),
     .commit                 (commit),
     .filter_busy            (filter_busy),
-    .accept_valid           (accept_valid),
-    .accept_bank            (accept_bank),
+    .named_valid            (named_valid),
+    .named_bank             (named_bank),
     .drop_valid             (drop_valid),
     .drop_bank              (drop_bank),
     .discard_valid          (discard_valid),

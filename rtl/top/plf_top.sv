@@ -49,7 +49,11 @@ module plf_top (
 
   localparam int LINKS = 4;
   localparam int TOP = 4;
-  localparam int SKID_DEPTH = 10;
+
+  // Size the skid buffer to the restart after an SRAM read-back
+  // The formatter resumes three cycles after the last read and its first word
+  // reaches rec_valid nine cycles later, so 12 words keep the output busy.
+  localparam int SKID_DEPTH = 12;
   localparam int CAPACITY = SKID_DEPTH + 512 - 2;
 
   // Clocks, resets and gating

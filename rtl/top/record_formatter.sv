@@ -74,6 +74,7 @@ module record_formatter
 
   typedef enum logic [1:0] {
     REC_IDLE,
+    REC_DESC0,
     REC_DESC1,
     REC_PAYLOAD
   } record_t;
@@ -89,6 +90,10 @@ module record_formatter
   logic                  slot_ok;
   logic                  take;
   logic                  take_send;
+  logic                  finish;
+  logic                  take_idle;
+  logic [1:0]            command_age;
+  logic                  send_desc0;
   logic                  send_desc1;
   logic                  send_credit;
   logic                  send_discard;
@@ -113,15 +118,28 @@ module record_formatter
   assign clocked_next = serve | gate_keep;
 
   // Decide this cycle's slot
+  // The first credit waits until three cycles after the take, because a
+  // partition's drain_hold for the command is seen here no earlier.
   assign slot_ok = ~hold & (free != '0);
+  assign send_desc0 = slot_ok & (record_state == REC_DESC0);
+  assign send_desc1 = slot_ok & (record_state == REC_DESC1);
+  assign send_credit = slot_ok
+                     & (record_state == REC_PAYLOAD)
+                     & (command_age == 2'd3)
+                     & ~drain_hold[record_link];
+
+  // Take the next entry in the cycle of the last slot of the current record
+  // Its command then leaves one cycle ahead of its first descriptor word, so
+  // records follow each other without a gap. From idle the take sends the
+  // first descriptor word at once.
+  assign finish = (send_desc1 & (record_left == 10'd0))
+                | (send_credit & (record_left == 10'd1));
   assign take_send = leave_send;
-  assign take = slot_ok
-              & (record_state == REC_IDLE)
+  assign take_idle = (record_state == REC_IDLE) & slot_ok;
+  assign take = (take_idle | finish)
               & leave_valid
               & (~take_send | (clocked_next[leave_link] & drain_cmd_ready[leave_link]));
-  assign send_desc1 = slot_ok & (record_state == REC_DESC1);
-  assign send_credit = slot_ok & (record_state == REC_PAYLOAD) & ~drain_hold[record_link];
-  assign issue = take | send_desc1 | send_credit;
+  assign issue = (take & take_idle) | send_desc0 | send_desc1 | send_credit;
   assign send_discard = discard_valid
                       & clocked_next[discard_link]
                       & drain_cmd_ready[discard_link]
@@ -132,10 +150,14 @@ module record_formatter
   always_comb begin
     issue_tag = '0;
     issue_tag.valid = issue;
-    if (take) begin
+    if (take & take_idle) begin
       issue_tag.slot = SLOT_DESC0;
       issue_tag.index = leave_index;
       issue_tag.link = leave_link;
+    end else if (send_desc0) begin
+      issue_tag.slot = SLOT_DESC0;
+      issue_tag.index = record_index;
+      issue_tag.link = record_link;
     end else if (send_desc1) begin
       issue_tag.slot = SLOT_DESC1;
       issue_tag.index = record_index;
@@ -161,10 +183,12 @@ module record_formatter
     end else begin
       if (take) begin
         record_started <= 1'b0;
-        record_state <= REC_DESC1;
+        record_state <= take_idle ? REC_DESC1 : REC_DESC0;
         record_index <= leave_index;
         record_link <= leave_link;
         record_left <= leave_words;
+      end else if (send_desc0) begin
+        record_state <= REC_DESC1;
       end else if (send_desc1) begin
         record_state <= (record_left == 10'd0) ? REC_IDLE : REC_PAYLOAD;
       end else if (send_credit) begin
@@ -174,6 +198,17 @@ module record_formatter
           record_state <= REC_IDLE;
         end
       end
+    end
+  end
+
+  // Count the cycles since the take, up to three
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_age <= '0;
+    end else if (take) begin
+      command_age <= 2'd1;
+    end else if (command_age != 2'd3) begin
+      command_age <= command_age + 2'd1;
     end
   end
 
@@ -301,6 +336,17 @@ module record_formatter
 
   assign pending = (record_state != REC_IDLE) | ~flight_empty | (|serve);
 
+  // Mark the last credit of a record for the checks
+  logic credit_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_last <= 1'b0;
+    end else begin
+      credit_last <= send_credit & (record_left == 10'd1);
+    end
+  end
+
   // Check the drain return against the slots
   // verilator lint_off UNUSEDSIGNAL
   tag_t returning;
@@ -338,6 +384,15 @@ module record_formatter
     assert property (@(posedge clk) disable iff (!rst_n)
       drain_credit[link] |-> !$past(drain_hold[link]))
       else $error("credit to partition %0d during drain_hold", link);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      drain_credit[link] |-> !(($past(drain_cmd_valid[link]) && !$past(drain_cmd_discard))
+                               || ($past(drain_cmd_valid[link], 2) && !$past(drain_cmd_discard, 2))))
+      else $error("credit to partition %0d within 3 cycles of its send command", link);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (drain_credit[link] && drain_cmd_valid[link] && !drain_cmd_discard) |-> credit_last)
+      else $error("credit to partition %0d beside its send command is not the last of a record", link);
   end
 
 endmodule
