@@ -146,9 +146,9 @@ Second review
        (13) and its descriptor queue (8) hold about 21.
      - moderate
      - In part. A bank can hold several packets, each with its start address
-       in the descriptor. The queue of 8 (DR-16) lowers the share, and the
-       bank closing rule (DR-17) keeps about one packet a bank while the
-       output is busy. Open.
+       in the descriptor, and since DR-17 the banks no longer limit the
+       burst. The window's share and the queue of 8 (DR-16) hold about 21 of
+       the about 40 packets. Open.
      - ``short``
    * - DR-12
      - Sequence 7 finds every bank full and is logged as OVERFLOW, but its
@@ -187,8 +187,8 @@ The first synthesis of the partition gave 5,970 flip-flops against a budget
 of about 3,600, so control packets are now stored in the line banks and the
 descriptor queue holds 8 entries instead of 16 (Design plan, section
 Flip-flops of the partition). DR-15 and DR-16 work through the change.
-DR-17 records the rule by which the pool closes a bank as built, which is
-still open.
+DR-17 changes the rule by which the pool closes a bank, and DR-19 is a
+finding of the bench work that followed.
 
 .. list-table::
    :header-rows: 1
@@ -235,27 +235,34 @@ still open.
        the queue is full. The burst of DR-11 loses its payload in the same
        way.
      - serious
-     - Open. The pool closes the bank at the handshake, so that
-       ``drain_hold`` reaches the formatter before its first credit. The
-       rule that keeps the sharing closes a bank only when a send command
-       names it, raises ``drain_hold`` in the cycle after the registered
-       command when that bank is being written, and has the formatter send
-       no credit to that partition within 3 cycles of the command. The
-       formatter then takes the next entry in the cycle of the last slot of
-       the current record, so records still follow without a gap. Order
-       and each-packet-once are kept, because the rule changes only where a
-       later packet is written and when credits start: the window still
-       commands records in (timestamp, link) order, a closed bank takes no
-       packet until every packet in it has been sent or discarded, and a
-       held send reads its own words after the write ends. Built this way,
-       the ``short`` case logs 20 of 68 short packets in full (1 OVERFLOW,
-       47 without a record) and the ``order`` case 20 of 24 (1 OVERFLOW, 3
-       lost at the full queue). It is not taken yet, because the first
-       credit of a record started from idle comes one cycle later, which
-       moves the output buffer's read-back gap after a recorder stall to a
-       record boundary in the ``short`` run, and the ``order`` run still
-       expects the losses of the handshake rule.
-     - ``order``, ``short``
+     - The pool closes a bank when a send command names it, no longer at
+       the descriptor handshake. The partition raises ``drain_hold`` in the
+       cycle after the registered command when that bank is being written,
+       and the formatter sends the first credit of a send at least three
+       cycles after its command. It takes the next entry in the cycle of the
+       last slot of the current record, so records still follow without a
+       gap. The output buffer's skid buffer holds 12 words, as many as the
+       restart after an SRAM read-back takes, because with 10 words the
+       read-back gap after a recorder stall fell between two records in the
+       ``short`` run (2 idle cycles). Order and each-packet-once are kept:
+       the window still commands records in (timestamp, link) order, a
+       closed bank takes no packet until every packet in it has been sent or
+       discarded, and a held send reads its own words after the write ends.
+     - ``order`` (20 of 24 short lines in full, and a send that names the
+       bank of a line still being written), ``short``
+   * - DR-19
+     - Link 3's region is stopped. A waking packet and then a run of
+       single-word packets arrive while the region restarts. Only the first
+       start word takes the wake stamp, so the later start words get the
+       time of the restart, 2 cycles later than their running-clock time.
+       Only packets shorter than their header (HDR_ERR records) can arrive
+       that close together.
+     - minor
+     - Open. The decoder keeps one stamp, and a fix would keep the stamp's
+       offset for every start word read in the restart window.
+     - Not covered: the ``link_reset`` run sends a waking packet ahead of
+       the single-word packets, which hides the error. Without it the second
+       single-word packet is reported 2 cycles late.
 
 Output SRAM and strip height
 ----------------------------
@@ -292,8 +299,9 @@ the floorplan was worked through like the plan.
        partition, floorplan check, top-level global route (2 tracks of
        overflow)
 
-The bench runs on the RTL with control packets in the banks and a queue of 8
-gave these outcomes for the open findings. The ``short`` and ``order`` runs
+The bench runs on the RTL with control packets in the banks, a queue of 8
+and banks closed by send commands gave these outcomes for the open
+findings. The ``short`` and ``order`` runs
 report them and pass, because the Interface chapter allows each of them.
 
 .. list-table::
@@ -309,13 +317,13 @@ report them and pass, because the Interface chapter allows each of them.
    * - ``short``
      - DR-11, 25-pixel packets on link 0 behind three full lines
      - 68
-     - 4
-     - 17
+     - 20
+     - 1
      - 47
    * - ``order``
-     - DR-17, 8-pixel lines on link 1 behind a long line on link 0, recorder
+     - DR-16, 8-pixel lines on link 1 behind a long line on link 0, recorder
        stalled
      - 24
-     - 4
-     - 17
+     - 20
+     - 1
      - 3

@@ -223,14 +223,13 @@ Open limits
 
 * The outline is the first estimate and is replaced from the synthesized cell
   area at RTL freeze. The pin places keep their edges and order.
-* While the recorder stalls or the output is busy, each short packet takes a
-  line bank of its own, so a burst of short packets on one link is cut by
-  OVERFLOW once its four banks are taken (Design review, DR-17). The
-  ``order`` run fails on these losses.
-* A burst of 25-pixel packets behind three full lines loses most of its
-  payload by the same rule, and the packets beyond the 21 descriptors that
-  window and descriptor queue hold for one link get no record (Design review,
-  DR-11 and DR-16). It stays open until the ``short`` run shows no loss.
+* A burst of 25-pixel packets behind three full lines loses the packets
+  beyond the 21 descriptors that window and descriptor queue hold for one
+  link (Design review, DR-11 and DR-16). It stays open until the ``short``
+  run shows no loss.
+* Start words that arrive while a stopped region restarts, behind the one
+  that woke it, are stamped 2 cycles late. Only packets shorter than their
+  header can arrive that close together (Design review, DR-19).
 * Control packets take space in the line banks, so control packets between
   full lines can leave a line without a bank when earlier lines wait long
   (Design review, DR-15).

@@ -396,9 +396,12 @@ gets no record at all. It is still counted, as an OVERFLOW record would be,
 in PACKETS_s and CUT_s, so such a loss shows as a difference between the
 counters and the records.
 
-The crossing FIFO cannot fill at the link rate while the region runs. Should
-a word meet a full FIFO, that word and the rest of its packet are dropped on
-the link side, and the packet ends as TRUNC.
+The crossing FIFO cannot fill at the link rate while the region runs, except
+under a run of packets shorter than their header, which the decoder takes
+several cycles each. A word that meets a full FIFO is dropped on the link
+side with the rest of its packet. A start word that meets it drops its packet
+whole, without a record and without a count, and any later word cuts its
+packet, which ends as TRUNC.
 
 Handshake
 ---------
@@ -812,8 +815,8 @@ Requests that meet
    * - A retransmission of a packet that was not stored (OVERFLOW, TRUNC,
        CRC_ERR)
      - Stored and logged as a normal record
-   * - The window accepts a descriptor while a later packet is still being
-       written into the same bank
+   * - A send command names a bank while a later packet is still being
+       written into it
      - The bank takes no further packet, and ``drain_hold`` keeps the
        payload back until the write ends. The record's descriptor words may
        already be out. The output then pauses, and no word of another packet
@@ -901,7 +904,7 @@ Partition ports
    * - ``drain_hold``
      - out
      - 1
-     - An accepted packet's bank is still being written by a later packet
+     - A send names a bank that a later packet is still writing
    * - ``drain_credit``
      - in
      - 1
@@ -993,20 +996,19 @@ The open bank is closed, so that later packets start elsewhere, in two
 cases:
 
 * at the end of a packet's write, when another bank is free,
-* when the window accepts the descriptor of a packet stored in it.
+* when a send command for a packet stored in it reaches the partition.
 
-If a later packet is still being written into a bank when the window accepts
-the descriptor of an earlier packet in it, ``drain_hold`` is high from the
-cycle after that handshake to the cycle of the write's last word or the
-packet's end. A send command closes no bank.
+If a later packet is still being written into a bank when a send command for
+an earlier packet in it is registered at the partition's input,
+``drain_hold`` is high from the cycle after that registered command to the
+cycle of the write's last word or the packet's end. The window's acceptance
+of a descriptor closes no bank.
 
-Packets therefore share a bank only while no other bank is free and none of
-them has been accepted. While the recorder stalls or the output is busy with
-other records, the window accepts each descriptor soon after its packet
-ends, so each short packet takes a bank of its own. A burst of more short
-packets than there are banks is then cut by OVERFLOW once every bank is
-taken, and the banks are freed only as their records leave. This is an open
-finding (Design review, DR-17).
+Packets therefore share a bank while no other bank is free and none of them
+is being sent. A burst of short packets that arrives while the output is busy
+shares the open bank once every other bank holds a packet, up to 31 packets
+and 512 words, so such a burst is limited by the window's share and the
+descriptor queue (Design review, DR-11 and DR-16).
 
 Drains
 ------
@@ -1019,9 +1021,11 @@ next word of the oldest send, and that word appears on ``drain_data`` exactly
 4 cycles after the credit is sampled at the partition's input register, with
 ``drain_first`` on the first word and ``drain_last`` on the last.
 
-The formatter sends each command at least two cycles ahead of its first
-credit, sends no credit while ``drain_hold`` is high, and never interleaves
-the credits of two partitions that share a pair bus.
+The formatter sends the first credit of a send at least three cycles after
+its command, sends no credit while ``drain_hold`` is high, and never
+interleaves the credits of two partitions that share a pair bus. It may send
+a partition's next command in the cycle of the last credit of the record
+before.
 
 Register access and gating
 --------------------------

@@ -137,7 +137,8 @@ Top
        from the two pair buses, next command and credits issued before the
        current record ends
    * - ``output_buffer``
-     - Flip-flop skid buffer at least as deep as the credit round trip, backed
+     - Flip-flop skid buffer of 12 words, as deep as the restart after an
+       SRAM read-back and more than the credit round trip, backed
        by a 512 x 64 SRAM that is written only while the skid buffer is full
    * - ``reg_block``
      - ``reg_`` port, top registers and counters, ``cfg_`` master to the
@@ -372,7 +373,7 @@ cycle after derate and uncertainty, so every read goes straight into a
 flip-flop beside the macro. BIST inputs are tied inactive, the bit mask is all
 ones, and ``A_DLY`` is tied to 1. A bank is never read and written in the same
 cycle, because the formatter sends no credit while ``drain_hold`` shows that
-the bank of an accepted packet is still being written.
+the bank named by a send is still being written.
 
 Floorplan
 =========
@@ -585,8 +586,8 @@ Two banks are enough for a stream of full lines at full rate. A finished
 fills the other bank for about 2,570 cycles. A control packet that follows a
 line starts in a free bank of its own, so control packets between full lines
 can leave a line without a bank (Design review, DR-15). For bursts of short
-packets the pool and the descriptor queue are the limits, as DR-11, DR-16
-and DR-17 record.
+packets the window's share and the descriptor queue are the limits, as DR-11
+and DR-16 record.
 
 Flip-flops of the partition
 ---------------------------
