@@ -135,3 +135,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "link_capture"
+text = ["default: begin"]
+reason = "the flush state register is reset to REQUEST and every arm of the case assigns one of its five coded states, so the three unused codes never occur"
+
+[[coverage.exclude]]
+module = "packet_decoder"
+text = ["default: begin"]
+reason = "the decoder state register is reset to IDLE and every arm assigns one of its six coded states, so the two unused codes never occur"
+
+[[coverage.exclude]]
+module = "link_drain"
+text = ["header_cut ? 6'(STATUS_TRUNC)"]
+reason = "a packet that the decoder starts with dec_hdr_err is ended by its pending end without dec_trunc, and after that end it is no longer open, so no cut or timeout can end it as a truncation"
+
+[[coverage.exclude]]
+module = "link_drain"
+text = ["if (time_final) begin"]
+reason = "this branch is taken only once the packet has ended, because dec_open falls in the cycle in which ended rises, and the lanes give their result in that same cycle, so a packet past its fourth cycle is pushed at once and the queue branch above is taken instead"
+
+[[coverage.exclude]]
+module = "link_drain"
+text = ["if (send_in && send_tail == 3'(SENDS - 1)) begin"]
+reason = "the formatter commands a partition's next record only with the last credit of the current one, which leaves the send queue in the cycle the new send enters, so at most one send is queued and the last slot is never loaded"
+
+[[coverage.exclude]]
+module = "packet_decoder"
+text = ["if (stamp_apply && target_started_next) begin"]
+reason = "the wake stamp crosses through as many synchronizer stages as the write pointer and reaches the decoder about two cycles after the tagged start word is read, while the header needs three more words at the link rate, so the stamp always finds its packet still open (the gating run sweeps a register access over 25 offsets against the start word without reaching this line)"
+
+[[coverage.exclude]]
+module = "replay_filter"
+text = ["end else if (commit && !dec_start && read_live && (packet_addr == read_addr)) begin"]
+reason = "a packet's filter write is requested at most six cycles after its dec_start and two after its dec_end, while the next packet's dec_start comes at least six cycles after that dec_start and four after that dec_end, because six words lie between the two header ends; the write therefore meets the next read in the cycle of the read (the branch above) or before it as the pending write, never while that read is in flight"
+
+[[coverage.exclude]]
+module = "reg_block"
+text = ["default: begin"]
+reason = "the request state register is reset to ST_IDLE and every arm assigns one of its three coded states, so the unused code never occurs"
+
+[[coverage.exclude]]
+module = "reg_block"
+text = ["end else if (check_wait != 3'd7) begin"]
+reason = "check_wait serves only the acknowledge assertion; a partition acknowledges within four cycles of cfg_req, so the count never reaches its saturation at 7"
