@@ -1,0 +1,114 @@
+# Flat timing of the top with its partitions
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings/kit.tcl
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set top_netlist $::env(TOP_NETLIST)
+set top_spef $::env(TOP_SPEF)
+set link_netlist $::env(LINK_NETLIST)
+set link_spef $::env(LINK_SPEF)
+set sdc_file $::env(SDC_FILE)
+
+# Least slack that passes, in ns
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 0.0}]
+
+set passed 0
+set failed 0
+proc verdict {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "check: ok    $text"
+  } else {
+    incr ::failed
+    puts "check: FAIL  $text"
+  }
+}
+
+proc finish {} {
+  puts "flat timing: $::mode mode, $::corner corner, [expr {$::passed + $::failed}] checks, $::failed failed"
+  exit [expr {$::failed > 0}]
+}
+
+# Check the inputs
+puts "timing: $mode mode at the $corner corner, $top_netlist with four copies of $link_netlist"
+foreach file [list $top_netlist $top_spef $link_netlist $link_spef $sdc_file] {
+  verdict [file exists $file] "input $file"
+}
+if {$failed > 0} { finish }
+
+# Read the levels flat
+# Linked from Liberty alone, the partitions stay instances that each
+# partition's parasitics can name.
+foreach lib [dict get $libs $corner] { read_liberty $lib }
+read_verilog $link_netlist
+read_verilog $top_netlist
+link_design plf_top
+set partitions {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] eq "plf_link"} { lappend partitions [get_full_name $cell] }
+}
+verdict [expr {[llength $partitions] == 4}] "[llength $partitions] partitions in the top: [lsort $partitions]"
+if {[info exists ::env(EDIT)]} {
+  puts "timing: applying $::env(EDIT)"
+  source $::env(EDIT)
+}
+
+# Read the parasitics
+verdict [expr {![catch {read_spef $top_spef}]}] "parasitics of the top from $top_spef"
+foreach partition [lsort $partitions] {
+  verdict [expr {![catch {read_spef -path $partition $link_spef}]}] "parasitics of $partition from $link_spef"
+}
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach line [split $text \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Found* $pin] || [string match {\[*} $pin]} { continue }
+  if {[regexp {/L_(HI|LO)$} $pin]} { continue }
+  lappend missing $pin
+}
+verdict [expr {[llength $missing] == 0}] \
+  "[llength $missing] drivers without parasitics[expr {[llength $missing] ? ", such as [lrange $missing 0 2]" : ""}]"
+
+# Read the constraints behind the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Set the 5 % derates on cells and wires
+# Whatever the constraints set, every cell and net is derated early and late.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Check for unconstrained endpoints
+with_output_to_variable text { check_setup -unconstrained_endpoints }
+set unconstrained 0
+regexp {(\d+) unconstrained endpoints} $text -> unconstrained
+verdict [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+
+# Sum up setup and hold
+foreach {check delay margin} [list setup max $setup_margin hold min $hold_margin] {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set total [expr {$total + min(0.0, [get_property $path slack])}]
+    incr count
+  }
+  verdict [expr {$worst >= $margin}] [format "%s %s %s WNS %.3f ns, TNS %.3f ns, %d endpoints under %.3f ns" \
+    $mode $corner $check $worst $total $count $margin]
+}
+
+# Write the worst paths
+if {[info exists ::env(PATHS)]} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 > $::env(PATHS)
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 3 >> $::env(PATHS)
+}
+
+finish
