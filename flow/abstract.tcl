@@ -9,13 +9,17 @@ set corner $::env(CORNER)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib [dict get $libs $corner] { read_liberty $lib }
-read_db $stage_dir/5_place.odb
+read_db $stage_dir/8_final.odb
 
 # Read the constraints without their driving cells
 # A driving cell on the clock ports would be counted into every arc of the view.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $rc_script
-estimate_parasitics -placement
+
+# Time the routed partition on its extracted wires
+read_spef $stage_dir/8_final_$corner.spef
 
 # Block every used layer over the partition; pins and supply straps stay open.
 if {$corner eq "slow"} {

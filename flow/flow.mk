@@ -7,17 +7,20 @@ OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
 LINK_CORNERS = slow typ fast
 LINK_VIEWS = $(BUILD)/plf_link/plf_link.lef $(foreach corner,$(LINK_CORNERS),$(BUILD)/plf_link/plf_link_$(corner).lib)
 LINK_PLACE_VIEWS = $(BUILD)/plf_link/plf_link.lef $(BUILD)/plf_link/plf_link_slow.lib
-PD_COMMON = flow/common.tcl flow/settings/kit.tcl
+LINK_GDS = $(BUILD)/plf_link/8_final.gds
+PD_COMMON = flow/common.tcl flow/settings/kit.tcl tools/layout_hooks.tcl
 PD_LEVELS = plf_link plf_top
 
 pd_env = LEVEL=$* STAGE_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$(PD_SDC_$*) \
-  LINK_LEF=$(BUILD)/plf_link/plf_link.lef LINK_LIB=$(BUILD)/plf_link/plf_link_slow.lib
+  SHIFT_SDC_FILE=$(subst .func.,.shift.,$(PD_SDC_$*)) \
+  LINK_LEF=$(BUILD)/plf_link/plf_link.lef LINK_LIB=$(BUILD)/plf_link/plf_link_slow.lib \
+  LINK_LIB_SLOW=$(BUILD)/plf_link/plf_link_slow.lib LINK_LIB_FAST=$(BUILD)/plf_link/plf_link_fast.lib
 check_env = LINK_LEF=$(BUILD)/plf_link/plf_link.lef SYNTH_COUNTS=$(BUILD)/$(1)/1_synth.counts
 
 .PHONY: pd-link pd-top pd-pictures check-floorplan check-floorplan-bad
 
-pd-link: $(BUILD)/plf_link/5_place.odb $(LINK_VIEWS) $(BUILD)/plf_link/5_place_groute.rpt
-pd-top: $(BUILD)/plf_top/5_place.odb $(LINK_VIEWS) $(BUILD)/plf_top/5_place_groute.rpt
+pd-link: $(BUILD)/plf_link/8_final.odb $(LINK_VIEWS) $(BUILD)/plf_link/5_place_groute.rpt
+pd-top: $(BUILD)/plf_top/8_final.odb $(BUILD)/plf_top/5_place_groute.rpt
 
 # stages
 .SECONDEXPANSION:
@@ -38,23 +41,38 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl
 $(BUILD)/%/5_place_groute.rpt: $(BUILD)/%/5_place.odb flow/global_route.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place_groute.log flow/global_route.tcl
 
-.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan,$(BUILD)/$(level)/$(stage).odb))
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl flow/scenes.tcl \
+    $$(if $$(filter plf_top,$$*),$$(wildcard flow/trunk.tcl) $(LINK_VIEWS))
+	$(pd_env) $(PNR) -log $(BUILD)/$*/6_cts.log flow/cts.tcl
 
-# partition views for the top, one session a corner
+$(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/7_route.log flow/route.tcl
+
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl $$(if $$(filter plf_top,$$*),$(LINK_GDS))
+	$(pd_env) LINK_GDS=$(LINK_GDS) $(PNR) -log $(BUILD)/$*/8_final.log flow/finish.tcl
+
+.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 8_final,$(BUILD)/$(level)/$(stage).odb))
+
+# views of the routed partition for the top, one session a corner
 $(BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)
 	grep -v '^set_driving_cell' $< > $@
 
-$(LINK_VIEWS) &: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_link/views.sdc flow/abstract.tcl $(PD_COMMON)
+$(LINK_VIEWS) &: $(BUILD)/plf_link/8_final.odb $(BUILD)/plf_link/views.sdc flow/abstract.tcl $(PD_COMMON)
 	for corner in $(LINK_CORNERS); do \
 	  LEVEL=plf_link STAGE_DIR=$(BUILD)/plf_link VIEW_SDC=$(BUILD)/plf_link/views.sdc CORNER=$$corner \
 	    $(PNR) -log $(BUILD)/plf_link/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
-# pictures of the placed levels and of the top's congestion
-pd-pictures: doc/images/plf_link_place.png doc/images/plf_top_place.png doc/images/plf_top_congestion.png
+# pictures of the placed and routed levels and of the top's congestion
+pd-pictures: $(foreach level,$(PD_LEVELS),doc/images/$(level)_place.png doc/images/$(level)_final.png) \
+  doc/images/plf_top_congestion.png
 
 doc/images/%_place.png: $(BUILD)/%/5_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/$*/5_place.def IMAGE=$@ \
+	  LINK_LEF=$(BUILD)/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
+
+doc/images/%_final.png: $(BUILD)/%/8_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/$*/8_final.def IMAGE=$@ \
 	  LINK_LEF=$(BUILD)/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
 
 doc/images/plf_top_congestion.png: $(BUILD)/plf_top/5_place_groute.rpt scripts/congestion_picture.py

@@ -278,7 +278,8 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
 }
 foreach line $chain_report { puts "place: $line" }
 
-# Buffer scan_en and the chains, then repair timing
+# Buffer the ports, scan_en and the chains, then repair timing
+buffer_ports
 estimate_parasitics -placement
 repair_design
 set enable_loads [llength [[port_net scan_en] getITerms]]

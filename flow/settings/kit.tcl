@@ -10,10 +10,13 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
 
 # Liberty by corner
 # Placement is judged at the slow corner alone (1.08 V, 125 C). The typical
-# and fast ones serve the partition's timing views.
+# and fast ones serve the partition's timing views and the later stages.
+# Both SRAMs take the PDK's Liberty: the platform's copy of the 512x64 gives
+# the read data's capacitance limit in farads on a pF scale, which every
+# repair then tries to meet.
 proc corner_libs {cells srams} {
   return [list $::platform/lib/sg13g2_stdcell_$cells.lib \
-    $::platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib \
+    $::sram_views/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$srams.lib \
     $::sram_views/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$srams.lib]
 }
 set libs [dict create \
@@ -51,3 +54,15 @@ set scan_swap {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+set rcx_rules $platform/rcx_patterns.rules
+# Repairs see nominal capacitance, and the slow corner has 12 % more, so the
+# slew and capacitance limits keep 15 % in hand.
+set limit_margin 15
+# Wires are cut at this length, also where a moved load stretches a net that
+# no check times, such as scan_en behind its case analysis.
+set max_wire_length 800
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# SRAM layouts hold empty placeholder cells
+set gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

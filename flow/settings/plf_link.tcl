@@ -46,5 +46,21 @@ set scan_keep_out {u_capture.u_link_reset.* u_capture.u_core_reset.*}
 # placement
 set place_density 0.68
 set placed_limit 0.85
-set setup_margin 0.0
+set setup_margin 0.1
 set place_effort normal
+
+# clock tree
+# IHP's Liberty allows a fanout of 8, clock nets included.
+set cluster_size 8
+set clock_skew 0.2
+set hold_margin 0.1
+
+# routing
+# Crowding Metal2 slows detailed routing most, so global routing leaves it
+# the largest reserve.
+set route_effort normal
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set antenna_margin 10
+# The routed repair extracts at nominal capacitance, and the slow corner
+# has 12 % more.
+set routed_setup_margin 0.1

@@ -47,7 +47,25 @@ set chain_limit 1200
 set scan_keep_out {u_gates.u_reset_sync.* u_gates.reset_stage_n*}
 
 # placement
-set place_density 0.66
+set place_density 0.85
 set placed_limit 0.85
-set setup_margin 0.0
+set setup_margin 0.05
 set place_effort high
+
+# clock tree
+set cluster_size 8
+set clock_skew 0.2
+set hold_margin 0.1
+
+# routing
+set route_effort normal
+# The strip is crowded just above the output SRAM, so Metal2 to Metal4 keep
+# about half the partition's reserves. Over the SRAM only Metal5 and
+# TopMetal1 are free, between dense straps, and detailed routing left
+# hundreds of Metal5 markers there until most of it was held back.
+set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5-TopMetal1 0.2}
+set over_sram_adjustments {Metal5 0.6 TopMetal1 0.5}
+set antenna_margin 10
+# The routed repair extracts at nominal capacitance. The slow corner's 12 %
+# more costs the strip's 2 to 3 mm paths up to 0.75 ns.
+set routed_setup_margin 0.8
