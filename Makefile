@@ -24,7 +24,7 @@ TOP_RTL := $(call sources,design.json)
 RTL_plf_link = $(LINK_RTL)
 RTL_plf_top = $(TOP_RTL)
 
-.PHONY: all synth equiv equiv-synth equiv-placed checks early model ci clean
+.PHONY: all synth equiv equiv-synth equiv-placed equiv-final signoff checks early model ci clean
 
 all: synth pd-link pd-top
 
@@ -55,6 +55,31 @@ $(BUILD)/%/5_place.v: $(BUILD)/%/5_place.odb tools/netlist.tcl
 $(BUILD)/%/equiv_place.ok: $(BUILD)/%/5_place.v $(BUILD)/%/1_synth.v $(EQUIV_JOB)
 	$(call prove,$*,$<,$(BUILD)/$*/equiv_place,$(RTL_$*))
 	touch $@
+
+# equivalence of the final netlists with the RTL
+equiv-final: $(BUILD)/plf_link/equiv_final.ok $(BUILD)/plf_top/equiv_final.ok
+
+$(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_JOB)
+	$(call prove,$*,$(BUILD)/$*/8_final.v,$(BUILD)/$*/equiv_final,$(RTL_$*))
+	touch $@
+
+# Whole sign-off
+# Both levels are built to GDS, the sign-off command judges the partition and
+# then the top, and the project's own checks follow. Every step runs, and the
+# summary names each that failed.
+OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
+	-@$(MAKE) --no-print-directory all || echo layout >> $(BUILD)/signoff.failed
+	-@for level in plf_link plf_top; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) || echo $$level >> $(BUILD)/signoff.failed; \
+	done
+	-@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
+	done
+	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
+	@echo "signoff: every level and every own check passed"
 
 # sign-off checks that need no layout
 checks:
