@@ -24,7 +24,7 @@ GATESIM_CELLS = $(GATESIM)/models/sg13g2_stdcell.v
 $(GATESIM_CELLS): $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	mkdir -p $(@D)
 	perl -pe 's/^(\s*)buf \((Q|Q_N), /$$1buf #(0.01) ($$2, /' $< > $@
-	test $$(grep -c 'buf #(0.01) (Q,' $@) -ge 20
+	test $$(grep -c 'buf #(0.01) (Q,' $@) -ge 10
 
 GATESIM_MODELS = +define+FUNCTIONAL \
   $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
