@@ -393,6 +393,54 @@ partition and 60% in the top. Macro halos are 18.66 um wide, heights are
 rounded up to whole rows of 3.78 um and widths to sites of 0.48 um, and a
 7.56 um margin lies inside each outline.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit f32fd0c, and the outline below is the one that
+the layouts and the sign-off use. It is derived from the synthesized
+standard-cell area at 63% in the partition and 60% in the top, after macros
+and halos, as the tables of the next two sections show.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition ``plf_link``
+     - Top ``plf_top``
+   * - Synthesized standard-cell area, frozen netlist
+     - 314,251 um² (16,792 cells)
+     - 404,765 um² (24,234 cells)
+   * - Area that the outline was solved for
+     - 309,450 um²
+     - 399,781 um²
+   * - Outline
+     - 736.80 x 1,704.78 um
+     - 3,067.2 x 2,150.8 um
+   * - Area for cells after macros and halos
+     - 491,600 um²
+     - 1,060,300 um² (strip)
+   * - Frozen netlist in that area
+     - 63.9%
+     - 38.2%
+   * - Routed standard cells, fill excluded
+     - 417,078 um², 85.1%
+     - 47.3% placed
+
+The partition's outline was solved for the netlist before the last RTL
+change, which added 1.6% of cell area. Solved again, the partition would be
+741.12 um wide instead of 736.80 um and the die 17 um wider. The difference
+is within the 5% that the floorplan check allows, so the outline was kept.
+
+Scan flip-flops, the clock trees and repair buffers raise
+the partition's cells to 85.1% of its rows once routed. Holding the routed
+area at 63% would need partitions 837.7 um wide and a die of 3,470.8 x
+2,150.8 um, 7.46 mm², over the 7 mm² limit. The outline therefore follows
+the synthesized area, and the partition routes at 85% with no overflow.
+The top's strip is set by the nets that pass the output SRAM (Top strip), so
+its cells fill only 47.3% of the strip, against the 60% target. The die is
+6.60 mm² and 1.43:1 against about 1.7:1. Both misses are listed as open.
+
 Partition
 ---------
 

@@ -93,3 +93,48 @@ synthesis count.
      - 6
      - none run
      - 6.597
+   * - First route, repairs aimed at the estimate of sign-off (First route of both levels)
+     - plf_link
+     - GDS, sign-off slack
+     - -0.060
+     - -0.097
+     - +0.026
+     - 0
+     - 0 markers
+     - 1.256
+   * - Port buffers and margins, commit 5f37f2d (First route of both levels, Sign-off of the first layouts)
+     - plf_link
+     - GDS, whole sign-off
+     - +0.092
+     - 0
+     - +0.092
+     - 0
+     - 0 (kit DRC)
+     - 1.256
+   * - Density 0.66 (First route of both levels)
+     - plf_top
+     - GDS
+     - -1.4
+     - not read
+     - met
+     - 0
+     - 0 markers
+     - 6.597
+   * - Margins, no routing held back over the SRAM (First route of both levels)
+     - plf_top
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 350 to 600 markers
+     - 6.597
+   * - Routing held back over the SRAM, scan_en repaired, commit 5f37f2d (First route of both levels, Sign-off of the first layouts)
+     - plf_top
+     - GDS
+     - +0.490
+     - 0
+     - +0.111
+     - 0
+     - 0 markers
+     - 6.597

@@ -10,35 +10,51 @@ timestamp order per stream. Each link has its own hardened partition,
 the partitions' descriptors, formats the records and holds the register port
 and the regional clock gates.
 
-<img src="doc/images/plf_top_place.png" alt="Placed top level" width="600">
+<img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
-The design is placed at both levels and not signed off. No level has a clock
-tree or detailed routing yet, and the RTL is not frozen. The specification is
+Both levels are routed to GDS and have been through a whole sign-off run.
+The design is not signed off: the partition's sign-off is OPEN on its mutant
+score alone, and the rest stands in `signoff/pending`. The specification is
 `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst` lists the
 review findings with the tests that cover them.
 
+The RTL is frozen at commit f32fd0c (the send-command bank rule of DR-17).
+Since then an RTL change needs a reason from a report, a review or a failing
+test, named in its commit, and CI runs coverage. The frozen outline is
+derived in `doc/plan.rst`, section Outline at RTL freeze: partitions of
+736.80 x 1,704.78 um, a die of 3,067.2 x 2,150.8 um, 6.60 mm².
+
 ## Targets
 
-Measured figures come from the CI run on commit fb140ac (`bash .ci/run` on a
-clean checkout), except where the last column names a run record in `runs/`.
+The layout figures come from `make pd-link pd-top` on commit 5f37f2d, whose
+layouts the sign-off runs of `runs/signoff_first.rst` judged (the same
+databases, byte for byte). The last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | core_clk +0.16 ns, lnk_clk +2.03 ns | placement, slow corner, ideal clocks |
-| Clock, top | 8 ns at 1.08 V, 125 C | core_clk +0.53 ns, lnk_clk0 to 3 +3.70 ns or more | placement, slow corner, ideal clocks |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.092 ns, hold +0.092 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | see `runs/signoff_first.rst`; flow +0.490 ns setup, +0.111 ns hold | routed top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.396 ns (slow), hold +0.098 ns (fast); shift +2.052 / +0.098 ns | `make flat-timing` |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 2.782 ns (slow), 1.175 ns (fast); link clocks 0.552 ns | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.226 / 0.227 ns and 0.293 ns (slow); 0.063 / 0.087 and 0.096 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | 1.331 to 1.370 ns, spread 0.039 ns (slow); 0.018 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of workload, standard cells | 8.23 mW against 108.94 mW, 7.55% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
-| Cells per partition | 24,000 (estimate) | 17,095 logic cells, 3,915 flip-flops, STREAMS = 4 | synthesis (First synthesis count) |
-| Cells in the top | 24,000 (estimate) | 23,750 logic cells, 4,111 flip-flops | synthesis |
+| Cells per partition | 24,000 (estimate) | 16,792 logic cells, 3,915 flip-flops, STREAMS = 4; 22,165 placed | synthesis, sign-off |
+| Cells in the top | 24,000 (estimate) | 24,234 logic cells, 4,243 flip-flops | synthesis |
 | SRAMs | 21 | 21 | synthesis |
-| Die area | under 7 mm2 | 6.60 mm2 (3,067 x 2,151 um) | floorplan |
+| Die area | under 7 mm² | 6.60 mm² (3,067 x 2,151 um) | floorplan |
 | Die shape | about 1.7:1 | 1.43:1, open | floorplan (Top strip and output SRAM) |
-| Utilization | 63% partition, 60% top | 82.2% and 45.7% placed; 63% of synthesized area in the partition | placement |
+| Utilization | 63% partition, 60% top | 63.9% and 38.2% of the frozen synthesized area; 85.1% and 47.3% once placed and routed | floorplan check, sign-off |
 | Channels | at most 40 um | 40 um | floorplan check |
-| Routing | no overflow | partition 2 tracks, top 6 tracks of global-route overflow | global route |
-| Equivalence | netlists equal to the RTL | proved, synthesized and placed netlists, both levels | equivalence |
-| Scan chains | about 1,200 flops a chain | partition 1,164 on core_clk, 347 on lnk_clk; top 1,026 | placement |
-| Mutants | 85% of 30, 70% of 20 control | 23 of 30 at each level, open; control draws pass | CI on commit 072ac30 |
-| Insertion delay, skew, trunk arrival, idle power, IR drop | see `doc/plan.rst` | not measured yet (no clock tree or routing) | |
+| Routing | no overflow, no violation | 0 overflow, 0 markers, 0 antenna faults, 0 opens at both levels | final stage |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.098% (VDD), 0.055% (VSS), fed at its TopMetal1 pins | sign-off run of the partition |
+| DRC and LVS | clean | partition clean | sign-off run of the partition |
+| Scan chains | about 1,200 flops a chain | partition 1,188 x 3 on core_clk and 347 on lnk_clk; top 1,059 x 4; every chain shifts | `make scan-shift` |
+| Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
+| Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
+| Coverage | 90% of lines and branches | 98.9 / 98.7% top, 98.3 / 98.3% partition before exclusions | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | top 24 of 30, partition 23 of 30, open; control draws pass | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
 
@@ -47,30 +63,42 @@ Open items with their figures are in `signoff/pending`, one row each.
 The repository builds from its own checkout with the installed tools, which
 `tools/README.rst` lists with the step that each runs. The sign-off command
 `signoff` (version 1.6d) is also required. Results go to `build/`, which may
-be a link to a folder elsewhere.
+be a link to a folder elsewhere. A stage is rebuilt when the content of its
+sources changes.
 
 | Command | Does |
 |---|---|
+| `make` | synthesis and the layout of both levels to GDS, with the partition's views |
 | `make synth` | synthesizes the partition and the top into `build/<level>/1_synth.v` |
-| `make pd-link pd-top` | floorplan, power grid, scan, placement and global route of each level |
-| `make pd-pictures` | the layout pictures in `doc/images/` |
-| `make equiv` | proves the synthesized and placed netlists equal to the RTL |
+| `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/` |
+| `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below |
+| `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
+| `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
+| `make idle-power` | idle against workload standard-cell power on the routed netlists |
 | `make check-floorplan` | holds each placed level to its floorplan and scan targets |
-| `make checks` | the sign-off checks of the design description and the testbench |
-| `make early` | the sign-off constraint checks on the placed levels |
+| `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL |
+| `make pd-pictures` | the layout pictures in `doc/images/` |
+| `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
 | `make bench-4state TEST=name` | one testbench run in the four-state simulator |
 | `make model` | the protocol models, outside CI (about six minutes) |
+
+Each own check has a `-bad` target that must see the check fail on a faulty
+input from `tests/cases/`.
 
 ## Testing
 
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
-command's design, testbench and mutant checks at both levels, synthesizes and
-places both levels at full size, proves the placed netlists equal to the RTL,
-runs the early sign-off checks on each placed level, and holds the floorplan
-and the scan chains to their targets. It ends with a line of passed and
-failed steps, and its logs are in `build/ci/`. A known miss stands in
-`signoff/pending` with its figure and reason. The whole run takes about
-16 minutes on 4 threads.
+command's design, testbench, coverage and mutant checks at both levels in the
+background, synthesizes both levels at full size and takes them through
+detailed routing to GDS, fails on a routed slack or layout fault that
+`signoff/pending` does not list, runs the sign-off's placement, macro, grid,
+routing, antenna, structure and crossing checks on the routed levels, proves
+the final netlists equal to the RTL, runs the early sign-off checks on each
+placed level, holds the floorplan and scan chains to their targets, and runs
+the scan shift, reset, clock, flat timing and idle-power checks with their
+bad inputs. It ends with a line of passed and failed steps, and its logs are
+in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
+reason.
 
 The sign-off configurations are `signoff/plf_top.toml` and
 `signoff/plf_link.toml`. Each includes its locked limits file, which is never
