@@ -138,3 +138,12 @@ synthesis count.
      - 0
      - 0 markers
      - 6.597
+   * - Whole sign-off, commit 5f37f2d (Sign-off of the first layouts)
+     - plf_top
+     - sign-off, DRC and LVS not ended
+     - +0.537
+     - 0
+     - +0.109
+     - 0
+     - not judged
+     - 6.597

@@ -68,3 +68,58 @@ stands in ``signoff/pending``:
 The IR drop is that of the partition alone, fed at its 48 TopMetal1 pin
 shapes of each supply. The DRC run did not check density, and the SRAMs are
 black boxes to DRC and LVS (the PDK's own cells).
+
+Top
+===
+
+The top's whole run was started on the layout of commit 5f37f2d with the
+partition of the second run above. It passed lock, design, size, structure
+and placement, and then stayed for over two hours in one step of the DRC
+and LVS checks that collects the shapes of the merged GDS into KLayout
+regions, in the sign-off's own process, while the other checks waited behind
+it. A run of the top with only the DRC, LVS, macro, routing and antenna
+checks stopped in the same step. Both runs were ended by hand, so the top's
+DRC and LVS are not judged and its figures were not recorded
+(``signoff/pending``, row ``signoff/plf_top/whole_run``). The router's own
+check finds no marker on the top, and the partition's DRC and LVS pass.
+
+A run of the top limited to the timing, electrical, clock, power, IR, gate
+simulation, equivalence, bench and coverage checks (5 minutes on 8 threads)
+gave:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  power        7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   OPEN  levels       0 of 1 items passed
+           fail plf_link: build/signoff/plf_link/report.json says OPEN [open: listed at the block's level]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Top, commit 5f37f2d
+   * - Setup slack, func, slow
+     - +0.537 ns
+   * - Hold slack, func, fast
+     - +0.109 ns
+   * - Shift mode, setup and hold
+     - +2.463 ns (slow), +0.109 ns (fast)
+   * - Port register skew, core_clk, slow
+     - 0.096 ns of 0.5 ns, 291 port registers
+   * - Power, workload window, partitions and SRAMs included
+     - 161.8 mW (macros 123.9 mW)
+   * - Static IR drop, VDD and VSS
+     - 0.080% and 0.065%
+
+The top's timing uses the partitions' routed Liberty views, so its slack
+leaves out paths inside the partitions. Flat timing of the whole hierarchy
+(``make flat-timing``) gave +0.396 ns setup at the slow corner and +0.098 ns
+hold at the fast corner on the same layouts. The placement, macro, grid,
+routing, antenna, structure and crossing checks of the top pass in CI on the
+same layout.

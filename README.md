@@ -12,9 +12,12 @@ and the regional clock gates.
 
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
-Both levels are routed to GDS and have been through a whole sign-off run.
-The design is not signed off: the partition's sign-off is OPEN on its mutant
-score alone, and the rest stands in `signoff/pending`. The specification is
+Both levels are routed to GDS. The design is not signed off. The
+partition's whole sign-off run is OPEN on its mutant score alone. The top's
+whole run did not end: it stayed over two hours in the DRC and LVS step and
+was stopped, so the top's DRC and LVS are not judged, while its other checks
+pass in separate runs (`runs/signoff_first.rst`). Every open item stands in
+`signoff/pending`. The specification is
 `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst` lists the
 review findings with the tests that cover them.
 
@@ -27,13 +30,13 @@ derived in `doc/plan.rst`, section Outline at RTL freeze: partitions of
 ## Targets
 
 The layout figures come from `make pd-link pd-top` on commit 5f37f2d, whose
-layouts the sign-off runs of `runs/signoff_first.rst` judged (the same
-databases, byte for byte). The last column names the stage or run.
+layouts the sign-off runs of `runs/signoff_first.rst` (Sign-off of the first
+layouts) judged, the same databases byte for byte. The last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
 | Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.092 ns, hold +0.092 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | see `runs/signoff_first.rst`; flow +0.490 ns setup, +0.111 ns hold | routed top |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.537 ns, hold +0.109 ns, both modes, slow and fast (partitions by their views) | sign-off timing checks of the top |
 | Flat timing, whole hierarchy | no negative slack | func setup +0.396 ns (slow), hold +0.098 ns (fast); shift +2.052 / +0.098 ns | `make flat-timing` |
 | Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 2.782 ns (slow), 1.175 ns (fast); link clocks 0.552 ns | `make clock-report` |
 | Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.226 / 0.227 ns and 0.293 ns (slow); 0.063 / 0.087 and 0.096 ns (fast) | `make clock-report` |
@@ -48,8 +51,8 @@ databases, byte for byte). The last column names the stage or run.
 | Utilization | 63% partition, 60% top | 63.9% and 38.2% of the frozen synthesized area; 85.1% and 47.3% once placed and routed | floorplan check, sign-off |
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 overflow, 0 markers, 0 antenna faults, 0 opens at both levels | final stage |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.098% (VDD), 0.055% (VSS), fed at its TopMetal1 pins | sign-off run of the partition |
-| DRC and LVS | clean | partition clean | sign-off run of the partition |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.098% (VDD), 0.055% (VSS); top 0.080% and 0.065% | sign-off runs |
+| DRC and LVS | clean | partition clean; top not judged (the run did not end), router check 0 markers | sign-off runs |
 | Scan chains | about 1,200 flops a chain | partition 1,188 x 3 on core_clk and 347 on lnk_clk; top 1,059 x 4; every chain shifts | `make scan-shift` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
