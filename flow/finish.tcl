@@ -30,10 +30,23 @@ set_mode func
 write_sdc $stage_dir/8_final.sdc
 
 # Write the GDS
-set gds_cells [list $platform/gds/sg13g2_stdcell.gds \
-  $sram_views/gds/$bank_master.gds $sram_views/gds/$filter_master.gds]
-if {$level eq "plf_top"} { lappend gds_cells $::env(LINK_GDS) }
-write_layout_gds $platform/sg13g2.lyt $gds_cells $gds_empty_cells $stage_dir/8_final.gds
+# The writer takes the standard cells and leaves each macro's cell empty; the
+# macros' own GDS are merged after it, each shared cell once (a plain merge of
+# both SRAMs' files, or of the partition's GDS, places every cell that they
+# share twice, and doubles the instances at each level of the SRAMs' cells).
+set gds_macros [list $sram_views/gds/$bank_master.gds]
+if {$level eq "plf_top"} {
+  set macro_cells [list $bank_master plf_link]
+  lappend gds_macros $::env(LINK_GDS)
+} else {
+  set macro_cells [list $bank_master $filter_master]
+  lappend gds_macros $sram_views/gds/$filter_master.gds
+}
+write_layout_gds $platform/sg13g2.lyt [list $platform/gds/sg13g2_stdcell.gds] \
+  "$gds_empty_cells|[join $macro_cells |]" $stage_dir/8_cells.gds
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts [exec $python [file join $flow_dir .. scripts merge_gds.py] --allow-empty $gds_empty_cells \
+  $stage_dir/8_final.gds $stage_dir/8_cells.gds {*}$gds_macros 2>@1]
 
 # Extract, and scale the capacitance for each corner
 # The kit's rules are nominal, and the typical corner takes them as they are.

@@ -17,7 +17,7 @@ pd_env = LEVEL=$* STAGE_DIR=$(BUILD)/$* NETLIST=$(BUILD)/$*/1_synth.v SDC_FILE=$
   LINK_LIB_SLOW=$(BUILD)/plf_link/plf_link_slow.lib LINK_LIB_FAST=$(BUILD)/plf_link/plf_link_fast.lib
 check_env = LINK_LEF=$(BUILD)/plf_link/plf_link.lef SYNTH_COUNTS=$(BUILD)/$(1)/1_synth.counts
 
-.PHONY: pd-link pd-top pd-pictures check-floorplan check-floorplan-bad
+.PHONY: pd-link pd-top pd-pictures check-floorplan check-floorplan-bad merge-gds-bad
 
 pd-link: $(BUILD)/plf_link/8_final.odb $(LINK_VIEWS) $(BUILD)/plf_link/5_place_groute.rpt
 pd-top: $(BUILD)/plf_top/8_final.odb $(BUILD)/plf_top/5_place_groute.rpt
@@ -48,7 +48,8 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl flow/scenes.tcl \
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/7_route.log flow/route.tcl
 
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl $$(if $$(filter plf_top,$$*),$(LINK_GDS))
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl scripts/merge_gds.py \
+    $$(if $$(filter plf_top,$$*),$(LINK_GDS))
 	$(pd_env) LINK_GDS=$(LINK_GDS) $(PNR) -log $(BUILD)/$*/8_final.log flow/finish.tcl
 
 .SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 8_final,$(BUILD)/$(level)/$(stage).odb))
@@ -101,3 +102,16 @@ check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	  grep -q 'FAIL  .*reset synchronizer flops' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  no chain holds one of' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
+
+# The GDS merge on small inputs: a shared cell that matches is kept once, one
+# that differs stops the merge
+MERGE_CASE = $(BUILD)/merge_case
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+merge-gds-bad: scripts/merge_gds.py tests/cases/merge_gds_bad.py
+	$(PYTHON) tests/cases/merge_gds_bad.py $(MERGE_CASE)
+	$(PYTHON) scripts/merge_gds.py $(MERGE_CASE)/good_out.gds $(MERGE_CASE)/base.gds \
+	  $(MERGE_CASE)/shared.gds $(MERGE_CASE)/good.gds
+	if $(PYTHON) scripts/merge_gds.py $(MERGE_CASE)/bad_out.gds $(MERGE_CASE)/base.gds \
+	  $(MERGE_CASE)/shared.gds $(MERGE_CASE)/bad.gds; then \
+	  echo "the merge passed a shared cell that differs"; exit 1; fi
+	@echo "the merge stopped on the shared cell that differs, as it must"
