@@ -147,3 +147,21 @@ synthesis count.
      - 0
      - not judged
      - 6.597
+   * - Whole sign-off on the merged GDS, commit b27e33a (Whole sign-off on the merged GDS)
+     - plf_link
+     - GDS, whole sign-off
+     - +0.092
+     - 0
+     - +0.092
+     - 0
+     - 0 (kit DRC)
+     - 1.256
+   * - Whole sign-off on the merged GDS, commit b27e33a (Whole sign-off on the merged GDS)
+     - plf_top
+     - GDS, whole sign-off
+     - +0.537
+     - 0
+     - +0.109
+     - 0
+     - 0 (kit DRC)
+     - 6.597

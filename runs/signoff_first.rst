@@ -80,8 +80,11 @@ regions, in the sign-off's own process, while the other checks waited behind
 it. A run of the top with only the DRC, LVS, macro, routing and antenna
 checks stopped in the same step. Both runs were ended by hand, so the top's
 DRC and LVS are not judged and its figures were not recorded
-(``signoff/pending``, row ``signoff/plf_top/whole_run``). The router's own
-check finds no marker on the top, and the partition's DRC and LVS pass.
+(``signoff/pending``, row ``signoff/plf_top/whole_run``, since removed). The
+router's own check finds no marker on the top, and the partition's DRC and
+LVS pass. The step was slow because the GDS held every cell that two of its
+cell files share twice; with the merge corrected, the top's whole run ends
+in 21 minutes with DRC and LVS clean (Whole sign-off on the merged GDS).
 
 A run of the top limited to the timing, electrical, clock, power, IR, gate
 simulation, equivalence, bench and coverage checks (5 minutes on 8 threads)

@@ -1,5 +1,7 @@
 include = "signoff/plf_top.limits.toml"
 design = "design.json"
+# The top holds four partitions: give its tools four times their time
+patience = 4
 
 [vars]
 build = "build/plf_top"

@@ -12,12 +12,13 @@ and the regional clock gates.
 
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
-Both levels are routed to GDS. The design is not signed off. The
-partition's whole sign-off run is OPEN on its mutant score alone. The top's
-whole run did not end: it stayed over two hours in the DRC and LVS step and
-was stopped, so the top's DRC and LVS are not judged, while its other checks
-pass in separate runs (`runs/signoff_first.rst`). Every open item stands in
-`signoff/pending`. The specification is
+Both levels are routed to GDS and judged by whole sign-off runs in both
+modes at every corner. The design is not signed off: both runs end SIGNOFF
+OPEN, the partition on its mutant score alone (27 checks pass, DRC and LVS
+among them), the top on its mutant score and on the levels check, which
+follows the partition's verdict (28 checks pass, DRC and LVS among them);
+see `runs/signoff_whole.rst`. Every open item stands in `signoff/pending`.
+The specification is
 `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst` lists the
 review findings with the tests that cover them.
 
@@ -31,7 +32,10 @@ derived in `doc/plan.rst`, section Outline at RTL freeze: partitions of
 
 The layout figures come from `make pd-link pd-top` on commit 5f37f2d, whose
 layouts the sign-off runs of `runs/signoff_first.rst` (Sign-off of the first
-layouts) judged, the same databases byte for byte. The last column names the stage or run.
+layouts) judged, the same databases byte for byte. The whole sign-off runs of
+`runs/signoff_whole.rst` (Whole sign-off on the merged GDS) judged the same
+databases at commit b27e33a, whose GDS holds each shared cell once. The last
+column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
@@ -52,7 +56,7 @@ layouts) judged, the same databases byte for byte. The last column names the sta
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 overflow, 0 markers, 0 antenna faults, 0 opens at both levels | final stage |
 | Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.098% (VDD), 0.055% (VSS); top 0.080% and 0.065% | sign-off runs |
-| DRC and LVS | clean | partition clean; top not judged (the run did not end), router check 0 markers | sign-off runs |
+| DRC and LVS | clean | clean at both levels, kit's main and extra rules (density not asked, not checked) | whole sign-off runs, commit b27e33a |
 | Scan chains | about 1,200 flops a chain | partition 1,188 x 3 on core_clk and 347 on lnk_clk; top 1,059 x 4; every chain shifts | `make scan-shift` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
@@ -73,12 +77,13 @@ sources changes.
 |---|---|
 | `make` | synthesis and the layout of both levels to GDS, with the partition's views |
 | `make synth` | synthesizes the partition and the top into `build/<level>/1_synth.v` |
-| `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/` |
+| `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/`. The GDS's macro cells are merged from the macros' own GDS by `scripts/merge_gds.py`, each shared cell once |
 | `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
 | `make check-floorplan` | holds each placed level to its floorplan and scan targets |
+| `make merge-gds-bad` | the GDS merge on small inputs: a matching shared cell is kept once, a differing one stops it |
 | `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL |
 | `make pd-pictures` | the layout pictures in `doc/images/` |
 | `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
@@ -98,8 +103,8 @@ detailed routing to GDS, fails on a routed slack or layout fault that
 routing, antenna, structure and crossing checks on the routed levels, proves
 the final netlists equal to the RTL, runs the early sign-off checks on each
 placed level, holds the floorplan and scan chains to their targets, and runs
-the scan shift, reset, clock, flat timing and idle-power checks with their
-bad inputs. It ends with a line of passed and failed steps, and its logs are
+the scan shift, reset, clock, flat timing and idle-power checks and the GDS
+merge with their bad inputs. It ends with a line of passed and failed steps, and its logs are
 in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
 reason.
 
