@@ -124,9 +124,13 @@ The links have no back pressure. A word moves at every ``lnk_clkN`` edge at
 which ``lnkN_valid`` is high, at most one a cycle.
 
 Every port budget counts from the mean clock arrival at the block's port
-registers, not from the clock pin. The recorder and the register bridge must
-therefore be clocked with the same insertion delay as those registers. The
-Integration notes give the budgets in section Port timing.
+registers, not from the clock pin. The budgets of ``rec_`` and ``reg_`` are
+referred to the mean arrival of ``core_clk`` at the flip-flops that drive or
+sample those ports, which is the sign-off's port model, and they hold for the
+recorder and the register bridge only when these are clocked with the same
+insertion delay from the ``core_clk`` pin. The Integration notes give the
+budgets in section Port timing, with that insertion delay and the slack that
+remains when the ports are counted from the ``core_clk`` pin instead.
 
 Link packets
 ============
@@ -270,7 +274,7 @@ TIMEOUT is a partition register, and 0 turns the timeout off. With TIMEOUT
 at 0, one link that stops in mid-packet stops logging on every stream of
 every link. No window entry stamped after the open packet can leave, so the
 output stops once the older records have left. The window, the banks and the
-descriptor queues then fill, and the packets that follow on every link are
+address queues then fill, and the packets that follow on every link are
 cut by OVERFLOW or lost until that link sends its next word.
 
 Capture enable
@@ -366,7 +370,8 @@ Status
    * - 4
      - OVERFLOW
      - No space was left for the payload in the line banks (section Line
-       banks), or the descriptor queue was nearly full at the packet's end
+       banks), or a packet of more than 2,040 pixels whose record would carry
+       payload ended while the descriptor register was taken
      - Descriptor only
    * - 5
      - TRUNC
@@ -384,17 +389,28 @@ zero-length packet gives two words. HDR_ERR, TRUNC and REPLAY are always set
 alone. OVERFLOW can come together with CRC_ERR or SEQ_GAP, which are decided
 at the packet's end as for a stored packet.
 
-Descriptor queue
-----------------
+Packets held in a partition
+---------------------------
 
-Each partition queues up to 8 descriptors for the top. A packet whose
-payload is held in a bank needs two free entries. If it ends while 7 or 8
-entries are taken, it gives up its payload and is logged as OVERFLOW, keeping
-its CRC_ERR and SEQ_GAP bits. The last entry is thus kept for
-descriptor-only records. A packet that ends while all 8 entries are taken
-gets no record at all. It is still counted, as an OVERFLOW record would be,
-in PACKETS_s and CUT_s, so such a loss shows as a difference between the
-counters and the records.
+Each partition keeps the descriptor of every packet in its line banks until
+the top takes it, with up to 64 waiting in its address queue (section Line
+banks). A packet gets no record at all in two cases:
+
+* at its header all 64 entries of the address queue are taken or reserved,
+* at its header no bank could take even its two descriptor words.
+
+Both are decided when the slot would be placed (section Line banks), before
+any CRC of the packet is written to the replay filter.
+
+It is still counted, as an OVERFLOW record would be, in PACKETS_s and CUT_s,
+so such a loss shows as a difference between the counters and the records.
+A descriptor that has found its place is never lost, and descriptors leave
+the partition in the order of their packets. Traffic that gives neither
+case is derived in the Design plan, section Traffic logged without loss. A
+partition hands over at most one descriptor every 6 cycles, so a run of
+4-word packets that are cut short (TRUNC or HDR_ERR), one every 5 cycles,
+fills the address queue after about 1,920 cycles and then loses about one
+packet in six in the first case.
 
 The crossing FIFO cannot fill at the link rate while the region runs, except
 under a run of packets shorter than their header, which the decoder takes
@@ -412,13 +428,20 @@ are both high. Once ``rec_valid`` is high, it stays high and ``rec_data``,
 breaks this rule. ``rec_valid`` never depends on ``rec_ready`` in the same
 cycle. While the next record may leave, its payload is not held by a bank
 still being written, and the recorder is ready, records follow each other
-without idle cycles.
+without idle cycles. Three exceptions remain. A record with payload that
+follows a record of two words may start two cycles late. A descriptor read
+back from a bank under drain may take two cycles from a record of more than
+14 payload words (section Drains). A partition hands over one descriptor
+every 6 cycles at most (section Descriptors and order), so while only one
+link has records ready and they wait in its partition, a record of n < 6
+words is followed by 6 - n idle cycles.
 
 Timestamps
 ==========
 
-The design takes the time-base value as it is and adds no offset, so the
-timestamp depends only on when the start word crossed.
+The timestamp depends only on when the start word crossed. The design
+compensates the registers that ``time_base`` passes inside the block
+(Design plan, section Regional gates), so a testbench sees no offset.
 
 The timestamp of a packet is the value on ``time_base`` at the core edge at
 which the partition's synchronized write pointer first shows the packet's
@@ -432,6 +455,13 @@ cycle of uncertainty, and a testbench must accept either value.
 The timestamp does not depend on whether the partition's clock was gated when
 the word arrived. When the region was stopped, the wake stamp of the Design
 plan supplies the same value within the same uncertainty.
+
+One exception remains. A start word written into the crossing FIFO after the
+word that woke a stopped region, but before the region's clock has restarted,
+takes the wake stamp. Its timestamp lies from the time-base value at E + 1
+cycle of the waking word to the value at E + 2 cycles of its own start word,
+and a testbench must accept any value in that range. Only packets shorter
+than their header can follow a waking word that closely.
 
 Sequence window
 ===============
@@ -492,12 +522,13 @@ of its own.
 Order of records
 ================
 
-Records with the same stream ID leave in timestamp order, and records with
-equal timestamps leave in link order. Descriptor-only records keep this order
+Records with the same stream ID leave in timestamp order, records with
+equal timestamps leave in link order, and records of one link with equal
+timestamps (the restart window after a wake) leave in packet order. Descriptor-only records keep this order
 too. The order of records of different streams is free. Every packet gives
-one record, except copies dropped by the window, packets lost at a full
-descriptor queue, and packets that the partition drops whole as this chapter
-states.
+one record, except copies dropped by the window, packets lost as section
+Packets held in a partition states, and packets that the partition drops
+whole as this chapter states.
 
 Registers
 =========
@@ -623,9 +654,9 @@ for video and 4 for control, so the stream counters lie at 0x10 to 0x23.
        packet
 
 Stream counters of a video stream at or above STREAMS read 0. PACKETS_s also
-counts a packet lost at a full descriptor queue, and a packet that the window
-then drops as a copy. HDR_ERRORS counts every header error, whatever stream
-the header names. Over all partitions the sum of PACKETS_s therefore equals
+counts a packet lost as section Packets held in a partition states, and a
+packet that the window then drops as a copy. HDR_ERRORS counts every header
+error, whatever stream the header names. Over all partitions the sum of PACKETS_s therefore equals
 RECORDS plus COPIES once every record has left, as long as no packet was lost
 and no header named a stream without counters.
 
@@ -758,6 +789,18 @@ clock, and ``core_rst_n`` and every ``lnk_rst_nN`` must stay high. Every
 regional gate is open while ``scan_en`` is high. The chains shift at the rising
 edge of their clock.
 
+While ``scan_en`` is high, every reset synchronizer passes its reset pin
+straight through, so the asynchronous reset of every flip-flop follows
+``core_rst_n`` (and, on the link side of partition N, ``core_rst_n`` and
+``lnk_rst_nN``) from the first shift cycle on. After at least 3 shift cycles
+with the reset pins high, ``scan_en`` may fall for capture without resetting
+anything. In capture the synchronizers work as in functional mode: a low
+reset pin resets the flip-flops behind it at once. After ``core_rst_n``
+rises, the core side leaves reset at the third ``core_clk`` edge and the link
+side two ``lnk_clkN`` edges later, at the fifth scan-clock edge. After
+``lnk_rst_nN`` alone rises, the link side of partition N leaves reset at the
+second ``lnk_clkN`` edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 30 40
@@ -817,12 +860,59 @@ Requests that meet
      - Stored and logged as a normal record
    * - A send command names a bank while a later packet is still being
        written into it
-     - The bank takes no further packet, and ``drain_hold`` keeps the
-       payload back until the write ends. The record's descriptor words may
+     - The bank takes no further slot, and ``drain_hold`` keeps the
+       payload back until the last packet placed in the bank has written its
+       last payload word and both its descriptor words. The record's descriptor words may
        already be out. The output then pauses, and no word of another packet
        enters the record.
+   * - A send command is registered in the cycle in which a slot would be
+       placed in the bank that it names
+     - The bank closes first, and the slot is placed by the rule of section
+       Line banks without that bank
    * - A discard of a bank that is being drained for another packet
      - Both complete, because the space of each packet is released on its own
+   * - The last packet of a bank is released in the cycle in which a slot is
+       placed
+     - The bank is free from the next cycle, so the slot does not count it
+       as free
+   * - A descriptor read-back and a payload or descriptor write in one bank
+       in one cycle
+     - The write. The read-back takes the next cycle without a write or a
+       drain read.
+   * - A descriptor write and the next packet's payload write in one cycle
+     - The descriptor word. The payload word is written one or two cycles
+       later, in packet order.
+   * - A descriptor read-back from a bank under drain
+     - The drain reads first. The read-back takes two cycles in which no
+       credit is registered, and after 16 cycles without them the partition
+       raises ``drain_hold`` for two cycles (section Drains), which costs
+       two output cycles
+   * - A packet of more than 2,040 pixels whose record would carry payload
+       ends in the cycle in which the descriptor register is read back
+     - The register is taken in that cycle, so the packet becomes OVERFLOW
+       and its descriptor goes to words 0 and 1 of its own bank
+   * - A long-header packet cut short (TRUNC) or found to be a replay while
+       the descriptor register is taken
+     - The record keeps its status, and its descriptor goes to words 0 and 1
+       of its own payload bank. The register is not involved.
+   * - A slot would be placed in the cycle in which the head is read back
+       from a full address queue
+     - The entry freed by the read-back is free from the next cycle, so the
+       packet gets no slot and no record, and writes no CRC
+   * - A packet's end and the next packet's slot placement
+     - Never in one cycle. The open bank is set aside at the end, before the
+       next slot is placed.
+   * - A link reset between the decoder's reading of a packet's last word
+       and the write of its descriptor words
+     - The packet is logged as it ended. The flush cuts only a packet whose
+       end the decoder has not yet read.
+   * - The window grants a partition's landing register while its region
+       would close
+     - Cannot happen. The gate stays open until the ``desc_ready`` pulse is
+       at the partition's pins.
+   * - A wake of a partition while a stamp for it is still held
+     - No new stamp is taken, and the held one is used or dropped as section
+       Register access and gating states
    * - A core reset during a register transfer
      - The transfer is abandoned without an ack. If ``reg_req`` is still high
        when the logic starts to run, the request is taken again as a new one.
@@ -841,9 +931,15 @@ Partition boundary
 ==================
 
 The partition ``plf_link`` is hardened and placed four times. Its ports are
-internal to ``plf_top``, and every one of them is registered inside the
-partition. Its ``core_clk`` is the gated region clock, and its ``core_rst_n``
-is the distributed core reset.
+internal to ``plf_top``. Its ``core_clk`` is the gated region clock, and
+its ``core_rst_n`` is the distributed core reset, which leaves reset at the
+same edge as the top and the top's boundary registers. Every ``core_clk``
+port other than these two is registered inside the partition and, on the
+top's side, by a register beside the partition's pin row with no logic
+between that register and the pin. The link ports, ``gate_wake`` and the
+scan ports have no register on the top's side (Design plan, section
+Boundary budgets).
+Cycle counts in this chapter are counted at the partition's pins.
 
 Partition ports
 ---------------
@@ -872,47 +968,42 @@ Partition ports
      - in
      - 48
      - Time from the top's time-base register
-   * - ``desc_valid``, ``desc_ready``
-     - out, in
+   * - ``desc_valid``
+     - out
      - 1
-     - Descriptor handshake
-   * - ``desc_stream``, ``desc_seq``, ``desc_time``, ``desc_length``
+     - A descriptor word is on ``desc_data``
+   * - ``desc_data``
      - out
-     - 3, 16, 48, 12
-     - Descriptor fields as in the record
-   * - ``desc_status``, ``desc_crc``
-     - out
-     - 8, 32
-     - Status and CRC-32 as in the record
-   * - ``desc_bank``, ``desc_addr``
-     - out
-     - 3, 9
-     - Line bank 0 to 3, or 7 when no payload is held, and the first payload
-       word in the bank (0 with bank 7)
-   * - ``drain_cmd_valid``, ``drain_cmd_ready``
-     - in, out
+     - 64
+     - Descriptor word 0 or 1, 0 while ``desc_valid`` is low
+   * - ``desc_ready``
+     - in
      - 1
-     - Drain command handshake
+     - One-cycle pulse that returns the descriptor credit
+   * - ``drain_cmd_valid``
+     - in
+     - 1
+     - A drain command, one cycle
    * - ``drain_cmd_discard``
      - in
      - 1
-     - 1 releases the space, 0 sends it
-   * - ``drain_cmd_bank``, ``drain_cmd_addr``, ``drain_cmd_words``
+     - 1 releases the packet's space, 0 sends it
+   * - ``drain_cmd_bank``, ``drain_cmd_addr``
      - in
-     - 3, 9, 10
-     - Line bank 0 to 3, first word, and ceil(L/4) words, 1 to 512
+     - 2, 9
+     - Bank and first payload word, as in descriptor word 1
    * - ``drain_hold``
      - out
      - 1
-     - A send names a bank that a later packet is still writing
-   * - ``drain_credit``
+     - The formatter must withhold credits (section Drains)
+   * - ``drain_credit``, ``drain_credit_last``
      - in
      - 1
-     - Read the next word of the oldest send
+     - Read the next word of the oldest send, and mark it as the send's last
    * - ``drain_valid``, ``drain_first``, ``drain_last``
      - out
      - 1
-     - Payload word and its place in the record
+     - A payload word is on ``drain_data``, and its place in the send
    * - ``drain_data``
      - out
      - 64
@@ -920,14 +1011,14 @@ Partition ports
    * - ``order_valid``, ``order_stream``, ``order_time``
      - out
      - 1, 3, 48
-     - Oldest packet that the window has not accepted
+     - Oldest packet whose descriptor the partition has not handed over
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 1, 1, 8, 32
+     - 1, 1, 8, 16
      - Register request
    * - ``cfg_ack``, ``cfg_rdata``
      - out
-     - 1, 32
+     - 1, 16
      - Register acknowledge and read data
    * - ``gate_busy``
      - out
@@ -939,8 +1030,8 @@ Partition ports
      - FIFO not empty or flush in progress, ``lnk_clk`` domain
    * - ``gate_stamp``, ``gate_stamp_valid``
      - in
-     - 48, 1
-     - Wake stamp, held until taken
+     - 8, 1
+     - Bits 7 to 0 of the wake time, held until taken
    * - ``gate_stamp_taken``
      - out
      - 1
@@ -950,82 +1041,216 @@ Partition ports
      - 1, 4, 4
      - Chains 0 to 2 on ``core_clk``, chain 3 on ``lnk_clk``
 
+While their valid signal is low, ``desc_data``, ``drain_data``,
+``drain_first``, ``drain_last`` and ``cfg_rdata`` are 0, ``order_stream``
+and ``order_time`` keep their last
+values (0 after a core reset), and the partition ignores ``drain_cmd_discard``,
+``drain_cmd_bank``, ``drain_cmd_addr`` and ``gate_stamp``, which the top
+drives to 0.
+
+Descriptor words
+----------------
+
+A descriptor crosses the boundary as two 64-bit words. The partition stores
+the same two words in the line bank, ahead of the packet's payload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [63:48]
+     - Sequence number
+   * -
+     - [47:0]
+     - Timestamp
+   * - 1
+     - [63:61]
+     - Stream ID
+   * -
+     - [60:49]
+     - Length L in pixels, as in the header
+   * -
+     - [48:43]
+     - Status bits 5 to 0
+   * -
+     - [42:41]
+     - Bank of the payload
+   * -
+     - [40:32]
+     - First payload word in that bank
+   * -
+     - [31:0]
+     - CRC-32 as received, 0 for HDR_ERR and TRUNC
+
+Bank and first word are 0 in a record without payload, which the top
+recognizes by its status and length.
+
 Descriptors and order
 ---------------------
 
-A descriptor moves at an edge where ``desc_valid`` and ``desc_ready`` are both
-high, and its fields hold while it waits. Descriptors leave a partition in the
-order of their packets. ``order_valid`` is high while the partition holds a
-packet that the window has not accepted, open or queued. ``order_stream`` and
-``order_time`` then describe the oldest of them, and ``order_time`` is never
-later than that packet's final timestamp. ``order_valid`` falls at the
-handshake of the last such descriptor. A packet cut by the timeout or a flush
-is queued as a descriptor-only record (TRUNC, or HDR_ERR before its header
-was complete) like any other. ``order_`` keeps showing it until the window
-accepts that descriptor, because an entry of another link stamped later must
-not leave ahead of it.
+A descriptor moves as word 0 and word 1 on ``desc_data`` in two consecutive
+cycles with ``desc_valid`` high. Descriptors leave a partition in the order
+of their packets. The partition holds one credit after a core reset, spends
+it on word 0 of a descriptor, and holds it again from the cycle after a
+``desc_ready`` pulse, so word 0 of the next descriptor appears 2 cycles after
+the pulse at the earliest. It starts a descriptor only while it holds the
+credit. The top sends one ``desc_ready`` pulse for each descriptor, once the
+window has taken that descriptor from the top's landing register, so the
+landing register never receives a descriptor while it is full. With word 0
+on ``desc_data`` in cycle c, the landing register is full from c + 2 (the
+cycle in which the top's boundary register holds word 1), and the earliest
+``desc_ready`` pulse is at the pins in c + 4. The partition's gate stays
+open from the cycle after word 0 until its ``desc_ready`` pulse is at its
+pins, so the pulse always meets a running region, which an assertion
+checks.
 
-An entry of the window may leave when, for every other link L,
+``order_valid`` is high while the partition holds a packet whose word 1 has
+not yet been on ``desc_data``: open, ended, in the address queue or in the
+head register. ``order_stream`` and ``order_time`` then describe the oldest
+of them, except while that packet's descriptor is being read back from its
+bank, when they keep the values of the packet before it. ``order_time`` is
+never later than the oldest such packet's final timestamp. In the cycle in
+which word 1 of a descriptor is on ``desc_data``, ``order_`` already shows
+the next packet, or ``order_valid`` is low. A packet cut by the timeout or a
+flush is queued as a descriptor-only record (TRUNC, or HDR_ERR before its
+header was complete) like any other, and ``order_`` keeps showing it until
+then. A packet that gets no record (section Packets held in a partition)
+leaves ``order_`` when that is decided.
+
+The top registers ``desc_`` and ``order_`` once each beside the pins, so the
+window sees a descriptor's landing register filled in the same cycle in
+which the registered ``order_`` stops showing that packet. An entry of the
+window may leave when, for every other link L, the registered
 ``order_valid`` of L is low or (``order_time``, L) is later than the entry's
-(timestamp, link), whatever ``order_stream`` of L shows. ``order_`` names
-only the oldest packet of a link, so it cannot tell whether a younger packet
-of the entry's stream waits behind it. A descriptor that the window has taken
-but not yet written into a slot counts as such a packet of its link, because
-the handshake has already moved that link's ``order_`` past it. Of the
-entries that may leave, the oldest by (timestamp, link) leaves first.
+(timestamp, link), whatever ``order_stream`` of L shows, and the same holds
+for the (timestamp, L) of a descriptor of L in the top's landing register or
+the window's arrival register.
+``order_`` names only the oldest packet of a link, so it cannot tell whether
+a younger packet of the entry's stream waits behind it. Of the entries that
+may leave, the oldest by (timestamp, link) leaves first, and of two entries
+of one link with equal timestamps the one from the earlier packet.
 
-The window reserves one slot for each link that has no waiting entry. A link
-may place a descriptor when the slots not held by waiting entries outnumber
-the other links that have no waiting entry. The window takes one descriptor
-a cycle, turning round the links that may place one.
+The window reserves one slot for each link that has no waiting entry. A
+link may move a descriptor from its landing register into the window when
+the slots not held by waiting entries outnumber the other links that have
+no waiting entry. The window takes one descriptor a cycle, turning round the
+links whose landing register is full and that may move one.
 
 Line banks
 ----------
 
-A partition stores payload in max(2, STREAMS) banks of 512 words, four at
-STREAMS = 4. Video and control packets share them, and one packet is
-written at a time. When its header is complete, a packet with payload asks
-for ceil(L/4) words. It starts in the open bank at the next free word if it
-fits there and the bank holds fewer than 31 packets. Otherwise it starts at
-word 0 of a free bank, which becomes the open bank. A bank is free when
-every packet in it has been sent or discarded. The space of a packet that
-ends as a marker, TRUNC or OVERFLOW is released when the packet ends. A
-packet that finds no space is logged as OVERFLOW.
+A partition stores descriptors and payload in max(2, STREAMS) banks of 512
+words, four at STREAMS = 4. Video and control packets share them, and one
+packet is written at a time. Every record, except a packet of more than 510
+payload words, takes a slot of S = 2 + W contiguous words in one bank: its two descriptor words, then its W payload
+words. W is ceil(L/4) for a packet with a good header and 0 for a header
+error. The slot is placed when the header is checked (word 3), or at the
+packet's end if it ends before that, and it reserves the packet's entry in
+the address queue of 64 entries in the same cycle. A packet that later
+becomes a marker or TRUNC keeps its slot, payload words unused.
 
-The open bank is closed, so that later packets start elsewhere, in two
-cases:
+A bank is free while it holds no packet, and its fill then is 0. It is
+closed from the cycle in which a send command that names it is registered
+at the partition's input until it is free again. A bank can take a slot of
+S words if it is not closed, holds fewer than 63 packets, and its fill plus
+S is at most 512. A slot is placed, and its bank becomes the open bank, in
+the first of these that can take it:
 
-* at the end of a packet's write, when another bank is free,
-* when a send command for a packet stored in it reaches the partition.
+#. the open bank,
+#. the lowest-numbered free bank,
+#. the lowest-numbered other bank, which is then a set-aside bank.
 
-If a later packet is still being written into a bank when a send command for
-an earlier packet in it is registered at the partition's input,
-``drain_hold`` is high from the cycle after that registered command to the
-cycle of the write's last word or the packet's end. The window's acceptance
-of a descriptor closes no bank.
+In the cycle in which the decoder decides a packet's end (its ``eop`` word,
+the next ``sop``, the timeout or a flush), the open bank is set aside if
+another bank is free. A packet that ends before its header has its slot
+placed first and its bank then set aside, in that cycle. Any other slot is
+placed at least one cycle after the end of the packet before it, so a
+set-aside always comes before the next packet's placement. The window's
+acceptance of a descriptor closes no bank.
 
-Packets therefore share a bank while no other bank is free and none of them
-is being sent. A burst of short packets that arrives while the output is busy
-shares the open bank once every other bank holds a packet, up to 31 packets
-and 512 words, so such a burst is limited by the window's share and the
-descriptor queue (Design review, DR-11 and DR-16).
+A packet of more than 510 payload words (more than 2,040 pixels) cannot
+share a bank with its descriptor. It takes the lowest-numbered free bank for
+its payload alone, from word 0, which does not change the open bank. If its
+record carries payload, its descriptor goes into the partition's descriptor
+register at its end. If its record carries none (TRUNC, REPLAY, or OVERFLOW
+from the register below), its descriptor is written to words 0 and 1 of its
+own payload bank as a slot of 2 words. If the register still holds a
+descriptor that has not been read back when a packet whose record would
+carry payload ends, that packet gives up its payload, is logged as OVERFLOW
+(keeping CRC_ERR and SEQ_GAP), and its descriptor goes to words 0 and 1 of
+its own bank.
+
+A packet that finds no place for its slot (or no free bank, with more than
+510 payload words) is logged as OVERFLOW and takes a slot of 2 words by the
+same rule. If no bank can take that either, or if all 64 entries of the
+address queue are taken or reserved when the slot would be placed, it gets
+no slot and no record (section Packets held in a partition). Such a packet,
+of any length, holds no bank and no entry and releases nothing.
+
+The descriptor words are written at most 6 cycles after the packet's end,
+and the place of the descriptor is then written into the packet's reserved
+entry. The partition reads the entries back in packet order, and the
+read-back of the head entry waits until its place is written. An entry is
+free from the cycle after its descriptor has been read into the head
+register.
+
+A packet holds its bank until its record no longer needs the bank:
+
+* a record without payload (marker, HDR_ERR, TRUNC, OVERFLOW, or no
+  pixels) until its descriptor has been read back,
+* a record with payload until its last credit, or its discard, is
+  registered at the partition's input,
+* the payload bank of a packet of more than 510 payload words until then
+  as well, or until its descriptor has been read back from it if its
+  record carries no payload, and the descriptor register until the
+  descriptor has been read back.
+
+A bank is free from the cycle after its last packet lets it go.
 
 Drains
 ------
 
-Drain commands queue in order, four deep. ``drain_cmd_ready`` is registered
-and low while fewer than two slots are free. A discard releases the packet's
-space at once. A send reads ``drain_cmd_words`` words from
-``drain_cmd_addr`` of ``drain_cmd_bank``. Each ``drain_credit`` reads the
-next word of the oldest send, and that word appears on ``drain_data`` exactly
-4 cycles after the credit is sampled at the partition's input register, with
-``drain_first`` on the first word and ``drain_last`` on the last.
+A drain command is valid for one cycle. A discard releases the packet's
+space at once. A send is queued in order, and the partition holds up to 4.
+The formatter counts the sends that it has commanded and whose last credit
+it has not yet sent, and never lets that count exceed 4 for a partition.
 
-The formatter sends the first credit of a send at least three cycles after
-its command, sends no credit while ``drain_hold`` is high, and never
-interleaves the credits of two partitions that share a pair bus. It may send
-a partition's next command in the cycle of the last credit of the record
-before.
+Each ``drain_credit`` reads the next word of the oldest send, from
+``drain_cmd_addr`` of ``drain_cmd_bank`` upwards. That word appears on
+``drain_data`` with ``drain_valid`` exactly 4 cycles after the credit is
+registered at the partition's input. ``drain_credit_last`` marks the send's
+last credit, and the send then ends.
+
+The formatter keeps these rules, counted at the partition's pins:
+
+* no credit arrives in a cycle unless ``drain_hold`` was low 3 cycles before,
+* the first credit of a send arrives at least 5 cycles after its command,
+* the credits of two partitions that share a pair bus never interleave,
+* a partition's next command may arrive in the cycle of the last credit of
+  the record before.
+
+``drain_hold`` is high in two cases:
+
+* A send command names the bank into which a later packet is still being
+  written. ``drain_hold`` is then high from the cycle after the command is
+  registered to the cycle in which the second descriptor word of the last
+  packet placed in that bank is written. When two later packets lie in the
+  bank, the hold therefore waits for the younger one.
+* The head descriptor waits in a bank under drain and has not found two
+  cycles without a credit within 16 cycles. ``drain_hold`` is then high for
+  exactly two cycles, and the partition reads the descriptor in the cycles 4
+  and 5 after the first of them, which carry no credit. Each such read-back
+  costs the output two cycles.
+
+``drain_hold`` is high while either case holds. While a write hold is high,
+no credit arrives and the read-back takes the free cycles without a forced
+hold, so a forced hold starts only while no write hold is high. A forced
+hold that a write hold overlaps still lasts exactly two cycles for its own
+count, and its read-back still uses cycles 4 and 5 after its first cycle.
 
 Register access and gating
 --------------------------
@@ -1033,13 +1258,23 @@ Register access and gating
 A ``cfg_req`` pulse of one cycle carries ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata``. ``cfg_ack`` pulses once, 1 to 4 cycles later, with
 ``cfg_rdata`` valid in that cycle and 0 otherwise. No request follows before
-the ack.
+the ack. ``cfg_wdata`` carries bits 15 to 0 of ``reg_wdata``, and the top
+returns ``cfg_rdata`` on ``reg_rdata`` with bits 31 to 16 at 0. Every
+partition register fits in 16 bits.
 
 ``gate_wake`` is a register on ``lnk_clk``, and the top synchronizes it in two
 stages. Each FIFO word carries a tag that is set when the word was written
 into an empty FIFO, so one tagged word follows each rise of ``gate_wake``.
 When a synchronized wake flag rises and the region's clock was stopped in any
-of the four cycles before, the top captures the time of that edge in
-``gate_stamp`` and raises ``gate_stamp_valid`` until ``gate_stamp_taken``. The
-decoder uses a valid stamp as the timestamp of the next tagged start word,
-which it sees within 4 cycles of reading it, and its own time otherwise.
+of the four cycles before, the top captures bits 7 to 0 of the ``time_base`` value sampled at that
+edge in ``gate_stamp`` and raises ``gate_stamp_valid`` until
+``gate_stamp_taken``. No capture is made while ``gate_stamp_valid`` is high.
+The decoder extends the stamp with its own time, as the Design plan states
+in section Regional gates, and uses it for the next tagged start word and
+every other start word that became visible at the same edge. It sees the
+tagged word within 4 cycles of reading it, and uses its own time otherwise.
+The partition drops a stamp that no tagged start word has used 16 cycles
+after ``gate_stamp_valid`` was registered at its input, or that is valid
+while its core side answers a flush, and raises ``gate_stamp_taken`` for it
+as for a used one. After ``gate_stamp_taken`` it ignores
+``gate_stamp_valid`` until it has seen it low.

@@ -37,8 +37,11 @@ south edge.
    window and writes the payload into a bank of the pool. Control packets
    take the same path through ``control_lane``, which has no sequence window
    and never writes the replay filter.
-#. ``link_drain`` queues each finished descriptor, shows the oldest packet that
-   the top has not yet accepted on ``order_``, and reads the banks on the
+#. At the end of the packet, its two descriptor words are written into the
+   bank ahead of its payload, and ``link_drain`` queues the bank address of
+   that descriptor. It reads the oldest descriptor back from the bank, hands
+   it to the top in two words, shows the oldest packet that the top does not
+   yet hold on ``order_``, and reads payload from the banks on the
    formatter's commands.
 
 In the top, ``merge_window`` takes one descriptor a cycle from the four
@@ -107,12 +110,15 @@ Link partition
        pool, without sequence window or replay filter
    * - ``bank_pool``
      - ``core_clk``
-     - max(2, STREAMS) banks of 512 x 64 shared by all lanes, open bank, packet
-       count of each bank, ``drain_hold``
+     - max(2, STREAMS) banks of 512 x 64 shared by all lanes, holding each
+       packet's descriptor and payload, open bank, fill and packet count of
+       each bank, the descriptor register, arbitration of each bank's port,
+       ``drain_hold``
    * - ``link_drain``
      - ``core_clk``
-     - Descriptor queue of 8, ``order_`` report, drain command queue of 4,
-       bank reads, boundary registers
+     - Address queue of 64, descriptor read-back into the head register,
+       ``desc_`` words, ``order_`` report, queue of 4 sends, bank reads,
+       boundary registers
    * - ``link_status``
      - ``core_clk``
      - Partition registers and counters behind ``cfg_``
@@ -127,9 +133,10 @@ Top
    * - Unit
      - Function
    * - ``merge_window``
-     - 16 entries with one slot reserved for each partition. One descriptor
-       enters a cycle (round robin among the partitions) and is compared with
-       every entry in that cycle. Copies are dropped and their payload
+     - A landing register for each partition, in which the two words of a
+       descriptor are joined. 16 entries with one slot reserved for each
+       partition. One descriptor enters a cycle (round robin among the
+       landing registers) and is compared with every entry in that cycle. Copies are dropped and their payload
        discarded. The age of each entry is set by timestamp comparisons at
        entry. Sent entries stay as history until their slot is needed.
    * - ``record_formatter``
@@ -137,8 +144,10 @@ Top
        from the two pair buses, next command and credits issued before the
        current record ends
    * - ``output_buffer``
-     - Flip-flop skid buffer of 12 words, as deep as the restart after an
-       SRAM read-back and more than the credit round trip, backed
+     - Flip-flop skid buffer of 13 words, as deep as the restart after an
+       SRAM read-back (the formatter resumes 3 cycles after the last read,
+       and a credit's word is on ``rec_data`` 10 cycles after the formatter
+       issues it) and more than that credit round trip of 10 cycles, backed
        by a 512 x 64 SRAM that is written only while the skid buffer is full
    * - ``reg_block``
      - ``reg_`` port, top registers and counters, ``cfg_`` master to the
@@ -152,6 +161,281 @@ Drain data from ``u_link0`` and ``u_link1``, and from ``u_link2`` and
 while it sends nothing, so the pair's buses are ORed after one register stage
 at each partition, and the formatter never lets the credits of two partitions
 interleave on one bus.
+
+Descriptor storage
+==================
+
+A partition keeps the descriptor of every packet in a line bank and holds in
+flip-flops only the address at which each waiting descriptor lies. It reads
+the oldest descriptor back from its bank into the head register, hands it to
+the top as two 64-bit words, and shows its timestamp on ``order_``. The
+formatter later names the payload by bank and first word, as before.
+
+This replaces the descriptor queue of 8 entries of 129 bits (Design review,
+DR-11 and DR-16). In the DR-11 case, 25-pixel packets on link 0 arrive behind
+three full 2,048-pixel lines on links 1 to 3, at 83% output load. The open
+lines hold back every later packet for about 2,570 cycles, and their three
+records then take 1,542 cycles, while the 68 packets of the ``short`` run
+arrive within 2,640 cycles. All 68 therefore wait at once. Link 0's share of
+the window (13) and the queue of 8 held about 21 of them, and 47 got no
+record. A flip-flop queue for the 53 that must wait in the partition would
+take about 6,800 flip-flops, twice the partition's flip-flop budget, which
+the outline cannot hold. In the banks, the 68 packets take 612 of the pool's
+2,048 words.
+
+Slots
+-----
+
+Every record, with payload or without, takes a slot: two descriptor words
+followed by room for its payload, contiguous in one bank. The slot is placed
+when the header has been checked, and the descriptor words are written once
+the descriptor is final, at most 6 cycles after the decoder's end of packet.
+Placing the slot also reserves the packet's entry in the address queue.
+The Interface chapter gives the placement in section Line banks and the
+layout of the two words, which ``desc_data`` carries too, in section
+Descriptor words. Word 0 is already descriptor word 0 of the record. Word 1
+differs from the record's word 1 because the partition does not know its
+link number and the top needs the payload's place. The record's status bits
+6 and 7 are always 0 and are not carried.
+
+A 2,048-pixel line fills its bank, so its descriptor cannot stand beside
+it. A packet of more than 510 payload words (more than 2,040 pixels)
+therefore takes a free bank for its payload alone. If its record carries
+payload, its descriptor goes at its end into the partition's one descriptor
+register of 128 flip-flops. One register is enough because two complete
+packets of this size end at least 2,558 cycles (2,047 link words) apart and
+a descriptor is read back within a few cycles of its end while the top takes
+descriptors. A record of such a packet without payload (TRUNC, REPLAY or
+OVERFLOW) never uses the register. Its descriptor is written to words 0 and
+1 of its own payload bank, as a slot of 2 words, so two long headers cut
+short 5 cycles apart cannot meet at the register. When the register is
+still taken at the end of a packet whose record would carry payload, the
+packet gives up its payload, becomes OVERFLOW, and is written the same way.
+Two banks thus
+stay enough for a stream of full lines at STREAMS = 1 or 2, as without this
+change.
+
+The exact rules for placing a slot, closing a bank and releasing space are
+in the Interface chapter, section Line banks. Two of them are new. First, a
+bank holds up to 63 packets (6-bit count), because a slot of a short packet
+takes only 9 words and a descriptor-only record 2. Second, the open bank is
+set aside in the cycle in which the decoder decides a packet's end, if
+another bank is free, so that in steady traffic the next packet is written
+into another bank than the one about to be drained. The set-aside must not
+wait for the descriptor write, because the next packet's slot can be placed
+4 cycles after the end and the descriptor words may come 6 cycles after it.
+A set-aside bank now takes further slots once
+neither the open bank nor a free bank can. Without that, the first three
+packets of the DR-11 burst would each hold a bank of their own, the fourth
+bank would fill after 56 packets, and the remaining 12 would be cut by
+OVERFLOW.
+
+Address queue
+-------------
+
+The address queue holds 64 entries of 12 bits, each the place of one
+waiting descriptor: a bank and the slot's first word, or the descriptor
+register. An entry is reserved in the cycle in which the packet's slot is
+placed, so the queue is in packet order and a packet that got a slot always
+gets its record. The descriptor's place is written into the entry with the
+second descriptor word, the read-back of the head entry waits for it, and
+the entry leaves when its descriptor has been read into the head register.
+A packet whose slot would be placed while all 64 entries are taken or
+reserved gets no slot and no record. It is counted as an OVERFLOW record
+would be, stores no payload and writes no CRC into the replay filter.
+Because the loss is decided at the header, the filter rule of Design review
+DR-12 holds without a late cancel: the CRC is written only for a packet that
+is stored whole and whose descriptor is queued.
+
+The depth follows from the DR-11 case. Of the 68 packets that wait at once,
+13 are in link 0's share of the window, one in the top's landing register
+and one in the partition's head register, so 53 wait in the queue. 64
+entries are the next power of two and leave 11 for a longer burst (Budgets,
+Traffic logged without loss).
+
+Bank port
+---------
+
+Each bank has one port, which takes one read or one write a cycle. Four
+kinds of request meet there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Request
+     - Rate and timing
+     - Rule
+   * - Payload write
+     - At most one word in 4 cycles, from the lane of the packet being
+       written
+     - Always served in its cycle
+   * - Descriptor write
+     - Two words in consecutive cycles, into the slot of the packet that
+       just ended, or into the descriptor register
+     - Always served. A payload word of the next packet that falls into
+       those two cycles waits in its lane for one or two cycles.
+   * - Drain read
+     - One word in each cycle in which a credit is registered at the
+       partition's input, with the fixed latency of section Drains in the
+       Interface chapter
+     - Always served. It never meets a write, because a send that names a
+       bank being written is held by ``drain_hold`` until the write of that
+       packet, its descriptor words included, has ended.
+   * - Read-back
+     - Two words, the head of the address queue, in any two cycles
+     - Takes a cycle in which its bank has neither a write nor a drain read.
+       After 16 cycles without both words, it forces two free cycles with
+       ``drain_hold``.
+
+Writes come first because they cannot wait. A packet's payload and
+descriptor writes go to its own slot, which lies in the open bank, a free
+bank or a set-aside bank, and none of these is being drained. A read-back
+from the bank being written therefore waits at most three cycles for a free
+cycle. A read-back from a bank under drain normally uses the two descriptor
+slots that the formatter leaves at the start of every record, in which it
+sends no credit. A drain of a long record has no such gap, so after 16
+cycles the partition raises ``drain_hold`` for exactly two cycles. The
+formatter then withholds the two credits that would reach the partition's
+input register 4 and 5 cycles later, and the read-back takes those cycles.
+A forced read-back costs two output cycles and occurs at most once per
+record read back. The descriptor register has no port and is read in one
+cycle.
+
+Handing a descriptor to the top
+-------------------------------
+
+Every ``core_clk`` port of a partition other than its clock and reset now
+has a register on both sides (section Boundary budgets), the top's beside
+the partition's pin row with no logic between register and pin. The partition
+therefore cannot use a ready signal in the cycle it arrives. The top keeps
+a landing register for each partition, which takes the two words of one
+descriptor, and ``desc_ready`` returns a credit when the window has taken
+the landing register's descriptor. The partition holds at most one credit
+and one after reset, and sends word 0 and word 1 in two consecutive cycles
+when it holds a credit and its head register is full.
+
+A descriptor leaves a partition every 6 cycles at most. With word 0 at the
+partition's pins in cycle c, the landing register is full in c + 2, the
+window grants it in c + 3 at the earliest, ``desc_ready`` is at the pins in
+c + 4, and word 0 of the next descriptor follows in c + 6. The landing
+register counts as full from the cycle in which the top's boundary register
+holds word 1, takes word 1 from it in that cycle, and holds both words from
+the next cycle until the window takes them. The head register is refilled
+from the bank while the credit returns.
+
+A complete packet takes at least 7.5 cycles on its link (6 words, no
+pixels), so the hand-over keeps up with every packet that is not cut short.
+A packet of 4 link words, cut short after its header (TRUNC) or with a bad
+header (HDR_ERR), can follow every 5 cycles. Such fault traffic lies outside
+the traffic logged without loss, and section Traffic logged without loss
+gives what it loses.
+
+While a partition waits for its credit, its gate stays open (section
+Regional gates), so a ``desc_ready`` pulse never reaches a stopped region.
+An assertion in the top checks that gate N is open in every cycle in which
+the pulse for partition N is at the pins.
+
+``order_`` moves past a descriptor in the cycle in which its word 1 is on
+``desc_data``. ``desc_`` and ``order_`` pass one register each on the top's
+side, so the window sees the landing register filled in the same cycle in
+which ``order_`` no longer shows that packet. The window counts a full
+landing register as a packet of its link, as it counts its arrival
+register. While the head register is empty and the queue is not, ``order_``
+keeps its last time, which is never later than the queue's oldest packet
+because timestamps of one link do not decrease.
+
+Partition pins
+--------------
+
+The wide ports were narrowed where the function allows it.
+
+* ``desc_`` carries a descriptor in two 64-bit words (section Handing a
+  descriptor to the top).
+* A drain command names only bank and first word. The formatter marks the
+  last credit of a send with ``drain_credit_last``, so the word count is no
+  longer sent, and it counts its own outstanding sends, so
+  ``drain_cmd_ready`` is dropped. ``drain_first`` and ``drain_last`` still
+  mark the first and last payload word of a send, the last taken from the
+  credit that ``drain_credit_last`` marks.
+* ``cfg_wdata`` and ``cfg_rdata`` are 16 bits, the width of every partition
+  register. The top extends read data with zeros to 32 bits.
+* ``gate_stamp`` carries bits 7 to 0 of the wake time. The decoder extends
+  them from its own time (section Regional gates).
+* ``desc_time`` (now in word 0) and ``order_time`` keep 48 bits. The window
+  compares them with entries that may wait without bound, for example
+  behind an open packet with TIMEOUT at 0 or a stalled recorder, so a
+  shorter time could wrap between two compared values. ``time_base`` keeps
+  48 bits too, because a gated region cannot extend a shorter time across a
+  stop of unbounded length.
+
+.. list-table:: Signal pins of a partition's south edge
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Ports
+     - Before
+     - After
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - 2
+   * - ``time_base``
+     - 48
+     - 48
+   * - ``desc_``
+     - 133
+     - 66
+   * - ``drain_``
+     - 94
+     - 83
+   * - ``order_``
+     - 52
+     - 52
+   * - ``cfg_``
+     - 75
+     - 43
+   * - ``gate_``
+     - 52
+     - 12
+   * - ``scan_``
+     - 9
+     - 9
+   * - Partition
+     - 465
+     - 315
+   * - Four partitions
+     - 1,860
+     - 1,260
+
+These pins are the nets that cross the top's strip to the window, the
+formatter and the register block, and the strip's height is set by the nets
+that pass the output SRAM (Design review, DR-18). The 48-bit time now
+crosses the strip three times (``time_base``, ``order_time`` and word 0 on
+``desc_data``) instead of four, and the register data of 16-bit registers
+in 16 bits.
+
+In flip-flops, the address queue (768), the head register (128), the
+descriptor register (128) and the ``desc_data`` register (65) take 1,089,
+against 1,032 for the queue of 8 that they replace. The narrower send
+queue, register data and stamp save about 110, so the partition keeps about
+its present count.
+
+Drains across the registered boundary
+-------------------------------------
+
+A partition still returns each payload word exactly 4 cycles after it
+registers the word's credit. The registers on the top's side lengthen the
+loop from a send command to ``drain_hold`` and back to the first credit, so
+the first credit of a send now reaches the partition's pins at least 5
+cycles after its command, against 3 before. To keep records back to back,
+the formatter takes the next entry two slots before the last slot of the
+current record, so that the command leaves three cycles ahead of the first
+descriptor word. A record of two words (no payload) cannot give that lead,
+so a record with payload that follows it may start up to two cycles late.
+
+The partition keeps up to 4 sends. The formatter counts them itself, a send
+from its command to its last credit, and sends no command that would make
+5, so no ready signal is needed.
 
 Clocks, gates and resets
 ========================
@@ -226,8 +510,11 @@ A partition's gate is open while any of these holds:
 
 * its wake flag is set (``gate_wake`` after two synchronizer stages),
 * the partition reports ``gate_busy``,
-* a register access to it runs, the formatter serves it, or it offers a
-  descriptor,
+* a register access to it runs, or the formatter serves it,
+* it waits for its descriptor credit, from the cycle in which the top's
+  boundary register shows its ``desc_valid`` to the cycle in which its
+  ``desc_ready`` pulse is at its pins, which covers the landing register,
+  the window's grant and the credit's registers,
 * a wake stamp for it waits to be taken,
 * the region is in reset,
 * gating is disabled by the top's CTRL register,
@@ -247,12 +534,47 @@ A packet's timestamp must not depend on gating. Every FIFO word carries a tag
 bit that is set when it was written into an empty FIFO, so exactly one tagged
 word follows each rise of ``gate_wake``. When a synchronized wake flag rises
 and the region's clock was stopped in any of the four cycles before,
-``gate_control`` captures the time base of that edge into ``gate_stamp`` and
-holds it until the partition takes it. The decoder uses a valid stamp as the
-timestamp of the next tagged start word, and its own time otherwise. The wake
-flag and the write pointer change at the same link edge and pass synchronizers
-of equal depth, so the stamp equals the running-clock timestamp within the
-cycle of uncertainty that the crossing leaves.
+``gate_control`` captures bits 7 to 0 of the ``time_base`` value sampled at
+that edge (the time-base input register's content after it) into
+``gate_stamp`` and holds them until the partition takes them. No stamp is
+captured while ``gate_stamp_valid`` is high, so a held stamp is never
+replaced. The decoder uses a valid stamp for the next tagged start word, and
+its own time otherwise. The
+wake flag and the write pointer change at the same link edge and pass
+synchronizers of equal depth, so the stamp equals the running-clock timestamp
+within the cycle of uncertainty that the crossing leaves.
+
+``time_base`` passes three registers on its way to the decoder: the
+time-base input register in ``gate_control``, the top's boundary register
+beside the partition's pin row and the partition's input register. The first
+two sit on the ungated branch, so the partition's register is current from
+the first edge after a restart. The decoder's own time T is the partition's
+register plus 2, which is the ``time_base`` value sampled at the same edge,
+because the time base counts one a core cycle. The stamp is taken on the
+same scale, so T is never earlier than the stamp's time.
+
+The decoder extends the 8 stamp bits s with its own time T of the cycle in
+which it applies them: the stamp is T - ((T[7:0] - s) mod 256). That is exact
+while the stamp is at most 255 cycles old. A stamp reaches the partition's
+input register 2 cycles after its capture. The partition drops a stamp that
+no tagged start word has used 16 cycles after that, and a stamp that is
+valid at its input while its core side answers a flush (from the
+synchronized flush request until the request falls), raising
+``gate_stamp_taken`` as if it had been used. A flush carries no start word,
+so its stamp is never applied. A stamp is therefore at most 19 cycles old
+when applied. After raising ``gate_stamp_taken``, the partition ignores
+``gate_stamp_valid`` until it has seen it low.
+
+While the region was stopped, every word written into the FIFO becomes
+visible to the decoder at the same edge as the tagged word, when the
+restarted synchronizer first shows the write pointer. The decoder keeps the
+offset between the tagged start word's own time and its stamp, and every
+start word that became visible at that edge (the restart window) takes its
+own time less that offset, that is the stamp. A start word that becomes
+visible at a later edge passed the running synchronizer and takes its own
+time. Before this rule, only the tagged start word took the stamp, and later
+start words in the restart window were stamped 2 cycles late (Design review,
+DR-19).
 
 A partition must show a packet on ``order_`` before a packet of another link
 that started later can reach the head of the window, or that later packet
@@ -278,8 +600,11 @@ Resets
 
 ``core_rst_n`` is synchronized once in ``gate_control`` by a two-stage
 ``sync_reset`` on the ungated branch, and reaches each of the five regions
-through one distribution register. Assertion is asynchronous everywhere, and
-every region leaves reset at the same edge. Inside a partition, ``core_rst_n``
+through one distribution register, which also serves as the top's boundary
+register for the partitions' ``core_rst_n``. The top's boundary registers
+beside each pin row are reset by the top region's distribution register.
+Assertion is asynchronous everywhere, and every region, the boundary
+registers included, leaves reset at the same edge. Inside a partition, ``core_rst_n``
 is the asynchronous reset of every core-domain flip-flop and also holds the
 link side in reset through the link reset synchronizer.
 
@@ -303,11 +628,45 @@ first global placement. The reset synchronizers and the distribution
 registers are kept out of the chains, so that shifting never resets a
 flip-flop.
 
+Without a bypass, no asynchronous reset pin of a flip-flop is controllable
+from a port in scan mode, because every one is driven by a synchronizer or
+distribution register outside the chains, whose state is unknown after
+power-up. ``sync_reset`` therefore takes ``scan_en`` as an input (a port of
+the wrapper, not of any level) and drives its output from its own ``rst_n``
+input while ``scan_en`` is high, and from its last stage otherwise. The
+distribution registers become ``sync_reset`` instances of one stage, fed by
+the synchronizer's output, so the same bypass covers them. In shift mode
+every asynchronous reset in the design then follows ``core_rst_n`` or
+``lnk_rst_nN`` at the pins, which must stay high. During the shift, the
+stages behind the bypass clock in ones, so when ``scan_en`` falls for capture
+each wrapper's output is already high and switching to the last stage makes
+no pulse. In capture the wrapper works as in functional mode. A low
+reset pin clears its stages and resets the flip-flops behind it at once, and
+their release follows as many clock edges later as the chain has stages, so
+a capture can also test the resets. In functional mode ``scan_en`` is 0
+and the bypass is a constant select, which the constraints of mode ``func``
+state. Nothing speaks against the bypass except one multiplexer on each
+reset path, whose delay the reset recovery checks already cover.
+
 Boundary budgets
 ----------------
 
-Every partition port is registered inside the partition, and the top places a
-register beside each partition's pin row. The partition is timed with these
+Every ``core_clk`` port of a partition except ``core_clk`` and
+``core_rst_n`` is registered inside the partition and by a register of the
+top beside the partition's pin row, with no logic between that register and
+the pin: ``time_base``, ``desc_``, ``drain_``, ``order_``, ``cfg_``,
+``gate_busy``, ``gate_stamp``, ``gate_stamp_valid`` and
+``gate_stamp_taken``. The other ports have no register on the top's side.
+Clocks cannot take one. ``core_rst_n`` comes from the reset distribution
+register, which is the top's register for it, because another stage would
+release the partitions one edge after the top. The link inputs and
+``lnk_rst_n`` come from the die's pins and are registered only by
+``link_capture``. ``gate_wake`` goes straight to the top's first
+synchronizer stage, because a register on ``core_clk`` ahead of it would be
+a crossing without synchronizer. The scan ports run on the chain clock at
+25 MHz with their own budgets. Minimum delays at the boundary are not
+budgeted, and the hold of every boundary path is checked in the flat timing
+across the hierarchy at both corners. The partition is timed with these
 budgets, counted like the top's from the mean clock arrival at the port
 registers.
 
@@ -371,9 +730,8 @@ and ``sram_256x32``, with instances ``u_bank0`` to ``u_bank3``,
 ``u_filter_ram`` and ``u_out_ram``. A 512 x 64 read leaves about 0.8 ns of the
 cycle after derate and uncertainty, so every read goes straight into a
 flip-flop beside the macro. BIST inputs are tied inactive, the bit mask is all
-ones, and ``A_DLY`` is tied to 1. A bank is never read and written in the same
-cycle, because the formatter sends no credit while ``drain_hold`` shows that
-the bank named by a send is still being written.
+ones, and ``A_DLY`` is tied to 1. A bank's port takes one read or one write a
+cycle, shared as section Bank port of chapter Descriptor storage states.
 
 Floorplan
 =========
@@ -477,9 +835,9 @@ spine, about three quarters of the way up.
    * - Left for cells
      - 491,600 um², 62.9%
 
-The band below the columns holds the drain, the descriptor queue and the
-boundary registers. Every pin to the top lies in the east 240 um of the south
-edge, alternating between Metal2 and Metal4. The 465 pins need about 223 um at
+The drain, the address queue, the head register and the boundary registers
+stand at the south end of the spine. Every pin to the top lies in the east 240 um of the south
+edge, alternating between Metal2 and Metal4. The 315 pins need about 151 um at
 0.96 um a pin on each layer. The 21 link pins lie on the north edge over the
 spine, within 200 um of its centre. At STREAMS below 3 the west column holds
 one bank, and the outline is recomputed at RTL freeze.
@@ -617,9 +975,11 @@ Budgets
        older packet on another link
    * - Crossing FIFO
      - 16 words, against about 8 words written during a wake-up
-   * - Descriptor queue
-     - 8 packets, of which 7 with payload, and 13 window slots a link while
-       the other three keep their reserved ones
+   * - Packets waiting in a partition
+     - 79 a link (64 in the address queue, the open packet's entry
+       included, head register, landing register, 13 window slots while the
+       other three links keep their reserved ones), and up to 63 a bank as
+       far as the bank's 512 words allow
    * - Cells
      - 24,000 a partition and 24,000 in the top, counted at first synthesis.
        STREAMS is then set within 1 to 4.
@@ -634,8 +994,66 @@ Two banks are enough for a stream of full lines at full rate. A finished
 fills the other bank for about 2,570 cycles. A control packet that follows a
 line starts in a free bank of its own, so control packets between full lines
 can leave a line without a bank (Design review, DR-15). For bursts of short
-packets the window's share and the descriptor queue are the limits, as DR-11
-and DR-16 record.
+packets the limits are the packets that a partition can hold and the space
+of its banks, which the next section derives.
+
+Traffic logged without loss
+---------------------------
+
+A packet is logged in full when it finds a slot with its payload and an
+address queue entry at its header. Both hold while the packets of a link
+that have not yet been sent, the one being received included, stay within
+two limits:
+
+* 79 packets, the 64 entries of the address queue, the head register, the
+  top's landing register and the link's 13 window slots while the other
+  three links keep their reserved slots,
+* the banks' space, max(2, STREAMS) banks each holding min(63, floor(512 /
+  (2 + ceil(L/4)))) packets of L pixels, that is 56 of 25 pixels, 18 of 100
+  pixels and one of more than 510 words.
+
+With four banks the first limit binds for packets of up to 92 pixels (a
+slot of 25 words or less, 4 x 20 = 80 packets), and bank space binds above
+that.
+
+A link whose packets are all held back keeps every packet that arrives
+while it is held. Packets of L pixels at full rate arrive every
+1.25 x (L + 6) core cycles, 38.75 cycles at 25 pixels. In the DR-11 case
+the three open lines hold back every later packet for about 2,570 cycles,
+and their records then take 3 x 514 = 1,542 cycles. A burst of 25-pixel
+packets on link 0 is therefore logged in full if it holds at most 79
+packets, or lasts at most 79 x 38.75 = 3,061 cycles from the start of the
+lines. The ``short`` run's 68 packets are within it with 11 to spare, and
+its bank use is 612 words. An 80th packet reaches its header about 3,070
+cycles after the start, long before link 0's first record leaves (about
+4,110 cycles), and gets no record. Afterwards the output drains the burst at
+9 words a record while the partition hands over one descriptor in 6 cycles
+or less.
+
+The hand-over limits a link to one descriptor every 6 cycles. Every complete
+packet takes at least 7.5 cycles, but a run of 4-word packets cut short
+(TRUNC, or HDR_ERR after a bad CRC-16) brings one every 5 cycles. The
+address queue then grows by 1/30 of an entry a cycle and is full after about
+1,920 cycles (384 packets), and from then on about one packet in six finds
+no queue entry at its header and gets no record. Each such packet is still
+counted as section Packets held in a partition of the Interface chapter
+states, and no good packet is lost unless it arrives within such a run.
+
+Sustained traffic on all four links at full rate is logged without loss
+when the output keeps up. With packets of L pixels the output load is
+4 x (2 + ceil(L/4)) words every 1.25 x (L + 6) cycles. It stays below one
+word a cycle for every length except 0, 1, 2, 3, 5, 6, 9, 10 and 13 pixels,
+at which it reaches or exceeds one word a cycle, and
+for packets of 24 pixels or more it is at most 93% (25 pixels), as the table
+above gives. A forced read-back costs two output cycles (chapter Descriptor
+storage, section Bank port). Every record starts with two slots in which the
+formatter sends no credit, so a read-back is forced only while a record of
+more than 14 payload words is drained from the bank that holds the head
+descriptor. Records of 25 pixels have 7.
+
+A testbench checks the edge with 79 packets of 25 pixels on link 0 behind
+the three lines, all of which must be logged in full, and an 80th that must
+get no record while ``PACKETS_0`` and ``CUT_0`` count it.
 
 Flip-flops of the partition
 ---------------------------
@@ -698,8 +1116,13 @@ tests the partitions where they stand.
        ``rec_ready`` low one cycle in 16, no loss
    * - ``short``
      - 25-pixel packets at full rate on all links for a bounded burst, with
-       no idle output cycle between records while data is ready, and then a
-       burst behind three full lines, whose outcomes it reports
+       no idle output cycle between records while data is ready, then the
+       DR-11 burst of 68 packets behind three full lines and the burst of 79
+       at the edge of section Traffic logged without loss, every packet of
+       both logged in full, an 80th packet that gets no record and is
+       counted, a forced read-back during a long drain, a run of 4-word
+       TRUNC packets until the address queue is full (each lost packet
+       counted), and two long-header packets cut short 5 cycles apart
    * - ``replay``
      - Retransmissions while the original waits in the window, while it is
        history, and after the original was cut short
@@ -719,7 +1142,10 @@ tests the partitions where they stand.
    * - ``gating``
      - Timestamps against a free-running model with gates opening for wake,
        busy, register access and stamps, every register and counter, errors
-       and control packets
+       and control packets, descriptor-only records that wait in the window
+       while their link goes quiet (the credit must reach an open region),
+       and a link reset of a stopped link followed by a packet within 16
+       cycles of the flush's end (no stale stamp)
    * - ``idle``
      - Quiet links and closed gates, for the idle-power figure
    * - ``random``
@@ -744,7 +1170,8 @@ pipeline and are not visible at the ports:
 
 * a lane pushes a packet's descriptor, and with it the filter's CRC write, at
   most 5 cycles after the decoder's end of packet, because the next good
-  packet's compare can follow 6 cycles after it,
+  packet's compare can follow 6 cycles after it. The address queue entry is
+  reserved at the header, so the write never waits for the queue,
 * the replay filter's read has priority at the SRAM port, and one forward
   register carries the pending write and every write request to the same
   address from the read to the compare.
