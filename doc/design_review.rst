@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice against the requirements by engineers who had no
 part in it, and the change of the partition's storage after the first
-synthesis was worked through in the same way. Each finding is a case worked
+synthesis, the floorplan change for the output SRAM and the change of the
+descriptor storage were worked through in the same way. Each finding is a case worked
 step by step through the plan that shows a fault. The tables give the failing
 case, its severity, the fix that the plan now carries (or why there is none)
 and the testbench run or script that covers it. The testbench runs are those
@@ -145,11 +146,13 @@ Second review
        cycles that the three records take, but link 0's share of the window
        (13) and its descriptor queue (8) hold about 21.
      - moderate
-     - In part. A bank can hold several packets, each with its start address
-       in the descriptor, and since DR-17 the banks no longer limit the
-       burst. The window's share and the queue of 8 (DR-16) hold about 21 of
-       the about 40 packets. Open.
-     - ``short``
+     - Each descriptor is kept in the line bank ahead of its payload, and
+       the partition queues only its address, 64 deep. A partition then
+       holds 79 packets, and a set-aside bank takes slots again when no
+       other bank can (Design plan, chapter Descriptor storage, and section
+       Traffic logged without loss).
+     - ``short``: the 68 packets of this case and a burst of 79 at the
+       derived edge, all logged in full
    * - DR-12
      - Sequence 7 finds every bank full and is logged as OVERFLOW, but its
        CRC is written to the filter. The retransmission matches it and
@@ -221,9 +224,10 @@ finding of the bench work that followed.
        In the ``order`` run the 24 short lines of link 1 exceed the 20 that
        window and queue then hold with payload.
      - moderate
-     - None. The queue of 8 saves 1,032 flip-flops (8 entries of 129 bits).
-       DR-11 stays open and its loss grows.
-     - ``short``, ``order``
+     - The queue of 8 is replaced by descriptors in the line banks and an
+       address queue of 64 entries of 12 bits, which costs about the same
+       flip-flops (Design plan, chapter Descriptor storage).
+     - ``short``, ``order`` (all 24 short lines in full)
    * - DR-17
      - A long line on link 0 and 24 short lines of its stream on link 1,
        with the recorder stalled. Lines 1 to 3 end while another bank is
@@ -258,11 +262,11 @@ finding of the bench work that followed.
        Only packets shorter than their header (HDR_ERR records) can arrive
        that close together.
      - minor
-     - Open. The decoder keeps one stamp, and a fix would keep the stamp's
-       offset for every start word read in the restart window.
-     - Not covered: the ``link_reset`` run sends a waking packet ahead of
-       the single-word packets, which hides the error. Without it the second
-       single-word packet is reported 2 cycles late.
+     - Every start word that becomes visible at the same edge as the tagged
+       word takes the stamp's offset (Design plan, section Regional gates,
+       and Interface chapter, section Timestamps).
+     - ``link_reset``, with single-word packets that follow the waking word
+       on a stopped link and no other packet ahead of them
 
 Output SRAM and strip height
 ----------------------------
@@ -294,10 +298,13 @@ the floorplan was worked through like the plan.
        stretch that the partitions' pins leave free, which gave less
        overflow and more slack than the centre. The die is then 1.43:1
        instead of about 1.7:1, and the top's utilization falls below 60%;
-       both stay listed as open.
+       both stay listed as open. The partition's south-edge pins fall from
+       465 to 315, with the descriptor in two 64-bit words, 16-bit register
+       data and an 8-bit wake stamp (Design plan, chapter Descriptor
+       storage, section Partition pins).
      - Run records Top strip and output SRAM and Placement of the reworked
        partition, floorplan check, top-level global route (2 tracks of
-       overflow)
+       overflow). The narrowed ports are not yet laid out.
 
 The bench runs on the RTL with control packets in the banks, a queue of 8
 and banks closed by send commands gave these outcomes for the open
@@ -327,3 +334,159 @@ report them and pass, because the Interface chapter allows each of them.
      - 20
      - 1
      - 3
+
+Descriptor storage change
+=========================
+
+The change that keeps every descriptor in the line banks, with an address
+queue of 64 entries, a landing register with one credit in the top and the
+narrowed partition ports, was reviewed in the same way. These findings come
+from that review, and the plan and the Interface chapter now carry the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Link 1 sends 14 descriptor-only packets behind a 2,048-pixel line on
+       link 0 and goes quiet. The 14th waits in the landing register,
+       partition 1 has nothing else, and its gate closes. When the window
+       takes that descriptor, the ``desc_ready`` pulse reaches a stopped
+       region and is lost, so link 1's head descriptor is never handed over
+       and ``order_`` blocks every link.
+     - serious
+     - A partition's gate stays open while it waits for its descriptor credit,
+       from the top's registered ``desc_valid`` to the ``desc_ready`` pulse at
+       its pins (Design plan, section Regional gates). An assertion checks
+       that the pulse meets an open gate.
+     - ``gating``: descriptor-only records that wait in the window while their
+       link goes quiet, and model
+   * - DR-21
+     - The address queue is full when good packet A ends. Its CRC is written
+       to the filter by 5 cycles after its end, but the loss is decided at 7
+       cycles, so A gets no record and its retransmission becomes a REPLAY
+       marker (DR-12 again).
+     - serious
+     - The queue entry is reserved when the slot is placed at the header. A
+       packet that finds the queue full gets no slot and no record and writes
+       no CRC, so the CRC is written only for a packet stored whole with its
+       descriptor queued (Design plan, section Address queue).
+     - ``short``: an 80th packet at the edge, then its retransmission logged
+       as a normal record, and model
+   * - DR-22
+     - 4-word packets cut short after a good header (TRUNC) or with a bad
+       CRC-16 arrive every 5 cycles, and the partition hands over one
+       descriptor every 6. The queue fills after about 1,920 cycles and one
+       packet in six is lost, against a text that said the hand-over always
+       keeps up.
+     - moderate
+     - None in the design, because a second credit costs 128 flip-flops a link
+       in the top for fault traffic only. The text now states the limit of one
+       descriptor in 6 cycles, that complete packets (7.5 cycles or more) keep
+       up, and that such runs lose counted packets (Design plan, section
+       Traffic logged without loss).
+     - ``short``: a run of 4-word TRUNC packets until the queue is full, every
+       lost packet counted in ``PACKETS_0`` and ``CUT_0``
+   * - DR-23
+     - Two packets with L = 2,048 are cut short on word 4, 5 cycles apart,
+       while the descriptor register is still taken. The text made the second
+       OVERFLOW (against TRUNC alone) and wrote its descriptor into a bank
+       just freed.
+     - moderate
+     - A record without payload of a packet of more than 510 payload words
+       writes its descriptor into words 0 and 1 of its own payload bank and
+       keeps the bank until the read-back. The register serves only records
+       with payload, which end at least 2,558 cycles apart (not 2,568).
+     - ``short``: two long-header packets cut short 5 cycles apart, both TRUNC
+   * - DR-24
+     - The new boundary register adds a stage to ``time_base``, so either
+       timestamps move by one cycle or an unstated correction applies, and a
+       wake stamp from a source with fewer registers than the decoder's time
+       extends to 255 cycles early.
+     - moderate
+     - ``time_base`` passes three registers, the first two on the ungated
+       branch. The decoder's time is its register plus 2, the pin value of the
+       same edge, and the stamp is taken from the time-base input register on
+       the same scale (Design plan, section Regional gates).
+     - ``gating``: timestamps against the free-running model, woken and
+       running
+   * - DR-25
+     - Back-to-back 25-pixel packets: the next slot is placed 4 or 5 cycles
+       after a packet's end, before the set-aside at the descriptor write 6
+       cycles after it. The next packet lands in the bank about to be drained,
+       and ``drain_hold`` idles the output for about 30 cycles.
+     - moderate
+     - The open bank is set aside in the cycle in which the decoder decides
+       the packet's end, which always comes before the next placement. The
+       write hold waits for the last packet placed in the bank.
+     - ``short``: 25-pixel packets at full rate with no idle output cycle, and
+       ``order``
+   * - DR-26
+     - A link reset of a stopped link captures a wake stamp, the flush carries
+       no start word, and the next packet 70 cycles later takes that stale
+       stamp, about 70 cycles early.
+     - moderate
+     - The partition drops a stamp that is valid while it answers a flush, or
+       that no tagged start word uses within 16 cycles, and raises
+       ``gate_stamp_taken`` for it. No stamp is captured while one is held.
+     - ``gating``: a link reset of a stopped link followed by a packet within
+       16 cycles of the flush's end, and ``link_reset``
+   * - DR-27
+     - After a DR-11 hold, 53 records of 2 words wait in partition 0 alone.
+       They leave at one per 6 cycles, 4 idle cycles each, against a Handshake
+       rule that allowed only two exceptions.
+     - minor
+     - The hand-over rate is named as a third exception: a record of n < 6
+       words that waits in the only partition with records ready is followed
+       by 6 - n idle cycles (Interface chapter, section Handshake).
+     - ``short``: a burst of 0-pixel packets on link 0 behind three lines,
+       idle cycles counted against the rule
+   * - DR-28
+     - At 10 pixels the output load is 20 words in 20 cycles, exactly one word
+       a cycle, so any stall leaves a backlog, and 10 was missing from the
+       list.
+     - minor
+     - 10 is added to the lengths at which the load reaches or exceeds one
+       word a cycle.
+     - No run, a figure of the plan
+   * - DR-29
+     - The Floorplan still gave 465 pins and 223 um for a partition's pin row,
+       against 315 pins after the narrowed ports.
+     - minor
+     - The figures are 315 pins and 151 um. The 240 um stretch is kept until
+       the narrowed ports are laid out.
+     - Floorplan check on the next partition layout
+   * - DR-30
+     - The text said every partition port is registered on both sides, which
+       clocks, link inputs, ``gate_wake`` and scan ports cannot be. A boundary
+       register on ``core_rst_n`` would release the partitions one edge after
+       the top.
+     - minor
+     - The registered ports are listed, with the reason for each that is not.
+       The reset distribution register is the top's register for
+       ``core_rst_n``, and the top's boundary registers leave reset at the
+       same edge as the partitions.
+     - ``resets``, and the flat timing across the hierarchy
+   * - DR-31
+     - In capture after ``core_rst_n`` rises, the link side leaves reset two
+       link edges after the core side (fifth scan-clock edge), not at the
+       second link edge that the Scan section gave.
+     - minor
+     - The Scan section gives the core reset and the link reset cases
+       separately.
+     - Scan shift simulation with a capture reset of each kind
+   * - DR-32
+     - The ``short`` run's burst of 79 passes whether the limit is 79 or 85,
+       so the derived edge is never seen to fail, and no run covered DR-22 or
+       DR-23.
+     - minor
+     - The run adds an 80th packet that must get no record while ``PACKETS_0``
+       and ``CUT_0`` count it, the 4-word TRUNC run and the two cut
+       long-header packets.
+     - ``short``
