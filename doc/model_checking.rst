@@ -24,16 +24,16 @@ Running the models
 
 Run ``make model``. It calls ``model/run.sh``, which writes a copy of each
 model with its constants set, generates the checker with ``rumur`` (Debian
-package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with 4
+package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with 2
 threads. Builds and logs go to ``build/model/``, one ``NAME.log`` for each
 run. The script prints each run as it goes and a table at the end, and it
 fails when a plan run finds an error or leaves a ``cover`` unhit, when a
 rejected rule passes or fails with another message, and when ``rumur`` is
 missing. ``make model`` is not part of CI.
 
-The whole script took 5 min 53 s on the project machine, of which the
-checkers' own time is below. Most of the rest is the C compiler. The plan
-runs gave these figures:
+The whole script took 8 min 25 s on the project machine, most of it in the C
+compiler. No single checker runs longer than 101 s. The plan runs gave
+these figures:
 
 .. list-table:: Plan runs
    :header-rows: 1
@@ -44,24 +44,28 @@ runs gave these figures:
      - States
      - Time
    * - ``messages``
-     - 2 links, 2 streams, 2 contents a stream, window of 3, 2 banks and a
-       descriptor queue of 3 a link, 5 packets, at most one of them with a
-       CRC error or a stop
-     - 21,029,272
-     - 174 s
+     - 2 links, 2 streams, 2 contents a stream, window of 3, 2 banks of 3
+       units, address queue of 2, 1 send a partition, 3 packets, up to 2
+       of them long, at most one with a CRC error or a stop
+     - 1,424,603
+     - 27 s
+   * - ``messages_deep``
+     - as ``messages`` with 4 packets, no long packet and no error
+     - 1,110,983
+     - 22 s
    * - ``filter``
      - 2 addresses, 2 CRC values, 6 packets, queue push 1 to 5 cycles
        after the compare
      - 37,118
-     - 2 s
+     - 4 s
    * - ``filter_wide``
      - 3 addresses, 3 CRC values, 4 packets
      - 113,164
-     - 17 s
+     - 36 s
 
 The checker searches breadth first and stops at the first error, so most
-rejected rules fail within a second. A trace is in its log as a
-list of the rules fired, each with the state variables that changed.
+rejected rules fail within seconds. A trace is in its log as a list of the
+rules fired, each with the state variables that changed.
 
 Message model
 =============
@@ -72,71 +76,90 @@ What it covers
 Each link starts packets of either stream, stamps them with the current
 time, and ends them good, with a CRC error, or not at all. A link that stops
 in mid-packet is cut by the open-packet timeout, which gives a TRUNC
-descriptor. A packet takes a free bank at its start word or becomes
-OVERFLOW. A packet with payload that ends when only the last queue entry is
-free gives up its payload as OVERFLOW, and a packet that ends while the
-queue is full is lost and counted. The partition's replay filter is kept as
-a table of the last CRC logged in full for each stream and sequence, so
-that a retransmission on the same link becomes a marker, with or without a
-bank. ``order_`` is computed from the partition's state exactly as the
-Interface chapter states it.
+descriptor. At its header a packet takes a slot in a line bank by the rule
+of the Interface chapter, section Line banks (open bank, lowest free bank,
+lowest other bank), or a free bank for a long payload alone. A packet that
+finds no room for a slot with payload takes a descriptor-only slot as
+OVERFLOW, and one that finds no room at all, or ends while the address
+queue is full, gets no record and releases its space. The partition's
+replay filter is kept as a table of the last CRC logged in full for each
+stream and sequence, written only when the descriptor is queued.
 
-The window accepts one descriptor at a step from any link. It drops a copy
-and sends a discard to its partition, or else it places the descriptor in a
-free slot or in the slot of the oldest history entry, keeping one slot for
-each link that has no waiting entry. The recorder takes the oldest entry
-that may leave at any step, or stalls. A send command or discard is a
-message to the partition, which must find the named bank holding a queued
-line of the named packet. Anything else is an error.
+A bank is modelled as 3 units, one for a descriptor and one for a payload,
+with its packet count, fill and closed flag. Each unit records which packet
+owns it. The address queue holds the place of each waiting descriptor (bank
+and first unit, or the descriptor register). The partition reads the oldest
+back into the head register, releases the slot of a descriptor-only record
+there, and hands the descriptor over when it holds the credit. The landing
+register, the window's grant and the ``desc_ready`` credit follow. ``order_``
+is a register driven as the Interface chapter states it: the head register,
+else its kept value while the queue is not empty, else the open packet. It
+moves in the step that fills the landing register.
+
+The window is the one of the Interface chapter, section Descriptors and
+order, including the landing registers in the rule for leaving. A record
+with payload is sent as a send command that names bank and first payload
+unit. The formatter holds up to two such records, credits only the oldest,
+issues no command that would give a partition more than its sends, and
+sends no credit while ``drain_hold`` shows that the open packet writes the
+named bank. A send closes its bank. The last credit and a discard release
+the slot.
 
 The checks are:
 
+* every release finds its words still owned by the packet (space released
+  exactly once), and no read-back, command or credit reads released space
+  or space of another packet,
+* each record's descriptor comes from its own slot and its payload from the
+  place its descriptor names,
 * records of a stream leave in (timestamp, link) order, so no older record
-  of its stream may be open, queued or waiting when an entry is sent,
+  of its stream may be open, queued, in a head or landing register or
+  waiting when an entry is sent,
 * a descriptor is dropped as a copy only when a good record of the same
-  packet from another link is in the window,
-* every discard and send finds its own line in the named bank,
-* a marker is sent only while its packet's full record is logged or
-  waiting,
-* no state is stuck: from every state some step is possible, or nothing is
-  left in flight (``--deadlock-detection stuck``),
-* when nothing is in flight, every bank is free.
+  packet from another link is in the window, and a marker is sent only
+  while its packet's full record is logged or waiting,
+* a descriptor never reaches a full landing register, ``desc_ready`` never
+  reaches a partition that holds its credit, and a command or credit never
+  arrives that the partition cannot take,
+* no state is stuck (``--deadlock-detection stuck``), and when nothing is
+  in flight, every bank, the descriptor register and the send queue are
+  free.
 
-``cover`` statements prove that the plan run reaches a full window of
-waiting entries, an entry held back by another link, copies dropped against
-waiting and history entries, reuse of a history slot, a marker sent while
-its original waits, OVERFLOW at a start word and at a nearly full queue, a
-full descriptor queue, a timeout, and a late copy logged again.
+``cover`` statements prove that the plan runs reach a full window, an entry
+held back only by a landing register, a bank shared by two packets, a slot
+in a set-aside bank, a long payload in a bank of its own, a long packet's
+descriptor in its own bank, a read-back from a bank under drain, a send to
+the bank being written and the drain it holds, a command issued while
+another record drains, copies dropped against waiting and history entries,
+reuse of a history slot (``messages_deep``), a marker sent while its
+original waits, a full address queue, and a timeout.
 
 Size and what it leaves out
 ---------------------------
 
 Sequence number and CRC are folded into one content value with two values a
-stream. A link never carries two contents under one stream and sequence, so
-the filter table is never overwritten. Overwriting an entry is the filter
-model's subject. Time advances only after a packet has been stamped with the
-current value, and all live times are shifted so that the oldest is 0.
-History entries keep no time, only their send order. At 5 packets a run
-takes about 3 minutes. At 6 packets it had explored 44.4 million states
-after 5 minutes without finishing, so the run was cut down to 5. A window of
-4 at 5 packets also passes (22,317,369 states, 223 s, with ``WINDOW`` set to
-4), but 5 packets then cannot push an original out of the history, so the
-late copy below is not reached. The plan run keeps the window of 3, which
-reaches every ``cover``.
+stream. Time advances only after a packet has been stamped with the current
+value, and all live times, the kept ``order_time`` included, are shifted so
+that the oldest is 0. A run at 4 packets with long packets and errors had
+explored 35 million states after 5 minutes without finishing, and 5 packets
+without them 30 million, so the model was cut down to the two plan runs
+above. Neither reaches a copy that arrives after its original's history
+slot was reused, which the earlier model with 5 packets showed (Findings).
 
 The model leaves out:
 
-* the sharing of a bank by several short packets and ``drain_hold``, since
-  each packet takes a bank of its own, which the descriptor names,
-* credits, drain data and the output buffer, since a send command stands for
-  the whole drain,
-* header errors, which behave as TRUNC records at this level,
-* control packets, sequence gaps and resets,
-* the correction of a timestamp by the wake stamp, since ``order_time`` is
-  taken as the final timestamp,
-* register stages between partition and window. The model accepts a
-  descriptor and updates ``order_`` in one step (see the finding on
-  descriptors in flight).
+* cycle timing: the 4-cycle drain latency, the 5 cycles from command to
+  first credit, the credits withheld 3 cycles after ``drain_hold``, the two
+  free cycles of a forced read-back and the port conflicts of the bank.
+  A credit is taken only after its command is registered, and a read-back
+  may take any step,
+* words within a slot, the 63-packet limit of a bank, and payload lengths,
+  since a payload is one unit and a long payload fills its bank,
+* the pair buses, the output buffer and the two-word descriptors as
+  separate words, since the hand-over is one step,
+* gating, so a ``desc_ready`` pulse is never lost to a stopped region,
+* header errors, control packets, sequence gaps and resets,
+* the window's arrival register, which is taken as part of the grant.
 
 Decisions
 ---------
@@ -146,108 +169,99 @@ The plan leaves these rules open, and the model fixes them:
 * Equal timestamps on two links are ordered by link number, both when the
   window decides whether an entry may leave and when it picks the oldest.
 * The rule for leaving uses ``order_time`` of every other link whatever its
-  ``order_stream``. ``order_`` shows only the oldest unaccepted packet, so
-  it cannot tell whether a younger packet of the entry's stream still waits
-  behind it.
+  ``order_stream``, and the time in every other full landing register.
 * A link may place a descriptor when the slots not held by waiting entries
   outnumber the links other than itself that have no waiting entry.
 * A new entry takes a free slot first, or else the history entry sent
-  first. An entry that can never be a copy candidate (descriptor-only or
-  CRC_ERR) frees its slot when it is sent, which keeps more history for
-  good records.
-* Only two good records are compared as copies. A record with CRC_ERR is
-  neither dropped as a copy nor a reason to drop one.
-* The open-packet timeout ends the packet as a TRUNC descriptor in the
-  queue, and ``order_`` keeps showing it until the window accepts it.
-* A packet ends at least one time step after it starts, so that a packet
-  that is open is always visible on ``order_`` before any packet stamped
-  later on another link can be accepted. In the RTL this means that
-  ``order_valid`` must reach the window no later than the shortest time in
-  which a packet stamped after it (six words and the decoder, filter and
-  queue stages) can place its descriptor. The model does not count cycles,
-  so this margin is left to the ``gating`` and ``window_full`` runs.
+  first. An entry that can never be a copy candidate frees its slot when it
+  is sent. Only two good records are compared as copies.
+* Whether a packet gets a record and whether its CRC is written are decided
+  together, so the CRC of a packet without a record is never written.
+* A long packet whose record carries no payload keeps its descriptor in
+  words 0 and 1 of its own bank, and keeps the bank until the read-back
+  (see the finding below). Only a record with payload uses the descriptor
+  register. A long packet that ends while the register is taken becomes
+  OVERFLOW in the same way.
+* A packet ends at least one time step after it starts, so an open packet
+  is always on ``order_`` before a packet stamped later on another link can
+  be handed over.
 
 Findings
 --------
 
 Each trace below is the shortest one, with t the time step of a packet's
 timestamp. The checker searches for it with one thread, so it is the same in
-every run. The two deadlocks and the late copy lie deep in the state space
-and are searched with 4 threads, so their traces can differ in detail from
-run to run.
+every run. The deadlocks lie deep in the state space and are searched with
+2 threads, so their traces can differ in detail from run to run.
+
+Long bank released at the packet's end (``long_overflow_released``)
+   Link 0 starts a packet of more than 510 payload words, which takes bank 0
+   alone, and the timeout cuts it as TRUNC. The Line banks section released
+   the payload bank at the end of a packet whose record carries no payload,
+   but the descriptor has to be in that bank, so the read-back reads
+   released space. Rule changed: the bank is held until the read-back, and
+   only a record with payload uses the descriptor register.
+
+``order_`` moved at word 0 (``order_at_word_0``)
+   Links 0 and 1 end packets of one stream with equal timestamps. If
+   ``order_`` of link 0 moved on at word 0 while the landing register shows
+   the descriptor only after word 1, link 1's record is sent first. The
+   plan's rule (``order_`` moves at word 1) passes.
+
+Landing register not counted (``landing_not_counted``)
+   Link 0's descriptor waits in its landing register and ``order_`` of link
+   0 has moved on. A window that ignores the landing register sends link
+   1's later record of the same stream first.
 
 DR-03, marker dropped as a copy (``dr03_marker_copy``)
    Link 0 sends packet A at t0 and again at t1, and the second one becomes
    a marker. With the copy rule on any link and any record, the window
-   drops the marker against A, which still waits, and a discard by lane
-   would take A's line. The plan's rule (another link, good records only)
-   passes.
-
-DR-04, discard by lane (``dr04_discard_by_lane``)
-   Link 0 sends A with a CRC error at t0 and A again, good, at t1. Link 1
-   sends A at t1. The window takes link 0's CRC_ERR record, link 1's A, and
-   then link 0's good A, which is a copy. The discard by lane frees link 0's
-   oldest line of the stream, which belongs to the CRC_ERR record. Naming
-   the bank fixes it.
+   drops the marker against A. The plan's rule (another link, good records
+   only) passes.
 
 DR-05, order by packets in progress only (``dr05_order_in_progress``)
    Link 0's packet P and link 1's Q of one stream, both stamped t0, have
-   ended. P waits in link 0's queue while Q is accepted and sent, because
-   ``order_`` of link 0 shows no packet in progress. P, older by link
-   number, leaves after Q.
+   ended. P waits in link 0's address queue while Q is sent, because
+   ``order_`` of link 0 shows no packet in progress.
 
 DR-05, no reserved slot (``dr05_no_reserved_slot``)
-   A packet of one link waits in its queue while the other link places
-   three entries stamped later and fills the window of 3. None may leave
-   while the older packet is unaccepted, and it finds no slot. The checker
-   reports a deadlock.
+   A packet of one link waits while the other link fills the window of 3
+   with entries stamped later. None may leave, and the older packet finds
+   no slot. The checker reports a deadlock.
 
 DR-05, age by arrival (``dr05_age_by_arrival``)
    Link 0's P and link 1's Q of one stream, both stamped t0, wait in the
-   window. Q was accepted first, so an arrival-order age matrix sends it
-   ahead of P, which is older by link number.
-
-Timeout releasing ``order_`` (``timeout_releases_order``)
-   Link 0's P and link 1's Q of one stream start at t0. Q ends and P stops
-   in mid-packet. The timeout cuts P, and if ``order_`` drops P at that
-   moment, Q leaves while P's TRUNC descriptor, older by link number, still
-   waits in link 0's queue. Rule changed: ``order_`` holds the TRUNC
-   descriptor until its handshake.
+   window. Q was accepted first, so an arrival-order age sends it ahead of
+   P.
 
 ``order_`` filtered by stream (``order_by_stream``)
-   Link 0's P of stream 1 (t0) waits in its queue, and its R of stream 0
-   (t1) is open. Link 1's Q of stream 0 (t1) ends. A rule that skips links
-   whose ``order_stream`` differs lets Q leave ahead of R, which is older by
-   link number. Rule fixed: the stream is not used.
+   A rule that skips links whose ``order_stream`` differs lets a record
+   leave ahead of a younger packet of its stream that waits behind another
+   stream's packet on ``order_``.
 
 CRC_ERR record as a copy (``crc_error_as_copy``)
-   Link 0 receives A good and link 1 receives A with a CRC error, both at
-   t0, and link 1's descriptor is accepted first. Comparing CRC_ERR records
-   drops the good A and keeps only the corrupted one. Rule changed: only
-   good records are compared.
-
-Descriptor in flight (``descriptor_in_flight``)
-   Link 0's P and link 1's Q of one stream, both stamped t0, end. Both
-   handshakes clear ``order_``, Q's entry is written first, and Q is sent
-   before P's entry reaches the window. The window must see a descriptor's
-   entry no later than the change on ``order_`` that its handshake
-   causes.
-
-Late copy (``late_copy``, checked with each packet required once)
-   One link's A is sent and becomes history. While the other two slots of
-   the window of 3 hold waiting entries, the next descriptor takes A's
-   slot, and the other link's copy of A, accepted after it, finds no
-   original and is logged a second time. This is allowed: the Interface
-   chapter states that a copy arriving after its original's slot has been
-   reused is logged as a record of its own.
+   Comparing CRC_ERR records drops a good A against a corrupted A from
+   another link. Rule changed: only good records are compared.
 
 Stopped link without timeout (``stopped_link_no_timeout``)
-   One link stops in mid-packet with TIMEOUT set to 0. The other link's
-   later entries wait for it, the window and queues fill, and nothing
-   moves. With
-   the timeout on, the plan run has no such state. A TIMEOUT of 0 therefore
-   stops the logging of every stream on every link when one link stops in
-   mid-packet.
+   One link stops in mid-packet with TIMEOUT set to 0, and the other link's
+   entries wait for it until nothing moves. A TIMEOUT of 0 therefore stops
+   the logging of every stream when one link stops in mid-packet.
+
+Three findings of the earlier model, which kept descriptors in a flip-flop
+queue, are not repeated by this one. Discard by lane (DR-04) has no
+counterpart, because every command names bank and first word. The timeout
+that released ``order_`` has none either, because ``order_`` now follows the
+address queue, which holds a TRUNC descriptor like any other. The late copy
+(a copy that arrives after its original's history slot was reused, logged
+twice as the Interface chapter allows) needs 5 packets, beyond the present
+size. The window rule that it rests on is unchanged.
+
+Two rules that review questioned are decided here without a model run. The
+loss for a full address queue is decided in the step that writes the CRC,
+so a CRC is never stored for a packet without a record, and the
+``desc_ready`` pulse is never lost, which requires the region to stay
+ungated while its landing register is full.
 
 Filter model
 ============
@@ -384,10 +398,6 @@ testbench runs of the Design plan, section Verification and sign-off.
    * - ``dr03_marker_copy``
      - ``replays``
      - Retransmission while the original waits in the window
-   * - ``dr04_discard_by_lane``
-     - ``alternating_links``
-     - Copy on one link behind a CRC_ERR record of the same stream on that
-       link, checked word by word
    * - ``dr05_order_in_progress``
      - ``window_full``
      - Long line on one link still queued while a younger short line of its
@@ -399,10 +409,6 @@ testbench runs of the Design plan, section Verification and sign-off.
    * - ``dr05_age_by_arrival``
      - ``window_full``
      - Younger descriptor accepted before an older one of the same stream
-   * - ``timeout_releases_order``
-     - ``window_full``
-     - Link that stops in mid-packet while a younger packet of its stream
-       ends on another link
    * - ``order_by_stream``
      - ``window_full``
      - Queued packet of another stream ahead of an open packet of the
@@ -410,13 +416,22 @@ testbench runs of the Design plan, section Verification and sign-off.
    * - ``crc_error_as_copy``
      - ``replays``
      - Copy with a CRC error accepted before the good copy
-   * - ``descriptor_in_flight``
-     - ``window_full``
-     - Two links end packets of one stream in the same cycle
    * - ``late_copy``
      - ``replays``
      - Copy arriving after its original's history slot was reused, logged
        twice
+   * - ``long_overflow_released``
+     - ``short``
+     - Two headers with L = 2,048, each cut by a ``sop`` on word 4 while
+       ``desc_ready`` is withheld, then short packets that reuse the banks
+   * - ``order_at_word_0``
+     - ``window_full``
+     - Two links end packets of one stream with equal timestamps just after
+       link 0's credit returns
+   * - ``landing_not_counted``
+     - ``window_full``
+     - Descriptor held in its landing register by a full window, then a
+       younger record of its stream on another link
    * - ``stopped_link_no_timeout``
      - ``window_full``
      - Link that stops in mid-packet with TIMEOUT 0, then with the default

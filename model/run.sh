@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MODEL_OUT:-$here/../build/model}
-threads=4
+threads=2
 mkdir -p "$out"
 
 if ! command -v rumur >/dev/null 2>&1; then
@@ -91,16 +91,16 @@ verdict='replay verdict differs'
 
 # Merge window and partition messages
 check messages pass messages.m stuck
+check messages_deep pass messages.m stuck PACKETS=4 LONGS=0 ERRORS=0 DEEP=true
 check dr03_marker_copy 'dropped as a copy without a good original' messages.m stuck VARIANT=1 ERRORS=0
-check dr04_discard_by_lane 'discard removes the line of another packet' messages.m stuck VARIANT=2
 check dr05_order_in_progress "$order" messages.m stuck VARIANT=3
-check dr05_no_reserved_slot 'deadlock' messages.m stuck deep VARIANT=4
+check dr05_no_reserved_slot 'deadlock' messages.m stuck deep VARIANT=4 PACKETS=4 LONGS=0
 check dr05_age_by_arrival "$order" messages.m stuck VARIANT=5
-check timeout_releases_order "$order" messages.m stuck VARIANT=6
 check order_by_stream "$order" messages.m stuck VARIANT=7
 check crc_error_as_copy 'dropped as a copy without a good original' messages.m stuck VARIANT=8
-check descriptor_in_flight "$order" messages.m stuck VARIANT=9
-check late_copy 'logged twice in full' messages.m stuck deep STRICT_ONCE=true
+check order_at_word_0 "$order" messages.m stuck VARIANT=9
+check landing_not_counted "$order" messages.m stuck VARIANT=10
+check long_overflow_released 'read-back of released space' messages.m stuck VARIANT=11
 check stopped_link_no_timeout 'deadlock' messages.m stuck deep TIMEOUT_ON=false
 
 # Replay filter pipeline
