@@ -35,3 +35,7 @@ name = "lnk_clk*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.30]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1280000
