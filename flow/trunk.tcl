@@ -506,6 +506,37 @@ foreach name $kept {
 }
 estimate_parasitics -placement
 
+# Give the trunk and the top's trees a wide rule
+# Double width halves the wire resistance of the long trunk segments, and
+# double spacing keeps the neighbouring signals from coupling onto the
+# clock. The rule replaces the tree builder's own, which only spaces.
+create_ndr -name clock_double -width *2 -spacing *2
+set clock_nets [list $clock_net]
+set follow [list $clock_net]
+while {[llength $follow] > 0} {
+  set next {}
+  foreach net $follow {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match -nocase {*_buf_*} [[$inst getMaster] getName]] &&
+          ![string match -nocase {*_inv_*} [[$inst getMaster] getName]] &&
+          ![string match -nocase {*lgcp*} [[$inst getMaster] getName]]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set follow $next
+}
+foreach net $clock_nets {
+  assign_ndr -ndr clock_double -net [$net getName]
+}
+puts "trunk: [llength $clock_nets] core_clk nets on the wide rule"
+
 # Report gate arrivals and regional means
 set arrivals {}
 dict for {index gate} $gates {

@@ -165,3 +165,12 @@ synthesis count.
      - 0
      - 0 (kit DRC)
      - 6.597
+   * - Wide rule on the top clock, layouts of 6ba9793 (Wide rule on the top clock)
+     - plf_top
+     - GDS
+     - +0.334
+     - 0
+     - +0.113
+     - 0
+     - 0 (router)
+     - 6.597
