@@ -52,7 +52,7 @@ puts [exec $python [file join $flow_dir .. scripts merge_gds.py] --allow-empty $
 # The kit's rules are nominal, and the typical corner takes them as they are.
 # Its min and max rule sets lie about 12 % either side, and the sign-off
 # extracts with the same spread.
-extract_parasitics -ext_model_file $rcx_rules
+extract_routed
 write_spef $stage_dir/8_final_typ.spef
 set nominal [read [open $stage_dir/8_final_typ.spef]]
 set at [string first "*C_UNIT 1 PF" $nominal]
