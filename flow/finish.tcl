@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scenes.tcl]
 
 # Time both modes as the sign-off does, scan_en held by case analysis
-open_scene_stage 7_route 0
+open_scene_stage 7_eco 0
 
 # Fill the rows
 # Fill cells alone: IHP's decap cells break rule M1.b.

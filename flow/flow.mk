@@ -48,11 +48,15 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/5_place.odb flow/cts.tcl flow/scenes.tcl \
 $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/7_route.log flow/route.tcl
 
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_route.odb flow/finish.tcl scripts/merge_gds.py \
+# repair of what routing left, and the home of later ECOs
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_route.odb flow/eco.tcl
+	$(pd_env) $(PNR) -log $(BUILD)/$*/7_eco.log flow/eco.tcl
+
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco.odb flow/finish.tcl scripts/merge_gds.py \
     $$(if $$(filter plf_top,$$*),$(LINK_GDS))
 	$(pd_env) LINK_GDS=$(LINK_GDS) $(PNR) -log $(BUILD)/$*/8_final.log flow/finish.tcl
 
-.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 8_final,$(BUILD)/$(level)/$(stage).odb))
+.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach stage,2_floorplan 3_pdn 4_scan 5_place 6_cts 7_route 7_eco 8_final,$(BUILD)/$(level)/$(stage).odb))
 
 # views of the routed partition for the top, one session a corner
 $(BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)

@@ -101,11 +101,10 @@ detailed_route -output_drc $stage_dir/7_route_drc.rpt -verbose 1
 set markers [finish_markers]
 puts "route: detailed route after [expr {[clock seconds] - $start}] s, $markers markers left"
 
-# Repair on extracted wires
-repair_on_extraction $routed_setup_margin $hold_margin $limit_margin $rcx_rules
-set markers [finish_markers]
+# Check the antennas
+# Repairs on extracted wires follow in the ECO stage.
 set antennas [check_antennas -report_file $stage_dir/7_route_antennas.rpt]
-puts "route: routed repair after [expr {[clock seconds] - $start}] s, $markers markers, $antennas antenna faults"
+puts "route: $markers markers, $antennas antenna faults"
 
 # Report
 report_scenes route
