@@ -8,6 +8,7 @@ PD_SDC_plf_top = constraints/plf_top.func.sdc
 include tools/tools.mk
 include flow/flow.mk
 -include scripts/clock.mk
+include scripts/port_budget.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the

@@ -79,12 +79,14 @@ sources changes.
 | `make synth` | synthesizes the partition and the top into `build/<level>/1_synth.v` |
 | `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, ECO repair, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/`. The GDS's macro cells are merged from the macros' own GDS by `scripts/merge_gds.py`, each shared cell once |
 | `make build/<level>/7_eco.odb` | the ECO stage `flow/eco.tcl` on the routed layout: repairs setup, hold, slew, capacitance and fanout on extracted wires, sizing before buffering, routes the changed nets again and lists each change in `7_eco_changes.rpt`; with nothing to repair the checkpoint is a byte-for-byte copy of `7_route.odb` |
+| `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
 | `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
 | `make check-floorplan` | holds each placed level to its floorplan and scan targets |
 | `make merge-gds-bad` | the GDS merge on small inputs: a matching shared cell is kept once, a differing one stops it |
+| `make port-budget-bad` | the port budget check with a `rec_data` budget past its path and `reg_rdata` made a false path, which it must fail |
 | `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL |
 | `make pd-pictures` | the layout pictures in `doc/images/` |
 | `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
@@ -104,8 +106,8 @@ detailed routing to GDS, fails on a routed slack or layout fault that
 routing, antenna, structure and crossing checks on the routed levels, proves
 the final netlists equal to the RTL, runs the early sign-off checks on each
 placed level, holds the floorplan and scan chains to their targets, and runs
-the scan shift, reset, clock, flat timing and idle-power checks and the GDS
-merge with their bad inputs. It ends with a line of passed and failed steps, and its logs are
+the scan shift, reset, clock, flat timing, idle-power and port budget checks
+and the GDS merge with their bad inputs. It ends with a line of passed and failed steps, and its logs are
 in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
 reason.
 
