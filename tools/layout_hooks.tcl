@@ -20,11 +20,11 @@ proc finish_markers {} {
   return [finish_route]
 }
 
-# Repair setup, hold and limits on extracted wires, routing each round
-proc repair_on_extraction {setup_margin hold_margin limit_margin rules} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-    -extract_args [list -ext_model_file $rules]
+# Rewire a routed design to a new netlist and return the count of changed nets
+# Cells that still serve keep their places and wires; new ones stand near
+# their loads, unlegalized.
+proc take_netlist {file top} {
+  return [update_netlist -top $top $file]
 }
 
 # Count opens, dead ends and loops in the wiring
