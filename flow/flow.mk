@@ -119,3 +119,74 @@ merge-gds-bad: scripts/merge_gds.py tests/cases/merge_gds_bad.py
 	  $(MERGE_CASE)/shared.gds $(MERGE_CASE)/bad.gds; then \
 	  echo "the merge passed a shared cell that differs"; exit 1; fi
 	@echo "the merge stopped on the shared cell that differs, as it must"
+
+# ECO on the frozen layouts
+# Each patch in eco/ is applied to a copy of the frozen sources, the copy is
+# synthesized, and the ECO stage takes each level's new netlist on that
+# level's final database, all under build/eco. The frozen sources and
+# layouts stay as they are, so make still rebuilds them. ECO_PATCHES on the
+# command line tries other patches.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_BUILD = $(BUILD)/eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_VIEWS = $(ECO_BUILD)/plf_link/plf_link.lef $(foreach corner,$(LINK_CORNERS),$(ECO_BUILD)/plf_link/plf_link_$(corner).lib)
+eco_env = LEVEL=$* STAGE_DIR=$(ECO_BUILD)/$* SDC_FILE=$(PD_SDC_$*) SHIFT_SDC_FILE=$(subst .func.,.shift.,$(PD_SDC_$*)) \
+  LINK_LEF=$(ECO_BUILD)/plf_link/plf_link.lef LINK_LIB=$(ECO_BUILD)/plf_link/plf_link_slow.lib \
+  LINK_LIB_SLOW=$(ECO_BUILD)/plf_link/plf_link_slow.lib LINK_LIB_FAST=$(ECO_BUILD)/plf_link/plf_link_fast.lib
+
+.PHONY: eco
+
+ifeq ($(ECO_PATCHES),)
+eco:
+	@echo "eco: eco/ holds no patch, so the frozen layouts stand as built"
+else
+eco: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb $(ECO_VIEWS)
+	@grep -h '^ECO of\|^[0-9]* resized' $(ECO_BUILD)/*/7_eco_changes.rpt
+
+# Apply the patches to a copy, and point the copy's design files at it
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $$(call stamps,$$(sort $$(LINK_RTL) $$(TOP_RTL)) design.json designs/plf_link.json)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	tar -c $(sort $(LINK_RTL) $(TOP_RTL)) tb design.json designs | tar -x -C $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+	for file in design.json designs/plf_link.json; do \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SOURCES)/$$file $(ECO_SOURCES); \
+	done
+	touch $@
+
+$(ECO_BUILD)/%/1_synth.v: $(ECO_SOURCES)/applied constraints/%.func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH) $* $(@D) $(THREADS) $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)) \
+	  2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Give the new netlist the scan flops and chain order of the final layout
+$(ECO_BUILD)/%/eco_netlist.v: $(ECO_BUILD)/%/1_synth.v $(BUILD)/%/8_final.odb flow/eco_netlist.tcl \
+    $$(if $$(filter plf_top,$$*),$(ECO_VIEWS))
+	for phase in record apply; do \
+	  $(eco_env) PHASE=$$phase CHAIN_FILE=$(@D)/chains.tcl ECO_INPUT=$(BUILD)/$*/8_final.odb ECO_NETLIST=$< \
+	    ECO_SCAN_NETLIST=$@ $(PNR) -log $(@D)/eco_netlist_$$phase.log flow/eco_netlist.tcl || exit 1; \
+	done
+
+# Take the new netlist on the final database, then finish as the flow does
+$(ECO_BUILD)/%/7_eco.odb: $(ECO_BUILD)/%/eco_netlist.v $(BUILD)/%/8_final.odb flow/eco.tcl
+	$(eco_env) ECO_INPUT=$(BUILD)/$*/8_final.odb ECO_NETLIST=$< $(PNR) -log $(@D)/7_eco.log flow/eco.tcl
+
+$(ECO_BUILD)/%/8_final.odb: $(ECO_BUILD)/%/7_eco.odb flow/finish.tcl scripts/merge_gds.py \
+    $$(if $$(filter plf_top,$$*),$(ECO_BUILD)/plf_link/8_final.odb)
+	$(eco_env) LINK_GDS=$(ECO_BUILD)/plf_link/8_final.gds $(PNR) -log $(@D)/8_final.log flow/finish.tcl
+
+.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach file,1_synth.v eco_netlist.v 7_eco.odb 8_final.odb,$(ECO_BUILD)/$(level)/$(file)))
+
+$(ECO_BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ECO_VIEWS) &: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_link/views.sdc flow/abstract.tcl $(PD_COMMON)
+	for corner in $(LINK_CORNERS); do \
+	  LEVEL=plf_link STAGE_DIR=$(ECO_BUILD)/plf_link VIEW_SDC=$(ECO_BUILD)/plf_link/views.sdc CORNER=$$corner \
+	    $(PNR) -log $(ECO_BUILD)/plf_link/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+endif
