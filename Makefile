@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include scripts/clock.mk
 include scripts/port_budget.mk
+include scripts/handoff.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the

@@ -122,42 +122,107 @@ A link reset alone may be applied at any time, for example when a receiver
 loses lock, and affects only its link. A core reset alone also restarts the
 link sides. Keep every reset high in shift mode.
 
-Hand-off views
-==============
+Views
+=====
 
-Every view is built by the Makefile from the repository. The slow corner is
-1.08 V and 125 C, the fast corner 1.32 V and -40 C, and the typical corner
-1.20 V and 25 C.
+``make handoff`` builds every view from the repository into
+``build/handoff/<level>/``, beside a ``MANIFEST`` that names for each file
+its corner or mode, the stage file it was made from, a checksum and what it
+rests on. The slow corner is 1.08 V and 125 C, the typical corner 1.20 V and
+25 C, and the fast corner 1.32 V and -40 C. The kit has one extraction rule
+set, which is nominal, so the typical SPEF is extracted with it and the slow
+and fast SPEF scale its capacitance by 1.12 and 0.88, with the resistance
+left nominal. Every figure that rests on the slow or fast SPEF, or on a
+partition's Liberty view, is therefore an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 16 12 14 22 36
 
    * - View
-     - Levels
-     - Content
+     - Level
+     - Corner, mode
+     - File
+     - Last read by
+   * - GDS
+     - ``plf_link``
+     - 
+     - ``plf_link.gds``
+     - The top's final stage, which merges it into the top's GDS (ECO stage)
    * - GDS
      - ``plf_top``
-     - Merged layout with the four partitions and the 21 SRAMs
+     - 
+     - ``plf_top.gds``
+     - None since it was written; DRC and LVS last ran on the layouts of
+       commit b27e33a (Whole sign-off on the merged GDS)
    * - LEF
-     - ``plf_top``, ``plf_link``
-     - Abstracts with pins, obstructions and supply pins
+     - ``plf_link``
+     - 
+     - ``plf_link.lef``
+     - The top's layout from floorplan to ECO stage (ECO stage)
+   * - LEF
+     - ``plf_top``
+     - 
+     - ``plf_top.lef``
+     - None since it was written
    * - Liberty
-     - ``plf_top``, ``plf_link``
-     - Timing models at the slow, fast and typical corners
+     - ``plf_link``
+     - slow, fast
+     - ``plf_link_slow.lib``, ``plf_link_fast.lib``
+     - The top's layout, its sign-off timing checks, and the port budget
+       check (ECO stage, Hand-off views)
+   * - Liberty
+     - ``plf_link``
+     - typical
+     - ``plf_link_typ.lib``
+     - None since it was written
    * - Netlist
-     - ``plf_top``, ``plf_link``
-     - Final Verilog with scan chains stitched, partitions as instances
+     - both
+     - 
+     - ``<level>.v``
+     - Clock report, flat timing, idle power and the port budget check
+       (ECO stage, Hand-off views)
+   * - Netlist with supplies
+     - both
+     - 
+     - ``<level>_pg.v``
+     - None since it was written
    * - SPEF
-     - ``plf_top``, ``plf_link``
-     - Extracted parasitics at each corner
+     - both
+     - slow, fast
+     - ``<level>_slow.spef``, ``<level>_fast.spef``
+     - Clock report, flat timing and, at the top, the port budget check
+       (ECO stage, Hand-off views)
+   * - SPEF
+     - both
+     - typical
+     - ``<level>_typ.spef``
+     - Idle power (ECO stage)
    * - SDC
-     - ``plf_top``, ``plf_link``
-     - Constraints for the ``func`` and ``shift`` modes
+     - both
+     - func, shift
+     - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - The port budget check, on the top's ``func`` file (Hand-off views)
+   * - Trunk report
+     - ``plf_top``
+     - slow, fast
+     - ``trunk.rpt``
+     - Written from the clock report, committed as ``runs/handoff/trunk.rpt``
+   * - Idle power
+     - ``plf_top``
+     - typical
+     - ``idle_power.rpt``
+     - Written from the idle-power check, committed as
+       ``runs/handoff/idle_power.rpt``
 
-The SRAM timing at the fast corner comes from the macro's model at -55 C,
-beside cells at -40 C. The difference is on the safe side for hold into the
-macros and is accepted as it is.
+The SDC files are written from the routed layout with every clock
+propagated, and each port delay names the register nearest the mean clock
+arrival as its reference pin, as the sign-off reads them. The partition's
+Liberty views are written one corner a session from constraints without a
+driving cell, because with several corners loaded the fast view would take
+the slow clock-to-output. The top has no Liberty view. The SRAM timing at
+the fast corner comes from the macro's model at -55 C, beside cells at
+-40 C, which is on the safe side for hold into the macros.
 
 Partition abstracts
 ===================

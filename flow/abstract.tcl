@@ -1,6 +1,18 @@
-# Partition views for the top
+# Block views for the level above
 
 source [file join [file dirname [info script]] common.tcl]
+
+# Write the top's outline and pins alone
+# The top has no timing view, and its LEF blocks every layer it uses.
+if {$level eq "plf_top"} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs { read_lef $lef }
+  read_lef $::env(LINK_LEF)
+  read_db $stage_dir/8_final.odb
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  puts [format "stage: LEF of %s took %.1f s" $level [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+  exit
+}
 
 # Load one corner alone
 # With several corners loaded, every view would take the slow corner's

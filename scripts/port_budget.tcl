@@ -79,8 +79,12 @@ verdict [expr {[llength $missing] == 0}] \
 
 # Report where the budgets count from
 # The mean is measured behind the tree in both cases; the delays already set
-# keep their reference.
+# keep their reference. An SDC written by the timer names its reference pins
+# and does not read the sign-off's helper, so it is read here.
 set ::clock_tree_built 1
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 set clock_mean [mean_clock_arrival core_clk]
 puts [format "budget: %s %-4s core_clk mean arrival at the top's registers %.3f ns, budgets count from %.3f ns" \
   $corner $reference $clock_mean [expr {$reference eq "mean" ? $clock_mean : 0.0}]]

@@ -80,6 +80,7 @@ sources changes.
 | `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, ECO repair, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/`. The GDS's macro cells are merged from the macros' own GDS by `scripts/merge_gds.py`, each shared cell once |
 | `make build/<level>/7_eco.odb` | the ECO stage `flow/eco.tcl` on the routed layout: repairs setup, hold, slew, capacitance and fanout on extracted wires, sizing before buffering, routes the changed nets again and lists each change in `7_eco_changes.rpt`; with nothing to repair the checkpoint is a byte-for-byte copy of `7_route.odb` |
 | `make eco` | applies the patches in `eco/` to a copy of the frozen sources and runs the ECO stage on the frozen layouts into `build/eco/` (see `eco/README.rst`); without a patch it does nothing |
+| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each (see `doc/integration.rst`, section Views) |
 | `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
 | `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
