@@ -165,3 +165,30 @@ synthesis count.
      - 0
      - 0 (kit DRC)
      - 6.597
+   * - ECO stage, flow's via resistance in the extraction (ECO stage)
+     - plf_top
+     - GDS, sign-off timing
+     - -0.054
+     - -0.054
+     - +0.113
+     - 0
+     - 0 markers
+     - 6.597
+   * - ECO stage on the LEF's via resistance, commit 7bfb562 (ECO stage)
+     - plf_link
+     - GDS, sign-off timing
+     - +0.094
+     - 0
+     - +0.097
+     - 0
+     - 0 markers
+     - 1.256
+   * - ECO stage on the LEF's via resistance, commit 7bfb562 (ECO stage)
+     - plf_top
+     - GDS, sign-off timing
+     - +0.048
+     - 0
+     - +0.105
+     - 0
+     - 0 markers
+     - 6.597
