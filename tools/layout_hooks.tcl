@@ -20,6 +20,19 @@ proc finish_markers {} {
   return [finish_route]
 }
 
+# Repair setup by sizing cells alone
+# Pins, logic, placement and the clock tree stay as they are.
+proc repair_setup_by_sizing {margin} {
+  repair_timing -setup -setup_margin $margin -sequence size -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
+}
+
+# Repair setup with buffers as well, every placed cell kept where it stands
+proc repair_setup_by_buffering {margin} {
+  repair_timing -setup -setup_margin $margin -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
+}
+
 # Rewire a routed design to a new netlist and return the count of changed nets
 # Cells that still serve keep their places and wires; new ones stand near
 # their loads, unlegalized.
