@@ -176,17 +176,14 @@ if {[dict get $sides limits]} {
 }
 
 # Repair setup by sizing alone
-# Pins, logic, placement and the tree stay as they are.
 if {[dict get $sides setup]} {
-  repair_timing -setup -setup_margin [dict get $target setup] -sequence size -skip_pin_swap \
-    -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
+  repair_setup_by_sizing [dict get $target setup]
 }
 
 # Buffer what sizing left
 if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $target setup]} {
   puts "eco: setup still under [dict get $target setup] ns after sizing, buffering"
-  repair_timing -setup -setup_margin [dict get $target setup] -skip_pin_swap \
-    -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
+  repair_setup_by_buffering [dict get $target setup]
 }
 
 # Repair hold, sizing first and delaying where that is not enough
