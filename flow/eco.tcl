@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scenes.tcl]
+source [file join $flow_dir extraction.tcl]
 
 # Input checkpoint and optional new netlist
 # The flow repairs its own routed stage. An ECO names the frozen database

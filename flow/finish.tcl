@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir scenes.tcl]
+source [file join $flow_dir extraction.tcl]
 
 # Time both modes as the sign-off does, scan_en held by case analysis
 open_scene_stage 7_eco 0

@@ -49,10 +49,10 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_cts.odb flow/route.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/7_route.log flow/route.tcl
 
 # repair of what routing left, and the home of later ECOs
-$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_route.odb flow/eco.tcl
+$(BUILD)/%/7_eco.odb: $(BUILD)/%/7_route.odb flow/eco.tcl flow/extraction.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/7_eco.log flow/eco.tcl
 
-$(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco.odb flow/finish.tcl scripts/merge_gds.py \
+$(BUILD)/%/8_final.odb: $(BUILD)/%/7_eco.odb flow/finish.tcl flow/extraction.tcl scripts/merge_gds.py \
     $$(if $$(filter plf_top,$$*),$(LINK_GDS))
 	$(pd_env) LINK_GDS=$(LINK_GDS) $(PNR) -log $(BUILD)/$*/8_final.log flow/finish.tcl
 
