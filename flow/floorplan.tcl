@@ -48,18 +48,19 @@ set pin_exclude {}
 if {$level eq "plf_link"} {
 
   # Size the outline
-  # Rotated banks are bank_depth wide. Each column keeps a halo towards the
-  # spine and between its two banks; the south banks stand on the drain band.
+  # Rotated banks are bank_depth wide. Each column holds two banks flush with
+  # the core's north and south edges, two halos apart, and keeps a halo
+  # towards the spine. The drain and the port registers sit at the spine's
+  # south end, beside the pins.
   set column_width [expr {$bank_depth + $halo}]
-  set core_height [snap [expr {2 * $bank_length + 2 * $halo + $drain_band}] $row_height]
-  set band [expr {$core_height - 2 * $bank_length - 2 * $halo}]
-  set column_keepout [expr {2 * $column_width * ($core_height - $band + $halo)}]
+  set core_height [snap [expr {2 * $bank_length + 2 * $halo}] $row_height]
+  set column_keepout [expr {2 * $column_width * $core_height}]
   set filter_keepout [expr {($filter_depth + 2 * $halo) * ($filter_length + 2 * $halo)}]
   set free_area [expr {$cell_area_um2 / $utilization}]
   set core_width [snap [expr {($free_area + $column_keepout + $filter_keepout) / $core_height}] $site_width]
   set spine [expr {$core_width - 2 * $column_width}]
-  puts [format "outline: core %.2f x %.2f um, spine %.2f um, drain band %.2f um, free %.0f um2 for %.0f um2 of cells" \
-    $core_width $core_height $spine $band \
+  puts [format "outline: core %.2f x %.2f um, spine %.2f um, free %.0f um2 for %.0f um2 of cells" \
+    $core_width $core_height $spine \
     [expr {$core_width * $core_height - $column_keepout - $filter_keepout}] $cell_area_um2]
 
   set core_x0 $space_left
@@ -83,7 +84,7 @@ if {$level eq "plf_link"} {
       set orient R270
     }
     put_macro [find_macro $bank_master "${north_name}\\M"] $x [expr {$core_y1 - $bank_length}] $orient
-    put_macro [find_macro $bank_master "${south_name}\\M"] $x [expr {$core_y0 + $band}] $orient
+    put_macro [find_macro $bank_master "${south_name}\\M"] $x $core_y0 $orient
   }
 
   # Place the filter SRAM in the north half of the spine, pins east
@@ -98,44 +99,123 @@ if {$level eq "plf_link"} {
   }
 
   # Pins
-  # Link pins enter over the spine. Every pin to the top leaves at the east
-  # end of the south edge, so that mirrored copies face each other.
-  set spine_centre [expr {$core_x0 + $core_width / 2}]
-  set north_region [format "top:%.2f-%.2f" [expr {$spine_centre - $north_pin_span / 2}] \
-    [expr {$spine_centre + $north_pin_span / 2}]]
-  set south_region [format "bottom:%.2f-%.2f" [expr {$core_x1 - $south_pin_span}] $core_x1]
+  # Link pins enter over the spine. Every pin to the top leaves the south
+  # edge at the spine's east end, so that mirrored copies face each other.
+  # The row is longer by south_pin_spread than the pins need at two tracks
+  # apart on each vertical pin layer.
+  set spine_x1 [expr {$core_x1 - $column_width}]
+  set spine_centre [expr {($spine_x0 + $spine_x1) / 2}]
   set north_ports [get_ports $north_pins]
   set south_ports {}
   foreach port [get_ports *] {
     if {[lsearch -exact $north_ports $port] < 0} { lappend south_ports $port }
   }
+  set pin_pitch [expr {2 * [lindex [dict get $tracks [lindex $pin_layers 0]] 0]}]
+  set south_span [expr {min($spine, $south_pin_spread * [llength $south_ports] * $pin_pitch / [llength $pin_layers])}]
+  set north_region [format "top:%.2f-%.2f" [expr {$spine_centre - $north_pin_span / 2}] \
+    [expr {$spine_centre + $north_pin_span / 2}]]
+  set south_region [format "bottom:%.2f-%.2f" [expr {$spine_x1 - $south_span}] $spine_x1]
   set_io_pin_constraint -pin_names $north_ports -region $north_region
   set_io_pin_constraint -pin_names $south_ports -region $south_region
   puts "pins: [llength $north_ports] on $north_region, [llength $south_ports] on $south_region"
 
 } else {
 
-  # Size the outline
-  # The four partitions stand in a row along the north edge. The strip below
-  # them is as tall as the top's cells at 60 % need, and no less than the
-  # output SRAM with its halo and a logic band. It is also tall enough for
-  # the wires that pass the SRAM, which blocks Metal1 to Metal4 and so leaves
-  # them Metal5 over it and the horizontal layers of the band above it.
+  # Size the die's width
+  # The four partitions stand in a row along the north edge, each turned as
+  # the settings give.
   set link_master [$db findMaster plf_link]
   set link_width [microns [$link_master getWidth]]
   set link_height [microns [$link_master getHeight]]
   set die_width [snap [expr {4 * $link_width + 3 * $channel}] $site_width]
   set core_width [snap_down [expr {$die_width - $space_left - $space_right}] $site_width]
+  set core_x0 $space_left
+  set core_y0 $space_bottom
+  set core_x1 [expr {$core_x0 + $core_width}]
+  set links {}
+  for {set n 0} {$n < 4} {incr n} {
+    set inst [find_macro plf_link "u_link${n}\\M"]
+    $inst setOrient [lindex $link_orients $n]
+    $inst setLocation [dbu [expr {$n * ($link_width + $channel)}]] 0
+    lappend links $inst
+  }
+
+  # Find each partition's row of pins to the top
+  proc south_pins {inst} {
+    set bottom [[$inst getBBox] yMin]
+    set found {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+      set box [$iterm getBBox]
+      if {[$box yMin] > $bottom + [dbu 1.0]} { continue }
+      lappend found [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+    return [lsort -real $found]
+  }
+  set pin_rows {}
+  foreach inst $links {
+    set xs [south_pins $inst]
+    lappend pin_rows [list [lindex $xs 0] [lindex $xs end]]
+    puts [format "pins: %s has %d pins to the top from %.2f to %.2f um" [$inst getName] [llength $xs] {*}[lindex $pin_rows end]]
+  }
+
+  # Choose the output SRAM's place
+  # At the strip's east end it lies below the last partition's pin row,
+  # beside the rec_ pins. Otherwise it is centred on the widest stretch
+  # between two pin rows, where nets that pass it come from the strip on
+  # either side and can use Metal5 over it.
+  if {$sram_place eq "end"} {
+    set sram_x [expr {$core_x1 - $bank_length}]
+  } else {
+    set stretch {0 0}
+    set edge $core_x0
+    foreach row [concat [lsort -real -index 0 $pin_rows] [list [list $core_x1 $core_x1]]] {
+      lassign $row row_x0 row_x1
+      if {$row_x0 - $edge > [lindex $stretch 1] - [lindex $stretch 0]} {
+        set stretch [list $edge $row_x0]
+      }
+      set edge [expr {max($edge, $row_x1)}]
+    }
+    lassign $stretch free_x0 free_x1
+    puts [format "pins: the widest stretch free of pins runs from %.2f to %.2f um (%.2f um)" \
+      $free_x0 $free_x1 [expr {$free_x1 - $free_x0}]]
+    set sram_x [snap [expr {($free_x0 + $free_x1 - $bank_length) / 2}] $site_width]
+  }
+  set span_x0 [expr {$sram_x - $halo}]
+  set span_x1 [expr {$sram_x + $bank_length + $halo}]
+
+  # Count the nets that must pass the SRAM
+  # The merge window lies west of the SRAM, so every partition pin above or
+  # east of it has a net that passes it, and so does the output path to the
+  # rec_ pins (or the formatter's data into the output buffer).
+  set passing_nets [llength [get_ports rec_*]]
+  set above 0
+  foreach inst $links {
+    foreach x [south_pins $inst] {
+      if {$x > $sram_x + $bank_length} {
+        incr passing_nets
+      } elseif {$x > $sram_x} {
+        incr passing_nets
+        incr above
+      }
+    }
+  }
+  puts [format "pins: %d partition pins stand above the output SRAM at %.2f to %.2f um" \
+    $above $sram_x [expr {$sram_x + $bank_length}]]
+
+  # Size the strip
+  # It is as tall as the top's cells at 60 % need, and no less than the
+  # output SRAM with its halo and a logic band. It is also tall enough for
+  # the nets that pass the SRAM, which blocks Metal1 to Metal4 and so leaves
+  # them Metal5 over it and the horizontal layers of the band above it.
   set sram_keepout [expr {($bank_length + 2 * $halo) * ($bank_depth + $halo)}]
   set strip_cells [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width}]
   set strip_band [expr {$bank_depth + $halo + $logic_band}]
-
-  # Count the Metal5 tracks over the SRAM, less those that its straps cover
   set pitch [lindex [dict get $tracks Metal5] 1]
   set strap [dict get $sram_straps Metal5]
   set straps [expr {floor($bank_depth / [dict get $strap pitch])}]
   set over_sram [expr {floor($bank_depth / $pitch) - $straps * ceil([dict get $strap width] / $pitch + 1)}]
-  set band_tracks [expr {$passing_nets / $passing_fill - $over_sram}]
+  set band_tracks [expr {max(0.0, $passing_nets / $passing_fill - $over_sram)}]
   set strip_pass [expr {$bank_depth + $band_tracks * $pitch / [llength $passing_layers]}]
   set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass)}] $row_height]
   puts [format "outline: strip of %.2f um for cells at %.0f %%, %.2f um for the SRAM and its band" \
@@ -160,65 +240,30 @@ if {$level eq "plf_link"} {
     $die_width $die_height [expr {$die_width * $die_height * 1e-6}] [expr {$die_width / $die_height}] \
     $core_width $strip_height]
 
-  set core_x0 $space_left
-  set core_y0 $space_bottom
-  set core_x1 [expr {$core_x0 + $core_width}]
   set core_y1 [expr {$core_y0 + $core_height}]
   initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
   make_all_tracks
 
-  # Place the partitions
-  # u_link1 and u_link3 are mirrored, so that each pair's pins and gates
-  # face each other across their channel.
-  for {set n 0} {$n < 4} {incr n} {
-    set x [expr {$n * ($link_width + $channel)}]
-    put_macro [find_macro plf_link "u_link${n}\\M"] $x $link_y [expr {$n % 2 ? "MY" : "R0"}]
-  }
-
-  # Find the stretch of the strip's top edge that no partition pin reaches
-  set pin_rows {}
-  foreach inst [find_macros plf_link {u_link}] {
-    set row_x0 1e30
-    set row_x1 -1e30
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
-      set box [$iterm getBBox]
-      if {[microns [$box yMin]] > $link_y + 1.0} { continue }
-      set row_x0 [expr {min($row_x0, [microns [$box xMin]])}]
-      set row_x1 [expr {max($row_x1, [microns [$box xMax]])}]
-    }
-    lappend pin_rows [list $row_x0 $row_x1]
-    puts [format "pins: %s reaches the strip from %.2f to %.2f um" [$inst getName] $row_x0 $row_x1]
-  }
-  set free_x0 $core_x0
-  set free_x1 $core_x0
-  set edge $core_x0
-  foreach row [concat [lsort -real -index 0 $pin_rows] [list [list $core_x1 $core_x1]]] {
-    lassign $row row_x0 row_x1
-    if {$row_x0 - $edge > $free_x1 - $free_x0} {
-      set free_x0 $edge
-      set free_x1 $row_x0
-    }
-    set edge [expr {max($edge, $row_x1)}]
-  }
-  puts [format "pins: %.2f um of the strip's top edge is free of pins, from %.2f to %.2f um" \
-    [expr {$free_x1 - $free_x0}] $free_x0 $free_x1]
-
-  # Place the output SRAM in that stretch, pins facing north
-  if {$sram_place eq "east"} {
-    set sram_x [snap_down [expr {$free_x1 - $halo - $bank_length}] $site_width]
-  } else {
-    set sram_x [snap [expr {($free_x0 + $free_x1 - $bank_length) / 2}] $site_width]
-  }
-  if {$sram_x - $halo < $free_x0 - 1e-3 || $sram_x + $bank_length + $halo > $free_x1 + 1e-3} {
-    error "the output SRAM and its halo do not fit between the partitions' pin rows"
+  # Place the partitions and the output SRAM, its pins facing north
+  foreach inst $links {
+    put_macro $inst [microns [[$inst getBBox] xMin]] $link_y [$inst getOrient]
   }
   put_macro [find_macro $bank_master {u_out_ram\M}] $sram_x $core_y0 MX
 
-  # Keep rows to the strip
+  # Keep rows to the strip and the north band
+  # The link pins' port buffers stand in the north band, beside their pins.
+  # Without rows there they would land in the strip, and each link net would
+  # run down a channel and back up to its partition's north edge.
+  set link_top [expr {$link_y + $link_height}]
+  set north_rows {}
   foreach row [$block getRows] {
-    if {[microns [[$row getBBox] yMax]] > $link_y + 1e-3} { odb::dbRow_destroy $row }
+    set box [$row getBBox]
+    if {[microns [$box yMin]] >= $link_top - 1e-3} {
+      lappend north_rows [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] \
+        [$row getSiteCount] [$row getSpacing]]
+    }
+    if {[microns [$box yMax]] > $link_y + 1e-3} { odb::dbRow_destroy $row }
   }
 
   # Pins
@@ -243,20 +288,34 @@ if {$level eq "plf_link"} {
   }
   puts "pins: $placed link pins above their partitions"
 
+  # Keep the rec_ pins above an SRAM that reaches the east edge
   set strip_top [expr {$core_y0 + $strip_height}]
+  set rec_y0 [expr {$span_x1 >= $core_x1 ? $core_y0 + $bank_depth + $halo : $core_y0}]
   set_io_pin_constraint -pin_names [get_ports {rec_*}] \
-    -region [format "right:%.2f-%.2f" $core_y0 $strip_top]
+    -region [format "right:%.2f-%.2f" $rec_y0 $strip_top]
   set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
     -region [format "bottom:%.2f-%.2f" $core_x0 [expr {$core_x0 + 20}]]
   set_io_pin_constraint -pin_names [get_ports {time_base* reg_* scan_*}] \
     -region [format "bottom:%.2f-%.2f" [expr {$core_x0 + 40}] $core_x1]
 
   # Keep the south pins out of the output SRAM's span
-  set pin_exclude [list -exclude [format "bottom:%.2f-%.2f" [expr {$sram_x - $halo}] [expr {$sram_x + $bank_length + $halo}]]]
+  set pin_exclude [list -exclude [format "bottom:%.2f-%.2f" $span_x0 $span_x1]]
 }
 
 # Cut rows under macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Restore the north band's rows, which the partitions' halos cut
+if {$level eq "plf_top"} {
+  foreach row [$block getRows] {
+    if {[microns [[$row getBBox] yMin]] >= $link_top - 1e-3} { odb::dbRow_destroy $row }
+  }
+  foreach row $north_rows {
+    lassign $row name site x y orient count spacing
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
+  }
+  puts "rows: [llength $north_rows] rows in the north band for the link pins' port buffers"
+}
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks \
   {*}$pin_exclude

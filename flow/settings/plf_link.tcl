@@ -4,17 +4,16 @@
 # The outline holds two columns of two rotated banks and a spine between them.
 # Its spine width is solved so that the synthesized cell area fills 63 % of
 # the core left after macros and halos.
-set cell_area_um2 309450
+set cell_area_um2 314251
 set utilization 0.63
 set halo 18.66
-set drain_band 80.0
 # No side margin: the banks stand at the die's side edges.
 set core_space {7.56 7.56 0.0 0.0}
 set bank_columns {west {u_bank0 u_bank1} east {u_bank2 u_bank3}}
 set filter_centre 0.72
 set north_pins {lnk_*}
 set north_pin_span 200.0
-set south_pin_span 240.0
+set south_pin_spread 1.05
 set pin_layers {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 set signal_layers Metal2-Metal5
@@ -23,9 +22,11 @@ set top_routing_layer Metal5
 # power grid
 set rail_width 0.44
 # Metal5 straps lie halfway between two rails. Over a rail they block the
-# stacked vias from that rail to TopMetal1.
+# stacked vias from that rail to TopMetal1. They run in pairs, three rows
+# apart, and the power grid script aligns one pair to the gap between the
+# stacked banks.
 set straps {
-  Metal5    {width 2.2 pitch 75.6 offset 20.79}
+  Metal5    {width 2.2 pitch 75.6 pair 11.34}
   TopMetal1 {width 2.2 pitch 45.6 offset 11.4}
 }
 set connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
