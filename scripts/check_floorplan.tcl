@@ -43,6 +43,8 @@ lassign [box [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 # Routing layers
 set limits [read [open $root/signoff/$level.limits.toml]]
+set area_goal 7e6
+regexp {figure = "die_area_um2"\s*max = ([0-9.e]+)} $limits -> area_goal
 regexp {top_layer = "([^"]+)"} $limits -> limit_top
 regexp {top_supply_layer = "([^"]+)"} $limits -> limit_supply
 set settings_top [lindex [split $signal_layers -] 1]
@@ -120,6 +122,10 @@ if {$level eq "plf_link"} {
     verdict [expr {[near $north_y1 $core_y1] && $north_y0 - $south_y1 >= 2 * $halo - 0.01}] \
       "$side column stacked from the north edge, banks $halo um halos apart"
   }
+  set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+  verdict [expr {$die_area <= $area_goal}] \
+    [format "die %.2f x %.2f um, %.0f um2 (goal at most %.0f)" [expr {$die_x1 - $die_x0}] \
+      [expr {$die_y1 - $die_y0}] $die_area $area_goal]
   set filter [macro {u_filter_ram\M}]
   if {$filter eq {}} {
     verdict 0 "filter SRAM u_filter_ram placed"
@@ -141,7 +147,7 @@ if {$level eq "plf_link"} {
     for {set n 0} {$n < 4} {incr n} {
       set inst [lindex $links $n]
       lassign [box $inst] x0 y0 x1 y1
-      set want [expr {$n % 2 ? "MY" : "R0"}]
+      set want [lindex $link_orients $n]
       verdict [expr {[$inst getOrient] eq $want}] "u_link$n placed $want"
       if {![near $y0 $link_y0] || $die_y1 - $y1 > $north_gap + [lindex $core_space 1] + $row_height} { set row_ok 0 }
       if {$n > 0} {
@@ -150,17 +156,6 @@ if {$level eq "plf_link"} {
           [format "channel u_link%d to u_link%d is %.2f um" [expr {$n - 1}] $n $gap]
       }
       set previous_x1 $x1
-      # Pins to the top face the pair's shared channel
-      set xs {}
-      foreach iterm [$inst getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {[string match lnk* $name] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
-        lassign [box $iterm] px0 - px1 -
-        lappend xs [expr {($px0 + $px1) / 2}]
-      }
-      set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-      set toward [expr {$n % 2 ? $mean < ($x0 + $x1) / 2 : $mean > ($x0 + $x1) / 2}]
-      verdict $toward "u_link$n pins to the top face its pair's channel"
     }
     verdict $row_ok "partitions in one row along the north edge"
   }
@@ -169,26 +164,33 @@ if {$level eq "plf_link"} {
     verdict 0 "output SRAM u_out_ram placed"
   } else {
     lassign [box $sram] x0 y0 x1 y1
-    set covered {}
+    verdict [expr {[$sram getOrient] eq "MX" && [pin_side $sram] eq "north" && [near $y0 $core_y0] \
+      && $y1 + $halo <= $link_y0 + 0.01}] \
+      [format "output SRAM %s at x = %.2f um on the strip's south edge, pins facing north" [$sram getOrient] $x0]
+    # Nets of pins above or east of the SRAM, and the output path, pass it on
+    # Metal5 over it and on the horizontal layers of the band above it.
+    set passing [llength [lsearch -all [lmap bterm [$block getBTerms] { string match rec_* [$bterm getName] }] 1]]
     foreach inst $links {
       foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
         lassign [box $iterm] px0 py0 px1 -
-        if {$py0 < $link_y0 + 1.0 && $px1 > $x0 - $halo && $px0 < $x1 + $halo} {
-          lappend covered "[$inst getName]/[[$iterm getMTerm] getName]"
-        }
+        if {$py0 < $link_y0 + 1.0 && ($px0 + $px1) / 2 > $x0} { incr passing }
       }
     }
-    verdict [expr {[$sram getOrient] eq "MX" && [pin_side $sram] eq "north" && [llength $covered] == 0 \
-      && [near $y0 $core_y0] && $y1 + $halo <= $link_y0 + 0.01}] \
-      [format "output SRAM %s at x = %.2f um on the strip's south edge, pins facing north, clear of every pin row %s" \
-        [$sram getOrient] $x0 [lrange $covered 0 2]]
+    set pitch [lindex [dict get $tracks Metal5] 1]
+    set strap [dict get $sram_straps Metal5]
+    set over [expr {floor(($y1 - $y0) / $pitch) - floor(($y1 - $y0) / [dict get $strap pitch]) * ceil([dict get $strap width] / $pitch + 1)}]
+    set band [expr {[llength $passing_layers] * floor(($link_y0 - $y1) / $pitch)}]
+    verdict [expr {$passing <= $passing_fill * ($over + $band)}] \
+      [format "%d nets pass the output SRAM on %.0f tracks over it and %.0f above it (at most %.0f %%)" \
+        $passing $over $band [expr {100 * $passing_fill}]]
   }
+  # The die is about 1.7:1, within 0.1
   set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
   set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-  verdict [expr {$die_area < 7e6 && $aspect >= 1.6 && $aspect <= 1.8}] \
-    [format "die %.0f x %.0f um, %.3f mm2, %.2f:1" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
-      [expr {$die_area * 1e-6}] $aspect]
+  verdict [expr {$die_area <= $area_goal && abs($aspect - 1.7) <= 0.1}] \
+    [format "die %.0f x %.0f um, %.3f mm2 (goal at most %.3f), %.2f:1 (about 1.7:1)" [expr {$die_x1 - $die_x0}] \
+      [expr {$die_y1 - $die_y0}] [expr {$die_area * 1e-6}] [expr {$area_goal * 1e-6}] $aspect]
 }
 
 # Keep-outs
@@ -232,7 +234,7 @@ if {$level eq "plf_link"} {
   foreach pattern $north_pins {
     lappend rules [list $pattern top [expr {$middle - $north_pin_span / 2}] [expr {$middle + $north_pin_span / 2}]]
   }
-  lappend rules [list * bottom [expr {$core_x1 - $south_pin_span}] $core_x1]
+  lappend rules [list * bottom $spine_x0 $spine_x1]
 } else {
   for {set n 0} {$n < 4} {incr n} {
     lassign [box [macro "u_link${n}\\M"]] x0 - x1 -
@@ -274,15 +276,20 @@ set cell_area 0.0
 foreach cell $cells {
   set master [$cell getMaster]
   if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} { continue }
+  if {$level eq "plf_top" && [info exists link_y0] && [lindex [box $cell] 1] >= $link_y0} { continue }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The top's north band holds only the link pins' port buffers and is left
+# out, as are the cells in it
+set rows_top [expr {$level eq "plf_top" && [info exists link_y0] ? $link_y0 : $core_y1}]
 set row_area 0.0
 foreach row [$block getRows] {
   lassign [box $row] x0 y0 x1 y1
+  if {$y0 >= $rows_top - 0.01} { continue }
   set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
 }
 set sized [expr {$cell_area_um2 / $row_area}]
-verdict [expr {$sized <= $utilization + 0.03}] \
+verdict [expr {abs($sized - $utilization) <= 0.03}] \
   [format "outline holds the synthesized %.0f um2 at %.1f %% (target %.0f %%)" $cell_area_um2 [expr {100 * $sized}] [expr {100 * $utilization}]]
 set counts $root/build/$level/1_synth.counts
 if {[info exists ::env(SYNTH_COUNTS)]} { set counts $::env(SYNTH_COUNTS) }

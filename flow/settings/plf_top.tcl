@@ -4,18 +4,18 @@
 # The strip's height is solved so that the synthesized cell area fills 60 %
 # of the strip left after the output SRAM and its halo, or so that the nets
 # that pass the SRAM fill 80 % of the tracks there, whichever needs more.
-set cell_area_um2 399781
+set cell_area_um2 404765
 set utilization 0.60
 set halo 18.66
 set channel 40.0
 set logic_band 40.0
-# Nets that pass the output SRAM's span, counted on the placed top, and the
-# share of the tracks that they may fill
-set passing_nets 1200
 set passing_fill 0.8
 set passing_layers {Metal3 Metal5}
-# The output SRAM stands at the east end of the stretch between the pin rows.
-set sram_place east
+# u_link2 is mirrored and u_link3 is not, so that their pin rows leave the
+# widest stretch of the strip between them. The output SRAM is centred on
+# that stretch (stretch) or stands at the strip's east end (end).
+set link_orients {R0 MY MY R0}
+set sram_place stretch
 set north_gap 7.56
 set core_space {7.56 7.56 7.68 7.68}
 set pin_layers {Metal2 Metal4}
