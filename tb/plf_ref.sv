@@ -11,6 +11,16 @@ package plf_ref_pkg;
   localparam int FILTER_DEPTH = 64;
   localparam int HEADER_WORDS = 4;
 
+  // line banks and address queue
+  localparam int BANKS = (STREAMS > 2) ? STREAMS : 2;
+  localparam int BANK_WORDS = 512;
+  localparam int BANK_PACKETS = 63;
+  localparam int LONG_WORDS = 510;
+  localparam int ADDRESS_QUEUE = 64;
+  localparam int WINDOW_SLOTS = 16;
+  localparam int WINDOW_SHARE = WINDOW_SLOTS - (LINKS - 1);
+  localparam int LINK_HOLDS = ADDRESS_QUEUE + 2 + WINDOW_SHARE;
+
   // descriptor status bits
   localparam int HDR_ERR = 0;
   localparam int CRC_ERR = 1;
@@ -114,6 +124,7 @@ package plf_ref_pkg;
 
     // bench annotations
     longint      sample_ps;
+    longint      wake_ps;
     longint      end_ps;
     longint      header_ps[HEADER_WORDS];
     int          words_sampled;
@@ -138,6 +149,7 @@ package plf_ref_pkg;
       cut_at = 0;
       crc = 0;
       sample_ps = -1;
+      wake_ps = -1;
       end_ps = -1;
       foreach (header_ps[i])
         header_ps[i] = -1;
@@ -177,6 +189,13 @@ package plf_ref_pkg;
 
     function bit logged_as_header();
       return header_bad() || header_cut();
+    endfunction
+
+    // Payload words of its slot in a line bank
+    function int slot_payload();
+      if (logged_as_header())
+        return 0;
+      return (int'(length) + 3) / 4;
     endfunction
 
     // Build the link words from the fields and the fault
@@ -385,6 +404,151 @@ package plf_ref_pkg;
     endfunction
   endclass
 
+
+  typedef struct {
+    int bank;
+    int first;
+    bit overflow;
+    bit lost;
+    bit in_register;
+  } placement_t;
+
+  // Slot placement in the line banks, for phases in which every event of
+  // one packet is over before the next packet's header is checked
+  class plf_pool;
+    int fill[BANKS];
+    int held[BANKS];
+    bit closed[BANKS];
+    int open_bank;
+    bit register_taken;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      foreach (fill[b]) begin
+        fill[b] = 0;
+        held[b] = 0;
+        closed[b] = 0;
+      end
+      open_bank = -1;
+      register_taken = 0;
+    endfunction
+
+    // Every packet gone, as after a drain: the open bank stays open, since
+    // only the end of a packet sets it aside
+    function void empty();
+      foreach (fill[b]) begin
+        fill[b] = 0;
+        held[b] = 0;
+        closed[b] = 0;
+      end
+      register_taken = 0;
+    endfunction
+
+    function bit free_bank(int bank);
+      return held[bank] == 0;
+    endfunction
+
+    function bit can_take(int bank, int words);
+      return !closed[bank] && held[bank] < BANK_PACKETS && fill[bank] + words <= BANK_WORDS;
+    endfunction
+
+    // Open bank, lowest free bank, lowest other bank
+    function int choose(int words);
+      if (open_bank >= 0 && can_take(open_bank, words))
+        return open_bank;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (free_bank(bank) && can_take(bank, words))
+          return bank;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (!free_bank(bank) && can_take(bank, words))
+          return bank;
+      return -1;
+    endfunction
+
+    function placement_t take(int words, bit overflow);
+      placement_t result;
+      result.bank = choose(words);
+      result.overflow = overflow;
+      result.in_register = 0;
+      result.lost = result.bank < 0;
+      result.first = 0;
+      if (result.lost)
+        return result;
+      result.first = (words > 2) ? fill[result.bank] + 2 : 0;
+      fill[result.bank] += words;
+      held[result.bank]++;
+      open_bank = result.bank;
+      return result;
+    endfunction
+
+    // Place a packet's slot at its header
+    function placement_t place(int payload_words);
+      placement_t result;
+      if (payload_words > LONG_WORDS) begin
+        for (int bank = 0; bank < BANKS; bank++)
+          if (free_bank(bank) && !closed[bank]) begin
+            result.bank = bank;
+            result.first = 0;
+            result.overflow = 0;
+            result.lost = 0;
+            result.in_register = 1;
+            fill[bank] = payload_words;
+            held[bank] = 1;
+            return result;
+          end
+        return take(2, 1);
+      end
+      result = take(2 + payload_words, 0);
+      if (result.lost)
+        result = take(2, 1);
+      return result;
+    endfunction
+
+    // End of a packet's write: a long packet without payload or finding the
+    // register taken keeps its descriptor in its own bank, and the open bank
+    // is set aside while another bank is free
+    function void end_write(ref placement_t slot, input bit payload_record = 1);
+      if (slot.in_register && !slot.lost) begin
+        if (!payload_record) begin
+          slot.in_register = 0;
+          slot.first = 0;
+          fill[slot.bank] = 2;
+        end else if (register_taken) begin
+          slot.overflow = 1;
+          slot.in_register = 0;
+          slot.first = 0;
+          fill[slot.bank] = 2;
+        end else begin
+          register_taken = 1;
+        end
+      end
+      if (open_bank >= 0)
+        for (int bank = 0; bank < BANKS; bank++)
+          if (bank != open_bank && free_bank(bank)) begin
+            open_bank = -1;
+            break;
+          end
+    endfunction
+
+    function void let_go(int bank);
+      if (bank < 0 || held[bank] == 0)
+        return;
+      held[bank]--;
+      if (held[bank] == 0) begin
+        fill[bank] = 0;
+        closed[bank] = 0;
+      end
+    endfunction
+
+    function void close(int bank);
+      if (bank >= 0 && held[bank] > 0)
+        closed[bank] = 1;
+    endfunction
+  endclass
+
   // Sequence numbers wrap at 16 bits
   function automatic int next_seq(logic [15:0] seq);
     logic [15:0] next = seq + 16'd1;
@@ -451,6 +615,23 @@ package plf_ref_pkg;
       else
         edge_index = (pointer_ps - core_start_ps) / core_period_ps + 1;
       return time_base_start + 48'(edge_index + sync_stages - 1);
+    endfunction
+
+    // The same for a start word sampled at the pins of a link at sample_ps
+    function logic [47:0] stamp_at(int link, longint sample_ps);
+      longint pointer_ps;
+      longint edge_index;
+      pointer_ps = sample_ps + link_stages * link_period_ps[link];
+      if (pointer_ps < core_start_ps)
+        edge_index = 0;
+      else
+        edge_index = (pointer_ps - core_start_ps) / core_period_ps + 1;
+      return time_base_start + 48'(edge_index + sync_stages - 1);
+    endfunction
+
+    function bit edge_at(int link, longint sample_ps);
+      longint pointer_ps = sample_ps + link_stages * link_period_ps[link];
+      return pointer_ps >= core_start_ps && (pointer_ps - core_start_ps) % core_period_ps == 0;
     endfunction
 
     function bit on_core_edge(plf_packet packet);
@@ -614,6 +795,28 @@ package plf_ref_pkg;
         merge_long(entry.cands, prediction.filter_before[i]);
       if (prediction.allows(OUT_FULL) && packet.fault == FAULT_NONE)
         merge_long(entry.cands, longint'(packet.crc));
+    endfunction
+
+    // A packet without a record writes no CRC, and the interface leaves open
+    // whether it moves the sequence window, so both expected numbers stay
+    function void lose(plf_expect prediction);
+      seq_window window;
+      filter_entry entry;
+      plf_packet packet = prediction.packet;
+      prediction.outcome = OUT_LOST;
+      if (!is_video(packet) || packet.logged_as_header())
+        return;
+      window = windows[packet.link][packet.stream];
+      entry = filter[packet.link][packet.stream][packet.seq[5:0]];
+      if (window.owner == packet.id) begin
+        foreach (prediction.seq_before[i])
+          merge_int(window.cands, prediction.seq_before[i]);
+      end
+      if (entry.owner == packet.id) begin
+        entry.cands.delete();
+        foreach (prediction.filter_before[i])
+          entry.cands.push_back(prediction.filter_before[i]);
+      end
     endfunction
 
     // Fix the state once the record shows the outcome

@@ -37,6 +37,7 @@ package plf_score_pkg;
     int          tally[LINKS][8][6];
     int          let_go;
     int          optional_logged;
+    plf_expect   last_match;
 
     function new(plf_ref source);
       model = source;
@@ -187,7 +188,8 @@ package plf_score_pkg;
     endfunction
 
     // Check one record, as the recorder took it
-    function void check(logic [63:0] words[$], longint out_ps);
+    // A partition's descriptor comes before its payload, which payload_later leaves to the caller
+    function void check(logic [63:0] words[$], longint out_ps, bit payload_later = 0);
       logic [15:0] seq;
       logic [47:0] stamp;
       logic [1:0]  link;
@@ -201,6 +203,7 @@ package plf_score_pkg;
       outcome_t    observed;
       plf_expect   prediction;
       longint      deviation;
+      longint      earliest;
       logic [47:0] wanted;
       int          mismatches;
       string       where;
@@ -264,6 +267,7 @@ package plf_score_pkg;
         void'(pending[link].pop_front());
       end
       prediction = pending[link].pop_front();
+      last_match = prediction;
       forget_started(prediction);
       if (seq == 0 && seq != prediction.seq && !status[HDR_ERR])
         error($sformatf("%s: sequence 0 is allowed only in the header error of a packet cut before word 1 (%s)", where, prediction.packet.describe()));
@@ -304,7 +308,10 @@ package plf_score_pkg;
         tally[link][stream][5]++;
 
       // payload, word by word
-      if (!descriptor_only) begin
+      if (!descriptor_only && payload_later) begin
+        if (words.size() != 2)
+          error($sformatf("%s: payload handed with the descriptor", where));
+      end else if (!descriptor_only) begin
         if (words.size() != 2 + prediction.payload.size()) begin
           error($sformatf("%s: %0d payload words, expected %0d", where, words.size() - 2, prediction.payload.size()));
         end else begin
@@ -329,8 +336,14 @@ package plf_score_pkg;
         // E + 1 or E + 2, and E itself when the FIFO write falls exactly on a core edge
         wanted = model.stamp_of(prediction.packet);
         deviation = longint'(stamp) - longint'(wanted);
-        if (deviation > 1 || deviation < (model.on_core_edge(prediction.packet) ? -1 : 0))
-          error($sformatf("%s: timestamp %0d, expected %0d or %0d (off by %0d cycles)", where, stamp, wanted, wanted + 48'd1, deviation));
+        // A start word that crossed while a stopped region woke may carry the wake stamp
+        earliest = model.on_core_edge(prediction.packet) ? -1 : 0;
+        if (prediction.packet.wake_ps >= 0 && prediction.packet.wake_ps < prediction.packet.sample_ps)
+          earliest = longint'(model.stamp_at(prediction.packet.link, prediction.packet.wake_ps)) - longint'(wanted) -
+                     (model.edge_at(prediction.packet.link, prediction.packet.wake_ps) ? 1 : 0);
+        if (deviation > 1 || deviation < earliest)
+          error($sformatf("%s: timestamp %0d, expected %0d to %0d (off by %0d cycles)", where, stamp, longint'(wanted) + ((earliest < 0) ? earliest : 0),
+                          wanted + 48'd1, deviation));
         else
           deviation_count[int'(deviation)]++;
       end

@@ -13,12 +13,9 @@ module plf_tb;
   localparam int     READY_MARGIN_CYCLES = 64;
   localparam int     REG_TIMEOUT_CYCLES = 200;
   localparam int     LINE = 2048;
-  localparam int     WINDOW_SLOTS = 16;
-  localparam int     WINDOW_SHARE = WINDOW_SLOTS - (LINKS - 1);
-  localparam int     DESCRIPTOR_QUEUE = 8;
-  localparam int     BANKS = (STREAMS > 2) ? STREAMS : 2;
-  localparam int     BANK_WORDS = 512;
-  localparam int     POOL_LINE_WORDS = 200;
+  localparam int     WAKE_WINDOW_CYCLES = 12;
+  localparam int     REGIONS = LINKS + 1;
+  localparam int     TOP_REGION = LINKS;
   localparam logic [31:0] ID_VALUE = 32'h504C_4601;
 
   // top registers
@@ -70,8 +67,8 @@ module plf_tb;
   logic              reg_ack;
   logic [31:0]       reg_rdata;
   logic              scan_en;
-  logic [19:0]       scan_in;
-  logic [19:0]       scan_out;
+  logic [20:0]       scan_in;
+  logic [20:0]       scan_out;
 
   plf_top dut (
     .core_clk   (core_clk),
@@ -161,6 +158,19 @@ module plf_tb;
   event           core_released;
   event           link_released[LINKS];
 
+  // start words that cross while a stopped region wakes
+  bit             asleep[LINKS];
+  longint         wake_ps[LINKS];
+
+  // idle output cycles inside each record, by packet
+  int             inner_gaps;
+  int             record_gaps[int];
+
+  // gated region clocks, driven only where the clock probe is bound in
+  logic [REGIONS-1:0] region_clk_probe;
+  logic               region_probe_on;
+  longint             region_edges[REGIONS];
+
   // random numbers, repeatable in every simulator
   function automatic int unsigned random_int();
     rng = rng ^ (rng << 13);
@@ -224,6 +234,12 @@ module plf_tb;
         #(link_period(link) / 2);
       end
     end
+  end
+
+  // Count the region clocks' edges
+  for (genvar region = 0; region < REGIONS; region++) begin : region_clock_count
+    always @(posedge region_clk_probe[region])
+      region_edges[region]++;
   end
 
   // time base, reset and recorder ready
@@ -336,6 +352,12 @@ module plf_tb;
 
   function automatic void packet_sampled(plf_packet packet);
     packet.sample_ps = $time;
+    if (asleep[packet.link]) begin
+      asleep[packet.link] = 0;
+      wake_ps[packet.link] = $time;
+    end
+    if (wake_ps[packet.link] >= 0 && $time > wake_ps[packet.link] && $time <= wake_ps[packet.link] + WAKE_WINDOW_CYCLES * core_period_ps)
+      packet.wake_ps = wake_ps[packet.link];
     if (packet.prediction != null)
       scoreboard.sampled(packet.prediction);
   endfunction
@@ -370,13 +392,18 @@ module plf_tb;
     word = {rec_first, rec_last, rec_valid, rec_data};
     if (powered && !finished) begin
       if (core_reset_on) begin
-        if (rec_valid !== 1'b0 && core_edges > 2)
-          error("rec_valid is not low during core reset");
+        if ({rec_valid, rec_first, rec_last} !== 3'b000 && core_edges > 2)
+          error($sformatf("rec_valid, rec_first and rec_last are %b during core reset, not all low",
+                          {rec_valid, rec_first, rec_last}));
         if (reg_ack !== 1'b0)
           error("reg_ack is not low during core reset");
+        if (reg_rdata !== 32'h0)
+          error($sformatf("reg_rdata is %h during core reset", reg_rdata));
       end else begin
         if ($isunknown(rec_valid) || $isunknown(reg_ack))
           error("rec_valid or reg_ack is unknown after reset");
+        if (partial.size() > 0 && rec_valid !== 1'b1 && rec_ready === 1'b1)
+          inner_gaps++;
 
         // hold while not ready
         if (hold_pending && (rec_valid !== 1'b1 || word !== held_word))
@@ -414,6 +441,8 @@ module plf_tb;
       end
     end
     reg_ack_last = reg_ack === 1'b1;
+    if (powered && !finished && scan_out !== 21'h0)
+      error($sformatf("scan_out is %h outside shift mode", scan_out));
   end
 
   function automatic void take_word();
@@ -426,6 +455,8 @@ module plf_tb;
       error($sformatf("record word %h without rec_first", rec_data));
       return;
     end
+    if (rec_first === 1'b1)
+      inner_gaps = 0;
     partial.push_back(rec_data);
     if (partial.size() == 2) begin
       status = partial[1][43:36];
@@ -444,7 +475,10 @@ module plf_tb;
     if (rec_last !== 1'b1 && partial.size() == partial_length)
       error($sformatf("no rec_last on the last word (%0d) of a record", partial_length));
     if (rec_last === 1'b1) begin
+      scoreboard.last_match = null;
       scoreboard.check(partial, $time);
+      if (scoreboard.last_match != null)
+        record_gaps[scoreboard.last_match.packet.id] = inner_gaps;
       partial.delete();
     end
   endfunction
@@ -544,43 +578,56 @@ module plf_tb;
     send_words(packet, 0, packet.words.size());
   endfunction
 
-  // Tell which packets find bank space under the pool's rules, with no send
-  // command to the partition while they arrive
-  function automatic void pool_space(int words[$], ref bit space[$]);
-    int fill[BANKS];
-    int held[BANKS];
-    int open_bank = -1;
-    space.delete();
-    foreach (fill[b]) begin
-      fill[b] = 0;
-      held[b] = 0;
-    end
-    foreach (words[n]) begin
-      int bank = -1;
-      if (open_bank >= 0 && fill[open_bank] + words[n] <= BANK_WORDS && held[open_bank] < 31) begin
-        bank = open_bank;
-      end else begin
-        for (int b = BANKS - 1; b >= 0; b--)
-          if (held[b] == 0)
-            bank = b;
-        if (bank >= 0) begin
-          open_bank = bank;
-          fill[bank] = 0;
-        end
+  // Apply the line banks' rules to packets of one link that arrive while
+  // nothing of that link leaves the window. The first WINDOW_SHARE + 2
+  // descriptors reach the window, the landing register and the head register,
+  // so only those are read back and give back the slot of a record without
+  // payload. Every later one waits in the address queue.
+  function automatic void predict_held(plf_packet held[$], int handed_before);
+    plf_pool pool = new();
+    placement_t slots[$];
+    int queued = 0;
+    foreach (held[n]) begin
+      placement_t slot = pool.place(held[n].slot_payload());
+      pool.end_write(slot, !held[n].framing_bad());
+      slots.push_back(slot);
+      if (!slot.lost && handed_before + n >= WINDOW_SHARE + 2)
+        queued++;
+      if (slot.lost || queued > ADDRESS_QUEUE) begin
+        if (!slot.lost)
+          queued--;
+        expect_lost(held[n]);
+      end else if (slot.overflow) begin
+        expect_overflow(held[n]);
       end
-      space.push_back(bank >= 0);
-      if (bank < 0)
-        continue;
-      fill[bank] += words[n];
-      held[bank]++;
-
-      // close the open bank at the end of the write when another bank is free
-      for (int b = 0; b < BANKS; b++)
-        if (b != open_bank && held[b] == 0) begin
-          open_bank = -1;
-          break;
-        end
+      if (!slot.lost && handed_before + n < WINDOW_SHARE + 2 && (slot.overflow || held[n].slot_payload() == 0 || held[n].logged_as_header()))
+        pool.let_go(slot.bank);
     end
+  endfunction
+
+  function automatic void expect_overflow(plf_packet packet);
+    plf_expect prediction = packet.prediction;
+    logic [7:0] status = prediction.status[0] | 8'h10;
+    logic [7:0] care = prediction.care[0];
+    prediction.drop(OUT_FULL);
+    prediction.drop(OUT_OVERFLOW);
+    prediction.add(OUT_OVERFLOW, status, care, 1, packet.crc);
+    model.resolve(prediction, OUT_OVERFLOW, status[CRC_ERR]);
+  endfunction
+
+  // A packet that no bank or queue entry takes gets no record
+  function automatic void expect_lost(plf_packet packet);
+    packet.prediction.optional = 1;
+    packet.prediction.drop(OUT_FULL);
+    packet.prediction.drop(OUT_OVERFLOW);
+    model.lose(packet.prediction);
+    packet.may_lose = 1;
+  endfunction
+
+  function automatic void require_lost(plf_packet chosen[$], string what);
+    foreach (chosen[n])
+      if (chosen[n].prediction.optional && chosen[n].prediction.kinds.size() == 0 && chosen[n].prediction.matched > 0)
+        error($sformatf("%s: %s was logged, but no bank or queue entry was left for it", what, chosen[n].describe()));
   endfunction
 
   // Send only the first words of a packet, which keeps its own fault
@@ -686,6 +733,30 @@ module plf_tb;
     return total;
   endfunction
 
+  // Print how a group of packets fared, as FIGURE lines under a prefix
+  // A copy that the window dropped counts as neither logged nor lost.
+  function automatic void outcome_figures(string prefix, plf_packet chosen[$]);
+    int full = 0;
+    int descriptor_only = 0;
+    int lost = 0;
+    foreach (chosen[n]) begin
+      plf_expect prediction = chosen[n].prediction;
+      if (prediction != null && prediction.matched > 0) begin
+        if (prediction.outcome == OUT_FULL)
+          full++;
+        else
+          descriptor_only++;
+      end else if (chosen[n].group == 0 || !scoreboard.group_logged.exists(chosen[n].group) ||
+                   scoreboard.group_logged[chosen[n].group] == 0) begin
+        lost++;
+      end
+    end
+    $display("FIGURE %s_sent %0d", prefix, chosen.size());
+    $display("FIGURE %s_full %0d", prefix, full);
+    $display("FIGURE %s_descriptor_only %0d", prefix, descriptor_only);
+    $display("FIGURE %s_lost %0d", prefix, lost);
+  endfunction
+
   task automatic wait_gates_closed();
     logic [31:0] gates;
     int tries = 0;
@@ -756,9 +827,9 @@ module plf_tb;
   // run: 25-pixel packets at full rate, and short packets behind long lines
   task automatic run_short();
     int burst;
-    int logged;
-    int cut;
+    logic [31:0] data;
     plf_packet shorts[$];
+    plf_packet at_edge[$];
     if (!$value$plusargs("burst=%d", burst))
       burst = 48;
     note($sformatf("short: %0d packets of 25 pixels per link at full rate, recorder stalled for 48 cycles once", burst));
@@ -793,29 +864,182 @@ module plf_tb;
     if (idle_between > 0)
       error($sformatf("%0d idle output cycles between records while a record was ready", idle_between));
 
-    // short packets on link 0 behind long lines on links 1 to 3
+    // DR-11: short packets on link 0 behind long lines on links 1 to 3
     note("short: links 1 to 3 send 2048-pixel lines, link 0 sends 25-pixel packets back to back");
-    for (int link = 1; link < LINKS; link++)
-      void'(send_new(link, link - 1, LINE));
-    for (int n = 0; n < (LINE + 6) / 31 + 2; n++) begin
-      plf_packet packet = make(0, 3, 25);
-      packet.may_overflow = 1;
-      packet.may_lose = 1;
-      send(packet);
-      shorts.push_back(packet);
-    end
+    short_burst(0, (LINE + 6) / 31 + 2, 0, shorts);
     drain();
-    logged = 0;
-    cut = 0;
+    outcome_figures("short_review", shorts);
     foreach (shorts[i])
-      if (shorts[i].prediction != null && shorts[i].prediction.matched > 0) begin
-        if (shorts[i].prediction.outcome == OUT_FULL)
-          logged++;
-        else
-          cut++;
-      end
-    note($sformatf("short: review case, %0d short packets behind long lines: %0d logged in full, %0d cut by overflow, %0d without a record",
-                   shorts.size(), logged, cut, shorts.size() - logged - cut));
+      if (shorts[i].prediction.matched == 0 || shorts[i].prediction.outcome != OUT_FULL)
+        error($sformatf("short: %s of the DR-11 burst was not logged in full", shorts[i].describe()));
+
+    // The burst at the edge that the plan derives, younger than the lines,
+    // and one packet more, which finds the address queue full
+    note($sformatf("short: the same behind younger lines, %0d packets at the edge and one more", LINK_HOLDS));
+    clear_link_counters(0);
+    shorts.delete();
+    short_burst(40, LINK_HOLDS + 1, 1, shorts);
+    drain();
+    at_edge.delete();
+    for (int i = 0; i < LINK_HOLDS; i++)
+      at_edge.push_back(shorts[i]);
+    outcome_figures("short_edge", at_edge);
+    foreach (at_edge[i])
+      if (at_edge[i].prediction.matched == 0 || at_edge[i].prediction.outcome != OUT_FULL)
+        error($sformatf("short: %s of the burst at the edge was not logged in full", at_edge[i].describe()));
+    if (shorts[LINK_HOLDS].prediction.matched != 0)
+      error($sformatf("short: %s, beyond the edge, was logged although all %0d addresses were queued", shorts[LINK_HOLDS].describe(), ADDRESS_QUEUE));
+    reg_read(link_reg(0, 8'h10), data);
+    if (data != 32'(LINK_HOLDS + 1))
+      error($sformatf("link 0 PACKETS_0 reads %0d after the edge burst, expected %0d", data, LINK_HOLDS + 1));
+    reg_read(link_reg(0, 8'h13), data);
+    if (data != 32'h1)
+      error($sformatf("link 0 CUT_0 reads %0d after the edge burst, expected 1", data));
+
+    run_readback();
+    run_cut_run();
+  endtask
+
+  // 4-word packets cut short after their header come every 5 cycles, faster
+  // than one hand-over in 6, so the address queue fills after about 1,920
+  // cycles and later ones may get no record. Then two long headers cut
+  // short 5 cycles apart, whose descriptors go to their own payload banks.
+  task automatic run_cut_run();
+    int count = 640;
+    int sure = 200;
+    int logged = 0;
+    logic [31:0] data;
+    plf_packet cuts[$];
+    plf_packet held[$];
+    plf_packet blocker;
+    plf_packet tail;
+    note($sformatf("short: %0d packets of 4 words cut short after the header, back to back on link 0", count));
+    clear_link_counters(0);
+    for (int n = 0; n < count; n++) begin
+      plf_packet packet = make(0, 1, 20, FAULT_CUT_BY_SOP, HEADER_WORDS);
+      packet.may_lose = n >= sure;
+      send(packet);
+      cuts.push_back(packet);
+    end
+    // Let the queue drain, 6 cycles a descriptor, before a packet that must be logged
+    idle(0, 400);
+    tail = send_new(0, 2, 8);
+    drain();
+    if (tail.prediction.matched == 0)
+      error("short: the packet after the cut run has no record");
+    foreach (cuts[n])
+      if (cuts[n].prediction.matched > 0)
+        logged++;
+    note($sformatf("short: %0d of %0d cut packets have a record, %0d found the address queue full", logged, count, count - logged));
+    $display("FIGURE short_cut_run_lost %0d", count - logged);
+    if (logged == count)
+      error("short: the run of cut packets never filled the address queue");
+    reg_read(link_reg(0, 8'h14), data);
+    if (data != 32'(count))
+      error($sformatf("link 0 PACKETS_1 reads %0d after the cut run, expected %0d", data, count));
+    reg_read(link_reg(0, 8'h17), data);
+    if (data != 32'(count))
+      error($sformatf("link 0 CUT_1 reads %0d after the cut run, expected %0d", data, count));
+
+    // Each long header takes a free bank for its payload alone and, as a
+    // record without payload, keeps its descriptor in words 0 and 1 of that
+    // bank until it is read back. Link 1 holds a packet open, so both wait
+    // in the queue behind 15 header errors. Lines of 200 pixels fill banks
+    // 2 and 3, and the last two take slots beside the first long header's
+    // descriptor in bank 0.
+    note("short: two 2048-pixel headers cut short 5 cycles apart, queued while later lines fill the banks");
+    clear_link_counters(0);
+    held.delete();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < WINDOW_SHARE + 2; n++) begin
+      void'(send_new(0, 1, 8, FAULT_HEADER_CRC));
+      idle(0, 30);
+    end
+    idle(0, 60);
+    held.push_back(send_new(0, 2, LINE, FAULT_CUT_BY_SOP, HEADER_WORDS));
+    held.push_back(send_new(0, 2, LINE, FAULT_CUT_BY_SOP, HEADER_WORDS));
+    idle(0, 30);
+    for (int n = 0; n < 12; n++) begin
+      held.push_back(send_new(0, 0, 200));
+      idle(0, 30);
+    end
+    wait_link_quiet(0);
+    predict_held(held, WINDOW_SHARE + 2);
+    wait_core(100);
+    send_words(blocker, 10, blocker.words.size());
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    foreach (held[n])
+      if (held[n].prediction.matched == 0)
+        error($sformatf("short: %s has no record", held[n].describe()));
+    reg_read(link_reg(0, 8'h10 + 4 * 2), data);
+    if (data != 32'h2)
+      error($sformatf("link 0 PACKETS_2 reads %0d after the cut long headers, expected 2", data));
+    void'(send_new(0, 2, LINE));
+    drain();
+  endtask
+
+  // Lines on links 1 to 3, and 25-pixel packets on link 0 that start lead link cycles later
+  task automatic short_burst(int lead, int count, bit last_lost, ref plf_packet shorts[$]);
+    for (int link = 1; link < LINKS; link++)
+      void'(send_new(link, link, LINE));
+    idle(0, lead);
+    for (int n = 0; n < count; n++)
+      shorts.push_back(send_new(0, 0, 25));
+    if (last_lost) begin
+      while (shorts[count - 1].prediction == null)
+        @(posedge core_clk);
+      expect_lost(shorts[count - 1]);
+    end
+  endtask
+
+  task automatic clear_link_counters(int link);
+    for (int address = 8'h10; address < 8'h24; address++)
+      reg_write_word(link_reg(link, 8'(address)), 0);
+  endtask
+
+  // A head descriptor that lies in the bank of a long record being drained.
+  // Link 1 holds a packet open with the timeout off, so link 0 fills its
+  // share of the window, its landing and head registers, and its late
+  // packet waits in the queue. The long record is link 0's oldest, and
+  // sending it frees the share, which hands over the head and leaves the
+  // late packet to be read back from the drained bank.
+  task automatic run_readback();
+    plf_packet blocker;
+    plf_packet long_record;
+    plf_packet late;
+    plf_packet held[$];
+    note("short: a descriptor read back from the bank of a long record under drain");
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 30);
+    long_record = send_new(0, 0, 1200);
+    held.push_back(long_record);
+    idle(0, 30);
+    for (int n = 0; n < WINDOW_SHARE + 1; n++) begin
+      held.push_back(send_new(0, 1 + n % 3, 100));
+      idle(0, 30);
+    end
+    late = send_new(0, 0, 800);
+    held.push_back(late);
+    wait_link_quiet(0);
+    predict_held(held, 0);
+    wait_core(200);
+    send_words(blocker, 10, blocker.words.size());
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    if (!record_gaps.exists(long_record.id))
+      error("short: the long record of the read-back case was not logged");
+    else if (record_gaps[long_record.id] > 2)
+      error($sformatf("short: %0d idle cycles inside the long record, a read-back may take 2", record_gaps[long_record.id]));
+    else
+      $display("FIGURE short_readback_gaps %0d", record_gaps[long_record.id]);
+    if (late.prediction.matched == 0 || late.prediction.outcome != OUT_FULL)
+      error($sformatf("short: %s, read back from the drained bank, was not logged in full", late.describe()));
   endtask
 
   // run: retransmissions against the replay filter and the window
@@ -919,16 +1143,26 @@ module plf_tb;
     drain();
 
     // a line cut short by overflow, then sent again
+    // Link 0 holds a packet open with the timeout off, so link 3's lines
+    // stay in its banks: four lines of 102 words take a bank each, and the
+    // victim of 427 words fits in none of them.
     note("replay: a line cut short by overflow and its retransmission (review case)");
-    blocker = send_new(0, 3, LINE);
+    reg_write_word(link_reg(0, LINK_TIMEOUT), 0);
+    blocker = make(0, 3, 64);
+    send_words(blocker, 0, 10);
     idle(3, 30);
-    for (int n = 0; n < 3; n++)
-      void'(send_new(3, 1, 4));
-    void'(send_new(3, 1, 1600));
-    victim = make(3, 1, 500);
+    for (int n = 0; n < BANKS; n++) begin
+      void'(send_new(3, 1, 400));
+      idle(3, 30);
+    end
+    victim = make(3, 1, 1700);
     victim.may_overflow = 1;
     send(victim);
+    wait_link_quiet(3);
+    wait_core(60);
+    send_words(blocker, 10, blocker.words.size());
     drain();
+    reg_write_word(link_reg(0, LINK_TIMEOUT), 4096);
     if (victim.prediction.outcome == OUT_OVERFLOW) begin
       note("replay: the line was cut by overflow, its retransmission must be logged in full");
       again = retransmit(victim, 3);
@@ -994,6 +1228,22 @@ module plf_tb;
     end
     count += 4;
     drain();
+
+    // Start words on links 0 and 1 in the same link cycle often cross at the
+    // same core edge. Link 0 hands over a descriptor just before, so its
+    // credit has just come back, and records of one stream with equal
+    // timestamps must leave in link order.
+    note("alternate: 24 pairs of stream 1 on links 0 and 1 with equal timestamps, link 0's credit just returned");
+    wait_links_quiet();
+    for (int n = 0; n < 24; n++) begin
+      void'(send_new(0, 3, 0));
+      idle(1, 6);
+      void'(send_new(0, 1, 4 * (n % 3)));
+      void'(send_new(1, 1, 4 * (n % 3)));
+      idle(0, 20 + n % 5);
+      idle(1, 26 + n % 5);
+    end
+    drain();
     note($sformatf("alternate: %0d records, %0d copies dropped", scoreboard.records, copies_dropped_now()));
     if (copies_dropped_now() != count)
       error($sformatf("%0d copies dropped, expected %0d", copies_dropped_now(), count));
@@ -1020,10 +1270,7 @@ module plf_tb;
     plf_packet shorts[$];
     plf_packet held_line;
     plf_packet filling_line;
-    int short_words[$];
-    bit short_space[$];
     int timeout_cycles;
-    int queued;
     int overflows;
     int lost;
     int logged;
@@ -1042,40 +1289,24 @@ module plf_tb;
 
     // Derive each short line's outcome while the recorder is still stalled.
     // No record of link 1 may leave before the long line, so the formatter
-    // sends no command to partition 1 and only the end of a write closes a
-    // bank. The pool's rules then give every line space, and the last bank
-    // stays open for the lines after the first BANKS - 1. The window holds
-    // the link's share of slots and the descriptor queue the rest, where a
-    // line with payload needs two free entries and any line one.
-    foreach (shorts[n])
-      short_words.push_back((int'(shorts[n].length) + 3) / 4);
-    pool_space(short_words, short_space);
+    // sends no command to partition 1, and the line banks, the window's
+    // share and the address queue alone decide.
+    predict_held(shorts, 0);
     overflows = 0;
     lost = 0;
-    foreach (shorts[n]) begin
-      plf_expect prediction = shorts[n].prediction;
-      queued = (n > WINDOW_SHARE) ? n - WINDOW_SHARE : 0;
-      if (queued >= DESCRIPTOR_QUEUE) begin
-        prediction.optional = 1;
-        prediction.drop(OUT_FULL);
+    foreach (shorts[n])
+      if (shorts[n].prediction.kinds.size() == 0)
         lost++;
-      end else if (!short_space[n] || queued >= DESCRIPTOR_QUEUE - 1) begin
-        prediction.add(OUT_OVERFLOW, prediction.status[0] | 8'h10, prediction.care[0], 1, shorts[n].crc);
-        prediction.drop(OUT_FULL);
+      else if (!shorts[n].prediction.allows(OUT_FULL))
         overflows++;
-      end
-    end
-    note($sformatf("order: of %0d short lines, %0d must be cut by overflow and %0d lost at a full descriptor queue",
-                   shorts.size(), overflows, lost));
+    note($sformatf("order: of %0d short lines, %0d must be cut by overflow and %0d get no record", shorts.size(), overflows, lost));
     wait_core(400);
     note("order: recorder released");
     ready_mode = READY_ALWAYS;
     drain();
-    foreach (shorts[n])
-      if (shorts[n].prediction.optional && shorts[n].prediction.matched > 0)
-        error($sformatf("%s was logged, but a full descriptor queue leaves it without a record", shorts[n].describe()));
+    require_lost(shorts, "order");
 
-    // a packet lost at a full queue still counts as an OVERFLOW record would
+    // a packet without a record still counts as an OVERFLOW record would
     reg_read(link_reg(1, 8'h10), data);
     if (data != 32'(shorts.size()))
       error($sformatf("link 1 PACKETS_0 reads %0d, expected %0d", data, shorts.size()));
@@ -1087,6 +1318,7 @@ module plf_tb;
       if (shorts[n].prediction.matched > 0 && shorts[n].prediction.outcome == OUT_FULL)
         logged++;
     note($sformatf("order: %0d of %0d short lines logged in full (Design review, DR-16)", logged, shorts.size()));
+    outcome_figures("order_short", shorts);
     if (logged != shorts.size() - overflows - lost)
       error($sformatf("%0d of %0d short lines logged in full, expected %0d", logged, shorts.size(), shorts.size() - overflows - lost));
 
@@ -1100,7 +1332,7 @@ module plf_tb;
     idle(1, 30);
     for (int n = 0; n < BANKS; n++) begin
       held_line = send_new(1, 1, 8);
-      idle(1, 2);
+      idle(1, 30);
     end
     filling_line = send_new(1, 1, 1000);
     while (filling_line.sample_ps < 0)
@@ -1110,40 +1342,76 @@ module plf_tb;
     if (held_line.prediction.matched == 0 || held_line.prediction.outcome != OUT_FULL)
       error($sformatf("%s, sharing its bank with a line still written, was not logged in full", held_line.describe()));
 
-    // Each link in turn fills the window's share with header errors while
-    // another link holds its packet open with the timeout off. Its lines
-    // then fill the banks by the pool's rules alone, since the window
-    // accepts none of them and nothing is sent.
-    note("order: every link fills its banks while the window holds its share and another link's packet is open");
-    for (int link = 0; link < LINKS; link++) begin
-      int blocker = (link + 1) % LINKS;
-      int words[$];
-      bit space[$];
+    // Link 0 fills its share of the window, its landing and head registers
+    // with header errors while link 1 holds a packet open with the timeout
+    // off. Its lines then wait in the address queue and fill the banks by
+    // the placement rules alone: set-aside banks take slots again, lines
+    // that find no room are OVERFLOW in two words, and the last packet finds
+    // no two words and gets no record.
+    note("order: link 0 fills its banks while the window holds its share and link 1's packet is open");
+    begin
+      int sizes[] = '{1600, 1600, 1600, 1600, 400, 100, 300, 100, 400, 2000, 4, 8, 20, 0, 12, 24, 24, 24, 24, 24, 24, 24, 24, 24, 24, 24, 24, 0, 0};
       plf_packet hold_back;
       plf_packet lines[$];
-      reg_write_word(link_reg(blocker, LINK_TIMEOUT), 0);
-      hold_back = make(blocker, 0, 64);
+      plf_pool pool = new();
+      clear_link_counters(0);
+      reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+      hold_back = make(1, 0, 64);
       send_words(hold_back, 0, 10);
-      idle(link, 20);
-      for (int n = 0; n < WINDOW_SHARE; n++)
-        void'(send_new(link, n % STREAMS, 8, FAULT_HEADER_CRC));
-      for (int n = 0; n < DESCRIPTOR_QUEUE; n++) begin
-        words.push_back((n < DESCRIPTOR_QUEUE - 1) ? POOL_LINE_WORDS : POOL_LINE_WORDS / 2);
-        lines.push_back(send_new(link, n % STREAMS, 4 * words[n]));
+      idle(0, 20);
+      for (int n = 0; n < WINDOW_SHARE + 2; n++) begin
+        void'(send_new(0, n % 2, 8, FAULT_HEADER_CRC));
+        idle(0, 30);
       end
-      wait_link_quiet(link);
-      wait_core(100);
-      // The last line fits in the open bank, but ends with all but one queue entry taken
-      pool_space(words, space);
+      idle(0, 60);
+      foreach (sizes[n]) begin
+        lines.push_back(send_new(0, 2, sizes[n]));
+        idle(0, 30);
+      end
+      wait_link_quiet(0);
+      predict_held(lines, WINDOW_SHARE + 2);
+      overflows = 0;
+      lost = 0;
       foreach (lines[n])
-        if (!space[n] || n >= DESCRIPTOR_QUEUE - 1) begin
-          lines[n].prediction.add(OUT_OVERFLOW, lines[n].prediction.status[0] | 8'h10, lines[n].prediction.care[0], 1, lines[n].crc);
-          lines[n].prediction.drop(OUT_FULL);
-        end
+        if (lines[n].prediction.kinds.size() == 0)
+          lost++;
+        else if (!lines[n].prediction.allows(OUT_FULL))
+          overflows++;
+      note($sformatf("order: of %0d lines, the rules give %0d OVERFLOW and %0d without a record", lines.size(), overflows, lost));
+      if (overflows == 0 || lost == 0)
+        error("order: the line sizes no longer reach OVERFLOW and loss under the placement rules");
+      wait_core(100);
       send_words(hold_back, 10, hold_back.words.size());
       drain();
-      reg_write_word(link_reg(blocker, LINK_TIMEOUT), 4096);
+      require_lost(lines, "order");
+      reg_read(link_reg(0, 8'h10 + 4 * 2), data);
+      if (data != 32'(lines.size()))
+        error($sformatf("link 0 PACKETS_2 reads %0d, expected %0d", data, lines.size()));
+      reg_read(link_reg(0, 8'h13 + 4 * 2), data);
+      if (data != 32'(overflows + lost))
+        error($sformatf("link 0 CUT_2 reads %0d, expected %0d", data, overflows + lost));
+      outcome_figures("order_pool", lines);
+      reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
     end
+
+    // Link 0's second packet is older than link 1's short ones but ends
+    // after them, so its descriptor waits in the landing register while the
+    // window is full of link 1's entries and the recorder stalls. Link 1's
+    // younger records of the same stream must not leave ahead of it.
+    note("order: link 0's descriptor in its landing register while link 1 fills the window, recorder stalled");
+    ready_mode = READY_STALL;
+    for (int n = 0; n < 3; n++)
+      void'(send_new(1, 2, 800));
+    wait_link_quiet(1);
+    void'(send_new(0, 2, 8));
+    void'(send_new(0, 2, 300));
+    idle(1, 40);
+    for (int n = 0; n < WINDOW_SHARE + 2; n++)
+      void'(send_new(1, 2, 8));
+    wait_links_quiet();
+    wait_core(300);
+    ready_mode = READY_ALWAYS;
+    drain();
 
     note("order: link 2 stops in mid-packet, the other links keep sending");
     timeout_cycles = 256;
@@ -1272,6 +1540,21 @@ module plf_tb;
     drain();
     if (last.prediction.matched == 0 || last.prediction.outcome != OUT_FULL)
       error($sformatf("%s, after the crossing FIFO was full, was not logged in full", last.describe()));
+
+    // Start words written while a stopped region wakes take the wake stamp
+    // (Design review, DR-19), so nothing may go ahead of them here.
+    note("link reset: on each stopped link, single-word packets back to back with nothing ahead of them");
+    for (int round = 0; round < 2; round++) begin
+      wait_gates_closed();
+      for (int link = 0; link < LINKS; link++) begin
+        asleep[link] = 1;
+        idle(link, 3 * link + round);
+        for (int n = 0; n < 6; n++)
+          void'(send_new(link, n % STREAMS, 20 + n, FAULT_EOP_EARLY, 1));
+        void'(send_new(link, link, 12));
+      end
+      drain();
+    end
   endtask
 
   // Release a core reset and request a register read in its first cycle
@@ -1510,6 +1793,33 @@ module plf_tb;
       drain();
     end
 
+    // Descriptor-only records wait in the window while their link goes
+    // quiet, so the credit for the last of them comes to a region with no
+    // other work
+    note("gating: header errors of link 1 wait behind a line on link 0, then link 1 goes quiet");
+    void'(send_new(0, 0, LINE));
+    idle(1, 40);
+    for (int n = 0; n < WINDOW_SHARE + 1; n++)
+      void'(send_new(1, 0, 8, FAULT_HEADER_CRC));
+    wait_link_quiet(1);
+    drain();
+    for (int n = 0; n < 3; n++)
+      void'(send_new(1, 0, 16));
+    drain();
+
+    // The flush of a stopped link takes a stamp that no later packet may use
+    note("gating: link reset of link 2 with its gate closed, then packets from the end of the flush on");
+    for (int round = 0; round < 2; round++) begin
+      wait_gates_closed();
+      assert_link_reset(2, LINK_RESET_CYCLES);
+      @(link_released[2]);
+      idle(2, 8 * round);
+      for (int n = 0; n < 14; n++)
+        void'(send_new(2, n % STREAMS, 0));
+      void'(send_new(2, 1, 16));
+      drain();
+    end
+
     note("gating: gating disabled by register");
     reg_write_word(REG_CTRL, 32'h0);
     for (int link = 0; link < LINKS; link++)
@@ -1646,23 +1956,58 @@ module plf_tb;
     reg_expect(link_reg(0, LINK_HDR_ERRORS), 32'hFFFF_FFFF, 32'h0, "HDR_ERRORS after a write");
   endtask
 
-  // run: links quiet and gates closed, then one packet
+  // Read GATES and compare every bit but the top's
+  // Bit 4 is left out because the idle-power run holds the gate cells open,
+  // and a read then leaves before the top's enable has risen, so it reads 0.
+  task automatic expect_gates(logic [REGIONS-1:0] open, string when);
+    logic [31:0] gates;
+    reg_read(REG_GATES, gates);
+    if ((gates & ~32'h10) !== 32'(open[LINKS-1:0]))
+      error($sformatf("GATES reads %h %s, expected %h", gates, when, 32'(open)));
+  endtask
+
+  function automatic string region_name(int region);
+    return (region == TOP_REGION) ? "the top" : $sformatf("partition %0d", region);
+  endfunction
+
+  // Compare the region clocks' edges since a snapshot with the regions that should run
+  function automatic void expect_region_edges(longint since[REGIONS], logic [REGIONS-1:0] running, string when);
+    string counts = "";
+    if (region_probe_on !== 1'b1)
+      return;
+    for (int region = 0; region < REGIONS; region++) begin
+      longint edges = region_edges[region] - since[region];
+      counts = {counts, $sformatf(" %0d", edges)};
+      if (running[region] && edges == 0)
+        error($sformatf("the clock of %s stood still %s", region_name(region), when));
+      if (!running[region] && edges != 0)
+        error($sformatf("the clock of %s had %0d edges %s, where its gate must be closed", region_name(region), edges, when));
+    end
+    note($sformatf("idle: region clock edges %s, partitions 0 to 3 and the top:%s", when, counts));
+  endfunction
+
+  // run: links quiet and gates closed, then each link wakes its partition alone
   task automatic run_idle();
     int window_us;
-    logic [31:0] gates;
     longint start_ps;
+    longint edges_before[REGIONS];
+    plf_packet packet;
     if (!$value$plusargs("idle_us=%d", window_us))
       window_us = 4;
+    if (region_probe_on === 1'b1)
+      note("idle: the clock probe is bound in, so the region clocks' edges are counted");
+    else
+      note("idle: no clock probe, so the gates are checked through GATES alone");
     note("idle: a packet on each link, then quiet links until every gate is closed");
     for (int link = 0; link < LINKS; link++)
       void'(send_new(link, link, 64));
     drain();
     wait_gates_closed();
-    reg_read(REG_GATES, gates);
-    if (gates[3:0] != 4'h0)
-      error($sformatf("GATES reads %h before the idle window", gates));
+
+    expect_gates(5'h10, "before the idle window");
     wait_core(200);
     start_ps = $time;
+    edges_before = region_edges;
     $display("FIGURE idle_start_ns %0d", start_ps / 1000);
     note($sformatf("idle: window of %0d us", window_us));
     while ($time < start_ps + longint'(window_us) * 1_000_000) begin
@@ -1671,12 +2016,22 @@ module plf_tb;
         error("rec_valid during the idle window");
     end
     $display("FIGURE idle_end_ns %0d", $time / 1000);
-    reg_read(REG_GATES, gates);
-    if (gates[3:0] != 4'h0)
-      error($sformatf("GATES reads %h after the idle window", gates));
-    note("idle: one packet wakes link 1");
-    void'(send_new(1, 2, 100));
-    drain();
+    expect_region_edges(edges_before, 5'h00, "during the idle window");
+    expect_gates(5'h10, "after the idle window");
+
+    // Wake each partition alone while the others stay stopped
+    for (int link = 0; link < LINKS; link++) begin
+      note($sformatf("idle: one packet wakes link %0d", link));
+      edges_before = region_edges;
+      packet = send_new(link, link, 100);
+      while (packet.sample_ps < 0)
+        @(posedge core_clk);
+      wait_core(24);
+      expect_gates(5'(5'h10 | (5'h01 << link)), $sformatf("while a packet arrives on link %0d", link));
+      drain();
+      expect_region_edges(edges_before, 5'(5'h10 | (5'h01 << link)), $sformatf("while link %0d woke", link));
+      expect_gates(5'h10, $sformatf("after the packet of link %0d", link));
+    end
   endtask
 
   // run: random traffic, faults, stalls and register reads
@@ -1797,6 +2152,7 @@ module plf_tb;
                    scoreboard.optional_logged, scoreboard.let_go + scoreboard.optional_left()));
     note($sformatf("summary: timestamp deviation in cycles, as deviation:count,%s; %0d records older than the one before (any stream)",
                    scoreboard.deviations(), scoreboard.global_inversions));
+    outcome_figures("packets", packets);
     $display("FIGURE cycles %0d", core_edges - run_start_edges);
     finished = 1;
     if (scoreboard.errors == 0) begin
@@ -1864,6 +2220,8 @@ module plf_tb;
       capture_on[link] = 1;
       settle_until_ps[link] = 0;
       link_edges[link] = 0;
+      asleep[link] = 0;
+      wake_ps[link] = -1;
       for (int stream = 0; stream < 8; stream++)
         seq_next[link][stream] = 16'(random_range(0, 65535));
     end
@@ -1872,12 +2230,15 @@ module plf_tb;
     core_reset_on = 0;
     core_settle_until_ps = 0;
     core_edges = 0;
+    foreach (region_edges[region])
+      region_edges[region] = 0;
     ready_mode = READY_ALWAYS;
     ready_percent = 100;
     ready_check = 0;
     idle_between = 0;
     idle_within = 0;
     partial_length = 0;
+    inner_gaps = 0;
     hold_pending = 0;
     held_word = '0;
     reg_busy = 0;
