@@ -14,8 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
-# Scan shift is off in this mode, so the gates follow their enables and the
-# scan flops capture their data inputs.
+# Scan shift is off in this mode, so the gates follow their enables, the scan
+# flops capture their data inputs and every reset synchronizer drives its last
+# stage.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
@@ -71,8 +72,8 @@ foreach n {0 1 2 3} {
   set_output_delay {*}$link -max 2.0 [get_ports "scan_out\[$link_chain\]"]
   set_output_delay {*}$link -min 0.0 [get_ports "scan_out\[$link_chain\]"]
 }
-set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set top_scan_out [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
+set top_scan_out [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
 set_input_delay {*}$core -max 2.0 $top_scan_in
 set_input_delay {*}$core -min 0.0 $top_scan_in
 set_output_delay {*}$core -max 2.0 $top_scan_out
@@ -80,7 +81,8 @@ set_output_delay {*}$core -min 0.0 $top_scan_out
 
 # Resets
 # The core reset and the link resets are asynchronous and reach only reset
-# synchronizers, so each is bounded by one core period and hold is not timed.
+# synchronizers, because scan_en selects each synchronizer's last stage in
+# this mode. Each is bounded by one core period and hold is not timed.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 

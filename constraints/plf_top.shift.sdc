@@ -14,8 +14,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
-# Scan enable is held high through the shift, so every regional gate is open
-# and every flop takes its scan input.
+# Scan enable is held high through the shift, so every regional gate is open,
+# every flop takes its scan input and every reset synchronizer passes its reset
+# pin through.
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
@@ -72,16 +73,18 @@ foreach n {0 1 2 3} {
   set_output_delay {*}$link -max 10.0 [get_ports "scan_out\[$link_chain\]"]
   set_output_delay {*}$link -min 0.0 [get_ports "scan_out\[$link_chain\]"]
 }
-set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set top_scan_out [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set top_scan_in [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
+set top_scan_out [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}]
 set_input_delay {*}$core -max 10.0 $top_scan_in
 set_input_delay {*}$core -min 0.0 $top_scan_in
 set_output_delay {*}$core -max 10.0 $top_scan_out
 set_output_delay {*}$core -min 0.0 $top_scan_out
 
 # Resets
-# The core reset and the link resets are asynchronous and reach only reset
-# synchronizers, so each is bounded by one core period and hold is not timed.
+# The core reset and the link resets are asynchronous. In this mode every reset
+# synchronizer passes its pin straight through, so each reaches the
+# asynchronous reset of every flop behind it. The pins stay high through the
+# shift, so each path is still bounded by one core period and hold is not timed.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 

@@ -116,7 +116,7 @@ to 3, and link N enters the partition ``u_linkN``.
      - Scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20
+     - 21
      - as chain
      - Scan chains, see Scan
 
@@ -814,7 +814,7 @@ second ``lnk_clkN`` edge.
    * - ``scan_in[4N+3]``
      - ``lnk_clkN``
      - Partition N, link domain
-   * - ``scan_in[19:16]``
+   * - ``scan_in[20:16]``
      - ``core_clk``
      - Top
 

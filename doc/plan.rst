@@ -622,8 +622,9 @@ Scan
 
 In shift mode, every clock pin carries the 25 MHz scan clock and ``scan_en``
 opens every regional gate through its test enable. Each partition has three
-``core_clk`` chains and one ``lnk_clk`` chain, and the top has four
-``core_clk`` chains, 20 in all. The chains are stitched by location after the
+``core_clk`` chains and one ``lnk_clk`` chain, and the top has five
+``core_clk`` chains, 21 in all, so that each stays near 1,200 flip-flops. The
+chains are stitched by location after the
 first global placement. The reset synchronizers and the distribution
 registers are kept out of the chains, so that shifting never resets a
 flip-flop.

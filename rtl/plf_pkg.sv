@@ -40,18 +40,21 @@ package plf_pkg;
   localparam logic [STATUS_W-1:0] STATUS_TRUNC = 8'h20;
   localparam logic [STATUS_W-1:0] STATUS_DESC_ONLY = 8'h39;
 
-  // Bank codes on desc_bank and drain_cmd_bank
-  localparam int BANK_W = 3;
+  // Line banks and their slots
+  localparam int BANK_W = 2;
   localparam int BANK_ADDR_W = 9;
   localparam int BANK_WORDS_W = 10;
-  localparam logic [BANK_W-1:0] BANK_LINE0 = 3'd0;
-  localparam logic [BANK_W-1:0] BANK_LINE3 = 3'd3;
-  localparam logic [BANK_W-1:0] BANK_NONE = 3'd7;
+  localparam int BANK_WORDS = 512;
+  localparam int BANK_PACKETS_MAX = 63;
+  localparam int SLOT_DESC_WORDS = 2;
 
-  // Drain timing, credit sampled at the input register to word on drain_data
+  // Descriptors held in a partition
+  localparam int ADDRESS_QUEUE_DEPTH = 64;
+  localparam int READBACK_WAIT_CYCLES = 16;
+
+  // Drain timing, credit registered at the partition's input to word on drain_data
   localparam int DRAIN_LATENCY = 4;
   localparam int DRAIN_QUEUE_DEPTH = 4;
-  localparam int DESC_QUEUE_DEPTH = 8;
 
   // Crossing FIFO
   localparam int FIFO_DEPTH = 16;
@@ -69,6 +72,7 @@ package plf_pkg;
   localparam int SYNC_STAGES = 2;
   localparam int WAKE_READ_CYCLES = 5;
   localparam int STAMP_WINDOW = 4;
+  localparam int STAMP_W = 8;
 
   // Partition registers, cfg_addr
   localparam int CFG_ADDR_W = 8;
@@ -115,6 +119,49 @@ package plf_pkg;
                                                    input logic [STATUS_W-1:0] status,
                                                    input logic [CRC_W-1:0] crc);
     return {link, stream, 3'b000, length, status, 4'b0000, crc};
+  endfunction
+
+  // Descriptor word 1 as stored in a slot and carried on desc_data
+  function automatic logic [63:0] slot_word1(input logic [STREAM_W-1:0] stream,
+                                             input logic [LENGTH_W-1:0] length,
+                                             input logic [5:0] status,
+                                             input logic [BANK_W-1:0] bank,
+                                             input logic [BANK_ADDR_W-1:0] first,
+                                             input logic [CRC_W-1:0] crc);
+    return {stream, length, status, bank, first, crc};
+  endfunction
+
+  // Fields of the two descriptor words
+  function automatic logic [TIME_W-1:0] word0_time(input logic [63:0] word);
+    return word[47:0];
+  endfunction
+
+  function automatic logic [SEQ_W-1:0] word0_seq(input logic [63:0] word);
+    return word[63:48];
+  endfunction
+
+  function automatic logic [STREAM_W-1:0] slot_stream(input logic [63:0] word);
+    return word[63:61];
+  endfunction
+
+  function automatic logic [LENGTH_W-1:0] slot_length(input logic [63:0] word);
+    return word[60:49];
+  endfunction
+
+  function automatic logic [5:0] slot_status(input logic [63:0] word);
+    return word[48:43];
+  endfunction
+
+  function automatic logic [BANK_W-1:0] slot_bank(input logic [63:0] word);
+    return word[42:41];
+  endfunction
+
+  function automatic logic [BANK_ADDR_W-1:0] slot_first(input logic [63:0] word);
+    return word[40:32];
+  endfunction
+
+  function automatic logic [CRC_W-1:0] slot_crc(input logic [63:0] word);
+    return word[31:0];
   endfunction
 
   // CRC-16/CCITT-FALSE, 16 bits a step, MSB first
@@ -187,7 +234,7 @@ package plf_pkg;
   endfunction
 
   // Decoder stamp handling, in core cycles
-  localparam int STAMP_STALE_CYCLES = 15;
+  localparam int STAMP_STALE_CYCLES = 16;
 
   // verilator lint_on UNUSEDSIGNAL
   // verilator lint_on UNUSEDPARAM

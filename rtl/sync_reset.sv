@@ -5,7 +5,11 @@ module sync_reset #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
+  // Assertions downstream use the reset synchronously in disable iff
+  // verilator lint_off SYNCASYNCNET
   output logic rst_n_out
+  // verilator lint_on SYNCASYNCNET
 );
 
   // Start the simulation model in reset
@@ -22,10 +26,14 @@ module sync_reset #(
     if (!rst_n) begin
       stage <= '0;
     end else begin
-      stage <= {stage[STAGES-2:0], 1'b1};
+      stage <= STAGES'({stage, 1'b1});
     end
   end
 
-  assign rst_n_out = stage[STAGES-1];
+  // Pass the reset pin straight through in scan shift
+  // The stages sit outside the scan chains, so without this bypass no reset
+  // pin behind them could be controlled from a port. The stages clock in ones
+  // during the shift, so the switch back at capture makes no pulse.
+  assign rst_n_out = scan_en ? rst_n : stage[STAGES-1];
 
 endmodule

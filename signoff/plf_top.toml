@@ -102,28 +102,34 @@ driver = "sg13g2_buf_2"
 load_ff = 20
 
 # Crossings
+# Every reset synchronizer passes its reset pin straight through while
+# scan_en is high, so the functional reset entries hold in mode func only and
+# shift has an entry of its own.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+modes = ["func"]
 reason = "asynchronous core reset, released once through the gate control's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
 from = ["lnk_rst_n*"]
 to = ["u_link*.lnk_rst_n"]
+modes = ["func"]
 reason = "asynchronous link resets pass straight to the partitions, whose own reset synchronizers release them and whose crossing check covers them"
 
 [[crossing]]
 scheme = "other"
-from = ["u_gates.reset_stage_n", "u_gates.u_reset_sync.stage[1]"]
+from = ["u_gates.reset_stage_n*.u_stage.stage"]
 to = ["u_link*.core_rst_n"]
-reason = "each partition's core reset, released on core_clk, also enters that partition's link reset synchronizers, which its own crossing check covers"
+modes = ["func"]
+reason = "each partition's core reset, released on core_clk by its distribution stage, also enters that partition's link reset synchronizers, which its own crossing check covers"
 
 [[crossing]]
-scheme = "static"
-from = ["u_link*.cfg_rdata"]
-to = ["u_regs.reg_rdata"]
-reason = "the upper 16 bits of each partition's read data are tied low inside it, so its view gives them no clock"
+scheme = "other"
+from = ["core_rst_n", "lnk_rst_n*"]
+modes = ["shift"]
+reason = "in scan shift every reset synchronizer passes its reset pin straight through to the asynchronous resets behind it, and the reset pins are held high for the whole shift"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -162,7 +168,7 @@ reason = "this branch is taken only once the packet has ended, because dec_open 
 [[coverage.exclude]]
 module = "link_drain"
 text = ["if (send_in && send_tail == 3'(SENDS - 1)) begin"]
-reason = "the formatter commands a partition's next record only with the last credit of the current one, which leaves the send queue in the cycle the new send enters, so at most one send is queued and the last slot is never loaded"
+reason = "the formatter keeps at most two sends of a partition open, the record being drained and the next one, which it takes two slots before the current record's last, so a command finds at most one send queued and the last slot is never loaded"
 
 [[coverage.exclude]]
 module = "packet_decoder"
@@ -183,3 +189,11 @@ reason = "the request state register is reset to ST_IDLE and every arm assigns o
 module = "reg_block"
 text = ["end else if (check_wait != 3'd7) begin"]
 reason = "check_wait serves only the acknowledge assertion; a partition acknowledges within four cycles of cfg_req, so the count never reaches its saturation at 7"
+
+# Idle run with the region clock probe
+# The probe counts the edges of each gated region clock, so a gate held
+# open in the idle window fails the run.
+[[extra_bench]]
+top = "plf_tb"
+files = ["tb/plf_ref.sv", "tb/plf_scoreboard.sv", "tb/plf_tb.sv", "tb/plf_clock_probe.sv"]
+plusargs = ["+test=idle"]

@@ -1,6 +1,8 @@
 // Line bank pool
 
-module bank_pool #(
+module bank_pool
+  import plf_pkg::*;
+#(
   parameter int STREAMS = 4
 ) (
   input  logic                     clk,
@@ -9,250 +11,440 @@ module bank_pool #(
   input  logic                     rst_n,
   // verilator lint_on SYNCASYNCNET
 
-  // Lanes 0 to STREAMS-1 carry the video streams and lane STREAMS the control stream
-  input  logic [STREAMS:0]         alloc_req,
-  input  logic [STREAMS:0][9:0]    alloc_words,
-  output logic                     alloc_done,
-  output logic                     alloc_ok,
-  output logic [1:0]               alloc_bank,
-  output logic [8:0]               alloc_addr,
+  // Slot of the packet that the decoder starts
+  input  logic                     dec_start,
+  input  logic                     dec_hdr_err,
+  input  logic [11:0]              dec_length,
+  input  logic                     dec_end,
+  input  logic                     queue_space,
+  output logic                     reserve,
+  output logic                     place_done,
+  output logic                     place_valid,
+  output logic                     place_payload,
+  output logic                     place_large,
+  output logic [1:0]               place_bank,
+  output logic [8:0]               place_slot,
 
+  // Lanes 0 to STREAMS-1 carry the video streams and lane STREAMS the control stream
   input  logic [STREAMS:0]         write_valid,
   input  logic [STREAMS:0][63:0]   write_data,
-  input  logic                     packet_end,
 
-  input  logic [STREAMS:0]         release_valid,
-  input  logic [STREAMS:0][1:0]    release_bank,
-  input  logic                     drop_valid,
-  input  logic [1:0]               drop_bank,
+  // Descriptor words and the end of each packet's write
+  input  logic                     desc_write,
+  input  logic [1:0]               desc_write_bank,
+  input  logic [8:0]               desc_write_addr,
+  input  logic [63:0]              desc_write_data,
+  input  logic                     packet_push,
 
-  input  logic                     named_valid,
-  input  logic [1:0]               named_bank,
+  // Space given back
+  input  logic                     readback_release,
+  input  logic [1:0]               readback_release_bank,
   input  logic                     discard_valid,
   input  logic [1:0]               discard_bank,
   input  logic                     sent_valid,
   input  logic [1:0]               sent_bank,
+  input  logic                     named_valid,
+  input  logic [1:0]               named_bank,
 
+  // Drain reads
   input  logic                     read_valid,
   input  logic [1:0]               read_bank,
   input  logic [8:0]               read_addr,
   output logic [63:0]              read_data,
 
+  // Descriptor read-back
+  input  logic                     readback_request,
+  input  logic [1:0]               readback_bank,
+  input  logic [8:0]               readback_addr,
+  output logic                     readback_grant,
+  output logic                     readback_valid,
+  output logic [63:0]              readback_data,
+  input  logic                     force_hold,
+
+  output logic                     write_holding,
   output logic                     hold,
   output logic                     busy
 );
 
   localparam int LANES = STREAMS + 1;
   localparam int BANKS = (STREAMS > 2) ? STREAMS : 2;
-  localparam int COUNT_W = 5;
-  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  localparam int COUNT_W = 6;
+  localparam logic [COUNT_W-1:0] COUNT_MAX = COUNT_W'(BANK_PACKETS_MAX);
+  localparam logic [9:0] ALONE_WORDS = 10'(BANK_WORDS - SLOT_DESC_WORDS);
+  localparam logic [10:0] BANK_END = 11'(BANK_WORDS);
 
   // Pool state
   logic [BANKS-1:0][COUNT_W-1:0] packets;
+  logic [BANKS-1:0][9:0]         fill;
+  logic [BANKS-1:0]              closed;
   logic                          open_valid;
   logic [1:0]                    open_bank;
-  logic [9:0]                    open_fill;
-  logic                          writing;
-  logic [1:0]                    write_bank;
-  logic [8:0]                    write_addr;
-  logic [9:0]                    write_left;
-  logic [BANKS-1:0][COUNT_W-1:0] packets_next;
-  logic [BANKS-1:0][COUNT_W-1:0] packets_left;
 
-  // Merge the lane requests
-  logic       request;
-  logic [9:0] request_words;
-  logic       write_any;
-  logic [63:0] write_word;
-  logic [BANKS-1:0] released;
+  // Size the slot in the cycle of the start and place it in the next
+  // The fill of each bank is compared with the slot at the start already. A
+  // bank freed meanwhile has fill 0 and is taken as a free bank, and no other
+  // fill changes between the two cycles.
+  logic             start;
+  logic [9:0]       payload;
+  logic [9:0]       slot_full;
+  logic             oversize;
+  logic [BANKS-1:0] fits_full;
+  logic [9:0]       start_payload;
+  logic [10:0]      start_slot;
 
-  always_comb begin
-    request = |alloc_req;
-    request_words = '0;
-    write_any = |write_valid;
-    write_word = '0;
-    released = '0;
-    for (int i = 0; i < LANES; i++) begin
-      request_words = request_words | (alloc_words[i] & {10{alloc_req[i]}});
-      write_word = write_word | (write_data[i] & {64{write_valid[i]}});
-      for (int b = 0; b < BANKS; b++) begin
-        if (release_valid[i] && release_bank[i] == 2'(b)) begin
-          released[b] = 1'b1;
+  assign start_payload = dec_hdr_err ? 10'd0 : payload_words(dec_length);
+  assign start_slot = 11'(start_payload) + 11'(SLOT_DESC_WORDS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= 1'b0;
+      payload <= '0;
+      slot_full <= '0;
+      oversize <= 1'b0;
+      fits_full <= '0;
+    end else begin
+      start <= dec_start;
+      if (dec_start) begin
+        payload <= start_payload;
+        slot_full <= start_slot[9:0];
+        oversize <= (start_payload > ALONE_WORDS);
+        for (int b = 0; b < BANKS; b++) begin
+          fits_full[b] <= ((11'(fill[b]) + start_slot) <= BANK_END);
         end
       end
     end
   end
 
-  // Find free banks
-  logic [BANKS-1:0] free;
-  logic [BANKS-1:0] other_free;
-  logic             any_free;
-  logic [1:0]       first_free;
+  // Count a placed slot in its bank one cycle later
+  // This keeps the slot's size off the path that chooses the bank. The next
+  // packet's slot comes at least two cycles later.
+  logic             grow_valid;
+  logic [1:0]       grow_bank;
+  logic [9:0]       grow_size;
+  logic [BANKS-1:0] grow_here;
 
   always_comb begin
-    first_free = '0;
     for (int b = 0; b < BANKS; b++) begin
-      free[b] = (packets[b] == '0);
-      other_free[b] = free[b] && !(open_valid && open_bank == 2'(b));
+      grow_here[b] = grow_valid && (grow_bank == 2'(b));
     end
-    any_free = |free;
+  end
+
+  // Find the banks that can take a slot
+  // A send registered in this cycle closes its bank before the slot is placed,
+  // and a bank released in this cycle counts as free only from the next one.
+  logic [BANKS-1:0] closed_now;
+  logic [BANKS-1:0] free;
+  logic [BANKS-1:0] free_ok;
+  logic [BANKS-1:0] takes_full;
+  logic [BANKS-1:0] takes_desc;
+  logic [BANKS-1:0] open_here;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      open_here[b] = open_valid && (open_bank == 2'(b));
+      closed_now[b] = closed[b] || (named_valid && named_bank == 2'(b));
+      free[b] = (packets[b] == '0) && !grow_here[b];
+      free_ok[b] = free[b] && !closed_now[b];
+      takes_full[b] = !closed_now[b] && (free[b] || ((packets[b] != COUNT_MAX) && fits_full[b]));
+      takes_desc[b] = !closed_now[b] && (packets[b] != COUNT_MAX)
+                   && (fill[b] <= 10'(BANK_WORDS - SLOT_DESC_WORDS));
+    end
+  end
+
+  // Pick the open bank, then the lowest free bank, then the lowest other bank
+  function automatic logic [1:0] lowest(input logic [BANKS-1:0] banks);
+    logic [1:0] index;
+    index = '0;
     for (int b = BANKS - 1; b >= 0; b--) begin
-      if (free[b]) begin
-        first_free = 2'(b);
+      if (banks[b]) begin
+        index = 2'(b);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [2:0] choose(input logic [BANKS-1:0] takes,
+                                        input logic [BANKS-1:0] open_mask,
+                                        input logic [BANKS-1:0] free_mask);
+    if (|(takes & open_mask)) begin
+      return {1'b1, lowest(takes & open_mask)};
+    end
+    if (|(takes & free_mask)) begin
+      return {1'b1, lowest(takes & free_mask)};
+    end
+    if (|takes) begin
+      return {1'b1, lowest(takes)};
+    end
+    return 3'b000;
+  endfunction
+
+  logic [2:0]  choice_full;
+  logic [2:0]  choice_desc;
+  logic        place;
+  logic        place_whole;
+  logic        place_alone;
+  logic [1:0]  bank_now;
+  logic [9:0]  size_now;
+  logic [BANKS-1:0] place_here;
+  logic [8:0]  fill_now;
+
+  assign choice_full = choose(takes_full, open_here, free_ok);
+  assign choice_desc = choose(takes_desc, open_here, free_ok);
+  // A packet that finds every entry of the address queue taken or reserved
+  // gets no slot at all
+  assign place_alone = start && queue_space && oversize && (|free_ok);
+  assign place_whole = start && queue_space && !oversize && choice_full[2];
+  assign place = place_alone || place_whole || (start && queue_space && choice_desc[2]);
+  assign reserve = place;
+
+  always_comb begin
+    if (place_alone) begin
+      bank_now = lowest(free_ok);
+      size_now = payload;
+    end else if (place_whole) begin
+      bank_now = choice_full[1:0];
+      size_now = slot_full;
+    end else begin
+      bank_now = choice_desc[1:0];
+      size_now = 10'(SLOT_DESC_WORDS);
+    end
+    fill_now = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      place_here[b] = place && (bank_now == 2'(b));
+      if (bank_now == 2'(b)) begin
+        fill_now = fill[b][8:0];
       end
     end
   end
 
-  // End the write at the last word or at the packet's end
-  logic write_last;
-  logic write_end;
+  // Answer one cycle after the start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_done <= 1'b0;
+      place_valid <= 1'b0;
+      place_payload <= 1'b0;
+      place_large <= 1'b0;
+      place_bank <= '0;
+      place_slot <= '0;
+    end else begin
+      place_done <= start;
+      place_valid <= place;
+      place_payload <= place_alone || (place_whole && (payload != '0));
+      place_large <= place_alone;
+      place_bank <= bank_now;
+      place_slot <= place_alone ? 9'd0 : fill_now;
+    end
+  end
 
-  assign write_last = write_any && (write_left == 10'd1);
-  assign write_end = writing && (write_last || packet_end);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grow_valid <= 1'b0;
+      grow_bank <= '0;
+      grow_size <= '0;
+    end else begin
+      grow_valid <= place;
+      grow_bank <= bank_now;
+      grow_size <= size_now;
+    end
+  end
 
-  // Close the open bank when a send names it or when another bank is free at the end
-  // A send that names the open bank closes it in the cycle the command is
-  // registered, so no packet is placed there behind the one being drained.
-  logic close_named;
-  logic close_end;
-  logic close_empty;
-  logic close_now;
-
-  assign close_named = named_valid && (named_bank == open_bank);
-  assign close_end = write_end && (|other_free);
-  assign close_empty = (packets_left[open_bank] == '0);
-  assign close_now = open_valid && (close_named || close_end);
-
-  // Place the request
-  logic [10:0] fill_sum;
-  logic        fits;
-  logic        place_ok;
-  logic [1:0]  place_bank;
-  logic [8:0]  place_addr;
-  logic        place;
-
-  assign fill_sum = {1'b0, open_fill} + {1'b0, request_words};
-  assign fits = open_valid && !close_now && (fill_sum <= 11'd512) && (packets[open_bank] != COUNT_MAX);
-  assign place_ok = fits || any_free;
-  assign place_bank = fits ? open_bank : first_free;
-  assign place_addr = fits ? open_fill[8:0] : 9'd0;
-  assign place = request && place_ok;
-
-  // Count packets by bank
-  // Both counts are formed ahead and the placement only picks one, because
-  // the placement depends on the descriptor handshake late in the cycle.
-  logic [BANKS-1:0] place_here;
+  // Count packets and fill by bank
+  // A bank gives back its space only once it is empty, so a slot never
+  // overlaps a word that a waiting packet still holds.
+  logic [BANKS-1:0][COUNT_W-1:0] packets_next;
+  logic [BANKS-1:0][2:0]         released;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      packets_left[b] = packets[b];
-      packets_left[b] = packets_left[b] - COUNT_W'(released[b]);
-      packets_left[b] = packets_left[b] - COUNT_W'(drop_valid && drop_bank == 2'(b));
-      packets_left[b] = packets_left[b] - COUNT_W'(discard_valid && discard_bank == 2'(b));
-      packets_left[b] = packets_left[b] - COUNT_W'(sent_valid && sent_bank == 2'(b));
-      place_here[b] = place && (place_bank == 2'(b));
-      packets_next[b] = place_here[b] ? (packets_left[b] + COUNT_W'(1)) : packets_left[b];
+      released[b] = 3'(readback_release && readback_release_bank == 2'(b))
+                  + 3'(discard_valid && discard_bank == 2'(b))
+                  + 3'(sent_valid && sent_bank == 2'(b));
+      packets_next[b] = packets[b] - COUNT_W'(released[b]) + COUNT_W'(grow_here[b]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
+      fill <= '0;
+      closed <= '0;
     end else begin
       packets <= packets_next;
+      for (int b = 0; b < BANKS; b++) begin
+        if (packets_next[b] == '0) begin
+          fill[b] <= '0;
+          closed[b] <= 1'b0;
+        end else begin
+          closed[b] <= closed_now[b];
+          if (grow_here[b]) begin
+            fill[b] <= fill[b] + grow_size;
+          end
+        end
+      end
     end
   end
 
   // Track the open bank
+  // A packet alone in its bank leaves the open bank as it is. In the cycle in
+  // which the decoder decides a packet's end, the open bank is set aside while
+  // another bank is free. Placement and this set-aside both come one cycle
+  // after the decoder's events. A packet that ends before its header is
+  // placed in the cycle of its end, and its bank is then set aside.
+  logic             open_next_valid;
+  logic [1:0]       open_next_bank;
+  logic [BANKS-1:0] spare;
+
+  always_comb begin
+    open_next_valid = open_valid;
+    open_next_bank = open_bank;
+    if (place && !place_alone) begin
+      open_next_valid = 1'b1;
+      open_next_bank = bank_now;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      spare[b] = free[b] && !(open_next_bank == 2'(b)) && !place_here[b];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_valid <= 1'b0;
       open_bank <= '0;
-      open_fill <= '0;
-    end else if (place) begin
-      open_valid <= 1'b1;
-      open_bank <= place_bank;
-      open_fill <= fits ? fill_sum[9:0] : request_words;
-    end else if (close_now || (open_valid && close_empty)) begin
-      open_valid <= 1'b0;
+    end else begin
+      open_valid <= open_next_valid && !(dec_end && (|spare));
+      open_bank <= open_next_bank;
     end
   end
 
-  // Answer the request one cycle later
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alloc_done <= 1'b0;
-      alloc_ok <= 1'b0;
-      alloc_bank <= '0;
-      alloc_addr <= '0;
-    end else begin
-      alloc_done <= request;
-      alloc_ok <= place_ok;
-      alloc_bank <= place_bank;
-      alloc_addr <= place_addr;
-    end
-  end
+  // Track the bank of the packet placed last until its descriptor is pushed
+  logic       packet_valid;
+  logic [1:0] packet_bank;
 
-  // Step the write address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writing <= 1'b0;
-      write_bank <= '0;
-      write_addr <= '0;
-      write_left <= '0;
-    end else if (place) begin
-      writing <= 1'b1;
-      write_bank <= place_bank;
-      write_addr <= place_addr;
-      write_left <= request_words;
-    end else begin
-      if (write_end) begin
-        writing <= 1'b0;
-      end
-      if (write_any) begin
-        write_addr <= write_addr + 9'd1;
-        write_left <= write_left - 10'd1;
-      end
+      packet_valid <= 1'b0;
+      packet_bank <= '0;
+    end else if (start) begin
+      packet_valid <= place;
+      packet_bank <= bank_now;
+    end else if (packet_push) begin
+      packet_valid <= 1'b0;
     end
   end
 
   // Hold the drain while a send names the bank being written
-  // The hold rises in the cycle after the registered command, which is before
-  // the formatter decides on the first credit of that send.
+  // The hold stays up to the cycle of the second descriptor word of the last
+  // packet placed in the bank, which follows its push by one cycle. A forced
+  // read-back adds two cycles and starts only while no write hold is high.
+  logic       write_hold;
+  logic       write_hold_next;
+  logic [1:0] hold_bank;
+  logic       force_second;
+  logic       force_start;
+
+  assign force_start = force_hold && !write_hold;
+  assign write_holding = write_hold;
+
+  logic       hold_hit;
+
+  assign hold_hit = packet_valid && named_valid && (named_bank == packet_bank);
+  assign write_hold_next = hold_hit || (packet_valid && write_hold && hold_bank == packet_bank);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_hold <= 1'b0;
+      hold_bank <= '0;
+      force_second <= 1'b0;
       hold <= 1'b0;
-    end else if (write_end || !writing) begin
-      hold <= 1'b0;
-    end else if (named_valid && named_bank == write_bank) begin
-      hold <= 1'b1;
+    end else begin
+      write_hold <= write_hold_next;
+      if (hold_hit) begin
+        hold_bank <= named_bank;
+      end
+      force_second <= force_start;
+      hold <= write_hold_next || force_start || force_second;
     end
   end
 
   assign busy = !(&free);
 
-  // Drive the banks
-  logic [BANKS-1:0] bank_write;
-  logic [BANKS-1:0] bank_read;
-  logic [BANKS-1:0] read_step;
-  logic [BANKS-1:0][63:0] bank_rdata;
-  logic [BANKS-1:0][63:0] bank_word;
-  logic [BANKS-1:0] bank_enable;
-  logic [BANKS-1:0][8:0] bank_addr;
+  // Merge the lane words
+  logic        lane_write;
+  logic [63:0] lane_word;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_port
-    assign bank_write[b] = write_any && (write_bank == 2'(b));
-    assign bank_read[b] = read_valid && (read_bank == 2'(b));
-    assign bank_enable[b] = bank_write[b] || bank_read[b];
-    assign bank_addr[b] = bank_write[b] ? write_addr : read_addr;
+  always_comb begin
+    lane_write = |write_valid;
+    lane_word = '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_word = lane_word | (write_data[i] & {64{write_valid[i]}});
+    end
   end
+
+  // Step the payload address from the slot
+  // A packet's payload words come at least two cycles after the descriptor
+  // words of the packet before it, because that packet is pushed at this
+  // one's start at the latest, so the two never meet at a bank's port.
+  logic       payload_active;
+  logic [1:0] payload_bank;
+  logic [8:0] payload_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_active <= 1'b0;
+      payload_bank <= '0;
+      payload_addr <= '0;
+    end else if (place_done) begin
+      payload_active <= place_payload;
+      payload_bank <= place_bank;
+      payload_addr <= place_large ? 9'd0 : (place_slot + 9'(SLOT_DESC_WORDS));
+    end else if (lane_write) begin
+      payload_addr <= payload_addr + 9'd1;
+    end
+  end
+
+  // Arbitrate each bank's port: writes, then drain reads, then read-back
+  logic [BANKS-1:0]       bank_desc;
+  logic [BANKS-1:0]       bank_payload;
+  logic [BANKS-1:0]       bank_drain;
+  logic [BANKS-1:0]       bank_readback;
+  logic [BANKS-1:0]       bank_write;
+  logic [BANKS-1:0]       bank_enable;
+  logic [BANKS-1:0][8:0]  bank_addr;
+  logic [BANKS-1:0][63:0] bank_wdata;
+  logic [BANKS-1:0][63:0] bank_rdata;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_desc[b] = desc_write && (desc_write_bank == 2'(b));
+      bank_payload[b] = lane_write && (payload_bank == 2'(b));
+      bank_drain[b] = read_valid && (read_bank == 2'(b));
+      bank_readback[b] = readback_request && (readback_bank == 2'(b))
+                      && !bank_desc[b]
+                      && !bank_payload[b]
+                      && !bank_drain[b];
+      bank_write[b] = bank_desc[b] || bank_payload[b];
+      bank_enable[b] = bank_write[b] || bank_drain[b] || bank_readback[b];
+      if (bank_desc[b]) begin
+        bank_addr[b] = desc_write_addr;
+      end else if (bank_payload[b]) begin
+        bank_addr[b] = payload_addr;
+      end else if (bank_drain[b]) begin
+        bank_addr[b] = read_addr;
+      end else begin
+        bank_addr[b] = readback_addr;
+      end
+      bank_wdata[b] = bank_desc[b] ? desc_write_data : lane_word;
+    end
+  end
+
+  assign readback_grant = |bank_readback;
 
   sram_512x64 u_bank0 (
     .clk    (clk),
     .enable (bank_enable[0]),
     .write  (bank_write[0]),
     .addr   (bank_addr[0]),
-    .wdata  (write_word),
+    .wdata  (bank_wdata[0]),
     .rdata  (bank_rdata[0])
   );
 
@@ -261,7 +453,7 @@ module bank_pool #(
     .enable (bank_enable[1]),
     .write  (bank_write[1]),
     .addr   (bank_addr[1]),
-    .wdata  (write_word),
+    .wdata  (bank_wdata[1]),
     .rdata  (bank_rdata[1])
   );
 
@@ -271,7 +463,7 @@ module bank_pool #(
       .enable (bank_enable[2]),
       .write  (bank_write[2]),
       .addr   (bank_addr[2]),
-      .wdata  (write_word),
+      .wdata  (bank_wdata[2]),
       .rdata  (bank_rdata[2])
     );
   end
@@ -282,7 +474,7 @@ module bank_pool #(
       .enable (bank_enable[3]),
       .write  (bank_write[3]),
       .addr   (bank_addr[3]),
-      .wdata  (write_word),
+      .wdata  (bank_wdata[3]),
       .rdata  (bank_rdata[3])
     );
   end
@@ -290,16 +482,24 @@ module bank_pool #(
   // Register read data beside each macro with no logic in front
   // The macro holds its output between reads, so the words are taken every
   // cycle and the bank is picked one stage later.
-  logic [BANKS-1:0] read_pick;
+  logic [BANKS-1:0]       drain_step;
+  logic [BANKS-1:0]       drain_pick;
+  logic [BANKS-1:0]       readback_step;
+  logic [BANKS-1:0]       readback_pick;
+  logic [BANKS-1:0][63:0] bank_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_step <= '0;
-      read_pick <= '0;
+      drain_step <= '0;
+      drain_pick <= '0;
+      readback_step <= '0;
+      readback_pick <= '0;
       bank_word <= '0;
     end else begin
-      read_step <= bank_read;
-      read_pick <= read_step;
+      drain_step <= bank_drain;
+      drain_pick <= drain_step;
+      readback_step <= bank_readback;
+      readback_pick <= readback_step;
       bank_word <= bank_rdata;
     end
   end
@@ -309,10 +509,14 @@ module bank_pool #(
 
   always_comb begin
     read_join = '0;
+    readback_data = '0;
     for (int b = 0; b < BANKS; b++) begin
-      read_join = read_join | (bank_word[b] & {64{read_pick[b]}});
+      read_join = read_join | (bank_word[b] & {64{drain_pick[b]}});
+      readback_data = readback_data | (bank_word[b] & {64{readback_pick[b]}});
     end
   end
+
+  assign readback_valid = |readback_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -326,27 +530,21 @@ module bank_pool #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        assert (!(bank_write[b] && bank_read[b]))
-          else $error("bank %0d read and written in one cycle", b);
-        assert (32'(packets[b]) + 32'(place && place_bank == 2'(b)) >=
-                32'(released[b]) + 32'(drop_valid && drop_bank == 2'(b)) +
-                32'(discard_valid && discard_bank == 2'(b)) + 32'(sent_valid && sent_bank == 2'(b)))
+        assert (!(bank_drain[b] && bank_write[b]))
+          else $error("bank %0d drained and written in one cycle", b);
+        assert (!(bank_desc[b] && bank_payload[b]))
+          else $error("bank %0d took a descriptor and a payload word in one cycle", b);
+        assert (32'(packets[b]) + 32'(grow_here[b]) >= 32'(released[b]))
           else $error("bank %0d packet count underflow", b);
-        assert (!(place && place_bank == 2'(b) && packets[b] == COUNT_MAX))
+        assert (!(grow_here[b] && packets[b] == COUNT_MAX))
           else $error("bank %0d packet count overflow", b);
       end
-      assert (!(request && writing))
-        else $error("space requested while a packet is written");
-      assert (!(read_valid && writing && read_bank == write_bank))
-        else $error("bank %0d drained while a packet is written into it", write_bank);
-      assert (!(write_any && !writing))
-        else $error("payload word outside an allocation");
-      assert ((alloc_req & (alloc_req - 1'b1)) == '0)
-        else $error("two lanes requested space");
+      assert (!(start && grow_valid))
+        else $error("slots placed in consecutive cycles");
+      assert (!(lane_write && !payload_active))
+        else $error("payload word outside a slot with payload");
       assert ((write_valid & (write_valid - 1'b1)) == '0)
         else $error("two lanes wrote at once");
-      assert ((release_valid & (release_valid - 1'b1)) == '0)
-        else $error("two lanes released at once");
       assert (!read_valid || (32'(read_bank) < BANKS))
         else $error("read of a bank that is not built");
     end

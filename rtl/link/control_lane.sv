@@ -19,22 +19,14 @@ module control_lane
   input  logic        dec_crc_err,
   input  logic        dec_trunc,
 
-  output logic        alloc_req,
-  output logic [9:0]  alloc_words,
-  input  logic        alloc_done,
-  input  logic        alloc_ok,
-  input  logic [1:0]  alloc_bank,
-  input  logic [8:0]  alloc_addr,
+  input  logic        place_done,
+  input  logic        place_payload,
 
   output logic        write_valid,
   output logic [63:0] write_data,
-  output logic        release_valid,
-  output logic [1:0]  release_bank,
 
   output logic        result_valid,
   output logic [5:0]  result_status,
-  output logic [1:0]  result_bank,
-  output logic [8:0]  result_addr,
   output logic        result_stored
 );
 
@@ -46,17 +38,13 @@ module control_lane
   logic space;
   logic crc_bad;
   logic cut;
-  logic [1:0] bank;
-  logic [8:0] addr;
 
   assign take = dec_start && (dec_stream == STREAM_CONTROL) && !dec_hdr_err;
-  assign alloc_words = payload_words(dec_length);
-  assign alloc_req = take && !dec_end && (alloc_words != '0);
 
-  // Keep the space that the pool gave
+  // Keep the payload space that the pool gave with the slot
   logic space_now;
 
-  assign space_now = alloc_done ? alloc_ok : space;
+  assign space_now = place_done ? place_payload : space;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,15 +52,13 @@ module control_lane
       ended <= 1'b0;
       has_payload <= 1'b0;
       space <= 1'b0;
-      bank <= '0;
-      addr <= '0;
       crc_bad <= 1'b0;
       cut <= 1'b0;
     end else begin
       if (take) begin
         mine <= 1'b1;
         ended <= dec_end;
-        has_payload <= alloc_req;
+        has_payload <= (payload_words(dec_length) != '0);
         space <= 1'b0;
         crc_bad <= dec_crc_err;
         cut <= dec_trunc || dec_end;
@@ -86,10 +72,8 @@ module control_lane
           crc_bad <= dec_crc_err;
           cut <= dec_trunc;
         end
-        if (mine && alloc_done) begin
-          space <= alloc_ok;
-          bank <= alloc_bank;
-          addr <= alloc_addr;
+        if (mine && place_done) begin
+          space <= place_payload;
         end
       end
     end
@@ -103,7 +87,7 @@ module control_lane
   logic             pixel;
   logic             flush;
 
-  assign pixel = mine && dec_pixel_valid && space_now;
+  assign pixel = mine && dec_pixel_valid;
   assign flush = mine && dec_end && space_now && (phase != 2'd0);
   assign incoming = pixel ? dec_pixel : 16'd0;
 
@@ -117,7 +101,7 @@ module control_lane
     endcase
   end
 
-  assign write_valid = (pixel && phase == 2'd3) || flush;
+  assign write_valid = (pixel && (phase == 2'd3) && space_now) || flush;
   assign write_data = word & {64{write_valid}};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,8 +128,6 @@ module control_lane
   assign stored = has_payload && space && !cut;
   assign result_valid = mine && ended;
   assign result_stored = stored;
-  assign result_bank = bank;
-  assign result_addr = stored ? addr : 9'd0;
 
   always_comb begin
     result_status = '0;
@@ -156,10 +138,6 @@ module control_lane
       result_status[ST_OVERFLOW] = has_payload && !space;
     end
   end
-
-  // Give back the space of a record without payload
-  assign release_valid = result_valid && has_payload && space && !stored;
-  assign release_bank = bank;
 
   // Check that no packet is longer than a control packet may be
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module link_capture (
   input  logic                lnk_sop,
   input  logic                lnk_eop,
   input  logic                core_rst_n,
+  input  logic                scan_en,
   // The reset also disables the assertions, which lint takes for synchronous use
   // verilator lint_off SYNCASYNCNET
   output logic                link_rst_n,
@@ -47,6 +48,7 @@ module link_capture (
   sync_reset u_link_reset (
     .clk       (lnk_clk),
     .rst_n     (lnk_rst_n & core_rst_n),
+    .scan_en   (scan_en),
     .rst_n_out (link_rst_n)
   );
 
@@ -54,6 +56,7 @@ module link_capture (
   sync_reset u_core_reset (
     .clk       (lnk_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rst_n_out (pointer_rst_n)
   );
 

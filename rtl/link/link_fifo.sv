@@ -19,7 +19,8 @@ module link_fifo (
   input  logic                rd_clear,
   input  logic                rd_en,
   output logic                rd_available,
-  output logic                rd_start_waiting,
+  output logic [plf_pkg::FIFO_PTR_W-1:0] rd_visible,
+  output logic [plf_pkg::FIFO_PTR_W-1:0] rd_position,
   output plf_pkg::fifo_word_t rd_word
 );
 
@@ -37,12 +38,6 @@ module link_fifo (
   logic [FIFO_PTR_W-1:0] rd_binary_next;
   logic [FIFO_PTR_W-1:0] wr_gray_sync;
   logic [FIFO_PTR_W-1:0] wr_sync_binary;
-  logic [FIFO_PTR_W-1:0] scan_binary;
-  logic [FIFO_PTR_W-1:0] scan_count;
-  logic [INDEX_W-1:0]    scan_second;
-  logic [1:0]            scan_step;
-  logic                  first_start;
-  logic                  second_start;
 
   // Advance the write pointer
   // Only a core reset clears it at once. A link reset alone clears it through
@@ -95,53 +90,24 @@ module link_fifo (
 
   assign rd_available = (rd_gray != wr_gray_sync);
 
-  // Scan the visible words two a cycle and flag each start word not read at once
-  // The scan pointer never falls behind the read pointer, so every start word
-  // that waits is flagged exactly once and in FIFO order. Only a wake-up makes
-  // the synchronized pointer jump, and the double step lets the scan catch up
-  // within a cycle or two, so the words that follow are flagged as they show.
+  // Show the decoder which words are visible and which one it reads
   assign wr_sync_binary = from_gray(wr_gray_sync);
-  assign scan_count = FIFO_PTR_W'(wr_sync_binary - scan_binary);
-  assign scan_second = scan_binary[INDEX_W-1:0] + INDEX_W'(1);
-  assign first_start = (scan_count != '0)
-                    && store[scan_binary[INDEX_W-1:0]].sop
-                    && !(rd_en && (rd_binary == scan_binary));
-  assign second_start = (scan_count > FIFO_PTR_W'(1))
-                     && store[scan_second].sop;
-
-  // Step once past a start word that another one follows, so each gets a flag
-  always_comb begin
-    if (scan_count == '0) begin
-      scan_step = '0;
-    end else if ((scan_count == FIFO_PTR_W'(1)) || (first_start && second_start)) begin
-      scan_step = 2'd1;
-    end else begin
-      scan_step = 2'd2;
-    end
-  end
-
-  assign rd_start_waiting = first_start || second_start;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      scan_binary <= '0;
-    end else if (rd_clear) begin
-      scan_binary <= '0;
-    end else begin
-      scan_binary <= scan_binary + FIFO_PTR_W'(scan_step);
-    end
-  end
+  assign rd_visible = wr_sync_binary;
+  assign rd_position = rd_binary;
 
   // Advance the read pointer
-  assign rd_binary = from_gray(rd_gray);
+  // A binary copy beside the Gray register feeds the read port and the
+  // decoder, so neither waits for the Gray decode.
   assign rd_binary_next = rd_clear ? '0 : rd_binary + FIFO_PTR_W'(rd_en);
   assign rd_word = store[rd_binary[INDEX_W-1:0]];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rd_gray <= '0;
+      rd_binary <= '0;
     end else begin
       rd_gray <= to_gray(rd_binary_next);
+      rd_binary <= rd_binary_next;
     end
   end
 
@@ -159,13 +125,12 @@ module link_fifo (
     else $error("link FIFO read pointer changed more than one bit");
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    rd_binary == from_gray(rd_gray))
+    else $error("link FIFO read pointer copies differ");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !rd_en || (rd_available && !rd_clear))
     else $error("link FIFO read while empty or flushing");
-
-  // Check that the scan stays between the read and synchronized write pointers
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || rd_clear)
-    (FIFO_PTR_W'(scan_binary - rd_binary) <= FIFO_PTR_W'(wr_sync_binary - rd_binary)))
-    else $error("link FIFO scan pointer left the visible words");
 
   // Check the wake-up read
   // Cycle 0 is any region cycle in which the synchronized write pointer differs

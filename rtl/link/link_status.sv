@@ -11,12 +11,9 @@ module link_status #(
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
-  // No register holds more than 16 bits
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0] cfg_wdata,
-  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0] cfg_wdata,
   output logic        cfg_ack,
-  output logic [31:0] cfg_rdata,
+  output logic [15:0] cfg_rdata,
   output logic        cfg_capture_enable,
   output logic [15:0] cfg_timeout,
   input  logic        dec_start,
@@ -57,12 +54,11 @@ module link_status #(
     end
   end
 
-  // Only the low half of the write data reaches any register
   always_ff @(posedge core_clk) begin
     if (cfg_req) begin
       write_q <= cfg_write;
       addr_q <= cfg_addr;
-      wdata_q <= cfg_wdata[COUNTER_W-1:0];
+      wdata_q <= cfg_wdata;
     end
   end
 
@@ -149,14 +145,12 @@ module link_status #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata[COUNTER_W-1:0] <= '0;
+      cfg_rdata <= '0;
     end else begin
       cfg_ack <= request_q;
-      cfg_rdata[COUNTER_W-1:0] <= (request_q && !write_q) ? read_value : '0;
+      cfg_rdata <= (request_q && !write_q) ? read_value : '0;
     end
   end
-
-  assign cfg_rdata[31:COUNTER_W] = '0;
 
   // Map a per-stream counter to its address and stream, the last slot being the control stream
   function automatic logic [CFG_ADDR_W-1:0] slot_address(input int slot, input int kind);

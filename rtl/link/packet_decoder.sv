@@ -9,13 +9,14 @@ module packet_decoder #(
   input  logic                core_rst_n,
   // verilator lint_on SYNCASYNCNET
   input  logic [47:0]         time_base,
-  input  logic [47:0]         gate_stamp,
+  input  logic [7:0]          gate_stamp,
   input  logic                gate_stamp_valid,
   output logic                gate_stamp_taken,
   input  logic                cfg_capture_enable,
   input  logic [15:0]         cfg_timeout,
   input  logic                fifo_available,
-  input  logic                fifo_start_waiting,
+  input  logic [plf_pkg::FIFO_PTR_W-1:0] fifo_visible,
+  input  logic [plf_pkg::FIFO_PTR_W-1:0] fifo_position,
   input  plf_pkg::fifo_word_t fifo_word,
   output logic                fifo_read,
   output logic                fifo_clear,
@@ -54,10 +55,14 @@ module packet_decoder #(
   localparam logic [CRC_W-1:0][CRC_W+WORD_W-1:0] CRC32_TAPS = crc32_taps();
   localparam logic [CRC16_W-1:0][CRC16_W+WORD_W-1:0] CRC16_TAPS = crc16_taps();
   localparam logic [2:0] WINDOW_CYCLES = 3'(STAMP_WINDOW);
-  localparam logic [3:0] STALE_CYCLES = 4'(STAMP_STALE_CYCLES);
+  localparam logic [4:0] STALE_CYCLES = 5'(STAMP_STALE_CYCLES);
   localparam logic [1:0] LAST_HEADER_WORD = 2'(HEADER_WORDS - 1);
   localparam int START_INDEX_W = FIFO_PTR_W - 1;
   localparam int START_AGE_W = 7;
+  localparam int RESTART_AGE_W = 6;
+  localparam int HIGH_W = TIME_W - STAMP_W;
+  localparam int GROUP_W = 8;
+  localparam int TIME_GROUPS = HIGH_W / GROUP_W;
 
   // Flush handshake
   logic request_sync;
@@ -69,16 +74,18 @@ module packet_decoder #(
   logic              word_fresh;
   logic              word_opened;
   logic [TIME_W-1:0] word_time;
-  logic              start_read;
+  logic [HIGH_W-1:0] word_high_less;
 
-  // Times of the start words that wait in the FIFO
-  logic [START_AGE_W-1:0] start_low [FIFO_DEPTH];
-  logic [FIFO_PTR_W-1:0]  start_head;
-  logic [FIFO_PTR_W-1:0]  start_tail;
-  logic                   start_queued;
-  logic                   start_push;
-  logic                   start_pop;
-  logic [START_AGE_W-1:0] start_age;
+  // Times at which the words in the FIFO became visible
+  logic [START_AGE_W-1:0] visible_low [FIFO_DEPTH];
+  logic [FIFO_PTR_W-1:0]  visible_last;
+  logic [FIFO_PTR_W-1:0]  visible_new;
+  logic [FIFO_DEPTH-1:0]  visible_now;
+  logic                   read_late;
+  logic [START_AGE_W-1:0] visible_read;
+  logic                   visible_borrow;
+  logic                   word_borrow;
+  logic [STAMP_W-1:0]     word_low_next;
   logic              word_start;
   logic              word_tagged;
   logic              consume;
@@ -91,6 +98,7 @@ module packet_decoder #(
   logic [STREAM_W-1:0] open_stream;
   logic [SEQ_W-1:0]    open_seq;
   logic [TIME_W-1:0]   open_time;
+  logic [HIGH_W-1:0]   open_high_less;
   logic                field_error;
   logic                skip_to_eop;
   logic                skip_to_eop_next;
@@ -136,10 +144,11 @@ module packet_decoder #(
 
   // Stamp handling
   logic              stamp_valid_q;
-  logic              taken_last;
+  logic [STAMP_W-1:0] stamp_q;
+  logic              stamp_ignored;
   logic              stamp_seen;
   logic [2:0]        tag_window;
-  logic [3:0]        stamp_age;
+  logic [4:0]        stamp_age;
   logic              tag_event;
   logic              window_open;
   logic              stamp_take;
@@ -150,6 +159,21 @@ module packet_decoder #(
   logic              target_started_next;
   logic [TIME_W-1:0] open_time_next;
   logic [TIME_W-1:0] dec_time_next;
+  logic [TIME_W-1:0] open_time_base;
+  logic [TIME_W-1:0] dec_time_base;
+  logic [HIGH_W-1:0] dec_high_less;
+  logic [HIGH_W-1:0] dec_less_now;
+
+  // Restart window of a stopped region
+  logic                     restart_valid;
+  logic [STAMP_W-1:0]       restart_low;
+  logic [RESTART_AGE_W-1:0] restart_age;
+  logic [STAMP_W-1:0]       restart_now;
+  logic                     window_hit;
+  logic                     offset_valid;
+  logic                     offset_known;
+  logic [STAMP_W-1:0]       offset;
+  logic [STAMP_W-1:0]       offset_new;
 
   // Bring the flush request to the core side and acknowledge it
   sync_cell #(
@@ -357,34 +381,124 @@ module packet_decoder #(
   // Read the FIFO whenever the word register is free or freed
   assign fifo_read = fifo_available && !flushing && (!word_valid || consume);
 
-  // Keep the time at which each waiting start word became visible
-  // One cycle after the pointer shows a word, the time-base port carries the
-  // value of that earlier edge. The FIFO flags every start word that is not
-  // read at once, in order, and its low time bits wait here until its read,
-  // which rebuilds the full time from the port. A word waits at most 16 words
-  // of three decoder cycles each plus the wake-up read, well inside 7 bits.
-  assign start_read = fifo_read && fifo_word.sop;
-  assign start_queued = (start_head != start_tail);
-  assign start_push = fifo_start_waiting && !flushing;
-  assign start_pop = start_read && start_queued;
-  assign start_age = time_base[START_AGE_W-1:0] - start_low[start_head[START_INDEX_W-1:0]];
+  // Register the time base at the input
+  // The time base reaches this register through two registers in the top, so
+  // the register plus 2 is the time-base value sampled at the same edge.
+  logic [TIME_W-1:0] time_q;
+  logic [STAMP_W-1:0] time_now;
+  logic              time_carry;
+  logic [HIGH_W-1:0] time_high;
+  logic [HIGH_W-1:0] time_high_up;
+  logic [HIGH_W-1:0] time_high_down;
+  logic [HIGH_W-1:0] time_high_down_twice;
+  logic [TIME_GROUPS-2:0] time_ones;
+  logic [TIME_GROUPS-2:0] time_zeros;
+  logic [HIGH_W-1:0] time_now_high;
+  logic [HIGH_W-1:0] time_back;
+  logic [HIGH_W-1:0] time_back_twice;
+  logic [START_AGE_W-1:0] time_low;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      start_head <= '0;
-      start_tail <= '0;
-    end else if (flushing) begin
-      start_head <= '0;
-      start_tail <= '0;
+      time_q <= '0;
     end else begin
-      start_head <= start_head + FIFO_PTR_W'(start_pop);
-      start_tail <= start_tail + FIFO_PTR_W'(start_push);
+      time_q <= time_base;
+    end
+  end
+
+  assign {time_carry, time_now} = {1'b0, time_q[STAMP_W-1:0]} + (STAMP_W+1)'(2);
+  assign time_low = time_now[START_AGE_W-1:0];
+
+  // Form the high time part and the two below it from the register
+  // A word's time never lies more than one step of the high part back, and
+  // its high part less one is kept beside it for the stamp correction. Each
+  // byte of the high part has its all-ones and all-zeros flags registered
+  // beside the time, so the carry and borrow chains are a byte long. Built
+  // from the time register alone, synthesis makes 40-bit ripple chains of them.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      time_ones <= '0;
+      time_zeros <= '1;
+    end else begin
+      for (int g = 0; g < TIME_GROUPS - 1; g++) begin
+        time_ones[g] <= &time_base[STAMP_W + g * GROUP_W +: GROUP_W];
+        time_zeros[g] <= ~|time_base[STAMP_W + g * GROUP_W +: GROUP_W];
+      end
+    end
+  end
+
+  assign time_high = time_q[TIME_W-1:STAMP_W];
+
+  always_comb begin
+    logic carry;
+    logic borrow;
+    logic borrow_twice;
+    for (int i = 0; i < HIGH_W; i++) begin
+      carry = 1'b1;
+      borrow = 1'b1;
+      borrow_twice = (i != 0);
+      for (int k = 0; k < i; k++) begin
+        if ((k / GROUP_W) == (i / GROUP_W)) begin
+          carry &= time_high[k];
+          borrow &= !time_high[k];
+          if (k != 0) begin
+            borrow_twice &= !time_high[k];
+          end
+        end else if ((k % GROUP_W) == 0) begin
+          carry &= time_ones[k / GROUP_W];
+          borrow &= time_zeros[k / GROUP_W];
+          borrow_twice &= (k == 0) ? !(|time_high[GROUP_W-1:1]) : time_zeros[k / GROUP_W];
+        end
+      end
+      time_high_up[i] = time_high[i] ^ carry;
+      time_high_down[i] = time_high[i] ^ borrow;
+      time_high_down_twice[i] = time_high[i] ^ borrow_twice;
+    end
+  end
+
+  assign time_now_high = time_carry ? time_high_up : time_high;
+  assign time_back = time_carry ? time_high : time_high_down;
+  assign time_back_twice = time_carry ? time_high_down : time_high_down_twice;
+
+  // Keep the time at which each word became visible
+  // One cycle after the pointer shows a word, the decoder's time carries the
+  // value of that earlier edge. Every word that the synchronized pointer
+  // shows for the first time is stamped with it in the cycle it shows, all of
+  // them at once after a wake-up, so a word read later rebuilds the full time
+  // from its age. A word was shown before this cycle when the pointer of the
+  // last cycle already lies past it. A word waits at most 16 words of three decoder cycles each
+  // plus the wake-up read, well inside 7 bits. The low 7 bits of that time
+  // are the stored ones, so only the borrow into the high bits is formed.
+  assign visible_new = fifo_visible - visible_last;
+
+  always_comb begin
+    logic [START_INDEX_W-1:0] distance;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      distance = START_INDEX_W'(i) - visible_last[START_INDEX_W-1:0];
+      visible_now[i] = ({1'b0, distance} < visible_new);
+    end
+  end
+
+  assign read_late = (fifo_position != visible_last);
+  assign visible_read = visible_low[fifo_position[START_INDEX_W-1:0]];
+  assign visible_borrow = (visible_read > time_low);
+  assign word_borrow = read_late && visible_borrow && !time_now[STAMP_W-1];
+  assign word_low_next = read_late ? {time_now[STAMP_W-1] ^ visible_borrow, visible_read}
+                                   : time_now[STAMP_W-1:0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      visible_last <= '0;
+    end else begin
+      visible_last <= fifo_visible;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (start_push) begin
-      start_low[start_tail[START_INDEX_W-1:0]] <= time_base[START_AGE_W-1:0];
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (visible_now[i]) begin
+        visible_low[i] <= time_low;
+      end
     end
   end
 
@@ -399,7 +513,8 @@ module packet_decoder #(
 
   always_ff @(posedge core_clk) begin
     if (fifo_read) begin
-      word_time <= start_pop ? (time_base - TIME_W'(start_age)) : time_base;
+      word_time <= {word_borrow ? time_back : time_now_high, word_low_next};
+      word_high_less <= word_borrow ? time_back_twice : time_back;
     end
   end
 
@@ -478,59 +593,96 @@ module packet_decoder #(
   end
 
   // Take a stamp for a tagged word
-  // The stamp is used only for the tagged word that opens a packet. One that
-  // finds no tagged word within its window, or meets a flush, is taken and
-  // dropped, because it would otherwise hold the gate open.
-  assign stamp_seen = stamp_valid_q && !gate_stamp_taken && !taken_last;
+  // After taking a stamp the valid flag is ignored until it has been seen
+  // low, because the top drops it only after the taken pulse has crossed.
+  // A stamp that finds no tagged word within its window, or meets a flush, is
+  // taken and dropped, because it would otherwise hold the gate open.
+  assign stamp_seen = stamp_valid_q && !gate_stamp_taken && !stamp_ignored;
   assign tag_event = word_tagged && !end_pending && !flushing;
   assign window_open = tag_event || (tag_window != 3'd0);
   assign stamp_take = stamp_seen && (flushing || window_open || (stamp_age == STALE_CYCLES));
   assign stamp_apply = stamp_take && window_open && !flushing;
 
+  // Stamp every start word that became visible at the tagged word's edge
+  // All words written while the region was stopped appear at the edge at
+  // which the restarted synchronizer first shows the pointer, so they share
+  // the tagged word's own time. Each takes that time less the offset to the
+  // stamp, which the 8 stamp bits give exactly while the stamp is under 256
+  // cycles old. The window ends after 63 cycles, long before its low time
+  // bits could repeat.
+  assign restart_now = tag_event ? word_time[STAMP_W-1:0] : restart_low;
+  assign window_hit = open_new
+                   && (tag_event || (restart_valid && (word_time[STAMP_W-1:0] == restart_low)));
+  assign offset_known = offset_valid && !tag_event;
+  assign offset_new = restart_now - stamp_q;
+
+  // Replace the low time bits of a start word in the window
+  // Each time register keeps its high part less one in a register beside it,
+  // so that only the borrow of the low bits picks it late in the cycle. The
+  // copy is exact while the time is the word's own one, and only such a
+  // time is ever corrected. The packet's copy follows one cycle after the
+  // start, which is soon enough because the open packet's copy cannot change
+  // in the cycle of a start, and it keeps the start's load off this path.
+  assign dec_less_now = dec_start ? open_high_less : dec_high_less;
+
+  function automatic logic [TIME_W-1:0] with_low(input logic [HIGH_W-1:0] own_high,
+                                                 input logic [HIGH_W-1:0] own_high_less,
+                                                 input logic [STAMP_W-1:0] low,
+                                                 input logic borrow);
+    return {borrow ? own_high_less : own_high, low};
+  endfunction
+
   always_comb begin
     target_open_next = target_open;
     target_started_next = target_started;
+    if (open_new) begin
+      target_open_next = window_hit && !offset_known;
+    end
     if (tag_event) begin
-      target_open_next = open_new;
       target_started_next = 1'b0;
-    end else begin
-      if (open_new) begin
-        target_open_next = 1'b0;
-      end
-      if (start_now) begin
-        target_started_next = target_open;
-      end
+    end else if (start_now) begin
+      target_started_next = target_open;
     end
 
-    open_time_next = open_time;
-    if (open_new) begin
-      open_time_next = word_time;
-    end
-    dec_time_next = dec_time;
-    if (start_now) begin
-      dec_time_next = open_time;
+    open_time_base = open_new ? word_time : open_time;
+    dec_time_base = start_now ? open_time : dec_time;
+    open_time_next = open_time_base;
+    dec_time_next = dec_time_base;
+    if (window_hit && offset_known) begin
+      open_time_next = with_low(word_time[TIME_W-1:STAMP_W], word_high_less, word_time[STAMP_W-1:0] - offset,
+                                offset > word_time[STAMP_W-1:0]);
     end
     if (stamp_apply && target_open_next) begin
-      open_time_next = gate_stamp;
+      open_time_next = open_new
+                     ? with_low(word_time[TIME_W-1:STAMP_W], word_high_less, stamp_q, stamp_q > word_time[STAMP_W-1:0])
+                     : with_low(open_time[TIME_W-1:STAMP_W], open_high_less, stamp_q, stamp_q > open_time[STAMP_W-1:0]);
     end
     if (stamp_apply && target_started_next) begin
-      dec_time_next = gate_stamp;
+      dec_time_next = start_now
+                    ? with_low(open_time[TIME_W-1:STAMP_W], open_high_less, stamp_q, stamp_q > open_time[STAMP_W-1:0])
+                    : with_low(dec_time[TIME_W-1:STAMP_W], dec_less_now, stamp_q, stamp_q > dec_time[STAMP_W-1:0]);
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stamp_valid_q <= 1'b0;
+      stamp_q <= '0;
       gate_stamp_taken <= 1'b0;
-      taken_last <= 1'b0;
+      stamp_ignored <= 1'b0;
       tag_window <= '0;
       stamp_age <= '0;
       target_open <= 1'b0;
       target_started <= 1'b0;
     end else begin
       stamp_valid_q <= gate_stamp_valid;
+      stamp_q <= gate_stamp;
       gate_stamp_taken <= stamp_take;
-      taken_last <= gate_stamp_taken;
+      if (stamp_take) begin
+        stamp_ignored <= 1'b1;
+      end else if (!stamp_valid_q) begin
+        stamp_ignored <= 1'b0;
+      end
       if (stamp_take || flushing) begin
         tag_window <= '0;
       end else if (tag_event) begin
@@ -539,18 +691,51 @@ module packet_decoder #(
         tag_window <= tag_window - 3'd1;
       end
       if (stamp_seen && !window_open && (stamp_age != STALE_CYCLES)) begin
-        stamp_age <= stamp_age + 4'd1;
+        stamp_age <= stamp_age + 5'd1;
       end else if (!stamp_seen) begin
         stamp_age <= '0;
       end
-      target_open <= target_open_next;
-      target_started <= target_started_next;
+      target_open <= target_open_next && !stamp_apply;
+      target_started <= target_started_next && !stamp_apply;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      restart_valid <= 1'b0;
+      restart_low <= '0;
+      restart_age <= '0;
+      offset_valid <= 1'b0;
+      offset <= '0;
+    end else begin
+      if (flushing) begin
+        restart_valid <= 1'b0;
+        offset_valid <= 1'b0;
+      end else if (tag_event) begin
+        restart_valid <= 1'b1;
+        restart_low <= word_time[STAMP_W-1:0];
+        restart_age <= '0;
+        offset_valid <= stamp_apply;
+      end else if (restart_age == '1) begin
+        restart_valid <= 1'b0;
+        offset_valid <= 1'b0;
+      end else begin
+        restart_age <= restart_age + RESTART_AGE_W'(1);
+        if (stamp_apply) begin
+          offset_valid <= 1'b1;
+        end
+      end
+      if (stamp_apply) begin
+        offset <= offset_new;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     open_time <= open_time_next;
     dec_time <= dec_time_next;
+    open_high_less <= open_new ? word_high_less : open_high_less;
+    dec_high_less <= dec_less_now;
   end
 
   // Register the outputs
@@ -622,12 +807,7 @@ module packet_decoder #(
                  || dec_dropped
                  || (tag_window != 3'd0)
                  || gate_stamp_taken
-                 || taken_last;
-
-  // Check the start-time queue
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    !start_push || (FIFO_PTR_W'(start_tail - start_head) != FIFO_PTR_W'(FIFO_DEPTH)) || start_pop)
-    else $error("packet decoder start-time queue overflowed");
+                 || stamp_ignored;
 
   // Check the event order
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -645,5 +825,23 @@ module packet_decoder #(
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
     !(dec_start || dec_end) || dec_open)
     else $error("packet decoder event without an open packet");
+
+  // Check the byte flags and the high parts less one
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    (time_high_up == time_high + HIGH_W'(1)) && (time_high_down == time_high - HIGH_W'(1))
+    && (time_high_down_twice == time_high - HIGH_W'(2)))
+    else $error("packet decoder time steps are wrong");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !word_valid || (word_high_less == word_time[TIME_W-1:STAMP_W] - HIGH_W'(1)))
+    else $error("packet decoder word time less one is wrong");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !target_open || (open_high_less == open_time[TIME_W-1:STAMP_W] - HIGH_W'(1)))
+    else $error("packet decoder open time less one is wrong");
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !target_started || (dec_less_now == dec_time[TIME_W-1:STAMP_W] - HIGH_W'(1)))
+    else $error("packet decoder packet time less one is wrong");
 
 endmodule

@@ -15,23 +15,15 @@ module plf_link
   input  logic        core_rst_n,
   input  logic [47:0] time_base,
   output logic        desc_valid,
+  output logic [63:0] desc_data,
   input  logic        desc_ready,
-  output logic [2:0]  desc_stream,
-  output logic [15:0] desc_seq,
-  output logic [47:0] desc_time,
-  output logic [11:0] desc_length,
-  output logic [7:0]  desc_status,
-  output logic [31:0] desc_crc,
-  output logic [2:0]  desc_bank,
-  output logic [8:0]  desc_addr,
   input  logic        drain_cmd_valid,
-  output logic        drain_cmd_ready,
   input  logic        drain_cmd_discard,
-  input  logic [2:0]  drain_cmd_bank,
+  input  logic [1:0]  drain_cmd_bank,
   input  logic [8:0]  drain_cmd_addr,
-  input  logic [9:0]  drain_cmd_words,
   output logic        drain_hold,
   input  logic        drain_credit,
+  input  logic        drain_credit_last,
   output logic        drain_valid,
   output logic        drain_first,
   output logic        drain_last,
@@ -42,17 +34,17 @@ module plf_link
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [7:0]  cfg_addr,
-  input  logic [31:0] cfg_wdata,
+  input  logic [15:0] cfg_wdata,
   output logic        cfg_ack,
-  output logic [31:0] cfg_rdata,
+  output logic [15:0] cfg_rdata,
   output logic        gate_busy,
   output logic        gate_wake,
-  input  logic [47:0] gate_stamp,
+  input  logic [7:0]  gate_stamp,
   input  logic        gate_stamp_valid,
   output logic        gate_stamp_taken,
+  input  logic        scan_en,
   // Scan is stitched after placement
   // verilator lint_off UNUSEDSIGNAL
-  input  logic        scan_en,
   input  logic [3:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]  scan_out
@@ -74,7 +66,8 @@ module plf_link
   logic       fifo_read;
   logic       fifo_available;
   fifo_word_t fifo_out;
-  logic       start_waiting;
+  logic [4:0] fifo_visible;
+  logic [4:0] fifo_position;
 
   link_capture u_capture (
     .lnk_clk       (lnk_clk),
@@ -84,6 +77,7 @@ module plf_link
     .lnk_sop       (lnk_sop),
     .lnk_eop       (lnk_eop),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .link_rst_n    (link_rst_n),
     .pointer_rst_n (pointer_rst_n),
     .fifo_write    (fifo_write),
@@ -111,7 +105,8 @@ module plf_link
     .rd_en            (fifo_read),
     .rd_available     (fifo_available),
     .rd_word          (fifo_out),
-    .rd_start_waiting (start_waiting)
+    .rd_visible       (fifo_visible),
+    .rd_position      (fifo_position)
   );
 
   // Decoder
@@ -148,7 +143,8 @@ module plf_link
     .cfg_timeout        (timeout),
     .fifo_available     (fifo_available),
     .fifo_word          (fifo_out),
-    .fifo_start_waiting (start_waiting),
+    .fifo_visible       (fifo_visible),
+    .fifo_position      (fifo_position),
     .fifo_read          (fifo_read),
     .fifo_clear         (read_clear),
     .flush_request      (flush_request),
@@ -196,20 +192,16 @@ module plf_link
   );
 
   // Stream lanes, the control lane last
-  logic [STREAMS:0]          alloc_req;
-  logic [STREAMS:0][9:0]     alloc_words;
-  logic                      alloc_done;
-  logic                      alloc_ok;
-  logic [1:0]                alloc_bank;
-  logic [8:0]                alloc_addr;
+  logic                      place_done;
+  logic                      place_valid;
+  logic                      place_payload;
+  logic                      place_large;
+  logic [1:0]                place_bank;
+  logic [8:0]                place_slot;
   logic [STREAMS:0]          write_valid;
   logic [STREAMS:0][63:0]    write_data;
-  logic [STREAMS:0]          release_valid;
-  logic [STREAMS:0][1:0]     release_bank;
   logic [STREAMS:0]          result_valid;
   logic [STREAMS:0][5:0]     result_status;
-  logic [STREAMS:0][1:0]     result_bank;
-  logic [STREAMS:0][8:0]     result_addr;
   logic [STREAMS:0]          result_stored;
   logic [STREAMS:0]          result_good;
   logic [15:0]               packet_seq;
@@ -229,21 +221,13 @@ module plf_link
     .dec_crc_err     (dec_crc_err),
     .dec_trunc       (dec_trunc),
     .packet_seq      (packet_seq),
-    .alloc_req       (alloc_req[0]),
-    .alloc_words     (alloc_words[0]),
-    .alloc_done      (alloc_done),
-    .alloc_ok        (alloc_ok),
-    .alloc_bank      (alloc_bank),
-    .alloc_addr      (alloc_addr),
+    .place_done      (place_done),
+    .place_payload   (place_payload),
     .write_valid     (write_valid[0]),
     .write_data      (write_data[0]),
-    .release_valid   (release_valid[0]),
-    .release_bank    (release_bank[0]),
     .verdict_replay  (verdict_replay),
     .result_valid    (result_valid[0]),
     .result_status   (result_status[0]),
-    .result_bank     (result_bank[0]),
-    .result_addr     (result_addr[0]),
     .result_stored   (result_stored[0]),
     .result_good     (result_good[0])
   );
@@ -264,21 +248,13 @@ module plf_link
       .dec_crc_err     (dec_crc_err),
       .dec_trunc       (dec_trunc),
       .packet_seq      (packet_seq),
-      .alloc_req       (alloc_req[1]),
-      .alloc_words     (alloc_words[1]),
-      .alloc_done      (alloc_done),
-      .alloc_ok        (alloc_ok),
-      .alloc_bank      (alloc_bank),
-      .alloc_addr      (alloc_addr),
+      .place_done      (place_done),
+      .place_payload   (place_payload),
       .write_valid     (write_valid[1]),
       .write_data      (write_data[1]),
-      .release_valid   (release_valid[1]),
-      .release_bank    (release_bank[1]),
       .verdict_replay  (verdict_replay),
       .result_valid    (result_valid[1]),
       .result_status   (result_status[1]),
-      .result_bank     (result_bank[1]),
-      .result_addr     (result_addr[1]),
       .result_stored   (result_stored[1]),
       .result_good     (result_good[1])
     );
@@ -300,21 +276,13 @@ module plf_link
       .dec_crc_err     (dec_crc_err),
       .dec_trunc       (dec_trunc),
       .packet_seq      (packet_seq),
-      .alloc_req       (alloc_req[2]),
-      .alloc_words     (alloc_words[2]),
-      .alloc_done      (alloc_done),
-      .alloc_ok        (alloc_ok),
-      .alloc_bank      (alloc_bank),
-      .alloc_addr      (alloc_addr),
+      .place_done      (place_done),
+      .place_payload   (place_payload),
       .write_valid     (write_valid[2]),
       .write_data      (write_data[2]),
-      .release_valid   (release_valid[2]),
-      .release_bank    (release_bank[2]),
       .verdict_replay  (verdict_replay),
       .result_valid    (result_valid[2]),
       .result_status   (result_status[2]),
-      .result_bank     (result_bank[2]),
-      .result_addr     (result_addr[2]),
       .result_stored   (result_stored[2]),
       .result_good     (result_good[2])
     );
@@ -336,21 +304,13 @@ module plf_link
       .dec_crc_err     (dec_crc_err),
       .dec_trunc       (dec_trunc),
       .packet_seq      (packet_seq),
-      .alloc_req       (alloc_req[3]),
-      .alloc_words     (alloc_words[3]),
-      .alloc_done      (alloc_done),
-      .alloc_ok        (alloc_ok),
-      .alloc_bank      (alloc_bank),
-      .alloc_addr      (alloc_addr),
+      .place_done      (place_done),
+      .place_payload   (place_payload),
       .write_valid     (write_valid[3]),
       .write_data      (write_data[3]),
-      .release_valid   (release_valid[3]),
-      .release_bank    (release_bank[3]),
       .verdict_replay  (verdict_replay),
       .result_valid    (result_valid[3]),
       .result_status   (result_status[3]),
-      .result_bank     (result_bank[3]),
-      .result_addr     (result_addr[3]),
       .result_stored   (result_stored[3]),
       .result_good     (result_good[3])
     );
@@ -369,20 +329,12 @@ module plf_link
     .dec_end         (dec_end),
     .dec_crc_err     (dec_crc_err),
     .dec_trunc       (dec_trunc),
-    .alloc_req       (alloc_req[STREAMS]),
-    .alloc_words     (alloc_words[STREAMS]),
-    .alloc_done      (alloc_done),
-    .alloc_ok        (alloc_ok),
-    .alloc_bank      (alloc_bank),
-    .alloc_addr      (alloc_addr),
+    .place_done      (place_done),
+    .place_payload   (place_payload),
     .write_valid     (write_valid[STREAMS]),
     .write_data      (write_data[STREAMS]),
-    .release_valid   (release_valid[STREAMS]),
-    .release_bank    (release_bank[STREAMS]),
     .result_valid    (result_valid[STREAMS]),
     .result_status   (result_status[STREAMS]),
-    .result_bank     (result_bank[STREAMS]),
-    .result_addr     (result_addr[STREAMS]),
     .result_stored   (result_stored[STREAMS])
   );
 
@@ -390,54 +342,85 @@ module plf_link
   assign result_good[STREAMS] = 1'b0;
 
   // Line bank pool
-  logic        named_valid;
-  logic [1:0]  named_bank;
-  logic        drop_valid;
-  logic [1:0]  drop_bank;
+  logic        desc_write;
+  logic [1:0]  desc_write_bank;
+  logic [8:0]  desc_write_addr;
+  logic [63:0] desc_write_data;
+  logic        packet_push;
+  logic        reserve;
+  logic        queue_space;
+  logic        write_holding;
+  logic        readback_release;
+  logic [1:0]  readback_release_bank;
   logic        discard_valid;
   logic [1:0]  discard_bank;
   logic        sent_valid;
   logic [1:0]  sent_bank;
+  logic        named_valid;
+  logic [1:0]  named_bank;
   logic        read_valid;
   logic [1:0]  read_bank;
   logic [8:0]  read_addr;
   logic [63:0] read_data;
+  logic        readback_request;
+  logic [1:0]  readback_bank;
+  logic [8:0]  readback_addr;
+  logic        readback_grant;
+  logic        readback_valid;
+  logic [63:0] readback_data;
+  logic        force_hold;
   logic        pool_hold;
   logic        pool_busy;
 
   bank_pool #(
     .STREAMS (STREAMS)
   ) u_pool (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .alloc_req     (alloc_req),
-    .alloc_words   (alloc_words),
-    .alloc_done    (alloc_done),
-    .alloc_ok      (alloc_ok),
-    .alloc_bank    (alloc_bank),
-    .alloc_addr    (alloc_addr),
-    .write_valid   (write_valid),
-    .write_data    (write_data),
-    .packet_end    (dec_end),
-    .release_valid (release_valid),
-    .release_bank  (release_bank),
-    .drop_valid    (drop_valid),
-    .drop_bank     (drop_bank),
-    .named_valid   (named_valid),
-    .named_bank    (named_bank),
-    .discard_valid (discard_valid),
-    .discard_bank  (discard_bank),
-    .sent_valid    (sent_valid),
-    .sent_bank     (sent_bank),
-    .read_valid    (read_valid),
-    .read_bank     (read_bank),
-    .read_addr     (read_addr),
-    .read_data     (read_data),
-    .hold          (pool_hold),
-    .busy          (pool_busy)
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_n),
+    .dec_start             (dec_start),
+    .dec_hdr_err           (dec_hdr_err),
+    .dec_length            (dec_length),
+    .dec_end               (dec_end),
+    .queue_space           (queue_space),
+    .reserve               (reserve),
+    .place_done            (place_done),
+    .place_valid           (place_valid),
+    .place_payload         (place_payload),
+    .place_large           (place_large),
+    .place_bank            (place_bank),
+    .place_slot            (place_slot),
+    .write_valid           (write_valid),
+    .write_data            (write_data),
+    .desc_write            (desc_write),
+    .desc_write_bank       (desc_write_bank),
+    .desc_write_addr       (desc_write_addr),
+    .desc_write_data       (desc_write_data),
+    .packet_push           (packet_push),
+    .readback_release      (readback_release),
+    .readback_release_bank (readback_release_bank),
+    .discard_valid         (discard_valid),
+    .discard_bank          (discard_bank),
+    .sent_valid            (sent_valid),
+    .sent_bank             (sent_bank),
+    .named_valid           (named_valid),
+    .named_bank            (named_bank),
+    .read_valid            (read_valid),
+    .read_bank             (read_bank),
+    .read_addr             (read_addr),
+    .read_data             (read_data),
+    .readback_request      (readback_request),
+    .readback_bank         (readback_bank),
+    .readback_addr         (readback_addr),
+    .readback_grant        (readback_grant),
+    .readback_valid        (readback_valid),
+    .readback_data         (readback_data),
+    .force_hold            (force_hold),
+    .write_holding         (write_holding),
+    .hold                  (pool_hold),
+    .busy                  (pool_busy)
   );
 
-  // Descriptor queue and drain
+  // Descriptors and drain
   logic       log_valid;
   logic [2:0] log_stream;
   logic [7:0] log_status;
@@ -445,73 +428,83 @@ module plf_link
   link_drain #(
     .STREAMS (STREAMS)
   ) u_drain (
-    .clk                    (core_clk),
-    .rst_n                  (core_rst_n),
-    .dec_start              (dec_start),
-    .dec_stream             (dec_stream),
-    .dec_seq                (dec_seq),
-    .dec_length             (dec_length),
-    .dec_time               (dec_time),
-    .dec_hdr_err            (dec_hdr_err),
-    .dec_end                (dec_end),
-    .dec_trunc              (dec_trunc),
-    .dec_open               (dec_open),
-    .dec_open_stream        (dec_open_stream),
-    .dec_open_time          (dec_open_time),
-    .dec_busy               (dec_busy),
-    .lane_result_valid      (result_valid),
-    .lane_result_status     (result_status),
-    .lane_result_bank       (result_bank),
-    .lane_result_addr       (result_addr),
-    .lane_result_stored     (result_stored),
-    .lane_result_good       (result_good),
-    .packet_crc             (packet_crc),
-    .packet_seq             (packet_seq),
-    .commit                 (commit),
-    .filter_busy            (filter_busy),
-    .named_valid            (named_valid),
-    .named_bank             (named_bank),
-    .drop_valid             (drop_valid),
-    .drop_bank              (drop_bank),
-    .discard_valid          (discard_valid),
-    .discard_bank           (discard_bank),
-    .sent_valid             (sent_valid),
-    .sent_bank              (sent_bank),
-    .read_valid             (read_valid),
-    .read_bank              (read_bank),
-    .read_addr              (read_addr),
-    .read_data              (read_data),
-    .pool_hold              (pool_hold),
-    .pool_busy              (pool_busy),
-    .log_valid              (log_valid),
-    .log_stream             (log_stream),
-    .log_status             (log_status),
-    .desc_valid             (desc_valid),
-    .desc_ready             (desc_ready),
-    .desc_stream            (desc_stream),
-    .desc_seq               (desc_seq),
-    .desc_time              (desc_time),
-    .desc_length            (desc_length),
-    .desc_status            (desc_status),
-    .desc_crc               (desc_crc),
-    .desc_bank              (desc_bank),
-    .desc_addr              (desc_addr),
-    .drain_cmd_valid        (drain_cmd_valid),
-    .drain_cmd_ready        (drain_cmd_ready),
-    .drain_cmd_discard      (drain_cmd_discard),
-    .drain_cmd_bank         (drain_cmd_bank),
-    .drain_cmd_addr         (drain_cmd_addr),
-    .drain_cmd_words        (drain_cmd_words),
-    .drain_hold             (drain_hold),
-    .drain_credit           (drain_credit),
-    .drain_valid            (drain_valid),
-    .drain_first            (drain_first),
-    .drain_last             (drain_last),
-    .drain_data             (drain_data),
-    .order_valid            (order_valid),
-    .order_stream           (order_stream),
-    .order_time             (order_time),
-    .gate_busy              (gate_busy)
+    .clk                   (core_clk),
+    .rst_n                 (core_rst_n),
+    .dec_start             (dec_start),
+    .dec_stream            (dec_stream),
+    .dec_seq               (dec_seq),
+    .dec_length            (dec_length),
+    .dec_time              (dec_time),
+    .dec_hdr_err           (dec_hdr_err),
+    .dec_end               (dec_end),
+    .dec_trunc             (dec_trunc),
+    .dec_open              (dec_open),
+    .dec_open_stream       (dec_open_stream),
+    .dec_open_time         (dec_open_time),
+    .dec_busy              (dec_busy),
+    .lane_result_valid     (result_valid),
+    .lane_result_status    (result_status),
+    .lane_result_stored    (result_stored),
+    .lane_result_good      (result_good),
+    .packet_crc            (packet_crc),
+    .packet_seq            (packet_seq),
+    .commit                (commit),
+    .filter_busy           (filter_busy),
+    .reserve               (reserve),
+    .queue_space           (queue_space),
+    .place_done            (place_done),
+    .place_valid           (place_valid),
+    .place_large           (place_large),
+    .place_bank            (place_bank),
+    .place_slot            (place_slot),
+    .desc_write            (desc_write),
+    .desc_write_bank       (desc_write_bank),
+    .desc_write_addr       (desc_write_addr),
+    .desc_write_data       (desc_write_data),
+    .packet_push           (packet_push),
+    .readback_release      (readback_release),
+    .readback_release_bank (readback_release_bank),
+    .discard_valid         (discard_valid),
+    .discard_bank          (discard_bank),
+    .sent_valid            (sent_valid),
+    .sent_bank             (sent_bank),
+    .named_valid           (named_valid),
+    .named_bank            (named_bank),
+    .read_valid            (read_valid),
+    .read_bank             (read_bank),
+    .read_addr             (read_addr),
+    .read_data             (read_data),
+    .readback_request      (readback_request),
+    .readback_bank         (readback_bank),
+    .readback_addr         (readback_addr),
+    .readback_grant        (readback_grant),
+    .readback_valid        (readback_valid),
+    .readback_data         (readback_data),
+    .force_hold            (force_hold),
+    .write_holding         (write_holding),
+    .pool_hold             (pool_hold),
+    .pool_busy             (pool_busy),
+    .log_valid             (log_valid),
+    .log_stream            (log_stream),
+    .log_status            (log_status),
+    .desc_valid            (desc_valid),
+    .desc_data             (desc_data),
+    .desc_ready            (desc_ready),
+    .drain_cmd_valid       (drain_cmd_valid),
+    .drain_cmd_discard     (drain_cmd_discard),
+    .drain_cmd_bank        (drain_cmd_bank),
+    .drain_cmd_addr        (drain_cmd_addr),
+    .drain_hold            (drain_hold),
+    .drain_credit          (drain_credit),
+    .drain_credit_last     (drain_credit_last),
+    .drain_valid           (drain_valid),
+    .drain_first           (drain_first),
+    .drain_last            (drain_last),
+    .drain_data            (drain_data),
+    .order_valid           (order_valid),
+    .order_stream          (order_stream),
+    .order_time            (order_time),
+    .gate_busy             (gate_busy)
   );
 
   // Registers and counters

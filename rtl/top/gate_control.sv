@@ -5,7 +5,7 @@ module gate_control (
   input  logic             core_rst_n,
   input  logic             scan_en,
   input  logic [47:0]      time_base,
-  output logic [47:0]      time_now,
+  output logic [3:0][47:0] time_link,
   input  logic             gating_enable,
   input  logic [7:0]       idle_cycles,
   input  logic [3:0]       gate_wake,
@@ -18,7 +18,7 @@ module gate_control (
   output logic [3:0]       gate_keep,
   output logic [4:0]       region_clk,
   output logic [4:0]       region_rst_n,
-  output logic [3:0][47:0] gate_stamp,
+  output logic [3:0][7:0]  gate_stamp,
   output logic [3:0]       gate_stamp_valid,
   input  logic [3:0]       gate_stamp_taken
 );
@@ -30,7 +30,10 @@ module gate_control (
   localparam logic [7:0] IDLE_AFTER_RESET = 8'd15;
 
   logic              reset_sync_n;
-  logic [REGIONS:0]  reset_stage_n;
+  logic [47:0]       time_now;
+  logic [LINKS-1:0]  busy_q;
+  logic [LINKS-1:0]  taken_q;
+  logic [REGIONS:0]  distributed_rst_n;
   // Assertions use the reset synchronously in disable iff
   // verilator lint_off SYNCASYNCNET
   logic              control_rst_n;
@@ -51,28 +54,47 @@ module gate_control (
   sync_reset u_reset_sync (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rst_n_out (reset_sync_n)
   );
 
   // Distribute it through one stage per region and one for this unit
-  always_ff @(posedge core_clk or negedge reset_sync_n) begin
-    if (!reset_sync_n) begin
-      reset_stage_n <= '0;
-    end else begin
-      reset_stage_n <= '1;
+  // Each stage is a synchronizer of one stage, so that the scan bypass reaches
+  // every region. The block keeps the name reset_stage_n, which the scan
+  // keep-out list of the layout flow matches.
+  for (genvar region = 0; region <= REGIONS; region++) begin : reset_stage_n
+    sync_reset #(
+      .STAGES (1)
+    ) u_stage (
+      .clk       (core_clk),
+      .rst_n     (reset_sync_n),
+      .scan_en   (scan_en),
+      .rst_n_out (distributed_rst_n[region])
+    );
+  end
+
+  assign region_rst_n = distributed_rst_n[REGIONS-1:0];
+  assign control_rst_n = distributed_rst_n[REGIONS];
+
+  // Register the time base at the pins and again beside each partition
+  // Both stages run on the ungated branch, so a partition's input register is
+  // current from its first edge after a restart.
+  always_ff @(posedge core_clk) begin
+    time_now <= time_base;
+    for (int link = 0; link < LINKS; link++) begin
+      time_link[link] <= time_now;
     end
   end
 
-  // Assert through the synchronizer output as well, release by the stage
-  // A flip-flop model resets on an edge of its reset, so a simulation that
-  // starts with the reset low and random state would otherwise leave the
-  // regions running until the first clock edge.
-  assign region_rst_n = reset_stage_n[REGIONS-1:0] & {REGIONS{reset_sync_n}};
-  assign control_rst_n = reset_stage_n[REGIONS] & reset_sync_n;
-
-  // Register the time base
-  always_ff @(posedge core_clk) begin
-    time_now <= time_base;
+  // Register the partitions' gate outputs beside their pins
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      busy_q <= '0;
+      taken_q <= '0;
+    end else begin
+      busy_q <= gate_busy;
+      taken_q <= gate_stamp_taken;
+    end
   end
 
   // Register the request pin on the ungated branch
@@ -113,7 +135,7 @@ module gate_control (
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       demand[link] = wake_sync[link]
-                   | gate_busy[link]
+                   | busy_q[link]
                    | link_demand[link]
                    | gate_stamp_valid[link]
                    | ~region_rst_n[link]
@@ -170,31 +192,30 @@ module gate_control (
   assign stopped_recently = ~{&open_history[3], &open_history[2], &open_history[1], &open_history[0]};
 
   // Accept a taken pulse only if the partition was clocked when it launched it
+  // The pulse passed the boundary register, so the enable of two cycles
+  // before tells whether the partition's register moved at that edge.
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      stamp_taken[link] = gate_stamp_taken[link] & open_history[link][0];
+      stamp_taken[link] = taken_q[link] & open_history[link][1];
     end
   end
 
   // Capture the time of the edge at which the wake flag rose
+  // Only bits 7 to 0 cross, and they read 0 while no stamp is offered. A held
+  // stamp is never replaced.
   always_ff @(posedge core_clk or negedge control_rst_n) begin
     if (!control_rst_n) begin
       gate_stamp_valid <= '0;
+      gate_stamp <= '0;
     end else begin
       for (int link = 0; link < LINKS; link++) begin
-        if (wake_rise[link] && stopped_recently[link]) begin
+        if (wake_rise[link] && stopped_recently[link] && !gate_stamp_valid[link]) begin
           gate_stamp_valid[link] <= 1'b1;
+          gate_stamp[link] <= time_now[7:0];
         end else if (stamp_taken[link]) begin
           gate_stamp_valid[link] <= 1'b0;
+          gate_stamp[link] <= '0;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int link = 0; link < LINKS; link++) begin
-      if (wake_rise[link] && stopped_recently[link]) begin
-        gate_stamp[link] <= time_now;
       end
     end
   end

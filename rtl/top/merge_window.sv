@@ -8,25 +8,21 @@ module merge_window
   // verilator lint_off SYNCASYNCNET
   input  logic             rst_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic [3:0]       gate_open,
   input  logic [3:0]       desc_valid,
+  input  logic [3:0][63:0] desc_data,
   output logic [3:0]       desc_ready,
-  input  logic [3:0][2:0]  desc_stream,
-  input  logic [3:0][15:0] desc_seq,
-  input  logic [3:0][47:0] desc_time,
-  input  logic [3:0][11:0] desc_length,
-  input  logic [3:0][7:0]  desc_status,
-  input  logic [3:0][31:0] desc_crc,
-  input  logic [3:0][2:0]  desc_bank,
-  input  logic [3:0][8:0]  desc_addr,
   input  logic [3:0]       order_valid,
+  // The verdict holds whatever stream a partition shows
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0][2:0]  order_stream,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0][47:0] order_time,
+  output logic [3:0]       landing_busy,
   output logic             leave_valid,
   output logic [3:0]       leave_index,
   output logic [1:0]       leave_link,
   output logic             leave_send,
-  output logic [2:0]       leave_bank,
+  output logic [1:0]       leave_bank,
   output logic [8:0]       leave_addr,
   output logic [9:0]       leave_words,
   input  logic             leave_take,
@@ -37,9 +33,8 @@ module merge_window
   input  logic [3:0]       release_index,
   output logic             discard_valid,
   output logic [1:0]       discard_link,
-  output logic [2:0]       discard_bank,
+  output logic [1:0]       discard_bank,
   output logic [8:0]       discard_addr,
-  output logic [9:0]       discard_words,
   input  logic             discard_ready,
   output logic             copy_dropped,
   output logic             pending
@@ -61,8 +56,6 @@ module merge_window
     HISTORY
   } state_t;
 
-  // A stored record names only line banks 0 to 3, because a record without
-  // payload never uses its bank
   typedef struct packed {
     logic [1:0]  link;
     logic [2:0]  stream;
@@ -79,7 +72,6 @@ module merge_window
     logic [1:0] link;
     logic [1:0] bank;
     logic [8:0] addr;
-    logic [9:0] words;
   } discard_t;
 
   typedef struct packed {
@@ -96,12 +88,19 @@ module merge_window
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
   logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
 
+  logic [LINKS-1:0]        desc_valid_q;
+  logic [LINKS-1:0][63:0]  desc_data_q;
+  logic [LINKS-1:0]        order_valid_q;
+  logic [LINKS-1:0][47:0]  order_time_q;
+  logic [LINKS-1:0]        landing_half;
+  logic [LINKS-1:0]        landing_full;
+  logic [LINKS-1:0][63:0]  landing_word0;
+  logic [LINKS-1:0][63:0]  landing_word1;
+  entry_t [LINKS-1:0]      landing;
   logic [LINKS-1:0]        ready_q;
   logic [1:0]              turn;
-  logic [LINKS-1:0]        accept;
   logic                    arrive_valid;
   entry_t                  arrive;
-  logic                    arrive_bank_none;
   logic                    arrive_good;
   logic [ENTRIES-1:0]      entry_good;
   logic [ENTRIES-1:0]      match;
@@ -140,6 +139,7 @@ module merge_window
   logic                    checked;
   logic                    blocked;
   logic [LINKS-1:0]        blocked_by_link;
+  logic [LINKS-1:0]        blocked_by_landing;
   logic                    blocked_by_arrival;
   logic                    blocked_by_fresh;
 
@@ -247,34 +247,85 @@ module merge_window
     end
   end
 
-  // Accept the granted descriptor into the arrival register
-  always_comb begin
-    for (int link = 0; link < LINKS; link++) begin
-      accept[link] = desc_valid[link] & ready_q[link] & gate_open[link];
+  // Register the partition outputs beside their pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid_q <= '0;
+      order_valid_q <= '0;
+      order_time_q <= '0;
+    end else begin
+      desc_valid_q <= desc_valid;
+      order_valid_q <= order_valid;
+      order_time_q <= order_time;
     end
   end
 
+  always_ff @(posedge clk) begin
+    desc_data_q <= desc_data;
+  end
+
+  // Join the two words of each descriptor in its landing register
+  // Word 0 lands in the cycle in which the registered order_ moves past the
+  // packet, so from then on the landing register stands for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrive_valid <= 1'b0;
+      landing_half <= '0;
+      landing_full <= '0;
     end else begin
-      arrive_valid <= |accept;
+      for (int link = 0; link < LINKS; link++) begin
+        if (desc_valid_q[link]) begin
+          landing_half[link] <= ~landing_half[link];
+          landing_full[link] <= landing_half[link];
+        end else if (ready_q[link]) begin
+          landing_full[link] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int link = 0; link < LINKS; link++) begin
-      if (accept[link]) begin
-        arrive.link <= 2'(link);
-        arrive.stream <= desc_stream[link];
-        arrive.seq <= desc_seq[link];
-        arrive.stamp <= desc_time[link];
-        arrive.length <= desc_length[link];
-        arrive.status <= desc_status[link][5:0];
-        arrive.crc <= desc_crc[link];
-        arrive.bank <= desc_bank[link][1:0];
-        arrive_bank_none <= (desc_bank[link] == BANK_NONE);
-        arrive.addr <= desc_addr[link];
+      if (desc_valid_q[link] && !landing_half[link]) begin
+        landing_word0[link] <= desc_data_q[link];
+      end
+      if (desc_valid_q[link] && landing_half[link]) begin
+        landing_word1[link] <= desc_data_q[link];
+      end
+    end
+  end
+
+  // Read the descriptor fields out of the two words
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      landing[link].link = 2'(link);
+      landing[link].seq = landing_word0[link][63:48];
+      landing[link].stamp = landing_word0[link][47:0];
+      landing[link].stream = landing_word1[link][63:61];
+      landing[link].length = landing_word1[link][60:49];
+      landing[link].status = landing_word1[link][48:43];
+      landing[link].bank = landing_word1[link][42:41];
+      landing[link].addr = landing_word1[link][40:32];
+      landing[link].crc = landing_word1[link][31:0];
+    end
+  end
+
+  assign landing_busy = desc_valid_q | landing_half | landing_full;
+
+  // Move the granted descriptor into the arrival register
+  // The grant is registered first, as desc_ready, so that the wide move is
+  // selected by a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= |ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (ready_q[link]) begin
+        arrive <= landing[link];
       end
     end
   end
@@ -368,10 +419,10 @@ module merge_window
     end
   end
 
+  // Each bit selects its own update from the two slots it joins, so no
+  // enable spans the whole matrix.
   always_ff @(posedge clk) begin
-    if (fresh_valid) begin
-      upper <= upper_next;
-    end
+    upper <= upper_next;
   end
 
   // Step the entry states
@@ -469,15 +520,18 @@ module merge_window
   end
 
   // Decide in this cycle whether the candidate may leave in the next
-  // A packet that may be older than the candidate is shown on order_, sits in
-  // the arrival register, or is the fresh entry, which is compared through its
-  // age vector. A candidate that changed at the last edge waits one cycle for
-  // its own verdict.
+  // A packet that may be older than the candidate is shown on the registered
+  // order_, waits in a landing register or the arrival register, or is the
+  // fresh entry, which is compared through its age vector. A candidate that
+  // changed at the last edge waits one cycle for its own verdict.
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       blocked_by_link[link] = (candidate_link != 2'(link))
-                            & order_valid[link]
-                            & ~later(order_time[link], 2'(link), candidate.stamp, candidate_link);
+                            & order_valid_q[link]
+                            & ~later(order_time_q[link], 2'(link), candidate.stamp, candidate_link);
+      blocked_by_landing[link] = (candidate_link != 2'(link))
+                               & (landing_half[link] | landing_full[link])
+                               & ~later(landing[link].stamp, 2'(link), candidate.stamp, candidate_link);
     end
   end
 
@@ -493,7 +547,7 @@ module merge_window
     if (!rst_n) begin
       blocked <= 1'b1;
     end else begin
-      blocked <= (|blocked_by_link) | blocked_by_arrival | blocked_by_fresh;
+      blocked <= (|blocked_by_link) | (|blocked_by_landing) | blocked_by_arrival | blocked_by_fresh;
     end
   end
 
@@ -501,7 +555,7 @@ module merge_window
   assign leave_index = candidate_index;
   assign leave_link = candidate_link;
   assign leave_send = candidate_send;
-  assign leave_bank = {1'b0, candidate.bank};
+  assign leave_bank = candidate.bank;
   assign leave_addr = candidate.addr;
   assign leave_words = candidate_send ? payload_words(candidate.length) : 10'd0;
 
@@ -514,7 +568,7 @@ module merge_window
                                       entry[read_index].crc)
                    : descriptor_word0(entry[read_index].seq, entry[read_index].stamp);
 
-  // Grant one partition a cycle, keeping one slot for every link with nothing waiting
+  // Grant one landing register a cycle, keeping one slot for every link with nothing waiting
   // A link has room when the usable slots, less those already claimed,
   // outnumber the other links that hold nothing. The four possible counts of
   // such links are compared first and picked per link afterwards.
@@ -539,7 +593,7 @@ module merge_window
     discard_space = (discard_count + 3'(arrive_valid) + 3'(|ready_q)) < 3'(DISCARD_DEPTH);
     for (int link = 0; link < LINKS; link++) begin
       room[link] = spare[unheld_others[link]];
-      eligible[link] = desc_valid[link] & room[link] & discard_space;
+      eligible[link] = landing_full[link] & ~ready_q[link] & room[link] & discard_space;
     end
     grant = '0;
     for (int step = LINKS - 1; step >= 0; step--) begin
@@ -550,6 +604,7 @@ module merge_window
     end
   end
 
+  // Return the credit of a granted descriptor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= '0;
@@ -567,7 +622,7 @@ module merge_window
   assign desc_ready = ready_q;
 
   // Queue discards of dropped copies for the formatter
-  assign discard_push = copy & (arrive_words != 10'd0) & ~arrive_bank_none;
+  assign discard_push = copy & (arrive_words != 10'd0);
   assign discard_pop = discard_valid & discard_ready;
 
   // Write every arrival into the free place at the tail, and let the copy
@@ -577,8 +632,7 @@ module merge_window
     if (arrive_valid && discard_count != 3'(DISCARD_DEPTH)) begin
       discard_queue[discard_tail] <= '{link: arrive.link,
                                        bank: arrive.bank,
-                                       addr: arrive.addr,
-                                       words: arrive_words};
+                                       addr: arrive.addr};
     end
   end
 
@@ -600,9 +654,8 @@ module merge_window
 
   assign discard_valid = (discard_count != '0);
   assign discard_link = discard_queue[discard_head].link;
-  assign discard_bank = {1'b0, discard_queue[discard_head].bank};
+  assign discard_bank = discard_queue[discard_head].bank;
   assign discard_addr = discard_queue[discard_head].addr;
-  assign discard_words = discard_queue[discard_head].words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -612,7 +665,7 @@ module merge_window
     end
   end
 
-  assign pending = (|is_waiting) | (|is_sending) | arrive_valid | (|ready_q) | discard_valid;
+  assign pending = (|is_waiting) | (|is_sending) | arrive_valid | (|landing_busy) | (|ready_q) | discard_valid;
 
   // Check slots, the reservation, the selection and the handshakes
   logic [4:0] check_sending;
@@ -673,20 +726,19 @@ module merge_window
     discard_count <= 3'(DISCARD_DEPTH))
     else $error("discard queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    (arrive_valid && carries_payload(arrive.status, arrive.length)) |-> !arrive_bank_none)
-    else $error("record with payload names no line bank");
-
   for (genvar link = 0; link < LINKS; link++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      accept[link] |-> (order_valid[link]
-                        && order_stream[link] == desc_stream[link]
-                        && order_time[link] <= desc_time[link]))
+      (desc_valid_q[link] && !landing_half[link]) |-> (order_valid_q[link]
+                                                      && order_time_q[link] <= desc_data_q[link][47:0]))
       else $error("partition %0d order_ does not show the descriptor it hands over", link);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      (accept[link] && carries_payload(desc_status[link][5:0], desc_length[link])) |-> !desc_bank[link][2])
-      else $error("partition %0d hands over a record with payload outside line banks 0 to 3", link);
+      (desc_valid_q[link] && !landing_half[link]) |-> !landing_full[link])
+      else $error("partition %0d sends a descriptor into a full landing register", link);
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (desc_valid_q[link] && !landing_half[link]) |=> desc_valid_q[link])
+      else $error("partition %0d sends word 0 of a descriptor without word 1", link);
   end
 
 endmodule

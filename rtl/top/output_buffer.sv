@@ -3,7 +3,7 @@
 module output_buffer
   import plf_pkg::*;
 #(
-  parameter int SKID_DEPTH = 12
+  parameter int SKID_DEPTH = 13
 ) (
   input  logic        clk,
   // Assertions use the reset synchronously in disable iff

@@ -42,9 +42,9 @@ module plf_top (
   input  logic        scan_en,
   // The top's own chains are stitched after placement
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [19:0] scan_in,
+  input  logic [20:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [19:0] scan_out
+  output logic [20:0] scan_out
 );
 
   localparam int LINKS = 4;
@@ -52,8 +52,10 @@ module plf_top (
 
   // Size the skid buffer to the restart after an SRAM read-back
   // The formatter resumes three cycles after the last read and its first word
-  // reaches rec_valid nine cycles later, so 12 words keep the output busy.
-  localparam int SKID_DEPTH = 12;
+  // reaches rec_valid ten cycles later, one more than before for the register
+  // that takes the drain data at the partition's pins, so 13 words keep the
+  // output busy.
+  localparam int SKID_DEPTH = 13;
   localparam int CAPACITY = SKID_DEPTH + 512 - 2;
 
   // Clocks, resets and gating
@@ -61,7 +63,7 @@ module plf_top (
   logic [4:0]        region_rst_n;
   logic [4:0]        gate_open;
   logic [3:0]        gate_keep;
-  logic [47:0]       time_now;
+  logic [3:0][47:0]  time_link;
   logic [3:0]        link_demand;
   logic              top_demand;
   logic              request_seen;
@@ -69,42 +71,35 @@ module plf_top (
   logic [7:0]        idle_cycles;
   logic [3:0]        gate_busy;
   logic [3:0]        gate_wake;
-  logic [3:0][47:0]  gate_stamp;
+  logic [3:0][7:0]   gate_stamp;
   logic [3:0]        gate_stamp_valid;
   logic [3:0]        gate_stamp_taken;
 
   // Partition boundary
   logic [3:0]        desc_valid;
+  logic [3:0][63:0]  desc_data;
   logic [3:0]        desc_ready;
-  logic [3:0][2:0]   desc_stream;
-  logic [3:0][15:0]  desc_seq;
-  logic [3:0][47:0]  desc_time;
-  logic [3:0][11:0]  desc_length;
-  logic [3:0][7:0]   desc_status;
-  logic [3:0][31:0]  desc_crc;
-  logic [3:0][2:0]   desc_bank;
-  logic [3:0][8:0]   desc_addr;
+  logic [3:0]        landing_busy;
   logic [3:0]        order_valid;
   logic [3:0][2:0]   order_stream;
   logic [3:0][47:0]  order_time;
   logic [3:0]        drain_cmd_valid;
-  logic [3:0]        drain_cmd_ready;
-  logic              drain_cmd_discard;
-  logic [2:0]        drain_cmd_bank;
-  logic [8:0]        drain_cmd_addr;
-  logic [9:0]        drain_cmd_words;
+  logic [3:0]        drain_cmd_discard;
+  logic [3:0][1:0]   drain_cmd_bank;
+  logic [3:0][8:0]   drain_cmd_addr;
   logic [3:0]        drain_hold;
   logic [3:0]        drain_credit;
+  logic [3:0]        drain_credit_last;
   logic [3:0]        drain_valid;
   logic [3:0]        drain_first;
   logic [3:0]        drain_last;
   logic [3:0][63:0]  drain_data;
   logic [3:0]        cfg_req;
-  logic              cfg_write;
-  logic [7:0]        cfg_addr;
-  logic [31:0]       cfg_wdata;
+  logic [3:0]        cfg_write;
+  logic [3:0][7:0]   cfg_addr;
+  logic [3:0][15:0]  cfg_wdata;
   logic [3:0]        cfg_ack;
-  logic [3:0][31:0]  cfg_rdata;
+  logic [3:0][15:0]  cfg_rdata;
   logic [3:0][3:0]   link_scan_out;
 
   // Window to formatter
@@ -112,7 +107,7 @@ module plf_top (
   logic [3:0]        leave_index;
   logic [1:0]        leave_link;
   logic              leave_send;
-  logic [2:0]        leave_bank;
+  logic [1:0]        leave_bank;
   logic [8:0]        leave_addr;
   logic [9:0]        leave_words;
   logic              leave_take;
@@ -123,9 +118,8 @@ module plf_top (
   logic [3:0]        release_index;
   logic              discard_valid;
   logic [1:0]        discard_link;
-  logic [2:0]        discard_bank;
+  logic [1:0]        discard_bank;
   logic [8:0]        discard_addr;
-  logic [9:0]        discard_words;
   logic              discard_ready;
   logic              copy_dropped;
   logic              window_pending;
@@ -144,7 +138,9 @@ module plf_top (
   logic              reg_busy;
 
   // Collect the reasons to keep regions clocked
-  assign link_demand = cfg_open | serve | desc_valid;
+  // A partition whose descriptor waits in its landing register keeps its
+  // clock until the credit has reached it.
+  assign link_demand = cfg_open | serve | landing_busy;
   assign top_demand = reg_busy | window_pending | formatter_pending | output_pending;
 
   gate_control u_gates (
@@ -152,7 +148,7 @@ module plf_top (
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .time_base        (time_base),
-    .time_now         (time_now),
+    .time_link        (time_link),
     .gating_enable    (gating_enable),
     .idle_cycles      (idle_cycles),
     .gate_wake        (gate_wake),
@@ -180,25 +176,17 @@ module plf_top (
     .lnk_eop           (lnk0_eop),
     .core_clk          (region_clk[0]),
     .core_rst_n        (region_rst_n[0]),
-    .time_base         (time_now),
+    .time_base         (time_link[0]),
     .desc_valid        (desc_valid[0]),
+    .desc_data         (desc_data[0]),
     .desc_ready        (desc_ready[0]),
-    .desc_stream       (desc_stream[0]),
-    .desc_seq          (desc_seq[0]),
-    .desc_time         (desc_time[0]),
-    .desc_length       (desc_length[0]),
-    .desc_status       (desc_status[0]),
-    .desc_crc          (desc_crc[0]),
-    .desc_bank         (desc_bank[0]),
-    .desc_addr         (desc_addr[0]),
     .drain_cmd_valid   (drain_cmd_valid[0]),
-    .drain_cmd_ready   (drain_cmd_ready[0]),
-    .drain_cmd_discard (drain_cmd_discard),
-    .drain_cmd_bank    (drain_cmd_bank),
-    .drain_cmd_addr    (drain_cmd_addr),
-    .drain_cmd_words   (drain_cmd_words),
+    .drain_cmd_discard (drain_cmd_discard[0]),
+    .drain_cmd_bank    (drain_cmd_bank[0]),
+    .drain_cmd_addr    (drain_cmd_addr[0]),
     .drain_hold        (drain_hold[0]),
     .drain_credit      (drain_credit[0]),
+    .drain_credit_last (drain_credit_last[0]),
     .drain_valid       (drain_valid[0]),
     .drain_first       (drain_first[0]),
     .drain_last        (drain_last[0]),
@@ -207,9 +195,9 @@ module plf_top (
     .order_stream      (order_stream[0]),
     .order_time        (order_time[0]),
     .cfg_req           (cfg_req[0]),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[0]),
+    .cfg_addr          (cfg_addr[0]),
+    .cfg_wdata         (cfg_wdata[0]),
     .cfg_ack           (cfg_ack[0]),
     .cfg_rdata         (cfg_rdata[0]),
     .gate_busy         (gate_busy[0]),
@@ -232,25 +220,17 @@ module plf_top (
     .lnk_eop           (lnk1_eop),
     .core_clk          (region_clk[1]),
     .core_rst_n        (region_rst_n[1]),
-    .time_base         (time_now),
+    .time_base         (time_link[1]),
     .desc_valid        (desc_valid[1]),
+    .desc_data         (desc_data[1]),
     .desc_ready        (desc_ready[1]),
-    .desc_stream       (desc_stream[1]),
-    .desc_seq          (desc_seq[1]),
-    .desc_time         (desc_time[1]),
-    .desc_length       (desc_length[1]),
-    .desc_status       (desc_status[1]),
-    .desc_crc          (desc_crc[1]),
-    .desc_bank         (desc_bank[1]),
-    .desc_addr         (desc_addr[1]),
     .drain_cmd_valid   (drain_cmd_valid[1]),
-    .drain_cmd_ready   (drain_cmd_ready[1]),
-    .drain_cmd_discard (drain_cmd_discard),
-    .drain_cmd_bank    (drain_cmd_bank),
-    .drain_cmd_addr    (drain_cmd_addr),
-    .drain_cmd_words   (drain_cmd_words),
+    .drain_cmd_discard (drain_cmd_discard[1]),
+    .drain_cmd_bank    (drain_cmd_bank[1]),
+    .drain_cmd_addr    (drain_cmd_addr[1]),
     .drain_hold        (drain_hold[1]),
     .drain_credit      (drain_credit[1]),
+    .drain_credit_last (drain_credit_last[1]),
     .drain_valid       (drain_valid[1]),
     .drain_first       (drain_first[1]),
     .drain_last        (drain_last[1]),
@@ -259,9 +239,9 @@ module plf_top (
     .order_stream      (order_stream[1]),
     .order_time        (order_time[1]),
     .cfg_req           (cfg_req[1]),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[1]),
+    .cfg_addr          (cfg_addr[1]),
+    .cfg_wdata         (cfg_wdata[1]),
     .cfg_ack           (cfg_ack[1]),
     .cfg_rdata         (cfg_rdata[1]),
     .gate_busy         (gate_busy[1]),
@@ -284,25 +264,17 @@ module plf_top (
     .lnk_eop           (lnk2_eop),
     .core_clk          (region_clk[2]),
     .core_rst_n        (region_rst_n[2]),
-    .time_base         (time_now),
+    .time_base         (time_link[2]),
     .desc_valid        (desc_valid[2]),
+    .desc_data         (desc_data[2]),
     .desc_ready        (desc_ready[2]),
-    .desc_stream       (desc_stream[2]),
-    .desc_seq          (desc_seq[2]),
-    .desc_time         (desc_time[2]),
-    .desc_length       (desc_length[2]),
-    .desc_status       (desc_status[2]),
-    .desc_crc          (desc_crc[2]),
-    .desc_bank         (desc_bank[2]),
-    .desc_addr         (desc_addr[2]),
     .drain_cmd_valid   (drain_cmd_valid[2]),
-    .drain_cmd_ready   (drain_cmd_ready[2]),
-    .drain_cmd_discard (drain_cmd_discard),
-    .drain_cmd_bank    (drain_cmd_bank),
-    .drain_cmd_addr    (drain_cmd_addr),
-    .drain_cmd_words   (drain_cmd_words),
+    .drain_cmd_discard (drain_cmd_discard[2]),
+    .drain_cmd_bank    (drain_cmd_bank[2]),
+    .drain_cmd_addr    (drain_cmd_addr[2]),
     .drain_hold        (drain_hold[2]),
     .drain_credit      (drain_credit[2]),
+    .drain_credit_last (drain_credit_last[2]),
     .drain_valid       (drain_valid[2]),
     .drain_first       (drain_first[2]),
     .drain_last        (drain_last[2]),
@@ -311,9 +283,9 @@ module plf_top (
     .order_stream      (order_stream[2]),
     .order_time        (order_time[2]),
     .cfg_req           (cfg_req[2]),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[2]),
+    .cfg_addr          (cfg_addr[2]),
+    .cfg_wdata         (cfg_wdata[2]),
     .cfg_ack           (cfg_ack[2]),
     .cfg_rdata         (cfg_rdata[2]),
     .gate_busy         (gate_busy[2]),
@@ -336,25 +308,17 @@ module plf_top (
     .lnk_eop           (lnk3_eop),
     .core_clk          (region_clk[3]),
     .core_rst_n        (region_rst_n[3]),
-    .time_base         (time_now),
+    .time_base         (time_link[3]),
     .desc_valid        (desc_valid[3]),
+    .desc_data         (desc_data[3]),
     .desc_ready        (desc_ready[3]),
-    .desc_stream       (desc_stream[3]),
-    .desc_seq          (desc_seq[3]),
-    .desc_time         (desc_time[3]),
-    .desc_length       (desc_length[3]),
-    .desc_status       (desc_status[3]),
-    .desc_crc          (desc_crc[3]),
-    .desc_bank         (desc_bank[3]),
-    .desc_addr         (desc_addr[3]),
     .drain_cmd_valid   (drain_cmd_valid[3]),
-    .drain_cmd_ready   (drain_cmd_ready[3]),
-    .drain_cmd_discard (drain_cmd_discard),
-    .drain_cmd_bank    (drain_cmd_bank),
-    .drain_cmd_addr    (drain_cmd_addr),
-    .drain_cmd_words   (drain_cmd_words),
+    .drain_cmd_discard (drain_cmd_discard[3]),
+    .drain_cmd_bank    (drain_cmd_bank[3]),
+    .drain_cmd_addr    (drain_cmd_addr[3]),
     .drain_hold        (drain_hold[3]),
     .drain_credit      (drain_credit[3]),
+    .drain_credit_last (drain_credit_last[3]),
     .drain_valid       (drain_valid[3]),
     .drain_first       (drain_first[3]),
     .drain_last        (drain_last[3]),
@@ -363,9 +327,9 @@ module plf_top (
     .order_stream      (order_stream[3]),
     .order_time        (order_time[3]),
     .cfg_req           (cfg_req[3]),
-    .cfg_write         (cfg_write),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_write         (cfg_write[3]),
+    .cfg_addr          (cfg_addr[3]),
+    .cfg_wdata         (cfg_wdata[3]),
     .cfg_ack           (cfg_ack[3]),
     .cfg_rdata         (cfg_rdata[3]),
     .gate_busy         (gate_busy[3]),
@@ -382,20 +346,13 @@ module plf_top (
   merge_window u_window (
     .clk            (region_clk[TOP]),
     .rst_n          (region_rst_n[TOP]),
-    .gate_open      (gate_open[LINKS-1:0]),
     .desc_valid     (desc_valid),
+    .desc_data      (desc_data),
     .desc_ready     (desc_ready),
-    .desc_stream    (desc_stream),
-    .desc_seq       (desc_seq),
-    .desc_time      (desc_time),
-    .desc_length    (desc_length),
-    .desc_status    (desc_status),
-    .desc_crc       (desc_crc),
-    .desc_bank      (desc_bank),
-    .desc_addr      (desc_addr),
     .order_valid    (order_valid),
     .order_stream   (order_stream),
     .order_time     (order_time),
+    .landing_busy   (landing_busy),
     .leave_valid    (leave_valid),
     .leave_index    (leave_index),
     .leave_link     (leave_link),
@@ -413,7 +370,6 @@ module plf_top (
     .discard_link   (discard_link),
     .discard_bank   (discard_bank),
     .discard_addr   (discard_addr),
-    .discard_words  (discard_words),
     .discard_ready  (discard_ready),
     .copy_dropped   (copy_dropped),
     .pending        (window_pending)
@@ -442,16 +398,14 @@ module plf_top (
     .discard_link      (discard_link),
     .discard_bank      (discard_bank),
     .discard_addr      (discard_addr),
-    .discard_words     (discard_words),
     .discard_ready     (discard_ready),
     .drain_cmd_valid   (drain_cmd_valid),
-    .drain_cmd_ready   (drain_cmd_ready),
     .drain_cmd_discard (drain_cmd_discard),
     .drain_cmd_bank    (drain_cmd_bank),
     .drain_cmd_addr    (drain_cmd_addr),
-    .drain_cmd_words   (drain_cmd_words),
     .drain_hold        (drain_hold),
     .drain_credit      (drain_credit),
+    .drain_credit_last (drain_credit_last),
     .drain_valid       (drain_valid),
     .drain_first       (drain_first),
     .drain_last        (drain_last),
@@ -512,7 +466,14 @@ module plf_top (
     .copy_dropped  (copy_dropped)
   );
 
+  // Check that every descriptor credit meets a running partition
+  for (genvar link = 0; link < LINKS; link++) begin : g_check
+    assert property (@(posedge region_clk[TOP]) disable iff (!region_rst_n[TOP])
+      desc_ready[link] |-> gate_open[link])
+      else $error("desc_ready pulse for partition %0d while its gate is closed", link);
+  end
+
   // Pass the partitions' scan outputs, the top's chains come later
-  assign scan_out = {4'b0000, link_scan_out[3], link_scan_out[2], link_scan_out[1], link_scan_out[0]};
+  assign scan_out = {5'b00000, link_scan_out[3], link_scan_out[2], link_scan_out[1], link_scan_out[0]};
 
 endmodule

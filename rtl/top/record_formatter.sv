@@ -5,57 +5,60 @@ module record_formatter
 #(
   parameter int CAPACITY = 512
 ) (
-  input  logic             clk,
+  input  logic                 clk,
   // Assertions use the reset synchronously in disable iff
   // verilator lint_off SYNCASYNCNET
-  input  logic             rst_n,
+  input  logic                 rst_n,
   // verilator lint_on SYNCASYNCNET
-  input  logic             leave_valid,
-  input  logic [3:0]       leave_index,
-  input  logic [1:0]       leave_link,
-  input  logic             leave_send,
-  input  logic [2:0]       leave_bank,
-  input  logic [8:0]       leave_addr,
-  input  logic [9:0]       leave_words,
-  output logic             leave_take,
-  output logic [3:0]       read_index,
-  output logic             read_word,
-  input  logic [63:0]      read_data,
-  output logic             release_valid,
-  output logic [3:0]       release_index,
-  input  logic             discard_valid,
-  input  logic [1:0]       discard_link,
-  input  logic [2:0]       discard_bank,
-  input  logic [8:0]       discard_addr,
-  input  logic [9:0]       discard_words,
-  output logic             discard_ready,
-  output logic [3:0]       drain_cmd_valid,
-  input  logic [3:0]       drain_cmd_ready,
-  output logic             drain_cmd_discard,
-  output logic [2:0]       drain_cmd_bank,
-  output logic [8:0]       drain_cmd_addr,
-  output logic [9:0]       drain_cmd_words,
-  input  logic [3:0]       drain_hold,
-  output logic [3:0]       drain_credit,
-  input  logic [3:0]       drain_valid,
-  input  logic [3:0]       drain_first,
-  input  logic [3:0]       drain_last,
-  input  logic [3:0][63:0] drain_data,
-  output logic [3:0]       serve,
-  input  logic [3:0]       gate_open,
-  input  logic [3:0]       gate_keep,
-  output logic             arrive_valid,
-  output logic [63:0]      arrive_data,
-  output logic             flight_empty,
-  input  logic             hold,
-  input  logic             word_sent,
-  output logic             pending
+  input  logic                 leave_valid,
+  input  logic [3:0]           leave_index,
+  input  logic [1:0]           leave_link,
+  input  logic                 leave_send,
+  input  logic [1:0]           leave_bank,
+  input  logic [8:0]           leave_addr,
+  input  logic [9:0]           leave_words,
+  output logic                 leave_take,
+  output logic [3:0]           read_index,
+  output logic                 read_word,
+  input  logic [63:0]          read_data,
+  output logic                 release_valid,
+  output logic [3:0]           release_index,
+  input  logic                 discard_valid,
+  input  logic [1:0]           discard_link,
+  input  logic [1:0]           discard_bank,
+  input  logic [8:0]           discard_addr,
+  output logic                 discard_ready,
+  output logic [3:0]           drain_cmd_valid,
+  output logic [3:0]           drain_cmd_discard,
+  output logic [3:0][1:0]      drain_cmd_bank,
+  output logic [3:0][8:0]      drain_cmd_addr,
+  input  logic [3:0]           drain_hold,
+  output logic [3:0]           drain_credit,
+  output logic [3:0]           drain_credit_last,
+  input  logic [3:0]           drain_valid,
+  input  logic [3:0]           drain_first,
+  input  logic [3:0]           drain_last,
+  input  logic [3:0][63:0]     drain_data,
+  output logic [3:0]           serve,
+  input  logic [3:0]           gate_open,
+  input  logic [3:0]           gate_keep,
+  output logic                 arrive_valid,
+  output logic [63:0]          arrive_data,
+  output logic                 flight_empty,
+  input  logic                 hold,
+  input  logic                 word_sent,
+  output logic                 pending
 );
 
   localparam int LINKS = 4;
-  localparam int STAGES = DRAIN_LATENCY + 3;
+  localparam int STAGES = DRAIN_LATENCY + 4;
   localparam int LINGER = DRAIN_LATENCY + 2;
   localparam int FREE_W = $clog2(CAPACITY + 1);
+
+  // Leave five cycles at the pins from a send command to its first credit
+  // The partition raises drain_hold for a send two cycles after the command
+  // reaches its pins, and the hold returns through two registers here.
+  localparam logic [2:0] LEAD = 3'd5;
 
   typedef enum logic [1:0] {
     SLOT_DESC0,
@@ -72,27 +75,33 @@ module record_formatter
     logic       last;
   } tag_t;
 
-  typedef enum logic [1:0] {
-    REC_IDLE,
-    REC_DESC0,
-    REC_DESC1,
-    REC_PAYLOAD
+  typedef struct packed {
+    logic [3:0] index;
+    logic [1:0] link;
+    logic [9:0] words;
   } record_t;
 
-  record_t               record_state;
-  logic [3:0]            record_index;
-  logic [1:0]            record_link;
-  logic [9:0]            record_left;
-  logic                  record_started;
+  logic                  current_valid;
+  logic [3:0]            current_index;
+  logic [1:0]            current_link;
+  slot_t                 current_slot;
+  logic [9:0]            current_left;
+  logic                  current_started;
+  logic [2:0]            current_age;
+  logic                  next_valid;
+  record_t               next;
+  logic [2:0]            next_age;
+  record_t               taken;
+  logic                  near_end;
+  logic                  take;
+  logic                  take_current;
+  logic                  take_next;
+  logic                  promote;
+  logic                  finish;
   logic [FREE_W-1:0]     free;
   logic [FREE_W-1:0]     free_down;
   logic [FREE_W-1:0]     free_up;
   logic                  slot_ok;
-  logic                  take;
-  logic                  take_send;
-  logic                  finish;
-  logic                  take_idle;
-  logic [1:0]            command_age;
   logic                  send_desc0;
   logic                  send_desc1;
   logic                  send_credit;
@@ -104,11 +113,42 @@ module record_formatter
   // verilator lint_off UNUSEDSIGNAL
   tag_t                  emerge;
   // verilator lint_on UNUSEDSIGNAL
+  logic [LINKS-1:0]      hold_q;
+  logic [LINKS-1:0]      hold_late;
+  logic [LINKS-1:0]      valid_q;
+  logic [LINKS-1:0]      first_q;
+  logic [LINKS-1:0]      last_q;
+  logic [LINKS-1:0][63:0] data_q;
   logic [1:0][63:0]      pair_data;
   logic [63:0]           drain_word;
+  logic [LINKS-1:0][2:0] open_sends;
+  logic [LINKS-1:0]      send_room;
   logic [LINKS-1:0][2:0] linger;
   logic [LINKS-1:0]      serve_next;
   logic [LINKS-1:0]      clocked_next;
+
+  // Register the partition outputs beside their pins
+  // drain_hold passes a second register, so that a credit leaves only when
+  // the hold was low three cycles before the credit reaches the pins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_q <= '0;
+      hold_late <= '0;
+      valid_q <= '0;
+      first_q <= '0;
+      last_q <= '0;
+    end else begin
+      hold_q <= drain_hold;
+      hold_late <= hold_q;
+      valid_q <= drain_valid;
+      first_q <= drain_first;
+      last_q <= drain_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= drain_data;
+  end
 
   // Send to a partition only if its gate passes the edge that delivers the command
   // Either its idle count keeps the gate open, or serve is high in this cycle,
@@ -118,97 +158,131 @@ module record_formatter
   assign clocked_next = serve | gate_keep;
 
   // Decide this cycle's slot
-  // The first credit waits until three cycles after the take, because a
-  // partition's drain_hold for the command is seen here no earlier.
   assign slot_ok = ~hold & (free != '0);
-  assign send_desc0 = slot_ok & (record_state == REC_DESC0);
-  assign send_desc1 = slot_ok & (record_state == REC_DESC1);
+  assign send_desc0 = slot_ok & current_valid & (current_slot == SLOT_DESC0);
+  assign send_desc1 = slot_ok & current_valid & (current_slot == SLOT_DESC1);
   assign send_credit = slot_ok
-                     & (record_state == REC_PAYLOAD)
-                     & (command_age == 2'd3)
-                     & ~drain_hold[record_link];
+                     & current_valid
+                     & (current_slot == SLOT_PAYLOAD)
+                     & (current_age == LEAD)
+                     & ~hold_late[current_link];
+  assign finish = (send_desc1 & (current_left == 10'd0))
+                | (send_credit & (current_left == 10'd1));
 
-  // Take the next entry in the cycle of the last slot of the current record
-  // Its command then leaves one cycle ahead of its first descriptor word, so
-  // records follow each other without a gap. From idle the take sends the
-  // first descriptor word at once.
-  assign finish = (send_desc1 & (record_left == 10'd0))
-                | (send_credit & (record_left == 10'd1));
-  assign take_send = leave_send;
-  assign take_idle = (record_state == REC_IDLE) & slot_ok;
-  assign take = (take_idle | finish)
-              & leave_valid
-              & (~take_send | (clocked_next[leave_link] & drain_cmd_ready[leave_link]));
-  assign issue = (take & take_idle) | send_desc0 | send_desc1 | send_credit;
+  // Take the next entry two slots before the last slot of the current record
+  // Its command then reaches the partition three cycles ahead of its first
+  // descriptor word, which leaves the five cycles to its first credit.
+  always_comb begin
+    case (current_slot)
+      SLOT_DESC0: near_end = (current_left <= 10'd1);
+      SLOT_DESC1: near_end = (current_left <= 10'd2);
+      default:    near_end = (current_left <= 10'd3);
+    endcase
+  end
+
+  // Count the sends of each partition from command to last credit
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      send_room[link] = (open_sends[link] < 3'(DRAIN_QUEUE_DEPTH));
+    end
+  end
+
+  assign take = leave_valid
+              & ~next_valid
+              & (~current_valid | near_end)
+              & (~leave_send | (clocked_next[leave_link] & send_room[leave_link]));
+  assign take_current = take & (~current_valid | finish);
+  assign take_next = take & ~take_current;
+  assign promote = finish & next_valid;
+  assign leave_take = take;
+
+  assign taken.index = leave_index;
+  assign taken.link = leave_link;
+  assign taken.words = leave_words;
+
   assign send_discard = discard_valid
                       & clocked_next[discard_link]
-                      & drain_cmd_ready[discard_link]
-                      & ~(take & take_send);
-  assign leave_take = take;
+                      & ~(take & leave_send);
   assign discard_ready = send_discard;
+
+  assign issue = send_desc0 | send_desc1 | send_credit;
 
   always_comb begin
     issue_tag = '0;
     issue_tag.valid = issue;
-    if (take & take_idle) begin
-      issue_tag.slot = SLOT_DESC0;
-      issue_tag.index = leave_index;
-      issue_tag.link = leave_link;
-    end else if (send_desc0) begin
-      issue_tag.slot = SLOT_DESC0;
-      issue_tag.index = record_index;
-      issue_tag.link = record_link;
-    end else if (send_desc1) begin
-      issue_tag.slot = SLOT_DESC1;
-      issue_tag.index = record_index;
-      issue_tag.link = record_link;
-      issue_tag.last = (record_left == 10'd0);
-    end else begin
-      issue_tag.slot = SLOT_PAYLOAD;
-      issue_tag.index = record_index;
-      issue_tag.link = record_link;
-      issue_tag.first = ~record_started;
-      issue_tag.last = (record_left == 10'd1);
+    issue_tag.slot = current_slot;
+    issue_tag.index = current_index;
+    issue_tag.link = current_link;
+    if (current_slot == SLOT_DESC1) begin
+      issue_tag.last = (current_left == 10'd0);
+    end else if (current_slot == SLOT_PAYLOAD) begin
+      issue_tag.first = ~current_started;
+      issue_tag.last = (current_left == 10'd1);
     end
   end
 
-  // Step through the record
+  // Step through the current record and hold the next one
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_state <= REC_IDLE;
-      record_index <= '0;
-      record_link <= '0;
-      record_left <= '0;
-      record_started <= 1'b0;
+      current_valid <= 1'b0;
+      current_index <= '0;
+      current_link <= '0;
+      current_slot <= SLOT_DESC0;
+      current_left <= '0;
+      current_started <= 1'b0;
+      next_valid <= 1'b0;
+      next <= '0;
     end else begin
-      if (take) begin
-        record_started <= 1'b0;
-        record_state <= take_idle ? REC_DESC1 : REC_DESC0;
-        record_index <= leave_index;
-        record_link <= leave_link;
-        record_left <= leave_words;
+      if (take_current) begin
+        current_valid <= 1'b1;
+        current_index <= leave_index;
+        current_link <= leave_link;
+        current_slot <= SLOT_DESC0;
+        current_left <= leave_words;
+        current_started <= 1'b0;
+      end else if (promote) begin
+        current_index <= next.index;
+        current_link <= next.link;
+        current_slot <= SLOT_DESC0;
+        current_left <= next.words;
+        current_started <= 1'b0;
+      end else if (finish) begin
+        current_valid <= 1'b0;
       end else if (send_desc0) begin
-        record_state <= REC_DESC1;
+        current_slot <= SLOT_DESC1;
       end else if (send_desc1) begin
-        record_state <= (record_left == 10'd0) ? REC_IDLE : REC_PAYLOAD;
+        current_slot <= SLOT_PAYLOAD;
       end else if (send_credit) begin
-        record_started <= 1'b1;
-        record_left <= record_left - 10'd1;
-        if (record_left == 10'd1) begin
-          record_state <= REC_IDLE;
-        end
+        current_started <= 1'b1;
+        current_left <= current_left - 10'd1;
+      end
+      if (take_next) begin
+        next_valid <= 1'b1;
+        next <= taken;
+      end else if (promote) begin
+        next_valid <= 1'b0;
       end
     end
   end
 
-  // Count the cycles since the take, up to three
+  // Count the cycles since each record was taken, up to LEAD
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      command_age <= '0;
-    end else if (take) begin
-      command_age <= 2'd1;
-    end else if (command_age != 2'd3) begin
-      command_age <= command_age + 2'd1;
+      current_age <= LEAD;
+      next_age <= LEAD;
+    end else begin
+      if (take_current) begin
+        current_age <= 3'd1;
+      end else if (promote) begin
+        current_age <= (next_age == LEAD) ? LEAD : next_age + 3'd1;
+      end else if (current_age != LEAD) begin
+        current_age <= current_age + 3'd1;
+      end
+      if (take_next) begin
+        next_age <= 3'd1;
+      end else if (next_age != LEAD) begin
+        next_age <= next_age + 3'd1;
+      end
     end
   end
 
@@ -229,32 +303,48 @@ module record_formatter
   assign free_up = free + FREE_W'(1);
 
   // Send commands and credits
+  // Each partition has its own registers, which read 0 while they carry
+  // nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_cmd_valid <= '0;
-      drain_cmd_discard <= 1'b0;
+      drain_cmd_discard <= '0;
       drain_cmd_bank <= '0;
       drain_cmd_addr <= '0;
-      drain_cmd_words <= '0;
       drain_credit <= '0;
+      drain_credit_last <= '0;
     end else begin
       drain_cmd_valid <= '0;
+      drain_cmd_discard <= '0;
+      drain_cmd_bank <= '0;
+      drain_cmd_addr <= '0;
       drain_credit <= '0;
-      if (take && take_send) begin
+      drain_credit_last <= '0;
+      if (take && leave_send) begin
         drain_cmd_valid[leave_link] <= 1'b1;
-        drain_cmd_discard <= 1'b0;
-        drain_cmd_bank <= leave_bank;
-        drain_cmd_addr <= leave_addr;
-        drain_cmd_words <= leave_words;
+        drain_cmd_bank[leave_link] <= leave_bank;
+        drain_cmd_addr[leave_link] <= leave_addr;
       end else if (send_discard) begin
         drain_cmd_valid[discard_link] <= 1'b1;
-        drain_cmd_discard <= 1'b1;
-        drain_cmd_bank <= discard_bank;
-        drain_cmd_addr <= discard_addr;
-        drain_cmd_words <= discard_words;
+        drain_cmd_discard[discard_link] <= 1'b1;
+        drain_cmd_bank[discard_link] <= discard_bank;
+        drain_cmd_addr[discard_link] <= discard_addr;
       end
       if (send_credit) begin
-        drain_credit[record_link] <= 1'b1;
+        drain_credit[current_link] <= 1'b1;
+        drain_credit_last[current_link] <= (current_left == 10'd1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_sends <= '0;
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        open_sends[link] <= open_sends[link]
+                          + 3'(take && leave_send && (leave_link == 2'(link)))
+                          - 3'(send_credit && (current_left == 10'd1) && (current_link == 2'(link)));
       end
     end
   end
@@ -262,8 +352,9 @@ module record_formatter
   // Keep a partition clocked while it has work from this unit
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      serve_next[link] = (leave_valid & take_send & (leave_link == 2'(link)))
-                       | ((record_state != REC_IDLE) & (record_left != 10'd0) & (record_link == 2'(link)))
+      serve_next[link] = (leave_valid & leave_send & (leave_link == 2'(link)))
+                       | (current_valid & (current_left != 10'd0) & (current_link == 2'(link)))
+                       | (next_valid & (next.words != 10'd0) & (next.link == 2'(link)))
                        | (discard_valid & (discard_link == 2'(link)))
                        | (linger[link] != 3'd0);
     end
@@ -296,12 +387,12 @@ module record_formatter
 
   assign emerge = tags[STAGES-1];
 
-  // Join each pair's drain data and register it where the pair's pins meet
-  // A partition drives zeros while it returns no word, and the credits of one
-  // record go to one partition, so an OR joins the buses.
+  // Join each pair's drain data and register it where the pair's buses meet
+  // A partition drives zeros while it returns no word, and one record's
+  // credits go to one partition, so an OR joins the buses.
   always_ff @(posedge clk) begin
-    pair_data[0] <= drain_data[0] | drain_data[1];
-    pair_data[1] <= drain_data[2] | drain_data[3];
+    pair_data[0] <= data_q[0] | data_q[1];
+    pair_data[1] <= data_q[2] | data_q[3];
   end
 
   assign drain_word = pair_data[0] | pair_data[1];
@@ -334,18 +425,7 @@ module record_formatter
     end
   end
 
-  assign pending = (record_state != REC_IDLE) | ~flight_empty | (|serve);
-
-  // Mark the last credit of a record for the checks
-  logic credit_last;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      credit_last <= 1'b0;
-    end else begin
-      credit_last <= send_credit & (record_left == 10'd1);
-    end
-  end
+  assign pending = current_valid | next_valid | ~flight_empty | (|serve);
 
   // Check the drain return against the slots
   // verilator lint_off UNUSEDSIGNAL
@@ -355,13 +435,13 @@ module record_formatter
 
   assert property (@(posedge clk) disable iff (!rst_n)
     (returning.valid && returning.slot == SLOT_PAYLOAD) |->
-      (drain_valid[returning.link]
-       && drain_first[returning.link] == returning.first
-       && drain_last[returning.link] == returning.last))
+      (valid_q[returning.link]
+       && first_q[returning.link] == returning.first
+       && last_q[returning.link] == returning.last))
     else $error("drain word from partition %0d missing or misframed", returning.link);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(returning.valid && returning.slot == SLOT_PAYLOAD) |-> (drain_valid == '0))
+    !(returning.valid && returning.slot == SLOT_PAYLOAD) |-> (valid_q == '0))
     else $error("drain word without a credit");
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -373,8 +453,16 @@ module record_formatter
     else $error("slot issued without output buffer space");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (drain_cmd_valid != '0) |-> $onehot(drain_cmd_valid))
+    $onehot0(drain_cmd_valid))
     else $error("two drain commands in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    next_valid |-> current_valid)
+    else $error("next record held while no record is current");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (send_credit && !current_started) |-> (current_age == LEAD))
+    else $error("first credit of a send within five cycles of its command");
 
   for (genvar link = 0; link < LINKS; link++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -382,17 +470,16 @@ module record_formatter
       else $error("drain traffic to partition %0d before its gate was asked open", link);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      drain_credit[link] |-> !$past(drain_hold[link]))
-      else $error("credit to partition %0d during drain_hold", link);
+      drain_credit[link] |-> !$past(hold_q[link], 2))
+      else $error("credit to partition %0d within three cycles of drain_hold", link);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      drain_credit[link] |-> !(($past(drain_cmd_valid[link]) && !$past(drain_cmd_discard))
-                               || ($past(drain_cmd_valid[link], 2) && !$past(drain_cmd_discard, 2))))
-      else $error("credit to partition %0d within 3 cycles of its send command", link);
+      open_sends[link] <= 3'(DRAIN_QUEUE_DEPTH))
+      else $error("more than %0d sends open at partition %0d", DRAIN_QUEUE_DEPTH, link);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      (drain_credit[link] && drain_cmd_valid[link] && !drain_cmd_discard) |-> credit_last)
-      else $error("credit to partition %0d beside its send command is not the last of a record", link);
+      drain_credit_last[link] |-> drain_credit[link])
+      else $error("last-credit mark to partition %0d without a credit", link);
   end
 
 endmodule

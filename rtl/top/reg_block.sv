@@ -9,15 +9,18 @@ module reg_block (
   input  logic             request_seen,
   input  logic             reg_write,
   input  logic [11:0]      reg_addr,
+  // Every register holds 16 bits or fewer
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0]      reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic             reg_ack,
   output logic [31:0]      reg_rdata,
   output logic [3:0]       cfg_req,
-  output logic             cfg_write,
-  output logic [7:0]       cfg_addr,
-  output logic [31:0]      cfg_wdata,
+  output logic [3:0]       cfg_write,
+  output logic [3:0][7:0]  cfg_addr,
+  output logic [3:0][15:0] cfg_wdata,
   input  logic [3:0]       cfg_ack,
-  input  logic [3:0][31:0] cfg_rdata,
+  input  logic [3:0][15:0] cfg_rdata,
   output logic [3:0]       cfg_open,
   output logic             busy,
   output logic             gating_enable,
@@ -46,8 +49,9 @@ module reg_block (
   logic         request_last;
   logic         start;
   logic         write_q;
-  logic [11:0]  addr_q;
-  logic [31:0]  wdata_q;
+  logic [3:0]   block_q;
+  logic [3:0]   ack_q;
+  logic [3:0][15:0] rdata_q;
   logic [1:0]   link_index;
   logic [1:0]   target;
   logic         to_link;
@@ -100,16 +104,34 @@ module reg_block (
   // Capture address and data for the partition access
   // The start decision itself reads the pins, which are stable from two
   // cycles before the request, because the top's clock may have been stopped
-  // until the edge that saw the request.
+  // until the edge that saw the request. Each partition gets its own copy
+  // beside its pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
-      addr_q <= '0;
-      wdata_q <= '0;
+      block_q <= '0;
+      cfg_write <= '0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
     end else if (start) begin
       write_q <= reg_write;
-      addr_q <= reg_addr;
-      wdata_q <= reg_wdata;
+      block_q <= reg_addr[11:8];
+      for (int link = 0; link < 4; link++) begin
+        cfg_write[link] <= reg_write;
+        cfg_addr[link] <= reg_addr[7:0];
+        cfg_wdata[link] <= reg_wdata[15:0];
+      end
+    end
+  end
+
+  // Register the partition answers beside their pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_q <= '0;
+      rdata_q <= '0;
+    end else begin
+      ack_q <= cfg_ack;
+      rdata_q <= cfg_rdata;
     end
   end
 
@@ -117,7 +139,7 @@ module reg_block (
   assign to_top = (reg_addr[11:8] == 4'd0);
   assign to_link = (reg_addr[11:8] >= 4'd1) && (reg_addr[11:8] <= 4'd4);
   assign link_index = 2'(reg_addr[11:8] - 4'd1);
-  assign target = 2'(addr_q[11:8] - 4'd1);
+  assign target = 2'(block_q - 4'd1);
   assign top_write = start & reg_write & to_top;
 
   // Select the top register
@@ -161,9 +183,9 @@ module reg_block (
           state <= ST_WAIT;
         end
         ST_WAIT: begin
-          if (cfg_ack[target]) begin
+          if (ack_q[target]) begin
             reg_ack <= 1'b1;
-            reg_rdata <= write_q ? '0 : cfg_rdata[target];
+            reg_rdata <= write_q ? '0 : {16'd0, rdata_q[target]};
             cfg_open <= '0;
             state <= ST_IDLE;
           end
@@ -176,9 +198,6 @@ module reg_block (
   end
 
   assign busy = (state != ST_IDLE);
-  assign cfg_write = write_q;
-  assign cfg_addr = addr_q[7:0];
-  assign cfg_wdata = wdata_q;
 
   // Write the control registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +254,7 @@ module reg_block (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (check_wait == 3'd6) |-> (state != ST_WAIT || cfg_ack[target]))
+    (check_wait == 3'd6) |-> (state != ST_WAIT || ack_q[target]))
     else $error("partition %0d did not acknowledge a register access", target);
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -243,7 +262,7 @@ module reg_block (
     else $error("reg_ack longer than one cycle");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (state == ST_IDLE) |-> (cfg_ack == '0))
+    (state == ST_IDLE) |-> (ack_q == '0))
     else $error("partition acknowledge without a request");
 
 endmodule

@@ -17,7 +17,7 @@ module reset4_tb;
   logic        core_rst_n;
   logic [3:0]  lnk_rst_n;
   logic [47:0] time_base;
-  logic [19:0] scan_out;
+  logic [20:0] scan_out;
   logic [15:0] control;
   logic [4:0]  gate_enable;
 
@@ -28,7 +28,7 @@ module reset4_tb;
     .lnk_rst_n   (lnk_rst_n),
     .time_base   (time_base),
     .scan_en     (1'b0),
-    .scan_in     (20'h00000),
+    .scan_in     (21'h000000),
     .scan_out    (scan_out),
     .control     (control),
     .gate_enable (gate_enable)

@@ -13,8 +13,8 @@ module scan_shift_tb;
 
   // Every clock pin carries the same 25 MHz scan clock
   logic        scan_clk;
-  logic [19:0] scan_in;
-  logic [19:0] scan_out;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
   logic [15:0] control;
   logic [4:0]  gate_enable;
 

@@ -7,8 +7,8 @@ module level_harness (
   input  logic [3:0]  lnk_rst_n,
   input  logic [47:0] time_base,
   input  logic        scan_en,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out,
+  input  logic [20:0] scan_in,
+  output logic [20:0] scan_out,
   output logic [15:0] control,
   output logic [4:0]  gate_enable
 );
