@@ -56,11 +56,13 @@ set_input_delay {*}$link -min 0.0 [get_ports {scan_in[3]}]
 set_output_delay {*}$link -max 10.0 [get_ports {scan_out[3]}]
 set_output_delay {*}$link -min 0.0 [get_ports {scan_out[3]}]
 
-# Link reset
-# The link reset is asynchronous and reaches only the link side's reset
-# synchronizer, so its delay is bounded by one core period and hold is not timed.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports lnk_rst_n]
-set_false_path -hold -from [get_ports lnk_rst_n]
+# Resets
+# In this mode both reset synchronizers pass their pin straight through, so
+# each reset pin reaches the asynchronous reset of every flop behind it. The
+# tester moves a reset pin only with the 40 ns scan clock, so each path is
+# bounded by one shift period and hold is not timed.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n}]
 
 # Crossings between lnk_clk and core_clk
 # Gray pointers, the flush handshake and the core reset cross through two-stage

@@ -2,56 +2,130 @@
 Integration notes
 =================
 
-SANICLE-PLF is delivered as one hardened block, ``plf_top``, which contains
-four placements of the hardened partition ``plf_link``. Its outline is a
-rectangle of about 3,440 x 1,980 um (estimate until RTL freeze) with the link
-pins on the north edge, the recorder pins on the east edge, and the clock,
-reset, time base, register and scan pins on the south edge. This chapter
-tells you what the chip around it must provide and what you receive.
+SANICLE-PLF is delivered as one hardened block, ``plf_top``, for you to
+place on the capture chip. It contains four placements of the hardened
+partition ``plf_link`` (``u_link0`` to ``u_link3``, one for each link) in a
+row along the north edge, with 40 um channels between them, and the top's
+own logic in a strip along the south edge. ``u_link0`` and ``u_link3`` are
+placed unturned (R0), ``u_link1`` and ``u_link2`` mirrored (MY). The block
+holds 21 SRAMs: four line banks and the replay filter in each partition, and
+the output buffer in the strip.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Item
+     - Solved for the netlist at RTL freeze
+     - Measured on the new layouts
+   * - Die of ``plf_top``
+     - 3,351.36 x 1,984.50 um, 6.651 mm², 1.69:1
+     - not measured
+   * - Partition ``plf_link``
+     - 807.84 x 1,621.62 um, 1.310 mm²
+     - not measured
+   * - Strip of the top
+     - 340.20 um high
+     - not measured
+
+The second column is the outline that the floorplan scripts solve from the
+synthesized cell area of commit 1394488 (Design plan, section Outline at RTL
+freeze). No floorplan report of the layouts built from it was available for
+this chapter, so take the outline that you place from the top's LEF. The
+sign-off's open items still quote the previous outline (section Open items).
+
+The block's LEF blocks every layer that the block uses, TopMetal2 included,
+so you can route no signal over it.
+
+Pins
+====
+
+Place the link receivers to the north, the recorder to the east, and the
+clock block, the time-base counter, the register bridge and the scan
+controller to the south. ``core_clk`` enters at the southwest corner because
+the block's clock trunk starts there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 10 32
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - North
+     - ``lnkN_data``, ``lnkN_valid``, ``lnkN_sop``, ``lnkN_eop``,
+       ``lnk_clkN``, ``lnk_rst_nN``
+     - 4 x 21
+     - above the spine of partition N
+   * - East
+     - ``rec_data``, ``rec_valid``, ``rec_first``, ``rec_last``,
+       ``rec_ready``
+     - 68
+     - along the strip
+   * - South
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - west corner
+   * - South
+     - ``time_base``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 170
+     - along the edge
+
+The Interface chapter, section Ports, gives the function of every port. The
+places of the pins along each edge come from the floorplan of the new
+layouts, which was not reported, so they are not given here. Take them from
+the top's LEF.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 36 34
+   :widths: 16 12 20 26 26
 
    * - Clock
      - Period
-     - Enters at
-     - Inside the block
+     - Pin
+     - Insertion delay
+     - Skew
    * - ``core_clk``
      - 8 ns
-     - South edge, west corner
-     - Trunk to five regional gates and an ungated branch, insertion delay
-       at most 5.1 ns (4.3 ns planned)
+     - south edge, west corner
+     - at most 5.1 ns, planned 4.3 ns, not measured
+     - at most 0.8 ns across, 0.5 ns within a region, not measured
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
-     - North edge, above the middle of partition N
-     - Local tree at the partition's north edge, at most 2.7 ns (1.5 ns
-       planned)
+     - north edge, above partition N
+     - at most 2.7 ns, planned 1.5 ns, not measured
+     - not measured
+
+The ``core_clk`` trunk runs east along the strip from the pin and splits into
+a balanced tree to five regional gates, one below each partition and one for
+the top. The trunk arrivals at the five gates must lie within 0.3 ns of
+each other at both corners. ``make handoff`` writes them to ``trunk.rpt``,
+and on the new layouts they were not measured. The ``clock-report`` target
+gives the insertion delay and skew of each level at the slow and fast
+corners, and it has not run on the new layouts either.
 
 The link clocks are forwarded by the link receivers and are asynchronous to
 ``core_clk`` and to each other. Every crossing inside the block is
 synchronized, so you need no relation between them. In shift mode all five
 clock pins carry the 25 MHz scan clock (40 ns).
 
-The block's constraints use a setup uncertainty of 0.25 ns on ``core_clk``
-and 0.30 ns on the link clocks, and a hold uncertainty of 50 ps, with 5%
-on-chip-variation derates. Your chip clock network must stay within these
-figures at the block's pins.
+The block is timed with a setup uncertainty of 0.25 ns on ``core_clk`` and
+0.30 ns on the link clocks, a hold uncertainty of 50 ps and on-chip-variation
+derates of 5%. Your clock network must deliver each clock to the block's pin
+within these figures.
 
 Port timing
-===========
-
-Every port budget counts from the mean clock arrival at the port registers
-inside the block, not from the clock pin. That is the sign-off's port model.
-The registers on port paths lie within 300 ps of their mean, which the
-sign-off's clocks check holds.
+-----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 18 38
+   :widths: 34 14 18 34
 
    * - Ports
      - Clock
@@ -60,17 +134,15 @@ sign-off's clocks check holds.
    * - ``lnkN_data``, ``lnkN_valid``, ``lnkN_sop``, ``lnkN_eop``
      - ``lnk_clkN``
      - input 4.5 ns
-     - Stable at the pins from 0 ns to 4.5 ns after the link clock reaches
-       the input registers
+     - Valid at the pins by 4.5 ns after the reference edge
    * - ``rec_ready``
      - ``core_clk``
      - input 4.0 ns
-     - Stable from 0 ns to 4.0 ns after the core clock reaches the port
-       registers
+     - Valid at the pin by 4.0 ns after the reference edge
    * - ``rec_data``, ``rec_valid``, ``rec_first``, ``rec_last``
      - ``core_clk``
      - output 3.6 ns
-     - The receiving register needs 3.6 ns before the next edge
+     - The recorder's register needs 3.6 ns before the next edge
    * - ``time_base``
      - ``core_clk``
      - input 4.4 ns
@@ -85,55 +157,173 @@ sign-off's clocks check holds.
      - output 3.6 ns
      - As for ``rec_data``
 
-The budgets hold only if the recorder, the register bridge and the time base
-are clocked with the same insertion delay as the block's port registers. The
-core clock reaches those registers about 4.3 ns after the ``core_clk`` pin.
-Balance the chip's clock tree so that the registers of the recorder, the
-register bridge and the time-base counter that face these ports see the same
-edge within the block's 0.3 ns. A recorder clocked from the ``core_clk`` pin
-without that delay would see ``rec_data`` change about 8.7 ns after its own
-edge, which is past the next one.
+Every budget counts from the mean arrival of its clock at the block's port
+registers, not from the clock pin. That is the sign-off's port model (Design
+review, DR-13). The budgets therefore hold only if you clock the recorder,
+the register bridge and the time-base counter so that their registers facing
+these ports see the ``core_clk`` edge at that mean arrival, as the block's
+own port registers do.
 
-The same applies to the link receivers. Their data must be stable at the
-pins until the link clock has reached the input registers, about 1.5 ns after
-the edge at the ``lnk_clkN`` pin (estimate). A receiver that launches data on
-the clock it forwards must hold it that long, or delay the data.
+``make port-budget`` times the routed top with its partitions by their
+Liberty views, at the slow and fast corners, once with the ``rec_`` and
+``reg_`` budgets counted from the mean arrival at the port registers and once
+counted from the ``core_clk`` pin. The second reference is a recorder or
+bridge clocked from the pin without the insertion delay. The report also
+gives the mean arrival itself, which is the delay that your clock tree must
+add to the recorder's and bridge's registers. It has not run on the new
+layouts, so the mean arrival and the margin under each reference were not
+measured. ``time_base`` is not in that report. Its budget counts from the
+same reference and is checked only by the sign-off's timing.
 
-``reg_req`` is timed in one cycle. The address, direction and write data are
-used only once they have been stable for two cycles.
+Counted from the pin, the block's registers capture the inputs about one
+mean arrival after your register has launched them, so every input loses
+that much hold margin, and the outputs reach your register that much later,
+so they lose the same amount of setup. With the planned insertion delay of
+4.3 ns the inputs miss hold and ``rec_data`` arrives after the next edge.
 
-Reset sequencing
-================
+The link receivers need the same care. Their data must stay at the pins
+until the link clock has reached the block's input registers. A receiver
+that launches data on the clock it forwards must hold the data that long, or
+delay it. That time is the link clock's insertion delay, planned at 1.5 ns
+and not measured on the new layouts.
 
-The Interface chapter gives the minimum lengths and the behaviour of every
-port. For chip integration:
+Resets
+======
 
-#. Assert ``core_rst_n`` and every ``lnk_rst_nN`` with the clocks running.
-   Assertion may be asynchronous.
-#. Hold ``core_rst_n`` low for at least 8 core cycles and each link reset for
-   at least 4 link cycles.
-#. Release them in any order and at any phase. The block synchronizes every
-   release itself.
-#. Register requests are served from the first cycle after ``core_rst_n``
-   rises. Packets are logged from at most 48 link cycles after the later of
-   the two releases, and earlier packets are dropped whole.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
 
-A link reset alone may be applied at any time, for example when a receiver
-loses lock, and affects only its link. A core reset alone also restarts the
-link sides. Keep every reset high in shift mode.
+   * - Reset
+     - Minimum low time
+     - Leaving reset
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles, with ``core_clk`` running
+     - The block leaves reset at the third ``core_clk`` edge after the pin
+       rises, and a register request is served from the first cycle after it
+       rises
+   * - ``lnk_rst_nN``
+     - 4 ``lnk_clkN`` cycles, with ``lnk_clkN`` running
+     - The link side leaves reset at the second ``lnk_clkN`` edge after the
+       pin rises, then flushes the crossing FIFO with the core side
+
+Assert the resets with the clocks running. Assertion may be asynchronous and
+may fall in any cycle, also in the middle of a transfer. Release them in any
+order and at any phase, because the block synchronizes every release itself.
+Link N is ready for packets at most 48 ``lnk_clkN`` cycles after the later of
+its own release and the end of a core reset. A packet whose ``sop`` arrives
+earlier is dropped whole, without a record and without a count.
+
+A link reset alone can be applied at any time, for example when a receiver
+loses lock, and affects only its link. Records keep flowing, the packet of
+link N that was being decoded is logged as cut short, words still in its
+FIFO are dropped without a record, and the registers of partition N keep
+their values. Its regional gate opens for the flush and closes again IDLE
+cycles later.
+
+A core reset alone also holds every link side in reset. It cuts a record
+that was being sent (your recorder must drop a record whose ``rec_last`` it
+has not seen), abandons a register transfer without an ack, and empties the
+window, queues, banks and output buffer. A core reset and a link reset
+together behave as a core reset. The Interface chapter, section Resets, gives
+what every port does during and after each reset.
+
+Scan
+====
+
+In shift mode ``scan_en`` is high, every clock pin carries the 25 MHz scan
+clock, and every regional gate is open. The chains shift at the rising edge
+of their clock. Each chain enters on a ``scan_in`` bit and leaves on the
+``scan_out`` bit of the same index, with a budget of 10 ns on both sides
+(a quarter of the shift period) from the mean arrival of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 30 28
+
+   * - Chains
+     - Clock
+     - Flip-flops of
+     - Length
+   * - ``4N`` to ``4N+2``
+     - ``core_clk``
+     - partition N, core domain
+     - not measured
+   * - ``4N+3``
+     - ``lnk_clkN``
+     - partition N, link domain
+     - not measured
+   * - ``16`` to ``20``
+     - ``core_clk``
+     - top
+     - not measured
+
+The chains are stitched by location after placement, so their lengths and
+order come from the layout. The plan keeps each near 1,200 flip-flops. No
+scan report of the new layouts was available, so the lengths were not
+measured.
+
+The reset synchronizers and their distribution registers are on no chain.
+While ``scan_en`` is high, each of them passes its reset pin straight
+through, so every asynchronous reset in the block follows ``core_rst_n`` or
+``lnk_rst_nN`` at the pins. Hold both high through the shift. After at least
+3 shift cycles with the reset pins high, ``scan_en`` can fall for capture
+without resetting anything. In capture the synchronizers work as in
+functional mode, so a capture can test the resets too.
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, with its pins on horizontal
+TopMetal2 straps (5.0 um wide at a 60 um pitch). Connect your grid to every
+strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Level
+     - Grid
+     - Static IR drop allowed
+   * - ``plf_top``
+     - Metal1 rails, TopMetal1 and TopMetal2 straps. TopMetal2 carries power
+       only and joins the partitions' TopMetal1 pins.
+     - 1.5% from the block's pins to the partitions' pins and the top's cells
+   * - ``plf_link``
+     - Metal1 rails, Metal5 straps (horizontal, in pairs) and TopMetal1
+       straps (vertical), which reach the banks' Metal4 supply pins through
+       stacked vias
+     - 1.5% from its TopMetal1 pins to its cells
+
+The two shares make up the 3% per rail of the block, because the drops of
+the levels add. The drop of your grid up to the block's pins comes on top.
+The static IR drop of the new layouts was not measured, because no sign-off
+has run on them.
 
 Views
 =====
 
-``make handoff`` builds every view from the repository into
+``make handoff`` builds every view from the final layouts into
 ``build/handoff/<level>/``, beside a ``MANIFEST`` that names for each file
 its corner or mode, the stage file it was made from, a checksum and what it
-rests on. The slow corner is 1.08 V and 125 C, the typical corner 1.20 V and
-25 C, and the fast corner 1.32 V and -40 C. The kit has one extraction rule
-set, which is nominal, so the typical SPEF is extracted with it and the slow
-and fast SPEF scale its capacitance by 1.12 and 0.88, with the resistance
-left nominal. Every figure that rests on the slow or fast SPEF, or on a
-partition's Liberty view, is therefore an estimate.
+rests on. The views are not kept in the repository. The slow corner is
+1.08 V and 125 C, the typical corner 1.20 V and 25 C, and the fast corner
+1.32 V and -40 C, with the SRAMs' fast model at -55 C, which is on the safe
+side for hold into the macros.
+
+The kit has one extraction rule set, which is nominal. The typical SPEF is
+extracted with it, and the slow and fast SPEF scale its capacitance by 1.12
+and 0.88 with the resistance left nominal. Every figure that rests on the
+slow or fast SPEF, or on a partition's Liberty view, is therefore an
+estimate. That includes the insertion delays, skews, trunk arrivals and port
+slacks of this chapter. The idle-power figure rests on the typical SPEF.
+
+The partition has a Liberty view for each corner, written one corner a
+session from its routed layout and its own constraints, without a driving
+cell. The top has no Liberty view. Its SDC files are written from the
+routed layout with every clock propagated, and each port delay names the
+register nearest the mean clock arrival as its reference pin, as the
+sign-off reads them.
 
 .. list-table::
    :header-rows: 1
@@ -146,47 +336,46 @@ partition's Liberty view, is therefore an estimate.
      - Last read by
    * - GDS
      - ``plf_link``
-     - 
+     -
      - ``plf_link.gds``
      - The top's final stage, which merges it into the top's GDS (ECO stage)
    * - GDS
      - ``plf_top``
-     - 
+     -
      - ``plf_top.gds``
-     - None since it was written; DRC and LVS last ran on the layouts of
-       commit b27e33a (Whole sign-off on the merged GDS)
+     - None. DRC and LVS have not run on it.
    * - LEF
      - ``plf_link``
-     - 
+     -
      - ``plf_link.lef``
      - The top's layout from floorplan to ECO stage (ECO stage)
    * - LEF
      - ``plf_top``
-     - 
+     -
      - ``plf_top.lef``
-     - None since it was written
+     - None
    * - Liberty
      - ``plf_link``
      - slow, fast
      - ``plf_link_slow.lib``, ``plf_link_fast.lib``
-     - The top's layout, its sign-off timing checks, and the port budget
+     - The top's layout, its sign-off timing checks and the port budget
        check (ECO stage, Hand-off views)
    * - Liberty
      - ``plf_link``
      - typical
      - ``plf_link_typ.lib``
-     - None since it was written
+     - None
    * - Netlist
      - both
-     - 
+     -
      - ``<level>.v``
      - Clock report, flat timing, idle power and the port budget check
        (ECO stage, Hand-off views)
    * - Netlist with supplies
      - both
-     - 
+     -
      - ``<level>_pg.v``
-     - None since it was written
+     - None
    * - SPEF
      - both
      - slow, fast
@@ -207,96 +396,40 @@ partition's Liberty view, is therefore an estimate.
      - ``plf_top``
      - slow, fast
      - ``trunk.rpt``
-     - Written from the clock report, committed as ``runs/handoff/trunk.rpt``
+     - Written by ``make handoff`` from the clock report
    * - Idle power
      - ``plf_top``
      - typical
      - ``idle_power.rpt``
-     - Written from the idle-power check, committed as
-       ``runs/handoff/idle_power.rpt``
+     - Written by ``make idle-power`` through ``make handoff``
 
-The SDC files are written from the routed layout with every clock
-propagated, and each port delay names the register nearest the mean clock
-arrival as its reference pin, as the sign-off reads them. The partition's
-Liberty views are written one corner a session from constraints without a
-driving cell, because with several corners loaded the fast view would take
-the slow clock-to-output. The top has no Liberty view. The SRAM timing at
-the fast corner comes from the macro's model at -55 C, beside cells at
--40 C, which is on the safe side for hold into the macros.
+The last column names the run records of the previous layouts. The layouts
+built from the netlist at RTL freeze replace every view, and no run has read
+their views yet. Their trunk arrivals, idle power (limit 15% of the
+workload's standard-cell power, with the links quiet and every regional gate
+closed) and port margins were not measured for this chapter.
 
-Partition abstracts
-===================
+Open items
+==========
 
-``plf_link`` measures about 830 x 1,705 um (estimate). Its LEF blocks
-Metal1 to Metal5 over the whole outline except at the pins, and carries the
-supply pins on TopMetal1, which the top's TopMetal2 straps join. The top may
-not route signals over a partition.
+These items of the sign-off are open and bear on you:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
+* The die is not the rectangle of about 1.7:1 that was asked for. The
+  partitions' height (two stacked banks) and their width at 63% cap it at
+  1.55:1. The open item still quotes the previous outline, 3,067 x 2,151 um
+  (6.597 mm², 1.43:1), against the goal of at most 6.3 mm².
+* The top's cells fill less of its strip than the 60% target (47.3% placed
+  on the previous outline), because the strip's height is set by the nets
+  that pass the output SRAM.
+* A burst of 25-pixel packets behind three full lines loses packets (Design
+  review, DR-11). The ``short`` run logged 20 of 68 in full, one as
+  OVERFLOW and 47 without a record.
+* Start words behind the one that wakes a stopped region are stamped 2
+  cycles late while the region restarts (Design review, DR-19). Only packets
+  shorter than their header can arrive that close together.
+* The testbench catches 24 of 30 mutants at the top and 23 of 30 in the
+  partition, against a bar of 26. The survivors change nothing that the
+  ports show.
 
-   * - Pins
-     - Place
-   * - Link, 21
-     - North edge over the spine, in the middle of the partition
-   * - To the top, 465
-     - East 240 um of the south edge, alternating Metal2 and Metal4
-
-``u_link1`` and ``u_link3`` are placed mirrored (MY), so their pins to the top
-lie at the west end of their south edges. Every partition pin is registered
-inside the partition. Its Liberty is made from the routed partition with
-its own constraints, without a driving cell that names the slow library, one
-view for each corner. The partition's port budgets are in the Design plan,
-section Boundary budgets.
-
-Figures to expect
-=================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Limit
-     - Plan
-   * - Trunk arrival at the five gates, both corners
-     - within 0.3 ns
-     - within 0.15 ns, about 1.8 ns after the pin
-   * - ``core_clk`` insertion delay
-     - 5.1 ns
-     - 4.3 ns
-   * - Skew across ``core_clk``
-     - 0.8 ns
-     - below 0.8 ns
-   * - Idle standard-cell power against the workload's
-     - 15%
-     - about 5% (estimate)
-   * - Static IR drop, partition plus top
-     - 3%
-     - 1.5% + 1.5%
-
-The trunk report lists the arrival at each of the five gates at the slow and
-fast corners. The idle figure comes from the ``idle`` run with the links
-quiet and every regional gate closed, against the ``workload`` run. It is an
-estimate until then, based on the roughly 300 flip-flops of the ungated branch
-against about 19,600 in all (3,842 in each partition and 4,244 in the top at
-first synthesis).
-
-Open limits
-===========
-
-* The outline is the first estimate and is replaced from the synthesized cell
-  area at RTL freeze. The pin places keep their edges and order.
-* A burst of 25-pixel packets behind three full lines loses the packets
-  beyond the 21 descriptors that window and descriptor queue hold for one
-  link (Design review, DR-11 and DR-16). It stays open until the ``short``
-  run shows no loss.
-* Start words that arrive while a stopped region restarts, behind the one
-  that woke it, are stamped 2 cycles late. Only packets shorter than their
-  header can arrive that close together (Design review, DR-19).
-* Control packets take space in the line banks, so control packets between
-  full lines can leave a line without a bank when earlier lines wait long
-  (Design review, DR-15).
-* The figures of this chapter marked as estimates, and every figure that rests
-  on the SRAM models, are replaced by measured ones after sign-off.
+No DRC, LVS or IR-drop check has run on the new layouts, and the figures
+of this chapter that are marked as not measured wait for their reports.

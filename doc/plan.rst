@@ -740,25 +740,21 @@ Floorplan
 The four partitions stand in a row along the north edge with 40 um channels
 between them, and the top's strip runs along the south edge. The floorplan
 scripts solve the equations below with the synthesized cell area of each
-level, so the figures here are those of the current netlists (partition of
-3,842 flip-flops, top of 4,111). The requirements ask for a rectangle of
-about 1.7:1. The partitions' height is fixed by their two stacked banks and
-their width by the 63% target, so the die can be at most 1.55:1 whatever the
-strip's height, and it is 1.43:1 with the strip that the top's wires need.
-
-Utilization is standard-cell area (buffers included, fill excluded) over the
-area left for cells after macros and their halos. The target is 63% in a
-partition and 60% in the top. Macro halos are 18.66 um wide, heights are
-rounded up to whole rows of 3.78 um and widths to sites of 0.48 um, and a
-7.56 um margin lies inside each outline.
+level that the settings give, so the figures here are those of the netlists
+at RTL freeze. Utilization is standard-cell area (buffers included, fill
+excluded) over the area left for cells after macros and their halos. The
+target is 63% in a partition and 60% in the top. Macro halos are 18.66 um
+wide, heights are rounded up to whole rows of 3.78 um and widths to sites of
+0.48 um, and a 7.56 um margin lies inside the top's outline.
 
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit f32fd0c, and the outline below is the one that
-the layouts and the sign-off use. It is derived from the synthesized
-standard-cell area at 63% in the partition and 60% in the top, after macros
-and halos, as the tables of the next two sections show.
+The RTL is frozen again at commit 1394488, which stores descriptors in the
+line banks and narrows the partition ports (Design review, DR-11 and DR-18).
+The outline below is derived from that netlist's synthesized cell area at
+63% in the partition and 60% in the top, as the next two sections show, and
+it is the one that the layouts and the sign-off use.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -767,49 +763,56 @@ and halos, as the tables of the next two sections show.
    * - Item
      - Partition ``plf_link``
      - Top ``plf_top``
-   * - Synthesized standard-cell area, frozen netlist
-     - 314,251 um² (16,792 cells)
-     - 404,765 um² (24,234 cells)
-   * - Area that the outline was solved for
-     - 309,450 um²
-     - 399,781 um²
+   * - Synthesized standard-cell area at freeze
+     - 347,579 um² (18,842 cells, 4,124 flip-flops)
+     - 490,932 um² (26,969 cells, 5,745 flip-flops)
    * - Outline
-     - 736.80 x 1,704.78 um
-     - 3,067.2 x 2,150.8 um
+     - 807.84 x 1,621.62 um, 1.310 mm²
+     - 3,351.36 x 1,984.50 um, 6.651 mm², 1.69:1
    * - Area for cells after macros and halos
-     - 491,600 um²
-     - 1,060,300 um² (strip)
-   * - Frozen netlist in that area
-     - 63.9%
-     - 38.2%
-   * - Routed standard cells, fill excluded
-     - 417,078 um², 85.1%
-     - 47.3% placed
+     - 552,202 um²
+     - 962,329 um² (strip)
+   * - Netlist at freeze in that area
+     - 62.9%
+     - 51.0%
+   * - Netlist after the decoder's timing repair
+     - 355,133 um², 64.3%
+     - 491,409 um², 51.1%
+   * - Placed standard cells, fill excluded
+     - 80.6% of the rows
+     - 66.1% of the rows
 
-The partition's outline was solved for the netlist before the last RTL
-change, which added 1.6% of cell area. Solved again, the partition would be
-741.12 um wide instead of 736.80 um and the die 17 um wider. The difference
-is within the 5% that the floorplan check allows, so the outline was kept.
+Against the previous freeze (commit f32fd0c) the partition gained 10.6% of
+cell area and the top 21.3%. The top's growth is the register on the top's
+side of every partition port (landing registers, the descriptor, order,
+drain, time and register ports, about 1,500 flip-flops), which the
+descriptor-storage change asks for. The decoder's timing repair after the
+freeze added 2.2% to the partition, within the 3 points that the floorplan
+check allows, so the outline was kept.
 
-Scan flip-flops, the clock trees and repair buffers raise
-the partition's cells to 85.1% of its rows once routed. Holding the routed
-area at 63% would need partitions 837.7 um wide and a die of 3,470.8 x
-2,150.8 um, 7.46 mm², over the 7 mm² limit. The outline therefore follows
-the synthesized area, and the partition routes at 85% with no overflow.
-The top's strip is set by the nets that pass the output SRAM (Top strip), so
-its cells fill only 47.3% of the strip, against the 60% target. The die is
-6.60 mm² and 1.43:1 against about 1.7:1. Both misses are listed as open.
+The derived die is 6.651 mm², above the 6.3 mm² that the locked goal allows,
+and the partition alone (1.310 mm²) is above its 1.28 mm² goal. Holding the
+goals would need 66% in the partitions and a strip of 277 um, lower than the
+298 um at which the top already overflowed (section Top strip). Both goal
+misses are listed as open with these figures.
 
 Partition
 ---------
 
-A 512 x 64 SRAM is 784 um long, and a partition is only about 740 um wide.
-Metal1 to Metal4 are blocked over an SRAM and Metal5 runs horizontally, so a
-bank lying across the partition would stop every north-south signal. The
-banks therefore stand in two columns along the partition's west and east
-edges, rotated (R90 in the west column, R270 in the east) so that their pins
-face a logic spine in the middle. The filter SRAM stands rotated (R90) in the
-spine, about three quarters of the way up.
+A 512 x 64 SRAM is 784 um long, about as wide as a partition. Metal1 to
+Metal4 are blocked over an SRAM and Metal5 runs horizontally, so a bank lying
+across the partition would stop every north-south signal. The banks
+therefore stand in two columns along the partition's west and east edges,
+rotated (R90 in the west column, R270 in the east) so that their pins face a
+logic spine in the middle, and the two banks of a column are flush with the
+core's north and south edges, two halos apart. The filter SRAM stands
+rotated (R90) in the spine's north half.
+
+The drain, the address queue, the head register and the boundary registers
+stand at the south end of the spine, which has no band of its own below the
+columns. The core grid stops at the banks and joins the columns only between
+the two banks of a column, so one pair of Metal5 straps runs through that
+gap.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -818,55 +821,52 @@ spine, about three quarters of the way up.
    * - Item
      - Figure
    * - Standard-cell area, synthesized
-     - 309,450 um²
+     - 347,579 um²
    * - Area for cells at 63%
-     - 309,450 / 0.63 = 491,200 um²
-   * - Height, two banks, two halos and an 80 um band
-     - 2 x 784.48 + 2 x 18.66 + 80 = 1,686.3, 1,689.66 um in rows
-   * - Band below the columns
-     - 1,689.66 - 2 x 784.48 - 2 x 18.66 = 83.4 um
+     - 347,579 / 0.63 = 551,700 um²
+   * - Core height, two banks and two halos
+     - 2 x 784.48 + 2 x 18.66 = 1,606.28, 1,606.50 um in rows
    * - Bank columns with halos
-     - 2 x 210.0 x (1,689.66 - 83.4 + 18.66) = 682,500 um²
+     - 2 x 210.0 x 1,606.50 = 674,730 um²
    * - Filter SRAM with halo
-     - 156.1 x 454.0 = 70,900 um²
+     - 156.1 x 454.0 = 70,865 um²
    * - Width
-     - (491,200 + 682,500 + 70,900) / 1,689.66 = 736.6 um, 736.80 um in sites
+     - (551,700 + 674,730 + 70,865) / 1,606.50 = 807.5 um, 807.84 um in sites
    * - Spine between the column halos
-     - 736.80 - 2 x 210.0 = 316.8 um
+     - 807.84 - 2 x 210.0 = 387.84 um
+   * - Outline with the 7.56 um margins north and south
+     - 807.84 x 1,621.62 um
    * - Left for cells
-     - 491,600 um², 62.9%
+     - 552,202 um², 62.9%
 
-The drain, the address queue, the head register and the boundary registers
-stand at the south end of the spine. Every pin to the top lies in the east 240 um of the south
-edge, alternating between Metal2 and Metal4. The 315 pins need about 151 um at
-0.96 um a pin on each layer. The 21 link pins lie on the north edge over the
-spine, within 200 um of its centre. At STREAMS below 3 the west column holds
-one bank, and the outline is recomputed at RTL freeze.
+Every pin to the top lies at the east end of the spine's south edge,
+alternating between Metal2 and Metal4. The 315 pins need about 151 um at
+0.96 um a pin on each layer and take 157 um. The 21 link pins lie on the
+north edge over the spine. At STREAMS below 3 the west column holds one
+bank, and the outline is recomputed at RTL freeze.
 
 Top strip
 ---------
 
-``u_link1`` and ``u_link3`` are placed mirrored (MY), so the pin rows and
-regional gates of ``u_link0`` and ``u_link1``, and of ``u_link2`` and
-``u_link3``, face each other across their channels. The pin rows of
-``u_link1`` and ``u_link2`` end at x = 1,016 um and begin at x = 2,051 um,
-which leaves 1,034 um of the strip's top edge free of partition pins. A
-784 um SRAM anywhere else in the strip would cover a partition's pin row.
-
-The output SRAM stands at the east end of that stretch (x = 1,247.5 to
-2,032.0 um) against the south edge, mirrored about its horizontal axis (MX)
-so that its pins face north. It stands there rather than in the centre,
-nearer the ``rec_`` pins and ``u_link2``, because on the same netlist and
-strip the east end left 13 gcell edges of global-routing overflow against
-422 in the centre, and its worst setup slack after placement was
--0.21 ns against -0.73 ns (run record Top strip and output SRAM).
+``u_link0`` and ``u_link3`` stand unturned (R0) and ``u_link1`` and
+``u_link2`` mirrored (MY). The pin rows then lie at x = 440 to 597, 1,059 to
+1,216, 1,906 to 2,064 and 2,983 to 3,141 um, and the widest stretch of the
+strip's top edge free of pins runs from 2,064 to 2,983 um, between
+``u_link2`` and ``u_link3``. The output SRAM is centred on it (x = 2,131.7 to
+2,916.2 um) against the south edge, mirrored about its horizontal axis (MX)
+so that its pins face north. An SRAM below a pin row was tried and not used:
+that row's nets reach Metal5 over the SRAM only on TopMetal1, and global
+routing overflowed there (run record Floorplan at the specification's size).
 
 The SRAM blocks Metal1 to Metal4, so every wire between the logic on its two
 sides passes it on Metal5 over it, or on Metal3 and Metal5 in the band above
-it. The merge window is fed by both pairs and spreads to both sides of the
-SRAM, and about 1,200 nets cross the SRAM's span in the placed top. The strip
-is made tall enough for these nets to fill at most 80% of the tracks there,
-which sets its height, far above what the cells need.
+it. In the placed top 383 nets cross from the partitions' pins over the SRAM's
+span, against 1,152 before the ports were narrowed. The merge window's
+comparisons spread along the strip as well. At the strip that the cells need
+at 60% (297 um) Metal5 overflowed over the SRAM at global route, and a
+region that held the window west of the SRAM made the window's own wiring
+overflow Metal3 twice over. The strip is therefore given a minimum height of
+340 um, at which global and detailed routing pass.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -875,38 +875,34 @@ which sets its height, far above what the cells need.
    * - Item
      - Figure
    * - Die width
-     - 4 x 736.80 + 3 x 40 = 3,067.2 um
+     - 4 x 807.84 + 3 x 40 = 3,351.36 um
    * - Strip height for the cells at 60%
-     - (399,781 / 0.60 + 821.8 x 210.0) / 3,051.84 = 274.9 um
+     - (490,932 / 0.60 + 821.8 x 210.0) / 3,336.00 = 297.0 um
    * - Strip height for the SRAM and a 40 um logic band
      - 191.34 + 18.66 + 40 = 250.0 um
-   * - Tracks that the passing nets need
-     - 1,200 / 0.80 = 1,500
-   * - Metal5 tracks over the SRAM
-     - 191.34 / 0.42 = 455, less 8 straps of 7 tracks, 399
-   * - Band above the SRAM, Metal3 and Metal5 at 0.42 um
-     - (1,500 - 399) / 2 x 0.42 = 231.2 um
-   * - Strip height for the passing nets
-     - 191.34 + 231.2 = 422.6 um, 423.36 um in rows
+   * - Strip height for the 383 passing nets at 80% of the tracks
+     - 208.1 um
+   * - Strip height that routes (minimum)
+     - 340.0 um, 340.20 um in rows
    * - Left for cells in the strip
-     - 1,060,300 um², the synthesized cells at 37.7%
-   * - Core height, strip, partition with its margins, north band
-     - 423.36 + 1,704.78 + 7.56 = 2,135.7 um
+     - 962,329 um², the synthesized cells at 51.0%
+   * - Core height, strip, partitions, north band
+     - 340.20 + 1,621.62 + 7.56 = 1,969.38 um
    * - Die height with the top's margins
-     - 2,135.7 + 2 x 7.56 = 2,150.8 um
+     - 1,969.38 + 2 x 7.56 = 1,984.50 um
    * - Die
-     - 3,067.2 x 2,150.8 um = 6.60 mm², 1.43:1
+     - 3,351.36 x 1,984.50 um = 6.651 mm², 1.69:1
 
-The top's cells take 46.6% of the strip's rows once scan flip-flops and
-buffers are added, well below the 60% target, because the wires and not the
-cells set the strip. The die stays within the 7 mm² limit. The output path
-runs east along the strip through register stages to the ``rec_`` pins, where
-the skid buffer answers ``rec_ready``.
+The top's cells take 66.1% of the strip's rows once scan flip-flops and
+buffers are added. The output path runs east along the strip through
+register stages to the ``rec_`` pins, where the skid buffer answers
+``rec_ready``.
 
 The channels and the 7.56 um band along the north edge belong to the top but
-are left out of its utilization. They carry the wires between the partitions
-and the power straps, and hold only the port buffers of the link pins and
-repeaters.
+are left out of its utilization. The band is fenced for the port buffers of
+the link pins alone. Without the fence the strip's cells spilled into it,
+and their nets crossed the partitions on TopMetal1, the only layer free over
+a partition.
 
 Pins of the top
 ---------------
@@ -933,8 +929,8 @@ Pins of the top
      - west corner
    * - South
      - ``time_base``, ``reg_*``, ``scan_*``
-     - 168
-     - outside the output SRAM's span
+     - 170
+     - along the edge
 
 Power grid
 ==========

@@ -115,6 +115,26 @@ foreach sram $srams {
     [llength $members] [$sram getName] $side $bx0 $by0 $bx1 $by1]
 }
 
+# Keep the north band for the link pins' port buffers
+# The top's rows above the partitions serve only the buffers of the link
+# pins. The strip's cells would otherwise spill into them when the strip is
+# full, and every net from there to the strip would cross a partition on
+# TopMetal1, the only layer free over it.
+set north_band {}
+set link_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "plf_link"} {
+    set y [[$inst getBBox] yMax]
+    if {$link_top eq {} || $y > $link_top} { set link_top $y }
+  }
+}
+if {$link_top ne {} && [$core yMax] > $link_top} {
+  set north_band [list [$core xMin] $link_top [$core xMax] [$core yMax]]
+  set north_blockage [odb::dbBlockage_create $block {*}$north_band]
+  puts [format "place: north band %.1f um tall kept for the link port buffers" \
+    [microns [expr {[$core yMax] - $link_top}]]]
+}
+
 # Place globally, chains still open
 set_routing_layers -signal $signal_layers
 global_placement -timing_driven -density $place_density
@@ -280,6 +300,27 @@ foreach line $chain_report { puts "place: $line" }
 
 # Buffer the ports, scan_en and the chains, then repair timing
 buffer_ports
+
+# Fence the link port buffers into the north band
+# Only they may stand there, and later repair buffers join no group, so
+# they stay in the strip.
+if {$north_band ne {}} {
+  odb::dbBlockage_destroy $north_blockage
+  set north_region [odb::dbRegion_create $block north_band]
+  $north_region setRegionType EXCLUSIVE
+  odb::dbBox_create $north_region {*}$north_band
+  set fenced 0
+  foreach port [get_ports lnk*] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isCore] && [$iterm isInputSignal]} {
+        $north_region addInst $inst
+        incr fenced
+      }
+    }
+  }
+  puts "place: $fenced link port buffers fenced into the north band"
+}
 estimate_parasitics -placement
 repair_design
 set enable_loads [llength [[port_net scan_en] getITerms]]

@@ -6,6 +6,41 @@ source [file join $flow_dir scenes.tcl]
 open_scene_stage 6_cts
 set block [ord::get_db_block]
 set start [clock seconds]
+
+# Remove repair cells that drive nothing
+# Rebuffering can leave a buffer or inverter whose loads all moved to
+# another driver. Removing one can strand its driver, so repeat until none
+# is left.
+set removed 0
+while 1 {
+  set dangling {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master isSequential]} { continue }
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$outputs > 0 && $loads == 0} { lappend dangling $inst }
+  }
+  if {[llength $dangling] == 0} { break }
+  foreach inst $dangling {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+  }
+  incr removed [llength $dangling]
+}
+puts "route: $removed cells that drove nothing removed"
 stage_effort $route_effort
 
 set_routing_layers -signal $signal_layers

@@ -201,3 +201,21 @@ synthesis count.
      - 0
      - 0 markers
      - 6.597
+   * - Floorplan at the specification's size, revised netlists, attempt 9 (Floorplan at the specification's size)
+     - plf_link
+     - GDS
+     - +0.294
+     - 0
+     - +0.083
+     - 0
+     - 0 (router)
+     - 1.310
+   * - Floorplan at the specification's size, revised netlists, attempt 9 (Floorplan at the specification's size)
+     - plf_top
+     - GDS
+     - -2.649
+     - -7.050
+     - +0.101
+     - 0
+     - 4 (router)
+     - 6.651

@@ -37,15 +37,15 @@ netlists, judged at the placement's global route. Pictures are written to
 the build folder (``attempt1_end_*.png``, ``attempt2_stretch_*.png``,
 ``attempt3_north_rows_congestion.png``) and are not committed.
 
-======================================  =======  ========  =========  =======  ======  ========
-Attempt                                 Strip    Overflow  Tracks     WNS      Placed  Passing
-                                        (um)               over 115%  (ns)             nets
-======================================  =======  ========  =========  =======  ======  ========
-Frozen floorplan, SRAM between pairs    423.36   23        10,703     +0.652   47.3 %  1,152
-1, SRAM at the east end under u_link3   264.60   21,917    56,359     +0.651   80.2 %  670
-2, SRAM between u_link2 and u_link3     272.16   31,436    79,684     +0.652   78.0 %  780
-3, as 2, rows for the link port buffers 272.16   2,386     37,958     +0.652   75.0 %  560
-======================================  =======  ========  =========  =======  ======  ========
+========================================  =======  ========  =========  =======  ======  ========
+Attempt                                   Strip    Overflow  Tracks     WNS      Placed  Passing
+                                          (um)               over 115%  (ns)             nets
+========================================  =======  ========  =========  =======  ======  ========
+Frozen floorplan, SRAM between pairs      423.36   23        10,703     +0.652   47.3 %  1,152
+1, SRAM at the east end under u_link3     264.60   21,917    56,359     +0.651   80.2 %  670
+2, SRAM between u_link2 and u_link3       272.16   31,436    79,684     +0.652   78.0 %  780
+3, as 2, rows for the link port buffers   272.16   2,386     37,958     +0.652   75.0 %  560
+========================================  =======  ========  =========  =======  ======  ========
 
 Attempt 1 failed because the nets of u_link3's pin row reach the SRAM from
 above. Metal1 to Metal4 are blocked over it, so only TopMetal1 can take them
@@ -77,3 +77,50 @@ the 6.3 mm² goal, so the strip that fits the goal (310 um, 49 % synthesized)
 would still carry them at 88 %. The narrower partition ports should cut the
 window's and the SRAM's nets by about a quarter. Neither level was taken to
 GDS with this top, and the floorplan check was not run on it.
+
+Revised netlists
+================
+
+The same floorplan scripts then took the netlists of the descriptor-storage
+change (commit 1394488), with the outline derived at RTL freeze from their
+synthesized area: partition 807.84 x 1,621.62 um, die 3,351.36 um wide.
+Each row below is one change, judged at the routing stage's global route,
+the last one also through detailed routing.
+
+======================================  =======  ================  ======================
+Attempt                                 Strip    Global route      Result
+                                        (um)     overflow
+======================================  =======  ================  ======================
+4, strip at 60 %                        298.62   155,839           TopMetal1 at 210 %
+5, north band fenced for port buffers   298.62   34,583            Metal5 over the SRAM
+6, 5 and less reserve over the SRAM     298.62   28,748            Metal5 over the SRAM
+7, 6 and the window in a region         298.62   733,153           Metal3 at 219 %
+8, 6 and a 340 um strip                 340.20   0                 router markers rose
+                                                                   from 706 to 1,014
+9, 8 with the stock reserve over SRAM   340.20   0                 4 markers, see below
+======================================  =======  ================  ======================
+
+In attempt 4, 979 strip cells (time-base boundary registers, formatter and
+register copies, their buffers) were placed in the north band, which has rows
+across the whole die for the link pins' port buffers, and their nets crossed
+the partitions on TopMetal1, the only free layer over a partition. A placement
+blockage over the band during global placement and an exclusive region for
+the port buffers after it (attempt 5) took the overflow off the partitions.
+The rest lay over the SRAM at its west edge, on window and order nets. A
+region that held the window's 3,485 cells west of the SRAM (attempt 7)
+packed its comparisons into 1,060 um and overflowed Metal3 twice over, so it
+was dropped. A strip of 340 um (attempt 8) routed globally, but with less
+Metal5 held back over the SRAM the detailed router's markers grew from the
+fourth pass on, near ``u_link2``'s pin row at the SRAM's north-west corner,
+and the run was stopped. With the stock reserve (attempt 9) the markers fell
+to 0 at the tenth pass and detailed routing ended with 4 after the ECO
+stage's incremental route.
+
+Attempt 9 is the layout of this commit. The partition routed with 0 markers
+and setup +0.294 ns, hold +0.083 ns in the final stage. The top ended at
+func setup -2.649 ns on 8 endpoints after the ECO stage (-1.149 ns on 4 after
+routing), on the register port's per-partition copies (``reg_wdata`` to
+``u_regs.cfg_wdata``) and the window's choice into the formatter's drain
+command, which now cross a taller strip. The ECO stage made it worse, and
+neither that nor the 4 markers was repaired in this run. Both stand in
+signoff/pending.

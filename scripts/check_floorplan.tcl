@@ -112,7 +112,8 @@ if {$level eq "plf_link"} {
     set facing [expr {$side eq "west" ? "east" : "west"}]
     foreach inst [list $north $south] {
       lassign [box $inst] x0 y0 x1 y1
-      set flush [expr {$side eq "west" ? [near $x0 $core_x0] : [near $x1 $core_x1]}]
+      # The rows stop at the columns, so the die's edge stands for the core's
+      set flush [expr {$side eq "west" ? [near $x0 $die_x0] : [near $x1 $die_x1]}]
       verdict [expr {[$inst getOrient] eq $orient && $flush && [pin_side $inst] eq $facing}] \
         "[$inst getName] [$inst getOrient] on the $side edge, pins facing $facing"
       if {$side eq "west"} { set spine_x0 [expr {max($spine_x0, $x1)}] } else { set spine_x1 [expr {min($spine_x1, $x0)}] }

@@ -4,7 +4,7 @@
 # The outline holds two columns of two rotated banks and a spine between them.
 # Its spine width is solved so that the synthesized cell area fills 63 % of
 # the core left after macros and halos.
-set cell_area_um2 314251
+set cell_area_um2 347579
 set utilization 0.63
 set halo 18.66
 # No side margin: the banks stand at the die's side edges.

@@ -4,13 +4,17 @@
 # The strip's height is solved so that the synthesized cell area fills 60 %
 # of the strip left after the output SRAM and its halo, or so that the nets
 # that pass the SRAM fill 80 % of the tracks there, whichever needs more.
-set cell_area_um2 404765
+set cell_area_um2 490932
 set utilization 0.60
 set halo 18.66
 set channel 40.0
 set logic_band 40.0
 set passing_fill 0.8
 set passing_layers {Metal3 Metal5}
+# The merge window's comparisons spread along the strip, and their wires
+# pass the output SRAM as well. At 298 um Metal5 overflowed over the SRAM at
+# global route, so the strip is given at least this height.
+set strip_minimum 340.0
 # u_link2 is mirrored and u_link3 is not, so that their pin rows leave the
 # widest stretch of the strip between them. The output SRAM is centred on
 # that stretch (stretch) or stands at the strip's east end (end).
@@ -41,6 +45,7 @@ set scan_chains {
   17 core_clk
   18 core_clk
   19 core_clk
+  20 core_clk
 }
 set chain_limit 1200
 # reset synchronizers, kept off the chains

@@ -12,23 +12,34 @@ and the regional clock gates.
 
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
-Both levels are routed to GDS and judged by whole sign-off runs in both
-modes at every corner. The design is not signed off: both runs end SIGNOFF
-OPEN, the partition on its mutant score alone (27 checks pass, DRC and LVS
-among them), the top on its mutant score and on the levels check, which
-follows the partition's verdict (28 checks pass, DRC and LVS among them);
-see `runs/signoff_whole.rst`. Every open item stands in `signoff/pending`.
-The specification is
-`doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst` lists the
-review findings with the tests that cover them.
+Both levels are routed to GDS. The design is not signed off. Commit 1394488
+changed the RTL: descriptors are now stored in the line banks, so the DR-11
+burst logs 68 of 68 packets in full, and the partition ports are narrowed
+to 315 pins and registered on both sides (`runs/descriptor_storage.rst`).
+On the layouts of that RTL with the revised floorplan the partition routes
+clean with setup +0.294 ns and hold +0.083 ns in the flow, and its mutant
+score now passes with the new partition bench. The top misses setup by
+2.649 ns on 8 endpoints after the ECO stage, has 4 router markers and 4
+supply shorts at the north band, and its mutant score is 23 of 30. The
+derived die, 6.651 mm² at 1.69:1, is above the locked 6.3 mm² goal. No
+whole sign-off has run on these layouts yet; the last whole runs, on the
+layouts before the change, are in `runs/signoff_whole.rst`. Every open item
+stands in `signoff/pending`. The specification is `doc/plan.rst` with
+`doc/interface.rst`, and `doc/design_review.rst` lists the review findings
+with the tests that cover them.
 
-The RTL is frozen at commit f32fd0c (the send-command bank rule of DR-17).
-Since then an RTL change needs a reason from a report, a review or a failing
-test, named in its commit, and CI runs coverage. The frozen outline is
-derived in `doc/plan.rst`, section Outline at RTL freeze: partitions of
-736.80 x 1,704.78 um, a die of 3,067.2 x 2,150.8 um, 6.60 mm².
+The RTL is frozen again at commit 1394488. Since then an RTL change needs a
+reason from a report, a review or a failing test, named in its commit, and
+CI runs coverage. The outline is derived in `doc/plan.rst`, section Outline
+at RTL freeze: partitions of 807.84 x 1,621.62 um, a die of 3,351.36 x
+1,984.50 um, 6.65 mm².
 
 ## Targets
+
+The table below still gives the figures of the layouts before the
+descriptor-storage change, each with the run that made it; the figures of
+the revised layouts are in the paragraph above and in
+`runs/floorplan_spec.rst`.
 
 The layout figures come from `make pd-link pd-top` on commit 5f37f2d, whose
 layouts the sign-off runs of `runs/signoff_first.rst` (Sign-off of the first
