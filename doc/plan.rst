@@ -154,7 +154,8 @@ Top
        partitions
    * - ``gate_control``
      - Five regional gates, wake synchronizers, wake stamps, core reset
-       synchronizer and its distribution, time-base input register
+       synchronizer and its distribution, time-base input register, register
+       port input registers
 
 Drain data from ``u_link0`` and ``u_link1``, and from ``u_link2`` and
 ``u_link3``, share one 64-bit bus for each pair. A partition drives zeros
@@ -524,9 +525,13 @@ It closes after IDLE cycles in which none of them holds. The top's gate is
 open while any partition gate is open, while ``reg_req`` is high or a register
 transfer runs, and while the window, the formatter or the output buffer holds
 data. Because the top's gate may be closed when ``reg_req`` rises, the request
-is registered on the ungated branch, and the register block reads address and
-data at the pins in the first cycle of its clock. From the rise of the
-synchronized wake flag, the region must read its FIFO within 5 core cycles,
+is registered on the ungated branch, and so are address, direction and the 16
+data bits that registers use, beside the port. The register block reads these
+port registers in the first cycle of its clock, never the pins: the pins are
+stable two cycles before the starting edge, so the port registers hold them
+from the edge before it, and no path runs from the pins across the strip to
+the partitions' copies (run record Descriptor storage in the line banks,
+section Top layout). From the rise of the synchronized wake flag, the region must read its FIFO within 5 core cycles,
 and an assertion checks it. The FIFO's 16 words leave room
 for the 8 words or so that arrive meanwhile.
 

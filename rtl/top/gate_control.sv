@@ -13,7 +13,13 @@ module gate_control (
   input  logic [3:0]       link_demand,
   input  logic             top_demand,
   input  logic             reg_req,
+  input  logic             reg_write,
+  input  logic [11:0]      reg_addr,
+  input  logic [15:0]      reg_wdata,
   output logic             request_seen,
+  output logic             write_seen,
+  output logic [11:0]      addr_seen,
+  output logic [15:0]      wdata_seen,
   output logic [4:0]       gate_open,
   output logic [3:0]       gate_keep,
   output logic [4:0]       region_clk,
@@ -105,6 +111,23 @@ module gate_control (
       request_seen <= 1'b0;
     end else begin
       request_seen <= reg_req;
+    end
+  end
+
+  // Register the address, data and direction pins beside the port
+  // They are stable two cycles before reg_req rises, so these registers hold
+  // them from the edge before the one that registers the request. The
+  // register block reads them, never the pins, so no path runs from the pins
+  // across the strip to the partitions' copies.
+  always_ff @(posedge core_clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      write_seen <= 1'b0;
+      addr_seen <= '0;
+      wdata_seen <= '0;
+    end else begin
+      write_seen <= reg_write;
+      addr_seen <= reg_addr;
+      wdata_seen <= reg_wdata;
     end
   end
 

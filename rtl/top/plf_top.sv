@@ -36,7 +36,10 @@ module plf_top (
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
+  // Every register holds 16 bits or fewer
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] reg_wdata,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   input  logic        scan_en,
@@ -67,6 +70,9 @@ module plf_top (
   logic [3:0]        link_demand;
   logic              top_demand;
   logic              request_seen;
+  logic              write_seen;
+  logic [11:0]       addr_seen;
+  logic [15:0]       wdata_seen;
   logic              gating_enable;
   logic [7:0]        idle_cycles;
   logic [3:0]        gate_busy;
@@ -156,7 +162,13 @@ module plf_top (
     .link_demand      (link_demand),
     .top_demand       (top_demand),
     .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata[15:0]),
     .request_seen     (request_seen),
+    .write_seen       (write_seen),
+    .addr_seen        (addr_seen),
+    .wdata_seen       (wdata_seen),
     .gate_open        (gate_open),
     .gate_keep        (gate_keep),
     .region_clk       (region_clk),
@@ -446,9 +458,9 @@ module plf_top (
     .clk           (region_clk[TOP]),
     .rst_n         (region_rst_n[TOP]),
     .request_seen  (request_seen),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .write_seen    (write_seen),
+    .addr_seen     (addr_seen),
+    .wdata_seen    (wdata_seen),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .cfg_req       (cfg_req),

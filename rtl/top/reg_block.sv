@@ -7,12 +7,10 @@ module reg_block (
   input  logic             rst_n,
   // verilator lint_on SYNCASYNCNET
   input  logic             request_seen,
-  input  logic             reg_write,
-  input  logic [11:0]      reg_addr,
-  // Every register holds 16 bits or fewer
-  // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]      reg_wdata,
-  // verilator lint_on UNUSEDSIGNAL
+  // The port's address, data and direction, registered beside the port
+  input  logic             write_seen,
+  input  logic [11:0]      addr_seen,
+  input  logic [15:0]      wdata_seen,
   output logic             reg_ack,
   output logic [31:0]      reg_rdata,
   output logic [3:0]       cfg_req,
@@ -102,10 +100,10 @@ module reg_block (
   assign start = request_seen & ~request_last & (state == ST_IDLE);
 
   // Capture address and data for the partition access
-  // The start decision itself reads the pins, which are stable from two
-  // cycles before the request, because the top's clock may have been stopped
-  // until the edge that saw the request. Each partition gets its own copy
-  // beside its pins.
+  // The start decision reads the port registers on the ungated branch, which
+  // hold the pins' values from the edge before the one that saw the request,
+  // because the top's clock may have been stopped until that edge. Each
+  // partition gets its own copy beside its pins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
@@ -114,12 +112,12 @@ module reg_block (
       cfg_addr <= '0;
       cfg_wdata <= '0;
     end else if (start) begin
-      write_q <= reg_write;
-      block_q <= reg_addr[11:8];
+      write_q <= write_seen;
+      block_q <= addr_seen[11:8];
       for (int link = 0; link < 4; link++) begin
-        cfg_write[link] <= reg_write;
-        cfg_addr[link] <= reg_addr[7:0];
-        cfg_wdata[link] <= reg_wdata[15:0];
+        cfg_write[link] <= write_seen;
+        cfg_addr[link] <= addr_seen[7:0];
+        cfg_wdata[link] <= wdata_seen;
       end
     end
   end
@@ -136,15 +134,15 @@ module reg_block (
   end
 
   // Decode the address
-  assign to_top = (reg_addr[11:8] == 4'd0);
-  assign to_link = (reg_addr[11:8] >= 4'd1) && (reg_addr[11:8] <= 4'd4);
-  assign link_index = 2'(reg_addr[11:8] - 4'd1);
+  assign to_top = (addr_seen[11:8] == 4'd0);
+  assign to_link = (addr_seen[11:8] >= 4'd1) && (addr_seen[11:8] <= 4'd4);
+  assign link_index = 2'(addr_seen[11:8] - 4'd1);
   assign target = 2'(block_q - 4'd1);
-  assign top_write = start & reg_write & to_top;
+  assign top_write = start & write_seen & to_top;
 
   // Select the top register
   always_comb begin
-    case (reg_addr[7:0])
+    case (addr_seen[7:0])
       ADDR_ID:      top_rdata = ID_VALUE;
       ADDR_CTRL:    top_rdata = {31'd0, gating_enable};
       ADDR_IDLE:    top_rdata = {24'd0, idle_cycles};
@@ -174,7 +172,7 @@ module reg_block (
             state <= ST_OPEN;
           end else if (start) begin
             reg_ack <= 1'b1;
-            reg_rdata <= (to_top && !reg_write) ? top_rdata : '0;
+            reg_rdata <= (to_top && !write_seen) ? top_rdata : '0;
           end
         end
         // Send the request once the gate has seen a cycle of demand
@@ -205,11 +203,11 @@ module reg_block (
       gating_enable <= 1'b1;
       idle_cycles <= IDLE_RESET;
     end else if (top_write) begin
-      if (reg_addr[7:0] == ADDR_CTRL) begin
-        gating_enable <= reg_wdata[0];
+      if (addr_seen[7:0] == ADDR_CTRL) begin
+        gating_enable <= wdata_seen[0];
       end
-      if (reg_addr[7:0] == ADDR_IDLE) begin
-        idle_cycles <= reg_wdata[7:0];
+      if (addr_seen[7:0] == ADDR_IDLE) begin
+        idle_cycles <= wdata_seen[7:0];
       end
     end
   end
@@ -217,8 +215,8 @@ module reg_block (
   // Count records and copies, saturating, cleared by any write
   // A write and an event in the same cycle leave a count of one, because the
   // event is counted after the clear.
-  assign records_clear = top_write & (reg_addr[7:0] == ADDR_RECORDS);
-  assign copies_clear = top_write & (reg_addr[7:0] == ADDR_COPIES);
+  assign records_clear = top_write & (addr_seen[7:0] == ADDR_RECORDS);
+  assign copies_clear = top_write & (addr_seen[7:0] == ADDR_COPIES);
   assign records_next = increment32(records);
   assign copies_next = increment16(copies);
 
