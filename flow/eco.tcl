@@ -187,6 +187,14 @@ if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [
   repair_setup_by_buffering [dict get $target setup]
 }
 
+# Size again what buffering left
+# Buffers that split a long wire come in small sizes, and the driver before
+# them now sees a lighter load, so a second sizing pass finds new moves.
+if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $target setup]} {
+  puts "eco: setup still under [dict get $target setup] ns after buffering, sizing again"
+  repair_setup_by_sizing [dict get $target setup]
+}
+
 # Repair hold, sizing first and delaying where that is not enough
 # Setup repair can take hold below the guard, so hold is judged again.
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < [dict get $guard hold]} {
@@ -195,6 +203,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < [dict get $guard hold]} {
 if {[dict get $sides hold]} {
   repair_timing -hold -hold_margin [dict get $target hold] -setup_margin [dict get $target setup]
 }
+
+# Repair the limits again on the nets that the timing repairs loaded
+# Hold buffers hang on nets that repair_design had sized for their old load:
+# one such net came out of routing at 0.31 pF on a 0.30 pF buffer.
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
 # Legalize the new and resized cells alone
 # Every other placed cell is locked meanwhile, so the wires around stay valid.

@@ -254,12 +254,15 @@ if {$level eq "plf_link"} {
   # Keep rows to the strip and the north band
   # The link pins' port buffers stand in the north band, beside their pins.
   # Without rows there they would land in the strip, and each link net would
-  # run down a channel and back up to its partition's north edge.
+  # run down a channel and back up to its partition's north edge. A row that
+  # starts on the partitions' north edge is left out: its supply rail would
+  # lie half on the partitions' Metal1 obstruction (four shorts in the first
+  # routed layouts of the folded floorplan).
   set link_top [expr {$link_y + $link_height}]
   set north_rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[microns [$box yMin]] >= $link_top - 1e-3} {
+    if {[microns [$box yMin]] >= $link_top + $row_height / 2} {
       lappend north_rows [list [$row getName] [$row getSite] [$box xMin] [$box yMin] [$row getOrient] \
         [$row getSiteCount] [$row getSpacing]]
     }
