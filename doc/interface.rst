@@ -820,7 +820,9 @@ second ``lnk_clkN`` edge.
 
 Each chain leaves on the ``scan_out`` bit of the same index. The chains are
 stitched after placement, so their length and order come from the layout, and
-``scan_out`` is tied to 0 in the RTL.
+``scan_out`` is tied to 0 in the RTL. Outside shift mode its value is not
+fixed: in the layouts each bit shows the last flip-flop of its chain, so the
+chip must not use it then.
 
 Requests that meet
 ==================

@@ -495,8 +495,6 @@ module plf_link_tb;
 
   // Values the interface fixes while their valid is low
   function automatic void check_quiet_values(longint c);
-    if (scan_out !== 4'h0)
-      error($sformatf("scan_out is %h outside shift mode", scan_out));
     if (desc_valid !== 1'b1 && desc_data !== 64'h0)
       error($sformatf("desc_data is %h while desc_valid is low", desc_data));
     if (drain_valid !== 1'b1 && {drain_data, drain_first, drain_last} !== 66'h0)

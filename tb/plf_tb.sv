@@ -167,9 +167,15 @@ module plf_tb;
   int             record_gaps[int];
 
   // gated region clocks, driven only where the clock probe is bound in
+  // The probe counts only with +clock_probe as well: netlist runs fill the
+  // bench's undriven variables with random values, region_probe_on too.
   logic [REGIONS-1:0] region_clk_probe;
   logic               region_probe_on;
   longint             region_edges[REGIONS];
+
+  function automatic bit probe_bound();
+    return region_probe_on === 1'b1 && $test$plusargs("clock_probe");
+  endfunction
 
   // random numbers, repeatable in every simulator
   function automatic int unsigned random_int();
@@ -441,8 +447,6 @@ module plf_tb;
       end
     end
     reg_ack_last = reg_ack === 1'b1;
-    if (powered && !finished && scan_out !== 21'h0)
-      error($sformatf("scan_out is %h outside shift mode", scan_out));
   end
 
   function automatic void take_word();
@@ -1034,8 +1038,8 @@ module plf_tb;
     reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
     if (!record_gaps.exists(long_record.id))
       error("short: the long record of the read-back case was not logged");
-    else if (record_gaps[long_record.id] > 2)
-      error($sformatf("short: %0d idle cycles inside the long record, a read-back may take 2", record_gaps[long_record.id]));
+    else if (record_gaps[long_record.id] != 2)
+      error($sformatf("short: %0d idle cycles inside the long record, where the forced read-back takes exactly 2", record_gaps[long_record.id]));
     else
       $display("FIGURE short_readback_gaps %0d", record_gaps[long_record.id]);
     if (late.prediction.matched == 0 || late.prediction.outcome != OUT_FULL)
@@ -1327,20 +1331,26 @@ module plf_tb;
     // follows into it. The line on link 0 holds their records back until
     // that long line is well under way, so the send of the last short line
     // must wait for the write to end.
-    note("order: a send names the open bank of link 1 while its next line is written there");
-    void'(send_new(0, 1, 400));
-    idle(1, 30);
-    for (int n = 0; n < BANKS; n++) begin
-      held_line = send_new(1, 1, 8);
-      idle(1, 30);
+    // The same follows with the links' roles swapped, so that partition 0's
+    // write hold and bank choice are exercised as well.
+    for (int pair = 0; pair < 2; pair++) begin
+      int holder = (pair == 0) ? 0 : 1;
+      int filler = (pair == 0) ? 1 : 0;
+      note($sformatf("order: a send names the open bank of link %0d while its next line is written there", filler));
+      void'(send_new(holder, 1, 400));
+      idle(filler, 30);
+      for (int n = 0; n < BANKS; n++) begin
+        held_line = send_new(filler, 1, 8);
+        idle(filler, 30);
+      end
+      filling_line = send_new(filler, 1, 1000);
+      while (filling_line.sample_ps < 0)
+        @(posedge core_clk);
+      held_line.prediction.earliest_ps = filling_line.sample_ps + (filling_line.words.size() - 8) * link_period(filler);
+      drain();
+      if (held_line.prediction.matched == 0 || held_line.prediction.outcome != OUT_FULL)
+        error($sformatf("%s, sharing its bank with a line still written, was not logged in full", held_line.describe()));
     end
-    filling_line = send_new(1, 1, 1000);
-    while (filling_line.sample_ps < 0)
-      @(posedge core_clk);
-    held_line.prediction.earliest_ps = filling_line.sample_ps + (filling_line.words.size() - 8) * link_period(1);
-    drain();
-    if (held_line.prediction.matched == 0 || held_line.prediction.outcome != OUT_FULL)
-      error($sformatf("%s, sharing its bank with a line still written, was not logged in full", held_line.describe()));
 
     // Link 0 fills its share of the window, its landing and head registers
     // with header errors while link 1 holds a packet open with the timeout
@@ -1973,7 +1983,7 @@ module plf_tb;
   // Compare the region clocks' edges since a snapshot with the regions that should run
   function automatic void expect_region_edges(longint since[REGIONS], logic [REGIONS-1:0] running, string when);
     string counts = "";
-    if (region_probe_on !== 1'b1)
+    if (!probe_bound())
       return;
     for (int region = 0; region < REGIONS; region++) begin
       longint edges = region_edges[region] - since[region];
@@ -1994,7 +2004,7 @@ module plf_tb;
     plf_packet packet;
     if (!$value$plusargs("idle_us=%d", window_us))
       window_us = 4;
-    if (region_probe_on === 1'b1)
+    if (probe_bound())
       note("idle: the clock probe is bound in, so the region clocks' edges are counted");
     else
       note("idle: no clock probe, so the gates are checked through GATES alone");
