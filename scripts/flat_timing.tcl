@@ -84,9 +84,30 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Check for unconstrained endpoints
-with_output_to_variable text { check_setup -unconstrained_endpoints }
+# An input port that drives nothing (the register port's unused data bits)
+# is listed as an endpoint but starts no path, so it is named and left out.
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set unconstrained 0
-regexp {(\d+) unconstrained endpoints} $text -> unconstrained
+if {![regexp {(\d+) unconstrained endpoints} $text -> listed]} { set listed 0 }
+set unread {}
+set names [lrange [split $text \n] 1 end]
+foreach name $names {
+  set name [string trim $name]
+  if {$name eq ""} { continue }
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [get_property $port direction] eq "input"
+      && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    lappend unread $name
+  } else {
+    incr unconstrained
+  }
+}
+if {$unconstrained + [llength $unread] != $listed} {
+  verdict 0 "unconstrained endpoints: $listed listed, [expr {$unconstrained + [llength $unread]}] read"
+}
+if {[llength $unread] > 0} {
+  puts "timing: [llength $unread] input ports drive nothing and start no path: [join $unread { }]"
+}
 verdict [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
 
 # Sum up setup and hold

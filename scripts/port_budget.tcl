@@ -101,7 +101,15 @@ dict for {group item} $groups {
   set ports [get_ports $patterns]
   set results {}
   set open {}
+  set unread {}
   foreach port $ports {
+    # An input that drives nothing (the register port's unused data bits)
+    # starts no path, so it is named and left out.
+    if {$direction eq "inputs"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread [get_full_name $port]
+      continue
+    }
     set side [expr {$direction eq "inputs" ? "-from" : "-to"}]
     set slacks {}
     foreach delay {max min} {
@@ -115,8 +123,11 @@ dict for {group item} $groups {
     }
     lappend results [list [get_full_name $port] {*}$slacks]
   }
+  if {[llength $unread] > 0} {
+    puts "budget: $group: [llength $unread] inputs drive nothing and start no path: [join $unread { }]"
+  }
   verdict [expr {[llength $open] == 0}] \
-    "$group: [llength $ports] ports, [llength $open] checks without a timed path[expr {[llength $open] ? ", such as [lrange $open 0 2]" : ""}]"
+    "$group: [llength $ports] ports ([llength $unread] unread), [llength $open] checks without a timed path[expr {[llength $open] ? ", such as [lrange $open 0 2]" : ""}]"
   set line [format "budget: %s %-4s %-8s" $corner $reference $group]
   foreach index {1 2} label {setup hold} {
     set timed [lsearch -all -inline -not -index $index $results {}]
