@@ -34,8 +34,10 @@ set_output_delay {*}$link -min 0.0 [get_ports gate_wake]
 # Top interface, south edge
 # Every port to the top is registered on both sides, so the channel wire and
 # the top's register take 5 ns of the period and the partition keeps 3 ns.
+# core_rst_n is left out: in this mode the top passes its reset pin straight
+# through, so it is bounded below as the reset pins are.
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" {core_rst_n time_base[*] desc_ready drain_* cfg_* gate_stamp*}]
+set core_inputs [get_ports -filter "direction == input" {time_base[*] desc_ready drain_* cfg_* gate_stamp*}]
 set core_outputs [get_ports -filter "direction == output" {desc_* drain_* order_* cfg_* gate_busy gate_stamp_taken}]
 set_input_delay {*}$core -max 5.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
@@ -59,9 +61,10 @@ set_output_delay {*}$link -min 0.0 [get_ports {scan_out[3]}]
 # Resets
 # In this mode both reset synchronizers pass their pin straight through, so
 # each reset pin reaches the asynchronous reset of every flop behind it. The
-# tester moves a reset pin only with the 40 ns scan clock, so each path is
-# bounded by one shift period and hold is not timed.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n}]
+# tester moves a reset pin only with the 40 ns scan clock, so one shift
+# period would do; each path is bounded by one core period (8 ns), the most
+# that an exception may allow, and hold is not timed.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n}]
 
 # Crossings between lnk_clk and core_clk

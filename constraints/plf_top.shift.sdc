@@ -84,9 +84,10 @@ set_output_delay {*}$core -min 0.0 $top_scan_out
 # The core reset and the link resets are asynchronous. In this mode every reset
 # synchronizer passes its pin straight through, so each reaches the
 # asynchronous reset of every flop behind it. The tester moves a reset pin
-# only with the 40 ns scan clock, so each path is bounded by one shift period
+# only with the 40 ns scan clock, so one shift period would do; each path is
+# bounded by one core period (8 ns), the most that an exception may allow,
 # and hold is not timed.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 
 # Crossings between each link clock and core_clk

@@ -652,7 +652,11 @@ their release follows as many clock edges later as the chain has stages, so
 a capture can also test the resets. In functional mode ``scan_en`` is 0
 and the bypass is a constant select, which the constraints of mode ``func``
 state. Nothing speaks against the bypass except one multiplexer on each
-reset path, whose delay the reset recovery checks already cover.
+reset path, whose delay the reset recovery checks already cover. In mode
+``shift`` the paths from the reset pins through the bypass are bounded by
+one core period (8 ns, the most that an exception may allow) with hold not
+timed, and ``core_rst_n`` of a partition takes no input delay in that mode,
+because the top passes its own pin straight through.
 
 Boundary budgets
 ----------------
@@ -755,11 +759,15 @@ wide, heights are rounded up to whole rows of 3.78 um and widths to sites of
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen again at commit 1394488, which stores descriptors in the
+The RTL was frozen again at commit 1394488, which stores descriptors in the
 line banks and narrows the partition ports (Design review, DR-11 and DR-18).
 The outline below is derived from that netlist's synthesized cell area at
 63% in the partition and 60% in the top, as the next two sections show, and
-it is the one that the layouts and the sign-off use.
+it is the one that the layouts and the sign-off use. The freeze now stands
+at commit 598ca15, which adds the register port's input registers beside the
+port after the first top layout (29 flip-flops, 0.3% of the top's cell area,
+within the 3 points that the floorplan check allows), so the outline was
+kept.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -783,6 +791,9 @@ it is the one that the layouts and the sign-off use.
    * - Netlist after the decoder's timing repair
      - 355,133 um², 64.3%
      - 491,409 um², 51.1%
+   * - Netlist at commit 598ca15
+     - 355,133 um², 64.3%
+     - 492,385 um², 51.2%
    * - Placed standard cells, fill excluded
      - 80.6% of the rows
      - 66.1% of the rows

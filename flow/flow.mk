@@ -24,7 +24,9 @@ pd-top: $(BUILD)/plf_top/8_final.odb $(BUILD)/plf_top/5_place_groute.rpt
 
 # stages
 .SECONDEXPANSION:
+# Every stage reads the constraints of both modes, so they count from the first.
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl flow/settings/%.tcl $(PD_COMMON) \
+    $$(PD_SDC_$$*) $$(subst .func.,.shift.,$$(PD_SDC_$$*)) \
     $$(if $$(filter plf_top,$$*),$(LINK_PLACE_VIEWS))
 	$(pd_env) $(PNR) -log $(BUILD)/$*/2_floorplan.log flow/floorplan.tcl
 
