@@ -13,20 +13,13 @@ module level_harness (
   output logic [4:0]  gate_enable
 );
 
-  localparam int CONTROLS = 11;
+  localparam int CONTROLS = 10;
 
-  logic [2:0]  desc_stream;
-  logic [15:0] desc_seq;
-  logic [47:0] desc_time;
-  logic [11:0] desc_length;
-  logic [7:0]  desc_status;
-  logic [31:0] desc_crc;
-  logic [2:0]  desc_bank;
-  logic [8:0]  desc_addr;
+  logic [63:0] desc_data;
   logic [63:0] drain_data;
   logic [2:0]  order_stream;
   logic [47:0] order_time;
-  logic [31:0] cfg_rdata;
+  logic [15:0] cfg_rdata;
 
   plf_link dut (
     .lnk_clk           (lnk_clk[0]),
@@ -39,41 +32,33 @@ module level_harness (
     .core_rst_n        (core_rst_n),
     .time_base         (time_base),
     .desc_valid        (control[0]),
+    .desc_data         (desc_data),
     .desc_ready        (1'b0),
-    .desc_stream       (desc_stream),
-    .desc_seq          (desc_seq),
-    .desc_time         (desc_time),
-    .desc_length       (desc_length),
-    .desc_status       (desc_status),
-    .desc_crc          (desc_crc),
-    .desc_bank         (desc_bank),
-    .desc_addr         (desc_addr),
     .drain_cmd_valid   (1'b0),
-    .drain_cmd_ready   (control[5]),
     .drain_cmd_discard (1'b0),
-    .drain_cmd_bank    (3'd0),
+    .drain_cmd_bank    (2'd0),
     .drain_cmd_addr    (9'd0),
-    .drain_cmd_words   (10'd0),
     .drain_hold        (control[4]),
     .drain_credit      (1'b0),
+    .drain_credit_last (1'b0),
     .drain_valid       (control[1]),
     .drain_first       (control[2]),
     .drain_last        (control[3]),
     .drain_data        (drain_data),
-    .order_valid       (control[6]),
+    .order_valid       (control[5]),
     .order_stream      (order_stream),
     .order_time        (order_time),
     .cfg_req           (1'b0),
     .cfg_write         (1'b0),
     .cfg_addr          (8'h00),
-    .cfg_wdata         (32'h0000_0000),
-    .cfg_ack           (control[7]),
+    .cfg_wdata         (16'h0000),
+    .cfg_ack           (control[6]),
     .cfg_rdata         (cfg_rdata),
-    .gate_busy         (control[8]),
-    .gate_wake         (control[9]),
-    .gate_stamp        (48'd0),
+    .gate_busy         (control[7]),
+    .gate_wake         (control[8]),
+    .gate_stamp        (8'd0),
     .gate_stamp_valid  (1'b0),
-    .gate_stamp_taken  (control[10]),
+    .gate_stamp_taken  (control[9]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:0]),
     .scan_out          (scan_out[3:0])
@@ -94,19 +79,18 @@ module level_harness (
       2: return "drain_first";
       3: return "drain_last";
       4: return "drain_hold";
-      5: return "drain_cmd_ready";
-      6: return "order_valid";
-      7: return "cfg_ack";
-      8: return "gate_busy";
-      9: return "gate_wake";
-      10: return "gate_stamp_taken";
+      5: return "order_valid";
+      6: return "cfg_ack";
+      7: return "gate_busy";
+      8: return "gate_wake";
+      9: return "gate_stamp_taken";
       default: return "";
     endcase
   endfunction
 
   // Link clock of each control output, 0 for core_clk
   function automatic int control_clock(int index);
-    return index == 9 ? 1 : 0;
+    return index == 8 ? 1 : 0;
   endfunction
 
 endmodule
