@@ -90,14 +90,14 @@ set_output_delay {*}$core -min 0.0 $top_scan_out
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n0 lnk_rst_n1 lnk_rst_n2 lnk_rst_n3}]
 
-# Crossings between each link clock and core_clk
+# Crossings from each link clock to core_clk
 # The wake flag leaves each partition on its link clock into a two-stage
-# synchronizer in the gate control, and the core reset enters each partition's
-# link reset synchronizer, so each crossing is bounded by one core period with
-# hold untimed.
+# synchronizer in the gate control, so that crossing is bounded by one core
+# period with hold untimed. In this mode no path runs from core_clk to a link
+# clock: the core reset reaches each partition's link reset synchronizer from
+# the pin through the bypass, bounded above, and not from the distribution
+# register.
 foreach n {0 1 2 3} {
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks lnk_clk$n] -to [get_clocks core_clk]
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lnk_clk$n]
   set_false_path -hold -from [get_clocks lnk_clk$n] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lnk_clk$n]
 }
