@@ -41,4 +41,13 @@ if {$level eq "plf_top"} {
 set_routing_layers -signal $signal_layers
 global_route -allow_congestion -critical_nets_percentage 0 -verbose \
   -congestion_report_file $stage_dir/5_place_groute.rpt
+
+# The router writes the report only where an edge is over capacity, so an
+# empty report is written when it wrote none, and the pictures still have
+# their input.
+if {![file exists $stage_dir/5_place_groute.rpt]} {
+  set stream [open $stage_dir/5_place_groute.rpt w]
+  close $stream
+  puts "groute: no gcell edge over capacity, empty congestion report written"
+}
 puts [format "stage: global route of %s took %.1f s" $level [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
