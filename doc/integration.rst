@@ -17,22 +17,24 @@ the output buffer in the strip.
 
    * - Item
      - Solved for the netlist at RTL freeze
-     - Measured on the new layouts
+     - Placed and routed
    * - Die of ``plf_top``
      - 3,351.36 x 1,984.50 um, 6.651 mm², 1.69:1
-     - not measured
+     - the same; 67.8% of the strip's rows filled once placed
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
-     - not measured
+     - the same; 80.6% of its rows filled once placed
    * - Strip of the top
      - 340.20 um high
-     - not measured
+     - the same
 
 The second column is the outline that the floorplan scripts solve from the
 synthesized cell area of commit 1394488 (Design plan, section Outline at RTL
-freeze). No floorplan report of the layouts built from it was available for
-this chapter, so take the outline that you place from the top's LEF. The
-sign-off's open items still quote the previous outline (section Open items).
+freeze); the freeze now stands at commit 598ca15 with the same outline. The
+third column comes from the floorplan check (``make check-floorplan``) on the
+layouts of commit cd2a351, which every figure of this chapter describes
+unless it names another. The die is above the locked goal of 6.3 mm²
+(section Open items).
 
 The block's LEF blocks every layer that the block uses, TopMetal2 included,
 so you can route no signal over it.
@@ -75,9 +77,9 @@ the block's clock trunk starts there.
      - along the edge
 
 The Interface chapter, section Ports, gives the function of every port. The
-places of the pins along each edge come from the floorplan of the new
-layouts, which was not reported, so they are not given here. Take them from
-the top's LEF.
+floorplan check found all 324 pins on their edges and none of the south pins
+under the output SRAM or its halo. Take each pin's place from the top's
+LEF.
 
 Clocks
 ======
@@ -94,21 +96,27 @@ Clocks
    * - ``core_clk``
      - 8 ns
      - south edge, west corner
-     - at most 5.1 ns, planned 4.3 ns, not measured
-     - at most 0.8 ns across, 0.5 ns within a region, not measured
+     - at most 5.1 ns; 3.240 ns slow, 1.448 ns fast
+     - at most 0.8 ns across the 21,440 sinks: 0.404 ns slow, 0.185 ns
+       fast; at most 0.5 ns within a level: top 0.334 / 0.185 ns, each
+       partition 0.103 / 0.063 ns
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
      - north edge, above partition N
-     - at most 2.7 ns, planned 1.5 ns, not measured
-     - not measured
+     - at most 2.7 ns; 0.606 to 0.609 ns slow, 0.277 to 0.278 ns fast
+     - not reported separately; the sign-off's clock check holds the
+       partition's port registers within its bounds
 
 The ``core_clk`` trunk runs east along the strip from the pin and splits into
 a balanced tree to five regional gates, one below each partition and one for
 the top. The trunk arrivals at the five gates must lie within 0.3 ns of
-each other at both corners. ``make handoff`` writes them to ``trunk.rpt``,
-and on the new layouts they were not measured. The ``clock-report`` target
-gives the insertion delay and skew of each level at the slow and fast
-corners, and it has not run on the new layouts either.
+each other at both corners. ``make handoff`` writes them to ``trunk.rpt``:
+1.389 to 1.557 ns at the slow corner (spread 0.169 ns) and 0.621 to 0.705 ns
+at the fast corner (0.083 ns). The ``clock-report`` target gives the
+insertion delay and skew of each level at the slow and fast corners; the
+figures above are its output on these layouts. The mean arrival at the
+partitions' registers is 2.909 to 2.951 ns and at the top's 3.094 ns (gated)
+and 3.153 ns (ungated) at the slow corner.
 
 The link clocks are forwarded by the link receivers and are asynchronous to
 ``core_clk`` and to each other. Every crossing inside the block is
@@ -170,22 +178,68 @@ Liberty views, at the slow and fast corners, once with the ``rec_`` and
 counted from the ``core_clk`` pin. The second reference is a recorder or
 bridge clocked from the pin without the insertion delay. The report also
 gives the mean arrival itself, which is the delay that your clock tree must
-add to the recorder's and bridge's registers. It has not run on the new
-layouts, so the mean arrival and the margin under each reference were not
-measured. ``time_base`` is not in that report. Its budget counts from the
-same reference and is checked only by the sign-off's timing.
+add to the recorder's and bridge's registers: 2.951 ns at the slow corner
+and 1.271 ns at the fast corner. ``time_base`` is not in that report. Its
+budget counts from the same reference and is checked only by the sign-off's
+timing. ``reg_wdata[31:16]`` drive nothing (every register holds 16 bits or
+fewer), so the report names them and times the rest.
+
+.. list-table:: Port margins (``make port-budget``)
+   :header-rows: 1
+   :widths: 22 20 29 29
+
+   * - Ports
+     - Corner
+     - From the mean arrival: setup, hold
+     - From the ``core_clk`` pin: setup, hold
+   * - ``rec_ready``
+     - slow
+     - +0.892, +0.586 ns
+     - +3.990, -2.218 ns
+   * - ``rec_`` outputs
+     - slow
+     - +3.060, +0.363 ns
+     - +0.031, +3.236 ns
+   * - ``reg_`` inputs
+     - slow
+     - +1.179, +0.482 ns
+     - +4.278, -2.321 ns
+   * - ``reg_`` outputs
+     - slow
+     - +3.333, +0.320 ns
+     - +0.323, +3.212 ns
+   * - ``rec_ready``
+     - fast
+     - +2.648, +0.155 ns
+     - +3.983, -1.052 ns
+   * - ``rec_`` outputs
+     - fast
+     - +3.674, +0.151 ns
+     - +2.378, +1.398 ns
+   * - ``reg_`` inputs
+     - fast
+     - +2.789, +0.143 ns
+     - +4.124, -1.064 ns
+   * - ``reg_`` outputs
+     - fast
+     - +3.849, +0.137 ns
+     - +2.537, +1.359 ns
+
+The budgets take the mean arrival as their reference, and under it every
+margin is positive. Counted from the pin, the inputs miss hold by up to
+2.32 ns, so the recorder and the register bridge must be clocked at the mean
+arrival, late by the figure above, and not from the clock pin.
 
 Counted from the pin, the block's registers capture the inputs about one
 mean arrival after your register has launched them, so every input loses
 that much hold margin, and the outputs reach your register that much later,
-so they lose the same amount of setup. With the planned insertion delay of
-4.3 ns the inputs miss hold and ``rec_data`` arrives after the next edge.
+so they lose the same amount of setup, as the table shows.
 
 The link receivers need the same care. Their data must stay at the pins
 until the link clock has reached the block's input registers. A receiver
 that launches data on the clock it forwards must hold the data that long, or
-delay it. That time is the link clock's insertion delay, planned at 1.5 ns
-and not measured on the new layouts.
+delay it. That time is the link clock's insertion delay, 0.609 ns at most at the slow
+corner.
 
 Resets
 ======
@@ -248,20 +302,21 @@ of their clock. Each chain enters on a ``scan_in`` bit and leaves on the
    * - ``4N`` to ``4N+2``
      - ``core_clk``
      - partition N, core domain
-     - not measured
+     - 1,302 each
    * - ``4N+3``
      - ``lnk_clkN``
      - partition N, link domain
-     - not measured
+     - 347
    * - ``16`` to ``20``
      - ``core_clk``
      - top
-     - not measured
+     - 1,153 or 1,154
 
 The chains are stitched by location after placement, so their lengths and
-order come from the layout. The plan keeps each near 1,200 flip-flops. No
-scan report of the new layouts was available, so the lengths were not
-measured.
+order come from the layout. The plan keeps each near 1,200 flip-flops: the
+partition's 3,906 core-domain scan flip-flops give 1,302 on three chains
+(977 on four would lie further from it). ``make scan-shift`` shifts a
+pattern through all 21 chains of the final netlists and passes.
 
 The reset synchronizers and their distribution registers are on no chain.
 While ``scan_en`` is high, each of them passes its reset pin straight
@@ -297,8 +352,9 @@ strap.
 
 The two shares make up the 3% per rail of the block, because the drops of
 the levels add. The drop of your grid up to the block's pins comes on top.
-The static IR drop of the new layouts was not measured, because no sign-off
-has run on them.
+The whole sign-off runs measured a static drop of 0.053% (VDD) and 0.090%
+(VSS) in the partition and 0.064% and 0.079% in the top, with the
+workload's activity at the typical corner.
 
 Views
 =====
@@ -343,7 +399,8 @@ sign-off reads them.
      - ``plf_top``
      -
      - ``plf_top.gds``
-     - None. DRC and LVS have not run on it.
+     - The top's whole sign-off, DRC and LVS, on the final stage's GDS of
+       which it is a copy (Whole sign-off of the revised layouts)
    * - LEF
      - ``plf_link``
      -
@@ -403,33 +460,35 @@ sign-off reads them.
      - ``idle_power.rpt``
      - Written by ``make idle-power`` through ``make handoff``
 
-The last column names the run records of the previous layouts. The layouts
-built from the netlist at RTL freeze replace every view, and no run has read
-their views yet. Their trunk arrivals, idle power (limit 15% of the
-workload's standard-cell power, with the links quiet and every regional gate
-closed) and port margins were not measured for this chapter.
+The last column names the run records of the earlier layouts where no later
+record is named; the layouts of commit cd2a351 replaced every view, and the
+same commands read them again (run records Descriptor storage in the line
+banks and Whole sign-off of the revised layouts). The idle
+power is 9.305 mW against 133.950 mW of the workload's standard-cell power,
+6.95% (limit 15%, with the links quiet and every regional gate closed,
+typical corner).
 
 Open items
 ==========
 
-These items of the sign-off are open and bear on you:
+These items of the sign-off are open and bear on you (``signoff/pending``
+lists each with its figure):
 
-* The die is not the rectangle of about 1.7:1 that was asked for. The
-  partitions' height (two stacked banks) and their width at 63% cap it at
-  1.55:1. The open item still quotes the previous outline, 3,067 x 2,151 um
-  (6.597 mm², 1.43:1), against the goal of at most 6.3 mm².
-* The top's cells fill less of its strip than the 60% target (47.3% placed
-  on the previous outline), because the strip's height is set by the nets
-  that pass the output SRAM.
-* A burst of 25-pixel packets behind three full lines loses packets (Design
-  review, DR-11). The ``short`` run logged 20 of 68 in full, one as
-  OVERFLOW and 47 without a record.
-* Start words behind the one that wakes a stopped region are stamped 2
-  cycles late while the region restarts (Design review, DR-19). Only packets
-  shorter than their header can arrive that close together.
-* The testbench catches 24 of 30 mutants at the top and 23 of 30 in the
-  partition, against a bar of 26. The survivors change nothing that the
-  ports show.
+* The die, 3,351.36 x 1,984.50 um (6.651 mm², 1.69:1), is above the locked
+  goal of at most 6.3 mm², and the partition (1.310 mm²) is above its goal
+  of 1.28 mm². Both are derived at 63% in the partitions from the netlist
+  at RTL freeze, which grew with the descriptor storage, and the strip is
+  raised to 340 um because Metal5 overflowed over the output SRAM at the
+  297 um that the cells need.
+* The top's synthesized cells fill 54.7% of the strip's rows against the
+  60% target, because the strip's height is set by routing.
+* The testbench catches 24 of 30 mutants of the top's draw, against a bar of
+  26 (the partition's draw passes with 26 of 30). Two survivors keep the
+  top's gate open, which only power shows; three are not shown to be
+  invisible and no run aims at them (testbench notes, section Mutants that
+  survive).
 
-No DRC, LVS or IR-drop check has run on the new layouts, and the figures
-of this chapter that are marked as not measured wait for their reports.
+Whole sign-off runs on these layouts (run record Whole sign-off of the
+revised layouts) found no other open item: timing in both modes at the slow
+and fast corners, electrical limits, clocks, DRC, LVS, IR drop, power,
+gate-level simulation and equivalence pass at both levels.

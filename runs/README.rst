@@ -219,3 +219,66 @@ synthesis count.
      - 0
      - 4 (router)
      - 6.651
+   * - Port registers beside the register port, 8 threads (Descriptor storage in the line banks)
+     - plf_top
+     - GDS
+     - -0.011
+     - -0.011
+     - +0.099
+     - 0
+     - 4 (router)
+     - 6.651
+   * - Candidate timestamp registered in the window, 8 threads (Descriptor storage in the line banks)
+     - plf_top
+     - global route
+     - -4.336
+     - -6,748.860
+     - -0.110
+     - stopped on congestion
+     - not routed
+     - 6.651
+   * - North band's first row left out, ECO sizing again, commit 7469b27 (Descriptor storage in the line banks)
+     - plf_top
+     - GDS
+     - +0.100
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 6.651
+   * - Reset paths of mode shift bounded by 8 ns, commit cd2a351 (Descriptor storage in the line banks)
+     - plf_link
+     - GDS
+     - +0.196
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1.310
+   * - Reset paths of mode shift bounded by 8 ns, commit cd2a351 (Descriptor storage in the line banks)
+     - plf_top
+     - GDS
+     - +0.181
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 6.651
+   * - Whole sign-off of the revised layouts (Whole sign-off of the revised layouts)
+     - plf_link
+     - sign-off
+     - +0.210
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1.310
+   * - Whole sign-off of the revised layouts (Whole sign-off of the revised layouts)
+     - plf_top
+     - sign-off
+     - +0.158
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 6.651

@@ -90,3 +90,67 @@ copy of its read pointer. Synthesis then estimated -0.061 ns on the pool's
 fill count, which placement and repair close. The records of the partition
 bench at seed 3 were the same before and after that repair, timestamps
 included.
+
+Top layout
+==========
+
+All layouts below ran at 8 threads, the count that CI uses, from a clean
+build folder. The first layout of the frozen RTL (commit 1394488) missed
+setup in mode ``func`` at the slow corner by 1.149 ns after routing, on
+``reg_addr`` and ``reg_wdata`` into the per-partition copies in the register
+block: the pins fed registers up to 2.7 mm away within the 4.0 ns that the
+port's input delay leaves. It also left four VDD shorts on Metal1, where the
+north band's first row started on the partitions' north edge and its rail
+lay half on their obstruction.
+
+.. list-table:: Top layouts after the freeze
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Change (commit)
+     - After routing (``func_slow`` setup)
+     - After the ECO stage
+     - Routing
+   * - Port registers for address, direction and data beside the register
+       port (598ca15)
+     - -1.030 ns, on the window's candidate into ``u_window.blocked``
+     - -0.011 ns, 1 endpoint
+     - 4 markers (the VDD shorts)
+   * - Candidate timestamp registered in the window (not kept)
+     - global routing stopped on congestion; -4.336 ns on 2,207 endpoints at
+       global route
+     - not reached
+     - not routed
+   * - North band without its first row, second sizing pass in the ECO
+       stage (7469b27)
+     - -0.245 ns
+     - +0.108 ns, one net at 0.31 pF on a 0.30 pF buffer
+     - clean
+   * - Limits repaired again after the ECO's hold repair (7469b27)
+     - -0.853 ns
+     - +0.100 ns, hold +0.103 ns, no limit violator
+     - clean
+   * - Reset paths of mode ``shift`` bounded by 8 ns (cd2a351)
+     - see below
+     - +0.181 ns, hold +0.084 ns
+     - clean
+
+The window's path runs from the registered one-hot candidate
+(``u_window.chosen``) through a 16-way select of the 48-bit timestamp to nine
+order comparisons and ``blocked``; its cells lie from x = 700 to 1,967 um,
+so about 3.5 mm of wire. Registering the selected timestamp with the
+candidate would take the select off that path, but it puts two 16-way
+selects behind the age matrix, whose own path into ``chosen`` had only
++0.64 ns. The netlist grew by 1,234 cells and 17,716 um² (3.6%), placed
+utilization rose from 65.8% to 69.3%, and global routing stopped with
+congestion at the output SRAM's west end. The change was taken back, and
+the ECO stage closes the path instead.
+
+Bounding the reset paths of mode ``shift`` by 8 ns in place of 40 ns (the
+sign-off's limit on an exception) first left the partition 0.107 ns short
+in mode ``shift``: its ``core_rst_n`` kept the 5 ns input delay of a
+registered port, which left 1.7 ns for the reset tree. That mode now gives
+the partition's ``core_rst_n`` no input delay, since the top passes its own
+pin straight through. With that, the partition ends at setup +0.196 ns and
+hold +0.102 ns in the flow, and the top at +0.181 ns and +0.084 ns, with no
+router marker, short or antenna fault at either level.

@@ -65,7 +65,7 @@ In attempt 3 the SRAM is no longer the limit (560 nets for 784 tracks). The
 window is. Its cells spread over 1,500 um of the strip, and 1,000 to 1,300
 nets cross every cut between x = 500 and 1,800 um, against 1,296 tracks on
 Metal3 and Metal5 in a 272 um strip. The routing stage, which holds back part
-of each layer, stopped with GRT-0116: 1,831 nets must cross the edge from
+of each layer, stopped with the router's congestion error: 1,831 nets must cross the edge from
 (820.8, 0) to (2390.4, 280.8) um on 1,502 tracks.
 
 Open

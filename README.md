@@ -12,23 +12,25 @@ and the regional clock gates.
 
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
-Both levels are routed to GDS. The design is not signed off. Commit 1394488
-changed the RTL: descriptors are now stored in the line banks, so the DR-11
-burst logs 68 of 68 packets in full, and the partition ports are narrowed
-to 315 pins and registered on both sides (`runs/descriptor_storage.rst`).
-On the layouts of that RTL with the revised floorplan the partition routes
-clean with setup +0.294 ns and hold +0.083 ns in the flow, and its mutant
-score now passes with the new partition bench. The top misses setup by
-2.649 ns on 8 endpoints after the ECO stage, has 4 router markers and 4
-supply shorts at the north band, and its mutant score is 23 of 30. The
-derived die, 6.651 mm² at 1.69:1, is above the locked 6.3 mm² goal. No
-whole sign-off has run on these layouts yet; the last whole runs, on the
-layouts before the change, are in `runs/signoff_whole.rst`. Every open item
-stands in `signoff/pending`. The specification is `doc/plan.rst` with
-`doc/interface.rst`, and `doc/design_review.rst` lists the review findings
-with the tests that cover them.
+Both levels are routed to GDS at the specification's clock and judged by
+whole sign-off runs in both modes and at every corner. The design is not
+signed off: the partition ends SIGNOFF OPEN on its die-area goal alone, and
+the top ends SIGNOFF OPEN on its die-area goal and its mutant score (24 of
+30 against 26). Timing, DRC, LVS, IR drop, power, gate-level simulation,
+equivalence, coverage and the own clock, scan, reset, flat-timing,
+port-budget and idle-power checks pass at both levels. The die, 6.651 mm²
+at 1.69:1, is above the locked goal of 6.3 mm², and the top's cells fill
+54.7% of its strip against 60%. Every open item stands in
+`signoff/pending` with its figure and cause.
 
-The RTL is frozen again at commit 1394488. Since then an RTL change needs a
+Descriptors are stored in the line banks, so the DR-11 burst logs 68 of 68
+packets in full, and the partition ports are narrowed to 315 pins and
+registered on both sides (`runs/descriptor_storage.rst`). The specification
+is `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst`
+lists the review findings with the tests that cover them. The chip team's
+guide is `doc/integration.rst`.
+
+The RTL is frozen at commit 598ca15. Since then an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and
 CI runs coverage. The outline is derived in `doc/plan.rst`, section Outline
 at RTL freeze: partitions of 807.84 x 1,621.62 um, a die of 3,351.36 x
@@ -36,43 +38,38 @@ at RTL freeze: partitions of 807.84 x 1,621.62 um, a die of 3,351.36 x
 
 ## Targets
 
-The table below still gives the figures of the layouts before the
-descriptor-storage change, each with the run that made it; the figures of
-the revised layouts are in the paragraph above and in
-`runs/floorplan_spec.rst`.
-
-The layout figures come from `make pd-link pd-top` on commit 5f37f2d, whose
-layouts the sign-off runs of `runs/signoff_first.rst` (Sign-off of the first
-layouts) judged, the same databases byte for byte. The whole sign-off runs of
-`runs/signoff_whole.rst` (Whole sign-off on the merged GDS) judged the same
-databases at commit b27e33a, whose GDS holds each shared cell once. The last
-column names the stage or run.
+The layout figures come from `make pd-link pd-top` at 8 threads on commit
+5b42b07, whose layouts the whole sign-off runs of
+`runs/signoff_revised.rst` (Whole sign-off of the revised layouts) judged.
+The last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.092 ns, hold +0.092 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.537 ns, hold +0.109 ns, both modes, slow and fast (partitions by their views) | sign-off timing checks of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.396 ns (slow), hold +0.098 ns (fast); shift +2.052 / +0.098 ns | `make flat-timing` |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 2.782 ns (slow), 1.175 ns (fast); link clocks 0.552 ns | `make clock-report` |
-| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.226 / 0.227 ns and 0.293 ns (slow); 0.063 / 0.087 and 0.096 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | 1.331 to 1.370 ns, spread 0.039 ns (slow); 0.018 ns (fast) | `make clock-report` |
-| Idle power | at most 15% of workload, standard cells | 8.23 mW against 108.94 mW, 7.55% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.210 ns, hold +0.102 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.158 ns, hold +0.057 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.177 ns (slow), hold +0.067 ns (fast); shift +0.707 / +0.067 ns | `make flat-timing` |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.240 ns (slow), 1.448 ns (fast); link clocks 0.609 ns | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.103 / 0.334 ns and 0.404 ns (slow); 0.063 / 0.185 and 0.185 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | 1.389 to 1.557 ns, spread 0.169 ns (slow); 0.083 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of workload, standard cells | 9.305 mW against 133.950 mW, 6.95% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
-| Cells per partition | 24,000 (estimate) | 16,792 logic cells, 3,915 flip-flops, STREAMS = 4; 22,165 placed | synthesis, sign-off |
-| Cells in the top | 24,000 (estimate) | 24,234 logic cells, 4,243 flip-flops | synthesis |
+| DR-11 burst | logged without loss | 68 of 68 in full; the 79-packet edge 79 of 79, the 80th counted | testbench, short run |
+| Cells per partition | 24,000 (estimate) | 19,364 logic cells, 4,257 flip-flops | synthesis |
+| Cells in the top | 24,000 (estimate) | 27,034 logic cells, 5,774 flip-flops | synthesis |
 | SRAMs | 21 | 21 | synthesis |
-| Die area | under 7 mm² | 6.60 mm² (3,067 x 2,151 um) | floorplan |
-| Die shape | about 1.7:1 | 1.43:1, open | floorplan (Top strip and output SRAM) |
-| Utilization | 63% partition, 60% top | 63.9% and 38.2% of the frozen synthesized area; 85.1% and 47.3% once placed and routed | floorplan check, sign-off |
+| Die area | at most 6.3 mm² (goal) | 6.651 mm² (3,351 x 1,984 um), open | floorplan, sign-off goals |
+| Partition area | at most 1.28 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um), open | floorplan, sign-off goals |
+| Die shape | about 1.7:1 | 1.69:1 | floorplan check |
+| Utilization | 63% partition, 60% top | 63.1% and 54.7% (open) of the frozen synthesized area; 80.6% and 67.8% of the rows once placed | floorplan check |
 | Channels | at most 40 um | 40 um | floorplan check |
-| Routing | no overflow, no violation | 0 overflow, 0 markers, 0 antenna faults, 0 opens at both levels | final stage |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.098% (VDD), 0.055% (VSS); top 0.080% and 0.065% | sign-off runs |
-| DRC and LVS | clean | clean at both levels, kit's main and extra rules (density not asked, not checked) | whole sign-off runs, commit b27e33a |
-| Scan chains | about 1,200 flops a chain | partition 1,188 x 3 on core_clk and 347 on lnk_clk; top 1,059 x 4; every chain shifts | `make scan-shift` |
+| Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.053% (VDD), 0.090% (VSS); top 0.064% and 0.079% | sign-off runs |
+| DRC and LVS | clean | clean at both levels (862 rules; density not asked, not checked) | sign-off runs |
+| Scan chains | about 1,200 flops a chain | partition 1,302 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts | `make scan-shift` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
-| Coverage | 90% of lines and branches | 98.9 / 98.7% top, 98.3 / 98.3% partition before exclusions | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | top 24 of 30, partition 23 of 30, open; control draws pass | sign-off |
+| Coverage | 90% of lines and branches | 99.8 / 99.5% top, 99.8 / 99.4% partition | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 16 of 20; top 24 of 30, open | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
 
@@ -126,4 +123,6 @@ reason.
 
 The sign-off configurations are `signoff/plf_top.toml` and
 `signoff/plf_link.toml`. Each includes its locked limits file, which is never
-edited. The partition is tested where it stands, through the top's testbench.
+edited. The partition is tested where it stands, through the top's testbench,
+and on its own ports by the partition bench, an extra bench of its
+configuration.
