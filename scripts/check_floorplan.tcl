@@ -247,6 +247,7 @@ if {$level eq "plf_link"} {
   foreach pattern {time_base* reg_* scan_*} { lappend rules [list $pattern bottom $die_x0 $die_x1] }
 }
 set misplaced {}
+set wrong_side {}
 set count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} { continue }
@@ -258,10 +259,16 @@ foreach bterm [$block getBTerms] {
   if {$rule eq {}} { lappend misplaced "$name (no rule)"; continue }
   lassign $rule - edge from to
   lassign [pin_place $bterm] side at
-  if {$side ne $edge || $at < $from - 0.01 || $at > $to + 0.01} { lappend misplaced "$name ($side $at)" }
+  if {$side ne $edge} {
+    lappend wrong_side "$name ($side $at)"
+  } elseif {$at < $from - 0.01 || $at > $to + 0.01} {
+    lappend misplaced "$name ($side $at)"
+  }
   incr count
 }
-verdict [expr {[llength $misplaced] == 0}] "$count pins on their edges [lrange $misplaced 0 3]"
+# Pins on a wrong edge are named first, then those out of their stretch
+set misplaced [concat $wrong_side $misplaced]
+verdict [expr {[llength $misplaced] == 0}] "$count pins on their edges ([llength $misplaced] misplaced) [lrange $misplaced 0 3]"
 if {$level eq "plf_top" && [macro {u_out_ram\M}] ne {}} {
   lassign [box [macro {u_out_ram\M}]] x0 - x1 -
   set under {}

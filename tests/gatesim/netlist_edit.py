@@ -37,6 +37,16 @@ def output_flop(module, port):
     sys.exit(f"edit: no flop found behind {port}")
 
 
+def named_flop(module, register):
+    # The one flop whose name is the register's, with the bit and cell suffixes
+    found = [instance for name, instance in module.instances.items()
+             if (name == register or name.startswith(register + "$") or name.startswith(register + "["))
+             and netlist.is_flop(instance.cell)]
+    if len(found) != 1:
+        sys.exit(f"edit: {len(found)} flops named {register} in {module.name}, one expected")
+    return found[0]
+
+
 def tie_pin(text, instance, pin, value):
     # Replace one pin connection inside the instance's own statement
     name = re.escape(instance.name)
@@ -72,6 +82,10 @@ def main():
             pin = "SCD" if kind == "tie_scan_data" else "SCE"
             text = tie_pin(text, instance, pin, "1'b0")
             print(f"edit: {pin} of {instance.name} (chain {fault['chain']}, flop {fault['position']}) tied to 0")
+        elif kind == "drop_reset" and "flop" in fault:
+            instance = named_flop(module, fault["flop"])
+            text = tie_pin(text, instance, "RESET_B", "1'b1")
+            print(f"edit: reset of {instance.name}, behind {fault['output']}, tied off")
         elif kind == "drop_reset":
             instance = output_flop(module, fault["output"])
             text = tie_pin(text, instance, "RESET_B", "1'b1")
