@@ -18,10 +18,23 @@ signed off: the partition ends SIGNOFF OPEN on its die-area goal alone, and
 the top ends SIGNOFF OPEN on its die-area goal and its mutant score (24 of
 30 against 26). Timing, DRC, LVS, IR drop, power, gate-level simulation,
 equivalence, coverage and the own clock, scan, reset, flat-timing,
-port-budget and idle-power checks pass at both levels. The die, 6.651 mm²
-at 1.69:1, is above the locked goal of 6.3 mm², and the top's cells fill
-54.7% of its strip against 60%. Every open item stands in
-`signoff/pending` with its figure and cause.
+port-budget and idle-power checks pass at both levels. The misses:
+
+- Die 6.651 mm² (3,351.36 x 1,984.50 um, 1.69:1) against the locked goal of
+  at most 6.3 mm², and the partition 1.310 mm² against 1.28 mm². The outline
+  is derived at 63% from the netlists at RTL freeze, which grew by 10.6%
+  (partition) and 21% (top) with the descriptor storage and the registers
+  on both sides of every partition port, and the strip is raised to 340 um
+  because Metal5 overflowed over the output SRAM at the 297 um that the
+  cells need. For the same reason the top's cells fill 54.7% of the strip
+  against 60%.
+- Top mutants 24 of 30 against 26: two survivors keep the top's gate open,
+  which only power shows, one is the formatter's demand that other demands
+  cover, and three (a bank-hold bit, the open bank's number and a term of the
+  decoder's time arithmetic) are not aimed at by any run
+  (`tb/README.rst`, Mutants that survive).
+
+Every open item stands in `signoff/pending` with its figure and cause.
 
 Descriptors are stored in the line banks, so the DR-11 burst logs 68 of 68
 packets in full, and the partition ports are narrowed to 315 pins and
