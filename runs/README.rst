@@ -282,3 +282,21 @@ synthesis count.
      - 0
      - 0
      - 6.651
+   * - Release 1.0, make signoff on a clean checkout of ddaa65b (Release 1.0)
+     - plf_link
+     - sign-off
+     - +0.210
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1.310
+   * - Release 1.0, make signoff on a clean checkout of ddaa65b (Release 1.0)
+     - plf_top
+     - sign-off
+     - +0.158
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 6.651

@@ -28,13 +28,17 @@ port-budget and idle-power checks pass at both levels. The misses:
   because Metal5 overflowed over the output SRAM at the 297 um that the
   cells need. For the same reason the top's cells fill 54.7% of the strip
   against 60%.
-- Top mutants 24 of 30 against 26: two survivors keep the top's gate open,
+- Top mutants 24 of 30 against 26 (23 in the release run, `runs/release_1_0.rst`): two survivors keep the top's gate open,
   which only power shows, one is the formatter's demand that other demands
   cover, and three (a bank-hold bit, the open bank's number and a term of the
   decoder's time arithmetic) are not aimed at by any run
   (`tb/README.rst`, Mutants that survive).
 
 Every open item stands in `signoff/pending` with its figure and cause.
+
+Release 1.0 is commit ddaa65b, tagged `v1.0`. It is not signed off: a whole
+`make signoff` on a clean checkout of it ended SIGNOFF OPEN at both levels
+on the misses above (`runs/release_1_0.rst`).
 
 Descriptors are stored in the line banks, so the DR-11 burst logs 68 of 68
 packets in full, and the partition ports are narrowed to 315 pins and
@@ -82,7 +86,7 @@ The last column names the stage or run.
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
 | Coverage | 90% of lines and branches | 99.8 / 99.5% top, 99.8 / 99.4% partition | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 16 of 20; top 24 of 30, open | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 16 of 20; top 24 of 30 (23 in the release run), open | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
 
