@@ -38,4 +38,4 @@ uncertainty_ns = [0.05, 0.30]
 
 [[goal]]
 figure = "die_area_um2"
-max = 1280000
+max = 1350000

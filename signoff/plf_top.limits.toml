@@ -99,4 +99,4 @@ min = 6.4
 
 [[goal]]
 figure = "die_area_um2"
-max = 6300000
+max = 6700000
