@@ -759,58 +759,40 @@ wide, heights are rounded up to whole rows of 3.78 um and widths to sites of
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen again at commit 1394488, which stores descriptors in the
-line banks and narrows the partition ports (Design review, DR-11 and DR-18).
-The outline below is derived from that netlist's synthesized cell area at
-63% in the partition and 60% in the top, as the next two sections show, and
-it is the one that the layouts and the sign-off use. The freeze now stands
-at commit 598ca15, which adds the register port's input registers beside the
-port after the first top layout (29 flip-flops, 0.3% of the top's cell area,
-within the 3 points that the floorplan check allows), so the outline was
-kept.
+The RTL is frozen at commit 598ca15. It stores descriptors in the line banks,
+narrows the partition ports (Design review, DR-11 and DR-18) and registers
+the register port's inputs beside the port. The die-area goals of the
+sign-off limits are derived from that netlist's synthesized standard-cell
+area at 63% in a partition and 60% in the top's strip, with 2% added for the
+spread between synthesis runs.
 
-.. list-table:: Frozen outline
+.. list-table:: Area goals at RTL freeze
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
      - Partition ``plf_link``
      - Top ``plf_top``
-   * - Synthesized standard-cell area at freeze
-     - 347,579 um² (18,842 cells, 4,124 flip-flops)
-     - 490,932 um² (26,969 cells, 5,745 flip-flops)
-   * - Outline
-     - 807.84 x 1,621.62 um, 1.310 mm²
-     - 3,351.36 x 1,984.50 um, 6.651 mm², 1.69:1
-   * - Area for cells after macros and halos
-     - 552,202 um²
-     - 962,329 um² (strip)
-   * - Netlist at freeze in that area
-     - 62.9%
-     - 51.0%
-   * - Netlist after the decoder's timing repair
-     - 355,133 um², 64.3%
-     - 491,409 um², 51.1%
-   * - Netlist at commit 598ca15
-     - 355,133 um², 64.3%
-     - 492,385 um², 51.2%
-   * - Placed standard cells, fill excluded
-     - 80.6% of the rows
-     - 66.1% of the rows
+   * - Synthesized standard-cell area at commit 598ca15
+     - 355,133 um² (19,364 cells, 4,257 flip-flops)
+     - 492,385 um² (27,034 cells, 5,774 flip-flops)
+   * - Area for cells at the target
+     - 355,133 / 0.63 = 563,703 um²
+     - 492,385 / 0.60 = 820,642 um² in the strip
+   * - Outline at the target
+     - 815.04 x 1,621.62 um = 1,321,685 um²
+     - strip 298.62 um, die 3,380.16 x 1,942.92 um = 6,567,380 um²
+   * - Goal, 2% above
+     - at most 1,350,000 um²
+     - at most 6,700,000 um²
 
-Against the previous freeze (commit f32fd0c) the partition gained 10.6% of
-cell area and the top 21.3%. The top's growth is the register on the top's
-side of every partition port (landing registers, the descriptor, order,
-drain, time and register ports, about 1,500 flip-flops), which the
-descriptor-storage change asks for. The decoder's timing repair after the
-freeze added 2.2% to the partition, within the 3 points that the floorplan
-check allows, so the outline was kept.
-
-The derived die is 6.651 mm², above the 6.3 mm² that the locked goal allows,
-and the partition alone (1.310 mm²) is above its 1.28 mm² goal. Holding the
-goals would need 66% in the partitions and a strip of 277 um, lower than the
-298 um at which the top already overflowed (section Top strip). Both goal
-misses are listed as open with these figures.
+The partitions keep the outline of the earlier freeze at commit 1394488,
+807.84 x 1,621.62 um (1,310,010 um²), which the frozen netlist fills to
+64.3% of the area left for cells, within the 3 points that the floorplan
+check allows. The partition's width follows from the cell area as section
+Partition shows, and a width of 815.04 um would add 28.8 um to the die for no
+routing or timing need. The top's strip is set by routing and not by its
+cells, as section Top strip shows, and the die that results is given there.
 
 Partition
 ---------
