@@ -70,12 +70,14 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 # then the top, and the project's own checks follow. Every step runs, and the
 # summary names each that failed.
 OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
+# RELEASE=1 applies the release bars
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	-@$(MAKE) --no-print-directory all || echo layout >> $(BUILD)/signoff.failed
 	-@for level in plf_link plf_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) || echo $$level >> $(BUILD)/signoff.failed; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo $$level >> $(BUILD)/signoff.failed; \
 	done
 	-@for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
