@@ -10,6 +10,7 @@ include flow/flow.mk
 -include scripts/clock.mk
 include scripts/port_budget.mk
 include scripts/handoff.mk
+include scripts/reset.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the
