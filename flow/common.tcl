@@ -38,6 +38,23 @@ proc save_stage {name} {
   puts [format "stage: %s of %s took %.1f s" $name $::level [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
 
+# Open the nets held from repairs, such as the reset trees', and return them
+# A diode cannot join a held net, so antenna repair runs between the two.
+proc open_held_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc hold_nets {nets} {
+  foreach net $nets { $net setDoNotTouch 1 }
+}
+
 # Instances of cell whose names match pattern
 proc find_macros {cell pattern} {
   set found {}

@@ -18,6 +18,12 @@ set trunk [file join $flow_dir trunk.tcl]
 if {$level eq "plf_top" && [file exists $trunk]} {
   puts "cts: trees from [file tail $trunk]"
   source $trunk
+
+  # Build the reset trees again
+  # The trunk script puts each gate's enable register beside its gate, so
+  # the groups that placement made would reach these registers across the
+  # strip.
+  source [file join $flow_dir reset_tree.tcl]
 } else {
   clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $clock_skew
 }

@@ -241,7 +241,9 @@ detailed_route -output_drc $stage_dir/7_eco_drc.rpt -verbose 1
 set markers [finish_markers]
 set antennas [check_antennas -report_file $stage_dir/7_eco_antennas.rpt]
 if {$antennas > 0} {
+  set held [open_held_nets]
   repair_antennas $diode_cell -ratio_margin $antenna_margin
+  hold_nets $held
   detailed_route -output_drc $stage_dir/7_eco_drc.rpt -verbose 1
   set markers [finish_markers]
   set antennas [check_antennas -report_file $stage_dir/7_eco_antennas.rpt]

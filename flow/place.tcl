@@ -321,6 +321,10 @@ if {$north_band ne {}} {
   }
   puts "place: $fenced link port buffers fenced into the north band"
 }
+
+# Build the reset trees ahead of the repairs
+source [file join $flow_dir reset_tree.tcl]
+
 estimate_parasitics -placement
 repair_design
 set enable_loads [llength [[port_net scan_en] getITerms]]

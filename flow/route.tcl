@@ -66,7 +66,10 @@ proc add_diode {net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::diode_cell]
   set inst [odb::dbInst_create $block $master "partition_diode_[incr ::diode_count]"]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
 }
@@ -128,7 +131,9 @@ report_scenes route-repaired
 puts "route: repaired on global routes after [expr {[clock seconds] - $start}] s"
 
 # Protect gates from long wires
+set held [open_held_nets]
 repair_antennas $diode_cell -ratio_margin $antenna_margin
+hold_nets $held
 check_placement
 
 # Route in detail

@@ -63,6 +63,8 @@ set limit_margin 15
 # no check times, such as scan_en behind its case analysis.
 set max_wire_length 800
 set diode_cell sg13g2_antennanp
+# Buffers of the reset trees, each with the most load in pF that it drives
+set reset_buffers {sg13g2_buf_2 0.02 sg13g2_buf_4 0.045 sg13g2_buf_8 0.09 sg13g2_buf_16 1e9}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # SRAM layouts hold empty placeholder cells
 set gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

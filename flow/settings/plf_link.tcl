@@ -49,6 +49,10 @@ set place_density 0.68
 set placed_limit 0.85
 set setup_margin 0.1
 set place_effort normal
+# reset trees, from the core reset pin and from each synchronizer
+set reset_sources {core_rst_n u_capture.u_core_reset u_capture.u_link_reset}
+set reset_fanout 8
+set reset_span 800.0
 
 # clock tree
 # IHP's Liberty allows a fanout of 8, clock nets included.

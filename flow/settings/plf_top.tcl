@@ -56,6 +56,10 @@ set place_density 0.85
 set placed_limit 0.85
 set setup_margin 0.05
 set place_effort high
+# reset trees, from the core reset synchronizer and each region's stage
+set reset_sources {u_gates.u_reset_sync u_gates.reset_stage_n*}
+set reset_fanout 8
+set reset_span 800.0
 
 # clock tree
 set cluster_size 8
