@@ -613,6 +613,14 @@ registers included, leaves reset at the same edge. Inside a partition, ``core_rs
 is the asynchronous reset of every core-domain flip-flop and also holds the
 link side in reset through the link reset synchronizer.
 
+Each reset net is laid out as a buffered tree from its source: the
+partition's ``core_rst_n`` pin, a synchronizer or a distribution register.
+Placement cuts the register resets into groups of at most eight pins and
+800 um by place, level by level up to one top buffer, and hangs the
+synchronizers, gates and partition pins on the tree's first buffer. The
+trees are held from later repairs, and the top's are built again behind the
+clock trunk, which moves the gate enable registers.
+
 Each ``lnk_rst_nN`` is synchronized in ``link_capture``. A reset of either
 domain alone flushes the crossing FIFO on both sides through a handshake.
 The link side raises a flush request and holds ``gate_wake`` high, which opens

@@ -300,3 +300,21 @@ synthesis count.
      - 0
      - 0
      - 6.651
+   * - Reset trees from their sources, commit c672353 (Reset trees)
+     - plf_link
+     - sign-off slack
+     - +0.613
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 1.310
+   * - Reset trees from their sources, commit c672353 (Reset trees)
+     - plf_top
+     - sign-off slack
+     - +0.190
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 6.651
