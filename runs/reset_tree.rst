@@ -231,9 +231,10 @@ model on its ``core_rst_n`` pin. Its buffer count holds the port buffer.
 
 Equivalence of both final netlists with the RTL passed (``make
 equiv-final``), the scan shift passed through the 4 and 21 chains (``make
-scan-shift``), and the floorplan check passed at the partition and failed
-at the top only on the strip's utilization (54.7% against 60%), which
-``signoff/pending`` lists.
+scan-shift``), the four-state reset simulation passed at both levels and on
+the RTL (``make reset-4state``), and the floorplan check passed at the
+partition and failed at the top only on the strip's utilization (54.7%
+against 60%), which ``signoff/pending`` lists.
 
 What is open
 ============
@@ -247,5 +248,5 @@ overflow in the first routes against 44,051) and ended with no edge short of
 tracks. The top's ``core_rst_n`` port net, which reaches the synchronizer
 and the scan bypass of every stage, is no source of a tree and still
 carries the repairs' buffers (ten on the way to one bypass at the clock
-tree stage). It is timed only against 8 ns bounds with no input delay. Whole sign-off and the four-state reset
-simulation were not run on these layouts.
+tree stage). It is timed only against 8 ns bounds with no input delay.
+Whole sign-off was not run on these layouts.
