@@ -44,33 +44,26 @@
     }
   ],
   "bench": {
-    "top": "plf_tb",
+    "top": "plf_link_tb",
     "files": [
-      "rtl/top/merge_window.sv",
-      "rtl/top/record_formatter.sv",
-      "rtl/top/output_buffer.sv",
-      "rtl/top/reg_block.sv",
-      "rtl/top/gate_control.sv",
-      "rtl/top/plf_top.sv",
       "tb/plf_ref.sv",
       "tb/plf_scoreboard.sv",
-      "tb/plf_tb.sv"
+      "tb/plf_link_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_link0",
     "plusargs": [
       "+test=workload",
-      "+test=phase",
-      "+test=short",
-      "+test=replay",
-      "+test=alternate",
+      "+test=traffic",
+      "+test=sends",
+      "+test=pool",
+      "+test=readback",
       "+test=order",
-      "+test=link_reset",
-      "+test=resets",
       "+test=gating",
-      "+test=idle",
-      "+test=random +seed=2"
+      "+test=resets",
+      "+test=registers",
+      "+test=time_carry",
+      "+test=time_borrow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -136,9 +136,9 @@ module = "replay_filter"
 text = ["end else if (commit && !dec_start && read_live && (packet_addr == read_addr)) begin"]
 reason = "a packet's filter write is requested at most six cycles after its dec_start and two after its dec_end, while the next packet's dec_start comes at least six cycles after that dec_start and four after that dec_end, because six words lie between the two header ends; the write therefore meets the next read in the cycle of the read (the branch above) or before it as the pending write, never while that read is in flight"
 
-# Partition bench
-# It plays the top at the partition's ports and checks them in every cycle.
+# Top bench
+# It tests the partition where it stands, as dut.u_link0 of the top.
 [[extra_bench]]
-top = "plf_link_tb"
-files = ["tb/plf_ref.sv", "tb/plf_scoreboard.sv", "tb/plf_link_tb.sv"]
-plusargs = ["+test=traffic", "+test=sends", "+test=pool", "+test=readback", "+test=order", "+test=gating", "+test=resets"]
+top = "plf_tb"
+files = ["rtl/top/merge_window.sv", "rtl/top/record_formatter.sv", "rtl/top/output_buffer.sv", "rtl/top/reg_block.sv", "rtl/top/gate_control.sv", "rtl/top/plf_top.sv", "tb/plf_ref.sv", "tb/plf_scoreboard.sv", "tb/plf_tb.sv"]
+plusargs = ["+test=workload", "+test=phase", "+test=short", "+test=replay", "+test=alternate", "+test=order", "+test=link_reset", "+test=resets", "+test=gating", "+test=idle", "+test=random +seed=2"]

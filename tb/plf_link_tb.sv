@@ -20,10 +20,16 @@ module plf_link_tb;
   localparam int     CFG_ACK_CYCLES = 4;
   localparam int     READ_BACK_CYCLES = 24;
   localparam int     HISTORY = 64;
+  localparam logic [47:0] TIME_BOUNDARY = 48'h8000_0000_0000;
+  localparam int     BOUNDARY_LEAD = 2500;
 
   // partition registers
   localparam logic [7:0] LINK_CTRL = 8'h00;
   localparam logic [7:0] LINK_TIMEOUT = 8'h01;
+  localparam logic [7:0] LINK_HDR_ERRORS = 8'h02;
+  localparam logic [7:0] LINK_CRC_ERRORS = 8'h03;
+  localparam logic [7:0] LINK_DROPPED = 8'h04;
+  localparam logic [7:0] LINK_STREAM_BASE = 8'h10;
 
   typedef enum int {DESC_AUTO, DESC_MANUAL} desc_mode_t;
   typedef enum int {SEND_AUTO, SEND_MANUAL} send_mode_t;
@@ -176,6 +182,8 @@ module plf_link_tb;
   bit             powered;
   bit             tracked;
   bit             capture_on;
+  bit             keep_driving;
+  longint         last_link_reset_ps;
 
   // gate model of the top
   bit             gating_on;
@@ -397,7 +405,7 @@ module plf_link_tb;
       link_settle_ps = $time + SETTLE_PS;
     end
 
-    if (link_reset_on || link_queue.size() == 0) begin
+    if ((link_reset_on && !keep_driving) || link_queue.size() == 0) begin
       lnk_valid <= 1'b0;
       lnk_sop <= 1'b0;
       lnk_eop <= 1'b0;
@@ -441,10 +449,11 @@ module plf_link_tb;
     int open = -1;
     link_reset_on = 1;
     lnk_rst_n <= 1'b0;
+    last_link_reset_ps = $time;
     note("link reset asserted");
     if (link_queue.size() > 0 && !link_queue[0].first)
       open = link_queue[0].packet;
-    while (link_queue.size() > 0 && !link_queue[0].first && (link_queue[0].packet == open || open < 0))
+    while (!keep_driving && link_queue.size() > 0 && !link_queue[0].first && (link_queue[0].packet == open || open < 0))
       void'(link_queue.pop_front());
     scoreboard.link_reset(0, $time, CROSSING_MARGIN_PS);
   endfunction
@@ -556,6 +565,7 @@ module plf_link_tb;
     if (scoreboard.last_match == null)
       return;
     record.prediction = scoreboard.last_match;
+    check_after_end(record.prediction.packet);
     record.bank = int'(desc_data[42:41]);
     record.first = int'(desc_data[40:32]);
     record.payload = (status & 6'h39) == 0 && length != 0;
@@ -569,6 +579,25 @@ module plf_link_tb;
       window.push_back(record);
     if (desc_mode == DESC_AUTO)
       ready_owed++;
+  endfunction
+
+  // The descriptor words are written at the packet's end, which its last word
+  // at the pins precedes. A header error ends at its word 3 and a missing eop
+  // before the words that follow it, and a link reset cuts a packet where it
+  // stands.
+  function automatic void check_after_end(plf_packet packet);
+    if (packet.header_bad() || packet.fault == FAULT_EOP_MISSING ||
+        (last_link_reset_ps >= 0 && packet.sample_ps <= last_link_reset_ps))
+      return;
+    if (driven_packet == packet.id) begin
+      error($sformatf("%s: descriptor before its last word reached the pins", packet.describe()));
+      return;
+    end
+    foreach (link_queue[i])
+      if (link_queue[i].packet == packet.id) begin
+        error($sformatf("%s: descriptor before its last word reached the pins", packet.describe()));
+        return;
+      end
   endfunction
 
   function automatic void check_placement(record_t record);
@@ -783,8 +812,9 @@ module plf_link_tb;
     if (!order_seen_max.exists(packet.id) || order_time > order_seen_max[packet.id])
       order_seen_max[packet.id] = order_time;
 
-    // an open packet is shown as it is
-    if (packet.end_ps < 0 && order_stream !== packet.stream)
+    // An open packet is shown as it is. A header error ends at word 3, and
+    // its descriptor may then be read back while its last words still arrive.
+    if (packet.end_ps < 0 && !(packet.header_bad() && packet.words_sampled >= HEADER_WORDS) && order_stream !== packet.stream)
       error($sformatf("order_stream is %0d while %s is open and oldest", order_stream, packet.describe()));
 
     // a descriptor that waits for its credit stands in the head register
@@ -884,6 +914,39 @@ module plf_link_tb;
       error($sformatf("register %02h (%s) reads %0d, expected %0d", address, what, data, value));
   endtask
 
+  function automatic logic [7:0] counter_address(int stream, int kind);
+    return LINK_STREAM_BASE + 8'(4 * stream + kind);
+  endfunction
+
+  function automatic string counter_name(int stream, int kind);
+    string names[4] = '{"PACKETS", "GAPS", "REPLAYS", "CUT"};
+    return $sformatf("%s_%0d", names[kind], stream);
+  endfunction
+
+  // Compare every counter with the tally of the records taken
+  task automatic check_counters(string when);
+    int header_errors = 0;
+    int crc_errors = 0;
+    for (int stream = 0; stream < 8; stream++) begin
+      header_errors += scoreboard.tally[0][stream][4];
+      crc_errors += scoreboard.tally[0][stream][5];
+    end
+    cfg_expect(LINK_HDR_ERRORS, 16'(header_errors), {"HDR_ERRORS ", when});
+    cfg_expect(LINK_CRC_ERRORS, 16'(crc_errors), {"CRC_ERRORS ", when});
+    for (int stream = 0; stream <= CONTROL_STREAM; stream++)
+      for (int kind = 0; kind < 4; kind++)
+        cfg_expect(counter_address(stream, kind), 16'(scoreboard.tally[0][stream][kind]), {counter_name(stream, kind), " ", when});
+  endtask
+
+  function automatic void clear_tally(int stream, int kind);
+    if (kind >= 4) begin
+      for (int named = 0; named < 8; named++)
+        scoreboard.tally[0][named][kind] = 0;
+    end else begin
+      scoreboard.tally[0][stream][kind] = 0;
+    end
+  endfunction
+
   // traffic helpers
   function automatic plf_packet make(int stream, int length, fault_t fault = FAULT_NONE, int cut_at = 0);
     plf_packet packet = new();
@@ -938,6 +1001,18 @@ module plf_link_tb;
     entry.packet = -1;
     for (int i = 0; i < cycles; i++)
       link_queue.push_back(entry);
+  endfunction
+
+  // Words without sop outside any packet
+  function automatic void stray(int count);
+    drive_entry_t entry;
+    entry = '0;
+    entry.packet = -1;
+    entry.valid = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      entry.data = 16'(16'hA500 + i);
+      link_queue.push_back(entry);
+    end
   endfunction
 
   task automatic wait_core(int cycles);
@@ -1582,6 +1657,235 @@ module plf_link_tb;
     drain();
   endtask
 
+  // run: register values, every counter against the records, capture enable
+  task automatic run_registers();
+    plf_packet packet;
+    plf_packet good[$];
+    logic [7:0] unmapped[6] = '{8'h05, 8'h0F, 8'h24, 8'h25, 8'h80, 8'hFF};
+    note("registers: reset values and unmapped addresses");
+    cfg_expect(LINK_CTRL, 16'h1, "CTRL");
+    cfg_expect(LINK_TIMEOUT, 16'd4096, "TIMEOUT");
+    cfg_expect(LINK_DROPPED, 16'h0, "DROPPED");
+    check_counters("after reset");
+    foreach (unmapped[i]) begin
+      cfg_write_word(unmapped[i], 16'hFFFF);
+      cfg_expect(unmapped[i], 16'h0, $sformatf("unmapped address %02h", unmapped[i]));
+    end
+    cfg_write_word(LINK_TIMEOUT, 16'hA5C3);
+    cfg_expect(LINK_TIMEOUT, 16'hA5C3, "TIMEOUT after a write");
+    cfg_write_word(LINK_TIMEOUT, 16'd4096);
+    check_counters("after writes to unmapped addresses");
+
+    // good, gap, CRC error, header error, TRUNC and cut header on every stream
+    note("registers: every kind of record on every stream");
+    for (int stream = 0; stream <= CONTROL_STREAM; stream++) begin
+      good.push_back(send_new(stream, 12 + 4 * stream));
+      idle(8);
+      seq_next[stream] = seq_next[stream] + 16'd3;
+      void'(send_new(stream, 8));
+      idle(8);
+      void'(send_new(stream, 20, FAULT_PAYLOAD_CRC));
+      void'(send_new(stream, 16, FAULT_HEADER_CRC));
+      void'(send_new(stream, 30, FAULT_EOP_EARLY, 12));
+      void'(send_new(stream, 30, FAULT_CUT_BY_SOP, 2));
+      idle(12);
+    end
+    void'(send_new(6, 10, FAULT_STREAM));
+    wait_link_quiet();
+    wait_core(200);
+
+    // Send each good packet again once its CRC is in the filter
+    note("registers: retransmissions on every stream");
+    foreach (good[i]) begin
+      send(retransmit(good[i]));
+      idle(10);
+    end
+    drain();
+    check_counters("after every kind of record");
+
+    note("registers: clearing one counter leaves the others");
+    for (int stream = 0; stream <= CONTROL_STREAM; stream++) begin
+      cfg_write_word(counter_address(stream, stream % 4), 16'h0);
+      clear_tally(stream, stream % 4);
+    end
+    cfg_write_word(LINK_HDR_ERRORS, 16'h0);
+    clear_tally(0, 4);
+    check_counters("after clearing one counter of each stream");
+    cfg_write_word(LINK_CRC_ERRORS, 16'h0);
+    clear_tally(0, 5);
+    for (int stream = 0; stream <= CONTROL_STREAM; stream++)
+      for (int kind = 0; kind < 4; kind++) begin
+        cfg_write_word(counter_address(stream, kind), 16'h0);
+        clear_tally(stream, kind);
+        cfg_expect(counter_address(stream, kind), 16'h0, {counter_name(stream, kind), " after a write"});
+      end
+    check_counters("after clearing every counter");
+
+    // A lone word with sop and eop ends its packet at once, long before TIMEOUT
+    note("registers: a packet of one word on a quiet link gives its record at once");
+    wait_link_quiet();
+    wait_core(40);
+    packet = send_new(3, 20, FAULT_EOP_EARLY, 1);
+    wait_sampled(packet);
+    begin
+      longint sampled_ps = $time;
+      while (packet.prediction.matched == 0 && $time < sampled_ps + 1_000_000)
+        @(posedge core_clk_free);
+      if (packet.prediction.matched == 0)
+        error($sformatf("%s: no descriptor within 1 us of its only word", packet.describe()));
+    end
+    drain();
+
+    // Words outside packets count only after a packet has framed the link
+    note("registers: words outside packets count in DROPPED");
+    stray(3);
+    idle(10);
+    void'(send_new(0, 4));
+    stray(2);
+    idle(10);
+    void'(send_new(1, 4));
+    drain();
+    cfg_expect(LINK_DROPPED, 16'd5, "DROPPED after 5 words outside packets");
+    cfg_write_word(LINK_DROPPED, 16'h0);
+    cfg_expect(LINK_DROPPED, 16'h0, "DROPPED after a write");
+
+    note("registers: capture disabled, packets dropped whole without a count");
+    cfg_write_word(LINK_CTRL, 16'h0);
+    cfg_expect(LINK_CTRL, 16'h0, "CTRL after a write");
+    capture_on = 0;
+    void'(send_new(0, 16));
+    void'(send_new(1, 16, FAULT_EOP_EARLY, 1));
+    stray(2);
+    void'(send_new(2, 16, FAULT_HEADER_CRC));
+    void'(send_new(CONTROL_STREAM, 4));
+    wait_link_quiet();
+    wait_core(100);
+    cfg_write_word(LINK_CTRL, 16'h1);
+    capture_on = 1;
+    wait_core(20);
+    for (int stream = 0; stream <= CONTROL_STREAM; stream++)
+      void'(send_new(stream, 16));
+    drain();
+    cfg_expect(LINK_DROPPED, 16'h0, "DROPPED after capture was off");
+    check_counters("after capture was off");
+
+    // The words after the flush belong to a packet that started before the
+    // reset, so they must be dropped on the link side, uncounted
+    note("registers: a link that keeps sending through its reset");
+    keep_driving = 1;
+    idle(20);
+    packet = send_new(0, 200);
+    while (packet.words_sampled < 50)
+      @(posedge core_clk_free);
+    link_reset_left = LINK_RESET_CYCLES + 2;
+    while (!link_reset_on)
+      @(posedge core_clk_free);
+    void'(send_new(1, 2));
+    while (link_reset_on)
+      @(posedge core_clk_free);
+    keep_driving = 0;
+    wait_core(80);
+    void'(send_new(2, 12));
+    drain();
+    cfg_expect(LINK_DROPPED, 16'h0, "DROPPED after words sent through a link reset");
+    check_counters("after the link reset");
+  endtask
+
+  // run: sustained full rate, the activity for power
+  task automatic run_workload();
+    int lines;
+    plf_packet line[$];
+    longint start_ps;
+    longint end_ps;
+    longint words = 0;
+    if (!$value$plusargs("lines=%d", lines))
+      lines = 6;
+    if (lines < 2)
+      lines = 2;
+    note($sformatf("workload: %0d lines of %0d pixels back to back, four streams interleaved", lines, MAX_LENGTH));
+    for (int n = 0; n < lines; n++)
+      line.push_back(send_new(n % STREAMS, MAX_LENGTH));
+    while (line[1].sample_ps < 0)
+      @(posedge core_clk_free);
+    start_ps = line[1].sample_ps;
+    wait_sampled(line[lines - 1]);
+    end_ps = line[lines - 1].end_ps;
+    for (int n = 1; n < lines; n++)
+      words += line[n].words.size();
+    $display("FIGURE workload_start_ns %0d", start_ps / 1000);
+    $display("FIGURE workload_end_ns %0d", end_ps / 1000);
+    $display("FIGURE link_gbps %0.3f", real'(words * 16) * 1000.0 / real'(end_ps - start_ps + LINK_PERIOD_PS));
+    drain();
+  endtask
+
+  // Wait until the time base is the given number of cycles before the boundary
+  task automatic wait_boundary(int cycles);
+    if (time_top > TIME_BOUNDARY - 48'(cycles))
+      error($sformatf("the time base passed %0d cycles before the boundary before the case began", cycles));
+    while (time_top < TIME_BOUNDARY - 48'(cycles))
+      @(posedge core_clk_free);
+  endtask
+
+  // run: a start word read in the cycle in which the time base carries into bit 47
+  task automatic run_time_carry();
+    plf_packet packet;
+    gating_on = 0;
+    note("time_carry: a start word stamped exactly at the boundary 0x800000000000");
+    for (int n = 0; n < 4; n++) begin
+      void'(send_new(n, 8 + 4 * n));
+      idle(20);
+    end
+    drain();
+    wait_boundary(120);
+
+    // A start word alone in the FIFO is read in the cycle it shows, so its
+    // time is the carried one that the decoder forms from its register
+    packet = make(1, 8);
+    forever begin
+      @(negedge lnk_clk);
+      if (model.stamp_at(0, $time + LINK_PERIOD_PS + LINK_PERIOD_PS / 2) == TIME_BOUNDARY) begin
+        send(packet);
+        break;
+      end
+      if (model.stamp_at(0, $time + LINK_PERIOD_PS + LINK_PERIOD_PS / 2) > TIME_BOUNDARY) begin
+        error("time_carry: no link edge gives a start word the boundary's time");
+        break;
+      end
+    end
+    drain();
+    for (int n = 0; n < 4; n++) begin
+      void'(send_new(n, 8));
+      idle(20);
+    end
+    drain();
+    gating_on = 1;
+  endtask
+
+  // run: start words that show before the boundary and are read after it
+  task automatic run_time_borrow();
+    gating_on = 0;
+    note("time_borrow: start words read late across the boundary 0x800000000000");
+    for (int n = 0; n < 4; n++) begin
+      void'(send_new(n, 8 + 4 * n));
+      idle(20);
+    end
+    drain();
+    wait_boundary(24);
+
+    // Single-word packets take several decoder cycles each, so they queue up
+    for (int n = 0; n < 12; n++)
+      void'(send_new(n % STREAMS, 20, FAULT_EOP_EARLY, 1));
+    idle(40);
+    void'(send_new(2, 12));
+    drain();
+    for (int n = 0; n < 4; n++) begin
+      void'(send_new(n, 8));
+      idle(20);
+    end
+    drain();
+    gating_on = 1;
+  endtask
+
   // Bring both domains out of reset and let the flush finish
   task automatic power_on();
     core_rst_n <= 1'b0;
@@ -1643,6 +1947,8 @@ module plf_link_tb;
 
     // idle ports
     time_base_start = {16'(random_int()), 32'hFFFF_F000} + 48'(random_range(0, 65535));
+    if (test == "time_carry" || test == "time_borrow")
+      time_base_start = TIME_BOUNDARY - 48'(BOUNDARY_LEAD);
     time_top = time_base_start;
     time_input = time_base_start - 48'd1;
     time_base = time_base_start - 48'd2;
@@ -1684,6 +1990,8 @@ module plf_link_tb;
     core_reset_on = 0;
     core_settle_ps = 0;
     capture_on = 1;
+    keep_driving = 0;
+    last_link_reset_ps = -1;
     tracked = 0;
     cycle = 0;
     credit_held = 1;
@@ -1739,6 +2047,10 @@ module plf_link_tb;
       "order": run_order();
       "gating": run_gating();
       "resets": run_resets();
+      "registers": run_registers();
+      "workload": run_workload();
+      "time_carry": run_time_carry();
+      "time_borrow": run_time_borrow();
       default: error($sformatf("unknown run %s", test));
     endcase
     finish_run();
