@@ -1147,7 +1147,7 @@ module plf_link_tb;
         else if (chance < 16 && length > 4)
           packet = send_new(stream, length, FAULT_EOP_EARLY, random_range(1, length + 5));
         else if (chance < 19)
-          packet = send_new(stream, length, FAULT_CUT_BY_SOP, random_range(1, 6));
+          packet = send_new(stream, length, FAULT_CUT_BY_SOP, random_range(1, (length < 1) ? 5 : 6));
         else if (chance < 24 && last_good != null)
           send(retransmit(last_good));
         else if (chance < 26)
