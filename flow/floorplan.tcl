@@ -165,7 +165,7 @@ if {$level eq "plf_link"} {
   # between two pin rows, where nets that pass it come from the strip on
   # either side and can use Metal5 over it.
   if {$sram_place eq "end"} {
-    set sram_x [expr {$core_x1 - $bank_length}]
+    set sram_x [snap_down [expr {$core_x1 - $bank_length}] $site_width]
   } else {
     set stretch {0 0}
     set edge $core_x0
@@ -208,8 +208,10 @@ if {$level eq "plf_link"} {
   # output SRAM with its halo and a logic band. It is also tall enough for
   # the nets that pass the SRAM, which blocks Metal1 to Metal4 and so leaves
   # them Metal5 over it and the horizontal layers of the band above it.
+  # Rows within a halo of the partitions are cut, so the cells' height is
+  # counted from the halo down.
   set sram_keepout [expr {($bank_length + 2 * $halo) * ($bank_depth + $halo)}]
-  set strip_cells [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width}]
+  set strip_cells [expr {($cell_area_um2 / $utilization + $sram_keepout) / $core_width + $halo}]
   set strip_band [expr {$bank_depth + $halo + $logic_band}]
   set pitch [lindex [dict get $tracks Metal5] 1]
   set strap [dict get $sram_straps Metal5]
@@ -217,7 +219,7 @@ if {$level eq "plf_link"} {
   set over_sram [expr {floor($bank_depth / $pitch) - $straps * ceil([dict get $strap width] / $pitch + 1)}]
   set band_tracks [expr {max(0.0, $passing_nets / $passing_fill - $over_sram)}]
   set strip_pass [expr {$bank_depth + $band_tracks * $pitch / [llength $passing_layers]}]
-  set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass, $strip_minimum)}] $row_height]
+  set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass)}] $row_height]
   puts [format "outline: strip of %.2f um for cells at %.0f %%, %.2f um for the SRAM and its band" \
     $strip_cells [expr {100 * $utilization}] $strip_band]
   puts [format "outline: strip of %.2f um for %d passing nets, with %.0f tracks over the SRAM and %.0f above it" \

@@ -2,8 +2,9 @@
 
 # floorplan
 # The strip's height is solved so that the synthesized cell area fills 60 %
-# of the strip left after the output SRAM and its halo, or so that the nets
-# that pass the SRAM fill 80 % of the tracks there, whichever needs more.
+# of the strip's rows, which stop a halo short of the partitions and of the
+# output SRAM, or so that the nets that pass the SRAM fill 80 % of the
+# tracks there, whichever needs more.
 set cell_area_um2 490932
 set utilization 0.60
 set halo 18.66
@@ -11,15 +12,13 @@ set channel 40.0
 set logic_band 40.0
 set passing_fill 0.8
 set passing_layers {Metal3 Metal5}
-# The merge window's comparisons spread along the strip, and their wires
-# pass the output SRAM as well. At 298 um Metal5 overflowed over the SRAM at
-# global route, so the strip is given at least this height.
-set strip_minimum 340.0
-# u_link2 is mirrored and u_link3 is not, so that their pin rows leave the
-# widest stretch of the strip between them. The output SRAM is centred on
-# that stretch (stretch) or stands at the strip's east end (end).
-set link_orients {R0 MY MY R0}
-set sram_place stretch
+# u_link1 to u_link3 are mirrored, so that u_link3's pin row lies at the
+# west end of its spine. The output SRAM stands at the strip's east end,
+# beside the rec_ pins (end), where only the formatter's and the output
+# path's nets reach it, or is centred on the widest stretch between two pin
+# rows (stretch).
+set link_orients {R0 MY MY MY}
+set sram_place end
 set north_gap 7.56
 set core_space {7.56 7.56 7.68 7.68}
 set pin_layers {Metal2 Metal4}
