@@ -864,25 +864,28 @@ bank, and the outline is recomputed at RTL freeze.
 Top strip
 ---------
 
-``u_link0`` and ``u_link3`` stand unturned (R0) and ``u_link1`` and
-``u_link2`` mirrored (MY). The pin rows then lie at x = 440 to 597, 1,059 to
-1,216, 1,906 to 2,064 and 2,983 to 3,141 um, and the widest stretch of the
-strip's top edge free of pins runs from 2,064 to 2,983 um, between
-``u_link2`` and ``u_link3``. The output SRAM is centred on it (x = 2,131.7 to
-2,916.2 um) against the south edge, mirrored about its horizontal axis (MX)
-so that its pins face north. An SRAM below a pin row was tried and not used:
-that row's nets reach Metal5 over the SRAM only on TopMetal1, and global
-routing overflowed there (run record Floorplan at the specification's size).
+``u_link0`` stands unturned (R0) and ``u_link1`` to ``u_link3`` mirrored
+(MY). The pin rows then lie at x = 440 to 597, 1,059 to 1,216, 1,906 to
+2,064 and 2,754 to 2,912 um. The output SRAM stands at the strip's east end
+(x = 2,558.9 to 3,343.4 um) against the south edge, mirrored about its
+horizontal axis (MX) so that its pins face north, and the ``rec_`` pins lie
+on the east edge above it. The merge window and the order logic stay west of
+it, so only the formatter's drain data, the output path and the nets of
+``u_link3``'s pin row come near it. That pin row stands above the SRAM's west
+end, and its nets run west in the band of 88.6 um between the SRAM's halo
+and the partitions' halo. Mirroring ``u_link3`` keeps that run about 230 um
+shorter than with the pin row at the east end of its spine.
 
-The SRAM blocks Metal1 to Metal4, so every wire between the logic on its two
-sides passes it on Metal5 over it, or on Metal3 and Metal5 in the band above
-it. In the placed top 383 nets cross from the partitions' pins over the SRAM's
-span, against 1,152 before the ports were narrowed. The merge window's
-comparisons spread along the strip as well. At the strip that the cells need
-at 60% (297 um) Metal5 overflowed over the SRAM at global route, and a
-region that held the window west of the SRAM made the window's own wiring
-overflow Metal3 twice over. The strip is therefore given a minimum height of
-340 um, at which global and detailed routing pass.
+The SRAM blocks Metal1 to Metal4, so a wire that passes it has Metal5 over it
+or Metal3 and Metal5 in the band above it. With the SRAM between the pin rows
+of ``u_link2`` and ``u_link3`` (centred on the widest pin-free stretch, as
+before), 750 to 810 placed nets crossed its west edge, most of them the
+window's and the order's, and Metal5 overflowed there at 298.62 um. At the
+east end 580 nets reach its west edge and 90 to 110 pass its east end.
+
+Rows stop a halo short of every macro, the partitions included, so the strip
+loses 18.66 um of rows under the partitions. The strip is solved for the
+synthesized cells at 60% of the rows that remain.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -893,23 +896,22 @@ overflow Metal3 twice over. The strip is therefore given a minimum height of
    * - Die width
      - 4 x 807.84 + 3 x 40 = 3,351.36 um
    * - Strip height for the cells at 60%
-     - (490,932 / 0.60 + 821.8 x 210.0) / 3,336.00 = 297.0 um
+     - (490,932 / 0.60 + 821.8 x 210.0) / 3,336.00 + 18.66 = 315.7 um,
+       317.52 um in rows
    * - Strip height for the SRAM and a 40 um logic band
      - 191.34 + 18.66 + 40 = 250.0 um
    * - Strip height for the 383 passing nets at 80% of the tracks
-     - 208.1 um
-   * - Strip height that routes (minimum)
-     - 340.0 um, 340.20 um in rows
+     - 197.8 um
    * - Left for cells in the strip
-     - 962,329 um², the synthesized cells at 51.0%
+     - 826,125 um², the synthesized cells at 59.4%
    * - Core height, strip, partitions, north band
-     - 340.20 + 1,621.62 + 7.56 = 1,969.38 um
+     - 317.52 + 1,621.62 + 7.56 = 1,946.70 um
    * - Die height with the top's margins
-     - 1,969.38 + 2 x 7.56 = 1,984.50 um
+     - 1,946.70 + 2 x 7.56 = 1,961.82 um
    * - Die
-     - 3,351.36 x 1,984.50 um = 6.651 mm², 1.69:1
+     - 3,351.36 x 1,961.82 um = 6.575 mm², 1.71:1
 
-The top's cells take 66.1% of the strip's rows once scan flip-flops and
+The top's cells take 74.5% of the strip's rows once scan flip-flops and
 buffers are added. The output path runs east along the strip through
 register stages to the ``rec_`` pins, where the skid buffer answers
 ``rec_ready``.
@@ -962,6 +964,110 @@ The static IR-drop limit of 3% per rail is shared between the levels because
 their drops add. A partition may lose 1.5% from its TopMetal1 pins to its
 cells, and the top 1.5% from its supply sources to the partitions' pins and to
 its own cells.
+
+Top grid
+--------
+
+The top's supply pins are its TopMetal2 straps (5 um wide, 60 um apart), and
+the partitions draw their current from them directly. The strip's Metal1
+rails, its TopMetal1 straps and the Metal5 straps over the output SRAM
+therefore carry the strip's own current alone. The release run drew
+193.6 mW on the workload, 4 x 37.1 mW of it in the partitions, which leaves
+45.1 mW, or 37.6 mA at the typical corner's 1.20 V, for the strip's cells
+and the output SRAM. Over the strip's 3,336 x 298.6 um that is
+0.038 uA/um², and a VDD rail, which serves two rows, carries 0.29 uA per um.
+
+The drop from a TopMetal2 strap to a cell is taken with the technology LEF's
+resistances (Metal1 0.135 Ω/sq, Metal5 0.103 Ω/sq, TopMetal1 0.021 Ω/sq,
+20 Ω a cut of Via1 to Via4, 4 Ω a TopVia1 cut, 2.2 Ω a TopVia2 cut), for
+TopMetal1 straps of one net P apart. In the table i is a rail's current per
+um, J the strip's current density and r a rail's or a strap's resistance per
+um, and every rail and strap is fed from both ends.
+
+.. list-table:: Mean drop to a cell
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Part
+     - Drop
+     - P = 45.6 um
+     - P = 182.4 um
+   * - Metal1 rail, 0.44 um wide
+     - i r P² / 8
+     - 0.02 mV
+     - 0.36 mV
+   * - Via stack to TopMetal1, 18 Ω
+     - 18 Ω x i P
+     - 0.23 mV
+     - 0.94 mV
+   * - TopMetal1 strap, 60 um between feeds
+     - J P r (60 um)² / 8
+     - 0.01 mV
+     - 0.03 mV
+   * - TopVia2 array, 1.1 Ω
+     - 1.1 Ω x J P 60 um
+     - 0.11 mV
+     - 0.45 mV
+   * - Sum
+     -
+     - 0.38 mV
+     - 1.78 mV
+
+With straps every 45.6 um the sign-off measured 0.77 mV (0.064%) on VDD,
+about twice the mean sum, because the current is denser than the mean in
+places. The same factor gives 3.6 mV (0.30%) for straps every 182.4 um, a
+fifth of the share, so the top keeps one TopMetal1 pair in four. The
+sign-off measured 4.86 mV (0.41%) on VDD and 4.66 mV (0.39%) on VSS with
+this grid (run record Floorplan at the specification's size, attempt 14).
+The worst cells stand where a rail ends beyond the last strap, at the east
+edge and beside the SRAM's halo, and are fed from one side.
+
+The output SRAM uses at most 91.4 pJ a cycle (a write and a read), 9.5 mA if
+it were accessed in every cycle at 125 MHz. Its supply pins are Metal4
+stripes 11.24 um apart across its depth: VSS over the whole depth, VDD over
+the 38.8 um next to its pin edge and VDDARRAY over the rest. Two Metal5
+pairs, 10 and 110 um (VSS) and 60 and 160 um (VDD) above its south edge, join
+every stripe, the VDD strap at 160 um those next to the pin edge. If one
+strap of each net took the SRAM's whole current between TopMetal1 straps
+182.4 um apart, the drop would be 2.4 mV along Metal5, 2.2 mV in TopVia1,
+0.6 mV along TopMetal1, 2.4 mV in TopVia2 and 0.1 mV in Via4, 7.8 mV or 0.65%
+in all, still within the share.
+
+The grid's widths and pitches are the settings' power-grid section.
+Against eight Metal5 pairs at 22.68 um and TopMetal1 pairs at 45.6 um, the
+strip gains these tracks, at 7 Metal5 tracks and 3 TopMetal1 tracks a
+strap:
+
+.. list-table:: Tracks given to routing
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Place
+     - Layer
+     - Before
+     - Now
+   * - Over the output SRAM (784 um by 191 um)
+     - Metal5, free tracks
+     - 336 of 455
+     - 427 of 455
+   * - Over the output SRAM
+     - TopMetal1, free tracks
+     - 242 of 344
+     - 317 of 344
+   * - Over the window (1,000 um of strip)
+     - TopMetal1, free tracks
+     - 307 of 439
+     - 406 of 439
+   * - Die with a 298.62 um strip, routing resource of the global router
+     - Metal2 to Metal5
+     - 1,353,997
+     - 1,421,136
+
+Over the window the grid has no Metal5 straps. There the gain on Metal2 to
+Metal5 is the via stacks, one for each rail under each TopMetal1 strap,
+which drop from 4,616 (in a 298.62 um strip) to 1,271 (in the 317.52 um
+strip). Each blocks about six vertical tracks on Metal2 and Metal4 over its
+2.2 um, and the rail's track on Metal3 and Metal5.
 
 Budgets
 =======
