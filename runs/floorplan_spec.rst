@@ -124,3 +124,161 @@ routing), on the register port's per-partition copies (``reg_wdata`` to
 command, which now cross a taller strip. The ECO stage made it worse, and
 neither that nor the 4 markers was repaired in this run. Both stand in
 signoff/pending.
+
+Strip at 60% of its rows
+========================
+
+Attempts 10 to 14 take the two causes that attempts 1 to 9 left untried, the
+supply grid in the strip and the output SRAM's place in the data flow, on
+the netlists of commit 598ca15 and the unchanged partition. Each was judged
+at the placement's global route and then at the routing stage's global
+route, which holds back part of every layer. Attempts 10 to 13 ran at 4
+threads, attempt 14 at 8 threads (``make THREADS=8 pd-top``), and the
+placements of attempt 14 at 4 and at 8 threads were the same.
+
+==========================  =======  ========  =========  =========  ==============  ====================
+Attempt                     Strip    Overflow  Tracks     Rows by    WNS placed,     Routing stage
+                            (um)     placed    over 115%  the check  global route
+                                                                     (ns)
+==========================  =======  ========  =========  =========  ==============  ====================
+Attempt 9 at 298.62 um      298.62   79        32,404     64.7%      +0.652          not run
+10, grid for the strip's    298.62   17        18,197     64.7%      +0.652, -3.864  stopped short of
+current (A)                                                                          tracks over the SRAM
+11, SRAM at the east end,   298.62   230       16,637     64.3%      +0.651          not run
+``u_link3`` mirrored (B)
+12, A and B                 298.62   573       32,854     64.3%      +0.651, -1.065  3,955 over reserve,
+                                                                                     stopped in detail
+13, A, rows at 60%          317.52   55        14,845     59.4%      +0.651, -0.719  424 markers at the
+                                                                                     fourth pass, stopped
+14, A and B, rows at 60%    317.52   165       23,375     59.4%      +0.647, -0.450  0 markers, 0 antenna
+==========================  =======  ========  =========  =========  ==============  ====================
+
+Overflow is in tracks at the placement's global route, and the tracks over
+115% are those over what detailed routing fills. The WNS at global route is
+core_clk at the slow corner in the routing stage, before its repair.
+
+Supply grid (attempt 10)
+------------------------
+
+The top's supply pins are its TopMetal2 straps, so the strip's grid below
+them carries only the strip's 37.6 mA, yet it had TopMetal1 pairs every
+45.6 um with a via stack from every rail to each strap, and eight Metal5
+pairs over the output SRAM. The plan's section Power grid derives what each
+layer needs within the top's 1.5% share: TopMetal1 pairs every 182.4 um and
+two Metal5 pairs over the SRAM, one over its periphery supply pins and one
+over its array pins. Over the SRAM 91 Metal5 tracks (336 to 427 of 455) and
+75 TopMetal1 tracks came free, over 1,000 um of the window 99 TopMetal1
+tracks, and the via stacks in the strip fell from 4,616 to 1,271. The global
+router's resources on Metal2 to Metal5 rose by 5.0% and on TopMetal1 by 51%.
+
+At placement, the overflow fell from 79 to 17 tracks, all on Metal4 at the
+SRAM's pin edge, and the tracks over 115% from 32,404 to 18,197. The
+routing stage, which holds back 60% of Metal5 over the SRAM, stopped on
+edges there with no free track (9,867 tracks over the reserve). The reserve
+over the SRAM was set because dense straps left Metal5 markers in detailed
+routing, so with two pairs it is held back as elsewhere (20%). The global
+route then found a free track on every edge, but 4,942 tracks stayed over
+the reserve on the SRAM's span, and setup was -3.864 ns on 38 ends before
+the repair::
+
+  Metal3          298260        173025           58.01%             3 /  0 / 1473
+  Metal5          301757        194677           64.51%            13 /  0 / 3365
+
+The 750 nets that cross the SRAM's west edge are the window's and the
+order's, which the SRAM between the pin rows of ``u_link2`` and ``u_link3``
+lies in the way of.
+
+.. image:: ../doc/images/plf_top_strip_grid_congestion.png
+   :width: 100%
+
+.. image:: ../doc/images/plf_top_strip_grid_place.png
+   :width: 100%
+
+SRAM at the east end (attempt 11)
+---------------------------------
+
+With the SRAM at the strip's east end and ``u_link3`` mirrored, so that its
+pin row stands at the west end of its spine, 586 nets reach the SRAM's west
+edge and 90 pass its east end, against 749 and 500 with the SRAM between
+the pin rows. The SRAM's span
+came free of overflow. What remained lay on Metal3 and Metal5 in the window,
+between the pin rows of ``u_link0`` and ``u_link1`` (x = 600 to 750 um) and
+at x = 1,300 um, where 1,200 to 1,340 nets cross every cut of a 298.62 um
+strip. The pin row of ``u_link3`` stands above the SRAM's west end. Its nets
+take the 88.6 um band between the SRAM's halo and the partitions' halo, and
+none overflowed there.
+
+.. image:: ../doc/images/plf_top_strip_east_congestion.png
+   :width: 100%
+
+.. image:: ../doc/images/plf_top_strip_east_place.png
+   :width: 100%
+
+Both, and the rows at 60%
+-------------------------
+
+Attempt 12 placed the window's cells tighter between ``u_link0`` and
+``u_link1`` (1,420 nets across x = 800 um), and the placement's overflow
+grew there to 573 tracks. The routing stage found a free track on every edge
+(3,955 tracks over the reserve) and its repair reached +0.036 ns. The run
+was stopped during detailed routing, once the rows' shortfall below was
+found.
+
+The floorplan check measures 64.3% to 64.7% of the rows at 298.62 um, over its
+3-point tolerance, because the rows stop a halo short of the partitions as
+well and the strip lost 18.66 um of rows that its equation counted. With
+the halo in the equation the strip is 317.52 um, the check measures 59.4%,
+and the die is 3,351.36 x 1,961.82 um (6.575 mm², 1.71:1), within the
+6.700 mm² goal. At that height the grid alone (attempt 13) passed the
+routing stage's global route, but detailed routing over the SRAM's span
+fell only to 424 markers by the fourth pass, and the run was stopped. With
+the SRAM at the east end as well (attempt 14) every edge had a free track
+(2,745 edges over the reserve by 3,348 tracks), and detailed routing ended
+with 0 markers and 0 antenna faults.
+
+Attempt 14 is the layout of this commit, with the routing stage's reserve
+over the SRAM at 20%.
+
+Routed layout
+-------------
+
+The routing stage at 8 threads repaired setup to +0.719 ns and hold to
++0.099 ns on its global routes, and detailed routing ended with 0 markers
+and 0 antenna faults in 119 s. Extracted before the ECO stage, core_clk
+missed by 0.555 ns on 11 ends at the slow corner. The two worst are long
+wires across the strip, from the window's ``landing_full[3]`` to
+``u_gates.gate_open[3]`` through five weak buffers (0.17 to 0.21 pF each)
+and to ``u_link3/drain_credit``, and the other nine lie in the window within
+0.08 ns. The reset recovery paths had +1.02 ns.
+
+The ECO stage mended the two long wires but resized and added 113 buffers on
+the reset net of ``u_gates.reset_stage_n[5]``, which became a chain of about
+50 buffers, so its recovery checks fell to -5.424 ns::
+
+  final: func_slow   setup WNS  -5.424 TNS -116.117 (35)  hold WNS   0.336 TNS    0.000 (0)
+  final: func_fast   setup WNS   2.552 TNS    0.000 (0)  hold WNS   0.089 TNS    0.000 (0)
+  final: shift_slow  setup WNS  -5.144 TNS -108.280 (32)  hold WNS   0.336 TNS    0.000 (0)
+  final: shift_fast  setup WNS   2.835 TNS    0.000 (0)  hold WNS   0.089 TNS    0.000 (0)
+
+The sign-off of the final layout on slack, electrical limits and IR drop
+(``--only slack,electrical,ir``) passed electrical (19 of 19) and IR, with
+0.405% (4.86 mV) on VDD and 0.388% (4.66 mV) on VSS against 1.5%, and
+failed slack:
+
+=======================  =========  ======================================================
+Check                    Worst      Where
+=======================  =========  ======================================================
+recovery, func, slow     -5.319 ns  ``reset_stage_n[5]`` to ``gate_open[4]``, 32 ends
+recovery, func, typical  -0.235 ns  the same, 1 end
+recovery, shift, slow    -5.041 ns  ``core_rst_n`` to ``gate_open[4]``, 32 ends
+setup, func, slow        -0.080 ns  ``u_window.arrive[75]`` to ``fresh_later[14]``, 3 ends
+hold, all                +0.109 ns
+=======================  =========  ======================================================
+
+The reset net and the ECO stage's repair of it are not mended in this run,
+and the window's three ends are not either. Neither was entered in the
+pending list. The whole sign-off, the floorplan check of the partition and
+the equivalence of the new netlists were not run.
+
+.. image:: ../doc/images/plf_top_congestion.png
+   :width: 100%
