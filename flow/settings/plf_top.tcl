@@ -2,8 +2,9 @@
 
 # floorplan
 # The strip's height is solved so that the synthesized cell area fills 60 %
-# of the strip left after the output SRAM and its halo, or so that the nets
-# that pass the SRAM fill 80 % of the tracks there, whichever needs more.
+# of the strip's rows, which stop a halo short of the partitions and of the
+# output SRAM, or so that the nets that pass the SRAM fill 80 % of the
+# tracks there, whichever needs more.
 set cell_area_um2 490932
 set utilization 0.60
 set halo 18.66
@@ -11,15 +12,13 @@ set channel 40.0
 set logic_band 40.0
 set passing_fill 0.8
 set passing_layers {Metal3 Metal5}
-# The merge window's comparisons spread along the strip, and their wires
-# pass the output SRAM as well. At 298 um Metal5 overflowed over the SRAM at
-# global route, so the strip is given at least this height.
-set strip_minimum 340.0
-# u_link2 is mirrored and u_link3 is not, so that their pin rows leave the
-# widest stretch of the strip between them. The output SRAM is centred on
-# that stretch (stretch) or stands at the strip's east end (end).
-set link_orients {R0 MY MY R0}
-set sram_place stretch
+# u_link1 to u_link3 are mirrored, so that u_link3's pin row lies at the
+# west end of its spine. The output SRAM stands at the strip's east end,
+# beside the rec_ pins (end), where only the formatter's and the output
+# path's nets reach it, or is centred on the widest stretch between two pin
+# rows (stretch).
+set link_orients {R0 MY MY MY}
+set sram_place end
 set north_gap 7.56
 set core_space {7.56 7.56 7.68 7.68}
 set pin_layers {Metal2 Metal4}
@@ -28,14 +27,19 @@ set signal_layers Metal2-TopMetal1
 set top_routing_layer TopMetal1
 
 # power grid
+# The strip draws about 38 mA, so TopMetal1 straps every 182.4 um and two
+# Metal5 pairs over the output SRAM keep its static drop well within the
+# top's 1.5 % share, and leave the rest of both layers to routing.
 set rail_width 0.44
 set straps {
-  TopMetal1 {width 2.2 pitch 45.6 offset 11.4}
+  TopMetal1 {width 2.2 pitch 182.4 offset 11.4}
   TopMetal2 {width 5.0 pitch 60.0 offset 20.0}
 }
 set connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
 set supply_pin_layer TopMetal2
-set sram_straps {Metal5 {width 2.2 pitch 22.68 offset 5.0}}
+# One pair crosses the SRAM's periphery supply pins next to its pin edge and
+# one its array supply pins.
+set sram_straps {Metal5 {width 2.2 pitch 100.0 offset 10.0}}
 set macro_connects {{Metal4 Metal5} {Metal5 TopMetal1}}
 set link_connects {{TopMetal1 TopMetal2}}
 
@@ -70,10 +74,10 @@ set hold_margin 0.1
 set route_effort normal
 # The strip is crowded just above the output SRAM, so Metal2 to Metal4 keep
 # about half the partition's reserves. Over the SRAM only Metal5 and
-# TopMetal1 are free, between dense straps, and detailed routing left
-# hundreds of Metal5 markers there until most of it was held back.
+# TopMetal1 are free. They are held back as much as elsewhere, because two
+# Metal5 pairs now cross it in place of eight.
 set layer_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5-TopMetal1 0.2}
-set over_sram_adjustments {Metal5 0.6 TopMetal1 0.5}
+set over_sram_adjustments {Metal5 0.2 TopMetal1 0.2}
 set antenna_margin 10
 # The routed repair extracts at nominal capacitance. The slow corner's 12 %
 # more costs the strip's 2 to 3 mm paths up to 0.75 ns.
