@@ -209,56 +209,72 @@ if {[dict get $sides hold]} {
 # one such net came out of routing at 0.31 pF on a 0.30 pF buffer.
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
-# Legalize the new and resized cells alone
-# Every other placed cell is locked meanwhile, so the wires around stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_cells $name]} { continue }
-  if {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} { continue }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# Legalize, route and check what the repairs changed
+# Cells that kept their master stay locked while the new and resized ones are
+# legalized, so the wires around them stay valid, and only nets whose pins
+# changed or moved are routed again.
+proc finish_round {round_cells round_nets} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $round_cells $name]} { continue }
+    if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+
+  set changed {}
+  dict for {name pins} [net_table] {
+    if {[dict exists $round_nets $name] && [dict get $round_nets $name] eq $pins} { continue }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend changed $name
+  }
+  puts "eco: [llength $changed] nets to route again"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::stage_dir/7_eco_drc.rpt -verbose 1
+  set ::markers [finish_markers]
+  set ::antennas [check_antennas -report_file $::stage_dir/7_eco_antennas.rpt]
+  if {$::antennas > 0} {
+    set held [open_held_nets]
+    repair_antennas $::diode_cell -ratio_margin $::antenna_margin
+    hold_nets $held
+    detailed_route -output_drc $::stage_dir/7_eco_drc.rpt -verbose 1
+    set ::markers [finish_markers]
+    set ::antennas [check_antennas -report_file $::stage_dir/7_eco_antennas.rpt]
+  }
+  puts "eco: routed after [expr {[clock seconds] - $::start}] s, $::markers markers, $::antennas antenna faults"
+
+  filler_placement $::fill_cells
+  global_connect
+  check_placement
+
+  read_corner_parasitics 7_eco_after
+  set ::after [report_scenes eco-after]
+  set ::after_limits [count_limit_violations]
+  return $changed
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+set rerouted [finish_round $old_cells $old_nets]
 
-# Drop the wires of every net whose pins changed or moved
-set new_nets [net_table]
-set rerouted {}
-dict for {name pins} $new_nets {
-  if {[dict exists $old_nets $name] && [dict get $old_nets $name] eq $pins} { continue }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  lappend rerouted $name
+# Repair the limits that routing left
+# A buffer that the repair adds is routed longer than its estimate: two came
+# out at 0.30 and 0.33 pF on 0.30 pF outputs. The extracted load now drives
+# the repair, and at most two more rounds follow.
+for {set round 2} {$after_limits > 0 && $round <= 3} {incr round} {
+  puts "eco: round $round for $after_limits slew, capacitance or fanout violators"
+  remove_fillers
+  set round_cells [cell_table]
+  set round_nets [net_table]
+  global_route -start_incremental
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  lappend rerouted {*}[finish_round $round_cells $round_nets]
 }
-puts "eco: [llength $rerouted] nets to route again"
-global_route -end_incremental
-
-# Route in detail
-detailed_route -output_drc $stage_dir/7_eco_drc.rpt -verbose 1
-set markers [finish_markers]
-set antennas [check_antennas -report_file $stage_dir/7_eco_antennas.rpt]
-if {$antennas > 0} {
-  set held [open_held_nets]
-  repair_antennas $diode_cell -ratio_margin $antenna_margin
-  hold_nets $held
-  detailed_route -output_drc $stage_dir/7_eco_drc.rpt -verbose 1
-  set markers [finish_markers]
-  set antennas [check_antennas -report_file $stage_dir/7_eco_antennas.rpt]
-}
-puts "eco: routed after [expr {[clock seconds] - $start}] s, $markers markers, $antennas antenna faults"
-
-# Fill the rows again
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Check the repaired layout
-read_corner_parasitics 7_eco_after
-set after [report_scenes eco-after]
-set after_limits [count_limit_violations]
+set rerouted [lsort -unique $rerouted]
 set left [violations $after $after_limits]
 foreach item $left { puts "eco: still failing $item" }
 
