@@ -168,46 +168,51 @@ if {$new_netlist ne ""} {
   }
   set sides [failing_sides [report_scenes eco-netlist] [count_limit_violations]]
 }
-puts "eco: repairing [lmap {side failing} $sides { if {$failing} { set side } else { continue } }]"
 
-# Repair the limits on slew, capacitance and fanout
-# A net's driver is sized first, and buffers go where its size cannot reach.
-if {[dict get $sides limits]} {
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-}
+# Repair the failing sides: limits, setup and hold
+proc repair_sides {sides} {
+  puts "eco: repairing [lmap {side failing} $sides { if {$failing} { set side } else { continue } }]"
 
-# Repair setup by sizing alone
-if {[dict get $sides setup]} {
-  repair_setup_by_sizing [dict get $target setup]
-}
+  # Repair the limits on slew, capacitance and fanout
+  # A net's driver is sized first, and buffers go where its size cannot reach.
+  if {[dict get $sides limits]} {
+    repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
+  }
 
-# Buffer what sizing left
-if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $target setup]} {
-  puts "eco: setup still under [dict get $target setup] ns after sizing, buffering"
-  repair_setup_by_buffering [dict get $target setup]
-}
+  # Repair setup by sizing alone
+  if {[dict get $sides setup]} {
+    repair_setup_by_sizing [dict get $::target setup]
+  }
 
-# Size again what buffering left
-# Buffers that split a long wire come in small sizes, and the driver before
-# them now sees a lighter load, so a second sizing pass finds new moves.
-if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $target setup]} {
-  puts "eco: setup still under [dict get $target setup] ns after buffering, sizing again"
-  repair_setup_by_sizing [dict get $target setup]
-}
+  # Buffer what sizing left
+  if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $::target setup]} {
+    puts "eco: setup still under [dict get $::target setup] ns after sizing, buffering"
+    repair_setup_by_buffering [dict get $::target setup]
+  }
 
-# Repair hold, sizing first and delaying where that is not enough
-# Setup repair can take hold below the guard, so hold is judged again.
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < [dict get $guard hold]} {
-  dict set sides hold 1
-}
-if {[dict get $sides hold]} {
-  repair_timing -hold -hold_margin [dict get $target hold] -setup_margin [dict get $target setup]
-}
+  # Size again what buffering left
+  # Buffers that split a long wire come in small sizes, and the driver before
+  # them now sees a lighter load, so a second sizing pass finds new moves.
+  if {[dict get $sides setup] && [sta::time_sta_ui [sta::worst_slack_cmd max]] < [dict get $::target setup]} {
+    puts "eco: setup still under [dict get $::target setup] ns after buffering, sizing again"
+    repair_setup_by_sizing [dict get $::target setup]
+  }
 
-# Repair the limits again on the nets that the timing repairs loaded
-# Hold buffers hang on nets that repair_design had sized for their old load:
-# one such net came out of routing at 0.31 pF on a 0.30 pF buffer.
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  # Repair hold, sizing first and delaying where that is not enough
+  # Setup repair can take hold below the guard, so hold is judged again.
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < [dict get $::guard hold]} {
+    dict set sides hold 1
+  }
+  if {[dict get $sides hold]} {
+    repair_timing -hold -hold_margin [dict get $::target hold] -setup_margin [dict get $::target setup]
+  }
+
+  # Repair the limits again on the nets that the timing repairs loaded
+  # Hold buffers hang on nets that repair_design had sized for their old load:
+  # one such net came out of routing at 0.31 pF on a 0.30 pF buffer.
+  repair_design -slew_margin $::limit_margin -cap_margin $::limit_margin
+}
+repair_sides $sides
 
 # Legalize, route and check what the repairs changed
 # Cells that kept their master stay locked while the new and resized ones are
@@ -261,17 +266,18 @@ proc finish_round {round_cells round_nets} {
 }
 set rerouted [finish_round $old_cells $old_nets]
 
-# Repair the limits that routing left
+# Repair again what routing left
 # A buffer that the repair adds is routed longer than its estimate: two came
-# out at 0.30 and 0.33 pF on 0.30 pF outputs. The extracted load now drives
-# the repair, and at most two more rounds follow.
-for {set round 2} {$after_limits > 0 && $round <= 3} {incr round} {
-  puts "eco: round $round for $after_limits slew, capacitance or fanout violators"
+# out at 0.30 and 0.33 pF on 0.30 pF outputs, and resizing them cost a window
+# path 0.1 ns. The extracted loads now drive the repair, and at most two more
+# rounds follow.
+for {set round 2} {[llength [violations $after $after_limits]] > 0 && $round <= 3} {incr round} {
+  puts "eco: round $round for [join [violations $after $after_limits] {, }]"
   remove_fillers
   set round_cells [cell_table]
   set round_nets [net_table]
   global_route -start_incremental
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  repair_sides [failing_sides $after $after_limits]
   lappend rerouted {*}[finish_round $round_cells $round_nets]
 }
 set rerouted [lsort -unique $rerouted]
