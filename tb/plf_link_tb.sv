@@ -1171,6 +1171,41 @@ module plf_link_tb;
     credit_percent = 100;
     random_mix = 0;
     send_limit = SENDS;
+
+    // Cut good headers right after their start
+    // A packet cut one pixel after its header ends in the cycle in which its
+    // slot is placed. The link offsets step the packet through the phases of
+    // the crossing, so some of them reach the lane in consecutive cycles.
+    note("traffic: good headers cut by an eop or the next sop after 1 to 3 pixels, behind a packet without payload");
+    for (int pixels = 1; pixels <= 3; pixels++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        void'(send_new(offset, 0));
+        idle(offset);
+        void'(send_new((offset + 1) % (STREAMS + 1), 12, FAULT_EOP_EARLY, HEADER_WORDS + pixels + 1));
+        idle(6);
+        void'(send_new(offset, 0));
+        idle(offset);
+        void'(send_new(CONTROL_STREAM, 12, FAULT_CUT_BY_SOP, HEADER_WORDS + pixels));
+        void'(send_new(offset, 8));
+        idle(6);
+      end
+    end
+    drain();
+
+    // Let the record before be drained from another bank
+    note("traffic: packets cut one pixel after the start while the record before drains from its bank");
+    for (int gap = 0; gap < 24; gap++) begin
+      void'(send_new(gap % STREAMS, 40));
+      idle(gap);
+      void'(send_new((gap + 1) % STREAMS, 12, FAULT_EOP_EARLY, HEADER_WORDS + 2));
+      idle(40);
+      void'(send_new(gap % STREAMS, 40));
+      idle(gap);
+      void'(send_new((gap + 2) % STREAMS, 12, FAULT_CUT_BY_SOP, HEADER_WORDS + 1));
+      void'(send_new(CONTROL_STREAM, 0));
+      idle(40);
+    end
+    drain();
   endtask
 
   // run: up to four queued sends, discards between them, commands on the last credit
