@@ -387,18 +387,28 @@ module bank_pool
   logic       payload_active;
   logic [1:0] payload_bank;
   logic [8:0] payload_addr;
+  logic       lane_active;
+  logic [1:0] lane_bank;
+  logic [8:0] lane_addr;
+
+  // Write in the new slot from the cycle of its placement
+  // A packet cut one pixel after its header flushes its word in that cycle,
+  // before the slot's bank and address are registered.
+  assign lane_active = place_done ? place_payload : payload_active;
+  assign lane_bank = place_done ? place_bank : payload_bank;
+  assign lane_addr = !place_done ? payload_addr
+                   : place_large ? 9'd0
+                   : (place_slot + 9'(SLOT_DESC_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       payload_active <= 1'b0;
       payload_bank <= '0;
       payload_addr <= '0;
-    end else if (place_done) begin
-      payload_active <= place_payload;
-      payload_bank <= place_bank;
-      payload_addr <= place_large ? 9'd0 : (place_slot + 9'(SLOT_DESC_WORDS));
-    end else if (lane_write) begin
-      payload_addr <= payload_addr + 9'd1;
+    end else begin
+      payload_active <= lane_active;
+      payload_bank <= lane_bank;
+      payload_addr <= lane_addr + 9'(lane_write);
     end
   end
 
@@ -416,7 +426,7 @@ module bank_pool
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_desc[b] = desc_write && (desc_write_bank == 2'(b));
-      bank_payload[b] = lane_write && (payload_bank == 2'(b));
+      bank_payload[b] = lane_write && (lane_bank == 2'(b));
       bank_drain[b] = read_valid && (read_bank == 2'(b));
       bank_readback[b] = readback_request && (readback_bank == 2'(b))
                       && !bank_desc[b]
@@ -427,7 +437,7 @@ module bank_pool
       if (bank_desc[b]) begin
         bank_addr[b] = desc_write_addr;
       end else if (bank_payload[b]) begin
-        bank_addr[b] = payload_addr;
+        bank_addr[b] = lane_addr;
       end else if (bank_drain[b]) begin
         bank_addr[b] = read_addr;
       end else begin
@@ -541,7 +551,7 @@ module bank_pool
       end
       assert (!(start && grow_valid))
         else $error("slots placed in consecutive cycles");
-      assert (!(lane_write && !payload_active))
+      assert (!(lane_write && !lane_active))
         else $error("payload word outside a slot with payload");
       assert ((write_valid & (write_valid - 1'b1)) == '0)
         else $error("two lanes wrote at once");
