@@ -490,3 +490,37 @@ fixes.
        and ``CUT_0`` count it, the 4-word TRUNC run and the two cut
        long-header packets.
      - ``short``
+
+Partition testbench
+===================
+
+The partition testbench's ``traffic`` run found the fault below in the RTL
+at seeds other than its default (2, 9 and 20). The fix is in the bank pool,
+and the run now carries the case at every seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - A packet with a good header is cut by an ``eop`` or the next ``sop``
+       one pixel after word 3, with the words in consecutive cycles. It ends
+       in the cycle in which its slot is placed, and its lane writes the
+       partial word in that cycle. The bank pool loaded the slot's bank and
+       address only at the end of that cycle, so the word went to the bank
+       and next address of the packet before. Behind a packet without
+       payload this is a write outside any slot. Behind a record under drain
+       the write takes the drain's cycle at that bank's port, and the record
+       leaves with a wrong payload word.
+     - serious
+     - In the cycle of the placement the bank pool writes with the new slot's
+       bank and first payload address and steps the address from there. The
+       word goes to the packet's own slot, and the write never waits.
+     - ``traffic`` of the partition testbench: cut packets of 1 to 3 pixels
+       behind packets without payload, and cut packets placed in another
+       bank while the 40-pixel record before them drains
