@@ -95,28 +95,34 @@ survivors are those that the testbench guide lists. Synthesis now estimates
 0.07 ns to spare at 8 ns (0.04 ns before), and the latest path is no longer
 in the decoder but in the drain, outside the bank pool.
 
-Not checked
-===========
+Other checks
+============
 
 The models of the model-checking chapter were not run, because they follow
 the merge window and the replay filter, which the fix does not touch.
 
-The comparison of the final netlist with the RTL was not reached. Against
-the layout of the RTL before the fix it fails on the payload address, the
-bank ports and the read-back and drain registers that follow from them, as
-it must::
+The comparison of the final netlist with the RTL fails against the layout of
+the RTL before the fix, on the payload address, the bank ports and the
+read-back and drain registers that follow from them, as it must::
 
    fail registers: 22 of 4251 registers' next states differ from the RTL: u_drain.forced, u_drain.wait_cycles[0], ...
    fail macros: 48 of 1290 macro inputs differ from the RTL: u_pool.u_bank1.u_macro/A_ADDR[0], ...
 
-A partition layout of the new netlist at 4 threads stopped in placement,
-in the reset tree step::
+A partition layout of the new netlist at 4 threads first stopped in
+placement, in the reset tree step::
 
    Error: place.tcl, 326 no scan bypass behind u_capture.u_core_reset
 
-The netlist before the fix passes the same steps at 4 threads, and in both
-netlists the bypass multiplexer sits right at the last synchronizer stage
-after scan insertion, so placement puts something between them for the new
-netlist only. The synthesis self-check of the new netlist passed. The
-layouts at 8 threads, their sign-off, the netlist simulations and the
+Timing-driven global placement had put a buffer (``rebuffer3984``,
+``sg13g2_buf_8``) between the last stage of ``u_capture.u_core_reset`` and
+its scan bypass multiplexer, and the step looks for the multiplexer right
+at the stage's output. The netlist before the fix passes the same steps at
+4 threads. With the step following buffers up to the multiplexer, a change
+that is not part of these commits, the layout completed, and the comparison
+with the RTL passes on it::
+
+   PASS  rtl          7 of 7 items passed, 308 s
+   note: not a full proof: 1 of 14260 compare points rest on 20000 random cycles (u_decoder.crc32[5])
+
+The layouts at 8 threads, their sign-off, the netlist simulations and the
 release run were not repeated.
