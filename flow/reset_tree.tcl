@@ -88,11 +88,17 @@ proc source_net {name} {
     }
   }
   if {$last eq {}} { error "no reset synchronizer $name" }
-  foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *mux* [[$inst getMaster] getName]]} {
-      return [output_net $inst]
+  set net [[$last findITerm Q] getNet]
+  for {set hop 0} {$hop < 8} {incr hop} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} { continue }
+      if {[string match *mux* [[$inst getMaster] getName]]} { return [output_net $inst] }
+      if {[string match *buf* [[$inst getMaster] getName]]} { set next [output_net $inst] }
     }
+    if {$next eq {}} { break }
+    set net $next
   }
   error "no scan bypass behind $name"
 }
