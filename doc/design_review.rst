@@ -96,12 +96,15 @@ First review
        partition's pin row, leaving about 190 tracks above it for more than
        500 signals.
      - moderate
-     - ``u_link1`` and ``u_link3`` are mirrored and every pin to the top lies
-       at the east end of the south edge, which leaves a stretch of the
-       strip free of partition pins for the SRAM (see DR-18 for its place in
-       that stretch and the strip's height).
+     - Every pin to the top lies at one end of the spine's south edge, and
+       ``u_link1`` to ``u_link3`` are mirrored. The first fix kept a stretch
+       of the strip free of partition pins for the SRAM. The SRAM now stands
+       at the strip's east end (DR-18), where ``u_link3``'s pin row lies
+       above its west 158 um, and a band of 88.6 um between the SRAM's halo
+       and the partitions' halo carries that row's nets west.
      - Floorplan check (pin sides, macro places and orientation, channels),
-       top-level global route without overflow
+       top-level global and detailed routing with no overflow or marker
+       (run record Floorplan at the specification's size, attempt 14)
 
 Checked, no change
 ------------------
@@ -292,19 +295,18 @@ the floorplan was worked through like the plan.
        in the band above it). The placed top left 141,643 tracks of global
        routing overflow.
      - serious
-     - The strip is sized so that the nets that pass the SRAM fill at most
-       80% of the tracks there (423 um), which the narrower reworked
-       partitions allow within 7 mm2. The SRAM stands at the east end of the
-       stretch that the partitions' pins leave free, which gave less
-       overflow and more slack than the centre. The die is then 1.43:1
-       instead of about 1.7:1, and the top's utilization falls below 60%;
-       both stay listed as open. The partition's south-edge pins fall from
+     - The SRAM stands at the strip's east end beside the ``rec_`` pins, so
+       the window's and the order logic's nets need not pass it, and two
+       Metal5 supply pairs cross it in place of eight. The strip is sized
+       for the cells at 60% of its rows (317.52 um), the die is 6.575 mm² at
+       1.71:1 (Design plan, sections Top strip and Power grid). The
+       partition's south-edge pins fall from
        465 to 315, with the descriptor in two 64-bit words, 16-bit register
        data and an 8-bit wake stamp (Design plan, chapter Descriptor
        storage, section Partition pins).
-     - Run records Top strip and output SRAM and Placement of the reworked
-       partition, floorplan check, top-level global route (2 tracks of
-       overflow). The narrowed ports are not yet laid out.
+     - Run records Top strip and output SRAM, Placement of the reworked
+       partition and Floorplan at the specification's size (attempts 10 to
+       14), floorplan check, top-level global and detailed routing
 
 The bench runs on the RTL with control packets in the banks, a queue of 8
 and banks closed by send commands gave these outcomes for the open
