@@ -219,7 +219,7 @@ if {$level eq "plf_link"} {
   set over_sram [expr {floor($bank_depth / $pitch) - $straps * ceil([dict get $strap width] / $pitch + 1)}]
   set band_tracks [expr {max(0.0, $passing_nets / $passing_fill - $over_sram)}]
   set strip_pass [expr {$bank_depth + $band_tracks * $pitch / [llength $passing_layers]}]
-  set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass)}] $row_height]
+  set strip_height [snap [expr {max($strip_cells, $strip_band, $strip_pass, $strip_minimum)}] $row_height]
   puts [format "outline: strip of %.2f um for cells at %.0f %%, %.2f um for the SRAM and its band" \
     $strip_cells [expr {100 * $utilization}] $strip_band]
   puts [format "outline: strip of %.2f um for %d passing nets, with %.0f tracks over the SRAM and %.0f above it" \

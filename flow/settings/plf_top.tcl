@@ -12,6 +12,10 @@ set channel 40.0
 set logic_band 40.0
 set passing_fill 0.8
 set passing_layers {Metal3 Metal5}
+# The window's nets between u_link0 and u_link1 overflowed the routing
+# stage's global route at 317.52 um with the partition of the DR-33 fix, and
+# routed at one row more.
+set strip_minimum 321.30
 # u_link1 to u_link3 are mirrored, so that u_link3's pin row lies at the
 # west end of its spine. The output SRAM stands at the strip's east end,
 # beside the rec_ pins (end), where only the formatter's and the output
