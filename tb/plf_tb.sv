@@ -17,6 +17,9 @@ module plf_tb;
   localparam int     REGIONS = LINKS + 1;
   localparam int     TOP_REGION = LINKS;
   localparam logic [31:0] ID_VALUE = 32'h504C_4601;
+  localparam logic [47:0] TIME_CARRY_40 = 48'h0100_0000_0000;
+  localparam int     CARRY_START_CYCLES = 1024;
+  localparam int     CARRY_LEAD_CYCLES = 80;
 
   // top registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -1352,6 +1355,43 @@ module plf_tb;
         error($sformatf("%s, sharing its bank with a line still written, was not logged in full", held_line.describe()));
     end
 
+    // Let two sends name bank 0 of link 0 while its next line is written there.
+    // Link 1 holds a packet open with the timeout off, so nothing of link 0
+    // leaves. Three short lines take banks 0 to 2 and a line of 2,040 pixels
+    // fills bank 3, which leaves the pool full with bank 3 open. The next
+    // short line fits neither the open bank nor a free one and goes to the
+    // lowest bank with room, bank 0, which stays open for the long line
+    // behind it. Both records of bank 0 must then wait for the long line's
+    // write, and the first of them holds back the rest of the stream.
+    note("order: a full pool of link 0 opens bank 0 again, and its sends wait for the line written there");
+    begin
+      plf_packet hold_back;
+      plf_packet first_line;
+      reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+      hold_back = make(1, 0, 64);
+      send_words(hold_back, 0, 10);
+      idle(0, 20);
+      for (int n = 0; n < BANKS; n++) begin
+        plf_packet line = send_new(0, 1, (n == BANKS - 1) ? 2040 : 8);
+        if (n == 0)
+          first_line = line;
+        idle(0, 30);
+      end
+      held_line = send_new(0, 1, 8);
+      idle(0, 30);
+      filling_line = send_new(0, 1, 1000);
+      while (filling_line.sample_ps < 0)
+        @(posedge core_clk);
+      wait_core(20);
+      send_words(hold_back, 10, hold_back.words.size());
+      first_line.prediction.earliest_ps = filling_line.sample_ps + (filling_line.words.size() - 8) * link_period(0);
+      held_line.prediction.earliest_ps = first_line.prediction.earliest_ps;
+      drain();
+      if (first_line.prediction.matched == 0 || held_line.prediction.matched == 0)
+        error("order: a line of bank 0 has no record");
+      reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    end
+
     // Link 0 fills its share of the window, its landing and head registers
     // with header errors while link 1 holds a packet open with the timeout
     // off. Its lines then wait in the address queue and fill the banks by
@@ -1491,6 +1531,45 @@ module plf_tb;
     plf_packet line;
     plf_packet first;
     plf_packet last;
+    plf_packet carry_burst[$];
+
+    // Read start words late across a carry into bit 40 of the time base
+    // The run starts its time base just before that carry, where the 32 bits
+    // below the top byte of the high time part turn from all ones to all
+    // zeros. A packet wakes link 0 first, and a run of single-word packets
+    // then outpaces the decoder, so that start words written before the
+    // carry are read after it and must keep their own times.
+    note("link reset: link 0 sends single-word packets back to back while the time base carries into bit 40");
+    while (time_base < TIME_CARRY_40 - 48'(CARRY_LEAD_CYCLES))
+      @(posedge core_clk);
+    void'(send_new(0, 0, 8));
+    idle(0, 4);
+    for (int n = 0; n < 24; n++) begin
+      plf_packet packet = make(0, n % STREAMS, 16 + n, FAULT_EOP_EARLY, 1);
+      packet.may_lose = 1;
+      send(packet);
+      carry_burst.push_back(packet);
+    end
+    idle(0, 40);
+    last = send_new(0, 1, 24);
+    drain();
+    outcome_figures("link_reset_carry", carry_burst);
+
+    // A start word that crossed in the last 32 cycles before the carry waits
+    // behind others, so some such records must have been logged
+    begin
+      int near_carry = 0;
+      foreach (carry_burst[n])
+        if (carry_burst[n].prediction.matched > 0 &&
+            model.stamp_of(carry_burst[n]) >= TIME_CARRY_40 - 48'd32 &&
+            model.stamp_of(carry_burst[n]) < TIME_CARRY_40)
+          near_carry++;
+      $display("FIGURE link_reset_carry_near %0d", near_carry);
+      if (near_carry == 0)
+        error("link reset: no start word of the single-word packets crossed just before the carry into bit 40");
+    end
+    if (last.prediction.matched == 0 || last.prediction.outcome != OUT_FULL)
+      error($sformatf("%s, after the time base carried into bit 40, was not logged in full", last.describe()));
     for (int link = 0; link < LINKS; link++)
       void'(send_new(link, 0, 16));
     drain();
@@ -2206,6 +2285,9 @@ module plf_tb;
     // idle ports
     // Start the time base at random upper bits, just before a 32-bit carry
     time_base_start = {16'(random_int()), 32'hFFFF_F000} + 48'(random_range(0, 65535));
+    // The link reset run starts just before a carry into bit 40 instead
+    if (test == "link_reset")
+      time_base_start = TIME_CARRY_40 - 48'(CARRY_START_CYCLES) + 48'(time_base_start[7:0]);
     time_base = time_base_start;
     rec_ready = 1'b1;
     reg_req = 1'b0;
