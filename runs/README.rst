@@ -318,3 +318,39 @@ synthesis count.
      - 0
      - 0
      - 6.651
+   * - Strip at 60% of its rows, attempt 14, grid and SRAM at the east end (Floorplan at the specification's size)
+     - plf_top
+     - final
+     - -5.424
+     - -116.117
+     - +0.089
+     - 0
+     - 0
+     - 6.575
+   * - Strip at 317.52 um with the reset trees and the DR-33 partition (Floorplan at the specification's size)
+     - plf_top
+     - routing stage, global route
+     - not reached
+     - not reached
+     - not reached
+     - 16,256
+     - not routed
+     - 6.575
+   * - Strip at 321.30 um with the reset trees and the DR-33 partition (Floorplan at the specification's size)
+     - plf_top
+     - final
+     - +0.056
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 6.587
+   * - Strip at 325.08 um with the reset trees and the DR-33 partition (Floorplan at the specification's size)
+     - plf_top
+     - routing stage, global route
+     - not reached
+     - not reached
+     - not reached
+     - 12,002 on Metal5
+     - not routed
+     - 6.600

@@ -236,8 +236,8 @@ the SRAM at the east end as well (attempt 14) every edge had a free track
 (2,745 edges over the reserve by 3,348 tracks), and detailed routing ended
 with 0 markers and 0 antenna faults.
 
-Attempt 14 is the layout of this commit, with the routing stage's reserve
-over the SRAM at 20%.
+Attempt 14 kept the routing stage's reserve over the SRAM at 20%. Its strip
+was raised by one row later, as section Strip with the reset trees shows.
 
 Routed layout
 -------------
@@ -282,3 +282,45 @@ the equivalence of the new netlists were not run.
 
 .. image:: ../doc/images/plf_top_congestion.png
    :width: 100%
+
+Strip with the reset trees
+--------------------------
+
+Attempt 14 was then taken with the reset trees (run record Reset trees) and
+an ECO stage that repeats its repair on the routed loads while a violation
+is left. The reset nets are held by the tree step, so the ECO stage no
+longer buffers them, and its first round left two of its own buffers at
+0.30 and 0.33 pF on 0.30 pF outputs. A second round resized them and took a
+window path to -0.018 ns, and a third repaired that. The top then passed
+sign-off's slack, electrical, routing and antenna checks at +0.112 ns setup
+and +0.090 ns hold.
+
+The partition of the DR-33 fix (run record Partial word at the slot's placement)
+changes the partition's abstract, so the top is placed again. At 317.52 um
+the routing stage's global route then overflowed on Metal3 and Metal5 by
+16,256 tracks, most of them where 1,398 of the window's nets leave the strip
+below ``u_link0`` eastward across 1,229 tracks (x = 800 to 850 um)::
+
+  Metal3          315753        210382           66.63%             4 /  0 / 4902
+  Metal5          318387        221095           69.44%             6 /  0 / 11179
+
+The same placement's global route at the placement stage showed 90 tracks,
+so the check at placement does not warn of this. One and two rows more were
+tried side by side, at 8 threads each:
+
+===========  ===========  ===================  ========================  ==========
+Strip (um)   Rows by the  Routing stage         Final, flow (setup,       Die
+             check                              hold, markers)
+===========  ===========  ===================  ========================  ==========
+317.52       59.4%        16,256 tracks over   not reached               6.575 mm²
+321.30       58.5%        routed               +0.056 ns, +0.107 ns, 0   6.587 mm²
+325.08       57.7%        12,002 on Metal5     not reached               6.600 mm²
+===========  ===========  ===================  ========================  ==========
+
+The outcome does not grow with the strip, since each height places the
+window anew and its crossing below ``u_link0`` decides the route. The strip
+is given a minimum of 321.30 um, which routes and which the floorplan check
+holds within its tolerance. The window's wiring at the strip's west end is
+the reason this margin is thin, and a placement that keeps the window's
+cells east of x = 850 um was not tried.
+
