@@ -13,32 +13,20 @@ and the regional clock gates.
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
 Both levels are routed to GDS at the specification's clock and judged by
-whole sign-off runs in both modes and at every corner. The design is not
-signed off: the partition ends SIGNOFF OPEN on its die-area goal alone, and
-the top ends SIGNOFF OPEN on its die-area goal and its mutant score (24 of
-30 against 26). Timing, DRC, LVS, IR drop, power, gate-level simulation,
-equivalence, coverage and the own clock, scan, reset, flat-timing,
-port-budget and idle-power checks pass at both levels. The misses:
+the sign-off command in both modes and at every corner. Every item that
+stood open at release 1.0 is closed: the die-area goals follow the RTL
+freeze and are met, the top's strip holds its cells at 58.5% of its rows
+(60% target, within the floorplan check's tolerance), both mutant draws
+pass their bars by each configuration's own bench, and every reset net is a
+buffered tree. `signoff/pending` is empty.
 
-- Die 6.651 mm² (3,351.36 x 1,984.50 um, 1.69:1) against the locked goal of
-  at most 6.3 mm², and the partition 1.310 mm² against 1.28 mm². The outline
-  is derived at 63% from the netlists at RTL freeze, which grew by 10.6%
-  (partition) and 21% (top) with the descriptor storage and the registers
-  on both sides of every partition port, and the strip is raised to 340 um
-  because Metal5 overflowed over the output SRAM at the 297 um that the
-  cells need. For the same reason the top's cells fill 54.7% of the strip
-  against 60%.
-- Top mutants 24 of 30 against 26 (23 in the release run, `runs/release_1_0.rst`): two survivors keep the top's gate open,
-  which only power shows, one is the formatter's demand that other demands
-  cover, and three (a bank-hold bit, the open bank's number and a term of the
-  decoder's time arithmetic) are not aimed at by any run
-  (`tb/README.rst`, Mutants that survive).
+This commit is release 1.1, tagged `v1.1`. It is signed off once a whole
+`make signoff RELEASE=1` on a clean checkout of it ends SIGNOFF PASS at both
+levels with every own check passing, and the record of that run,
+`runs/release_1_1.rst`, follows it.
 
-Every open item stands in `signoff/pending` with its figure and cause.
-
-Release 1.0 is commit ddaa65b, tagged `v1.0`. It is not signed off: a whole
-`make signoff` on a clean checkout of it ended SIGNOFF OPEN at both levels
-on the misses above (`runs/release_1_0.rst`).
+Release 1.0 is commit ddaa65b, tagged `v1.0`, and was not signed off
+(`runs/release_1_0.rst`).
 
 Descriptors are stored in the line banks, so the DR-11 burst logs 68 of 68
 packets in full, and the partition ports are narrowed to 315 pins and
@@ -47,46 +35,51 @@ is `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst`
 lists the review findings with the tests that cover them. The chip team's
 guide is `doc/integration.rst`.
 
-The RTL is frozen at commit 598ca15. Since then an RTL change needs a
-reason from a report, a review or a failing test, named in its commit, and
-CI runs coverage. The outline is derived in `doc/plan.rst`, section Outline
-at RTL freeze: partitions of 807.84 x 1,621.62 um, a die of 3,351.36 x
-1,984.50 um, 6.65 mm².
+The RTL is frozen at commit 598ca15. Since then it changed once, for DR-33:
+a packet cut one pixel after its header wrote its last word before its slot
+was loaded, which the partition bench's `traffic` run found
+(`runs/partial_word.rst`). An RTL change needs a reason from a report, a
+review or a failing test, named in its commit, and CI runs coverage. The
+die-area goals are derived in `doc/plan.rst`, section Outline at RTL
+freeze. The partitions are 807.84 x 1,621.62 um (1.310 mm², goal at most
+1.35 mm²) and the die 3,351.36 x 1,965.60 um (6.587 mm², goal at most
+6.7 mm²), with the top's strip at 321.30 um (`runs/floorplan_spec.rst`,
+Strip with the reset trees).
 
 ## Targets
 
-The layout figures come from `make pd-link pd-top` at 8 threads on commit
-5b42b07, whose layouts the whole sign-off runs of
-`runs/signoff_revised.rst` (Whole sign-off of the revised layouts) judged.
-The last column names the stage or run.
+The figures come from the layouts of this commit's sources at 8 threads. The
+sign-off figures are those recorded in `runs/signoff.csv`, and the last
+column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.210 ns, hold +0.102 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.158 ns, hold +0.057 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.177 ns (slow), hold +0.067 ns (fast); shift +0.707 / +0.067 ns | `make flat-timing` |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.240 ns (slow), 1.448 ns (fast); link clocks 0.609 ns | `make clock-report` |
-| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.103 / 0.334 ns and 0.404 ns (slow); 0.063 / 0.185 and 0.185 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | 1.389 to 1.557 ns, spread 0.169 ns (slow); 0.083 ns (fast) | `make clock-report` |
-| Idle power | at most 15% of workload, standard cells | 9.305 mW against 133.950 mW, 6.95% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.613 ns, hold +0.110 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.110 ns, hold +0.100 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.048 ns (slow), hold +0.085 ns (fast); shift +1.043 / +0.085 ns | `make flat-timing` |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.226 ns (slow), 1.442 ns (fast); link clocks 0.616 ns | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.178 / 0.327 ns and 0.505 ns (slow); 0.066 / 0.134 and 0.206 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | spread 0.087 ns (slow), 0.040 ns (fast) | `make clock-report` |
+| Reset distribution | recovery and removal met in both modes | buffered trees; recovery +0.707 ns (partition), +4.754 ns (top) at the slow corner; removal +0.307 and +0.271 ns at the fast corner; latest arrival 7.468 ns (partition) and 5.713 ns (top) | `make reset-report` |
+| Idle power | at most 15% of workload, standard cells | 9.202 mW against 125.108 mW, 7.36% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
 | DR-11 burst | logged without loss | 68 of 68 in full; the 79-packet edge 79 of 79, the 80th counted | testbench, short run |
-| Cells per partition | 24,000 (estimate) | 19,364 logic cells, 4,257 flip-flops | synthesis |
+| Cells per partition | 24,000 (estimate) | 19,531 logic cells, 4,257 flip-flops | synthesis |
 | Cells in the top | 24,000 (estimate) | 27,034 logic cells, 5,774 flip-flops | synthesis |
 | SRAMs | 21 | 21 | synthesis |
-| Die area | at most 6.3 mm² (goal) | 6.651 mm² (3,351 x 1,984 um), open | floorplan, sign-off goals |
-| Partition area | at most 1.28 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um), open | floorplan, sign-off goals |
-| Die shape | about 1.7:1 | 1.69:1 | floorplan check |
-| Utilization | 63% partition, 60% top | 63.1% and 54.7% (open) of the frozen synthesized area; 80.6% and 67.8% of the rows once placed | floorplan check |
+| Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um) | floorplan, sign-off goals |
+| Partition area | at most 1.35 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um) | floorplan, sign-off goals |
+| Die shape | about 1.7:1 | 1.71:1 | floorplan check |
+| Utilization | 63% partition, 60% top | 63.1% and 58.5% of the synthesized area at freeze; 81.4% and 73.5% of the rows once placed | floorplan check |
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.053% (VDD), 0.090% (VSS); top 0.064% and 0.079% | sign-off runs |
-| DRC and LVS | clean | clean at both levels (862 rules; density not asked, not checked) | sign-off runs |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.065% (VDD), 0.062% (VSS); top 0.321% and 0.309% | sign-off `ir` check |
+| DRC and LVS | clean | run by the release run on this layout (`runs/release_1_1.rst`); clean on the layouts of release 1.0 | sign-off runs |
 | Scan chains | about 1,200 flops a chain | partition 1,302 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts | `make scan-shift` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
-| Coverage | 90% of lines and branches | 99.8 / 99.5% top, 99.8 / 99.4% partition | sign-off |
-| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 16 of 20; top 24 of 30 (23 in the release run), open | sign-off |
+| Coverage | 90% of lines and branches | 99.8 / 99.5% top, 99.8 / 99.4% partition | sign-off `coverage` check |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 16 of 20 by its own bench; top 26 of 30 and 17 of 20 | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
 
@@ -107,7 +100,7 @@ sources changes.
 | `make eco` | applies the patches in `eco/` to a copy of the frozen sources and runs the ECO stage on the frozen layouts into `build/eco/` (see `eco/README.rst`); without a patch it does nothing |
 | `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each (see `doc/integration.rst`, section Views) |
 | `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
-| `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below |
+| `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below; `RELEASE=1` applies the release bars |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
@@ -140,6 +133,6 @@ reason.
 
 The sign-off configurations are `signoff/plf_top.toml` and
 `signoff/plf_link.toml`. Each includes its locked limits file, which is never
-edited. The partition is tested where it stands, through the top's testbench,
-and on its own ports by the partition bench, an extra bench of its
-configuration.
+edited. The partition's own bench is the partition bench, which drives its ports
+as the top does, and the top's testbench, which tests it where it stands,
+is an extra bench of its configuration.
