@@ -298,10 +298,9 @@ the floorplan was worked through like the plan.
      - The SRAM stands at the strip's east end beside the ``rec_`` pins, so
        the window's and the order logic's nets need not pass it, and two
        Metal5 supply pairs cross it in place of eight. The strip is sized
-       for the cells at 60% of its rows (317.52 um), the die is 6.575 mm² at
-       1.71:1 (Design plan, sections Top strip and Power grid). The
-       partition's south-edge pins fall from
-       465 to 315, with the descriptor in two 64-bit words, 16-bit register
+       for the cells at 60% of its rows and one row more (321.30 um), and
+       the die is 6.587 mm² at 1.71:1 (Design plan, sections Top strip and
+       Power grid). The partition's south-edge pins fall from 465 to 315, with the descriptor in two 64-bit words, 16-bit register
        data and an 8-bit wake stamp (Design plan, chapter Descriptor
        storage, section Partition pins).
      - Run records Top strip and output SRAM, Placement of the reworked

@@ -892,17 +892,22 @@ synthesized cells at 60% of the rows that remain.
      - 191.34 + 18.66 + 40 = 250.0 um
    * - Strip height for the 383 passing nets at 80% of the tracks
      - 197.8 um
+   * - Strip height that routes (minimum)
+     - 321.30 um
    * - Left for cells in the strip
-     - 826,125 um², the synthesized cells at 59.4%
+     - the synthesized cells at 58.5%
    * - Core height, strip, partitions, north band
-     - 317.52 + 1,621.62 + 7.56 = 1,946.70 um
+     - 321.30 + 1,621.62 + 7.56 = 1,950.48 um
    * - Die height with the top's margins
-     - 1,946.70 + 2 x 7.56 = 1,961.82 um
+     - 1,950.48 + 2 x 7.56 = 1,965.60 um
    * - Die
-     - 3,351.36 x 1,961.82 um = 6.575 mm², 1.71:1
+     - 3,351.36 x 1,965.60 um = 6.587 mm², 1.71:1
 
-The top's cells take 74.5% of the strip's rows once scan flip-flops and
-buffers are added. The output path runs east along the strip through
+The strip is one row taller than the cells need, because at 317.52 um the
+window's nets below ``u_link0`` overflowed the routing stage's global route
+once the partition changed (run record Floorplan at the specification's
+size, section Strip with the reset trees). The top's cells take 73.5% of the
+strip's rows once scan flip-flops and buffers are added. The output path runs east along the strip through
 register stages to the ``rec_`` pins, where the skid buffer answers
 ``rec_ready``.
 
