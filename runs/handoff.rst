@@ -10,8 +10,8 @@ Views, lists the views with the run that last read each one. The views
 themselves are never committed. The two small reports that the hand-off
 asks for are, as ``runs/handoff/trunk.rpt`` and
 ``runs/handoff/idle_power.rpt``, copies of the files that ``make handoff``
-wrote; the copies now in the repository come from the layouts of commit
-5b42b07 (run record Whole sign-off of the revised layouts).
+wrote. The copies in the repository now come from the layouts of commit
+e25239c (Integration notes).
 
 Every SPEF is extracted with the kit's one rule set and the technology LEF's
 via resistances. The typical SPEF is that extraction, and the slow and fast
