@@ -6,35 +6,42 @@ SANICLE-PLF is delivered as one hardened block, ``plf_top``, for you to
 place on the capture chip. It contains four placements of the hardened
 partition ``plf_link`` (``u_link0`` to ``u_link3``, one for each link) in a
 row along the north edge, with 40 um channels between them, and the top's
-own logic in a strip along the south edge. ``u_link0`` and ``u_link3`` are
-placed unturned (R0), ``u_link1`` and ``u_link2`` mirrored (MY). The block
-holds 21 SRAMs: four line banks and the replay filter in each partition, and
-the output buffer in the strip.
+own logic in a strip along the south edge. ``u_link0`` is placed unturned
+(R0), and ``u_link1`` to ``u_link3`` are mirrored (MY). The block holds 21
+SRAMs: four line banks and the replay filter in each partition, and the
+output buffer at the strip's east end, below the ``rec_`` pins.
 
 .. list-table:: Outline
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 22 32 20 26
 
    * - Item
-     - Solved for the netlist at RTL freeze
-     - Placed and routed
+     - Outline
+     - Goal
+     - Once placed
    * - Die of ``plf_top``
-     - 3,351.36 x 1,984.50 um, 6.651 mm², 1.69:1
-     - the same; 67.8% of the strip's rows filled once placed
+     - 3,351.36 x 1,965.60 um, 6.587 mm², 1.71:1
+     - at most 6,700,000 um²
+     - 73.5% of the strip's rows filled
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
-     - the same; 80.6% of its rows filled once placed
+     - at most 1,350,000 um²
+     - 81.4% of its rows filled, synthesized cells at 63.1% (target 63%)
    * - Strip of the top
-     - 340.20 um high
-     - the same
+     - 321.30 um high
+     -
+     - synthesized cells at 58.5% (target 60%)
 
-The second column is the outline that the floorplan scripts solve from the
-synthesized cell area of commit 1394488 (Design plan, section Outline at RTL
-freeze); the freeze now stands at commit 598ca15 with the same outline. The
-third column comes from the floorplan check (``make check-floorplan``) on the
-layouts of commit cd2a351, which every figure of this chapter describes
-unless it names another. The die is above the locked goal of 6.3 mm²
-(section Open items).
+The floorplan scripts solve the outline from the synthesized cell area of
+the netlist frozen at commit 598ca15 (Design plan, section Outline at RTL
+freeze), and both levels meet their die-area goals. The strip's cells at 60%
+give 317.52 um. The strip is held one row higher, at 321.30 um, because at
+317.52 um the top's global route overflowed by 16,256 tracks once the reset
+trees and the partition with the DR-33 fix were in (run record Floorplan at
+the specification's size, section Strip with the reset trees). The last
+column comes from the floorplan check (``make check-floorplan``) on the
+layouts of commit e25239c, which every figure of this chapter describes
+unless it names another.
 
 The block's LEF blocks every layer that the block uses, TopMetal2 included,
 so you can route no signal over it.
@@ -54,32 +61,33 @@ the block's clock trunk starts there.
    * - Edge
      - Ports
      - Pins
-     - Place
+     - Place (um)
    * - North
      - ``lnkN_data``, ``lnkN_valid``, ``lnkN_sop``, ``lnkN_eop``,
        ``lnk_clkN``, ``lnk_rst_nN``
      - 4 x 21
-     - above the spine of partition N
+     - above the spine of partition N, x = 489.60 to 503.04,
+       1,152.48 to 1,165.92, 2,000.64 to 2,014.08 and 2,848.32 to 2,861.76
    * - East
      - ``rec_data``, ``rec_valid``, ``rec_first``, ``rec_last``,
        ``rec_ready``
      - 68
-     - along the strip
+     - above the output SRAM, y = 228.48 to 292.32
    * - South
      - ``core_clk``, ``core_rst_n``
      - 2
-     - west corner
+     - west corner, x = 26.88
    * - South
      - ``time_base``, ``reg_req``, ``reg_write``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 170
-     - along the edge
+     - x = 48.00 to 2,540.16, west of the output SRAM
 
 The Interface chapter, section Ports, gives the function of every port. The
-floorplan check found all 324 pins on their edges and none of the south pins
-under the output SRAM or its halo. Take each pin's place from the top's
-LEF.
+places are those of the top's final DEF, measured from the die's southwest
+corner. The floorplan check found all 324 pins on their edges and no south
+pin under the output SRAM. Take each pin's exact shape from the top's LEF.
 
 Clocks
 ======
@@ -96,14 +104,14 @@ Clocks
    * - ``core_clk``
      - 8 ns
      - south edge, west corner
-     - at most 5.1 ns; 3.240 ns slow, 1.448 ns fast
-     - at most 0.8 ns across the 21,440 sinks: 0.404 ns slow, 0.185 ns
-       fast; at most 0.5 ns within a level: top 0.334 / 0.185 ns, each
-       partition 0.103 / 0.063 ns
+     - at most 5.1 ns; 3.226 ns slow, 1.442 ns fast
+     - at most 0.8 ns across the 21,440 sinks: 0.505 ns slow, 0.206 ns
+       fast; at most 0.5 ns within a level: top 0.327 / 0.134 ns, each
+       partition 0.178 / 0.066 ns
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
      - north edge, above partition N
-     - at most 2.7 ns; 0.606 to 0.609 ns slow, 0.277 to 0.278 ns fast
+     - at most 2.7 ns; 0.615 to 0.616 ns slow, 0.279 ns fast
      - not reported separately; the sign-off's clock check holds the
        partition's port registers within its bounds
 
@@ -111,12 +119,12 @@ The ``core_clk`` trunk runs east along the strip from the pin and splits into
 a balanced tree to five regional gates, one below each partition and one for
 the top. The trunk arrivals at the five gates must lie within 0.3 ns of
 each other at both corners. ``make handoff`` writes them to ``trunk.rpt``:
-1.389 to 1.557 ns at the slow corner (spread 0.169 ns) and 0.621 to 0.705 ns
-at the fast corner (0.083 ns). The ``clock-report`` target gives the
-insertion delay and skew of each level at the slow and fast corners; the
+1.423 to 1.510 ns at the slow corner (spread 0.087 ns) and 0.638 to 0.678 ns
+at the fast corner (0.040 ns). The ``clock-report`` target gives the
+insertion delay and skew of each level at the slow and fast corners. The
 figures above are its output on these layouts. The mean arrival at the
-partitions' registers is 2.909 to 2.951 ns and at the top's 3.094 ns (gated)
-and 3.153 ns (ungated) at the slow corner.
+partitions' registers is 2.846 to 2.929 ns and at the top's 3.130 ns (gated)
+and 3.033 ns (ungated) at the slow corner.
 
 The link clocks are forwarded by the link receivers and are asynchronous to
 ``core_clk`` and to each other. Every crossing inside the block is
@@ -178,8 +186,8 @@ Liberty views, at the slow and fast corners, once with the ``rec_`` and
 counted from the ``core_clk`` pin. The second reference is a recorder or
 bridge clocked from the pin without the insertion delay. The report also
 gives the mean arrival itself, which is the delay that your clock tree must
-add to the recorder's and bridge's registers: 2.951 ns at the slow corner
-and 1.271 ns at the fast corner. ``time_base`` is not in that report. Its
+add to the recorder's and bridge's registers: 2.975 ns at the slow corner
+and 1.324 ns at the fast corner. ``time_base`` is not in that report. Its
 budget counts from the same reference and is checked only by the sign-off's
 timing. ``reg_wdata[31:16]`` drive nothing (every register holds 16 bits or
 fewer), so the report names them and times the rest.
@@ -194,41 +202,42 @@ fewer), so the report names them and times the rest.
      - From the ``core_clk`` pin: setup, hold
    * - ``rec_ready``
      - slow
-     - +0.892, +0.586 ns
-     - +3.990, -2.218 ns
+     - +0.513, +0.665 ns
+     - +3.636, -2.161 ns
    * - ``rec_`` outputs
      - slow
-     - +3.060, +0.363 ns
-     - +0.031, +3.236 ns
+     - +1.278, +0.514 ns
+     - -1.778, +3.408 ns
    * - ``reg_`` inputs
      - slow
-     - +1.179, +0.482 ns
-     - +4.278, -2.321 ns
+     - +0.517, +0.550 ns
+     - +3.640, -2.276 ns
    * - ``reg_`` outputs
      - slow
-     - +3.333, +0.320 ns
-     - +0.323, +3.212 ns
+     - +3.158, +0.399 ns
+     - +0.127, +3.318 ns
    * - ``rec_ready``
      - fast
-     - +2.648, +0.155 ns
-     - +3.983, -1.052 ns
+     - +2.482, +0.208 ns
+     - +3.873, -1.050 ns
    * - ``rec_`` outputs
      - fast
-     - +3.674, +0.151 ns
-     - +2.378, +1.398 ns
+     - +3.144, +0.185 ns
+     - +1.783, +1.473 ns
    * - ``reg_`` inputs
      - fast
-     - +2.789, +0.143 ns
-     - +4.124, -1.064 ns
+     - +2.551, +0.161 ns
+     - +3.942, -1.097 ns
    * - ``reg_`` outputs
      - fast
-     - +3.849, +0.137 ns
-     - +2.537, +1.359 ns
+     - +3.742, +0.143 ns
+     - +2.396, +1.445 ns
 
 The budgets take the mean arrival as their reference, and under it every
 margin is positive. Counted from the pin, the inputs miss hold by up to
-2.32 ns, so the recorder and the register bridge must be clocked at the mean
-arrival, late by the figure above, and not from the clock pin.
+2.28 ns and the ``rec_`` outputs miss setup by 1.78 ns at the slow corner,
+so the recorder and the register bridge must be clocked at the mean arrival,
+late by the figure above, and not from the clock pin.
 
 Counted from the pin, the block's registers capture the inputs about one
 mean arrival after your register has launched them, so every input loses
@@ -238,8 +247,8 @@ so they lose the same amount of setup, as the table shows.
 The link receivers need the same care. Their data must stay at the pins
 until the link clock has reached the block's input registers. A receiver
 that launches data on the clock it forwards must hold the data that long, or
-delay it. That time is the link clock's insertion delay, 0.609 ns at most at the slow
-corner.
+delay it. That time is the link clock's insertion delay, 0.616 ns at most
+at the slow corner.
 
 Resets
 ======
@@ -264,6 +273,8 @@ Resets
 Assert the resets with the clocks running. Assertion may be asynchronous and
 may fall in any cycle, also in the middle of a transfer. Release them in any
 order and at any phase, because the block synchronizes every release itself.
+Inside the block every reset net is a buffered tree from its source (run
+record Reset trees).
 Link N is ready for packets at most 48 ``lnk_clkN`` cycles after the later of
 its own release and the end of a core reset. A packet whose ``sop`` arrives
 earlier is dropped whole, without a record and without a count.
@@ -313,10 +324,12 @@ of their clock. Each chain enters on a ``scan_in`` bit and leaves on the
      - 1,153 or 1,154
 
 The chains are stitched by location after placement, so their lengths and
-order come from the layout. The plan keeps each near 1,200 flip-flops: the
-partition's 3,906 core-domain scan flip-flops give 1,302 on three chains
-(977 on four would lie further from it). ``make scan-shift`` shifts a
-pattern through all 21 chains of the final netlists and passes.
+order come from the layout. The lengths above are those that the floorplan
+check and ``make scan-shift`` traced on these layouts. The plan keeps each
+near 1,200 flip-flops: the partition's 3,906 core-domain scan flip-flops give
+1,302 on three chains (977 on four would lie further from it). ``make
+scan-shift`` shifts a pattern through all 21 chains of the final netlists and
+passes.
 
 The reset synchronizers and their distribution registers are on no chain.
 While ``scan_en`` is high, each of them passes its reset pin straight
@@ -341,8 +354,9 @@ strap.
      - Grid
      - Static IR drop allowed
    * - ``plf_top``
-     - Metal1 rails, TopMetal1 and TopMetal2 straps. TopMetal2 carries power
-       only and joins the partitions' TopMetal1 pins.
+     - Metal1 rails, TopMetal1 straps in pairs every 182.4 um, two Metal5
+       pairs over the output SRAM, and TopMetal2 straps, which carry power
+       only and join the partitions' TopMetal1 pins
      - 1.5% from the block's pins to the partitions' pins and the top's cells
    * - ``plf_link``
      - Metal1 rails, Metal5 straps (horizontal, in pairs) and TopMetal1
@@ -352,9 +366,28 @@ strap.
 
 The two shares make up the 3% per rail of the block, because the drops of
 the levels add. The drop of your grid up to the block's pins comes on top.
-The whole sign-off runs measured a static drop of 0.053% (VDD) and 0.090%
-(VSS) in the partition and 0.064% and 0.079% in the top, with the
-workload's activity at the typical corner.
+The strip's grid carries only the strip's own current, because the
+partitions draw theirs from the TopMetal2 straps directly (Design plan,
+section Power grid).
+
+.. list-table:: Static IR drop with the workload's activity, typical corner
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - VDD
+     - VSS
+   * - ``plf_top``
+     - 0.321% (3.85 mV)
+     - 0.309% (3.71 mV)
+   * - ``plf_link``
+     - 0.065% (0.785 mV)
+     - 0.062% (0.746 mV)
+
+The figures come from the sign-off's IR check alone on these layouts
+(``signoff run signoff/plf_top.toml --only ir`` and the same for
+``plf_link``). The top's worst cells stand at the output SRAM, above it
+near the east edge on VDD and beside its halo on VSS.
 
 Views
 =====
@@ -460,35 +493,31 @@ sign-off reads them.
      - ``idle_power.rpt``
      - Written by ``make idle-power`` through ``make handoff``
 
-The last column names the run records of the earlier layouts where no later
-record is named; the layouts of commit cd2a351 replaced every view, and the
-same commands read them again (run records Descriptor storage in the line
-banks and Whole sign-off of the revised layouts). The idle
-power is 9.305 mW against 133.950 mW of the workload's standard-cell power,
-6.95% (limit 15%, with the links quiet and every regional gate closed,
-typical corner).
+The last column names the run record of each read on earlier layouts. The
+layouts of commit e25239c replaced every view, and ``make handoff``, the
+clock report, flat timing, the port budget check and idle power read them
+again. The idle power is 9.202 mW against 125.108 mW of the
+workload's standard-cell power, 7.36% (limit 15%, with the links quiet and
+every regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-These items of the sign-off are open and bear on you (``signoff/pending``
-lists each with its figure):
+No item of the sign-off is open. The top's mutant draw, made on the RTL with
+the DR-33 fix, catches 26 of 30 against a bar of 26, and the partition's
+draw 28 of 30. Two survivors of the top's draw keep the top's gate open,
+which only power shows. A third drops the formatter's work from the gate's
+demand, which the other demands cover, and the fourth leaves the replay
+filter's read address without a reset, which changes no output (testbench
+notes, section Mutants that survive).
 
-* The die, 3,351.36 x 1,984.50 um (6.651 mm², 1.69:1), is above the locked
-  goal of at most 6.3 mm², and the partition (1.310 mm²) is above its goal
-  of 1.28 mm². Both are derived at 63% in the partitions from the netlist
-  at RTL freeze, which grew with the descriptor storage, and the strip is
-  raised to 340 um because Metal5 overflowed over the output SRAM at the
-  297 um that the cells need.
-* The top's synthesized cells fill 54.7% of the strip's rows against the
-  60% target, because the strip's height is set by routing.
-* The testbench catches 24 of 30 mutants of the top's draw, against a bar of
-  26 (the partition's draw passes with 26 of 30). Two survivors keep the
-  top's gate open, which only power shows; three are not shown to be
-  invisible and no run aims at them (testbench notes, section Mutants that
-  survive).
-
-Whole sign-off runs on these layouts (run record Whole sign-off of the
-revised layouts) found no other open item: timing in both modes at the slow
-and fast corners, electrical limits, clocks, DRC, LVS, IR drop, power,
-gate-level simulation and equivalence pass at both levels.
+On these layouts the floorplan check, the clock report, flat timing in both
+modes at the slow and fast corners, the port budget check, the scan shift,
+the four-state reset simulation and idle power pass, and so does the
+sign-off's IR check at both levels. The sign-off run that recorded the
+figures of these layouts passed its bench, size, structure, placement,
+routing, power, slack, exception and constraint checks at both levels, with
+setup and hold slack of +0.110 and +0.100 ns at the top and +0.613 and
++0.110 ns in the partition. DRC, LVS, equivalence and gate-level simulation
+of these layouts are not recorded, so this chapter gives none of their
+figures.
