@@ -66,6 +66,39 @@ proc find_macros {cell pattern} {
   return $found
 }
 
+# Count a partition input's gates from the pin's own layer
+# The partition's abstract places each input's gate area on the layer where
+# the gate joins inside the partition, so the top's antenna check would not
+# count it under the top's lower wires. Sign-off counts it from the pin.
+proc gate_partition_pins_at_pin_layer {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { return 0 }
+  set changed 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT"} { continue }
+    set model [$mterm getDefaultAntennaModel]
+    if {$model eq "NULL"} { continue }
+    set areas [$model getGateArea]
+    if {[llength $areas] == 0} { continue }
+    set pin_layer ""
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$pin_layer eq "" || [$layer getRoutingLevel] < [$pin_layer getRoutingLevel]} { set pin_layer $layer }
+      }
+    }
+    if {$pin_layer eq ""} { continue }
+    set known 0
+    foreach entry $areas {
+      if {[[lindex $entry 1] getName] eq [$pin_layer getName]} { set known 1 }
+    }
+    if {$known} { continue }
+    $model addGateAreaEntry [lindex [lindex $areas 0] 0] $pin_layer
+    incr changed
+  }
+  return $changed
+}
+
 proc find_macro {cell pattern} {
   set found [find_macros $cell $pattern]
   if {[llength $found] != 1} {

@@ -25,6 +25,7 @@ set guard [dict map {side value} $target { expr {$value - 0.025} }]
 # Read the routed layout, both modes at both corners, scan_en held as in sign-off
 read_scene_views
 read_db $input
+if {$level eq "plf_top"} { gate_partition_pins_at_pin_layer plf_link }
 set ::clock_tree_built 1
 read_scene_constraints 0
 set block [ord::get_db_block]
@@ -118,6 +119,8 @@ set before [report_scenes eco-before]
 set before_limits [count_limit_violations]
 puts "eco: $before_limits slew, capacitance or fanout violators before"
 set found [violations $before $before_limits]
+set antennas [check_antennas]
+if {$antennas > 0} { lappend found "$antennas antenna faults" }
 
 # Keep the input as it is when nothing is to be done
 # A copy keeps the checkpoint identical to its input, byte for byte.
@@ -271,7 +274,7 @@ set rerouted [finish_round $old_cells $old_nets]
 # out at 0.30 and 0.33 pF on 0.30 pF outputs, and resizing them cost a window
 # path 0.1 ns. The extracted loads now drive the repair, and at most two more
 # rounds follow.
-for {set round 2} {[llength [violations $after $after_limits]] > 0 && $round <= 3} {incr round} {
+for {set round 2} {([llength [violations $after $after_limits]] > 0 || $antennas > 0) && $round <= 3} {incr round} {
   puts "eco: round $round for [join [violations $after $after_limits] {, }]"
   remove_fillers
   set round_cells [cell_table]

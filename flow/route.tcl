@@ -111,6 +111,11 @@ if {$level eq "plf_top"} {
   puts "route: $diode_count diodes at partition pins and the gates they drive, $skipped north pins left out"
 }
 
+# Judge the partitions' inputs as sign-off does
+if {$level eq "plf_top"} {
+  puts "route: [gate_partition_pins_at_pin_layer plf_link] partition inputs gated from their pin layer"
+}
+
 # Route globally
 # Any overflow stops the stage here.
 global_route -congestion_report_file $stage_dir/7_route_congestion.rpt -verbose
