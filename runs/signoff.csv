@@ -57,7 +57,7 @@ plf_top,exceptions,12
 plf_top,hold_slack_ns,0.100091
 plf_top,max_delays_ns,8
 plf_top,period_ns,8
-plf_top,power_mw,46.343
+plf_top,power_mw,184.372
 plf_top,setup_slack_ns,0.110106
 plf_top,synth_cells,28945
 plf_top,timed_endpoints,26621
