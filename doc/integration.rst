@@ -433,7 +433,7 @@ sign-off reads them.
      -
      - ``plf_top.gds``
      - The top's whole sign-off, DRC and LVS, on the final stage's GDS of
-       which it is a copy (Whole sign-off of the revised layouts)
+       which it is a copy (Release 1.1)
    * - LEF
      - ``plf_link``
      -
@@ -511,13 +511,11 @@ demand, which the other demands cover, and the fourth leaves the replay
 filter's read address without a reset, which changes no output (testbench
 notes, section Mutants that survive).
 
-On these layouts the floorplan check, the clock report, flat timing in both
-modes at the slow and fast corners, the port budget check, the scan shift,
-the four-state reset simulation and idle power pass, and so does the
-sign-off's IR check at both levels. The sign-off run that recorded the
-figures of these layouts passed its bench, size, structure, placement,
-routing, power, slack, exception and constraint checks at both levels, with
-setup and hold slack of +0.110 and +0.100 ns at the top and +0.613 and
-+0.110 ns in the partition. DRC, LVS, equivalence and gate-level simulation
-of these layouts are not recorded, so this chapter gives none of their
-figures.
+These are the layouts of release 1.1 (commit f21299c). A whole ``make
+signoff RELEASE=1`` on a clean checkout of that commit ended SIGNOFF PASS at
+both levels with the release bars, DRC, LVS, equivalence and gate-level
+simulation included, and its own checks passed: the floorplan check, the
+clock report, flat timing in both modes at the slow and fast corners, the
+scan shift, the four-state reset simulation and idle power (run record
+Release 1.1). Setup and hold slack are +0.110 and +0.100 ns at the top and
++0.613 and +0.110 ns in the partition.

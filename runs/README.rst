@@ -354,3 +354,39 @@ synthesis count.
      - 12,002 on Metal5
      - not routed
      - 6.600
+   * - Release 1.1, first release run on 55c99d4 (Release 1.1)
+     - plf_link
+     - sign-off, PASS
+     - +0.613
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1.310
+   * - Release 1.1, first release run on 55c99d4 (Release 1.1)
+     - plf_top
+     - sign-off, FAIL on antenna and record
+     - +0.110
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6.587
+   * - Release 1.1, make signoff RELEASE=1 on a clean checkout of f21299c (Release 1.1)
+     - plf_link
+     - sign-off, PASS
+     - +0.613
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1.310
+   * - Release 1.1, make signoff RELEASE=1 on a clean checkout of f21299c (Release 1.1)
+     - plf_top
+     - sign-off, PASS
+     - +0.110
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6.587

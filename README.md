@@ -20,10 +20,11 @@ freeze and are met, the top's strip holds its cells at 58.5% of its rows
 pass their bars by each configuration's own bench, and every reset net is a
 buffered tree. `signoff/pending` is empty.
 
-This commit is release 1.1, tagged `v1.1`. It is signed off once a whole
-`make signoff RELEASE=1` on a clean checkout of it ends SIGNOFF PASS at both
-levels with every own check passing, and the record of that run,
-`runs/release_1_1.rst`, follows it.
+Release 1.1 is commit f21299c, tagged `v1.1`. A whole `make signoff
+THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS at both
+levels with the release bars, and every own check passed
+(`runs/release_1_1.rst`). The design is signed off at that commit. Later
+commits change only documents and records.
 
 Release 1.0 is commit ddaa65b, tagged `v1.0`, and was not signed off
 (`runs/release_1_0.rst`).
@@ -48,9 +49,9 @@ Strip with the reset trees).
 
 ## Targets
 
-The figures come from the layouts of this commit's sources at 8 threads. The
-sign-off figures are those recorded in `runs/signoff.csv`, and the last
-column names the stage or run.
+The figures come from the layouts of release 1.1 (commit f21299c) at 8
+threads, which the release run judged. The sign-off figures are those
+recorded in `runs/signoff.csv`, and the last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
@@ -74,11 +75,11 @@ column names the stage or run.
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
 | Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.065% (VDD), 0.062% (VSS); top 0.321% and 0.309% | sign-off `ir` check |
-| DRC and LVS | clean | run by the release run on this layout (`runs/release_1_1.rst`); clean on the layouts of release 1.0 | sign-off runs |
+| DRC and LVS | clean | clean at both levels; the SRAMs are black boxes, the kit's extra rules were not run at this size and density was not checked | release run |
 | Scan chains | about 1,200 flops a chain | partition 1,302 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts | `make scan-shift` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
-| Coverage | 90% of lines and branches | 99.8 / 99.5% top, 99.8 / 99.4% partition | sign-off `coverage` check |
+| Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 98.9 / 97.9% by its own bench, 99.8 / 99.4% with the top bench | sign-off `coverage` check, release run |
 | Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 16 of 20 by its own bench; top 26 of 30 and 17 of 20 | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
