@@ -42,8 +42,12 @@ open, and both passed. The release bars count each configuration's own
 bench alone, so the partition's coverage is that of the partition bench
 (the top bench, as an extra bench, raises it to 99.8% and 99.4% in a run
 without the release bars). The top's draw at 8 threads caught the same
-mutants as the run at 4 threads, with the same four survivors
-(``tb/README.rst``, Mutants that survive).
+mutants as the runs at 4 threads and, after the release, at 14 threads
+(``--only mutants -j 14``), with the same four survivors (``tb/README.rst``,
+Mutants that survive). The configuration's ``patience`` was left at 4: at
+4, 8 and 24 the command gave its equivalence proofs the same limits of
+20 s and 51 s of processor time, so it cannot make the proof on the replay
+filter's ``read_addr`` end, and the bar is met without that proof.
 
 First release run
 =================
