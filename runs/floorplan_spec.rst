@@ -280,9 +280,6 @@ and the window's three ends are not either. Neither was entered in the
 pending list. The whole sign-off, the floorplan check of the partition and
 the equivalence of the new netlists were not run.
 
-.. image:: ../doc/images/plf_top_congestion.png
-   :width: 100%
-
 Strip with the reset trees
 --------------------------
 
@@ -324,3 +321,8 @@ holds within its tolerance. The window's wiring at the strip's west end is
 the reason this margin is thin, and a placement that keeps the window's
 cells east of x = 850 um was not tried.
 
+The picture shows the congestion of the placement's global route in the
+layout of release 1.1 (strip of 321.30 um), drawn by ``make pd-pictures``.
+
+.. image:: ../doc/images/plf_top_congestion.png
+   :width: 100%

@@ -99,6 +99,9 @@ capacity, over the SRAM::
   Metal5          472613        223735           47.34%             0 /  0 /  0
   Total          1738802        589959           33.93%             0 /  1 /  2
 
+The picture is redrawn with each committed layout; it now shows the layout
+of release 1.1.
+
 .. image:: ../doc/images/plf_top_congestion.png
    :width: 100%
 
