@@ -39,7 +39,8 @@ UNSCAN = s{(module\s+\Q$$top\E\s*\()(.*?)(\)\s*;)}{my ($$head, $$list, $$tail) =
 comma = ,
 quoted = $(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-# Prove NETLIST against the RTL of LEVEL in FOLDER: $(call prove,LEVEL,NETLIST,FOLDER,SOURCES)
+# Prove NETLIST against the RTL of LEVEL in FOLDER: $(call prove,LEVEL,NETLIST,FOLDER,SOURCES[,SYNTH_DIR])
+# SYNTH_DIR holds the synthesis stages to take as hints, $(BUILD)/LEVEL by default.
 # Where the reference holds x (a read past the end of an array, an open input),
 # the netlist may take any value there, as its findings file lists.
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
@@ -49,7 +50,7 @@ define prove
 	$(REFERENCE) --top $(1) $(if $(filter plf_top,$(1)),--blackbox plf_link) \
 	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(4)
 	perl -s -0pe '$(UNSCAN)' -- -top=$(1) $(2) > $(3)/in/netlist.v
-	cp -r $(BUILD)/$(1)/1_synth_stages $(3)/in/stages
+	cp -r $(or $(5),$(BUILD)/$(1))/1_synth_stages $(3)/in/stages
 	x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/reference.findings && echo dont_care || echo free) && \
 	sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$$x|" -e "s|@LIBS@|$(call quoted,$(SLOW_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call quoted,$(CLOCKS_$(1)))|" -e "s|@IGNORED@|$(call quoted,$(EQUIV_IGNORED))|" \
