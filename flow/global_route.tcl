@@ -39,12 +39,14 @@ if {$level eq "plf_top"} {
 # The route is a check of the placement: the clock tree and repairs come first
 # in the real routing stage, so nothing of it is saved.
 set_routing_layers -signal $signal_layers
+file delete $stage_dir/5_place_groute.rpt
 global_route -allow_congestion -critical_nets_percentage 0 -verbose \
   -congestion_report_file $stage_dir/5_place_groute.rpt
 
-# The router writes the report only where an edge is over capacity, so an
-# empty report is written when it wrote none, and the pictures still have
-# their input.
+# The router writes the report only where an edge is over capacity, so the
+# last run's report is removed before the route, and an empty one is written
+# when it wrote none. The report is then always newer than the placement, and
+# the pictures still have their input.
 if {![file exists $stage_dir/5_place_groute.rpt]} {
   set stream [open $stage_dir/5_place_groute.rpt w]
   close $stream
