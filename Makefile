@@ -67,29 +67,36 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 	touch $@
 
 # Whole sign-off
-# Both levels are built to GDS, the sign-off command judges the partition and
-# then the top, and the project's own checks follow. Every step runs, and the
-# summary names each that failed.
+# Both frozen levels are built to GDS and the ECO is taken on them. The
+# sign-off command judges the frozen partition and top, then the ECO's, and
+# the project's own checks follow on the layouts that are handed off (the
+# ECO's when eco/ holds a patch). Every step runs, and the summary names
+# each that failed.
 OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
+SIGNOFF_CONFIGS = signoff/plf_link.toml signoff/plf_top.toml \
+  $(if $(ECO_PATCHES),signoff/eco/plf_link.toml signoff/eco/plf_top.toml)
 # RELEASE=1 applies the release bars
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	-@$(MAKE) --no-print-directory all || echo layout >> $(BUILD)/signoff.failed
-	-@for level in plf_link plf_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || echo $$level >> $(BUILD)/signoff.failed; \
+	-@$(MAKE) --no-print-directory eco || echo eco >> $(BUILD)/signoff.failed
+	-@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || echo $$config >> $(BUILD)/signoff.failed; \
 	done
 	-@for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || echo $$check >> $(BUILD)/signoff.failed; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECKS_FINAL) || echo $$check >> $(BUILD)/signoff.failed; \
 	done
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 	@echo "signoff: every level and every own check passed"
 
 # sign-off checks that need no layout
-checks:
+checks: $(if $(ECO_PATCHES),eco-sources)
 	signoff run signoff/plf_link.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_link
 	signoff run signoff/plf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_top
+	$(if $(ECO_PATCHES),signoff run signoff/eco/plf_link.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_link_eco)
+	$(if $(ECO_PATCHES),signoff run signoff/eco/plf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/checks/plf_top_eco)
 
 # constraints and taps on the placed levels, the top on the partition's views
 early: $(BUILD)/plf_link/5_place.def $(BUILD)/plf_top/5_place.def $(LINK_VIEWS)
@@ -107,4 +114,4 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(BUILD)/plf_link $(BUILD)/plf_top $(BUILD)/checks $(BUILD)/early $(BUILD)/ci
+	rm -rf $(BUILD)/plf_link $(BUILD)/plf_top $(BUILD)/eco $(BUILD)/checks $(BUILD)/early $(BUILD)/ci

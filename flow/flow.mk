@@ -146,18 +146,24 @@ eco: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb $(ECO_VI
 	@grep -h '^ECO of\|^[0-9]* resized' $(ECO_BUILD)/*/7_eco_changes.rpt
 
 # Apply the patches to a copy, and point the copy's design files at it
-$(ECO_SOURCES)/applied: $(ECO_PATCHES) $$(call stamps,$$(sort $$(LINK_RTL) $$(TOP_RTL)) design.json designs/plf_link.json)
+# The RTL, the bench files and the model of each design file are the copy's,
+# so a sign-off run on it judges the patched sources.
+ECO_BENCH = $(sort $(wildcard tb/*.sv))
+$(ECO_SOURCES)/applied: $$(call stamps,$(ECO_PATCHES) $$(sort $$(LINK_RTL) $$(TOP_RTL)) $(ECO_BENCH) design.json designs/plf_link.json)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	tar -c $(sort $(LINK_RTL) $(TOP_RTL)) tb design.json designs | tar -x -C $(ECO_SOURCES)
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; patch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; \
 	done
 	for file in design.json designs/plf_link.json; do \
-	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	    d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
-	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SOURCES)/$$file $(ECO_SOURCES); \
+	  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); at = lambda f: sys.argv[2] + "/" + f; \
+	    d["files"] = [at(f) for f in d["files"]]; d["bench"]["files"] = [at(f) for f in d["bench"]["files"]]; \
+	    d["model"] = at(d["model"]); json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SOURCES)/$$file $(ECO_SOURCES); \
 	done
 	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
 
 $(ECO_BUILD)/%/1_synth.v: $(ECO_SOURCES)/applied constraints/%.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
@@ -181,6 +187,15 @@ $(ECO_BUILD)/%/8_final.odb: $(ECO_BUILD)/%/7_eco.odb flow/finish.tcl scripts/mer
 	$(eco_env) LINK_GDS=$(ECO_BUILD)/plf_link/8_final.gds $(PNR) -log $(@D)/8_final.log flow/finish.tcl
 
 .SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach file,1_synth.v eco_netlist.v 7_eco.odb 8_final.odb,$(ECO_BUILD)/$(level)/$(file)))
+
+# Equivalence of the ECO's final netlists with the patched RTL
+.PHONY: equiv-eco
+equiv-eco: $(ECO_BUILD)/plf_link/equiv_final.ok $(ECO_BUILD)/plf_top/equiv_final.ok
+
+$(ECO_BUILD)/%/equiv_final.ok: $(ECO_BUILD)/%/8_final.odb $(ECO_BUILD)/%/1_synth.v $(EQUIV_JOB)
+	$(call prove,$*,$(ECO_BUILD)/$*/8_final.v,$(ECO_BUILD)/$*/equiv_final,\
+	  $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)),$(ECO_BUILD)/$*)
+	touch $@
 
 $(ECO_BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)
 	@mkdir -p $(@D)
