@@ -169,6 +169,10 @@ if {$new_netlist ne ""} {
   if {$changed_nets == 0 && [llength $found] == 0} {
     keep_input "no change of netlist and no violation"
   }
+  source [file join $flow_dir eco_take.tcl]
+  puts "eco: [place_new_cells $old_cells] new cells placed at the median of their nets"
+  set evicted [seat_new_cells $old_cells]
+  puts "eco: [llength $evicted] kept cells gave their sites to new gates: $evicted"
   set sides [failing_sides [report_scenes eco-netlist] [count_limit_violations]]
 }
 
@@ -292,11 +296,14 @@ set new_cells [cell_table]
 set resized {}
 set inserted {}
 set removed {}
+set moved {}
 dict for {name item} $new_cells {
   if {![dict exists $old_cells $name]} {
     lappend inserted [list $name {*}$item]
   } elseif {[lindex [dict get $old_cells $name] 0] ne [lindex $item 0]} {
     lappend resized [list $name [lindex [dict get $old_cells $name] 0] [lindex $item 0]]
+  } elseif {[lrange [dict get $old_cells $name] 1 end] ne [lrange $item 1 end]} {
+    lappend moved $name
   }
 }
 dict for {name item} $old_cells {
@@ -305,8 +312,8 @@ dict for {name item} $old_cells {
 set units [$block getDbUnitsPerMicron]
 set stream [open $report_file w]
 puts $stream "ECO of $level on [file tail $input][expr {$new_netlist ne "" ? " with $new_netlist" : ""}]"
-puts $stream [format "%d resized, %d inserted, %d removed cells, %d nets routed again, %d markers, %d antenna faults" \
-  [llength $resized] [llength $inserted] [llength $removed] [llength $rerouted] $markers $antennas]
+puts $stream [format "%d resized, %d inserted, %d removed, %d moved cells, %d nets routed again, %d markers, %d antenna faults" \
+  [llength $resized] [llength $inserted] [llength $removed] [llength $moved] [llength $rerouted] $markers $antennas]
 puts $stream ""
 puts $stream [format "%-10s %-10s %9s %9s %9s %9s" scene side before after guard target]
 foreach scene [dict keys $before] {
@@ -330,7 +337,10 @@ foreach item [lsort -index 0 $inserted] {
 foreach item [lsort -index 0 $removed] {
   puts $stream [format "removed   %-60s %s" {*}$item]
 }
+foreach name [lsort $moved] {
+  puts $stream [format "moved     %s" $name]
+}
 close $stream
-puts "eco: [llength $resized] resized, [llength $inserted] inserted, [llength $removed] removed, see $report_file"
+puts "eco: [llength $resized] resized, [llength $inserted] inserted, [llength $removed] removed, [llength $moved] moved, see $report_file"
 
 save_stage 7_eco

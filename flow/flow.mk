@@ -179,7 +179,7 @@ $(ECO_BUILD)/%/eco_netlist.v: $(ECO_BUILD)/%/1_synth.v $(BUILD)/%/8_final.odb fl
 	done
 
 # Take the new netlist on the final database, then finish as the flow does
-$(ECO_BUILD)/%/7_eco.odb: $(ECO_BUILD)/%/eco_netlist.v $(BUILD)/%/8_final.odb flow/eco.tcl
+$(ECO_BUILD)/%/7_eco.odb: $(ECO_BUILD)/%/eco_netlist.v $(BUILD)/%/8_final.odb flow/eco.tcl flow/eco_take.tcl
 	$(eco_env) ECO_INPUT=$(BUILD)/$*/8_final.odb ECO_NETLIST=$< $(PNR) -log $(@D)/7_eco.log flow/eco.tcl
 
 $(ECO_BUILD)/%/8_final.odb: $(ECO_BUILD)/%/7_eco.odb flow/finish.tcl scripts/merge_gds.py \
