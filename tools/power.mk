@@ -1,15 +1,25 @@
 # Idle power
 
+# Layouts from FINAL and the bench from DESIGN_FILE, the frozen ones unless set
+FINAL ?= $(BUILD)
+DESIGN_FILE ?= design.json
+
 # The final netlists once both levels have them, else the placed ones
-POWER_STAGE ?= $(if $(and $(wildcard $(BUILD)/plf_top/8_final.v),$(wildcard $(BUILD)/plf_link/8_final.v)),8_final,5_place)
-POWER_DIR = $(BUILD)/power/$(POWER_STAGE)
+# Layouts other than the frozen ones have no placed stage of their own.
+POWER_STAGE ?= $(if $(filter-out $(BUILD),$(FINAL)),8_final,$(if $(and $(wildcard $(FINAL)/plf_top/8_final.v),$(wildcard $(FINAL)/plf_link/8_final.v)),8_final,5_place))
+POWER_DIR = $(FINAL)/power/$(POWER_STAGE)
+ifneq ($(filter-out $(BUILD),$(FINAL)),)
+ifneq ($(POWER_STAGE),8_final)
+$(error idle-power: $(FINAL) holds final layouts only, so POWER_STAGE must be 8_final)
+endif
+endif
 POWER_LIMIT_PCT ?= 15
 POWER_MIN_ANNOTATED_PCT ?= 95
 POWER_SEED ?= 1
 POWER_LEVELS = plf_link plf_top
 
 # Extracted parasitics of 8_final (the typical corner if written), a placement estimate of 5_place
-final_spef = $(firstword $(wildcard $(BUILD)/$(1)/8_final_typ.spef) $(BUILD)/$(1)/8_final_slow.spef)
+final_spef = $(firstword $(wildcard $(FINAL)/$(1)/8_final_typ.spef) $(FINAL)/$(1)/8_final_slow.spef)
 
 ifeq ($(POWER_STAGE),8_final)
 $(POWER_DIR)/plf_link.spef: $(call final_spef,plf_link)
@@ -20,21 +30,24 @@ $(POWER_DIR)/plf_top.spef: $(call final_spef,plf_top)
 	mkdir -p $(@D)
 	cp $< $@
 else
-$(POWER_DIR)/%.spef: $(BUILD)/%/$(POWER_STAGE).def scripts/placed_parasitics.tcl
+$(POWER_DIR)/%.spef: $(FINAL)/%/$(POWER_STAGE).def scripts/placed_parasitics.tcl
 	mkdir -p $(@D)
-	LEVEL=$* DEF_FILE=$< SPEF=$@ LINK_LEF=$(BUILD)/plf_link/plf_link.lef LINK_LIB=$(BUILD)/plf_link/plf_link_typ.lib \
+	LEVEL=$* DEF_FILE=$< SPEF=$@ LINK_LEF=$(FINAL)/plf_link/plf_link.lef LINK_LIB=$(FINAL)/plf_link/plf_link_typ.lib \
 	  $(PNR) -log $(@D)/$*_parasitics.log scripts/placed_parasitics.tcl
 endif
 
 # Copy the netlists, so that a layout run meanwhile cannot mix two versions
-$(POWER_DIR)/%.v: $(BUILD)/%/$(POWER_STAGE).v
+$(POWER_DIR)/%.v: $(FINAL)/%/$(POWER_STAGE).v
 	mkdir -p $(@D)
 	cp $< $@
 
 # Bench on the netlists, with the kit's cell and SRAM models
-$(POWER_DIR)/bench.f: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level).v) design.json
+POWER_BENCH = $(if $(wildcard $(DESIGN_FILE)),$(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE)))
+
+$(POWER_DIR)/bench.f: $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level).v) $(DESIGN_FILE)
 	printf '%s\n' $(BENCH_MODELS) $(foreach level,$(POWER_LEVELS),$(POWER_DIR)/$(level).v) > $@
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE) >> $@
 
 # Activity of one run over its window: workload, idle, or idle_open with the gates held open.
 # The first run gives the window and must pass. The second, with the same seed, repeats it
@@ -46,7 +59,7 @@ power_extra = $(if $(findstring open,$(1)),tests/power/gates_open.sv --top power
 
 $(POWER_DIR)/idle_open.saif: tests/power/gates_open.sv
 
-$(POWER_DIR)/%.saif: $(POWER_DIR)/bench.f $(wildcard tb/*.sv)
+$(POWER_DIR)/%.saif: $(POWER_DIR)/bench.f $(POWER_BENCH)
 	@echo "idle-power: $* run of the bench on the $(POWER_STAGE) netlists"
 	$(POWER_SIM) $(call power_extra,$*) +test=$(call power_test,$*) > $(POWER_DIR)/$*.log 2>&1; \
 	  status=$$?; tail -n 3 $(POWER_DIR)/$*.log; test $$status -eq 0

@@ -1,14 +1,17 @@
 # Gate-level simulations
 
+# Layouts from FINAL and RTL from DESIGN_FILE, the frozen ones unless set
+FINAL ?= $(BUILD)
+DESIGN_FILE ?= design.json
 NETLIST_STAGE ?= 8_final
-GATESIM = $(BUILD)/gatesim
+GATESIM = $(FINAL)/gatesim
 GATESIM_SEED ?= 1
 GATESIM_LEVELS = plf_link plf_top
 
 # Netlists of a level, its own last; the top holds the partition as a black box
 # They are not prerequisites, so that a check never starts a layout. A
 # missing netlist fails the check.
-gatesim_netlists = $(if $(filter plf_top,$(1)),$(BUILD)/plf_link/$(NETLIST_STAGE).v) $(BUILD)/$(1)/$(NETLIST_STAGE).v
+gatesim_netlists = $(if $(filter plf_top,$(1)),$(FINAL)/plf_link/$(NETLIST_STAGE).v) $(FINAL)/$(1)/$(NETLIST_STAGE).v
 gatesim_harness = tests/gatesim/$(if $(filter plf_top,$(1)),top,link)_harness.sv
 gatesim_show = for file in $(call gatesim_netlists,$(1)); do \
   test -f $$file || { echo "$(2): $(1): no netlist $$file"; exit 1; }; \
@@ -77,7 +80,7 @@ scan-shift-bad: $(GATESIM_CELLS) tests/cases/scan_shift_bad.json
 	@$(call gatesim_show,plf_link,scan-shift-bad)
 	mkdir -p $(SCAN_BAD)
 	python3 -B tests/gatesim/netlist_edit.py --case tests/cases/scan_shift_bad.json \
-	  --netlist $(BUILD)/plf_link/$(NETLIST_STAGE).v --out $(SCAN_BAD)/plf_link.v
+	  --netlist $(FINAL)/plf_link/$(NETLIST_STAGE).v --out $(SCAN_BAD)/plf_link.v
 	@if $(MAKE) --no-print-directory gatesim-scan LEVEL=plf_link RUN_DIR=$(SCAN_BAD)/run \
 	    NETLIST=$(SCAN_BAD)/plf_link.v > $(SCAN_BAD)/check.log 2>&1; then \
 	  echo "scan-shift-bad: the check passed a netlist with broken chains"; exit 1; \
@@ -109,13 +112,13 @@ $(addprefix reset-4state-,$(GATESIM_LEVELS)): reset-4state-%: $(GATESIM_CELLS)
 	$(MAKE) --no-print-directory gatesim-reset RUN_DIR=$(GATESIM)/$(NETLIST_STAGE)/$*/reset_random \
 	  SOURCES="$(call gatesim_netlists,$*) $(call gatesim_harness,$*)" START="-initreg random:$(GATESIM_SEED)"
 
-reset-4state-rtl: $(GATESIM_CELLS)
-	@echo "reset-4state: plf_top from the RTL"
+reset-4state-rtl: $(GATESIM_CELLS) $(DESIGN_FILE)
+	@echo "reset-4state: plf_top from the RTL of $(DESIGN_FILE)"
 	$(MAKE) --no-print-directory gatesim-reset RUN_DIR=$(GATESIM)/rtl/reset \
-	  SOURCES="+define+RTL $(TOP_RTL) $(call gatesim_harness,plf_top)"
+	  SOURCES="+define+RTL $(call sources,$(DESIGN_FILE)) $(call gatesim_harness,plf_top)"
 	@echo "reset-4state: plf_top from the RTL and a random start, seed $(GATESIM_SEED)"
 	$(MAKE) --no-print-directory gatesim-reset RUN_DIR=$(GATESIM)/rtl/reset_random \
-	  SOURCES="+define+RTL $(TOP_RTL) $(call gatesim_harness,plf_top)" \
+	  SOURCES="+define+RTL $(call sources,$(DESIGN_FILE)) $(call gatesim_harness,plf_top)" \
 	  START="--two-state=random:$(GATESIM_SEED) --two-state-module plf_top"
 
 # Run one reset from x, or from the start that START sets
@@ -135,7 +138,7 @@ reset-4state-bad: $(GATESIM_CELLS) tests/cases/reset_4state_bad.json
 	@$(call gatesim_show,plf_link,reset-4state-bad)
 	mkdir -p $(RESET_BAD)
 	python3 -B tests/gatesim/netlist_edit.py --case tests/cases/reset_4state_bad.json \
-	  --netlist $(BUILD)/plf_link/$(NETLIST_STAGE).v --out $(RESET_BAD)/plf_link.v
+	  --netlist $(FINAL)/plf_link/$(NETLIST_STAGE).v --out $(RESET_BAD)/plf_link.v
 	@if $(MAKE) --no-print-directory gatesim-reset RUN_DIR=$(RESET_BAD)/run \
 	    SOURCES="$(RESET_BAD)/plf_link.v $(call gatesim_harness,plf_link)" > $(RESET_BAD)/check.log 2>&1; then \
 	  echo "reset-4state-bad: the check passed a netlist with a flop out of reset"; exit 1; \
