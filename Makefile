@@ -71,6 +71,9 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 # then the top, and the project's own checks follow. Every step runs, and the
 # summary names each that failed.
 OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
+# Layouts and sources that the own checks judge, the ECO's once eco/ holds a patch
+OWN_CHECKS_FINAL = $(if $(ECO_PATCHES),$(ECO_BUILD),$(BUILD))
+OWN_CHECKS_DESIGN_FILE = $(if $(ECO_PATCHES),$(ECO_SOURCES)/design.json,design.json)
 # RELEASE=1 applies the release bars
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 

@@ -88,9 +88,15 @@ doc/images/plf_top_congestion.png: $(BUILD)/plf_top/5_place_groute.rpt scripts/c
 	  --height 700 --out $@
 
 # floorplan and scan check of the placed levels
-check-floorplan: $(BUILD)/plf_link/5_place.odb $(BUILD)/plf_top/5_place.odb
+# Layouts in a FINAL other than the frozen build have no placed stage, so
+# their final DEF is checked, against their own synthesis.
+FINAL ?= $(BUILD)
+FLOORPLAN_STAGE = $(if $(filter-out $(BUILD),$(FINAL)),8_final,5_place)
+check-floorplan: $(foreach level,$(PD_LEVELS),$(FINAL)/$(level)/$(FLOORPLAN_STAGE).odb) \
+    $(if $(filter 8_final,$(FLOORPLAN_STAGE)),$(FINAL)/plf_link/plf_link.lef)
 	status=0; for level in $(PD_LEVELS); do \
-	  LEVEL=$$level DEF_FILE=$(BUILD)/$$level/5_place.def $(call check_env,$$level) \
+	  LEVEL=$$level DEF_FILE=$(FINAL)/$$level/$(FLOORPLAN_STAGE).def \
+	    LINK_LEF=$(FINAL)/plf_link/plf_link.lef SYNTH_COUNTS=$(FINAL)/$$level/1_synth.counts \
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 

@@ -1,23 +1,28 @@
 # Clock and flat timing reports
 
-REPORTS = $(BUILD)/reports
+# Final layouts of both levels and the partition's views
+# FINAL=$(BUILD)/eco judges the ECO's layouts, with reports of their own.
+FINAL ?= $(BUILD)
+REPORTS = $(FINAL)/reports
 CLOCK_CORNERS = slow fast
 TIMING_MODES = func shift
-FINAL_LEVELS = $(BUILD)/plf_top/8_final.odb $(BUILD)/plf_link/8_final.odb
+FINAL_LEVELS = $(FINAL)/plf_top/8_final.odb $(FINAL)/plf_link/8_final.odb
 
-# Routed netlists and parasitics of both levels at a corner
-final_env = TOP_NETLIST=$(BUILD)/plf_top/8_final.v TOP_SPEF=$(BUILD)/plf_top/8_final_$(1).spef \
-  LINK_NETLIST=$(BUILD)/plf_link/8_final.v LINK_SPEF=$(BUILD)/plf_link/8_final_$(1).spef CORNER=$(1)
+# Routed netlists and parasitics of both levels in a folder, at a corner
+layouts_env = TOP_NETLIST=$(2)/plf_top/8_final.v TOP_SPEF=$(2)/plf_top/8_final_$(1).spef \
+  LINK_NETLIST=$(2)/plf_link/8_final.v LINK_SPEF=$(2)/plf_link/8_final_$(1).spef CORNER=$(1)
+final_env = $(call layouts_env,$(1),$(FINAL))
 figures = grep -E '^(check|clock|trunk|timing|edit|flat timing|clock report):'
 
 .PHONY: clock-report flat-timing clock-report-bad flat-timing-bad
 
 # The routed partition's own core_clk latency, which the top's trunk
 # balances against. A missed limit is the clock report's to flag, so only a
-# latency that was not written stops the flow here.
+# latency that was not written stops the flow here. It always reads the
+# frozen partition, because only the frozen flow builds the top's clock tree.
 $(BUILD)/plf_link/8_final_clock.tcl: $(BUILD)/plf_link/8_final.odb
 	rm -f $@
-	-$(call final_env,slow) LEVEL=plf_link SDC_FILE=constraints/plf_link.func.sdc LATENCY_FILE=$@ \
+	-$(call layouts_env,slow,$(BUILD)) LEVEL=plf_link SDC_FILE=constraints/plf_link.func.sdc LATENCY_FILE=$@ \
 	  $(PNR) scripts/clock_report.tcl > $(BUILD)/plf_link/8_final_clock.log 2>&1
 	@$(figures) $(BUILD)/plf_link/8_final_clock.log
 	test -f $@
@@ -67,7 +72,7 @@ clock-report-bad: $(FINAL_LEVELS)
 	  grep -q 'FAIL  lnk_clk0 insertion' $(REPORTS)/clock_bad.log && \
 	  grep -q 'FAIL  trunk arrivals' $(REPORTS)/clock_bad.log
 	@echo "clock-report-bad: missing parasitics"
-	@if $(call final_env,slow) SDC_FILE=constraints/plf_top.func.sdc TOP_SPEF=$(BUILD)/plf_top/8_final_none.spef \
+	@if $(call final_env,slow) SDC_FILE=constraints/plf_top.func.sdc TOP_SPEF=$(FINAL)/plf_top/8_final_none.spef \
 	    $(PNR) scripts/clock_report.tcl > $(REPORTS)/clock_missing.log 2>&1; then \
 	  echo "clock-report-bad: the report passed without parasitics"; exit 1; \
 	fi
@@ -87,7 +92,7 @@ flat-timing-bad: $(FINAL_LEVELS)
 	@grep -q 'FAIL  func slow setup' $(REPORTS)/flat_timing_bad.log && \
 	  grep -q 'FAIL  func slow hold' $(REPORTS)/flat_timing_bad.log
 	@echo "flat-timing-bad: missing parasitics"
-	@if $(call final_env,slow) MODE=func SDC_FILE=constraints/plf_top.func.sdc LINK_SPEF=$(BUILD)/plf_link/8_final_none.spef \
+	@if $(call final_env,slow) MODE=func SDC_FILE=constraints/plf_top.func.sdc LINK_SPEF=$(FINAL)/plf_link/8_final_none.spef \
 	    $(PNR) scripts/flat_timing.tcl > $(REPORTS)/flat_timing_missing.log 2>&1; then \
 	  echo "flat-timing-bad: flat timing passed without parasitics"; exit 1; \
 	fi

@@ -61,7 +61,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--layouts", help="folder of the level's final layout")
+    parser.add_argument("--design", default="design.json", help="design file of the layout's sources")
+    parser.add_argument("--patch", action="append", default=[], help="ECO patch applied to the sources")
     args = parser.parse_args()
+    layouts = (args.layouts or f"build/{args.level}").rstrip("/")
 
     rows = VIEWS[args.level] + [tuple(item.format(level=args.level) for item in row) for row in COMMON]
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
@@ -69,8 +73,14 @@ def main():
         f"Hand-off views of {args.level}",
         "",
         f"Written by make handoff (scripts/handoff.mk) at commit {commit or 'unknown'}, "
-        f"from build/{args.level}/. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.",
+        f"from {layouts}/. Slow is 1.08 V and 125 C, typical 1.20 V and 25 C, fast 1.32 V and -40 C.",
     ]
+    if args.patch:
+        lines.append(f"The layouts are the ECO's, built from the sources that {args.design} names, "
+                     "which are the frozen ones with these patches applied:")
+        lines += [f"  {patch}  sha256 {digest(patch)}" for patch in args.patch]
+    else:
+        lines.append(f"The layouts are the frozen ones, built from the sources that {args.design} names.")
     if args.level == "plf_top":
         lines.append(TOP_NOTE)
     lines.append("")
