@@ -75,6 +75,9 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
 SIGNOFF_CONFIGS = signoff/plf_link.toml signoff/plf_top.toml \
   $(if $(ECO_PATCHES),signoff/eco/plf_link.toml signoff/eco/plf_top.toml)
+# Layouts and sources that the own checks judge, the ECO's once eco/ holds a patch
+OWN_CHECKS_FINAL = $(if $(ECO_PATCHES),$(ECO_BUILD),$(BUILD))
+OWN_CHECKS_DESIGN_FILE = $(if $(ECO_PATCHES),$(ECO_SOURCES)/design.json,design.json)
 # RELEASE=1 applies the release bars
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 
@@ -86,7 +89,8 @@ signoff:
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || echo $$config >> $(BUILD)/signoff.failed; \
 	done
 	-@for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(OWN_CHECKS_FINAL) || echo $$check >> $(BUILD)/signoff.failed; \
+	  $(MAKE) --no-print-directory $$check FINAL=$(OWN_CHECKS_FINAL) DESIGN_FILE=$(OWN_CHECKS_DESIGN_FILE) \
+	    || echo $$check >> $(BUILD)/signoff.failed; \
 	done
 	@if [ -s $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff.failed)"; exit 1; fi
 	@echo "signoff: every level and every own check passed"
