@@ -26,3 +26,28 @@ plusargs = ["+test=workload", "+test=phase", "+test=short", "+test=replay", "+te
 start = "build/plf_link/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change is inside the partition's register logic, so its ports, pins, outline and clock tree stay as released"
+
+
+# The ECO's own targets
+# No kept cell moves, and the change stays within the cones of the changed
+# registers and the repair that they need. The netlist take changes 5 nets
+# and adds 1 gates, so at most 10 cells are added and 10 resized, and none is
+# removed. The nets that the router touches are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"

@@ -29,3 +29,28 @@ report = "build/signoff/plf_link_eco/report.json"
 start = "build/plf_top/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the change is inside the register block and the partitions, so the top's ports, pins, outline and clock tree stay as released"
+
+
+# The ECO's own targets
+# No kept cell moves, and the change stays within the cones of the changed
+# registers and the repair that they need. The netlist take changes 13 nets
+# and adds 6 gates, so at most 30 cells are added and 30 resized, and none is
+# removed. The nets that the router touches are recorded.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "cells_resized"
+max = 30
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
