@@ -293,6 +293,29 @@ window, queues, banks and output buffer. A core reset and a link reset
 together behave as a core reset. The Interface chapter, section Resets, gives
 what every port does during and after each reset.
 
+Counters
+========
+
+Read ID first. It tells you the revision, and the revision tells you how to
+take counts from the RC counters (Interface, section Revisions). Both
+revisions share the register map, the ports and the layout's pins.
+
+In revision 2 (ID 0x504C4602) each read returns the events since the last
+access to that counter and clears it. Read each counter at any rate that
+keeps it below saturation (65,535 for a partition counter and for COPIES),
+and add the values up in software. Nothing is lost between reads, so the
+counts hold with traffic running. The sum of PACKETS_s over all partitions
+equals RECORDS plus COPIES, each summed over the same interval, once the
+last read follows the last record (Interface, section Partition registers).
+A write still clears a counter, so write one only to discard its count.
+
+In revision 1 (ID 0x504C4601) a read leaves the counter as it is, and only a
+write clears it. Every event between the read and the clearing write is
+lost, and a saturated counter can't be differenced. Take counts with the
+links idle and the output drained, read the counters, then write each one to
+clear it. With traffic running, only a counter that you read and never
+clear gives a trend, and only until it saturates.
+
 Scan
 ====
 

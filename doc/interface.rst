@@ -554,10 +554,45 @@ Access types:
 * RW is read and write.
 * RO is read only, and writes are ignored.
 * RC is a counter that saturates at all ones and is cleared by any write,
-  whatever the data. Reading does not clear it.
+  whatever the data. Whether a read clears it depends on the revision
+  (section Revisions).
 
 Bits that the tables do not list read 0 and ignore writes. Addresses that the
 map does not list read 0, ignore writes and are acknowledged like the others.
+
+Revisions
+---------
+
+Two revisions of the block exist. They differ only in the RC counters and in
+the value of ID, so software tells them apart by reading ID first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Revision
+     - ID
+     - RC counters
+   * - 1
+     - 0x504C4601
+     - A write clears the counter. A read returns its value and leaves it.
+   * - 2
+     - 0x504C4602
+     - A read returns the counter's value and clears it at the same edge. A
+       write clears it too. An event in the cycle of the clearing access is
+       counted after the clear, so the counter then holds 1.
+
+In revision 2 every read returns exactly the events counted since the last
+access to that counter, so no event is lost between two reads. A top counter
+clears at the edge after the starting edge, which is the edge that loads
+``reg_rdata``. A read of RECORDS that starts at edge E therefore counts every
+record whose last word the recorder took at edge E-1 or earlier, and a record
+taken at edge E or later is counted after the clear and returned by the next
+read. A partition counter clears at the edge at which the partition loads its
+read data, no earlier than the fourth edge after the starting edge and later
+while its gate wakes. You can't place that edge from the ports, but the value
+read plus the value of the next read always equal the events of both
+intervals.
 
 Top registers
 -------------
@@ -573,7 +608,7 @@ Top registers
    * - 0x000
      - ID
      - RO
-     - 0x504C4601
+     - 0x504C4601 in revision 1, 0x504C4602 in revision 2
    * - 0x001
      - CTRL
      - RW
@@ -658,7 +693,10 @@ counts a packet lost as section Packets held in a partition states, and a
 packet that the window then drops as a copy. HDR_ERRORS counts every header
 error, whatever stream the header names. Over all partitions the sum of PACKETS_s therefore equals
 RECORDS plus COPIES once every record has left, as long as no packet was lost
-and no header named a stream without counters.
+and no header named a stream without counters. In revision 1 this holds for
+counts taken with the traffic stopped. In revision 2 it holds for the sums
+of every value read since a common clear, with the traffic running, once the
+last read follows the last record.
 
 Gating and wake-up
 ==================
@@ -837,7 +875,9 @@ Requests that meet
      - The write clears the counter and the event is counted after it, so the
        counter reads 1
    * - A read of a counter and an event that it counts, in the same cycle
-     - The read returns the value before the event
+     - The read returns the value before the event. In revision 2 the read
+       also clears the counter and the event is counted after it, so the
+       counter then holds 1
    * - A write to TIMEOUT while a packet is open
      - The new value applies from the next cycle to the time already waited
    * - Writes to the top's CTRL or IDLE while a gate counts idle cycles
