@@ -171,7 +171,12 @@ $(ECO_SOURCES)/applied: $$(call stamps,$(ECO_PATCHES) $$(sort $$(LINK_RTL) $$(TO
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/applied
 
-$(ECO_BUILD)/%/1_synth.v: $(ECO_SOURCES)/applied constraints/%.func.sdc tools/synth.tcl
+# Stamp the patched RTL, so that a patch of the bench alone synthesizes nothing
+$(ECO_BUILD)/rtl.sha256: $(ECO_SOURCES)/applied
+	cd $(ECO_SOURCES) && sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) | cmp -s - $(CURDIR)/$@ 2>/dev/null \
+	  || sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) > $(CURDIR)/$@
+
+$(ECO_BUILD)/%/1_synth.v: $(ECO_BUILD)/rtl.sha256 constraints/%.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	$(SYNTH) $* $(@D) $(THREADS) $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)) \
 	  2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
