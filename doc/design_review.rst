@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed twice against the requirements by engineers who had no
 part in it, and the change of the partition's storage after the first
-synthesis, the floorplan change for the output SRAM and the change of the
-descriptor storage were worked through in the same way. Each finding is a case worked
+synthesis, the floorplan change for the output SRAM, the change of the
+descriptor storage and revision 2 of the counters were worked through in the
+same way. Each finding is a case worked
 step by step through the plan that shows a fault. The tables give the failing
 case, its severity, the fix that the plan now carries (or why there is none)
 and the testbench run or script that covers it. The testbench runs are those
@@ -525,3 +526,83 @@ and the run now carries the case at every seed.
      - ``traffic`` of the partition testbench: cut packets of 1 to 3 pixels
        behind packets without payload, and cut packets placed in another
        bank while the 40-pixel record before them drains
+
+Counters cleared by their read
+==============================
+
+In revision 1 a read of an RC counter leaves it, and only a write clears it.
+Revision 2 (ID 0x504C4602) clears a counter at its read as well, and is
+made as an ECO on the release 1.1 layouts. The change was reviewed against
+the Interface chapter and the RTL of the counters and the register bridge.
+Each access makes one request pulse at the top and at the partition, and the
+partition clears at the edge at which it loads its read data, so no fault was
+found in the change itself. The four findings ECO-1 to ECO-4 are faults of
+the tests that were first planned for it, and the tests below carry their
+fixes. The runs are those of the patched testbenches (testbench notes,
+section Revision 2 counters).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - In revision 1, software that takes counts during traffic reads a
+       counter and then writes it to clear it. Every event between the read
+       and the write is lost, and a saturated counter can't be differenced,
+       so the accounting rule (the sum of PACKETS_s equals RECORDS plus
+       COPIES) holds only for counts taken with the traffic stopped.
+     - serious
+     - Revision 2: a read returns the counter and clears it at the same
+       edge, and an event in that cycle is counted after the clear.
+     - ``workload`` and ``short`` of the top testbench, ``workload`` and
+       ``traffic`` of the partition testbench: every counter read over and
+       over during traffic, the reads added up against the model's events
+   * - ECO-1
+     - The ``short`` run loses packets by design (the 80th of the DR-32
+       burst, and cut packets while the address queue is full), each counted
+       in PACKETS_s with no record, so the accounting rule as first written
+       fails on a correct design. Its single count checks after a clear also
+       break once reads run in the background.
+     - serious
+     - The sum of PACKETS_s must equal RECORDS plus COPIES plus the packets
+       that the model lost, and every count check adds up the reads since
+       the clear.
+     - ``short`` of the top testbench (1,075 = 1,030 + 0 + 45)
+   * - ECO-2
+     - A read "in the cycle of an event" can't be aimed or told apart. A
+       RECORDS read clears at the edge after the request is seen, and the
+       count is registered one cycle after the take, so takes at several
+       edges give the same result. A partition counter clears four or more
+       edges after the request, at a cycle that no bench can see.
+     - serious
+     - The Interface chapter defines the edge: a RECORDS read that starts at
+       edge E counts the takes at edge E-1 or earlier. The bench places a
+       take at E-2, E-1, E and E+1, and sweeps a partition read's start over
+       16 cycles around an event, checking that each read plus the next
+       equals the events.
+     - ``gating`` of the top testbench; ``registers`` of the partition
+       testbench (DROPPED and PACKETS_2 at 16 offsets, and inside a burst)
+   * - ECO-3
+     - The ``gating`` run reads a counter, writes it and expects 0 with no
+       event between. In revision 2 the read has already cleared it, so a
+       design that lost the write's clear passes.
+     - serious
+     - At least one event falls between the last read and the write, for a
+       partition counter and for RECORDS.
+     - ``gating`` of the top testbench; ``registers`` of the partition
+       testbench
+   * - ECO-4
+     - A read in the first cycle after a core reset returns 0 and leaves 0
+       whether or not it clears, because every counter is 0 after the reset.
+     - serious
+     - For each link reset alone, which keeps the partition's counters, a
+       known count is held across the reset, read in the first cycle after
+       it, and must read that count and then 0. The core reset keeps its
+       existing access test.
+     - ``link_reset`` of the top testbench (each of the four links);
+       ``resets`` of the partition testbench
