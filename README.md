@@ -13,18 +13,20 @@ and the regional clock gates.
 <img src="doc/images/plf_top_final.png" alt="Routed top level" width="600">
 
 Both levels are routed to GDS at the specification's clock and judged by
-the sign-off command in both modes and at every corner. Every item that
-stood open at release 1.0 is closed: the die-area goals follow the RTL
-freeze and are met, the top's strip holds its cells at 58.5% of its rows
-(60% target, within the floorplan check's tolerance), both mutant draws
-pass their bars by each configuration's own bench, and every reset net is a
-buffered tree. `signoff/pending` is empty.
+the sign-off command in both modes and at every corner.
+
+Release 1.2 is revision 2 of the block (ID 0x504C4602): every RC counter is
+cleared by its read as well as by a write, so counts taken during traffic
+lose no event (`doc/interface.rst`, section Revisions). It is made as an ECO
+on the layouts of release 1.1, whose RTL, scripts and layouts stay as they
+are and which `make` rebuilds unchanged. The RTL and testbench changes are
+patches in `eco/`, and `make eco` takes them on the frozen layouts into
+`build/eco/`, which are the layouts handed off (`runs/eco_1.rst`). RELEASE_1_2
 
 Release 1.1 is commit f21299c, tagged `v1.1`. A whole `make signoff
 THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS at both
 levels with the release bars, and every own check passed
-(`runs/release_1_1.rst`). The design is signed off at that commit. Later
-commits change only documents and records.
+(`runs/release_1_1.rst`). Revision 1 is signed off at that commit.
 
 Release 1.0 is commit ddaa65b, tagged `v1.0`, and was not signed off
 (`runs/release_1_0.rst`).
@@ -98,10 +100,11 @@ sources changes.
 | `make synth` | synthesizes the partition and the top into `build/<level>/1_synth.v` |
 | `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, ECO repair, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/`. The GDS's macro cells are merged from the macros' own GDS by `scripts/merge_gds.py`, each shared cell once |
 | `make build/<level>/7_eco.odb` | the ECO stage `flow/eco.tcl` on the routed layout: repairs setup, hold, slew, capacitance and fanout on extracted wires, sizing before buffering, routes the changed nets again and lists each change in `7_eco_changes.rpt`; with nothing to repair the checkpoint is a byte-for-byte copy of `7_route.odb` |
-| `make eco` | applies the patches in `eco/` to a copy of the frozen sources and runs the ECO stage on the frozen layouts into `build/eco/` (see `eco/README.rst`); without a patch it does nothing |
-| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each (see `doc/integration.rst`, section Views) |
+| `make eco` | applies the patches in `eco/` to a copy of the frozen sources in `build/eco/src`, synthesizes it and runs the ECO stage on the frozen layouts into `build/eco/<level>/` (see `eco/README.rst`); without a patch it does nothing |
+| `make equiv-eco` | proves the ECO's final netlists equal to the patched RTL |
+| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each, from the ECO's layouts when `eco/` holds a patch (see `doc/integration.rst`, section Views) |
 | `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
-| `make signoff` | everything above, then the sign-off command on the partition and the top, then the own checks below; `RELEASE=1` applies the release bars |
+| `make signoff` | everything above with the ECO, then the sign-off command on the frozen partition and top and on the ECO's (`signoff/eco/`), then the own checks below on the ECO's layouts; `RELEASE=1` applies the release bars |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
@@ -115,7 +118,9 @@ sources changes.
 | `make model` | the protocol models, outside CI (about six minutes) |
 
 Each own check has a `-bad` target that must see the check fail on a faulty
-input from `tests/cases/`.
+input from `tests/cases/`. The own checks judge the frozen layouts by
+default; `FINAL=build/eco DESIGN_FILE=build/eco/src/design.json` points them
+at the ECO's layouts and the patched sources, as `make signoff` does.
 
 ## Testing
 
@@ -125,15 +130,19 @@ background, synthesizes both levels at full size and takes them through
 detailed routing to GDS, fails on a routed slack or layout fault that
 `signoff/pending` does not list, runs the sign-off's placement, macro, grid,
 routing, antenna, structure and crossing checks on the routed levels, proves
-the final netlists equal to the RTL, runs the early sign-off checks on each
-placed level, holds the floorplan and scan chains to their targets, and runs
+the final netlists equal to the RTL, takes the ECO on the routed levels and
+judges its routing and slack the same way and proves its netlists equal to
+the patched RTL, runs the ECO configurations' design and testbench checks,
+runs the early sign-off checks on each placed level, holds the floorplan and scan chains to their targets, and runs
 the scan shift, reset, clock, flat timing, idle-power and port budget checks
 and the GDS merge with their bad inputs. It ends with a line of passed and failed steps, and its logs are
 in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
 reason.
 
 The sign-off configurations are `signoff/plf_top.toml` and
-`signoff/plf_link.toml`. Each includes its locked limits file, which is never
-edited. The partition's own bench is the partition bench, which drives its ports
+`signoff/plf_link.toml` for the frozen layouts, and `signoff/eco/plf_top.toml`
+and `signoff/eco/plf_link.toml` for the ECO's, which judge the patched
+sources. Each includes its level's common part and its locked limits file,
+which is never edited. The partition's own bench is the partition bench, which drives its ports
 as the top does, and the top's testbench, which tests it where it stands,
 is an extra bench of its configuration.
