@@ -416,7 +416,8 @@ Views
 =====
 
 ``make handoff`` builds every view from the final layouts into
-``build/handoff/<level>/``, beside a ``MANIFEST`` that names for each file
+``build/handoff/<level>/``, from the ECO's layouts in ``build/eco/`` when
+``eco/`` holds a patch, beside a ``MANIFEST`` that names for each file
 its corner or mode, the stage file it was made from, a checksum and what it
 rests on. The views are not kept in the repository. The slow corner is
 1.08 V and 125 C, the typical corner 1.20 V and 25 C, and the fast corner
@@ -526,19 +527,27 @@ every regional gate closed, typical corner, ``make idle-power``).
 Open items
 ==========
 
-No item of the sign-off is open. The top's mutant draw, made on the RTL with
-the DR-33 fix, catches 26 of 30 against a bar of 26, and the partition's
-draw 28 of 30. Two survivors of the top's draw keep the top's gate open,
-which only power shows. A third drops the formatter's work from the gate's
-demand, which the other demands cover, and the fourth leaves the replay
-filter's read address without a reset, which changes no output (testbench
-notes, section Mutants that survive).
+You receive the ECO's layouts of release 1.2, revision 2 (run record ECO 1).
+They differ from those of release 1.1 by 2 added cells in the partition and
+by 11 added, 9 resized and 9 moved cells at the top, and in no port, pin,
+outline or clock tree. The partition's
+configuration ``plf_link_eco`` passes every check. The top's
+``plf_top_eco`` passes every check but two, which stand in
+``signoff/pending`` with their figures:
 
-These are the layouts of release 1.1 (commit f21299c). A whole ``make
+* Mutants: its draw catches 25 of 30 against a bar of 26. The new survivor
+  holds partition 3's REPLAYS_4 clear on any access, and that counter never
+  counts, because only video packets can be replays.
+* The ECO's own target that no kept cell moves: 9 kept cells moved. The
+  strip's west end, where the register block's read registers stand, has
+  no free site, so three cells with over 1.5 ns of setup slack gave their
+  sites to the new gates of the ID read, and the setup repair shifted the
+  neighbours of cells that it resized.
+
+Revision 1 is the layouts of release 1.1 (commit f21299c). A whole ``make
 signoff RELEASE=1`` on a clean checkout of that commit ended SIGNOFF PASS at
 both levels with the release bars, DRC, LVS, equivalence and gate-level
-simulation included, and its own checks passed: the floorplan check, the
-clock report, flat timing in both modes at the slow and fast corners, the
-scan shift, the four-state reset simulation and idle power (run record
-Release 1.1). Setup and hold slack are +0.110 and +0.100 ns at the top and
-+0.613 and +0.110 ns in the partition.
+simulation included, and its own checks passed (run record Release 1.1).
+Setup and hold slack are +0.110 and +0.100 ns at the top and +0.613 and
++0.110 ns in the partition. In revision 2 they are +0.064 and +0.102 ns at
+the top, and the partition's are unchanged.
