@@ -390,3 +390,30 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - ECO 1, new gates where the netlist take left them (ECO 1)
+     - plf_top
+     - ECO stage
+     - -3.477
+     - -3.477
+     - +0.106
+     - 0
+     - 0
+     - 6.587
+   * - ECO 1, new gates in the sites of kept cells, sign-off at 29a6c32 (ECO 1)
+     - plf_link
+     - sign-off, PASS
+     - +0.613
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 1.310
+   * - ECO 1, new gates in the sites of kept cells, sign-off at 29a6c32 (ECO 1)
+     - plf_top
+     - sign-off, FAIL on mutants
+     - +0.064
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 6.587
