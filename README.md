@@ -21,7 +21,16 @@ lose no event (`doc/interface.rst`, section Revisions). It is made as an ECO
 on the layouts of release 1.1, whose RTL, scripts and layouts stay as they
 are and which `make` rebuilds unchanged. The RTL and testbench changes are
 patches in `eco/`, and `make eco` takes them on the frozen layouts into
-`build/eco/`, which are the layouts handed off (`runs/eco_1.rst`). RELEASE_1_2
+`build/eco/`, which are the layouts handed off (`runs/eco_1.rst`).
+
+Release 1.2 is commit bd2eda2, tagged `v1.2`. A whole `make signoff
+THREADS=8 RELEASE=1` on a clean checkout of it passed with the release bars
+on the frozen partition and top and on the ECO partition, and every own
+check passed on the ECO's layouts. The ECO top is not signed off: it fails
+on its mutant draw (25 of 30, bar 26), whose new survivor changes a counter
+that never counts, and on the ECO's own target that no kept cell moves (9
+moved to seat the new gates in the strip's full west end). Both stand in
+`signoff/pending` (`runs/release_1_2.rst`).
 
 Release 1.1 is commit f21299c, tagged `v1.1`. A whole `make signoff
 THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS at both
