@@ -60,24 +60,24 @@ Strip with the reset trees).
 
 ## Targets
 
-The figures come from the layouts of release 1.1 (commit f21299c) at 8
-threads, which the release run judged. The sign-off figures are those
+The figures come from the ECO's layouts of release 1.2 (commit bd2eda2) at
+8 threads, which its release run judged. The sign-off figures are those
 recorded in `runs/signoff.csv`, and the last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
 | Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.613 ns, hold +0.110 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.110 ns, hold +0.100 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.048 ns (slow), hold +0.085 ns (fast); shift +1.043 / +0.085 ns | `make flat-timing` |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.226 ns (slow), 1.442 ns (fast); link clocks 0.616 ns | `make clock-report` |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.064 ns, hold +0.102 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.032 ns (slow), hold +0.085 ns (fast); shift +1.045 / +0.085 ns | `make flat-timing` |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.226 ns (slow), 1.443 ns (fast); link clocks 0.616 ns | `make clock-report` |
 | Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.178 / 0.327 ns and 0.505 ns (slow); 0.066 / 0.134 and 0.206 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | spread 0.087 ns (slow), 0.040 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | spread 0.087 ns (slow), 0.041 ns (fast) | `make clock-report` |
 | Reset distribution | recovery and removal met in both modes | buffered trees; recovery +0.707 ns (partition), +4.754 ns (top) at the slow corner; removal +0.307 and +0.271 ns at the fast corner; latest arrival 7.468 ns (partition) and 5.713 ns (top) | `make reset-report` |
-| Idle power | at most 15% of workload, standard cells | 9.202 mW against 125.108 mW, 7.36% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Idle power | at most 15% of workload, standard cells | 9.203 mW against 125.238 mW, 7.35% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
 | DR-11 burst | logged without loss | 68 of 68 in full; the 79-packet edge 79 of 79, the 80th counted | testbench, short run |
-| Cells per partition | 24,000 (estimate) | 19,531 logic cells, 4,257 flip-flops | synthesis |
-| Cells in the top | 24,000 (estimate) | 27,034 logic cells, 5,774 flip-flops | synthesis |
+| Cells per partition | 24,000 (estimate) | 19,472 logic cells, 4,257 flip-flops | synthesis of revision 2 |
+| Cells in the top | 24,000 (estimate) | 26,936 logic cells, 5,774 flip-flops | synthesis of revision 2 |
 | SRAMs | 21 | 21 | synthesis |
 | Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um) | floorplan, sign-off goals |
 | Partition area | at most 1.35 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um) | floorplan, sign-off goals |
@@ -91,7 +91,7 @@ recorded in `runs/signoff.csv`, and the last column names the stage or run.
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
 | Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 98.9 / 97.9% by its own bench, 99.8 / 99.4% with the top bench | sign-off `coverage` check, release run |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 16 of 20 by its own bench; top 26 of 30 and 17 of 20 | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 16 of 20 by its own bench; top 25 of 30 (open, `signoff/pending`) and 17 of 20 | sign-off |
 
 Open items with their figures are in `signoff/pending`, one row each.
 
