@@ -60,17 +60,9 @@ lists every cell added, resized, removed and moved.
 Patches
 =======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Patch
-     - Change
-   * - ``01_clear_on_read.patch``
-     - Revision 2 RTL: every RC counter is cleared by its read as well as by
-       a write, and ID reads 0x504C4602
-   * - ``02_partition_bench.patch``
-     - Revision 2 cases of the partition testbench
-   * - ``03_top_bench.patch``
-     - Revision 2 cases of the top testbench, and the scoreboard's counts of
-       lost packets and dropped copies
+``eco/`` holds no patch. ECO 1 (revision 2: every RC counter cleared by its
+read, ID 0x504C4602, and the testbench cases of that change) was taken on
+the layouts of release 1.1 and is release 1.2; its three patches became the
+RTL and testbench at release 2.0, and release 1.2's commit still builds
+them as an ECO. With no patch, ``make eco`` builds nothing and ``make
+signoff`` judges the frozen configurations alone.

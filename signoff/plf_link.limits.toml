@@ -39,3 +39,7 @@ uncertainty_ns = [0.05, 0.30]
 [[goal]]
 figure = "die_area_um2"
 max = 1350000
+
+[[goal]]
+figure = "power_mw"
+max = 26.0

@@ -100,3 +100,7 @@ min = 6.4
 [[goal]]
 figure = "die_area_um2"
 max = 6700000
+
+[[goal]]
+figure = "power_mw"
+max = 138.0

@@ -39,9 +39,16 @@ package plf_score_pkg;
     int          optional_logged;
     plf_expect   last_match;
 
+    // packets that a partition counts without a record, and stray words
+    plf_packet   unrecorded[$];
+    plf_expect   grouped[$];
+    int          stray_words[LINKS];
+
     function new(plf_ref source);
       model = source;
       errors = 0;
+      foreach (stray_words[link])
+        stray_words[link] = 0;
       quiet_after = 40;
       verbose = 0;
       have_global = 0;
@@ -86,6 +93,7 @@ package plf_score_pkg;
     function void add(plf_expect prediction);
       pending[prediction.link].push_back(prediction);
       if (prediction.packet.group != 0) begin
+        grouped.push_back(prediction);
         if (!group_logged.exists(prediction.packet.group)) begin
           group_logged[prediction.packet.group] = 0;
           group_size[prediction.packet.group] = 0;
@@ -404,6 +412,55 @@ package plf_score_pkg;
       end
     endfunction
 
+    // Events that a partition counter at offset has seen since power-on: the
+    // records, the packets that found no slot or queue entry, which count as
+    // an OVERFLOW record would, and the copies that the window dropped
+    function longint partition_events(int link, int offset);
+      longint events = 0;
+      int stream;
+      int kind;
+      if (offset == 4)
+        return stray_words[link];
+      if (offset == 2 || offset == 3) begin
+        for (int named = 0; named < 8; named++)
+          events += tally[link][named][(offset == 2) ? 4 : 5];
+        if (offset == 2)
+          foreach (unrecorded[n])
+            if (unrecorded[n].link == link && unrecorded[n].prediction.matched == 0 && unrecorded[n].logged_as_header())
+              events++;
+        return events;
+      end
+      stream = (offset - 16) / 4;
+      kind = (offset - 16) % 4;
+      events = tally[link][stream][kind];
+      if (kind == 0 || kind == 3)
+        foreach (unrecorded[n])
+          if (unrecorded[n].link == link && unrecorded[n].stream == 3'(stream) && unrecorded[n].prediction.matched == 0)
+            events++;
+      if (kind == 0)
+        foreach (grouped[n])
+          if (grouped[n].link == link && grouped[n].stream == 3'(stream) && grouped[n].matched == 0 &&
+              group_logged[grouped[n].packet.group] > 0)
+            events++;
+      return events;
+    endfunction
+
+    function int copies_now();
+      int count = 0;
+      foreach (group_logged[group])
+        if (group_logged[group] > 0)
+          count += group_size[group] - group_logged[group];
+      return count;
+    endfunction
+
+    function int unrecorded_lost();
+      int count = 0;
+      foreach (unrecorded[n])
+        if (unrecorded[n].prediction.matched == 0)
+          count++;
+      return count;
+    endfunction
+
     // Count pending packets that a run let go
     function int optional_left();
       int count = 0;
@@ -419,6 +476,90 @@ package plf_score_pkg;
       foreach (deviation_count[d])
         text = {text, $sformatf(" %0d:%0d", d, deviation_count[d])};
       return text;
+    endfunction
+  endclass
+
+  // Sums of the values read from each RC counter of plf_top, since its last
+  // write and since power-on, and the model's events at its last write
+  class plf_counters;
+    localparam int LINK_COUNTERS = 3 + 4 * (CONTROL_STREAM + 1);
+    localparam int COUNT = 2 + LINKS * LINK_COUNTERS;
+    localparam logic [11:0] RECORDS = 12'h010;
+    localparam logic [11:0] COPIES = 12'h011;
+
+    plf_scoreboard board;
+    longint        read_total[int];
+    longint        read_ever[int];
+    longint        base[int];
+
+    function new(plf_scoreboard source);
+      board = source;
+      for (int index = 0; index < COUNT; index++) begin
+        read_total[address_of(index)] = 0;
+        read_ever[address_of(index)] = 0;
+        base[address_of(index)] = 0;
+      end
+    endfunction
+
+    // RECORDS and COPIES, then HDR_ERRORS to DROPPED and the stream counters of each partition
+    static function logic [11:0] address_of(int index);
+      int offset;
+      if (index < 2)
+        return (index == 0) ? RECORDS : COPIES;
+      offset = (index - 2) % LINK_COUNTERS;
+      return 12'(12'h100 * ((index - 2) / LINK_COUNTERS + 1) + ((offset < 3) ? 2 + offset : 16 + offset - 3));
+    endfunction
+
+    static function bit is_counter(logic [11:0] address);
+      int offset = int'(address[7:0]);
+      if (address[11:8] == 4'h0)
+        return address == RECORDS || address == COPIES;
+      return address[11:8] <= 4'(LINKS) && ((offset >= 2 && offset <= 4) || (offset >= 16 && offset < 16 + 4 * (CONTROL_STREAM + 1)));
+    endfunction
+
+    static function string name(logic [11:0] address);
+      string kinds[4] = '{"PACKETS", "GAPS", "REPLAYS", "CUT"};
+      string common[3] = '{"HDR_ERRORS", "CRC_ERRORS", "DROPPED"};
+      int offset = int'(address[7:0]);
+      if (address == RECORDS)
+        return "RECORDS";
+      if (address == COPIES)
+        return "COPIES";
+      if (offset < 16)
+        return $sformatf("link %0d %s", address[11:8] - 1, common[offset - 2]);
+      return $sformatf("link %0d %s_%0d", address[11:8] - 1, kinds[(offset - 16) % 4], (offset - 16) / 4);
+    endfunction
+
+    function longint events(logic [11:0] address);
+      if (address == RECORDS)
+        return board.records;
+      if (address == COPIES)
+        return board.copies_now();
+      return board.partition_events(int'(address[11:8]) - 1, int'(address[7:0]));
+    endfunction
+
+    // Events that the counter should have seen since its last write
+    function longint since_write(logic [11:0] address);
+      return events(address) - base[address];
+    endfunction
+
+    // Add up what a read returns, and restart at a write
+    function void note(bit write, logic [11:0] address, logic [31:0] data);
+      if (!is_counter(address))
+        return;
+      if (write) begin
+        read_total[address] = 0;
+        base[address] = events(address);
+      end else begin
+        read_total[address] += longint'(data);
+        read_ever[address] += longint'(data);
+      end
+    endfunction
+
+    // A core reset clears every counter
+    function void restart();
+      for (int index = 0; index < COUNT; index++)
+        note(1'b1, address_of(index), 32'h0);
     endfunction
   endclass
 

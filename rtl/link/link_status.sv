@@ -40,6 +40,7 @@ module link_status #(
   logic [CFG_ADDR_W-1:0] addr_q;
   logic [COUNTER_W-1:0]  wdata_q;
   logic                  write_now;
+  logic                  access_now;
   logic [COUNTER_W-1:0]  read_value;
   logic [COUNTER_W-1:0]  count [COUNTERS];
   logic [COUNTERS-1:0]   count_event;
@@ -63,6 +64,7 @@ module link_status #(
   end
 
   assign write_now = request_q && write_q;
+  assign access_now = request_q;
 
   // Write the configuration
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -79,19 +81,19 @@ module link_status #(
     end
   end
 
-  // Map the count events and the clearing writes
+  // Map the count events and the clearing accesses
   always_comb begin
     count_event = '0;
     count_clear = '0;
     count_event[HDR_INDEX] = dec_start && dec_hdr_err;
     count_event[CRC_INDEX] = log_valid && log_status[ST_CRC_ERR];
     count_event[DROPPED_INDEX] = dec_dropped;
-    count_clear[HDR_INDEX] = write_now && (addr_q == REG_HDR_ERRORS);
-    count_clear[CRC_INDEX] = write_now && (addr_q == REG_CRC_ERRORS);
-    count_clear[DROPPED_INDEX] = write_now && (addr_q == REG_DROPPED);
+    count_clear[HDR_INDEX] = access_now && (addr_q == REG_HDR_ERRORS);
+    count_clear[CRC_INDEX] = access_now && (addr_q == REG_CRC_ERRORS);
+    count_clear[DROPPED_INDEX] = access_now && (addr_q == REG_DROPPED);
     for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
       for (int kind = 0; kind < 4; kind++) begin
-        count_clear[COMMON_COUNTERS + 4 * slot + kind] = write_now && (addr_q == slot_address(slot, kind));
+        count_clear[COMMON_COUNTERS + 4 * slot + kind] = access_now && (addr_q == slot_address(slot, kind));
       end
       if (log_valid && (log_stream == slot_stream(slot))) begin
         count_event[COMMON_COUNTERS + 4 * slot + REG_PACKETS] = 1'b1;
@@ -102,8 +104,10 @@ module link_status #(
     end
   end
 
-  // Count, saturating, and clear on any write
-  // An event in the cycle of the clearing write is counted after the clear.
+  // Count, saturating, and clear on any access
+  // A read clears at the edge that loads its read data, so the value read is
+  // the count before that edge. An event in the cycle of the clearing access
+  // is counted after the clear.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 0; i < COUNTERS; i++) begin

@@ -28,7 +28,7 @@ module reg_block (
   input  logic             copy_dropped
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504C4601;
+  localparam logic [31:0] ID_VALUE = 32'h504C4602;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
   localparam logic [7:0] ADDR_IDLE = 8'h02;
@@ -55,6 +55,7 @@ module reg_block (
   logic         to_link;
   logic         to_top;
   logic         top_write;
+  logic         top_access;
   logic [31:0]  top_rdata;
   logic [31:0]  records;
   logic [15:0]  copies;
@@ -139,6 +140,7 @@ module reg_block (
   assign link_index = 2'(addr_seen[11:8] - 4'd1);
   assign target = 2'(block_q - 4'd1);
   assign top_write = start & write_seen & to_top;
+  assign top_access = start & to_top;
 
   // Select the top register
   always_comb begin
@@ -212,11 +214,12 @@ module reg_block (
     end
   end
 
-  // Count records and copies, saturating, cleared by any write
-  // A write and an event in the same cycle leave a count of one, because the
-  // event is counted after the clear.
-  assign records_clear = top_write & (addr_seen[7:0] == ADDR_RECORDS);
-  assign copies_clear = top_write & (addr_seen[7:0] == ADDR_COPIES);
+  // Count records and copies, saturating, cleared by any access
+  // A read clears at its starting edge, which also loads reg_rdata, so it
+  // returns the count before that edge. An access and an event in the same
+  // cycle leave a count of one, because the event is counted after the clear.
+  assign records_clear = top_access & (addr_seen[7:0] == ADDR_RECORDS);
+  assign copies_clear = top_access & (addr_seen[7:0] == ADDR_COPIES);
   assign records_next = increment32(records);
   assign copies_next = increment16(copies);
 
