@@ -688,7 +688,12 @@ for video and 4 for control, so the stream counters lie at 0x10 to 0x23.
      - [15:0] packets of stream s with OVERFLOW or TRUNC, one count a
        packet
 
-Stream counters of a video stream at or above STREAMS read 0. PACKETS_s also
+Stream counters of a video stream at or above STREAMS read 0. GAPS_4 and
+REPLAYS_4, the control stream's, always read 0, and a read or write of them
+changes nothing: control packets have no sequence check, so none has
+SEQ_GAP, and only video packets can be replays, so neither can count. From
+release 2.0 they hold no register. Since no register-visible behaviour
+changes, ID stays 0x504C4602. PACKETS_s also
 counts a packet lost as section Packets held in a partition states, and a
 packet that the window then drops as a copy. HDR_ERRORS counts every header
 error, whatever stream the header names. Over all partitions the sum of PACKETS_s therefore equals

@@ -43,8 +43,11 @@ module link_status #(
   logic                  access_now;
   logic [COUNTER_W-1:0]  read_value;
   logic [COUNTER_W-1:0]  count [COUNTERS];
+  // The control stream's GAPS and REPLAYS bits stay 0 and nothing reads them
+  // verilator lint_off UNUSEDSIGNAL
   logic [COUNTERS-1:0]   count_event;
   logic [COUNTERS-1:0]   count_clear;
+  // verilator lint_on UNUSEDSIGNAL
 
   // Register the request
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -93,12 +96,18 @@ module link_status #(
     count_clear[DROPPED_INDEX] = access_now && (addr_q == REG_DROPPED);
     for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
       for (int kind = 0; kind < 4; kind++) begin
-        count_clear[COMMON_COUNTERS + 4 * slot + kind] = access_now && (addr_q == slot_address(slot, kind));
+        if (counter_live(slot, kind)) begin
+          count_clear[COMMON_COUNTERS + 4 * slot + kind] = access_now && (addr_q == slot_address(slot, kind));
+        end
       end
       if (log_valid && (log_stream == slot_stream(slot))) begin
         count_event[COMMON_COUNTERS + 4 * slot + REG_PACKETS] = 1'b1;
-        count_event[COMMON_COUNTERS + 4 * slot + REG_GAPS] = log_status[ST_SEQ_GAP];
-        count_event[COMMON_COUNTERS + 4 * slot + REG_REPLAYS] = log_status[ST_REPLAY];
+        if (counter_live(slot, REG_GAPS)) begin
+          count_event[COMMON_COUNTERS + 4 * slot + REG_GAPS] = log_status[ST_SEQ_GAP];
+        end
+        if (counter_live(slot, REG_REPLAYS)) begin
+          count_event[COMMON_COUNTERS + 4 * slot + REG_REPLAYS] = log_status[ST_REPLAY];
+        end
         count_event[COMMON_COUNTERS + 4 * slot + REG_CUT] = log_status[ST_OVERFLOW] || log_status[ST_TRUNC];
       end
     end
@@ -107,20 +116,24 @@ module link_status #(
   // Count, saturating, and clear on any access
   // A read clears at the edge that loads its read data, so the value read is
   // the count before that edge. An event in the cycle of the clearing access
-  // is counted after the clear.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        count[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (count_clear[i]) begin
-          count[i] <= COUNTER_W'(count_event[i]);
-        end else if (count_event[i] && (count[i] != '1)) begin
-          count[i] <= count[i] + COUNTER_W'(1);
+  // is counted after the clear. The control stream's GAPS and REPLAYS have no
+  // register: control packets have no sequence check and are never replays,
+  // so these two read 0 and an access changes nothing.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count
+    if (i >= COMMON_COUNTERS && !counter_live((i - COMMON_COUNTERS) / 4, (i - COMMON_COUNTERS) % 4)) begin : g_none
+      assign count[i] = '0;
+    end else begin : g_counter
+      logic [COUNTER_W-1:0] value_q;
+      always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          value_q <= '0;
+        end else if (count_clear[i]) begin
+          value_q <= COUNTER_W'(count_event[i]);
+        end else if (count_event[i] && (value_q != '1)) begin
+          value_q <= value_q + COUNTER_W'(1);
         end
       end
+      assign count[i] = value_q;
     end
   end
 
@@ -136,7 +149,7 @@ module link_status #(
       default: begin
         for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
           for (int kind = 0; kind < 4; kind++) begin
-            if (addr_q == slot_address(slot, kind)) begin
+            if (counter_live(slot, kind) && (addr_q == slot_address(slot, kind))) begin
               read_value = count[COMMON_COUNTERS + 4 * slot + kind];
             end
           end
@@ -162,6 +175,11 @@ module link_status #(
       return CONTROL_BASE + CFG_ADDR_W'(kind);
     end
     return REG_STREAM_BASE + CFG_ADDR_W'(4 * slot + kind);
+  endfunction
+
+  // Whether a per-stream counter can count: not the control stream's GAPS and REPLAYS
+  function automatic bit counter_live(input int slot, input int kind);
+    return !((slot == STREAMS) && ((kind == REG_GAPS) || (kind == REG_REPLAYS)));
   endfunction
 
   function automatic logic [STREAM_W-1:0] slot_stream(input int slot);
