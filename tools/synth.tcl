@@ -19,9 +19,10 @@ read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $sram_views/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
 # Cells
-# The integrated gates are left to the clock_gate wrapper, which instantiates
-# sg13g2_slgcp_1 itself. sg13g2_dfrbp_2 and sg13g2_sighold stay out as in the
-# layout flow.
+# Clock gates are sg13g2_slgcp_1, which has a test enable: the clock_gate
+# wrapper instantiates it, and synthesis infers it below. The gate without a
+# test enable, sg13g2_dfrbp_2 and sg13g2_sighold stay out as in the layout
+# flow.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set_thread_count $threads
 
@@ -57,8 +58,20 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Fine-grain clock gating
+# Each group of at least four registers that share a load enable gets an
+# inferred gate in place of its hold multiplexers (the width is derived in
+# the plan). The regional gates' enable logic, which is the ungated branch,
+# and the synchronizer stages stay ungated. At the top nothing is inferred,
+# since scan_en reaches every register's reset through the synchronizers'
+# scan bypass; the top's wide groups have gates in the RTL instead.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 \
+  -except {u_gates.* *_sync.stage* *_reset.stage*}
+
 # Build
 synthesize -stages $out/1_synth_stages
+write_hints $out/1_synth_hints
+write_register_record $out/1_synth.registers.tsv
 
 # Reports
 report_results > $out/1_synth.results.rpt
@@ -90,8 +103,38 @@ puts $counts "logic_cells $logic"
 puts $counts "flip_flops $flops"
 puts $counts "cell_area_um2 [format %.0f $area]"
 puts $counts "wns_ns [format %.3f [worst_slack -max]]"
+# Fine-grain gates, inferred or in the RTL, and the register bits behind
+# them, from the register record; the five regional gates are not counted.
+set fine 0
+set inferred 0
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set name [get_name $cell]
+  if {[string match u_gates.u_gate?.u_cell $name]} {
+    continue
+  }
+  incr fine
+  if {![string match *.u_cell $name]} {
+    incr inferred
+  }
+}
+set gated 0
+set record [open $out/1_synth.registers.tsv]
+foreach line [split [read $record] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 1] eq "kept" && [regexp {^behind the clock gate (\S+)} [lindex $fields 5] -> gate]
+      && ![string match u_gates.u_gate?.u_cell $gate]} {
+    incr gated
+  }
+}
+close $record
+puts $counts "clock_gates $fine"
+puts $counts "inferred_clock_gates $inferred"
+puts $counts "gated_register_bits $gated"
 close $counts
-puts "counts: logic cells $logic, flip-flops $flops, cell area [format %.0f $area] um2"
+puts "counts: logic cells $logic, flip-flops $flops, cell area [format %.0f $area] um2, clock gates $fine ($inferred inferred) for $gated register bits"
 
 # Netlist, and the reference for the equivalence check
 write_netlist $out/1_synth.v
