@@ -8,6 +8,7 @@ module merge_window
   // verilator lint_off SYNCASYNCNET
   input  logic             rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic             scan_en,
   input  logic [3:0]       desc_valid,
   input  logic [3:0][63:0] desc_data,
   output logic [3:0]       desc_ready,
@@ -283,14 +284,32 @@ module merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int link = 0; link < LINKS; link++) begin
-      if (desc_valid_q[link] && !landing_half[link]) begin
-        landing_word0[link] <= desc_data_q[link];
-      end
-      if (desc_valid_q[link] && landing_half[link]) begin
-        landing_word1[link] <= desc_data_q[link];
-      end
+  // Each landing word has a clock gate of its own, as has each entry and the
+  // arrival register below, because synthesis infers none at this level.
+  for (genvar link = 0; link < LINKS; link++) begin : g_landing
+    logic word0_clk;
+    logic word1_clk;
+
+    clock_gate u_word0_gate (
+      .clk         (clk),
+      .enable      (desc_valid_q[link] && !landing_half[link]),
+      .test_enable (scan_en),
+      .gclk        (word0_clk)
+    );
+
+    clock_gate u_word1_gate (
+      .clk         (clk),
+      .enable      (desc_valid_q[link] && landing_half[link]),
+      .test_enable (scan_en),
+      .gclk        (word1_clk)
+    );
+
+    always_ff @(posedge word0_clk) begin
+      landing_word0[link] <= desc_data_q[link];
+    end
+
+    always_ff @(posedge word1_clk) begin
+      landing_word1[link] <= desc_data_q[link];
     end
   end
 
@@ -322,7 +341,16 @@ module merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic arrive_clk;
+
+  clock_gate u_arrive_gate (
+    .clk         (clk),
+    .enable      (|ready_q),
+    .test_enable (scan_en),
+    .gclk        (arrive_clk)
+  );
+
+  always_ff @(posedge arrive_clk) begin
     for (int link = 0; link < LINKS; link++) begin
       if (ready_q[link]) begin
         arrive <= landing[link];
@@ -377,12 +405,22 @@ module merge_window
   end
 
   // Write the entry
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (enter && slot[i]) begin
-        entry[i] <= arrive;
-      end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic   entry_clk;
+    entry_t value_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enter && slot[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value_q <= arrive;
     end
+
+    assign entry[i] = value_q;
   end
 
   // Keep the new entry's age row for one cycle
@@ -398,11 +436,18 @@ module merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enter) begin
-      fresh_later <= arrive_later;
-      fresh_link <= arrive.link;
-    end
+  logic fresh_clk;
+
+  clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (enter),
+    .test_enable (scan_en),
+    .gclk        (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
+    fresh_later <= arrive_later;
+    fresh_link <= arrive.link;
   end
 
   // Write the fresh entry's row of the age matrix

@@ -10,6 +10,7 @@ module output_buffer
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,
   input  logic        arrive_valid,
   input  logic [63:0] arrive_data,
   input  logic        flight_empty,
@@ -226,11 +227,26 @@ module output_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid[skid_tail] <= push_data;
-      skid_last[skid_tail] <= push_last;
+  // Each skid entry has a clock gate of its own
+  for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_skid
+    logic skid_clk;
+    logic [63:0] data_q;
+    logic last_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (skid_tail == POINTER_W'(i))),
+      .test_enable (scan_en),
+      .gclk        (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      data_q <= push_data;
+      last_q <= push_last;
     end
+
+    assign skid[i] = data_q;
+    assign skid_last[i] = last_q;
   end
 
   // Select the head without reading past the last entry

@@ -358,6 +358,7 @@ module plf_top (
   merge_window u_window (
     .clk            (region_clk[TOP]),
     .rst_n          (region_rst_n[TOP]),
+    .scan_en        (scan_en),
     .desc_valid     (desc_valid),
     .desc_data      (desc_data),
     .desc_ready     (desc_ready),
@@ -439,6 +440,7 @@ module plf_top (
   ) u_output (
     .clk          (region_clk[TOP]),
     .rst_n        (region_rst_n[TOP]),
+    .scan_en      (scan_en),
     .arrive_valid (arrive_valid),
     .arrive_data  (arrive_data),
     .flight_empty (flight_empty),
