@@ -305,7 +305,22 @@ foreach port [get_ports lnk_clk*] {
 # partition gate drives its pin a few microns away.
 set top_net [get_full_name [get_nets -of_objects [get_pins [$top_gate getName]/GCLK]]]
 set ungated_net [get_full_name [get_nets -of_objects [get_pins $ungated_driver/X]]]
-clock_tree_synthesis -clk_nets [list $top_net $ungated_net] -sink_clustering_size 8 -max_skew 0.2
+
+# The top's fine-grain gates hang on its gated net, and the tree builder
+# gives a tree only to the nets that it is given.
+proc fine_gate {cell} {
+  return [expr {[string match -nocase *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]
+    && ![string match u_gates.u_gate?.u_cell [get_full_name $cell]]}]
+}
+set fine_nets {}
+foreach pin [get_pins -of_objects [get_nets $top_net] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[fine_gate $cell]} {
+    lappend fine_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  }
+}
+puts "trunk: [llength $fine_nets] fine-grain gates on the top's gated net"
+clock_tree_synthesis -clk_nets [list $top_net $ungated_net {*}$fine_nets] -sink_clustering_size 8 -max_skew 0.2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -356,7 +371,7 @@ if {[file exists $latency_file]} {
   puts "trunk: no measured partition latency, its mean taken as its longest tree"
 }
 
-# Clock sinks behind a net, through buffers and inverters
+# Clock sinks behind a net, through buffers, inverters and fine-grain gates
 proc region_sinks {net_name} {
   set sinks {}
   set nets [list [get_nets $net_name]]
@@ -366,7 +381,7 @@ proc region_sinks {net_name} {
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         set master [get_lib_cells -of_objects $cell]
-        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+        if {[get_property $master is_buffer] || [get_property $master is_inverter] || [fine_gate $cell]} {
           lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
         } else {
           lappend sinks $pin
@@ -521,7 +536,8 @@ while {[llength $follow] > 0} {
       set inst [$iterm getInst]
       if {![string match -nocase {*_buf_*} [[$inst getMaster] getName]] &&
           ![string match -nocase {*_inv_*} [[$inst getMaster] getName]] &&
-          ![string match -nocase {*lgcp*} [[$inst getMaster] getName]]} { continue }
+          !([string match -nocase {*lgcp*} [[$inst getMaster] getName]] &&
+            [string match {u_gates.u_gate?.u_cell} [$inst getName]])} { continue }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend clock_nets [$output getNet]
