@@ -127,6 +127,10 @@ if {$antennas > 0} { lappend found "$antennas antenna faults" }
 proc keep_input {reason} {
   file copy -force $::input $::stage_dir/7_eco.odb
   file copy -force [file rootname $::input].def $::stage_dir/7_eco.def
+  # A copy keeps its input's date, which make would take as out of date
+  set now [clock seconds]
+  file mtime $::stage_dir/7_eco.odb $now
+  file mtime $::stage_dir/7_eco.def $now
   set stream [open $::report_file w]
   puts $stream "ECO of $::level on [file tail $::input]: $reason, checkpoint copied unchanged"
   dict for {scene sides} $::before {
