@@ -301,9 +301,15 @@ verdict [expr {abs($sized - $utilization) <= 0.03}] \
   [format "outline holds the synthesized %.0f um2 at %.1f %% (target %.0f %%)" $cell_area_um2 [expr {100 * $sized}] [expr {100 * $utilization}]]
 set counts $root/build/$level/1_synth.counts
 if {[info exists ::env(SYNTH_COUNTS)]} { set counts $::env(SYNTH_COUNTS) }
+# The outline is held for chip integration while the netlist may shrink, so
+# the netlist may fill up to 10 points less than the target, never more than
+# 3 points above it.
 if {[file exists $counts] && [regexp {cell_area_um2 ([0-9.]+)} [read [open $counts]] -> synthesized]} {
-  verdict [expr {abs($synthesized - $cell_area_um2) <= 0.05 * $cell_area_um2}] \
-    [format "outline's cell area %.0f um2 within 5 %% of the netlist's %.0f um2" $cell_area_um2 $synthesized]
+  set filled [expr {$synthesized / $row_area}]
+  verdict [expr {$filled <= $utilization + 0.03 && $filled >= $utilization - 0.10}] \
+    [format "netlist's %.0f um2 fills %.1f %% of the outline (target %.0f %%, from %.0f to %.0f %%)" \
+      $synthesized [expr {100 * $filled}] [expr {100 * $utilization}] \
+      [expr {100 * $utilization - 10}] [expr {100 * $utilization + 3}]]
 } else {
   verdict 0 "synthesized cell area readable from $counts"
 }

@@ -3,7 +3,8 @@
 # floorplan
 # The outline holds two columns of two rotated banks and a spine between them.
 # Its spine width is solved so that the synthesized cell area fills 63 % of
-# the core left after macros and halos.
+# the core left after macros and halos. The area is release 1.1's, whose
+# outline chip integration holds.
 set cell_area_um2 347579
 set utilization 0.63
 set halo 18.66

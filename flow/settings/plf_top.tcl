@@ -4,7 +4,8 @@
 # The strip's height is solved so that the synthesized cell area fills 60 %
 # of the strip's rows, which stop a halo short of the partitions and of the
 # output SRAM, or so that the nets that pass the SRAM fill 80 % of the
-# tracks there, whichever needs more.
+# tracks there, whichever needs more. The area is release 1.1's, whose
+# outline chip integration holds.
 set cell_area_um2 490932
 set utilization 0.60
 set halo 18.66
