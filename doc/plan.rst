@@ -590,6 +590,65 @@ a packet's timestamp edge, wake-up included, to raise ``order_valid``. The
 window also treats a descriptor in its arrival register as a packet still in
 flight.
 
+Fine-grain gates
+----------------
+
+From release 2.0 a register group that shares a load enable is clocked
+through its own ``sg13g2_slgcp_1`` below the regional gate, and its hold
+multiplexers go. In the partition, synthesis infers these gates. At the top
+it infers none. The top's registers take their resets from reset
+synchronizers whose scan bypass puts ``scan_en`` on the reset, and with that
+bypass in the design synthesis gates no enable anywhere in it. The same RTL
+with the bypass taken out gets 807 gates for 3,987 bits in a trial (run
+record Power recovery, section Gating at the top), but the bypass is needed
+for scan. The top's widest groups are therefore gated
+in the RTL through the ``clock_gate`` wrapper: each window entry, each
+landing word, the arrival register, the fresh entry's age row and each skid
+entry of the output buffer.
+
+.. list-table:: Fine-grain gates at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition ``plf_link``
+     - Top ``plf_top``
+   * - Gates
+     - 641, inferred
+     - 38, in the RTL
+   * - Register bits behind them
+     - 2,744 of 4,225
+     - 3,520 of 5,774
+
+The minimum group is four bits. A closed gate saves each of its registers
+the clock pin's internal energy and its share of the clock net, about
+0.030 pJ a cycle for ``sg13g2_sdfrbpq_1`` (typical corner, 1.2 V: 0.022 pJ
+internal, 2.9 fF of pin and about 3 fF of wire). The gate itself takes
+about 0.022 pJ every cycle, open or closed (0.015 pJ internal and 5.0 fF of
+clock pin with its wire). A group of N bits that is closed for a share c of
+the cycles therefore saves power once c x N x 0.030 exceeds 0.022 pJ, that
+is N > 0.73 / c. With four bits the gate pays from c = 18%, which every
+group of the workload reaches, while with two bits it would need 37%. In
+area the gate (30.8 um²) replaces N multiplexers of 18.1 um², so four bits
+save 41.6 um². Smaller groups keep their multiplexers (670 bits in the
+partition).
+
+These registers stay on the clock without a fine-grain gate:
+
+* the regional gates' enable registers and the rest of the ungated branch,
+  which must see every edge while the regions are stopped (Design review,
+  DR-07),
+* the synchronizer stages, which have no enable and must sample every edge,
+* registers without a load enable, such as the boundary registers and the
+  age matrix, whose bits each pick their own update.
+
+An inferred gate sees the clock earlier than its registers by the gate and
+its subtree, about 0.3 to 0.5 ns, so its enable has that much less time than
+the registers' data. No group was left ungated for a late enable (synthesis
+reports 0 bits with a late enable at both levels), and the sign-off's gating
+slack is given in run record Power recovery. The gates open in scan shift,
+because the scan stage puts every test enable on ``scan_en``.
+
 Link clocks
 -----------
 
