@@ -148,6 +148,72 @@ foreach inst $flops {
 }
 puts "scan: swapped [llength $flops] flops"
 
+# Whether net carries scan_en through buffers and inverter pairs
+proc on_scan_enable {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} { return [expr {!$inverted}] }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq {}} { return 0 }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1 || [[[lindex $inputs 0] getMTerm] getName] ne "A"} { return 0 }
+    if {[[$driver getMTerm] getName] eq "Y"} { set inverted [expr {!$inverted}] }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+# Open every clock gate in shift
+# Synthesis ties the test enable of each gate that it infers, so the
+# registers behind such a gate would shift only while their load enable
+# happens to be high. Each test enable that is not on scan_en moves to it,
+# and placement builds the one buffer tree for the flops and the gates.
+set gates_moved 0
+set gates_kept 0
+set old_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $test_gate_cell} { continue }
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  if {[on_scan_enable $net]} {
+    incr gates_kept
+    continue
+  }
+  if {$net ne "NULL"} {
+    dict set old_nets [$net getName] $net
+    $pin disconnect
+  }
+  $pin connect $enable_net
+  incr gates_moved
+}
+puts "scan: moved the test enable of $gates_moved clock gates to scan_en, $gates_kept were on it"
+
+# Remove the tie cells left with no load
+set ties_removed 0
+dict for {name net} $old_nets {
+  if {[llength [$net getBTerms]] > 0} { continue }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads > 0} { continue }
+  set driver [driver_iterm $net]
+  if {$driver eq {}} { continue }
+  set inst [$driver getInst]
+  set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $inputs] > 0} { continue }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ties_removed
+}
+puts "scan: removed $ties_removed tie cells left with no load"
+
 # Mark the second stage behind each first stage
 # Stitching puts it right behind its first stage, so the first stage's
 # output never reaches a third flop.

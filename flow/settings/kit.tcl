@@ -55,6 +55,9 @@ set scan_swap {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# clock gate whose test enable opens it in shift
+set test_gate_cell sg13g2_slgcp_1
+
 set rcx_rules $platform/rcx_patterns.rules
 # Repairs see nominal capacitance, and the slow corner has 12 % more, so the
 # slew and capacitance limits keep 15 % in hand.
