@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/port_budget.mk
 include scripts/handoff.mk
 include scripts/reset.mk
+include scripts/test_enable.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the
@@ -72,7 +73,7 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 # the project's own checks follow on the layouts that are handed off (the
 # ECO's when eco/ holds a patch). Every step runs, and the summary names
 # each that failed.
-OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power
+OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power test-enable
 SIGNOFF_CONFIGS = signoff/plf_link.toml signoff/plf_top.toml \
   $(if $(ECO_PATCHES),signoff/eco/plf_link.toml signoff/eco/plf_top.toml)
 # Layouts and sources that the own checks judge, the ECO's once eco/ holds a patch
