@@ -319,11 +319,14 @@ clear gives a trend, and only until it saturates.
 Scan
 ====
 
-In shift mode ``scan_en`` is high, every clock pin carries the 25 MHz scan
-clock, and every regional gate is open. The chains shift at the rising edge
-of their clock. Each chain enters on a ``scan_in`` bit and leaves on the
-``scan_out`` bit of the same index, with a budget of 10 ns on both sides
-(a quarter of the shift period) from the mean arrival of its clock.
+In shift mode ``scan_en`` is high and every clock pin carries the 25 MHz
+scan clock. Every clock gate is open then, the five regional gates and the
+gates of register groups alike, because the test enable of each carries
+``scan_en`` (``make test-enable`` checks this at both levels). The chains
+shift at the rising edge of their clock. Each chain enters on a ``scan_in``
+bit and leaves on the ``scan_out`` bit of the same index, with a budget of
+10 ns on both sides (a quarter of the shift period) from the mean arrival of
+its clock.
 
 .. list-table::
    :header-rows: 1

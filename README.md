@@ -118,6 +118,7 @@ sources changes.
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
 | `make check-floorplan` | holds each placed level to its floorplan and scan targets |
+| `make test-enable` | traces the test enable of every clock gate at both levels back to `scan_en`, which each must carry |
 | `make merge-gds-bad` | the GDS merge on small inputs: a matching shared cell is kept once, a differing one stops it |
 | `make port-budget-bad` | the port budget check with a `rec_data` budget past its path and `reg_rdata` made a false path, which it must fail |
 | `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL |
