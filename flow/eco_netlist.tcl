@@ -111,6 +111,35 @@ foreach inst [$block getInsts] {
 }
 puts "eco netlist: [dict size $swapped] flops swapped, $left_off new flops left off the chains"
 
+# Open every clock gate in shift, as the scan stage does
+set gates_moved 0
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $test_gate_cell} { continue }
+  set pin [$inst findITerm SCE]
+  set net [$pin getNet]
+  if {$net eq $enable_net} { continue }
+  if {$net ne "NULL"} {
+    dict set tie_nets [$net getName] $net
+    $pin disconnect
+  }
+  $pin connect $enable_net
+  incr gates_moved
+}
+dict for {name net} $tie_nets {
+  if {[llength [$net getBTerms]] > 0} { continue }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {$loads == 0 && [llength $drivers] == 1 && [string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
+    odb::dbInst_destroy [lindex $drivers 0]
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco netlist: moved the test enable of $gates_moved clock gates to scan_en"
+
 # Net that a recorded source drives in the new netlist
 # A flop that the change removed passes the link on to its own source.
 proc source_net {source} {
