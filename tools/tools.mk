@@ -39,23 +39,43 @@ UNSCAN = s{(module\s+\Q$$top\E\s*\()(.*?)(\)\s*;)}{my ($$head, $$list, $$tail) =
 comma = ,
 quoted = $(subst $() ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-# Prove NETLIST against the RTL of LEVEL in FOLDER: $(call prove,LEVEL,NETLIST,FOLDER,SOURCES[,SYNTH_DIR])
-# SYNTH_DIR holds the synthesis stages to take as hints, $(BUILD)/LEVEL by default.
-# Where the reference holds x (a read past the end of an array, an open input),
-# the netlist may take any value there, as its findings file lists.
+# Write the job that proves NETLIST against the RTL of LEVEL in FOLDER:
+# $(call equiv_job,LEVEL,NETLIST,FOLDER,SOURCES[,SYNTH_DIR])
+# SYNTH_DIR is the synthesis run whose hints guide the proof, $(BUILD)/LEVEL by
+# default. The hints must come from the run that wrote the netlist, since they
+# name its inferred clock gates. Where the reference holds x (a read past the
+# end of an array, an open input), the netlist may take any value there, as its
+# findings file lists. A key that the hints ask for and the job lacks stops
+# the proof before it starts.
 # eqcheck refuses a path through a symbolic link and inputs in its own folder,
 # so it runs in the real folder with its inputs one folder below.
-define prove
+define equiv_job
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(REFERENCE) --top $(1) $(if $(filter plf_top,$(1)),--blackbox plf_link) \
 	  --findings $(3)/in/reference.findings -o $(3)/in/reference.v $(4)
 	perl -s -0pe '$(UNSCAN)' -- -top=$(1) $(2) > $(3)/in/netlist.v
-	cp -r $(or $(5),$(BUILD)/$(1))/1_synth_stages $(3)/in/stages
+	cp -r $(or $(5),$(BUILD)/$(1))/1_synth_hints $(3)/in/hints
 	x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(3)/in/reference.findings && echo dont_care || echo free) && \
 	sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$$x|" -e "s|@LIBS@|$(call quoted,$(SLOW_LIBS))|" \
 	  -e "s|@CLOCKS@|$(call quoted,$(CLOCKS_$(1)))|" -e "s|@IGNORED@|$(call quoted,$(EQUIV_IGNORED))|" \
 	  -e "s|@THREADS@|$(THREADS)|" $(EQUIV_JOB) > $(3)/job.yaml
+	test -s $(3)/in/hints/hints.lec && sed -n 's/^# the job needs //p' $(3)/in/hints/hints.lec | tr ',' '\n' | sed 's/^ *//; /^$$/d' | \
+	  while read -r key; do grep -qxF "$$key" $(3)/job.yaml || { echo "prove: the hints need '$$key', which $(EQUIV_JOB) lacks"; exit 1; }; done
+endef
+
+# Prove NETLIST equal to the RTL: $(call prove,LEVEL,NETLIST,FOLDER,SOURCES[,SYNTH_DIR])
+define prove
+	$(call equiv_job,$(1),$(2),$(3),$(4),$(5))
 	cd $$(realpath $(3)) && $(EQUIV) --config job.yaml
+endef
+
+# Pass only where eqcheck finds a difference (exit 1): no answer (2), a refused
+# input (3, 4) or a tool that could not run (5) fails as well.
+# $(call disprove,LEVEL,NETLIST,FOLDER,SOURCES[,SYNTH_DIR])
+define disprove
+	$(call equiv_job,$(1),$(2),$(3),$(4),$(5))
+	cd $$(realpath $(3)) || exit 1; $(EQUIV) --config job.yaml; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "disprove: eqcheck exited $$status, where only 1 (a difference) passes"; exit 1; fi
 endef
 
 .PHONY: tools-check synth-constraints
