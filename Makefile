@@ -66,6 +66,14 @@ $(BUILD)/%/equiv_final.ok: $(BUILD)/%/8_final.odb $(BUILD)/%/1_synth.v $(EQUIV_J
 	$(call prove,$*,$(BUILD)/$*/8_final.v,$(BUILD)/$*/equiv_final,$(RTL_$*))
 	touch $@
 
+# The same proof on the final partition with one clock gate moved to another
+# gate's enable must fail.
+.PHONY: equiv-bad
+equiv-bad: $(BUILD)/plf_link/8_final.odb $(BUILD)/plf_link/1_synth.v $(EQUIV_JOB) tests/cases/equiv_bad.pl
+	perl tests/cases/equiv_bad.pl $(BUILD)/plf_link/8_final.v > $(BUILD)/plf_link/equiv_bad.v
+	$(call disprove,plf_link,$(BUILD)/plf_link/equiv_bad.v,$(BUILD)/plf_link/equiv_bad,$(RTL_plf_link))
+	@echo "equiv-bad: the proof failed the netlist with a moved gate enable, as it must"
+
 # Whole sign-off
 # Both frozen levels are built to GDS and the ECO is taken on them. The
 # sign-off command judges the frozen partition and top, then the ECO's, and
