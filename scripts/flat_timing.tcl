@@ -124,6 +124,32 @@ foreach {check delay margin} [list setup max $setup_margin hold min $hold_margin
     $mode $corner $check $worst $total $count $margin]
 }
 
+# Clock gate enables
+# A gate's enable is checked at the gate's clock pin, which sees the clock
+# earlier than the registers behind it.
+set gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
+set enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == GATE"]
+verdict [expr {[llength $enables] > 0}] "[llength $gates] clock gates found"
+if {[llength $enables] > 0} {
+  foreach {check delay margin} [list setup max $setup_margin hold min $hold_margin] {
+    set worst {}
+    set where {}
+    foreach path [find_timing_paths -path_delay $delay -to $enables -group_path_count 100 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+        set where [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst eq {}} {
+      verdict 0 "$mode $corner gate enable $check: no timed path to an enable"
+    } else {
+      verdict [expr {$worst >= $margin}] [format "%s %s gate enable %s slack %.3f ns at %s" \
+        $mode $corner $check $worst $where]
+    }
+  }
+}
+
 # Write the worst paths
 if {[info exists ::env(PATHS)]} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
