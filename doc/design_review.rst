@@ -606,3 +606,82 @@ section Revision 2 counters).
        existing access test.
      - ``link_reset`` of the top testbench (each of the four links);
        ``resets`` of the partition testbench
+
+Release 2.0: power recovery
+===========================
+
+Release 2.0 gates the clocks of register groups below the regional gates,
+removes the control stream's GAPS and REPLAYS counters and adds spare gates,
+on the revision 2 function and the outline of release 1.1 (Design plan,
+section Fine-grain gates). The review worked the plan through trial
+syntheses of revision 2. The runs named below are in run record Power
+recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PWR-1
+     - The top figure is the top's own power plus four partition figures
+       (184.37 = 46.34 + 4 x 34.51). With the partition at 26.0 mW the
+       top's own power must fall to 34.0 mW, but a trial synthesis of the
+       top inferred no clock gate at all, while the window alone got 566.
+     - serious
+     - The top's own budget is 34.0 mW. The trials found the cause: the
+       reset synchronizers' scan bypass puts ``scan_en`` on every top
+       register's reset, and synthesis then gates nothing in the design.
+       The bypass stays, and the window entries, landing words, arrival
+       register, fresh row and skid entries get 38 gates through the
+       ``clock_gate`` wrapper.
+     - Gates and gated bits in each level's synthesis counts; the
+       sign-off's ``power`` figures of both levels (Power recovery,
+       sections Gating at the top and Power)
+   * - PWR-2
+     - The top's draw caught 25 of 30 at release 1.2 (bar 26), and a locked
+       bench cannot take a better test. Removing the dead counters moves
+       the partition's draw.
+     - serious
+     - The dead counters go with no compare left, and both levels' mutant
+       checks ran at the new freeze before layout: 27 of 30 at both levels
+       (bar 26), 16 of 20 control mutants (bar 14), so the bench needs no
+       new case.
+     - ``signoff run --only design,bench,coverage,mutants`` at the freeze
+       (Power recovery, section Mutants)
+   * - PWR-3
+     - Synthesis ties every inferred gate's test enable to one tie cell, so
+       in shift 2,744 of the partition's registers shift only when their
+       load enable happens to be high.
+     - moderate
+     - The scan stage moves every test enable to ``scan_en`` (641 in the
+       partition; the top's RTL gates are on it already), and the ECO
+       netlist does the same. A check counts gates whose test enable is
+       anything else and requires none.
+     - ``make test-enable`` (fails on a tied gate, ``make
+       test-enable-bad``) and ``make scan-shift`` through every chain
+   * - PWR-4
+     - The trunk script found each region's sinks through buffers and
+       inverters only, so a gate's clock pin counted as a sink 0.3 to 0.5 ns
+       ahead of its registers, and the wide rule followed every gate.
+     - moderate
+     - Region means are taken at the registers through the fine-grain
+       gates, and the wide rule stops at the five regional gates. Building
+       the top also showed that the tree builder gives a tree only to the
+       nets that it is given, so the nets behind the top's gates are now
+       built first and the region's tree is balanced against them.
+     - Clock report (insertion, skew, trunk spread at both corners); the
+       sign-off's ``clocks`` check; the strip's global-route overflow
+   * - DC-1
+     - GAPS_4 and REPLAYS_4 of each partition count events that cannot
+       occur, since control packets have no sequence check and are never
+       replays, so their 2 x 16 registers and incrementers serve nothing.
+     - minor
+     - They read 0 with no register, compare or clear, and the Interface
+       chapter says why. ID stays 0x504C4602.
+     - The partition bench's counter reads, which compare every counter,
+       these two included, with the run's events; the partition's
+       register count in its synthesis counts (4,225 against 4,257)
