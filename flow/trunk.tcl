@@ -320,7 +320,13 @@ foreach pin [get_pins -of_objects [get_nets $top_net] -filter "direction == inpu
   }
 }
 puts "trunk: [llength $fine_nets] fine-grain gates on the top's gated net"
-clock_tree_synthesis -clk_nets [list $top_net $ungated_net {*}$fine_nets] -sink_clustering_size 8 -max_skew 0.2
+
+# The trees behind the gates go first, so that the region's tree sees their
+# delays and balances the gated registers against the others.
+if {[llength $fine_nets] > 0} {
+  clock_tree_synthesis -clk_nets $fine_nets -sink_clustering_size 8 -max_skew 0.2
+}
+clock_tree_synthesis -clk_nets [list $top_net $ungated_net] -sink_clustering_size 8 -max_skew 0.2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -430,11 +436,13 @@ proc region_loads {region} {
 }
 
 # Allow for routing of the top's own trees
-# On two routed tops the trees that the tree builder makes here came out
-# 0.04 to 0.07 ns slower against the partitions than the placement
-# estimate had them, while the trunk and the gates matched it. The
-# balancing counts these trees that much later.
-set tree_allowance 0.06
+# On two routed tops without fine-grain gates the trees that the tree
+# builder makes here came out 0.04 to 0.07 ns slower against the partitions
+# than the placement estimate had them, while the trunk and the gates
+# matched it. With the top's fine-grain gates its gated region came out
+# 0.46 ns and its ungated branch 0.33 ns slower at the slow corner, while
+# the partitions matched. The balancing counts these trees that much later.
+set tree_allowance 0.40
 
 proc balanced_means {} {
   set means [region_means]
