@@ -599,7 +599,7 @@ multiplexers go. In the partition, synthesis infers these gates. At the top
 it infers none. The top's registers take their resets from reset
 synchronizers whose scan bypass puts ``scan_en`` on the reset, and with that
 bypass in the design synthesis gates no enable anywhere in it. The same RTL
-with the bypass taken out gets 807 gates for 3,987 bits in a trial (run
+with the bypass taken out gets 817 gates for 4,027 bits in a trial (run
 record Power recovery, section Gating at the top), but the bypass is needed
 for scan. The top's widest groups are therefore gated
 in the RTL through the ``clock_gate`` wrapper: each window entry, each
