@@ -7,6 +7,11 @@ source [file join $flow_dir extraction.tcl]
 # Time both modes as the sign-off does, scan_en held by case analysis
 open_scene_stage 7_eco 0
 
+# Give the room beside the register block to the fill
+# An ECO takes the fill out first, and so finds the room's sites free.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # Fill the rows
 # Fill cells alone: IHP's decap cells break rule M1.b.
 filler_placement $fill_cells

@@ -36,7 +36,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/4_scan.log flow/scan.tcl
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl flow/reset_tree.tcl
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl flow/reset_tree.tcl flow/spares.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place.log flow/place.tcl
 
 # global route of the placement, as a check

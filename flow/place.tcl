@@ -165,6 +165,9 @@ proc put_read_registers {} {
 
 put_read_registers
 
+# Add the spare gates, now that global placement has spread the logic
+source [file join $flow_dir spares.tcl]
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \

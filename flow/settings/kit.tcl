@@ -68,3 +68,10 @@ set reset_buffers {sg13g2_buf_2 0.02 sg13g2_buf_4 0.045 sg13g2_buf_8 0.09 sg13g2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # SRAM layouts hold empty placeholder cells
 set gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+# Spare gates of a group: the kinds and sizes that ECO 1 added or sized up,
+# with an and-or-invert, an or-and-invert and a multiplexer. Their inputs
+# are tied low, at most tie_fanout to a tie cell, the Liberty's fanout limit.
+set spare_cells {sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_buf_2 sg13g2_nand2_1 sg13g2_nand2_1
+  sg13g2_nor2_1 sg13g2_nor2_2 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1}
+set spare_tie {sg13g2_tielo L_LO}
+set tie_fanout 8

@@ -49,6 +49,8 @@ set place_density 0.68
 set placed_limit 0.85
 set setup_margin 0.1
 set place_effort normal
+# A group of spare gates lies within this reach of every point of the spine.
+set spare_reach 100.0
 # reset trees, from the core reset pin and from each synchronizer
 set reset_sources {core_rst_n u_capture.u_core_reset u_capture.u_link_reset}
 set reset_fanout 8

@@ -64,6 +64,13 @@ set place_density 0.85
 set placed_limit 0.85
 set setup_margin 0.05
 set place_effort high
+# A group of spare gates lies within this reach of every point of the strip.
+# A room of free sites, 24 um wide and six rows tall, is kept beside the
+# registers of the register block that drive the register port.
+set spare_reach 100.0
+set spare_room {24.0 6}
+set register_block u_regs
+set register_port reg_*
 # reset trees, from the core reset synchronizer and each region's stage
 set reset_sources {u_gates.u_reset_sync u_gates.reset_stage_n*}
 set reset_fanout 8
