@@ -100,8 +100,8 @@ check-floorplan: $(foreach level,$(PD_LEVELS),$(FINAL)/$(level)/$(FLOORPLAN_STAG
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-# The same check on a partition with a bank turned, a link pin moved and a
-# reset synchronizer on a chain must fail.
+# The same check on a partition with a bank turned, a link pin moved, a
+# reset synchronizer on a chain and a spare group taken out must fail.
 check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	@if LEVEL=plf_link DEF_FILE=$(BUILD)/plf_link/5_place.def EDIT=tests/cases/floorplan_bad.tcl \
 	    $(call check_env,plf_link) $(OPENROAD) scripts/check_floorplan.tcl \
@@ -113,6 +113,7 @@ check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	  grep -q 'FAIL  .*lnk_valid' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  .*reset synchronizer flops' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  no chain holds one of' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  .* points of the spine.s rows within' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
 # The GDS merge on small inputs: a shared cell that matches is kept once, one

@@ -518,5 +518,149 @@ set scan_flops [llength [lsearch -all [lmap inst $cells { is_scan $inst }] 1]]
 verdict [expr {$reached == $scan_flops && $widest <= 8}] \
   "scan_en reaches $reached of $scan_flops scan flops through a tree of fanout $widest at most (8)"
 
+
+# Spare groups
+set groups [dict create]
+foreach inst $cells {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
+}
+set spares [concat {*}[dict values $groups]]
+set mix [dict create]
+set spare_flops {}
+set untied {}
+foreach inst $spares {
+  dict incr mix [[$inst getMaster] getName]
+  if {[$inst findITerm CLK] ne "NULL"} { lappend spare_flops [$inst getName] }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set out [expr {[$iterm getNet] eq "NULL" ? {} : [driver [$iterm getNet]]}]
+    if {$out eq {} || ![string match sg13g2_tie* [[[$out getInst] getMaster] getName]]} {
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "check: spare cells: [join [lmap {name count} [lsort -stride 2 $mix] { set _ "$count $name" }] {, }]"
+set group_boxes [dict create]
+foreach group [lsort -integer [dict keys $groups]] {
+  set boxes [lmap inst [dict get $groups $group] { box $inst }]
+  set group_box [list [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 0 }]] \
+    [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 1 }]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 2 }]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 3 }]]]
+  dict set group_boxes $group $group_box
+  puts [format "check: spare group %3d: %2d cells in %8.2f %7.2f %8.2f %7.2f" $group \
+    [llength [dict get $groups $group]] {*}$group_box]
+}
+verdict [expr {[dict size $groups] > 0}] \
+  "[dict size $groups] spare groups, [llength $spares] cells of [dict size $mix] kinds"
+verdict [expr {[llength $spare_flops] == 0}] "no spare flip-flop [lrange $spare_flops 0 2]"
+verdict [expr {[llength $spares] > 0 && [llength $untied] == 0}] \
+  "every input of a spare cell on a tie cell ([llength $untied] not) [lrange $untied 0 2]"
+
+# Distance from a box to the nearest spare group, and that group
+proc nearest_group {x0 y0 x1 y1} {
+  set best {}
+  dict for {group group_box} $::group_boxes {
+    lassign $group_box gx0 gy0 gx1 gy1
+    set distance [expr {hypot(max(0.0, $gx0 - $x1, $x0 - $gx1), max(0.0, $gy0 - $y1, $y0 - $gy1))}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $group] }
+  }
+  return $best
+}
+
+# Sample the logic rows every 10 um along their middle
+# At the top these are the strip's rows, below the partitions.
+set logic_rows {}
+foreach row [$block getRows] {
+  lassign [box $row] x0 y0 x1 y1
+  if {$y0 < $rows_top - 0.01} { lappend logic_rows [list $x0 $y0 $x1 $y1] }
+}
+set samples 0
+set beyond 0
+set farthest {0.0 {}}
+foreach row $logic_rows {
+  lassign $row x0 y0 x1 y1
+  set y [expr {($y0 + $y1) / 2}]
+  for {set x $x0} {$x < $x1 + 5.0} {set x [expr {$x + 10.0}]} {
+    set x [expr {min($x, $x1)}]
+    incr samples
+    set distance [expr {[dict size $group_boxes] > 0 ? [lindex [nearest_group $x $y $x $y] 0] : 1e9}]
+    if {$distance > $spare_reach} { incr beyond }
+    if {$distance > [lindex $farthest 0]} { set farthest [list $distance [format "%.1f %.1f" $x $y]] }
+  }
+}
+set area_name [expr {$level eq "plf_top" ? "strip" : "spine"}]
+verdict [expr {$samples > 0 && $beyond == 0}] \
+  [format "%d of %d points of the %s's rows within %.0f um of a spare group (farthest %.1f um, at %s)" \
+    [expr {$samples - $beyond}] $samples $area_name $spare_reach {*}$farthest]
+
+# Register block's read registers, and the spares and free sites beside them
+# The block's configuration registers stand by the partitions along the
+# whole strip, so the registers that drive the register port mark the block.
+if {$level eq "plf_top"} {
+  set block_cells [lsearch -all -inline -glob [lmap inst $cells { $inst getName }] "${register_block}.*"]
+  set readers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $register_port [$bterm getName]]} { continue }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set out [driver $net]
+      if {$out eq {}} { break }
+      set inst [$out getInst]
+      if {[string match "${register_block}.*" [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        lappend readers $inst
+        break
+      }
+      if {[passes_through $inst] ne "A"} { break }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {[llength $readers] == 0} {
+    verdict 0 "a register of $register_block drives a $register_port port"
+  } else {
+    set boxes [lmap inst $readers { box $inst }]
+    set bx0 [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 0 }]]
+    set by0 [tcl::mathfunc::min {*}[lmap b $boxes { lindex $b 1 }]]
+    set bx1 [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 2 }]]
+    set by1 [tcl::mathfunc::max {*}[lmap b $boxes { lindex $b 3 }]]
+    puts [format "check: %s has %d cells, %d of them read registers of %s in %.2f %.2f %.2f %.2f" \
+      $register_block [llength $block_cells] [llength $readers] $register_port $bx0 $by0 $bx1 $by1]
+    lassign [expr {[dict size $group_boxes] > 0 ? [nearest_group $bx0 $by0 $bx1 $by1] : {1e9 none}}] distance nearest
+    verdict [expr {$distance <= $spare_reach}] \
+      [format "spare group %s %.1f um from the read registers (at most %.0f um)" $nearest $distance $spare_reach]
+
+    # Count the sites within reach of the read registers that hold no cell but fill
+    set taken [dict create]
+    foreach cell $cells {
+      if {[[$cell getMaster] getType] eq "CORE_SPACER"} { continue }
+      lassign [box $cell] cx0 cy0 cx1 cy1
+      dict lappend taken [format %.2f $cy0] [list $cx0 $cx1]
+    }
+    set free 0
+    foreach row $logic_rows {
+      lassign $row x0 y0 x1 y1
+      set middle [expr {($y0 + $y1) / 2}]
+      set dy [expr {max(0.0, $by0 - $middle, $middle - $by1)}]
+      if {$dy > $spare_reach} { continue }
+      set dx [expr {sqrt($spare_reach ** 2 - $dy ** 2)}]
+      set first [expr {max(0, int(ceil(($bx0 - $dx - $x0) / $site_width - 0.5)))}]
+      set last [expr {min(int(round(($x1 - $x0) / $site_width)) - 1, int(floor(($bx1 + $dx - $x0) / $site_width - 0.5)))}]
+      if {$last < $first} { continue }
+      set from [expr {$x0 + $first * $site_width}]
+      set to [expr {$x0 + ($last + 1) * $site_width}]
+      set used 0.0
+      if {[dict exists $taken [format %.2f $y0]]} {
+        foreach span [dict get $taken [format %.2f $y0]] {
+          lassign $span cx0 cx1
+          set used [expr {$used + max(0.0, min($cx1, $to) - max($cx0, $from))}]
+        }
+      }
+      incr free [expr {$last - $first + 1 - int(round($used / $site_width))}]
+    }
+    verdict [expr {$free > 0}] [format "%d free sites within %.0f um of the read registers (fill counts as free)" \
+      $free $spare_reach]
+  }
+}
+
 puts "check: $level $passed passed, $failed failed"
 if {$failed > 0} { exit 1 }

@@ -42,3 +42,28 @@ foreach {pin net} $nets { [$stage findITerm $pin] connect $net }
 [$next findITerm SCD] connect [[$stage findITerm Q] getNet]
 [$stage findITerm SCD] connect $chain_net
 [$stage findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+
+# Take out the spare group nearest the middle of the spine's south half
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set target_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set target_y [expr {[$core yMin] + ([$core yMax] - [$core yMin]) / 4}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} { dict lappend groups $group $inst }
+}
+set nearest {}
+dict for {group insts} $groups {
+  set box [[lindex $insts 0] getBBox]
+  set distance [expr {hypot([$box xMin] - $target_x, [$box yMin] - $target_y)}]
+  if {$nearest eq {} || $distance < [lindex $nearest 1]} { set nearest [list $group $distance] }
+}
+if {$nearest eq {}} { error "no spare group to take out" }
+foreach inst [dict get $groups [lindex $nearest 0]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_* [$net getName]]} { odb::dbNet_destroy $net }
+  }
+}
+foreach inst [dict get $groups [lindex $nearest 0]] { odb::dbInst_destroy $inst }
+puts "floorplan_bad: spare group [lindex $nearest 0] taken out"
