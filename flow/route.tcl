@@ -10,13 +10,13 @@ set start [clock seconds]
 # Remove repair cells that drive nothing
 # Rebuffering can leave a buffer or inverter whose loads all moved to
 # another driver. Removing one can strand its driver, so repeat until none
-# is left.
+# is left. The spare gates drive nothing either, and are held.
 set removed 0
 while 1 {
   set dangling {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$master isSequential]} { continue }
+    if {![$master isCore] || [$master isSequential] || [$inst isDoNotTouch]} { continue }
     set outputs 0
     set loads 0
     foreach iterm [$inst getITerms] {
