@@ -126,3 +126,8 @@ reason = "the wake stamp crosses through as many synchronizer stages as the writ
 module = "replay_filter"
 text = ["end else if (commit && !dec_start && read_live && (packet_addr == read_addr)) begin"]
 reason = "a packet's filter write is requested at most six cycles after its dec_start and two after its dec_end, while the next packet's dec_start comes at least six cycles after that dec_start and four after that dec_end, because six words lie between the two header ends; the write therefore meets the next read in the cycle of the read (the branch above) or before it as the pending write, never while that read is in flight"
+
+# Spare gates
+# The spare gates (spare_*) have their inputs tied and their outputs open, so
+# the structure check finds no constant output in them and lists none here. An
+# [[allow]] entry for them would match no finding and fail.

@@ -177,3 +177,8 @@ reason = "check_wait serves only the acknowledge assertion; a partition acknowle
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register of the block holds more than 16 bits, and the partitions' register data is 16 bits, so the upper write data is ignored"
+
+# Spare gates
+# The spare gates (spare_*) have their inputs tied and their outputs open, so
+# the structure check finds no constant output in them and lists none here. An
+# [[allow]] entry for them would match no finding and fail.
