@@ -174,8 +174,8 @@ eco-sources: $(ECO_SOURCES)/applied
 
 # Stamp the patched RTL, so that a patch of the bench alone synthesizes nothing
 $(ECO_BUILD)/rtl.sha256: $(ECO_SOURCES)/applied
-	cd $(ECO_SOURCES) && sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) | cmp -s - $(CURDIR)/$@ 2>/dev/null \
-	  || sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) > $(CURDIR)/$@
+	cd $(ECO_SOURCES) && sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) | cmp -s - $(abspath $@) 2>/dev/null \
+	  || sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) > $(abspath $@)
 
 $(ECO_BUILD)/%/1_synth.v: $(ECO_BUILD)/rtl.sha256 constraints/%.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
