@@ -917,6 +917,98 @@ the link pins alone. Without the fence the strip's cells spilled into it,
 and their nets crossed the partitions on TopMetal1, the only layer free over
 a partition.
 
+Spare gates
+-----------
+
+Both levels hold groups of spare gates for later ECOs, because ECO 1 found no
+free site within 400 um of the top's register block and moved nine kept
+cells, one of them by 608 um. Every group holds the same 13 gates and three tie
+cells. The kinds and sizes are those that ECO 1 added or sized up, and an
+and-or-invert, an or-and-invert and a multiplexer serve other small changes.
+No flip-flop is kept spare, because the sign-off's check against the RTL
+pairs every register.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cell
+     - Count
+     - ECO 1 used it
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_inv_4``
+     - 2, 1, 1
+     - added, sized to
+   * - ``sg13g2_buf_2``
+     - 1
+     - added, sized to
+   * - ``sg13g2_nand2_1``
+     - 2
+     - added
+   * - ``sg13g2_nor2_1``, ``sg13g2_nor2_2``
+     - 1, 1
+     - added, sized to
+   * - ``sg13g2_and2_1``
+     - 1
+     - added
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1, 1, 1
+     - no
+   * - ``sg13g2_tielo``, each on at most 8 of the 24 inputs
+     - 3
+     - added
+
+The gates are named ``spare_<group>_0`` to ``spare_<group>_12`` in the order
+of the table, and the tie cells ``spare_<group>_tie0`` to ``tie2``.
+
+Placement adds the groups after global placement. A grid is laid over the
+rows of logic, which are the partition's spine and the top's strip below the
+partitions, and a group stands at the centre of each grid cell, or at the
+nearest row point of the cell where the centre falls under a macro or its
+halo. Half the diagonal of a grid cell is at most 90 um, so every point of
+the rows lies within the 100 um reach of a group, with 10 um left for
+legalization and the group's extent. A grid cell with no row gets no group.
+The spare cells are held from every repair, drive nothing and are legalized
+with the rest.
+
+.. list-table:: Spare groups at release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition ``plf_link``
+     - Top ``plf_top``
+   * - Grid over the rows of logic
+     - 3 x 13 cells of 129.1 x 123.6 um
+     - 23 x 3 cells of 145.0 x 102.1 um
+   * - Groups (cells without a group)
+     - 36 (3, under the filter SRAM)
+     - 59 (10, under the output SRAM)
+   * - Spare cells, area
+     - 576, 4,964 um²
+     - 944, 8,136 um²
+   * - Farthest row point from a group, final layout
+     - 79.3 um
+     - 77.6 um
+
+Beside the top's register block a room of 300 free sites (24 um by six rows)
+is kept for the cells that an ECO adds there. The block's configuration
+registers stand by the partitions along the whole strip, so the room is
+placed against the registers that drive the register port (``reg_rdata``
+and ``reg_ack``), north of them, by a placement blockage. The blockage
+holds through the clock tree, routing and their repairs. The final stage
+removes it and fills the room, and the ECO stage takes out all fill before
+it places new cells, so an ECO finds the room free.
+
+The floorplan check (``make check-floorplan``) lists each level's groups with
+their cells and places, and fails where a point of the rows lies more than
+100 um from every group, where a spare input is not on a tie cell, or where a
+spare is a flip-flop. At the top it also fails where the read registers lie
+more than 100 um from a group or have no free site within 100 um. A fill cell
+counts as a free site. An ECO that needs a gate can connect a spare of the
+group nearest its change in place of the gate's ties, and the report gives
+each group's place. The ECO stage's netlist take keeps the spare cells,
+which the new netlist lacks, where they stand.
+
 Pins of the top
 ---------------
 
