@@ -417,3 +417,21 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Spare gate groups and the room beside the register block, commit 26d8cd4 (Spare gates)
+     - plf_link
+     - final
+     - +0.500
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 1.310
+   * - Spare gate groups and the room beside the register block, commit 26d8cd4 (Spare gates)
+     - plf_top
+     - final
+     - +0.050
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 6.587
