@@ -113,7 +113,7 @@ check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	  grep -q 'FAIL  .*lnk_valid' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  .*reset synchronizer flops' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  no chain holds one of' $(BUILD)/plf_link/check_floorplan_bad.log && \
-	  grep -q 'FAIL  .* points of the spine.s rows within' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  reach of the spare groups' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
 # The GDS merge on small inputs: a shared cell that matches is kept once, one

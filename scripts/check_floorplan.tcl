@@ -552,7 +552,7 @@ foreach group [lsort -integer [dict keys $groups]] {
     [llength [dict get $groups $group]] {*}$group_box]
 }
 verdict [expr {[dict size $groups] > 0}] \
-  "[dict size $groups] spare groups, [llength $spares] cells of [dict size $mix] kinds"
+  "groups of spare gates: [dict size $groups], with [llength $spares] cells of [dict size $mix] kinds"
 verdict [expr {[llength $spare_flops] == 0}] "no spare flip-flop [lrange $spare_flops 0 2]"
 verdict [expr {[llength $spares] > 0 && [llength $untied] == 0}] \
   "every input of a spare cell on a tie cell ([llength $untied] not) [lrange $untied 0 2]"
@@ -591,7 +591,7 @@ foreach row $logic_rows {
 }
 set area_name [expr {$level eq "plf_top" ? "strip" : "spine"}]
 verdict [expr {$samples > 0 && $beyond == 0}] \
-  [format "%d of %d points of the %s's rows within %.0f um of a spare group (farthest %.1f um, at %s)" \
+  [format "reach of the spare groups: %d of %d points of the %s's rows within %.0f um (farthest %.1f um, at %s)" \
     [expr {$samples - $beyond}] $samples $area_name $spare_reach {*}$farthest]
 
 # Register block's read registers, and the spares and free sites beside them
@@ -627,7 +627,7 @@ if {$level eq "plf_top"} {
       $register_block [llength $block_cells] [llength $readers] $register_port $bx0 $by0 $bx1 $by1]
     lassign [expr {[dict size $group_boxes] > 0 ? [nearest_group $bx0 $by0 $bx1 $by1] : {1e9 none}}] distance nearest
     verdict [expr {$distance <= $spare_reach}] \
-      [format "spare group %s %.1f um from the read registers (at most %.0f um)" $nearest $distance $spare_reach]
+      [format "distance from the read registers to spare group %s: %.1f um (at most %.0f um)" $nearest $distance $spare_reach]
 
     # Count the sites within reach of the read registers that hold no cell but fill
     set taken [dict create]
@@ -657,8 +657,8 @@ if {$level eq "plf_top"} {
       }
       incr free [expr {$last - $first + 1 - int(round($used / $site_width))}]
     }
-    verdict [expr {$free > 0}] [format "%d free sites within %.0f um of the read registers (fill counts as free)" \
-      $free $spare_reach]
+    verdict [expr {$free > 0}] [format "free sites within %.0f um of the read registers: %d (fill counts as free)" \
+      $spare_reach $free]
   }
 }
 
