@@ -27,11 +27,11 @@ final layout.
 
 From the floorplan check of the final layouts::
 
-   check: ok    15306 of 15306 points of the spine's rows within 100 um of a spare group (farthest 79.3 um, at 597.6 9.4)
-   check: ok    22266 of 22266 points of the strip's rows within 100 um of a spare group (farthest 77.6 um, at 7.7 9.4)
+   check: ok    reach of the spare groups: 15306 of 15306 points of the spine's rows within 100 um (farthest 79.3 um, at 597.6 9.4)
+   check: ok    reach of the spare groups: 22266 of 22266 points of the strip's rows within 100 um (farthest 77.6 um, at 7.7 9.4)
    check: u_regs has 272 cells, 33 of them read registers of reg_* in 16.80 7.56 281.76 102.06
-   check: ok    spare group 0 0.0 um from the read registers (at most 100 um)
-   check: ok    657 free sites within 100 um of the read registers (fill counts as free)
+   check: ok    distance from the read registers to spare group 0: 0.0 um (at most 100 um)
+   check: ok    free sites within 100 um of the read registers: 657 (fill counts as free)
 
 The 272 cells of ``u_regs`` span the strip from x = 7.7 to 2,448 um in the
 final layout, because its configuration registers stand by the partitions'
@@ -95,6 +95,14 @@ Before and after
      - 0, 0
      - 0, 0
      - 0, 0
+
+``make check-floorplan-bad`` takes group 10 out of the partition's spine, and
+the check fails with ``reach of the spare groups: 15266 of 15306 points of
+the spine's rows within 100 um (farthest 111.3 um, at 400.2 436.6)``. Trial
+edits that were not committed saw the other new items fail: a spare input
+opened and a spare flip-flop added in the partition, the groups west of
+x = 450 um taken out at the top (distance 230.9 um), and the rows near the
+register block taken out (0 free sites).
 
 Both final netlists are proved equal to the RTL (``make equiv-final``), the
 spare cells dropped as driving nothing. ``make eco
