@@ -36,7 +36,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl
 $(BUILD)/%/4_scan.odb: $(BUILD)/%/3_pdn.odb flow/scan.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/4_scan.log flow/scan.tcl
 
-$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl flow/reset_tree.tcl
+$(BUILD)/%/5_place.odb: $(BUILD)/%/4_scan.odb flow/place.tcl flow/reset_tree.tcl flow/spares.tcl
 	$(pd_env) $(PNR) -log $(BUILD)/$*/5_place.log flow/place.tcl
 
 # global route of the placement, as a check
@@ -100,8 +100,8 @@ check-floorplan: $(foreach level,$(PD_LEVELS),$(FINAL)/$(level)/$(FLOORPLAN_STAG
 	    $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-# The same check on a partition with a bank turned, a link pin moved and a
-# reset synchronizer on a chain must fail.
+# The same check on a partition with a bank turned, a link pin moved, a
+# reset synchronizer on a chain and a spare group taken out must fail.
 check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	@if LEVEL=plf_link DEF_FILE=$(BUILD)/plf_link/5_place.def EDIT=tests/cases/floorplan_bad.tcl \
 	    $(call check_env,plf_link) $(OPENROAD) scripts/check_floorplan.tcl \
@@ -113,6 +113,7 @@ check-floorplan-bad: $(BUILD)/plf_link/5_place.odb
 	  grep -q 'FAIL  .*lnk_valid' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  .*reset synchronizer flops' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  grep -q 'FAIL  no chain holds one of' $(BUILD)/plf_link/check_floorplan_bad.log && \
+	  grep -q 'FAIL  reach of the spare groups' $(BUILD)/plf_link/check_floorplan_bad.log && \
 	  echo "check-floorplan-bad: the check failed the bad floorplan, as it must"
 
 # The GDS merge on small inputs: a shared cell that matches is kept once, one
@@ -173,8 +174,8 @@ eco-sources: $(ECO_SOURCES)/applied
 
 # Stamp the patched RTL, so that a patch of the bench alone synthesizes nothing
 $(ECO_BUILD)/rtl.sha256: $(ECO_SOURCES)/applied
-	cd $(ECO_SOURCES) && sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) | cmp -s - $(CURDIR)/$@ 2>/dev/null \
-	  || sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) > $(CURDIR)/$@
+	cd $(ECO_SOURCES) && sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) | cmp -s - $(abspath $@) 2>/dev/null \
+	  || sha256sum $(sort $(LINK_RTL) $(TOP_RTL)) > $(abspath $@)
 
 $(ECO_BUILD)/%/1_synth.v: $(ECO_BUILD)/rtl.sha256 constraints/%.func.sdc tools/synth.tcl
 	mkdir -p $(@D)
