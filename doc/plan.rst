@@ -861,6 +861,31 @@ Partition shows, and a width of 815.04 um would add 28.8 um to the die for no
 routing or timing need. The top's strip is set by routing and not by its
 cells, as section Top strip shows, and the die that results is given there.
 
+Release 2.0 freezes the RTL again at commit 8a14b3d, with revision 2, the
+fine-grain gates and without the control stream's GAPS and REPLAYS
+counters. Chip integration holds the outline of release 1.1, so the
+outline, the partition's outline, the pins and their order stay, and the
+floorplan scripts still solve them from release 1.1's synthesized areas.
+With the same definition the frozen netlists fill less of it:
+
+.. list-table:: Utilization at the release 2.0 freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Partition ``plf_link``
+     - Top ``plf_top``
+   * - Synthesized standard-cell area at commit 8a14b3d
+     - 327,215 um² (15,238 logic cells, 4,225 flip-flops)
+     - 427,408 um² (19,354 logic cells, 5,774 flip-flops)
+   * - Utilization in the held outline
+     - 59.4% (target 63%)
+     - 51.0% of the strip (target 60%)
+
+The floorplan check accepts a netlist from 10 points below its target to 3
+points above it, because the area that gating frees is room for later
+changes (section Spare gates).
+
 Partition
 ---------
 
