@@ -84,13 +84,17 @@ if {$level eq "plf_top"} {
 }
 
 # Count drivers without parasitics
-# Tie cells drive no wire that matters and are left out.
+# Tie cells drive no wire that matters, and spare gates drive nothing, so
+# both are left out.
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set missing {}
 foreach line [split $text \n] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Found* $pin] || [string match {\[*} $pin]} { continue }
   if {[regexp {/L_(HI|LO)$} $pin]} { continue }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] == 0 || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0)} { continue }
   lappend missing $pin
 }
 verdict [expr {[llength $missing] == 0}] \
