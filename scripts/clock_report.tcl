@@ -128,26 +128,138 @@ proc spread {items} {
     skew [expr {[lindex $last 1] - [lindex $first 1]}] mean [expr {$sum / [llength $items]}]]
 }
 
-# Collect the core_clk sinks
-# Sinks are the registers and the SRAM clock pins. Arrivals are late
-# rising edges with the constraints' derates.
-set sinks [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-  dict lappend sinks [region_of [get_full_name $pin]] [list [get_full_name $pin] [arrival $pin]]
+# Follow each clock from its source to the registers
+# The walk goes through buffers, inverters, clock gates and partition pins,
+# and notes the regional gate and the fine-grain gates that each register
+# sits behind.
+proc fine_gate {cell} {
+  return [expr {[string match -nocase *lgcp* [get_property $cell ref_name]] &&
+    ![regexp {^u_gates\.u_gate[0-9]+\.u_cell$} [get_full_name $cell]]}]
+}
+
+set reached [dict create]
+set fine_gates [dict create]
+set other_loads {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set nets {}
+  foreach source [get_property $clock sources] {
+    lappend nets [list [get_nets -of_objects $source] {} {}]
+  }
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach item $nets {
+      lassign $item net regional gated
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_hierarchical]} {
+          set inside [get_nets -quiet $name]
+          if {$inside ne ""} { lappend next [list $inside $regional $gated] }
+          continue
+        }
+        set master [get_lib_cells -of_objects $cell]
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          if {$output ne ""} { lappend next [list $output $regional $gated] }
+        } elseif {[string match -nocase *lgcp* [get_name $master]] && [get_property $pin is_clock]} {
+          if {[fine_gate $cell]} {
+            lappend gated [get_full_name $cell]
+            dict set fine_gates [get_full_name $cell] $pin
+          } else {
+            set regional [get_full_name $cell]
+          }
+          if {$output ne ""} { lappend next [list $output $regional $gated] }
+        } elseif {[get_property $pin is_clock]} {
+          dict set reached $name [dict create clock $clock_name regional $regional gated $gated]
+        } elseif {[get_name $master] ne $::diode_cell} {
+          lappend other_loads "$name ($clock_name)"
+        }
+      }
+    }
+    set nets $next
+  }
+}
+puts "clock: [dict size $reached] clock pins reached, behind [dict size $fine_gates] fine-grain gates"
+if {[llength $other_loads] > 0} {
+  puts "clock: [llength $other_loads] clock loads that are not clock pins, such as [join [lrange $other_loads 0 2] {, }]"
+}
+
+# Collect the sinks
+# Sinks are the clock pins of every register and SRAM. Each must be
+# reached by its clock and have an arrival, or it counts as untraced.
+# Arrivals are late rising edges with the constraints' derates.
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set clock_pins [get_full_name $pin] $pin
 }
 foreach cell [get_cells -hierarchical *] {
   if {[get_property $cell ref_name] ni [list $bank_master $filter_master]} { continue }
   foreach pin [get_pins -of_objects $cell] {
-    if {![get_property $pin is_clock]} { continue }
-    if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} { continue }
-    dict lappend sinks [region_of [get_full_name $pin]] [list [get_full_name $pin] [arrival $pin]]
+    if {[get_property $pin is_clock] && [llength [get_property $pin clocks]] > 0} {
+      dict set clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
+set sinks [dict create]
+set gated_sinks [dict create]
+set regional_of [dict create]
+set untraced {}
+dict for {name pin} $clock_pins {
+  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+  set arrival [arrival $pin]
+  if {![dict exists $reached $name] || [llength $clocks] != 1 ||
+      [lindex $clocks 0] ne [dict get $reached $name clock] ||
+      ![string is double -strict $arrival] || abs($arrival) > 1e3} {
+    lappend untraced "$name ([expr {[llength $clocks] ? [join $clocks ,] : "no clock"}])"
+    continue
+  }
+  set clock [lindex $clocks 0]
+  set key [list $clock [region_of $name]]
+  dict lappend sinks $key [list $name $arrival]
+  if {[llength [dict get $reached $name gated]] > 0} {
+    dict lappend gated_sinks $key [list $name $arrival]
+  }
+  dict set regional_of $name [dict get $reached $name regional]
+}
+verdict [expr {[llength $untraced] == 0}] "[llength $untraced] of [dict size $clock_pins] register and SRAM\
+  clock pins untraced[expr {[llength $untraced] ? ", such as [join [lrange $untraced 0 2] {, }]" : ""}]"
+
+proc sinks_of {table clock region} {
+  set key [list $clock $region]
+  return [expr {[dict exists $table $key] ? [dict get $table $key] : {}}]
+}
+
+# Report and check the registers behind fine-grain gates of a region
+proc check_gated {clock region insertion_limit skew_limit} {
+  set items [sinks_of $::gated_sinks $clock $region]
+  if {[llength $items] == 0} {
+    puts "clock: $region has no $clock registers behind fine-grain gates"
+    return
+  }
+  set gates [dict create]
+  foreach item $items {
+    foreach gate [dict get $::reached [lindex $item 0] gated] { dict set gates $gate 1 }
+  }
+  set figures [spread $items]
+  set gate_pins [lmap gate [dict keys $gates] { list $gate [arrival [dict get $::fine_gates $gate]] }]
+  puts [format "clock: %-8s %s %d registers behind %d fine-grain gates, latency %.3f to %.3f ns, mean %.3f ns\
+    (%.3f ns at the gates)" $region $clock [llength $items] [dict size $gates] [dict get $figures min] \
+    [dict get $figures max] [dict get $figures mean] [dict get [spread $gate_pins] mean]]
+  verdict [expr {[dict get $figures max] <= $insertion_limit}] [format \
+    "%s %s insertion behind fine-grain gates %.3f ns (limit %.3f) at %s" $region $clock \
+    [dict get $figures max] $insertion_limit [dict get $figures max_pin]]
+  if {$skew_limit ne ""} {
+    verdict [expr {[dict get $figures skew] <= $skew_limit}] [format \
+      "%s %s skew behind fine-grain gates %.3f ns (limit %.3f), %s to %s" $region $clock \
+      [dict get $figures skew] $skew_limit [dict get $figures min_pin] [dict get $figures max_pin]]
   }
 }
 
 # Check core_clk insertion and skew by region
 set all_sinks {}
 foreach region [concat $partitions $level] {
-  set items [expr {[dict exists $sinks $region] ? [dict get $sinks $region] : {}}]
+  set items [sinks_of $sinks core_clk $region]
   verdict [expr {[llength $items] > 0}] "$region has [llength $items] core_clk sinks"
   if {[llength $items] == 0} { continue }
   set all_sinks [concat $all_sinks $items]
@@ -157,7 +269,9 @@ foreach region [concat $partitions $level] {
   verdict [expr {[dict get $figures skew] <= $region_skew_limit}] [format \
     "%s core_clk skew %.3f ns (limit %.3f), %s to %s" $region [dict get $figures skew] $region_skew_limit \
     [dict get $figures min_pin] [dict get $figures max_pin]]
+  check_gated core_clk $region $insertion_limit $region_skew_limit
 }
+set reported [llength $all_sinks]
 if {[llength $all_sinks] == 0} { finish }
 set figures [spread $all_sinks]
 verdict [expr {[dict get $figures max] <= $insertion_limit}] [format \
@@ -189,9 +303,10 @@ foreach link_pin $link_pins {
     set clock lnk_clk
   }
   set items {}
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    lappend items [list [get_full_name $pin] [arrival $pin]]
+  foreach region [concat $partitions $level] {
+    set items [concat $items [sinks_of $sinks $clock $region]]
   }
+  incr reported [llength $items]
   set owner [expr {$level eq "plf_top" ? [lindex [split $link_pin /] 0] : $level}]
   verdict [expr {[llength $items] > 0}] "$owner has [llength $items] $clock sinks"
   if {[llength $items] == 0} { continue }
@@ -199,7 +314,12 @@ foreach link_pin $link_pins {
   verdict [expr {[dict get $figures max] <= $link_insertion_limit}] [format \
     "%s insertion %.3f ns (limit %.3f) from %s at %s" $clock [dict get $figures max] $link_insertion_limit \
     $source [dict get $figures max_pin]]
+  check_gated $clock $owner $link_insertion_limit {}
 }
+
+# Check that no sink is left on another clock
+set traced [expr {[dict size $clock_pins] - [llength $untraced]}]
+verdict [expr {$reported == $traced}] "$reported of $traced traced sinks reported under core_clk and the link clocks"
 if {$level ne "plf_top"} { finish }
 
 # Report the trunk's arrival at the regional gates
@@ -222,50 +342,18 @@ if {[llength $arrivals] > 0} {
     $gate_spread_limit [dict get $figures min_pin] [dict get $figures max_pin]]
 }
 
-# Pins that a net reaches through buffers and inverters
-proc behind {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach net $nets {
-      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $pin]
-        set master [get_lib_cells -quiet -of_objects $cell]
-        if {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
-          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        } else {
-          lappend found [get_full_name $pin]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
 # Report regional mean latencies
 # The top's own sinks split into those behind its gate and the ungated
 # ones on the balanced branch.
-set gated_top [dict create]
-foreach gate $gates {
-  set reached [behind [get_nets -of_objects [get_pins $gate/GCLK]]]
-  if {[llength $reached] > 0 && [lsort -unique [lmap pin $reached { region_of $pin }]] eq "plf_top"} {
-    foreach pin $reached { dict set gated_top $pin 1 }
-  }
-}
 set means {}
 foreach partition $partitions {
-  if {[dict exists $sinks $partition]} {
-    lappend means [list $partition [dict get [spread [dict get $sinks $partition]] mean]]
-  }
+  set items [sinks_of $sinks core_clk $partition]
+  if {[llength $items] > 0} { lappend means [list $partition [dict get [spread $items] mean]] }
 }
 set gated {}
 set ungated {}
-if {[dict exists $sinks plf_top]} {
-  foreach item [dict get $sinks plf_top] {
-    if {[dict exists $gated_top [lindex $item 0]]} { lappend gated $item } else { lappend ungated $item }
-  }
+foreach item [sinks_of $sinks core_clk plf_top] {
+  if {[dict get $regional_of [lindex $item 0]] ne ""} { lappend gated $item } else { lappend ungated $item }
 }
 foreach {name items} [list "top gated" $gated "top ungated" $ungated] {
   if {[llength $items] > 0} { lappend means [list $name [dict get [spread $items] mean]] }
