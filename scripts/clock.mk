@@ -55,8 +55,8 @@ flat-timing: $(FINAL_LEVELS)
 	done; done; exit $$status
 
 # The clock report must fail with one partition register clocked from its
-# partition's pin, with limits below the measured figures, and without its
-# parasitics.
+# partition's pin, with limits below the measured figures, with a gated
+# register clocked from a data net, and without its parasitics.
 clock-report-bad: $(FINAL_LEVELS)
 	@mkdir -p $(REPORTS)
 	@echo "clock-report-bad: moved clock and tight limits"
@@ -69,8 +69,16 @@ clock-report-bad: $(FINAL_LEVELS)
 	@grep -q 'FAIL  u_link0 core_clk skew' $(REPORTS)/clock_bad.log && \
 	  grep -q 'FAIL  core_clk skew' $(REPORTS)/clock_bad.log && \
 	  grep -q 'FAIL  core_clk insertion' $(REPORTS)/clock_bad.log && \
+	  grep -q 'FAIL  u_link0 core_clk insertion behind fine-grain gates' $(REPORTS)/clock_bad.log && \
 	  grep -q 'FAIL  lnk_clk0 insertion' $(REPORTS)/clock_bad.log && \
 	  grep -q 'FAIL  trunk arrivals' $(REPORTS)/clock_bad.log
+	@echo "clock-report-bad: gated register on a data net"
+	@if $(call final_env,slow) SDC_FILE=constraints/plf_top.func.sdc EDIT=tests/cases/clock_untraced.tcl \
+	    $(PNR) scripts/clock_report.tcl > $(REPORTS)/clock_untraced.log 2>&1; then \
+	  echo "clock-report-bad: the report passed an untraced register"; exit 1; \
+	fi
+	@grep 'check: FAIL' $(REPORTS)/clock_untraced.log
+	@grep -q 'FAIL  1 of [0-9]* register and SRAM clock pins untraced' $(REPORTS)/clock_untraced.log
 	@echo "clock-report-bad: missing parasitics"
 	@if $(call final_env,slow) SDC_FILE=constraints/plf_top.func.sdc TOP_SPEF=$(FINAL)/plf_top/8_final_none.spef \
 	    $(PNR) scripts/clock_report.tcl > $(REPORTS)/clock_missing.log 2>&1; then \
