@@ -458,6 +458,14 @@ sit on an ungated branch. The skew limits hold for them as for every other
 ``core_clk`` flip-flop, so the ungated branch is balanced to the mean latency
 of the regional trees rather than hung off the trunk.
 
+A register behind a fine-grain gate counts at its own clock pin, in the
+regional means that the trunk is balanced to as in every clock target,
+because its gate sees the clock earlier (section Fine-grain gates). The
+tree behind each such gate at the top is built before its regional tree,
+which is balanced against it. The double-width clock rule covers the trunk,
+the five regional gates and the top's regional trees, and stops at the
+fine-grain gates.
+
 .. list-table:: Clock budgets
    :header-rows: 1
    :widths: 52 16 16
