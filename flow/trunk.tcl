@@ -84,7 +84,7 @@ set gates [dict create]
 set ungated {}
 foreach pin [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction == input"] {
   set name [get_full_name [get_cells -of_objects $pin]]
-  if {[regexp {u_gate([0-9]+)\.} $name -> index]} {
+  if {[regexp {^u_gates\.u_gate([0-9]+)\.u_cell$} $name -> index]} {
     dict set gates $index [$block findInst $name]
   } else {
     lappend ungated $pin
@@ -306,20 +306,22 @@ foreach port [get_ports lnk_clk*] {
 set top_net [get_full_name [get_nets -of_objects [get_pins [$top_gate getName]/GCLK]]]
 set ungated_net [get_full_name [get_nets -of_objects [get_pins $ungated_driver/X]]]
 
-# The top's fine-grain gates hang on its gated net, and the tree builder
-# gives a tree only to the nets that it is given.
+# The top's fine-grain gates hang on its gated net or the ungated one, and
+# the tree builder gives a tree only to the nets that it is given.
 proc fine_gate {cell} {
   return [expr {[string match -nocase *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]
     && ![string match u_gates.u_gate?.u_cell [get_full_name $cell]]}]
 }
 set fine_nets {}
-foreach pin [get_pins -of_objects [get_nets $top_net] -filter "direction == input"] {
-  set cell [get_cells -of_objects $pin]
-  if {[fine_gate $cell]} {
-    lappend fine_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+foreach net [list $top_net $ungated_net] {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[fine_gate $cell]} {
+      lappend fine_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
   }
 }
-puts "trunk: [llength $fine_nets] fine-grain gates on the top's gated net"
+puts "trunk: [llength $fine_nets] fine-grain gates on the top's gated and ungated nets"
 
 # The trees behind the gates go first, so that the region's tree sees their
 # delays and balances the gated registers against the others.
@@ -378,32 +380,48 @@ if {[file exists $latency_file]} {
 }
 
 # Clock sinks behind a net, through buffers, inverters and fine-grain gates
+# The counts of gates passed and of sinks behind them go to sink_counts.
 proc region_sinks {net_name} {
   set sinks {}
-  set nets [list [get_nets $net_name]]
+  set passed 0
+  set behind 0
+  set nets [list [list [get_nets $net_name] 0]]
   while {[llength $nets] > 0} {
     set next {}
-    foreach net $nets {
+    foreach item $nets {
+      lassign $item net gated
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
         set master [get_lib_cells -of_objects $cell]
-        if {[get_property $master is_buffer] || [get_property $master is_inverter] || [fine_gate $cell]} {
-          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set fine [fine_gate $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter] || $fine} {
+          lappend next [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+            [expr {$gated || $fine}]]
+          incr passed $fine
         } else {
           lappend sinks $pin
+          incr behind $gated
         }
       }
     }
     set nets $next
   }
+  set ::sink_counts [dict create sinks [llength $sinks] gates $passed behind $behind]
   return $sinks
 }
 
 # Mean latency of each region, late rising edge
+# A sink that the clock does not reach would pull the mean, so it stops
+# the script.
 proc mean_arrival {pins} {
+  if {[llength $pins] == 0} { error "no clock sinks to take a mean latency from" }
   set sum 0.0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      error "no clock arrival at [get_full_name $pin] ($arrival)"
+    }
+    set sum [expr {$sum + $arrival}]
   }
   return [expr {$sum / [llength $pins]}]
 }
@@ -490,6 +508,11 @@ set delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set means [balanced_means]
 set aim [tcl::mathfunc::max {*}[dict values $means]]
 puts [format "trunk: the top's own trees counted %.3f ns later for routing" $tree_allowance]
+foreach region {top ungated} net [list $top_net $ungated_net] {
+  region_sinks $net
+  puts [format "trunk: %-10s %d clock sinks, %d of them behind %d fine-grain gates" $region \
+    [dict get $sink_counts sinks] [dict get $sink_counts behind] [dict get $sink_counts gates]]
+}
 dict for {region mean} $means {
   puts [format "trunk: %-10s mean latency %.3f ns before balancing" $region $mean]
 }
@@ -536,12 +559,15 @@ estimate_parasitics -placement
 create_ndr -name clock_double -width *2 -spacing *2
 set clock_nets [list $clock_net]
 set follow [list $clock_net]
+set stops 0
 while {[llength $follow] > 0} {
   set next {}
   foreach net $follow {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
+      if {[string match -nocase {*lgcp*} [[$inst getMaster] getName]] &&
+          ![string match {u_gates.u_gate?.u_cell} [$inst getName]]} { incr stops }
       if {![string match -nocase {*_buf_*} [[$inst getMaster] getName]] &&
           ![string match -nocase {*_inv_*} [[$inst getMaster] getName]] &&
           !([string match -nocase {*lgcp*} [[$inst getMaster] getName]] &&
@@ -559,7 +585,7 @@ while {[llength $follow] > 0} {
 foreach net $clock_nets {
   assign_ndr -ndr clock_double -net [$net getName]
 }
-puts "trunk: [llength $clock_nets] core_clk nets on the wide rule"
+puts "trunk: [llength $clock_nets] core_clk nets on the wide rule, which stops at $stops fine-grain gates"
 
 # Report gate arrivals and regional means
 set arrivals {}
