@@ -435,3 +435,21 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Fine-grain gates through the trunk and the clock report, top's 38 gates at d46fe4b (Fine-grain gates in the top clock)
+     - plf_link
+     - final
+     - +0.513
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.310
+   * - Fine-grain gates through the trunk and the clock report, top's 38 gates at d46fe4b (Fine-grain gates in the top clock)
+     - plf_top
+     - final
+     - +0.085
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 6.587
