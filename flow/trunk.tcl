@@ -457,10 +457,11 @@ proc region_loads {region} {
 # On two routed tops without fine-grain gates the trees that the tree
 # builder makes here came out 0.04 to 0.07 ns slower against the partitions
 # than the placement estimate had them, while the trunk and the gates
-# matched it. With the top's fine-grain gates its gated region came out
-# 0.46 ns and its ungated branch 0.33 ns slower at the slow corner, while
-# the partitions matched. The balancing counts these trees that much later.
-set tree_allowance 0.40
+# matched it. With the top's fine-grain gates, on three routed tops, its
+# gated region came out 0.29 to 0.46 ns and its ungated branch 0.29 to 0.33
+# ns slower at the slow corner, while the partitions matched. The balancing
+# counts these trees later by the mean of these.
+set tree_allowance 0.33
 
 proc balanced_means {} {
   set means [region_means]

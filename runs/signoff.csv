@@ -1,21 +1,21 @@
 name,figure,value
-plf_link,bench_cycles,15998
+plf_link,bench_cycles,16151
 plf_link,bench_link_gbps,1.6
 plf_link,bench_workload_end_ns,123912
 plf_link,bench_workload_start_ns,21222
-plf_link,cell_area_um2,465854
+plf_link,cell_area_um2,448133
 plf_link,core_area_um2,622294
 plf_link,die_area_um2,1.31001e+06
-plf_link,excepted_endpoints,7018
+plf_link,excepted_endpoints,6954
 plf_link,exceptions,14
-plf_link,hold_slack_ns,0.110055
+plf_link,hold_slack_ns,0.116336
 plf_link,max_delays_ns,8
 plf_link,period_ns,8
-plf_link,power_mw,34.5071
-plf_link,setup_slack_ns,0.613224
-plf_link,synth_cells,20659
-plf_link,timed_endpoints,25009
-plf_link,wire_length_um,1.51705e+06
+plf_link,power_mw,20.571
+plf_link,setup_slack_ns,0.536854
+plf_link,synth_cells,15841
+plf_link,timed_endpoints,26091
+plf_link,wire_length_um,1.42828e+06
 plf_link_eco,bench_cycles,16151
 plf_link_eco,bench_link_gbps,1.6
 plf_link_eco,bench_workload_end_ns,123912
