@@ -33,7 +33,7 @@ plf_link_eco,setup_slack_ns,0.613302
 plf_link_eco,synth_cells,20505
 plf_link_eco,timed_endpoints,25009
 plf_link_eco,wire_length_um,1.51727e+06
-plf_top,bench_cycles,13136
+plf_top,bench_cycles,14165
 plf_top,bench_idle_end_ns,10459
 plf_top,bench_idle_start_ns,6459
 plf_top,bench_link_gbps,6.402
@@ -66,19 +66,19 @@ plf_top,bench_short_review_lost,0
 plf_top,bench_short_review_sent,68
 plf_top,bench_workload_end_ns,82843
 plf_top,bench_workload_start_ns,16081
-plf_top,cell_area_um2,671239
+plf_top,cell_area_um2,629557
 plf_top,core_area_um2,6.5068e+06
 plf_top,die_area_um2,6.58743e+06
 plf_top,excepted_endpoints,2322
 plf_top,exceptions,12
-plf_top,hold_slack_ns,0.100091
+plf_top,hold_slack_ns,0.09401
 plf_top,max_delays_ns,8
 plf_top,period_ns,8
-plf_top,power_mw,184.372
-plf_top,setup_slack_ns,0.110106
-plf_top,synth_cells,28945
-plf_top,timed_endpoints,26621
-plf_top,wire_length_um,4.42015e+06
+plf_top,power_mw,106.229
+plf_top,setup_slack_ns,0.134338
+plf_top,synth_cells,20602
+plf_top,timed_endpoints,26697
+plf_top,wire_length_um,3.53096e+06
 plf_top_eco,bench_cycles,14165
 plf_top_eco,bench_idle_end_ns,10459
 plf_top_eco,bench_idle_start_ns,6459
