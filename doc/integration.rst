@@ -339,7 +339,7 @@ its clock.
    * - ``4N`` to ``4N+2``
      - ``core_clk``
      - partition N, core domain
-     - 1,302 each
+     - 1,291 or 1,292
    * - ``4N+3``
      - ``lnk_clkN``
      - partition N, link domain
@@ -352,8 +352,8 @@ its clock.
 The chains are stitched by location after placement, so their lengths and
 order come from the layout. The lengths above are those that the floorplan
 check and ``make scan-shift`` traced on these layouts. The plan keeps each
-near 1,200 flip-flops: the partition's 3,906 core-domain scan flip-flops give
-1,302 on three chains (977 on four would lie further from it). ``make
+near 1,200 flip-flops: the partition's 3,874 core-domain scan flip-flops give
+1,291 or 1,292 on three chains (969 on four would lie further from it). ``make
 scan-shift`` shifts a pattern through all 21 chains of the final netlists and
 passes.
 
@@ -414,6 +414,59 @@ The figures come from the sign-off's IR check alone on these layouts
 (``signoff run signoff/plf_top.toml --only ir`` and the same for
 ``plf_link``). The top's worst cells stand at the output SRAM, above it
 near the east edge on VDD and beside its halo on VSS.
+
+Power at the workload
+---------------------
+
+From release 2.0 the register groups of both levels are clocked through
+fine-grain clock gates below the regional gates: 641 gates for 2,744 of the
+partition's 4,225 registers, inferred by synthesis, and 38 gates for 3,520
+of the top's 5,774, in the RTL (Design plan, section Fine-grain gates). The
+figures are the sign-off command's, on its workload run at the typical
+corner with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Release 1.1
+     - Release 2.0
+     - Goal
+   * - ``plf_link``, on its own bench
+     - 34.51 mW
+     - 20.57 mW
+     - at most 26.0 mW
+   * - ``plf_top`` with its four partitions
+     - 184.37 mW
+     - 106.23 mW
+     - at most 138.0 mW
+   * - The top's own share (top less four partitions)
+     - 46.34 mW
+     - 23.95 mW
+     - at most 34.0 mW
+
+With the links quiet, the recorder idle and no register traffic, the
+standard cells take 8.184 mW against 76.288 mW under the workload,
+10.73% (limit 15%, typical corner, ``make idle-power``).
+
+Spare gates
+===========
+
+Both levels hold groups of spare gates for metal-only changes: 36 groups in
+the partition's spine and 59 in the top's strip, so that every point of
+these rows lies within 100 um of a group. Each group holds 13 gates
+(``sg13g2_inv_1`` twice, ``inv_2``, ``inv_4``, ``buf_2``, ``nand2_1``
+twice, ``nor2_1``, ``nor2_2``, ``and2_1``, ``a21oi_1``, ``o21ai_1`` and
+``mux2_1``) and three ``sg13g2_tielo`` cells that hold every input low.
+The gates are named ``spare_<group>_0`` to ``spare_<group>_12`` and the tie
+cells ``spare_<group>_tie0`` to ``tie2``. Their outputs drive nothing, so
+they are constant and unread by design, and they carry no function: an ECO
+reconnects them. Beside the register port's read registers, where the ID
+read ends, a room of 300 sites was kept free of logic and holds only fill.
+No flip-flop is kept spare. The floorplan check (``make check-floorplan``)
+reports the groups and the distance from the read registers to the nearest
+group (run record Spare gates).
 
 Views
 =====

@@ -15,22 +15,25 @@ and the regional clock gates.
 Both levels are routed to GDS at the specification's clock and judged by
 the sign-off command in both modes and at every corner.
 
-Release 1.2 is revision 2 of the block (ID 0x504C4602): every RC counter is
-cleared by its read as well as by a write, so counts taken during traffic
-lose no event (`doc/interface.rst`, section Revisions). It is made as an ECO
-on the layouts of release 1.1, whose RTL, scripts and layouts stay as they
-are and which `make` rebuilds unchanged. The RTL and testbench changes are
-patches in `eco/`, and `make eco` takes them on the frozen layouts into
-`build/eco/`, which are the layouts handed off (`runs/eco_1.rst`).
+Release 2.0 recovers the power of the registers and their clock, on revision
+2 of the block (ID 0x504C4602), in a new layout of both levels inside the
+outline of release 1.1. Register groups are clocked through fine-grain clock
+gates (inferred by synthesis in the partition, in the RTL at the top), the
+control stream's GAPS and REPLAYS counters hold no register, and both levels
+hold spare gates for later ECOs (`runs/power_recovery.rst`). The partition
+takes 20.57 mW and the top with its partitions 106.23 mW under the sign-off
+workload, against 34.51 and 184.37 mW at release 1.1.
 
-Release 1.2 is commit bd2eda2, tagged `v1.2`. A whole `make signoff
-THREADS=8 RELEASE=1` on a clean checkout of it passed with the release bars
-on the frozen partition and top and on the ECO partition, and every own
-check passed on the ECO's layouts. The ECO top is not signed off: it fails
-on its mutant draw (25 of 30, bar 26), whose new survivor changes a counter
-that never counts, and on the ECO's own target that no kept cell moves (9
-moved to seat the new gates in the strip's full west end). Both stand in
-`signoff/pending` (`runs/release_1_2.rst`).
+Release 2.0 is commit @@RELEASE@@, tagged `v2.0`. @@RELEASE_VERDICT@@
+
+Release 1.2 is commit bd2eda2, tagged `v1.2`. It made revision 2 as an ECO
+on the layouts of release 1.1, and that commit builds it as one (`make eco`
+with the patches then in `eco/`). A whole `make signoff THREADS=8
+RELEASE=1` on a clean checkout of it passed with the release bars on the
+frozen partition and top and on the ECO partition, and every own check
+passed on the ECO's layouts. The ECO top was not signed off: it failed on
+its mutant draw (25 of 30, bar 26) and on the ECO's own target that no kept
+cell moves (9 moved) (`runs/release_1_2.rst`).
 
 Release 1.1 is commit f21299c, tagged `v1.1`. A whole `make signoff
 THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS at both
@@ -47,13 +50,15 @@ is `doc/plan.rst` with `doc/interface.rst`, and `doc/design_review.rst`
 lists the review findings with the tests that cover them. The chip team's
 guide is `doc/integration.rst`.
 
-The RTL is frozen at commit 598ca15. Since then it changed once, for DR-33:
-a packet cut one pixel after its header wrote its last word before its slot
-was loaded, which the partition bench's `traffic` run found
-(`runs/partial_word.rst`). An RTL change needs a reason from a report, a
-review or a failing test, named in its commit, and CI runs coverage. The
-die-area goals are derived in `doc/plan.rst`, section Outline at RTL
-freeze. The partitions are 807.84 x 1,621.62 um (1.310 mm², goal at most
+The RTL was frozen at commit 598ca15 and changed once, for DR-33: a packet
+cut one pixel after its header wrote its last word before its slot was
+loaded, which the partition bench's `traffic` run found
+(`runs/partial_word.rst`). For release 2.0 it is frozen again at commit
+8a14b3d, with revision 2, the fine-grain gates and without the dead
+counters. An RTL change needs a reason from a report, a review or a failing
+test, named in its commit, and CI runs coverage. The die-area goals are
+derived in `doc/plan.rst`, section Outline at RTL freeze, and the outline of
+release 1.1 is held for chip integration. The partitions are 807.84 x 1,621.62 um (1.310 mm², goal at most
 1.35 mm²) and the die 3,351.36 x 1,965.60 um (6.587 mm², goal at most
 6.7 mm²), with the top's strip at 321.30 um (`runs/floorplan_spec.rst`,
 Strip with the reset trees).
@@ -113,7 +118,7 @@ sources changes.
 | `make equiv-eco` | proves the ECO's final netlists equal to the patched RTL |
 | `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each, from the ECO's layouts when `eco/` holds a patch (see `doc/integration.rst`, section Views) |
 | `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
-| `make signoff` | everything above with the ECO, then the sign-off command on the frozen partition and top and on the ECO's (`signoff/eco/`), then the own checks below on the ECO's layouts; `RELEASE=1` applies the release bars |
+| `make signoff` | everything above, then the sign-off command on the partition and the top, and on the ECO's (`signoff/eco/`) when `eco/` holds a patch, then the own checks below on the layouts handed off; `RELEASE=1` applies the release bars |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
@@ -121,7 +126,8 @@ sources changes.
 | `make test-enable` | traces the test enable of every clock gate at both levels back to `scan_en`, which each must carry |
 | `make merge-gds-bad` | the GDS merge on small inputs: a matching shared cell is kept once, a differing one stops it |
 | `make port-budget-bad` | the port budget check with a `rec_data` budget past its path and `reg_rdata` made a false path, which it must fail |
-| `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL |
+| `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL, with the clock gates taken as enables and the synthesis hints |
+| `make equiv-bad` | the final partition's proof with one clock gate on another gate's enable, which must fail |
 | `make pd-pictures` | the layout pictures in `doc/images/` |
 | `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
 | `make bench-4state TEST=name` | one testbench run in the four-state simulator |
@@ -142,10 +148,13 @@ detailed routing to GDS, fails on a routed slack or layout fault that
 routing, antenna, structure and crossing checks on the routed levels, proves
 the final netlists equal to the RTL, takes the ECO on the routed levels and
 judges its routing and slack the same way and proves its netlists equal to
-the patched RTL, runs the ECO configurations' design and testbench checks,
-runs the early sign-off checks on each placed level, holds the floorplan and scan chains to their targets, and runs
-the scan shift, reset, clock, flat timing, idle-power and port budget checks
-and the GDS merge with their bad inputs. It ends with a line of passed and failed steps, and its logs are
+the patched RTL (with `eco/` empty, the ECO of `tests/cases/eco_trial.patch`,
+which keeps the flow ready), runs the ECO configurations' design and
+testbench checks when `eco/` holds a patch, runs the early sign-off checks
+on each placed level, holds the floorplan, spare gates and scan chains to
+their targets, and runs the scan shift, test enable, reset, clock, flat
+timing, idle-power, equivalence and port budget checks and the GDS merge
+with their bad inputs. It ends with a line of passed and failed steps, and its logs are
 in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
 reason.
 
