@@ -24,8 +24,6 @@ hold spare gates for later ECOs (`runs/power_recovery.rst`). The partition
 takes 20.57 mW and the top with its partitions 106.23 mW under the sign-off
 workload, against 34.51 and 184.37 mW at release 1.1.
 
-Release 2.0 is commit @@RELEASE@@, tagged `v2.0`. @@RELEASE_VERDICT@@
-
 Release 1.2 is commit bd2eda2, tagged `v1.2`. It made revision 2 as an ECO
 on the layouts of release 1.1, and that commit builds it as one (`make eco`
 with the patches then in `eco/`). A whole `make signoff THREADS=8
