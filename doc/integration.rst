@@ -22,15 +22,15 @@ output buffer at the strip's east end, below the ``rec_`` pins.
    * - Die of ``plf_top``
      - 3,351.36 x 1,965.60 um, 6.587 mm², 1.71:1
      - at most 6,700,000 um²
-     - 73.5% of the strip's rows filled
+     - 74.6% of the strip's rows filled
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
      - at most 1,350,000 um²
-     - 81.4% of its rows filled, synthesized cells at 63.1% (target 63%)
+     - 81.4% of its rows filled, synthesized cells at 59.4% (target 63%)
    * - Strip of the top
      - 321.30 um high
      -
-     - synthesized cells at 58.5% (target 60%)
+     - synthesized cells at 51.0% (target 60%)
 
 The floorplan scripts solve the outline from the synthesized cell area of
 the netlist frozen at commit 598ca15 (Design plan, section Outline at RTL
@@ -38,10 +38,12 @@ freeze), and both levels meet their die-area goals. The strip's cells at 60%
 give 317.52 um. The strip is held one row higher, at 321.30 um, because at
 317.52 um the top's global route overflowed by 16,256 tracks once the reset
 trees and the partition with the DR-33 fix were in (run record Floorplan at
-the specification's size, section Strip with the reset trees). The last
-column comes from the floorplan check (``make check-floorplan``) on the
-layouts of commit e25239c, which every figure of this chapter describes
-unless it names another.
+the specification's size, section Strip with the reset trees). Release 2.0
+holds that outline, so its gated netlists (frozen at commit 8a14b3d) fill
+less of it, and the area freed is room for later changes. The last column
+comes from the floorplan check (``make check-floorplan``) on the final
+layouts of release 2.0 (commit d03afe4), which every figure of this chapter
+describes unless it names another.
 
 The block's LEF blocks every layer that the block uses, TopMetal2 included,
 so you can route no signal over it.
@@ -104,27 +106,27 @@ Clocks
    * - ``core_clk``
      - 8 ns
      - south edge, west corner
-     - at most 5.1 ns; 3.226 ns slow, 1.442 ns fast
-     - at most 0.8 ns across the 21,440 sinks: 0.505 ns slow, 0.206 ns
-       fast; at most 0.5 ns within a level: top 0.327 / 0.134 ns, each
-       partition 0.178 / 0.066 ns
+     - at most 5.1 ns; 3.754 ns slow, 1.660 ns fast
+     - at most 0.8 ns across the 21,291 sinks: 0.424 ns slow, 0.245 ns
+       fast; at most 0.5 ns within a level: top 0.337 / 0.245 ns, each
+       partition 0.238 / 0.093 ns
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
      - north edge, above partition N
-     - at most 2.7 ns; 0.615 to 0.616 ns slow, 0.279 ns fast
+     - at most 2.7 ns; 0.461 to 0.462 ns slow, 0.203 to 0.204 ns fast
      - not reported separately; the sign-off's clock check holds the
        partition's port registers within its bounds
 
 The ``core_clk`` trunk runs east along the strip from the pin and splits into
 a balanced tree to five regional gates, one below each partition and one for
 the top. The trunk arrivals at the five gates must lie within 0.3 ns of
-each other at both corners. ``make handoff`` writes them to ``trunk.rpt``:
-1.423 to 1.510 ns at the slow corner (spread 0.087 ns) and 0.638 to 0.678 ns
-at the fast corner (0.040 ns). The ``clock-report`` target gives the
-insertion delay and skew of each level at the slow and fast corners. The
-figures above are its output on these layouts. The mean arrival at the
-partitions' registers is 2.846 to 2.929 ns and at the top's 3.130 ns (gated)
-and 3.033 ns (ungated) at the slow corner.
+each other at both corners. ``make handoff`` writes them to ``trunk.rpt``.
+They spread 0.084 ns at the slow corner and 0.047 ns at the fast corner. The
+``clock-report`` target gives the insertion delay and skew of each level at
+the slow and fast corners, also for the registers behind fine-grain clock
+gates. The figures above are its output on these layouts. The mean arrival
+at the partitions' registers is 3.573 to 3.674 ns and at the top's 3.508 ns
+(gated region) and 3.493 ns (ungated branch) at the slow corner.
 
 The link clocks are forwarded by the link receivers and are asynchronous to
 ``core_clk`` and to each other. Every crossing inside the block is
@@ -186,8 +188,8 @@ Liberty views, at the slow and fast corners, once with the ``rec_`` and
 counted from the ``core_clk`` pin. The second reference is a recorder or
 bridge clocked from the pin without the insertion delay. The report also
 gives the mean arrival itself, which is the delay that your clock tree must
-add to the recorder's and bridge's registers: 2.975 ns at the slow corner
-and 1.324 ns at the fast corner. ``time_base`` is not in that report. Its
+add to the recorder's and bridge's registers: 3.340 ns at the slow corner
+and 1.467 ns at the fast corner. ``time_base`` is not in that report. Its
 budget counts from the same reference and is checked only by the sign-off's
 timing. ``reg_wdata[31:16]`` drive nothing (every register holds 16 bits or
 fewer), so the report names them and times the rest.
@@ -202,40 +204,41 @@ fewer), so the report names them and times the rest.
      - From the ``core_clk`` pin: setup, hold
    * - ``rec_ready``
      - slow
-     - +0.513, +0.665 ns
-     - +3.636, -2.161 ns
+     - +0.787, +0.783 ns
+     - +4.294, -2.390 ns
    * - ``rec_`` outputs
      - slow
-     - +1.278, +0.514 ns
-     - -1.778, +3.408 ns
+     - +1.280, +0.588 ns
+     - -2.070, +3.919 ns
    * - ``reg_`` inputs
      - slow
-     - +0.517, +0.550 ns
-     - +3.640, -2.276 ns
+     - +1.215, +0.435 ns
+     - +4.722, -2.739 ns
    * - ``reg_`` outputs
      - slow
-     - +3.158, +0.399 ns
-     - +0.127, +3.318 ns
+     - +2.673, +0.662 ns
+     - -0.702, +3.968 ns
    * - ``rec_ready``
      - fast
-     - +2.482, +0.208 ns
-     - +3.873, -1.050 ns
+     - +2.544, +0.266 ns
+     - +4.084, -1.128 ns
    * - ``rec_`` outputs
      - fast
-     - +3.144, +0.185 ns
-     - +1.783, +1.473 ns
+     - +3.180, +0.149 ns
+     - +1.711, +1.614 ns
    * - ``reg_`` inputs
      - fast
-     - +2.551, +0.161 ns
-     - +3.942, -1.097 ns
+     - +2.608, +0.179 ns
+     - +4.148, -1.215 ns
    * - ``reg_`` outputs
      - fast
-     - +3.742, +0.143 ns
-     - +2.396, +1.445 ns
+     - +3.582, +0.188 ns
+     - +2.100, +1.640 ns
 
 The budgets take the mean arrival as their reference, and under it every
 margin is positive. Counted from the pin, the inputs miss hold by up to
-2.28 ns and the ``rec_`` outputs miss setup by 1.78 ns at the slow corner,
+2.74 ns and the ``rec_`` and ``reg_`` outputs miss setup by up to 2.07 ns at
+the slow corner,
 so the recorder and the register bridge must be clocked at the mean arrival,
 late by the figure above, and not from the clock pin.
 
@@ -247,7 +250,7 @@ so they lose the same amount of setup, as the table shows.
 The link receivers need the same care. Their data must stay at the pins
 until the link clock has reached the block's input registers. A receiver
 that launches data on the clock it forwards must hold the data that long, or
-delay it. That time is the link clock's insertion delay, 0.616 ns at most
+delay it. That time is the link clock's insertion delay, 0.462 ns at most
 at the slow corner.
 
 Resets
@@ -574,36 +577,39 @@ sign-off reads them.
      - Written by ``make idle-power`` through ``make handoff``
 
 The last column names the run record of each read on earlier layouts. The
-layouts of commit e25239c replaced every view, and ``make handoff``, the
-clock report, flat timing, the port budget check and idle power read them
-again. The idle power is 9.202 mW against 125.108 mW of the
-workload's standard-cell power, 7.36% (limit 15%, with the links quiet and
+layouts of release 2.0 (commit d03afe4) replaced every view, and ``make
+handoff``, the clock report, flat timing, the port budget check and idle
+power read them again. The idle power is 8.184 mW against 76.288 mW of the
+workload's standard-cell power, 10.73% (limit 15%, with the links quiet and
 every regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-You receive the ECO's layouts of release 1.2, revision 2 (run record ECO 1).
-They differ from those of release 1.1 by 2 added cells in the partition and
-by 11 added, 9 resized and 9 moved cells at the top, and in no port, pin,
-outline or clock tree. The partition's
-configuration ``plf_link_eco`` passes every check. The top's
-``plf_top_eco`` passes every check but two, which stand in
-``signoff/pending`` with their figures:
+You receive the layouts of release 2.0: revision 2 of the block, laid out
+anew with fine-grain clock gates and spare gates inside the outline, pins and
+pin order of release 1.1. Revision 2's registers are unchanged: every
+address, field, reset value and access, and ID 0x504C4602, are those of
+release 1.2 (Interface, section Revisions). GAPS_4 and REPLAYS_4 read 0 as
+they always did, and now hold no register. The partition's LEF and Liberty
+views keep their ports and pins, and their timing and power figures change.
 
-* Mutants: its draw catches 25 of 30 against a bar of 26. The new survivor
-  holds partition 3's REPLAYS_4 clear on any access, and that counter never
-  counts, because only video packets can be replays.
-* The ECO's own target that no kept cell moves: 9 kept cells moved. The
-  strip's west end, where the register block's read registers stand, has
-  no free site, so three cells with over 1.5 ns of setup slack gave their
-  sites to the new gates of the ID read, and the setup repair shifted the
-  neighbours of cells that it resized.
+Release 2.0's whole sign-off and own checks are in run record Release 2.0.
+Setup and hold slack are +0.134 and +0.094 ns at the top and +0.537 and
++0.116 ns in the partition. Flat timing over the whole hierarchy gives
++0.099 ns of setup (slow) and +0.063 ns of hold (fast).
 
-Revision 1 is the layouts of release 1.1 (commit f21299c). A whole ``make
-signoff RELEASE=1`` on a clean checkout of that commit ended SIGNOFF PASS at
-both levels with the release bars, DRC, LVS, equivalence and gate-level
-simulation included, and its own checks passed (run record Release 1.1).
-Setup and hold slack are +0.110 and +0.100 ns at the top and +0.613 and
-+0.110 ns in the partition. In revision 2 they are +0.064 and +0.102 ns at
-the top, and the partition's are unchanged.
+These were measured and are not limits of the sign-off, but stand against
+the plan's budgets:
+
+* The regional mean latencies spread 0.181 ns at the slow corner and
+  0.135 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
+  across ``core_clk`` (0.424 ns, limit 0.8 ns) and every slack hold.
+* The top's strip holds its synthesized cells at 51.0% of its rows, 9 points
+  under the target of 60%, because the outline is held while gating made
+  the netlist smaller.
+
+Revision 1 is the layouts of release 1.1 (commit f21299c), signed off at
+both levels (run record Release 1.1). Release 1.2 (commit bd2eda2) is
+revision 2 made as an ECO on those layouts, whose top was not signed off
+(run record Release 1.2).
