@@ -453,3 +453,21 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Release 2.0 layouts, gates and spares, sign-off at d03afe4 (Power recovery)
+     - plf_link
+     - sign-off, PASS
+     - +0.537
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.0 layouts, gates and spares, sign-off at d03afe4 (Power recovery)
+     - plf_top
+     - sign-off
+     - +0.134
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 6.587
