@@ -407,16 +407,15 @@ section Power grid).
      - VDD
      - VSS
    * - ``plf_top``
-     - 0.321% (3.85 mV)
-     - 0.309% (3.71 mV)
+     - 0.291% (3.49 mV)
+     - 0.253% (3.04 mV)
    * - ``plf_link``
-     - 0.065% (0.785 mV)
-     - 0.062% (0.746 mV)
+     - 0.047% (0.569 mV)
+     - 0.053% (0.632 mV)
 
-The figures come from the sign-off's IR check alone on these layouts
-(``signoff run signoff/plf_top.toml --only ir`` and the same for
-``plf_link``). The top's worst cells stand at the output SRAM, above it
-near the east edge on VDD and beside its halo on VSS.
+The figures come from the sign-off's IR check in the whole runs of both
+levels on these layouts. The top's worst points lie on the output SRAM's
+supply pins.
 
 Power at the workload
 ---------------------

@@ -464,7 +464,7 @@ synthesis count.
      - 1.310
    * - Release 2.0 layouts, gates and spares, sign-off at d03afe4 (Power recovery)
      - plf_top
-     - sign-off
+     - sign-off, PASS
      - +0.134
      - 0
      - +0.094

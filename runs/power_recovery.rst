@@ -322,6 +322,22 @@ registers (run record Spare gates). The floorplan check found a group at
 0 um from the read registers and 15,687 free sites within 100 um of them
 (fill counted as free).
 
+Sign-off
+========
+
+Whole runs of the sign-off command (8 threads, no release bars) on the
+layouts of commit d03afe4, after the figures of ``runs/signoff.csv`` were
+recorded from them::
+
+   SIGNOFF PASS plf_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS plf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+From the top's report: ``goals power_mw 106.23 (at most 138)``, ``lvs
+top/plf_top compared 55980 instances, 31732 nets and 326 ports``, ``drc deck
+ran 862 KLayout rules`` with no marker, ``ir drop/VDD 0.29075 %`` and
+``drop/VSS 0.25342 %`` (at most 1.5), and ``levels plf_link ... says
+PASS``.
+
 What failed on the way
 ======================
 
