@@ -24,6 +24,11 @@ hold spare gates for later ECOs (`runs/power_recovery.rst`). The partition
 takes 20.57 mW and the top with its partitions 106.23 mW under the sign-off
 workload, against 34.51 and 184.37 mW at release 1.1.
 
+Release 2.0 is commit 38dee97, tagged `v2.0`. A whole `make signoff
+THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS at both
+levels with the release bars and every own check passed, so revision 2 is
+signed off at that commit (`runs/release_2_0.rst`).
+
 Release 1.2 is commit bd2eda2, tagged `v1.2`. It made revision 2 as an ECO
 on the layouts of release 1.1, and that commit builds it as one (`make eco`
 with the patches then in `eco/`). A whole `make signoff THREADS=8
@@ -63,40 +68,41 @@ Strip with the reset trees).
 
 ## Targets
 
-The figures come from the ECO's layouts of release 1.2 (commit bd2eda2) at
-8 threads, which its release run judged. The sign-off figures are those
-recorded in `runs/signoff.csv`, and the last column names the stage or run.
+The figures come from the release run of release 2.0 (commit 38dee97, 8
+threads). The sign-off figures are those recorded in `runs/signoff.csv`,
+and the last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.613 ns, hold +0.110 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.064 ns, hold +0.102 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.032 ns (slow), hold +0.085 ns (fast); shift +1.045 / +0.085 ns | `make flat-timing` |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.226 ns (slow), 1.443 ns (fast); link clocks 0.616 ns | `make clock-report` |
-| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.178 / 0.327 ns and 0.505 ns (slow); 0.066 / 0.134 and 0.206 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | spread 0.087 ns (slow), 0.041 ns (fast) | `make clock-report` |
-| Reset distribution | recovery and removal met in both modes | buffered trees; recovery +0.707 ns (partition), +4.754 ns (top) at the slow corner; removal +0.307 and +0.271 ns at the fast corner; latest arrival 7.468 ns (partition) and 5.713 ns (top) | `make reset-report` |
-| Idle power | at most 15% of workload, standard cells | 9.203 mW against 125.238 mW, 7.35% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.537 ns, hold +0.116 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.134 ns, hold +0.094 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.099 ns (slow), hold +0.063 ns (fast); shift +1.248 / +0.063 ns; clock gate enables +0.163 / +0.207 ns | `make flat-timing` |
+| Power, partition | at most 26.0 mW (goal) | 20.57 mW (34.51 at release 1.1) | sign-off `power` check |
+| Power, top with partitions | at most 138.0 mW (goal) | 106.23 mW, of which the top's own 23.95 mW (budget 34.0) | sign-off `power` check |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.754 ns (slow), 1.660 ns (fast); link clocks 0.462 ns | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.238 / 0.337 ns and 0.424 ns (slow); 0.093 / 0.245 and 0.245 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | spread 0.084 ns (slow), 0.047 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of workload, standard cells | 8.184 mW against 76.288 mW, 10.73% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
-| DR-11 burst | logged without loss | 68 of 68 in full; the 79-packet edge 79 of 79, the 80th counted | testbench, short run |
-| Cells per partition | 24,000 (estimate) | 19,472 logic cells, 4,257 flip-flops | synthesis of revision 2 |
-| Cells in the top | 24,000 (estimate) | 26,936 logic cells, 5,774 flip-flops | synthesis of revision 2 |
+| Cells per partition | 24,000 (estimate) | 15,238 logic cells, 4,225 flip-flops, 641 clock gates | synthesis |
+| Cells in the top | 24,000 (estimate) | 19,354 logic cells, 5,774 flip-flops, 38 fine-grain clock gates | synthesis |
 | SRAMs | 21 | 21 | synthesis |
-| Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um) | floorplan, sign-off goals |
+| Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um), outline of release 1.1 | floorplan, sign-off goals |
 | Partition area | at most 1.35 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um) | floorplan, sign-off goals |
 | Die shape | about 1.7:1 | 1.71:1 | floorplan check |
-| Utilization | 63% partition, 60% top | 63.1% and 58.5% of the synthesized area at freeze; 81.4% and 73.5% of the rows once placed | floorplan check |
+| Utilization | 63% partition, 60% top | 59.4% and 51.0% of the held outline by the synthesized area; 81.4% and 74.6% of the rows in the final layouts | floorplan check |
+| Spare gates | one group within about 100 um of the logic rows | 36 groups in the partition, 59 at the top, farthest row point 79 um; 300 free sites beside the register port | floorplan check |
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.065% (VDD), 0.062% (VSS); top 0.321% and 0.309% | sign-off `ir` check |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.047% (VDD), 0.053% (VSS); top 0.291% and 0.253% | sign-off `ir` check |
 | DRC and LVS | clean | clean at both levels; the SRAMs are black boxes, the kit's extra rules were not run at this size and density was not checked | release run |
-| Scan chains | about 1,200 flops a chain | partition 1,302 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts | `make scan-shift` |
+| Scan chains | about 1,200 flops a chain | partition 1,291 or 1,292 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts with every clock gate open | `make scan-shift`, `make test-enable` |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
-| Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels | sign-off, CI |
-| Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 98.9 / 97.9% by its own bench, 99.8 / 99.4% with the top bench | sign-off `coverage` check, release run |
-| Mutants | 26 of 30, 14 of 20 control | partition 28 of 30 and 16 of 20 by its own bench; top 25 of 30 (open, `signoff/pending`) and 17 of 20 | sign-off |
+| Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels, clock gates as enables | sign-off, CI |
+| Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 98.9 / 97.9% by its own bench | sign-off `coverage` check, release run |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20 by its own bench; top 27 of 30 and 16 of 20 | sign-off, release run |
 
-Open items with their figures are in `signoff/pending`, one row each.
+Open items with their figures are in `signoff/pending`, one row each; at release 2.0 it is empty.
 
 ## Building
 
