@@ -40,6 +40,14 @@ proc take_netlist {file top} {
   return [update_netlist -top $top $file]
 }
 
+# Route in detail with metal alone and return the markers left
+# Antenna faults are cured by bridges of metal only: the router would cure
+# them with a repeater otherwise, which a metal-only change cannot take.
+proc route_metal_only {drc_file} {
+  detailed_route -bridge_antennas -output_drc $drc_file -verbose 1
+  return [finish_markers]
+}
+
 # Count opens, dead ends and loops in the wiring
 proc check_metal_wiring {} {
   return [check_wiring]
