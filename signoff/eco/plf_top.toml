@@ -1,4 +1,4 @@
-# ECO 1 of the top on its release 1.1 layout
+# Revision 3 of the top as a metal-only ECO on release 2.0
 # The top is judged with the partition that the same ECO left, and its design
 # file is the patched copy that make eco writes.
 include = "signoff/plf_top.common.toml"
@@ -24,32 +24,41 @@ gds = "$link/8_final.gds"
 lib = { slow = "$link/plf_link_slow.lib", typical = "$link/plf_link_typ.lib", fast = "$link/plf_link_fast.lib" }
 report = "build/signoff/plf_link_eco/report.json"
 
-# Frozen against release 1.1
+# Frozen against release 2.0
+# Every cell of release 2.0 stays where it is, fill and tie cells included,
+# and only wires and vias change. The layers named here must stay as they
+# are. The top's routing layers may change:
+#   Metal1      the used spares' input pins leave their tie cells' nets,
+#               and the short wires on the cell pins change with them
+#   Via1..Via4, TopVia1  the new connections climb from the cell pins
+#   Metal2..TopMetal1  the new wires from logic nets to the spares' inputs
+#               and from the spares' outputs to their loads, TopMetal1 for
+#               the long runs along the strip
+# The supply straps on these layers are kept by the route.
 [frozen]
 start = "build/plf_top/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the change is inside the register block and the partitions, so the top's ports, pins, outline and clock tree stay as released"
-
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# TopMetal2 carries power only, joined to the partitions' supply pins.
+layers = ["TopVia2", "TopMetal2"]
+reason = "revision 3 is made on the release 2.0 base masks with spare gates and new wires and vias on Metal1 to TopMetal1, so every cell, the top's ports, pins, outline and clock tree, and its TopMetal2 supply straps stay as released"
 
 # The ECO's own targets
-# No kept cell moves, and the change stays within the cones of the changed
-# registers and the repair that they need. The netlist take changes 13 nets
-# and adds 6 gates, so at most 30 cells are added and 30 resized, and none is
-# removed. The nets that the router touches are recorded.
+# A metal-only change adds, removes, moves and resizes no cell. The nets
+# that the router touches are recorded.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_added"
-max = 30
-
-[[goal]]
 figure = "cells_resized"
-max = 30
-
-[[goal]]
-figure = "cells_removed"
 max = 0
 
 [[goal]]
