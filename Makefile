@@ -12,6 +12,7 @@ include scripts/port_budget.mk
 include scripts/handoff.mk
 include scripts/reset.mk
 include scripts/test_enable.mk
+include scripts/gds_layers.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the
