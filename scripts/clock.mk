@@ -88,7 +88,8 @@ clock-report-bad: $(FINAL_LEVELS)
 	@echo "clock-report-bad: the report failed each bad input, as it must"
 
 # Flat timing must fail on hold with the moved clock, on setup with a
-# margin above the measured slack, and without the partition's parasitics.
+# margin above the measured slack, without the partition's parasitics, and
+# with scan_en switching 30 ns after the clock edge.
 flat-timing-bad: $(FINAL_LEVELS)
 	@mkdir -p $(REPORTS)
 	@echo "flat-timing-bad: moved clock and a setup margin of 2 ns"
@@ -105,4 +106,11 @@ flat-timing-bad: $(FINAL_LEVELS)
 	  echo "flat-timing-bad: flat timing passed without parasitics"; exit 1; \
 	fi
 	@grep 'check: FAIL' $(REPORTS)/flat_timing_missing.log
+	@echo "flat-timing-bad: scan_en 30 ns late"
+	@if $(call final_env,slow) MODE=shift SDC_FILE=constraints/plf_top.shift.sdc SCAN_ENABLE_DELAY=30.0 \
+	    $(PNR) scripts/flat_timing.tcl > $(REPORTS)/flat_timing_scan_enable.log 2>&1; then \
+	  echo "flat-timing-bad: flat timing passed a late scan_en"; exit 1; \
+	fi
+	@grep 'check: FAIL' $(REPORTS)/flat_timing_scan_enable.log
+	@grep -q 'FAIL  shift slow scan_en latest arrival' $(REPORTS)/flat_timing_scan_enable.log
 	@echo "flat-timing-bad: flat timing failed each bad input, as it must"

@@ -161,4 +161,44 @@ if {[info exists ::env(PATHS)]} {
     -digits 3 >> $::env(PATHS)
 }
 
+# Scan enable at every scan and test enable
+# The constraints hold scan_en constant in each mode, so its switch between
+# capture and shift is timed here alone, with the case analysis taken off
+# after every other check. It starts at the edge of core_clk and must reach
+# each enable within one shift period, less setup, at the slow corner.
+if {$mode eq "shift" && $corner eq "slow"} {
+  set flops [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_sdf*"]
+  set scan_enables [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SCE"] \
+    [get_pins -quiet -of_objects $gates -filter "lib_pin_name == SCE"]]
+  set period [get_property [get_clocks core_clk] period]
+  set start [expr {[info exists ::env(SCAN_ENABLE_DELAY)] ? $::env(SCAN_ENABLE_DELAY) : 0.0}]
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay $start -clock core_clk [get_ports scan_en]
+  set reached [dict create]
+  set latest {}
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -from [get_ports scan_en] -to $scan_enables \
+      -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set arrival [get_property $path arrival]
+    set slack [get_property $path slack]
+    dict set reached $pin 1
+    if {$latest eq {} || $arrival > [lindex $latest 0]} { set latest [list $arrival $pin] }
+    if {$worst eq {} || $slack < [lindex $worst 0]} { set worst [list $slack $pin] }
+  }
+  verdict [expr {[llength $scan_enables] > 0 && [dict size $reached] == [llength $scan_enables]}] \
+    "scan_en reaches [dict size $reached] of [llength $scan_enables] enables ([llength $flops] scan flops, [llength $gates] clock gates)"
+  if {$latest eq {}} {
+    verdict 0 "$mode $corner scan_en: no timed path to an enable"
+  } else {
+    verdict [expr {[lindex $worst 0] >= 0.0}] [format \
+      "%s %s scan_en latest arrival %.3f ns at %s, slack %.3f ns at %s, in the %.1f ns shift period" \
+      $mode $corner {*}$latest {*}$worst $period]
+  }
+  if {[info exists ::env(PATHS)]} {
+    report_checks -path_delay max -from [get_ports scan_en] -to $scan_enables -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 3 >> $::env(PATHS)
+  }
+}
+
 finish
