@@ -13,6 +13,7 @@ include scripts/handoff.mk
 include scripts/reset.mk
 include scripts/test_enable.mk
 include scripts/gds_layers.mk
+include scripts/spares.mk
 
 # Content stamps
 # Stages depend on stamps of their source files, which change only with the

@@ -533,17 +533,9 @@ foreach inst $cells {
 set spares [concat {*}[dict values $groups]]
 set mix [dict create]
 set spare_flops {}
-set untied {}
 foreach inst $spares {
   dict incr mix [[$inst getMaster] getName]
   if {[$inst findITerm CLK] ne "NULL"} { lappend spare_flops [$inst getName] }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    set out [expr {[$iterm getNet] eq "NULL" ? {} : [driver [$iterm getNet]]}]
-    if {$out eq {} || ![string match sg13g2_tie* [[[$out getInst] getMaster] getName]]} {
-      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
 }
 puts "check: spare cells: [join [lmap {name count} [lsort -stride 2 $mix] { set _ "$count $name" }] {, }]"
 set group_boxes [dict create]
@@ -560,8 +552,93 @@ foreach group [lsort -integer [dict keys $groups]] {
 verdict [expr {[dict size $groups] > 0}] \
   "groups of spare gates: [dict size $groups], with [llength $spares] cells of [dict size $mix] kinds"
 verdict [expr {[llength $spare_flops] == 0}] "no spare flip-flop [lrange $spare_flops 0 2]"
-verdict [expr {[llength $spares] > 0 && [llength $untied] == 0}] \
-  "every input of a spare cell on a tie cell ([llength $untied] not) [lrange $untied 0 2]"
+
+# Spares used and left
+# A spare gate is used once an input leaves its group's tie nets or its
+# output drives a net. An ECO may keep some inputs of a used gate tied, so
+# only the tie nets of the unused gates must still come from their group's
+# tie cells, and every input of a used gate must have a driver.
+proc pin_centre {object} {
+  lassign [box $object] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set used [dict create]
+set left [dict create]
+set untied {}
+set undriven {}
+set unloaded {}
+set used_count 0
+set gate_count 0
+foreach inst $spares {
+  if {![regexp {^spare_([0-9]+)_([0-9]+)$} [$inst getName] -> group]} { continue }
+  incr gate_count
+  set kind [[$inst getMaster] getName]
+  set inputs {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  set on_logic [lmap iterm $inputs {
+    expr {[$iterm getNet] ne "NULL" && [string match "spare_${group}_low*" [[$iterm getNet] getName]] ? [continue] : $iterm}
+  }]
+  if {[llength $on_logic] == 0 && $output eq {}} {
+    dict incr left $kind
+    foreach iterm $inputs {
+      set out [expr {[$iterm getNet] eq "NULL" ? {} : [driver [$iterm getNet]]}]
+      if {$out eq {} || ![string match "spare_${group}_tie*" [[$out getInst] getName]]} {
+        lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    continue
+  }
+  incr used_count
+  dict incr used $kind
+  set sources {}
+  foreach iterm $inputs {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ([driver $net] eq {} && [llength [$net getBTerms]] == 0)} {
+      lappend undriven "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend sources "[[$iterm getMTerm] getName]=nothing"
+    } else {
+      lappend sources "[[$iterm getMTerm] getName]=[$net getName]"
+    }
+  }
+
+  # Distance from the output pin to each load, along x and y as a wire runs
+  set loads {}
+  if {$output ne {}} {
+    lassign [pin_centre $output] x y
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [pin_centre $iterm] lx ly
+      lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach bterm [[$output getNet] getBTerms] {
+      lassign [pin_centre $bterm] lx ly
+      lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] [$bterm getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    lappend unloaded [$inst getName]
+    puts [format "check: spare used: %s %s, inputs %s, drives no load" [$inst getName] $kind [join $sources { }]]
+    continue
+  }
+  set loads [lsort -real -index 0 $loads]
+  puts [format "check: spare used: %s %s, inputs %s, drives %s with %d loads, nearest %.1f um, farthest %.1f um (%s)" \
+    [$inst getName] $kind [join $sources { }] [[$output getNet] getName] [llength $loads] \
+    [lindex $loads 0 0] {*}[lindex $loads end]]
+}
+foreach kind [lsort [dict keys [dict merge $used $left]]] {
+  set taken [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
+  set free [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]
+  puts [format "check: spare %-15s %3d used, %3d left" $kind $taken $free]
+}
+puts [format "check: spares used: %d of %d gates, %d left" $used_count $gate_count [expr {$gate_count - $used_count}]]
+verdict [expr {$gate_count > 0 && [llength $untied] == 0}] \
+  "every input of an unused spare on its group's tie cells ([llength $untied] not) [lrange $untied 0 2]"
+verdict [expr {[llength $undriven] == 0}] "every input of a used spare driven ([llength $undriven] not) [lrange $undriven 0 2]"
+verdict [expr {[llength $unloaded] == 0}] "every used spare drives a load ([llength $unloaded] not) [lrange $unloaded 0 2]"
 
 # Distance from a box to the nearest spare group, and that group
 proc nearest_group {x0 y0 x1 y1} {
