@@ -143,6 +143,10 @@ eco_env = LEVEL=$* STAGE_DIR=$(ECO_BUILD)/$* SDC_FILE=$(PD_SDC_$*) SHIFT_SDC_FIL
   LINK_LEF=$(ECO_BUILD)/plf_link/plf_link.lef LINK_LIB=$(ECO_BUILD)/plf_link/plf_link_slow.lib \
   LINK_LIB_SLOW=$(ECO_BUILD)/plf_link/plf_link_slow.lib LINK_LIB_FAST=$(ECO_BUILD)/plf_link/plf_link_fast.lib
 
+# ECO_KIND=metal (the default) makes the change with spare gates and wiring
+# alone; ECO_KIND=base takes the new netlist with added and sized cells.
+ECO_KIND ?= metal
+
 .PHONY: eco
 
 ifeq ($(ECO_PATCHES),)
@@ -150,7 +154,11 @@ eco:
 	@echo "eco: eco/ holds no patch, so the frozen layouts stand as built"
 else
 eco: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb $(ECO_VIEWS)
+ifeq ($(ECO_KIND),metal)
+	@grep -h '^spare cells\|^nets rerouted\|^layers changed' $(ECO_BUILD)/*/8_final_metal.rpt || true
+else
 	@grep -h '^ECO of\|^[0-9]* resized' $(ECO_BUILD)/*/7_eco_changes.rpt
+endif
 
 # Apply the patches to a copy, and point the copy's design files at it
 # The RTL, the bench files and the model of each design file are the copy's,
@@ -182,6 +190,39 @@ $(ECO_BUILD)/%/1_synth.v: $(ECO_BUILD)/rtl.sha256 constraints/%.func.sdc tools/s
 	$(SYNTH) $* $(@D) $(THREADS) $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)) \
 	  2>&1 | tee $(@D)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
 
+ifeq ($(ECO_KIND),metal)
+# Map the change onto spare gates
+# The patched netlist is compared with the frozen final netlist, and each
+# frozen net that must change gets its new function from spares near its loads.
+ECO_PATCH_LIBS = $(SLOW_LIBS) $(BUILD)/plf_link/plf_link_slow.lib
+$(ECO_BUILD)/plf_link/metal_patch.tcl $(ECO_BUILD)/plf_top/metal_patch.tcl: $(ECO_BUILD)/%/metal_patch.tcl: $(ECO_BUILD)/%/1_synth.v $(BUILD)/%/8_final.odb scripts/eco_patch.py \
+    $$(if $$(filter plf_top,$$*),$(LINK_VIEWS))
+	python3 scripts/eco_patch.py $(addprefix --lib ,$(ECO_PATCH_LIBS)) \
+	  --frozen $(BUILD)/$*/8_final.v --def $(BUILD)/$*/8_final.def --patched $< \
+	  $(addprefix --clock ,$(CLOCKS_$*)) --hold scan_en=0 --skip 'port scan_out.*' --prefix eco_ \
+	  --patch $@ --report $(@D)/metal_patch.rpt 2>&1 | tee $(@D)/metal_patch.log; test $${PIPESTATUS[0]} -eq 0
+
+# Make the change on the final layout with wiring alone
+$(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb: $(ECO_BUILD)/%/8_final.odb: $(ECO_BUILD)/%/metal_patch.tcl $(BUILD)/%/8_final.odb flow/metal_eco.tcl \
+    flow/scenes.tcl flow/extraction.tcl scripts/merge_gds.py \
+    $$(if $$(filter plf_top,$$*),$(ECO_VIEWS) $(ECO_BUILD)/plf_link/8_final.odb)
+	mkdir -p $(@D)
+	$(eco_env) LINK_GDS=$(ECO_BUILD)/plf_link/8_final.gds ECO_INPUT=$(BUILD)/$*/8_final.odb ECO_PATCH=$< \
+	  $(PNR) -log $(@D)/8_final.log flow/metal_eco.tcl
+
+.SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach file,1_synth.v metal_patch.tcl 8_final.odb,$(ECO_BUILD)/$(level)/$(file)))
+
+# Equivalence of the ECO's final netlists with the patched RTL
+# The final netlist keeps the frozen layout's clock gates, so the frozen
+# synthesis run's hints name them.
+.PHONY: equiv-eco
+equiv-eco: $(ECO_BUILD)/plf_link/equiv_final.ok $(ECO_BUILD)/plf_top/equiv_final.ok
+
+$(ECO_BUILD)/%/equiv_final.ok: $(ECO_BUILD)/%/8_final.odb $(ECO_BUILD)/%/1_synth.v $(EQUIV_JOB)
+	$(call prove,$*,$(ECO_BUILD)/$*/8_final.v,$(ECO_BUILD)/$*/equiv_final,\
+	  $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)),$(BUILD)/$*)
+	touch $@
+else
 # Give the new netlist the scan flops and chain order of the final layout
 $(ECO_BUILD)/%/eco_netlist.v: $(ECO_BUILD)/%/1_synth.v $(BUILD)/%/8_final.odb flow/eco_netlist.tcl \
     $$(if $$(filter plf_top,$$*),$(ECO_VIEWS))
@@ -208,6 +249,7 @@ $(ECO_BUILD)/%/equiv_final.ok: $(ECO_BUILD)/%/8_final.odb $(ECO_BUILD)/%/1_synth
 	$(call prove,$*,$(ECO_BUILD)/$*/8_final.v,$(ECO_BUILD)/$*/equiv_final,\
 	  $(call sources,$(ECO_SOURCES)/$(if $(filter plf_top,$*),design.json,designs/plf_link.json)),$(ECO_BUILD)/$*)
 	touch $@
+endif
 
 $(ECO_BUILD)/plf_link/views.sdc: $(PD_SDC_plf_link)
 	@mkdir -p $(@D)
