@@ -158,7 +158,7 @@ eco: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb $(ECO_VI
 ECO_BENCH = $(sort $(wildcard tb/*.sv))
 $(ECO_SOURCES)/applied: $$(call stamps,$(ECO_PATCHES) $$(sort $$(LINK_RTL) $$(TOP_RTL)) $(ECO_BENCH) design.json designs/plf_link.json)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	tar -c $(sort $(LINK_RTL) $(TOP_RTL)) tb design.json designs | tar -x -C $(ECO_SOURCES)
+	tar -c $(sort $(LINK_RTL) $(TOP_RTL)) tb design.json designs doc/interface.rst | tar -x -C $(ECO_SOURCES)
 	for patch in $(ECO_PATCHES); do \
 	  echo "eco: applying $$patch"; patch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; \
 	done
