@@ -41,7 +41,39 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
      port_taken = 0;
    endtask
  
-@@ -1380,6 +1380,59 @@
+@@ -1015,10 +1015,31 @@
+ 
+     run_readback();
+     run_cut_run();
++    long_cuts();
+     stop_reading_behind();
+     check_every_counter("short");
+   endtask
+ 
++  // A long header cut short takes a whole bank, and the read-back of its
++  // descriptor from words 0 and 1 of that bank gives the bank back. Five in
++  // turn on stream 3 of every link would leave no bank for the full line that
++  // follows if a lane kept the space of a cut packet.
++  task automatic long_cuts();
++    plf_packet lines[$];
++    note("short: five 2048-pixel headers of stream 3 cut short on every link, one at a time, then a full line");
++    for (int n = 0; n < 5; n++) begin
++      for (int link = 0; link < LINKS; link++)
++        void'(send_new(link, 3, LINE, FAULT_EOP_EARLY, HEADER_WORDS + 2 + 4 * n));
++      drain();
++    end
++    for (int link = 0; link < LINKS; link++)
++      lines.push_back(send_new(link, 3, LINE));
++    drain();
++    foreach (lines[n])
++      if (lines[n].prediction.matched == 0 || lines[n].prediction.outcome != OUT_FULL)
++        error($sformatf("short: %s after the cut long headers was not logged in full", lines[n].describe()));
++  endtask
++
+   // 4-word packets cut short after their header come every 5 cycles, faster
+   // than one hand-over in 6, so the address queue fills after about 1,920
+   // cycles and later ones may get no record. Then two long headers cut
+@@ -1380,6 +1401,59 @@
        error($sformatf("PACKETS over all partitions is %0d, RECORDS plus COPIES is %0d", total, records + copies));
      expect_read(REG_COPIES, 0, "alternate: on the read after the count");
      expect_read(REG_RECORDS, 0, "alternate: on the read after the count");
@@ -101,7 +133,7 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
    endtask
  
    // run: order behind a long line with the window full, and a link that stops
-@@ -1945,15 +1998,20 @@
+@@ -1945,15 +2019,20 @@
    // the recorder took at edge E - 1 or earlier. A record taken at E or later
    // is counted after the read's clear. The recorder takes one record and
    // holds the last word of the next, which it then takes at E + offset.
@@ -125,7 +157,7 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
        ready_mode = READY_STALL;
        wait_core(2);
        ready_mode = READY_HELD;
-@@ -1968,7 +2026,7 @@
+@@ -1968,7 +2047,7 @@
  
        // Present the address at edge 0 and start the read at edge start
        claim_port();
@@ -134,7 +166,7 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
        seen = 0;
        value = 32'h0;
        for (int edge_index = 1; edge_index <= start + 12 && !(seen && edge_index > start + offset); edge_index++) begin
-@@ -1990,17 +2048,28 @@
+@@ -1990,17 +2069,28 @@
        reg_req <= 1'b0;
        @(posedge core_clk);
        reg_busy = 0;
@@ -169,7 +201,7 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
      end
    endtask
  
-@@ -2042,6 +2111,196 @@
+@@ -2042,6 +2132,196 @@
      reg_write_word(REG_CTRL, 32'h1);
    endtask
  
@@ -366,7 +398,7 @@ diff -u a/tb/plf_tb.sv b/tb/plf_tb.sv
    // run: gating, wake-up stamps, every register, errors and counters
    task automatic run_gating();
      logic [31:0] data;
-@@ -2306,8 +2565,11 @@
+@@ -2306,8 +2586,11 @@
      expect_read(REG_RECORDS, 0, "gating: after events and a write");
      expect_read(link_reg(0, LINK_HDR_ERRORS), 0, "gating: after events and a write");
  
