@@ -27,7 +27,30 @@ diff -u a/tb/plf_link_tb.sv b/tb/plf_link_tb.sv
      if (index < 0)
        return;
      if (write || (value === 16'hFFFF && counter_due(index) >= 65535)) begin
-@@ -1952,6 +1956,134 @@
+@@ -1803,6 +1807,22 @@
+       void'(send_new(n % STREAMS, 40));
+     drain();
+ 
++    // A credit registered just before a core reset must end with it, so no
++    // drain word may follow the reset and the next record starts afresh
++    note("resets: core reset in the cycle after a drain credit, then a record that must start with drain_first");
++    packet = send_new(1, 400);
++    wait_sampled(packet);
++    while (sends.size() == 0 || sends[0].sent < 20)
++      @(posedge core_clk_free);
++    #(core_period_ps / 4);
++    core_reset_left = CORE_RESET_CYCLES;
++    begin_core_reset();
++    while (core_reset_on)
++      @(posedge core_clk_free);
++    #(SETTLE_PS);
++    void'(send_new(2, 40));
++    drain();
++
+     // The partition keeps its counters across a link reset alone, so a read
+     // in the first cycle after it returns the count held and clears it
+     note("resets: link reset in mid-packet while records drain, with counts held across it");
+@@ -1952,6 +1972,134 @@
      gating_on = 1;
    endtask
  
@@ -162,7 +185,7 @@ diff -u a/tb/plf_link_tb.sv b/tb/plf_link_tb.sv
    // run: register values, every counter against the records, capture enable
    task automatic run_registers();
      plf_packet packet;
-@@ -2061,7 +2193,9 @@
+@@ -2061,7 +2209,9 @@
      drain();
      check_counters("after the link reset");
  
