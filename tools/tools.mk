@@ -19,6 +19,8 @@ REFERENCE = gatesyn ref $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out
 
 # layout: laypnr, with OpenROAD's command line
 PNR = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_splash -threads $(THREADS)
+# layout with other hooks: $(call PNR_HOOKS,FILE)
+PNR_HOOKS = LAYOUT_HOOKS=$(1) laypnr -exit -no_splash -threads $(THREADS)
 
 # simulation
 SIM = poppy
