@@ -83,7 +83,8 @@ equiv-bad: $(BUILD)/plf_link/8_final.odb $(BUILD)/plf_link/1_synth.v $(EQUIV_JOB
 # the project's own checks follow on the layouts that are handed off (the
 # ECO's when eco/ holds a patch). Every step runs, and the summary names
 # each that failed.
-OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power test-enable
+OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power test-enable \
+  $(if $(ECO_PATCHES),gds-layers)
 SIGNOFF_CONFIGS = signoff/plf_link.toml signoff/plf_top.toml \
   $(if $(ECO_PATCHES),signoff/eco/plf_link.toml signoff/eco/plf_top.toml)
 # Layouts and sources that the own checks judge, the ECO's once eco/ holds a patch

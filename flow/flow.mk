@@ -212,6 +212,47 @@ $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb: $(ECO_BUILD)
 
 .SECONDARY: $(foreach level,$(PD_LEVELS),$(foreach file,1_synth.v metal_patch.tcl 8_final.odb,$(ECO_BUILD)/$(level)/$(file)))
 
+# Slack through the loads that the patch moves, on the frozen and on the ECO
+# layout, one corner a session
+.PHONY: eco-paths
+eco-paths: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb scripts/eco_paths.tcl
+	@status=0; for level in $(PD_LEVELS); do \
+	  sed -n 's/^eco_pin \([^s{][^ ]*\|{[^}]*}\) \([^ ]*\) .*/\1\/\2/p' $(ECO_BUILD)/$$level/metal_patch.tcl | tr -d '{}' \
+	    > $(ECO_BUILD)/$$level/eco_paths.pins; \
+	  for corner in slow fast; do for layout in $(BUILD) $(ECO_BUILD); do \
+	    side=$$([ $$layout = $(BUILD) ] && echo before || echo after); \
+	    LEVEL=$$level CORNER=$$corner NETLIST=$$layout/$$level/8_final.v SPEF=$$layout/$$level/8_final_$$corner.spef \
+	      SDC_FILE=constraints/$$level.func.sdc $$([ $$level = plf_top ] && echo LINK_LIB=$$layout/plf_link/plf_link_$$corner.lib) \
+	      PINS_FILE=$(ECO_BUILD)/$$level/eco_paths.pins REPORT=$(ECO_BUILD)/$$level/eco_paths_$${side}_$$corner.rpt \
+	      $(PNR) scripts/eco_paths.tcl > $(ECO_BUILD)/$$level/eco_paths_$${side}_$$corner.log 2>&1 || status=1; \
+	    grep '^eco paths' $(ECO_BUILD)/$$level/eco_paths_$${side}_$$corner.log || status=1; \
+	  done; done; \
+	done; exit $$status
+
+# The metal-only stage must stop on a patch that gives a net a second
+# driver, and on hooks that move a fill cell, turn a tie, cut the supply,
+# draw on TopMetal2 and leave wiring, router and antenna faults.
+METAL_CASE = $(BUILD)/metal_case
+metal_case_env = LEVEL=plf_link SDC_FILE=$(PD_SDC_plf_link) SHIFT_SDC_FILE=$(subst .func.,.shift.,$(PD_SDC_plf_link)) \
+  LINK_LEF=$(BUILD)/plf_link/plf_link.lef LINK_LIB=$(BUILD)/plf_link/plf_link_slow.lib \
+  LINK_LIB_SLOW=$(BUILD)/plf_link/plf_link_slow.lib LINK_LIB_FAST=$(BUILD)/plf_link/plf_link_fast.lib \
+  ECO_INPUT=$(BUILD)/plf_link/8_final.odb
+.PHONY: metal-eco-bad
+metal-eco-bad: $(BUILD)/plf_link/8_final.odb flow/metal_eco.tcl tests/cases/metal_eco_trial.tcl \
+    tests/cases/metal_eco_bad_driver.tcl tests/cases/metal_eco_bad_hooks.tcl
+	@rm -rf $(METAL_CASE) && mkdir -p $(METAL_CASE)/driver $(METAL_CASE)/hooks
+	@if $(metal_case_env) STAGE_DIR=$(METAL_CASE)/driver ECO_PATCH=tests/cases/metal_eco_bad_driver.tcl \
+	    $(PNR) -log $(METAL_CASE)/driver/8_final.log flow/metal_eco.tcl > /dev/null 2>&1; then \
+	  echo "metal-eco-bad: the stage took a net with two drivers"; exit 1; fi
+	@grep -m 1 'is driven by' $(METAL_CASE)/driver/8_final.log
+	@if $(metal_case_env) STAGE_DIR=$(METAL_CASE)/hooks ECO_PATCH=tests/cases/metal_eco_trial.tcl \
+	    $(call PNR_HOOKS,tests/cases/metal_eco_bad_hooks.tcl) -log $(METAL_CASE)/hooks/8_final.log flow/metal_eco.tcl \
+	    > /dev/null 2>&1; then \
+	  echo "metal-eco-bad: the stage passed a broken layout"; exit 1; fi
+	@grep '^failed:' $(METAL_CASE)/hooks/8_final.log
+	@test $$(grep -c '^failed:' $(METAL_CASE)/hooks/8_final.log) -eq 6 && test ! -f $(METAL_CASE)/hooks/8_final.odb && \
+	  echo "metal-eco-bad: the stage stopped on both bad cases, as it must"
+
 # Equivalence of the ECO's final netlists with the patched RTL
 # The final netlist keeps the frozen layout's clock gates, so the frozen
 # synthesis run's hints name them.

@@ -347,7 +347,7 @@ class Logic:
                 if function == 'IQN':
                     self.value[net] ^= patterns.mask
             elif kind == 'icg':
-                self.value[net] = patterns.mask
+                self.value[net] = patterns.value(cell + '/GCLK')
             else:
                 self.value[net] = patterns.value(cell + '/' + pin)
         for constant in ("1'b0", "1'b1"):
@@ -609,7 +609,7 @@ def signature_index(design):
     index = {}
     for net, value in design.value.items():
         driver = design.netlist.driver.get(net)
-        if net.startswith('spare_') or net.startswith("1'b"):
+        if net.startswith('spare_') or net.startswith("1'b") or net in design.clock:
             continue
         index.setdefault(value, (net, False))
         index.setdefault(value ^ design.mask, (net, True))
