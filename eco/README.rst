@@ -4,35 +4,81 @@ ECOs
 
 A change asked for after RTL freeze is made here as an ECO, so that the
 frozen RTL, scripts and layouts stay as they are and ``make`` still rebuilds
-them. Put the RTL or testbench change here as a patch for ``patch -p1`` from
-the repository's root, named ``NN_what.patch`` (patches apply in name order).
+them. Put the RTL, testbench or document change here as a patch for
+``patch -p1`` from the repository's root, named ``NN_what.patch`` (patches
+apply in name order).
 
 ``make eco`` copies the frozen sources to ``build/eco/src``, applies every
-patch to the copy and synthesizes both levels from it, once for each
-change of the patched RTL, so a patch of a testbench alone synthesizes
-nothing. Each new netlist
-gets the scan flops and chain order of the frozen layout
+patch to the copy and synthesizes both levels from it, once for each change
+of the patched RTL, so a patch of a testbench alone synthesizes nothing. The
+partition goes first, and the top is taken with the partition's new views.
+Everything lands in ``build/eco/<level>/``. Without a patch here, ``make
+eco`` says so and builds nothing.
+
+Metal-only ECO
+==============
+
+By default (``ECO_KIND=metal``) the change is made on each level's release
+layout with spare gates and wiring alone, as a chip takes a change after its
+base masks are made.
+
+``scripts/eco_patch.py`` compares the patched netlist with the frozen final
+netlist. Both are simulated on the same random patterns from every register
+output and input port (``scan_en`` held at 0), and every register's next
+state, with its clock gates taken as enables, is compared. For each register
+that differs, the generator finds the frozen net whose change mends it,
+preferring the change with the fewest other registers behind the moved loads
+and the fewest new gates. The new function is either a net of the patched
+netlist or that frozen net combined with a new signal, and it is built from
+frozen nets only. Each gate is then mapped onto spare kinds (the tie-low is
+the only constant) and onto the nearest free spares, nets above the
+library's fanout limit of 8 get spare buffers beside their loads, and the
+patch is checked on a second set of patterns. The patch
+(``metal_patch.tcl``) holds only ``eco_net`` and ``eco_pin`` commands, and
+``metal_patch.rpt`` lists the nets changed, the loads moved, every spare
+taken with its distance to its loads and the spares left.
+
+``flow/metal_eco.tcl`` applies the patch to ``8_final.odb``, destroys the
+wiring of every touched net and routes those nets again with global and
+detailed routing in incremental mode. It stops without a database if any
+cell is added, removed, moved, resized or turned (fill and tie cells
+included), if the supply wiring or a layer above the level's routing layers
+changes, or on any wiring, router or antenna fault, and it places no fill.
+``8_final_metal.rpt`` gives the nets rerouted, the layers changed and the
+slack of every scene before and after.
+
+Random patterns can miss a rare condition, so the generator's match is
+never taken as proof: ``make equiv-eco`` proves each ECO netlist equal to
+the patched RTL, and the sign-off's ``equiv`` and ``rtl`` checks do the
+same. ``make gds-layers`` compares each level's GDS with the release's layer
+by layer, and ``make eco-paths`` times the paths through every moved load
+on both layouts.
+
+Base-layer ECO
+==============
+
+``ECO_KIND=base`` takes the new netlist onto the final database instead.
+Each new netlist gets the scan flops and chain order of the frozen layout
 (``flow/eco_netlist.tcl``), so that only the logic of the change differs.
-The ECO stage (``flow/eco.tcl``) then takes it on that level's final
-database, keeps every cell and wire that still serves, repairs what the
-change left of setup, hold and the limits on slew, capacitance and fanout,
-routes the changed nets again and fills. The final stage follows, and
-everything lands in ``build/eco/<level>/``. The partition goes first, and
-the top is taken with the partition's new views. Without a patch here,
-``make eco`` says so and builds nothing. ``make eco
-ECO_PATCHES=tests/cases/eco_trial.patch`` tries the flow on a small change
-of the partition's control register, which is never applied to the design.
+The ECO stage (``flow/eco.tcl``) keeps every cell and wire that still
+serves, places the new cells, repairs what the change left of setup, hold
+and the limits on slew, capacitance and fanout, routes the changed nets
+again and fills, and the final stage follows. New cells land at the median
+place of the other pins on their nets. Where the rows there are full, a new
+gate takes the site of a kept logic cell within 20 um that has more than
+1.5 ns of setup slack on every pin, and that cell counts as moved. The
+change report ``7_eco_changes.rpt`` lists every cell added, resized,
+removed and moved. A register that a patch adds stays off the scan chains
+and changes the clock tree's sinks: list it under ``except`` in the
+``[frozen]`` table, with the reason. ECO 1 (release 1.2) was made this way.
+
+Sign-off
+========
 
 Each level has its own sign-off configuration, ``signoff/eco/<level>.toml``
-(names ``plf_link_eco`` and ``plf_top_eco``), with the same locked limits, a
-``[frozen]`` table that holds ports, pins, pin order, outline and clock tree
-to the frozen layout, and the ECO's own targets as goals: no kept cell
-moves, no cell is removed, and the cells added and resized stay within the
-change's cones and their repair. Both read the design files that ``make
-eco`` writes into ``build/eco/src``, whose RTL, bench files and model are
-the patched ones, so the testbench, coverage, mutants and the check against
-the RTL judge the patched sources, and equivalence compares the ECO layout
-with the patched RTL's netlist. ``make signoff`` runs them after the frozen
+(names ``plf_link_eco`` and ``plf_top_eco``), with the same locked limits,
+the patched design files from ``build/eco/src`` and a ``[frozen]`` table
+against the release layout. ``make signoff`` runs them after the frozen
 configurations, the partition first:
 
 .. code-block:: sh
@@ -40,29 +86,15 @@ configurations, the partition first:
    signoff run signoff/eco/plf_link.toml
    signoff run signoff/eco/plf_top.toml
 
-A register that a patch adds stays off the scan chains, which the run
-reports, and changes the clock tree's sinks: list it under ``except`` in the
-``[frozen]`` table, with the reason.
-
-How the stage places new cells
-==============================
-
-The netlist take leaves each new cell unplaced. The stage moves it to the
-median place of the other pins on its nets (``flow/eco_take.tcl``) and
-legalizes the new cells with every kept cell locked. Where the rows around
-that place are full, a new gate would land far away, so a gate legalized
-more than 50 um from its place takes the site of a kept logic cell within
-20 um of it, one at least as wide, off the clock and reset trees and with
-more than 1.5 ns of setup slack on every pin. That cell is legalized
-elsewhere and counts as moved. The change report ``7_eco_changes.rpt``
-lists every cell added, resized, removed and moved.
-
 Patches
 =======
 
-``eco/`` holds no patch. ECO 1 (revision 2: every RC counter cleared by its
-read, ID 0x504C4602, and the testbench cases of that change) was taken on
-the layouts of release 1.1 and is release 1.2; its three patches became the
-RTL and testbench at release 2.0, and release 1.2's commit still builds
-them as an ECO. With no patch, ``make eco`` builds nothing and ``make
-signoff`` judges the frozen configurations alone.
+The four patches here are revision 3 (CTRL bit 1 clears every counter of its
+level, ID 0x504C4603), made as a metal-only ECO on the layouts of release
+2.0: the RTL, the partition testbench, the top testbench with its
+scoreboard, and the Interface chapter. Run record ECO 2 gives the spares
+used, the nets rerouted and the masks made again.
+
+ECO 1 (revision 2: every RC counter cleared by its read, ID 0x504C4602) was
+taken on the layouts of release 1.1 as release 1.2, and its three patches
+became the RTL and testbench at release 2.0.

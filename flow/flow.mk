@@ -221,7 +221,7 @@ eco-paths: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb sc
 	    > $(ECO_BUILD)/$$level/eco_paths.pins; \
 	  for corner in slow fast; do for layout in $(BUILD) $(ECO_BUILD); do \
 	    side=$$([ $$layout = $(BUILD) ] && echo before || echo after); \
-	    LEVEL=$$level CORNER=$$corner NETLIST=$$layout/$$level/8_final.v SPEF=$$layout/$$level/8_final_$$corner.spef \
+	    env LEVEL=$$level CORNER=$$corner NETLIST=$$layout/$$level/8_final.v SPEF=$$layout/$$level/8_final_$$corner.spef \
 	      SDC_FILE=constraints/$$level.func.sdc $$([ $$level = plf_top ] && echo LINK_LIB=$$layout/plf_link/plf_link_$$corner.lib) \
 	      PINS_FILE=$(ECO_BUILD)/$$level/eco_paths.pins REPORT=$(ECO_BUILD)/$$level/eco_paths_$${side}_$$corner.rpt \
 	      $(PNR) scripts/eco_paths.tcl > $(ECO_BUILD)/$$level/eco_paths_$${side}_$$corner.log 2>&1 || status=1; \

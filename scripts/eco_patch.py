@@ -267,8 +267,8 @@ class Netlist:
 
 # Draw the random patterns
 # Each source takes the same value in both netlists. A bus takes, pattern by
-# pattern, random bits, a small number, 0, all ones or one bit set, so that
-# decodes of low addresses and wide compares are met. Single bits lean towards
+# pattern, random bits, a small number, a block and register address, 0, all
+# ones or one bit set, so that address decodes and wide compares are met. Single bits lean towards
 # 0 or 1 in some blocks of patterns.
 class Patterns:
     def __init__(self, blocks, seed):
@@ -291,15 +291,18 @@ class Patterns:
             count = self.width
             random = generator.integers(0, 1 << 62, count, dtype=numpy.uint64) ^ \
                 (generator.integers(0, 4, count, dtype=numpy.uint64) << numpy.uint64(62))
-            small = generator.integers(0, 16, count, dtype=numpy.uint64)
+            small = generator.integers(0, 64, count, dtype=numpy.uint64)
+            fields = (generator.integers(0, 8, count, dtype=numpy.uint64) << numpy.uint64(8)) | \
+                generator.integers(0, 64, count, dtype=numpy.uint64)
             single = numpy.left_shift(numpy.uint64(1), generator.integers(0, 64, count, dtype=numpy.uint64))
             everything = numpy.full(count, numpy.iinfo(numpy.uint64).max, dtype=numpy.uint64)
             mode = generator.random(count)
-            values = numpy.where(mode < 0.35, random,
-                     numpy.where(mode < 0.65, small,
+            values = numpy.where(mode < 0.30, random,
+                     numpy.where(mode < 0.50, small,
+                     numpy.where(mode < 0.65, fields,
                      numpy.where(mode < 0.75, numpy.uint64(0),
                      numpy.where(mode < 0.85, everything,
-                     numpy.where(mode < 0.92, single, ~small)))))
+                     numpy.where(mode < 0.93, single, ~small))))))
             self.buses[base] = values
         return self.buses[base]
 
@@ -1314,6 +1317,29 @@ def main():
     log('wrote %s with %d spare cells' % (args.patch, len(plan.cells)))
 
 
+# Register inputs and gate enables behind a load pin
+def reached_pins(design, pin):
+    netlist = design.netlist
+    found = set()
+    if pin in design.sink_pins:
+        found.add(pin)
+    cells = set()
+    pending = [pin[0]] if netlist.master(pin[0]) in design.logic.functions else []
+    while pending:
+        cell = pending.pop()
+        if cell in cells:
+            continue
+        cells.add(cell)
+        for out in design.logic.functions[netlist.master(cell)][1]:
+            net = netlist.pin_net.get((cell, out))
+            for load in netlist.loads.get(net, []):
+                if load in design.sink_pins:
+                    found.add(load)
+                if load[0] and netlist.master(load[0]) in design.logic.functions:
+                    pending.append(load[0])
+    return found
+
+
 # Record what the patch reaches and which spares it takes
 def write_report(path, plan, fixes, changed, frozen, lines):
     out = ['Metal-only patch', '']
@@ -1323,13 +1349,27 @@ def write_report(path, plan, fixes, changed, frozen, lines):
     for key in changed:
         groups[re.sub(r'\[\d+\]\$.*$|\[\d+\]$', '', key)].add(key)
     out.append('%d sinks in %d registers differ' % (len(changed), len(groups)))
+    both = 0
     for net, output, chosen in plan.fix_nets:
         kinds = []
+        enables = states = 0
         for cell, pin in chosen:
             kind = frozen.netlist.kind(cell)
-            kinds.append('%s/%s (%s)' % (cell, pin, 'gate enable' if kind == 'icg' else
-                                        'register input' if kind == 'ff' else frozen.netlist.master(cell)))
-        out.append('net %s -> %s, loads moved: %s' % (net, output, ', '.join(kinds)))
+            reached = reached_pins(frozen, (cell, pin))
+            enable = any(frozen.netlist.kind(c) == 'icg' for c, p in reached)
+            state = any(frozen.netlist.kind(c) == 'ff' and p == 'D' for c, p in reached)
+            enables += enable
+            states += state
+            kinds.append('%s/%s (%s%s)' % (cell, pin, frozen.netlist.master(cell),
+                                           {(True, True): ', enable and next state', (True, False): ', enable',
+                                            (False, True): ', next state', (False, False): ''}[(enable, state)]))
+        both += enables > 0 and states > 0
+        out.append('net %s -> %s, %d loads moved, %d towards a gate enable, %d towards next state: %s' % (
+            net, output, len(chosen), enables, states, ', '.join(kinds)))
+    out.append('%d of %d changed nets reach both a gate enable and next-state logic' % (both, len(plan.fix_nets)))
+    for reference, chosen, net in plan.direct:
+        out.append('net %s -> %s on %d loads: %s' % (net, reference[1], len(chosen),
+                                                      ', '.join('%s/%s' % pin for pin in chosen)))
     out += ['', 'Spare cells used']
     kinds = collections.Counter(cell['kind'] for cell in plan.cells)
     for kind, count in sorted(kinds.items()):
@@ -1343,7 +1383,9 @@ def write_report(path, plan, fixes, changed, frozen, lines):
             if output == cell['output']:
                 targets += [plan.places[c][1:] for c, p in chosen if c in plan.places]
         reach = max((distance(cell['place'], target) for target in targets), default=0.0)
-        out.append('%-19s %-17s %-6s %8.1f                %s' % (cell['name'], cell['kind'], cell['name'].split('_')[1], reach, cell['why']))
+        inputs = ' '.join('%s=%s' % (pin, reference[1]) for pin, reference in cell['inputs'] if reference[0] != 'tie')
+        out.append('%-19s %-17s %-6s %8.1f                %s; %s -> %s' % (
+            cell['name'], cell['kind'], cell['name'].split('_')[1], reach, cell['why'], inputs, cell['output']))
     left = collections.Counter({kind: len(items) for kind, items in plan.spares.free.items()})
     out += ['', 'Spare cells left: %d' % sum(left.values())]
     for kind, count in sorted(left.items()):
