@@ -685,3 +685,84 @@ recovery.
      - The partition bench's counter reads, which compare every counter,
        these two included, with the run's events; the partition's
        register count in its synthesis counts (4,225 against 4,257)
+
+Release 2.1: revision 3 as a metal-only ECO
+===========================================
+
+Release 2.1 makes revision 3 (CTRL bit 1 clears every counter of its level,
+ID 0x504C4603) on the layouts of release 2.0 with spare gates and wiring
+alone (Design plan, section Release 2.1). The review read the plan against
+the requirements, the Interface chapter, the RTL, the flow and the records
+of ECO 1 and release 2.0. The runs named below are in run record ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - The ECO stage of ECO 1 takes out the fill, adds and sizes cells and
+       fills again, and editing it would change a script that release
+       2.0's own layouts depend on.
+     - serious
+     - A stage of its own (``flow/metal_eco.tcl``, ``ECO_KIND=metal``)
+       starts from each level's ``8_final.odb``, moves spare pins and
+       reroutes the touched nets, keeps the fill and places none, and stops
+       on any changed cell. ``flow/eco.tcl`` and ``flow/finish.tcl`` are
+       unchanged and stay usable as ``ECO_KIND=base``.
+     - The ECO configurations' ``frozen`` check (base layers, ports, pins,
+       pin order, outline, clock tree) and goals of 0 cells added, removed,
+       moved and resized; the release 2.0 final DEFs rebuilt byte for byte;
+       ``make metal-eco-bad``
+   * - MO-2
+     - After a clear of the top and then of a partition, a record whose
+       packet was counted before the partition's clear can leave after the
+       top's, so the sum relation fails under traffic.
+     - moderate
+     - The Interface chapter states that PACKETS_s relates to RECORDS plus
+       COPIES after a clear of every level only with capture stopped in
+       every partition and the last record taken.
+     - The top bench's ``alternate`` run, which clears both levels with
+       capture stopped and compares the sums
+   * - MO-3
+     - ID bit 0 becomes 1, so ``reg_rdata[0]`` gains a term with no sizing
+       allowed, where ECO 1 lost 3.5 ns on the same path.
+     - moderate
+     - The patch generator changes the frozen net nearest the register
+       that mends it with the fewest other registers behind it, and
+       release 2.0's slack through every moved load is read before and
+       after the change.
+     - ``make eco-paths``; the ECO top's sign-off ``slack`` and flat timing
+       (ECO 2, sections Feasibility and Timing)
+   * - MO-4
+     - A bench that reads with write data 0 cannot catch a strobe that
+       leaves out the write, and only the partition bench counts for the
+       partition at a release.
+     - moderate
+     - Both benches take revision 3 as patches, with a CTRL read with write
+       data bit 1 set, a CTRL write of 0x1 with every counter nonzero and a
+       TIMEOUT write with bit 1 set, none of which may clear.
+     - The ECO configurations' ``bench`` and ``mutants`` checks with the
+       release bars
+   * - MO-5
+     - With tie-low cells only, a group gives few ORs, and a clear that
+       reaches a gate's enable and its next-state logic on separate nets
+       doubles the gates.
+     - moderate
+     - The generator counts, for every changed net, the moved loads that
+       lead to a gate enable and to next-state logic, maps each gate onto
+       the spare kinds with tie-low as the only constant, and keeps every
+       net within the fanout limit with spare buffers.
+     - ``metal_patch.rpt`` of each level; the floorplan check's count of
+       spares used and left (ECO 2, section Spares)
+   * - Minor
+     - The rows of ``runs/signoff.csv`` for the ECO configurations were ECO
+       1's, so the ``record`` check fails on the new layouts.
+     - minor
+     - Both rows are recorded again from the release 2.1 layouts.
+     - The ECO configurations' ``record`` check
+
