@@ -82,6 +82,14 @@ doc/images/%_final.png: $(BUILD)/%/8_final.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/$*/8_final.def IMAGE=$@ \
 	  LINK_LEF=$(BUILD)/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
 
+# pictures of the ECO's final layouts
+.PHONY: eco-pictures
+eco-pictures: $(foreach level,$(PD_LEVELS),doc/images/$(level)_eco_final.png)
+
+doc/images/%_eco_final.png: $(BUILD)/eco/%/8_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF_FILE=$(BUILD)/eco/$*/8_final.def IMAGE=$@ \
+	  LINK_LEF=$(BUILD)/eco/plf_link/plf_link.lef $(OPENROAD) scripts/layout_picture.tcl
+
 doc/images/plf_top_congestion.png: $(BUILD)/plf_top/5_place_groute.rpt scripts/congestion_picture.py
 	python3 scripts/congestion_picture.py --def $(BUILD)/plf_top/5_place.def --report $< \
 	  --lef $(BUILD)/plf_link/plf_link.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
