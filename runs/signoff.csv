@@ -20,19 +20,19 @@ plf_link_eco,bench_cycles,16151
 plf_link_eco,bench_link_gbps,1.6
 plf_link_eco,bench_workload_end_ns,123912
 plf_link_eco,bench_workload_start_ns,21222
-plf_link_eco,cell_area_um2,465867
+plf_link_eco,cell_area_um2,448133
 plf_link_eco,core_area_um2,622294
 plf_link_eco,die_area_um2,1.31001e+06
-plf_link_eco,excepted_endpoints,7018
+plf_link_eco,excepted_endpoints,6954
 plf_link_eco,exceptions,14
-plf_link_eco,hold_slack_ns,0.110033
+plf_link_eco,hold_slack_ns,0.116413
 plf_link_eco,max_delays_ns,8
 plf_link_eco,period_ns,8
-plf_link_eco,power_mw,34.5135
-plf_link_eco,setup_slack_ns,0.613302
-plf_link_eco,synth_cells,20505
-plf_link_eco,timed_endpoints,25009
-plf_link_eco,wire_length_um,1.51727e+06
+plf_link_eco,power_mw,20.5736
+plf_link_eco,setup_slack_ns,0.536205
+plf_link_eco,synth_cells,15795
+plf_link_eco,timed_endpoints,26091
+plf_link_eco,wire_length_um,1.43285e+06
 plf_top,bench_cycles,14165
 plf_top,bench_idle_end_ns,10459
 plf_top,bench_idle_start_ns,6459
@@ -112,16 +112,16 @@ plf_top_eco,bench_short_review_lost,0
 plf_top_eco,bench_short_review_sent,68
 plf_top_eco,bench_workload_end_ns,82843
 plf_top_eco,bench_workload_start_ns,16081
-plf_top_eco,cell_area_um2,671341
+plf_top_eco,cell_area_um2,629557
 plf_top_eco,core_area_um2,6.5068e+06
 plf_top_eco,die_area_um2,6.58743e+06
 plf_top_eco,excepted_endpoints,2322
 plf_top_eco,exceptions,12
-plf_top_eco,hold_slack_ns,0.102395
+plf_top_eco,hold_slack_ns,0.09401
 plf_top_eco,max_delays_ns,8
 plf_top_eco,period_ns,8
-plf_top_eco,power_mw,184.477
-plf_top_eco,setup_slack_ns,0.06383
-plf_top_eco,synth_cells,29050
-plf_top_eco,timed_endpoints,26621
-plf_top_eco,wire_length_um,4.42506e+06
+plf_top_eco,power_mw,106.24
+plf_top_eco,setup_slack_ns,0.134338
+plf_top_eco,synth_cells,20506
+plf_top_eco,timed_endpoints,26697
+plf_top_eco,wire_length_um,3.53246e+06
