@@ -470,6 +470,41 @@ No flip-flop is kept spare. The floorplan check (``make check-floorplan``)
 reports the groups and the distance from the read registers to the nearest
 group (run record Spare gates).
 
+Revision 3
+==========
+
+Release 2.1 is revision 3 of the block (CTRL bit 1 at each level clears
+every counter of that level, ID 0x504C4603), made on the layouts of release
+2.0 with spare gates and wiring alone. Every cell of release 2.0 stays in
+its place and orientation, fill and tie cells included, and so do the
+ports, pins, outline, clock trees, scan chains and the supply grid. Only
+wires and vias changed, so the base masks of release 2.0 serve and only the
+masks in the table below are made again. The table comes from the GDS layer
+comparison (``make gds-layers``) of each level's ECO GDS with release
+2.0's (run record ECO 2). The top's GDS holds the partition's, so its
+list includes the partition's layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Masks made again
+   * - ``plf_link``
+     - Metal2, Metal3, Metal4 and Metal5, and Via1 to Via4
+   * - ``plf_top``
+     - Metal2 to Metal5, Via1 to Via4, TopVia1 and TopMetal1
+
+Metal1, TopVia2, TopMetal2, the base layers and the supply grid are
+unchanged at both levels. Revision 3 took 35 of the partition's 468 spare
+gates (in 7 of its 36 groups) and 9 of the top's 767 (in 3 of 59), and left
+433 and 758 for later changes. ``metal_patch.rpt`` in ``build/eco/<level>/``
+lists every spare used, with its inputs, its output and its distance to its
+loads, and the floorplan check (``make check-floorplan FINAL=build/eco``)
+counts the spares used and left. Software tells revision 3 by ID
+0x504C4603. Ports, timing views, pin places and power at the workload are
+those of release 2.0 within the figures in the run record.
+
 Views
 =====
 
