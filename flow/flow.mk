@@ -257,8 +257,8 @@ metal-eco-bad: $(BUILD)/plf_link/8_final.odb flow/metal_eco.tcl tests/cases/meta
 	    $(call PNR_HOOKS,tests/cases/metal_eco_bad_hooks.tcl) -log $(METAL_CASE)/hooks/8_final.log flow/metal_eco.tcl \
 	    > /dev/null 2>&1; then \
 	  echo "metal-eco-bad: the stage passed a broken layout"; exit 1; fi
-	@grep '^failed:' $(METAL_CASE)/hooks/8_final.log
-	@test $$(grep -c '^failed:' $(METAL_CASE)/hooks/8_final.log) -eq 6 && test ! -f $(METAL_CASE)/hooks/8_final.odb && \
+	@grep '^metal: FAIL' $(METAL_CASE)/hooks/8_final.log
+	@test $$(grep -c '^metal: FAIL' $(METAL_CASE)/hooks/8_final.log) -eq 6 && test ! -f $(METAL_CASE)/hooks/8_final.odb && \
 	  echo "metal-eco-bad: the stage stopped on both bad cases, as it must"
 
 # Equivalence of the ECO's final netlists with the patched RTL
