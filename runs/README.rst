@@ -471,3 +471,39 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Revision 3, first metal-only patch, read data behind shared clears, working copy before 032d889 (ECO 2)
+     - plf_link
+     - final
+     - -0.088
+     - not recorded
+     - +0.118
+     - 0
+     - 0
+     - 1.310
+   * - Revision 3, first patch of the top, a spare fed from a gated clock, at db95e25 (ECO 2)
+     - plf_top
+     - final
+     - +0.099
+     - 0
+     - -0.414
+     - 0
+     - 0
+     - 6.587
+   * - Revision 3 as a metal-only ECO, 35 and 9 spares, at 2a8bfa3 (ECO 2)
+     - plf_link
+     - final
+     - +0.512
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 1.310
+   * - Revision 3 as a metal-only ECO, 35 and 9 spares, at 2a8bfa3 (ECO 2)
+     - plf_top
+     - final
+     - +0.099
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 6.587
