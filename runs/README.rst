@@ -507,3 +507,21 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Release 2.1, revision 3 as a metal-only ECO, sign-off at 6d59902 (Release 2.1)
+     - plf_link
+     - sign-off, PASS
+     - +0.536
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.1, revision 3 as a metal-only ECO, sign-off at 6d59902 (Release 2.1)
+     - plf_top
+     - sign-off, PASS
+     - +0.134
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 6.587
