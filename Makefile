@@ -78,16 +78,15 @@ equiv-bad: $(BUILD)/plf_link/8_final.odb $(BUILD)/plf_link/1_synth.v $(EQUIV_JOB
 	@echo "equiv-bad: the proof failed the netlist with a moved gate enable, as it must"
 
 # Whole sign-off
-# Both frozen levels are built to GDS and the ECO is taken on them. The
-# sign-off command judges the frozen partition and top, then the ECO's, and
-# the project's own checks follow on the layouts that are handed off (the
-# ECO's when eco/ holds a patch). Every step runs, and the summary names
-# each that failed.
+# Both levels are built to GDS, the sign-off command judges the partition and
+# the top, and the project's own checks follow on the layouts that are handed
+# off (an ECO's when ECO_PATCHES names a patch). Every step runs, and the
+# summary names each that failed.
 OWN_CHECKS = check-floorplan clock-report flat-timing scan-shift reset-4state idle-power test-enable \
   $(if $(ECO_PATCHES),gds-layers)
 SIGNOFF_CONFIGS = signoff/plf_link.toml signoff/plf_top.toml \
   $(if $(ECO_PATCHES),signoff/eco/plf_link.toml signoff/eco/plf_top.toml)
-# Layouts and sources that the own checks judge, the ECO's once eco/ holds a patch
+# Layouts and sources that the own checks judge, the ECO's when ECO_PATCHES names a patch
 OWN_CHECKS_FINAL = $(if $(ECO_PATCHES),$(ECO_BUILD),$(BUILD))
 OWN_CHECKS_DESIGN_FILE = $(if $(ECO_PATCHES),$(ECO_SOURCES)/design.json,design.json)
 # RELEASE=1 applies the release bars
@@ -96,7 +95,7 @@ SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release)
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff.failed
 	-@$(MAKE) --no-print-directory all || echo layout >> $(BUILD)/signoff.failed
-	-@$(MAKE) --no-print-directory eco || echo eco >> $(BUILD)/signoff.failed
+	$(if $(ECO_PATCHES),-@$(MAKE) --no-print-directory eco || echo eco >> $(BUILD)/signoff.failed)
 	-@for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS) || echo $$config >> $(BUILD)/signoff.failed; \
 	done

@@ -138,12 +138,14 @@ merge-gds-bad: scripts/merge_gds.py tests/cases/merge_gds_bad.py
 	@echo "the merge stopped on the shared cell that differs, as it must"
 
 # ECO on the frozen layouts
-# Each patch in eco/ is applied to a copy of the frozen sources, the copy is
-# synthesized, and the ECO stage takes each level's new netlist on that
-# level's final database, all under build/eco. The frozen sources and
-# layouts stay as they are, so make still rebuilds them. ECO_PATCHES on the
-# command line tries other patches.
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# Each patch named by ECO_PATCHES is applied to a copy of the frozen sources,
+# the copy is synthesized, and the ECO stage takes each level's new netlist
+# on that level's final database, all under build/eco. The frozen sources
+# and layouts stay as they are, so make still rebuilds them. The layouts are
+# built from the RTL as it stands, so by default no patch is taken and no
+# ECO is built. The patches in eco/revision3 made release 2.1 and apply only
+# to the sources of that release (eco/README.rst).
+ECO_PATCHES ?=
 ECO_BUILD = $(BUILD)/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_VIEWS = $(ECO_BUILD)/plf_link/plf_link.lef $(foreach corner,$(LINK_CORNERS),$(ECO_BUILD)/plf_link/plf_link_$(corner).lib)
@@ -159,7 +161,7 @@ ECO_KIND ?= metal
 
 ifeq ($(ECO_PATCHES),)
 eco:
-	@echo "eco: eco/ holds no patch, so the frozen layouts stand as built"
+	@echo "eco: ECO_PATCHES names no patch, so the layouts stand as built"
 else
 eco: $(ECO_BUILD)/plf_link/8_final.odb $(ECO_BUILD)/plf_top/8_final.odb $(ECO_VIEWS)
 ifeq ($(ECO_KIND),metal)

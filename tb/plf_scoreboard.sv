@@ -544,7 +544,16 @@ package plf_score_pkg;
     endfunction
 
     // Add up what a read returns, and restart at a write
+    // A CTRL write with bit 1 set restarts every counter of its level.
     function void note(bit write, logic [11:0] address, logic [31:0] data);
+      if (write && data[1] && address[7:0] == ((address[11:8] == 4'h0) ? 8'h01 : 8'h00) && address[11:8] <= 4'(LINKS)) begin
+        for (int index = 0; index < COUNT; index++) begin
+          logic [11:0] counter = address_of(index);
+          if (counter[11:8] == address[11:8])
+            note(1'b1, counter, 32'h0);
+        end
+        return;
+      end
       if (!is_counter(address))
         return;
       if (write) begin

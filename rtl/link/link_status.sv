@@ -41,6 +41,7 @@ module link_status #(
   logic [COUNTER_W-1:0]  wdata_q;
   logic                  write_now;
   logic                  access_now;
+  logic                  clear_all;
   logic [COUNTER_W-1:0]  read_value;
   logic [COUNTER_W-1:0]  count [COUNTERS];
   // The control stream's GAPS and REPLAYS bits stay 0 and nothing reads them
@@ -69,6 +70,9 @@ module link_status #(
   assign write_now = request_q && write_q;
   assign access_now = request_q;
 
+  // Clear every counter on a CTRL write with bit 1 set
+  assign clear_all = write_now && (addr_q == REG_CTRL) && wdata_q[1];
+
   // Write the configuration
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -91,13 +95,13 @@ module link_status #(
     count_event[HDR_INDEX] = dec_start && dec_hdr_err;
     count_event[CRC_INDEX] = log_valid && log_status[ST_CRC_ERR];
     count_event[DROPPED_INDEX] = dec_dropped;
-    count_clear[HDR_INDEX] = access_now && (addr_q == REG_HDR_ERRORS);
-    count_clear[CRC_INDEX] = access_now && (addr_q == REG_CRC_ERRORS);
-    count_clear[DROPPED_INDEX] = access_now && (addr_q == REG_DROPPED);
+    count_clear[HDR_INDEX] = clear_all || (access_now && (addr_q == REG_HDR_ERRORS));
+    count_clear[CRC_INDEX] = clear_all || (access_now && (addr_q == REG_CRC_ERRORS));
+    count_clear[DROPPED_INDEX] = clear_all || (access_now && (addr_q == REG_DROPPED));
     for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
       for (int kind = 0; kind < 4; kind++) begin
         if (counter_live(slot, kind)) begin
-          count_clear[COMMON_COUNTERS + 4 * slot + kind] = access_now && (addr_q == slot_address(slot, kind));
+          count_clear[COMMON_COUNTERS + 4 * slot + kind] = clear_all || (access_now && (addr_q == slot_address(slot, kind)));
         end
       end
       if (log_valid && (log_stream == slot_stream(slot))) begin
@@ -115,7 +119,8 @@ module link_status #(
 
   // Count, saturating, and clear on any access
   // A read clears at the edge that loads its read data, so the value read is
-  // the count before that edge. An event in the cycle of the clearing access
+  // the count before that edge. A CTRL write with bit 1 set clears every
+  // counter at the same edge. An event in the cycle of the clearing access
   // is counted after the clear. The control stream's GAPS and REPLAYS have no
   // register: control packets have no sequence check and are never replays,
   // so these two read 0 and an access changes nothing.

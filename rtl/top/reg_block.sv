@@ -28,7 +28,7 @@ module reg_block (
   input  logic             copy_dropped
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h504C4602;
+  localparam logic [31:0] ID_VALUE = 32'h504C4603;
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CTRL = 8'h01;
   localparam logic [7:0] ADDR_IDLE = 8'h02;
@@ -63,6 +63,7 @@ module reg_block (
   logic [15:0]  copies_next;
   logic         records_clear;
   logic         copies_clear;
+  logic         clear_all;
 
   // Add one through a prefix of ANDs
   // Each bit toggles when every bit below it is set. The prefix is formed in
@@ -218,8 +219,10 @@ module reg_block (
   // A read clears at its starting edge, which also loads reg_rdata, so it
   // returns the count before that edge. An access and an event in the same
   // cycle leave a count of one, because the event is counted after the clear.
-  assign records_clear = top_access & (addr_seen[7:0] == ADDR_RECORDS);
-  assign copies_clear = top_access & (addr_seen[7:0] == ADDR_COPIES);
+  // A CTRL write with bit 1 set clears both at the same edge.
+  assign clear_all = top_write & (addr_seen[7:0] == ADDR_CTRL) & wdata_seen[1];
+  assign records_clear = clear_all | (top_access & (addr_seen[7:0] == ADDR_RECORDS));
+  assign copies_clear = clear_all | (top_access & (addr_seen[7:0] == ADDR_COPIES));
   assign records_next = increment32(records);
   assign copies_next = increment16(copies);
 
