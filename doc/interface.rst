@@ -38,7 +38,8 @@ to 3, and link N enters the partition ``u_linkN``.
      - 1
      -
      - Clock forwarded by link receiver N, 100 MHz, asynchronous to every
-       other clock
+       other clock. A link clock may be absent from power-up. That link then
+       logs nothing, and the other links are not affected.
    * - ``lnk_rst_nN``
      - in
      - 1
@@ -83,7 +84,8 @@ to 3, and link N enters the partition ``u_linkN``.
      - in
      - 48
      - ``core_clk``
-     - Time of the chip, one count a core cycle
+     - Time of the chip, one count a core cycle. It must not wrap while the
+       block is out of reset.
    * - ``reg_req``, ``reg_write``
      - in
      - 1
@@ -253,7 +255,9 @@ TRUNC, and before it as HDR_ERR.
      - TRUNC. The words after it up to the next ``eop`` or ``sop`` are
        dropped without a count.
    * - A word outside any packet without ``sop``
-     - Dropped and counted in DROPPED
+     - Dropped and counted in DROPPED. Words before the first ``sop`` after a
+       reset, or after a word that met a full crossing FIFO, are dropped on
+       the link side without a count and do not wake the region.
    * - ``sop`` and ``eop`` on one word
      - HDR_ERR, a packet that ends before its header
 
@@ -402,8 +406,9 @@ banks). A packet gets no record at all in two cases:
 Both are decided when the slot would be placed (section Line banks), before
 any CRC of the packet is written to the replay filter.
 
-It is still counted, as an OVERFLOW record would be, in PACKETS_s and CUT_s,
-so such a loss shows as a difference between the counters and the records.
+It is still counted as its record would have been with OVERFLOW set: in
+PACKETS_s and CUT_s, and in GAPS_s, REPLAYS_s, CRC_ERRORS or HDR_ERRORS as
+its status gives.
 A descriptor that has found its place is never lost, and descriptors leave
 the partition in the order of their packets. Traffic that gives neither
 case is derived in the Design plan, section Traffic logged without loss. A
