@@ -702,7 +702,7 @@ module plf_link_tb;
       return;
     end
     if (tracked)
-      pool.close(window[index].bank);
+      pool.start_send(window[index].bank);
     send.prediction = window[index].prediction;
     send.bank = window[index].bank;
     send.words = window[index].words;
@@ -737,7 +737,7 @@ module plf_link_tb;
     sends[0].sent++;
     if (word.last) begin
       if (tracked)
-        pool.let_go(sends[0].bank);
+        pool.end_send(sends[0].bank);
       void'(sends.pop_front());
     end
   endfunction

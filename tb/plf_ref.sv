@@ -418,7 +418,7 @@ package plf_ref_pkg;
   class plf_pool;
     int fill[BANKS];
     int held[BANKS];
-    bit closed[BANKS];
+    int sending[BANKS];
     int open_bank;
     bit register_taken;
 
@@ -430,7 +430,7 @@ package plf_ref_pkg;
       foreach (fill[b]) begin
         fill[b] = 0;
         held[b] = 0;
-        closed[b] = 0;
+        sending[b] = 0;
       end
       open_bank = -1;
       register_taken = 0;
@@ -442,7 +442,7 @@ package plf_ref_pkg;
       foreach (fill[b]) begin
         fill[b] = 0;
         held[b] = 0;
-        closed[b] = 0;
+        sending[b] = 0;
       end
       register_taken = 0;
     endfunction
@@ -452,18 +452,28 @@ package plf_ref_pkg;
     endfunction
 
     function bit can_take(int bank, int words);
-      return !closed[bank] && held[bank] < BANK_PACKETS && fill[bank] + words <= BANK_WORDS;
+      return held[bank] < BANK_PACKETS && fill[bank] + words <= BANK_WORDS;
     endfunction
 
-    // Open bank, lowest free bank, lowest other bank
+    function bit idle_bank(int bank, int words);
+      return sending[bank] == 0 && can_take(bank, words);
+    endfunction
+
+    // Open bank, lowest free bank, lowest other bank, each while no send
+    // names it, and only then a bank under drain, the open one first
     function int choose(int words);
-      if (open_bank >= 0 && can_take(open_bank, words))
+      if (open_bank >= 0 && idle_bank(open_bank, words))
         return open_bank;
       for (int bank = 0; bank < BANKS; bank++)
-        if (free_bank(bank) && can_take(bank, words))
+        if (free_bank(bank) && idle_bank(bank, words))
           return bank;
       for (int bank = 0; bank < BANKS; bank++)
-        if (!free_bank(bank) && can_take(bank, words))
+        if (!free_bank(bank) && idle_bank(bank, words))
+          return bank;
+      if (open_bank >= 0 && sending[open_bank] > 0 && can_take(open_bank, words))
+        return open_bank;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (sending[bank] > 0 && can_take(bank, words))
           return bank;
       return -1;
     endfunction
@@ -489,7 +499,7 @@ package plf_ref_pkg;
       placement_t result;
       if (payload_words > LONG_WORDS) begin
         for (int bank = 0; bank < BANKS; bank++)
-          if (free_bank(bank) && !closed[bank]) begin
+          if (free_bank(bank)) begin
             result.bank = bank;
             result.first = 0;
             result.overflow = 0;
@@ -537,15 +547,20 @@ package plf_ref_pkg;
       if (bank < 0 || held[bank] == 0)
         return;
       held[bank]--;
-      if (held[bank] == 0) begin
+      if (held[bank] == 0)
         fill[bank] = 0;
-        closed[bank] = 0;
-      end
     endfunction
 
-    function void close(int bank);
-      if (bank >= 0 && held[bank] > 0)
-        closed[bank] = 1;
+    // A bank is under drain from a send's command to its last credit
+    function void start_send(int bank);
+      if (bank >= 0)
+        sending[bank]++;
+    endfunction
+
+    function void end_send(int bank);
+      if (bank >= 0 && sending[bank] > 0)
+        sending[bank]--;
+      let_go(bank);
     endfunction
   endclass
 
