@@ -57,6 +57,7 @@
       "+test=traffic",
       "+test=sends",
       "+test=pool",
+      "+test=banks",
       "+test=readback",
       "+test=order",
       "+test=gating",

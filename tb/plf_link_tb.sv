@@ -114,7 +114,11 @@ module plf_link_tb;
   logic [3:0]  scan_in;
   logic [3:0]  scan_out;
 
+`ifdef PLF_LINK_STREAMS
+  plf_link #(.STREAMS(STREAMS)) dut (
+`else
   plf_link dut (
+`endif
     .lnk_clk           (lnk_clk),
     .lnk_rst_n         (lnk_rst_n),
     .lnk_data          (lnk_data),
@@ -1553,6 +1557,117 @@ module plf_link_tb;
     drain();
   endtask
 
+  // run: a slot placed as its bank empties, and held bursts sent while more arrive
+  task automatic run_banks();
+    note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
+    for (int length = 25; length <= 32; length++)
+      reuse_emptied_bank(length, 1 + (length - 25) % 4);
+
+    // Lengths and held counts at two banks are those at which the old
+    // placement lost packets. Each case stays within the plan's limits.
+    note("banks: held bursts sent at once while more packets arrive");
+    held_burst(100, BANKS + 18, 2 * (BANKS + 18));
+    held_burst(200, BANKS + 8, BANKS + 22);
+    held_burst(25, 30, 70);
+  endtask
+
+  // Records of 30 pixels hold every bank but one, with their sends withheld.
+  // A packet without pixels takes the last bank alone and releases it when
+  // its descriptor is read back, as the next slot is placed there.
+  task automatic reuse_emptied_bank(int length, int behind_length);
+    plf_packet holders[$];
+    plf_packet empty;
+    plf_packet reused;
+    plf_packet behind;
+    bit taken[BANKS];
+    int last_bank = -1;
+    int reused_at;
+    int behind_at;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < BANKS - 1; n++) begin
+      holders.push_back(send_new(0, 30));
+      idle(10);
+    end
+    wait_link_quiet();
+    wait_core(40);
+    foreach (holders[n]) begin
+      reused_at = window_index(holders[n]);
+      if (reused_at < 0) begin
+        error($sformatf("banks: %s has no record", holders[n].describe()));
+        continue;
+      end
+      taken[window[reused_at].bank] = 1;
+    end
+    foreach (taken[bank])
+      if (!taken[bank] && last_bank < 0)
+        last_bank = bank;
+
+    // no pixels, one idle link cycle, then two packets back to back
+    empty = send_new(0, 0);
+    idle(1);
+    reused = send_new(0, length);
+    behind = send_new(0, behind_length);
+    wait_link_quiet();
+    wait_core(60);
+
+    // Both slots follow the empty one's two words in the same bank
+    reused_at = window_index(reused);
+    behind_at = window_index(behind);
+    if (reused_at < 0 || behind_at < 0) begin
+      error($sformatf("banks: %s or %s has no record", reused.describe(), behind.describe()));
+    end else begin
+      if (window[reused_at].bank != last_bank || window[behind_at].bank != last_bank)
+        error($sformatf("banks: %s in bank %0d and %s in bank %0d, the free bank was %0d",
+                        reused.describe(), window[reused_at].bank, behind.describe(), window[behind_at].bank, last_bank));
+      if (window[reused_at].first != 2 && window[reused_at].first != 4)
+        error($sformatf("banks: %s has its payload at word %0d, 2 or 4 expected", reused.describe(), window[reused_at].first));
+      if (window[behind_at].first != window[reused_at].first + window[reused_at].words + 2)
+        error($sformatf("banks: %s has its payload at word %0d, over the slot of %s at words %0d to %0d",
+                        behind.describe(), window[behind_at].first, reused.describe(),
+                        window[reused_at].first - 2, window[reused_at].first + window[reused_at].words - 1));
+    end
+
+    // send every record and require each in full
+    send_mode = SEND_AUTO;
+    drain();
+    holders.push_back(empty);
+    holders.push_back(reused);
+    holders.push_back(behind);
+    require_full(holders, $sformatf("banks, %0d and %0d pixels behind an emptied bank", length, behind_length));
+  endtask
+
+  // A burst of packets of one length at full rate. The top's side takes
+  // every descriptor but sends nothing until the slot of the last held
+  // packet is due, then sends at once while the rest of the burst arrives.
+  task automatic held_burst(int length, int held, int count);
+    plf_packet burst[$];
+    note($sformatf("banks: %0d packets of %0d pixels, %0d held before the first send", count, length, held));
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < count; n++)
+      burst.push_back(send_new(0, length));
+    while (burst[held - 1].words_sampled < HEADER_WORDS)
+      @(posedge core_clk_free);
+    send_mode = SEND_AUTO;
+    drain(200);
+    require_full(burst, $sformatf("banks, burst of %0d pixels", length));
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after the burst of %0d pixels", length));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after the burst of %0d pixels", length));
+  endtask
+
+  function automatic void require_full(plf_packet chosen[$], string what);
+    int full = 0;
+    foreach (chosen[n])
+      if (chosen[n].prediction.matched == 0)
+        error($sformatf("%s: %s has no record", what, chosen[n].describe()));
+      else if (chosen[n].prediction.outcome != OUT_FULL)
+        error($sformatf("%s: %s was not logged in full", what, chosen[n].describe()));
+      else
+        full++;
+    note($sformatf("%s: %0d of %0d packets have a record of full status", what, full, chosen.size()));
+  endfunction
+
   // run: a head descriptor read back from a bank under drain, and a send that names a bank being written
   task automatic run_readback();
     plf_packet line;
@@ -2497,6 +2612,7 @@ module plf_link_tb;
       "traffic": run_traffic();
       "sends": run_sends();
       "pool": run_pool();
+      "banks": run_banks();
       "readback": run_readback();
       "order": run_order();
       "gating": run_gating();

@@ -4,7 +4,12 @@
 package plf_ref_pkg;
 
   localparam int LINKS = 4;
+  // The partition bench may be built for another STREAMS, see its notes
+`ifdef PLF_LINK_STREAMS
+  localparam int STREAMS = `PLF_LINK_STREAMS;
+`else
   localparam int STREAMS = 4;
+`endif
   localparam int CONTROL_STREAM = 4;
   localparam int MAX_LENGTH = 2048;
   localparam int MAX_CONTROL_LENGTH = 32;
