@@ -95,6 +95,7 @@
       "+test=replay",
       "+test=alternate",
       "+test=order",
+      "+test=banks",
       "+test=link_reset",
       "+test=resets",
       "+test=gating",

@@ -1132,6 +1132,75 @@ module plf_tb;
     end
   endtask
 
+  // run: a slot placed as its bank empties, and a held burst drained while it still arrives
+  task automatic run_banks();
+    // Each burst stays within both limits of the plan, four banks of 18
+    // packets of 100 pixels, of 20 of 92 and of 9 of 200, and 79 packets.
+    note("banks: lines on links 1 to 3 hold back a burst on link 0, which is drained while it still arrives");
+    held_by_lines(100, 80);
+    held_by_lines(92, 79);
+    held_by_lines(200, 36);
+
+    note("banks: link 1 holds a packet open while link 0 fills three banks and empties the fourth as its next slot is placed");
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    for (int length = 25; length <= 32; length++)
+      reuse_emptied_bank(length, 1 + (length + 1) % 4);
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+  endtask
+
+  // Three records of 30 pixels take three banks, and a packet without
+  // pixels takes the fourth alone. Its descriptor is read back, which
+  // releases that bank, in the cycle in which the next slot is placed there.
+  task automatic reuse_emptied_bank(int length, int behind_length);
+    plf_packet blocker;
+    plf_packet chosen[$];
+    blocker = make(1, 0, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < 3; n++)
+      chosen.push_back(send_new(0, 0, 30));
+    chosen.push_back(send_new(0, 0, 0));
+    idle(0, 1);
+    chosen.push_back(send_new(0, 0, length));
+    chosen.push_back(send_new(0, 0, behind_length));
+    wait_link_quiet(0);
+    wait_core(100);
+    send_words(blocker, 10, blocker.words.size());
+    drain();
+    chosen.push_back(blocker);
+    require_full(chosen, $sformatf("banks, %0d and %0d pixels behind an emptied bank", length, behind_length));
+  endtask
+
+  // Links 1 to 3 start a line each, and three link cycles later link 0
+  // starts its burst at full rate, whose records wait behind the lines
+  task automatic held_by_lines(int length, int count);
+    plf_packet burst[$];
+    note($sformatf("banks: %0d packets of %0d pixels on link 0 behind three lines", count, length));
+    clear_link_counters(0);
+    for (int link = 1; link < LINKS; link++)
+      void'(send_new(link, 0, LINE));
+    idle(0, 3);
+    for (int n = 0; n < count; n++)
+      burst.push_back(send_new(0, 0, length));
+    drain();
+    require_full(burst, $sformatf("banks, burst of %0d pixels", length));
+    outcome_figures($sformatf("banks_burst_%0d", length), burst);
+    expect_count(link_reg(0, 8'h10), count, $sformatf("banks: PACKETS_0 after the burst of %0d pixels", length));
+    expect_count(link_reg(0, 8'h13), 0, $sformatf("banks: CUT_0 after the burst of %0d pixels", length));
+  endtask
+
+  function automatic void require_full(plf_packet chosen[$], string what);
+    int full = 0;
+    foreach (chosen[n])
+      if (chosen[n].prediction.matched == 0)
+        error($sformatf("%s: %s has no record", what, chosen[n].describe()));
+      else if (chosen[n].prediction.outcome != OUT_FULL)
+        error($sformatf("%s: %s was not logged in full", what, chosen[n].describe()));
+      else
+        full++;
+    note($sformatf("%s: %0d of %0d packets have a record of full status", what, full, chosen.size()));
+  endfunction
+
   // Read each counter before its write, so that every count it held is read
   task automatic clear_link_counters(int link);
     logic [31:0] data;
@@ -2920,6 +2989,7 @@ module plf_tb;
       "gating": run_gating();
       "idle": run_idle();
       "random": run_random();
+      "banks": run_banks();
       default: error($sformatf("unknown run %s", test));
     endcase
     finish_run();
