@@ -1563,8 +1563,8 @@ module plf_link_tb;
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length - 25) % 4);
 
-    // Lengths and held counts at two banks are those at which the old
-    // placement lost packets. Each case stays within the plan's limits.
+    // Each held count brings a slot due while the banks with room are
+    // under drain, and each case stays within the plan's limits
     note("banks: held bursts sent at once while more packets arrive");
     held_burst(100, BANKS + 18, 2 * (BANKS + 18));
     held_burst(200, BANKS + 8, BANKS + 22);
@@ -1581,6 +1581,7 @@ module plf_link_tb;
     plf_packet behind;
     bit taken[BANKS];
     int last_bank = -1;
+    int index;
     int reused_at;
     int behind_at;
     send_mode = SEND_MANUAL;
@@ -1591,12 +1592,12 @@ module plf_link_tb;
     wait_link_quiet();
     wait_core(40);
     foreach (holders[n]) begin
-      reused_at = window_index(holders[n]);
-      if (reused_at < 0) begin
+      index = window_index(holders[n]);
+      if (index < 0) begin
         error($sformatf("banks: %s has no record", holders[n].describe()));
         continue;
       end
-      taken[window[reused_at].bank] = 1;
+      taken[window[index].bank] = 1;
     end
     foreach (taken[bank])
       if (!taken[bank] && last_bank < 0)
