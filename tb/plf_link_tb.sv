@@ -1559,6 +1559,8 @@ module plf_link_tb;
 
   // run: a slot placed as its bank empties, and held bursts sent while more arrive
   task automatic run_banks();
+    shared_slots();
+
     note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length - 25) % 4);
@@ -1569,6 +1571,66 @@ module plf_link_tb;
     held_burst(100, BANKS + 18, 2 * (BANKS + 18));
     held_burst(200, BANKS + 8, BANKS + 22);
     held_burst(25, 30, 70);
+  endtask
+
+  // A bank under drain takes a slot only when no other bank can. One
+  // record's send waits without credits while lines fill every other bank,
+  // and the next two packets then share the sent bank.
+  task automatic shared_slots();
+    plf_packet record;
+    plf_packet packet;
+    plf_packet chosen[$];
+    int index;
+    note("banks: a send waits without credits while lines fill the other banks, then two packets share its bank");
+    tracked = 1;
+    pool.reset();
+    send_mode = SEND_MANUAL;
+    record = make(0, 400);
+    place_one(record, 1);
+    chosen.push_back(record);
+    index = window_index(record);
+    if (index < 0) begin
+      error("banks: the record to be sent has no descriptor");
+    end else begin
+      credits_on = 0;
+      write_hold = 1;
+      command(index, 0);
+    end
+    for (int n = 1; n < BANKS; n++) begin
+      packet = make(0, 2040);
+      place_one(packet, 1);
+      chosen.push_back(packet);
+    end
+    // A packet that finds no slot counts in CUT_0 at its header. The two are
+    // made optional for the order check, so that such a loss is reported by
+    // the counter and by the records rather than by order_valid.
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    for (int n = 0; n < 2; n++) begin
+      placement_t slot;
+      packet = make(0, 100);
+      slot = pool.place(packet.slot_payload());
+      send(packet);
+      while (packet.prediction == null)
+        @(posedge core_clk_free);
+      packet.prediction.optional = 1;
+      wait_sampled(packet);
+      pool.end_write(slot, 1);
+      placed[packet.id] = slot;
+      chosen.push_back(packet);
+      if (slot.bank != placed[record.id].bank)
+        error($sformatf("banks: the placement rules put %s in bank %0d, not in the sent bank %0d",
+                        packet.describe(), slot.bank, placed[record.id].bank));
+      wait_core(40);
+      counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s, placed in the sent bank", packet.describe()));
+    end
+
+    // credits again, then every record in full
+    credits_on = 1;
+    send_mode = SEND_AUTO;
+    drain();
+    write_hold = 0;
+    tracked = 0;
+    require_full(chosen, "banks, two slots in a bank under drain");
   endtask
 
   // Records of 30 pixels hold every bank but one, with their sends withheld.
