@@ -1149,8 +1149,9 @@ module plf_tb;
   endtask
 
   // Three records of 30 pixels take three banks, and a packet without
-  // pixels takes the fourth alone. Its descriptor is read back, which
-  // releases that bank, in the cycle in which the next slot is placed there.
+  // pixels takes the fourth alone. The read-back of its descriptor releases
+  // that bank as the next slot is placed there, and the lengths move the
+  // placement around the cycle of the release.
   task automatic reuse_emptied_bank(int length, int behind_length);
     plf_packet blocker;
     plf_packet chosen[$];
