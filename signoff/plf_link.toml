@@ -15,4 +15,4 @@ gds = "$layout.gds"
 [[extra_bench]]
 top = "plf_tb"
 files = ["rtl/top/merge_window.sv", "rtl/top/record_formatter.sv", "rtl/top/output_buffer.sv", "rtl/top/reg_block.sv", "rtl/top/gate_control.sv", "rtl/top/plf_top.sv", "tb/plf_ref.sv", "tb/plf_scoreboard.sv", "tb/plf_tb.sv"]
-plusargs = ["+test=workload", "+test=phase", "+test=short", "+test=replay", "+test=alternate", "+test=order", "+test=link_reset", "+test=resets", "+test=gating", "+test=idle", "+test=random +seed=2"]
+plusargs = ["+test=workload", "+test=phase", "+test=short", "+test=replay", "+test=alternate", "+test=order", "+test=banks", "+test=link_reset", "+test=resets", "+test=gating", "+test=idle", "+test=random +seed=2"]
