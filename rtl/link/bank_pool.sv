@@ -76,7 +76,7 @@ module bank_pool
   // Pool state
   logic [BANKS-1:0][COUNT_W-1:0] packets;
   logic [BANKS-1:0][9:0]         fill;
-  logic [BANKS-1:0]              closed;
+  logic [BANKS-1:0][2:0]         sends;
   logic                          open_valid;
   logic [1:0]                    open_bank;
 
@@ -130,24 +130,33 @@ module bank_pool
   end
 
   // Find the banks that can take a slot
-  // A send registered in this cycle closes its bank before the slot is placed,
-  // and a bank released in this cycle counts as free only from the next one.
-  logic [BANKS-1:0] closed_now;
+  // A bank is under drain while a send that names it is outstanding, from
+  // the cycle in which its command is registered. Such a bank takes a slot
+  // only when no other bank can. A bank released in this cycle counts as free
+  // only from the next one.
+  logic [BANKS-1:0] draining;
   logic [BANKS-1:0] free;
   logic [BANKS-1:0] free_ok;
+  logic [BANKS-1:0] fits_slot;
+  logic [BANKS-1:0] fits_desc;
   logic [BANKS-1:0] takes_full;
   logic [BANKS-1:0] takes_desc;
+  logic [BANKS-1:0] shares_full;
+  logic [BANKS-1:0] shares_desc;
   logic [BANKS-1:0] open_here;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       open_here[b] = open_valid && (open_bank == 2'(b));
-      closed_now[b] = closed[b] || (named_valid && named_bank == 2'(b));
+      draining[b] = (sends[b] != '0) || (named_valid && named_bank == 2'(b));
       free[b] = (packets[b] == '0) && !grow_here[b];
-      free_ok[b] = free[b] && !closed_now[b];
-      takes_full[b] = !closed_now[b] && (free[b] || ((packets[b] != COUNT_MAX) && fits_full[b]));
-      takes_desc[b] = !closed_now[b] && (packets[b] != COUNT_MAX)
-                   && (fill[b] <= 10'(BANK_WORDS - SLOT_DESC_WORDS));
+      free_ok[b] = free[b] && !draining[b];
+      fits_slot[b] = free[b] || ((packets[b] != COUNT_MAX) && fits_full[b]);
+      fits_desc[b] = (packets[b] != COUNT_MAX) && (fill[b] <= 10'(BANK_WORDS - SLOT_DESC_WORDS));
+      takes_full[b] = !draining[b] && fits_slot[b];
+      takes_desc[b] = !draining[b] && fits_desc[b];
+      shares_full[b] = draining[b] && fits_slot[b];
+      shares_desc[b] = draining[b] && fits_desc[b];
     end
   end
 
@@ -180,6 +189,10 @@ module bank_pool
 
   logic [2:0]  choice_full;
   logic [2:0]  choice_desc;
+  logic [2:0]  shared_full;
+  logic [2:0]  shared_desc;
+  logic [2:0]  pick_full;
+  logic [2:0]  pick_desc;
   logic        place;
   logic        place_whole;
   logic        place_alone;
@@ -188,13 +201,19 @@ module bank_pool
   logic [BANKS-1:0] place_here;
   logic [8:0]  fill_now;
 
+  // Fall back on a bank under drain
   assign choice_full = choose(takes_full, open_here, free_ok);
   assign choice_desc = choose(takes_desc, open_here, free_ok);
+  assign shared_full = choose(shares_full, open_here, '0);
+  assign shared_desc = choose(shares_desc, open_here, '0);
+  assign pick_full = choice_full[2] ? choice_full : shared_full;
+  assign pick_desc = choice_desc[2] ? choice_desc : shared_desc;
+
   // A packet that finds every entry of the address queue taken or reserved
   // gets no slot at all
   assign place_alone = start && queue_space && oversize && (|free_ok);
-  assign place_whole = start && queue_space && !oversize && choice_full[2];
-  assign place = place_alone || place_whole || (start && queue_space && choice_desc[2]);
+  assign place_whole = start && queue_space && !oversize && pick_full[2];
+  assign place = place_alone || place_whole || (start && queue_space && pick_desc[2]);
   assign reserve = place;
 
   always_comb begin
@@ -202,10 +221,10 @@ module bank_pool
       bank_now = lowest(free_ok);
       size_now = payload;
     end else if (place_whole) begin
-      bank_now = choice_full[1:0];
+      bank_now = pick_full[1:0];
       size_now = slot_full;
     end else begin
-      bank_now = choice_desc[1:0];
+      bank_now = pick_desc[1:0];
       size_now = 10'(SLOT_DESC_WORDS);
     end
     fill_now = '0;
@@ -248,17 +267,23 @@ module bank_pool
     end
   end
 
-  // Count packets and fill by bank
+  // Count packets, fill and outstanding sends by bank
   // A bank gives back its space only once it is empty, so a slot never
-  // overlaps a word that a waiting packet still holds.
+  // overlaps a word that a waiting packet still holds. A bank that lets its
+  // last packet go in the cycle in which it takes a slot keeps its fill,
+  // because the slot was placed at that fill and is counted a cycle later.
   logic [BANKS-1:0][COUNT_W-1:0] packets_next;
   logic [BANKS-1:0][2:0]         released;
+  logic [BANKS-1:0]              named_here;
+  logic [BANKS-1:0]              sent_here;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      named_here[b] = named_valid && (named_bank == 2'(b));
+      sent_here[b] = sent_valid && (sent_bank == 2'(b));
       released[b] = 3'(readback_release && readback_release_bank == 2'(b))
                   + 3'(discard_valid && discard_bank == 2'(b))
-                  + 3'(sent_valid && sent_bank == 2'(b));
+                  + 3'(sent_here[b]);
       packets_next[b] = packets[b] - COUNT_W'(released[b]) + COUNT_W'(grow_here[b]);
     end
   end
@@ -267,18 +292,15 @@ module bank_pool
     if (!rst_n) begin
       packets <= '0;
       fill <= '0;
-      closed <= '0;
+      sends <= '0;
     end else begin
       packets <= packets_next;
       for (int b = 0; b < BANKS; b++) begin
-        if (packets_next[b] == '0) begin
+        sends[b] <= sends[b] + 3'(named_here[b]) - 3'(sent_here[b]);
+        if ((packets_next[b] == '0) && !place_here[b]) begin
           fill[b] <= '0;
-          closed[b] <= 1'b0;
-        end else begin
-          closed[b] <= closed_now[b];
-          if (grow_here[b]) begin
-            fill[b] <= fill[b] + grow_size;
-          end
+        end else if (grow_here[b]) begin
+          fill[b] <= fill[b] + grow_size;
         end
       end
     end
@@ -319,14 +341,17 @@ module bank_pool
   // Track the bank of the packet placed last until its descriptor is pushed
   logic       packet_valid;
   logic [1:0] packet_bank;
+  logic       packet_shared;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_valid <= 1'b0;
       packet_bank <= '0;
+      packet_shared <= 1'b0;
     end else if (start) begin
       packet_valid <= place;
       packet_bank <= bank_now;
+      packet_shared <= draining[bank_now] && !place_alone;
     end else if (packet_push) begin
       packet_valid <= 1'b0;
     end
@@ -334,21 +359,26 @@ module bank_pool
 
   // Hold the drain while a send names the bank being written
   // The hold stays up to the cycle of the second descriptor word of the last
-  // packet placed in the bank, which follows its push by one cycle. A forced
-  // read-back adds two cycles and starts only while no write hold is high.
+  // packet placed in the bank, which follows its push by one cycle. A packet
+  // placed in a bank under drain needs no such hold, because its words are
+  // written late and each takes the one cycle that its own hold frees. A
+  // forced read-back adds two cycles and starts only while no write hold is
+  // high.
   logic       write_hold;
   logic       write_hold_next;
   logic [1:0] hold_bank;
   logic       force_second;
   logic       force_start;
+  logic       late_hold;
 
   assign force_start = force_hold && !write_hold;
   assign write_holding = write_hold;
 
   logic       hold_hit;
 
-  assign hold_hit = packet_valid && named_valid && (named_bank == packet_bank);
-  assign write_hold_next = hold_hit || (packet_valid && write_hold && hold_bank == packet_bank);
+  assign hold_hit = packet_valid && !packet_shared && named_valid && (named_bank == packet_bank);
+  assign write_hold_next = hold_hit
+                        || (packet_valid && !packet_shared && write_hold && hold_bank == packet_bank);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,11 +392,9 @@ module bank_pool
         hold_bank <= named_bank;
       end
       force_second <= force_start;
-      hold <= write_hold_next || force_start || force_second;
+      hold <= write_hold_next || force_start || force_second || late_hold;
     end
   end
-
-  assign busy = !(&free);
 
   // Merge the lane words
   logic        lane_write;
@@ -412,9 +440,69 @@ module bank_pool
     end
   end
 
+  // Delay the writes into a bank under drain
+  // The drain reads a bank at fixed latency, so a word for a bank under drain
+  // is written LATE_CYCLES later, and the drain is held for the one cycle
+  // that keeps the credit of that write cycle back. Later words follow the
+  // same delay while any wait, so that the writes keep their order and never
+  // meet at a port. A stage loads only behind a valid word, so the delay is
+  // clock gated while no word waits.
+  localparam int LATE_CYCLES = 5;
+
+  logic        new_write;
+  logic        new_desc;
+  logic [1:0]  new_bank;
+  logic [8:0]  new_addr;
+  logic [63:0] new_data;
+  logic        new_late;
+
+  logic [LATE_CYCLES-1:0]       late_valid;
+  logic [LATE_CYCLES-1:0]       late_desc;
+  logic [LATE_CYCLES-1:0][1:0]  late_bank;
+  logic [LATE_CYCLES-1:0][8:0]  late_addr;
+  logic [LATE_CYCLES-1:0][63:0] late_data;
+
+  assign new_write = desc_write || lane_write;
+  assign new_desc = desc_write;
+  assign new_bank = desc_write ? desc_write_bank : lane_bank;
+  assign new_addr = desc_write ? desc_write_addr : lane_addr;
+  assign new_data = desc_write ? desc_write_data : lane_word;
+  assign new_late = new_write && (draining[new_bank] || (|late_valid));
+  assign late_hold = new_late && draining[new_bank];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid <= '0;
+      late_desc <= '0;
+      late_bank <= '0;
+      late_addr <= '0;
+      late_data <= '0;
+    end else begin
+      late_valid <= {late_valid[LATE_CYCLES-2:0], new_late};
+      late_desc <= {late_desc[LATE_CYCLES-2:0], new_late && new_desc};
+      if (new_late) begin
+        late_bank[0] <= new_bank;
+        late_addr[0] <= new_addr;
+        late_data[0] <= new_data;
+      end
+      for (int i = 1; i < LATE_CYCLES; i++) begin
+        if (late_valid[i-1]) begin
+          late_bank[i] <= late_bank[i-1];
+          late_addr[i] <= late_addr[i-1];
+          late_data[i] <= late_data[i-1];
+        end
+      end
+    end
+  end
+
+  assign busy = !(&free) || (|late_valid);
+
   // Arbitrate each bank's port: writes, then drain reads, then read-back
+  // A read-back waits while its bank's descriptor words are still delayed.
   logic [BANKS-1:0]       bank_desc;
   logic [BANKS-1:0]       bank_payload;
+  logic [BANKS-1:0]       bank_late;
+  logic [BANKS-1:0]       bank_late_desc;
   logic [BANKS-1:0]       bank_drain;
   logic [BANKS-1:0]       bank_readback;
   logic [BANKS-1:0]       bank_write;
@@ -425,16 +513,24 @@ module bank_pool
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_desc[b] = desc_write && (desc_write_bank == 2'(b));
-      bank_payload[b] = lane_write && (lane_bank == 2'(b));
+      bank_desc[b] = desc_write && !new_late && (desc_write_bank == 2'(b));
+      bank_payload[b] = lane_write && !new_late && (lane_bank == 2'(b));
+      bank_late[b] = late_valid[LATE_CYCLES-1] && (late_bank[LATE_CYCLES-1] == 2'(b));
+      bank_late_desc[b] = 1'b0;
+      for (int i = 0; i < LATE_CYCLES; i++) begin
+        bank_late_desc[b] = bank_late_desc[b] || (late_desc[i] && (late_bank[i] == 2'(b)));
+      end
       bank_drain[b] = read_valid && (read_bank == 2'(b));
       bank_readback[b] = readback_request && (readback_bank == 2'(b))
                       && !bank_desc[b]
                       && !bank_payload[b]
+                      && !bank_late_desc[b]
                       && !bank_drain[b];
-      bank_write[b] = bank_desc[b] || bank_payload[b];
+      bank_write[b] = bank_desc[b] || bank_payload[b] || bank_late[b];
       bank_enable[b] = bank_write[b] || bank_drain[b] || bank_readback[b];
-      if (bank_desc[b]) begin
+      if (bank_late[b]) begin
+        bank_addr[b] = late_addr[LATE_CYCLES-1];
+      end else if (bank_desc[b]) begin
         bank_addr[b] = desc_write_addr;
       end else if (bank_payload[b]) begin
         bank_addr[b] = lane_addr;
@@ -443,7 +539,11 @@ module bank_pool
       end else begin
         bank_addr[b] = readback_addr;
       end
-      bank_wdata[b] = bank_desc[b] ? desc_write_data : lane_word;
+      if (bank_late[b]) begin
+        bank_wdata[b] = late_data[LATE_CYCLES-1];
+      end else begin
+        bank_wdata[b] = bank_desc[b] ? desc_write_data : lane_word;
+      end
     end
   end
 
@@ -544,6 +644,12 @@ module bank_pool
           else $error("bank %0d drained and written in one cycle", b);
         assert (!(bank_desc[b] && bank_payload[b]))
           else $error("bank %0d took a descriptor and a payload word in one cycle", b);
+        assert (!(bank_late[b] && (bank_desc[b] || bank_payload[b])))
+          else $error("bank %0d took a late and a new word in one cycle", b);
+        assert (32'(sends[b]) + 32'(named_here[b]) >= 32'(sent_here[b]))
+          else $error("bank %0d send count underflow", b);
+        assert (!(sends[b] == 3'd4 && named_here[b] && !sent_here[b]))
+          else $error("bank %0d holds more than 4 sends", b);
         assert (32'(packets[b]) + 32'(grow_here[b]) >= 32'(released[b]))
           else $error("bank %0d packet count underflow", b);
         assert (!(grow_here[b] && packets[b] == COUNT_MAX))
@@ -551,6 +657,8 @@ module bank_pool
       end
       assert (!(start && grow_valid))
         else $error("slots placed in consecutive cycles");
+      assert (!(desc_write && lane_write))
+        else $error("descriptor and payload word in one cycle");
       assert (!(lane_write && !lane_active))
         else $error("payload word outside a slot with payload");
       assert ((write_valid & (write_valid - 1'b1)) == '0)
