@@ -113,6 +113,24 @@ bench-4state:
 	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(BUILD)/bench4/plf_tb.f
 	$(SIM) sim -f $(BUILD)/bench4/plf_tb.f --top plf_tb --seed $(SEED) +test=$(TEST) +period_ns=8
 
+# The partition bench built with two banks (STREAMS = 1), in the four-state
+# simulator, for the runs that hold at that size
+TWO_BANK_TESTS = banks workload sends time_carry time_borrow
+TWO_BANK_DIR = $(BUILD)/bench_two_banks
+
+.PHONY: bench-two-banks
+bench-two-banks:
+	@mkdir -p $(TWO_BANK_DIR)
+	@python3 -c 'import json; d = json.load(open("designs/plf_link.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(TWO_BANK_DIR)/plf_link_tb.f
+	@status=0; for test in $(TWO_BANK_TESTS); do \
+	  $(SIM) sim -f $(TWO_BANK_DIR)/plf_link_tb.f +define+PLF_LINK_STREAMS=1 --top plf_link_tb --seed $(SEED) --threads 1 \
+	    +test=$$test +period_ns=8 > $(TWO_BANK_DIR)/$$test.log 2>&1; \
+	  result=$$(grep -h '^BENCH ' $(TWO_BANK_DIR)/$$test.log | tail -n 1); \
+	  echo "bench-two-banks: $$test: $${result:-no result}"; \
+	  case "$$result" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+
 # simulations of the layouts and the idle power
 -include tools/sim.mk
 -include tools/power.mk
