@@ -947,25 +947,32 @@ Requests that meet
      - Stored and logged as a normal record
    * - A send command names a bank while a later packet is still being
        written into it
-     - The bank takes no further slot, and ``drain_hold`` keeps the
-       payload back until the last packet placed in the bank has written its
-       last payload word and both its descriptor words. The record's descriptor words may
-       already be out. The output then pauses, and no word of another packet
-       enters the record.
+     - The bank takes no further slot while another bank can take it, and
+       ``drain_hold`` keeps the payload back until the last packet placed in
+       the bank has written its last payload word and both its descriptor
+       words. The record's descriptor words may already be out. The output
+       then pauses, and no word of another packet enters the record. A packet
+       whose slot was placed while the bank was under drain holds nothing
+       back, and its words are written late.
    * - A send command is registered in the cycle in which a slot would be
        placed in the bank that it names
-     - The bank closes first, and the slot is placed by the rule of section
-       Line banks without that bank
+     - The bank is under drain from that cycle, so the slot goes there only
+       if no bank that is not under drain can take it, and it is then
+       written late
+   * - A late write and a drain read of one bank would meet in one cycle
+     - They never meet, because the write's own one-cycle hold withheld the
+       credit of that cycle
    * - A discard of a bank that is being drained for another packet
      - Both complete, because the space of each packet is released on its own
    * - The last packet of a bank is released in the cycle in which a slot is
-       placed
-     - The bank is free from the next cycle, so the slot does not count it
-       as free
+       placed in that bank
+     - The bank keeps its fill and holds the new slot, so it is not free,
+       and the next slot in the bank follows the new one
    * - A descriptor read-back and a payload or descriptor write in one bank
        in one cycle
      - The write. The read-back takes the next cycle without a write or a
-       drain read.
+       drain read, and it waits while a descriptor word of its bank is still
+       to be written late.
    * - A descriptor write and the next packet's payload write in one cycle
      - The descriptor word. The payload word is written one or two cycles
        later, in packet order.
@@ -1240,16 +1247,29 @@ packet's end if it ends before that, and it reserves the packet's entry in
 the address queue of 64 entries in the same cycle. A packet that later
 becomes a marker or TRUNC keeps its slot, payload words unused.
 
-A bank is free while it holds no packet, and its fill then is 0. It is
-closed from the cycle in which a send command that names it is registered
-at the partition's input until it is free again. A bank can take a slot of
-S words if it is not closed, holds fewer than 63 packets, and its fill plus
-S is at most 512. A slot is placed, and its bank becomes the open bank, in
-the first of these that can take it:
+A bank is free while it holds no packet, and its fill then is 0. A bank
+whose last packet lets it go in the cycle in which a slot is placed in it
+keeps its fill and holds the new slot, so it is not free. A bank is under
+drain from the cycle in which a send command that names it is registered at
+the partition's input to the cycle in which the last credit of the last
+such send is registered. A bank can take a slot of S words if it holds
+fewer than 63 packets and its fill plus S is at most 512. A slot is placed,
+and its bank becomes the open bank, in the first of these that can take it:
 
-#. the open bank,
+#. the open bank, if it is not under drain,
 #. the lowest-numbered free bank,
-#. the lowest-numbered other bank, which is then a set-aside bank.
+#. the lowest-numbered other bank that is not under drain, which is then a
+   set-aside bank,
+#. the open bank, if it is under drain,
+#. the lowest-numbered bank under drain.
+
+A slot placed in a bank under drain is written late. Each of its payload and
+descriptor words, and every word that follows while late words are still
+waiting, is written 5 cycles after it would be otherwise. For each such
+word whose bank is under drain when the word arrives, ``drain_hold`` is high
+for one cycle, 4 cycles before the write, so that no credit reads the bank
+in the cycle of the write (section Drains). A slot in a bank that is not
+under drain is written at once.
 
 In the cycle in which the decoder decides a packet's end (its ``eop`` word,
 the next ``sop``, the timeout or a flush), the open bank is set aside if
@@ -1257,7 +1277,7 @@ another bank is free. A packet that ends before its header has its slot
 placed first and its bank then set aside, in that cycle. Any other slot is
 placed at least one cycle after the end of the packet before it, so a
 set-aside always comes before the next packet's placement. The window's
-acceptance of a descriptor closes no bank.
+acceptance of a descriptor puts no bank under drain.
 
 A packet of more than 510 payload words (more than 2,040 pixels) cannot
 share a bank with its descriptor. It takes the lowest-numbered free bank for
@@ -1278,8 +1298,8 @@ address queue are taken or reserved when the slot would be placed, it gets
 no slot and no record (section Packets held in a partition). Such a packet,
 of any length, holds no bank and no entry and releases nothing.
 
-The descriptor words are written at most 6 cycles after the packet's end,
-and the place of the descriptor is then written into the packet's reserved
+The descriptor words are written at most 6 cycles after the packet's end
+(11 when they are written late), and the place of the descriptor is then written into the packet's reserved
 entry. The partition reads the entries back in packet order, and the
 read-back of the head entry waits until its place is written. An entry is
 free from the cycle after its descriptor has been read into the head
@@ -1296,7 +1316,8 @@ A packet holds its bank until its record no longer needs the bank:
   record carries no payload, and the descriptor register until the
   descriptor has been read back.
 
-A bank is free from the cycle after its last packet lets it go.
+A bank is free from the cycle after its last packet lets it go, unless it
+takes a slot in the cycle in which its last packet lets it go.
 
 Drains
 ------
@@ -1320,22 +1341,30 @@ The formatter keeps these rules, counted at the partition's pins:
 * a partition's next command may arrive in the cycle of the last credit of
   the record before.
 
-``drain_hold`` is high in two cases:
+``drain_hold`` is high in three cases:
 
 * A send command names the bank into which a later packet is still being
-  written. ``drain_hold`` is then high from the cycle after the command is
-  registered to the cycle in which the second descriptor word of the last
-  packet placed in that bank is written. When two later packets lie in the
-  bank, the hold therefore waits for the younger one.
+  written, and that packet's slot was not placed while the bank was under
+  drain (section Line banks). ``drain_hold`` is then high from the cycle
+  after the command is registered to the cycle in which the second
+  descriptor word of the last packet placed in that bank is written. When
+  two later packets lie in the bank, the hold therefore waits for the
+  younger one.
+* A word is written late into a bank under drain (section Line banks).
+  ``drain_hold`` is then high for one cycle, 4 cycles before the write, and
+  the credit that would be registered in the cycle of the write is withheld.
 * The head descriptor waits in a bank under drain and has not found two
   cycles without a credit within 16 cycles. ``drain_hold`` is then high for
   exactly two cycles, and the partition reads the descriptor in the cycles 4
-  and 5 after the first of them, which carry no credit. Each such read-back
+  and 5 after the first of them, which carry no credit. A late write into
+  the same bank takes such a cycle first, and the read-back then waits for
+  the bank's next cycle without a write or a credit. Each forced read-back
   costs the output two cycles.
 
-``drain_hold`` is high while either case holds. While a write hold is high,
+``drain_hold`` is high while any case holds. While a write hold is high,
 no credit arrives and the read-back takes the free cycles without a forced
-hold, so a forced hold starts only while no write hold is high. A forced
+hold, so a forced hold starts only while no write hold is high. The
+one-cycle hold of a late write is no write hold. A forced
 hold that a write hold overlaps still lasts exactly two cycles for its own
 count, and its read-back still uses cycles 4 and 5 after its first cycle.
 

@@ -216,7 +216,7 @@ Two banks thus
 stay enough for a stream of full lines at STREAMS = 1 or 2, as without this
 change.
 
-The exact rules for placing a slot, closing a bank and releasing space are
+The exact rules for placing a slot, draining a bank and releasing space are
 in the Interface chapter, section Line banks. Two of them are new. First, a
 bank holds up to 63 packets (6-bit count), because a slot of a short packet
 takes only 9 words and a descriptor-only record 2. Second, the open bank is
@@ -230,6 +230,15 @@ neither the open bank nor a free bank can. Without that, the first three
 packets of the DR-11 burst would each hold a bank of their own, the fourth
 bank would fill after 56 packets, and the remaining 12 would be cut by
 OVERFLOW.
+
+A bank is under drain only while a send that names it is outstanding, and
+it takes a slot then only when no other bank can. Because the bank's single
+port serves the drain at a fixed latency, such a slot is written 5 cycles
+late, and each late word holds the drain for the one cycle that frees the
+port at the write (section Bank port). The set-aside rule puts the first
+packets of a held burst into different banks, so the first sends of its
+drain name every bank that holds part of it, and with two banks the only
+bank with room can be the one being drained when the next slot is due.
 
 Address queue
 -------------
@@ -280,9 +289,10 @@ kinds of request meet there.
      - One word in each cycle in which a credit is registered at the
        partition's input, with the fixed latency of section Drains in the
        Interface chapter
-     - Always served. It never meets a write, because a send that names a
-       bank being written is held by ``drain_hold`` until the write of that
-       packet, its descriptor words included, has ended.
+     - Always served. It never meets a write. A send that names a bank being
+       written is held by ``drain_hold`` until the write of that packet, its
+       descriptor words included, has ended, and a word written late into a
+       bank under drain withholds the credit of its own write cycle.
    * - Read-back
      - Two words, the head of the address queue, in any two cycles
      - Takes a cycle in which its bank has neither a write nor a drain read.
@@ -290,10 +300,16 @@ kinds of request meet there.
        ``drain_hold``.
 
 Writes come first because they cannot wait. A packet's payload and
-descriptor writes go to its own slot, which lies in the open bank, a free
-bank or a set-aside bank, and none of these is being drained. A read-back
-from the bank being written therefore waits at most three cycles for a free
-cycle. A read-back from a bank under drain normally uses the two descriptor
+descriptor writes go to its own slot, which normally lies in a bank that is
+not being drained. A read-back from the bank being written therefore waits
+at most three cycles for a free cycle. A slot that had to be placed in a bank
+under drain is written through a delay of 5 cycles: ``drain_hold`` is raised
+for one cycle as each word enters the delay, the formatter withholds the
+credit that would reach the partition's input register 4 cycles later, and
+the word is written in that cycle. Writes that follow while the delay still
+holds words take it too, so writes keep their order and never meet. The
+delay costs 394 flip-flops, clock gated while no word waits. A read-back waits while a descriptor word
+of its bank is still in the delay. A read-back from a bank under drain normally uses the two descriptor
 slots that the formatter leaves at the start of every record, in which it
 sends no credit. A drain of a long record has no such gap, so after 16
 cycles the partition raises ``drain_hold`` for exactly two cycles. The
@@ -1314,6 +1330,17 @@ With four banks the first limit binds for packets of up to 92 pixels (a
 slot of 25 words or less, 4 x 20 = 80 packets), and bank space binds above
 that.
 
+Both limits also hold while a held burst is sent and more of its packets
+still arrive. A bank under drain takes a slot when no other bank can
+(Interface chapter, section Line banks), so the space of every bank stays
+usable during the drain. A bank gives its space back only once it is
+empty, so a packet that has been sent still takes its slot while an older
+or later packet of its bank waits. Sent in packet order at the output's
+pace, the banks of a burst empty in turn before the link refills them, and
+the limits hold as stated. If the output stops in the middle of such a
+drain for long, the sent packets of a bank that still holds a waiting one
+count against the second limit.
+
 A link whose packets are all held back keeps every packet that arrives
 while it is held. Packets of L pixels at full rate arrive every
 1.25 x (L + 6) core cycles, 38.75 cycles at 25 pixels. In the DR-11 case
@@ -1421,6 +1448,12 @@ tests the partitions where they stand.
        counted, a forced read-back during a long drain, a run of 4-word
        TRUNC packets until the address queue is full (each lost packet
        counted), and two long-header packets cut short 5 cycles apart
+   * - ``banks``
+     - Link 0 bursts of 100, 92 and 200 pixels held behind three full lines
+       and sent while they still arrive, each within the limits of section
+       Traffic logged without loss and every packet logged in full, and a
+       slot placed in the cycle in which its bank empties, whose record must
+       carry its own pixels
    * - ``replay``
      - Retransmissions while the original waits in the window, while it is
        history, and after the original was cut short
