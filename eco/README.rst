@@ -2,11 +2,17 @@
 ECOs
 ====
 
-A change asked for after RTL freeze is made here as an ECO, so that the
+A change asked for after RTL freeze can be made as an ECO, so that the
 frozen RTL, scripts and layouts stay as they are and ``make`` still rebuilds
-them. Put the RTL, testbench or document change here as a patch for
-``patch -p1`` from the repository's root, named ``NN_what.patch`` (patches
-apply in name order).
+them. Write the RTL, testbench or document change as patches for ``patch
+-p1`` from the repository's root, named ``NN_what.patch`` (patches apply in
+name order), and name them in ``ECO_PATCHES``.
+
+Revision 3 was made so in release 2.1, with the patches now in
+``eco/revision3``. Release 2.2 holds revision 3 in its RTL and is laid out
+anew, so these patches no longer apply and no ECO is built by default. The
+ECO flow and its checks run at commit 6d59902, where the patches stand in
+``eco/``.
 
 ``make eco`` copies the frozen sources to ``build/eco/src``, applies every
 patch to the copy and synthesizes both levels from it, once for each change

@@ -129,26 +129,27 @@ sources changes.
 | `make synth` | synthesizes the partition and the top into `build/<level>/1_synth.v` |
 | `make pd-link pd-top` | floorplan, power grid, scan, placement, clock trees, routing, ECO repair, fill, GDS, netlist, SDC and SPEF in `build/<level>/8_final.*`; the partition's LEF and Liberty in `build/plf_link/`. The GDS's macro cells are merged from the macros' own GDS by `scripts/merge_gds.py`, each shared cell once |
 | `make build/<level>/7_eco.odb` | the ECO stage `flow/eco.tcl` on the routed layout: repairs setup, hold, slew, capacitance and fanout on extracted wires, sizing before buffering, routes the changed nets again and lists each change in `7_eco_changes.rpt`; with nothing to repair the checkpoint is a byte-for-byte copy of `7_route.odb` |
-| `make eco` | applies the patches in `eco/` to a copy of the frozen sources in `build/eco/src`, synthesizes it and makes the change on the frozen layouts into `build/eco/<level>/`: by default with spare gates and wiring alone (`scripts/eco_patch.py` maps the change onto spares, `flow/metal_eco.tcl` reroutes the touched nets), with `ECO_KIND=base` by taking the new netlist with added and sized cells (see `eco/README.rst`); without a patch it does nothing |
+| `make eco ECO_PATCHES=...` | applies the patches named to a copy of the frozen sources in `build/eco/src`, synthesizes it and makes the change on the frozen layouts into `build/eco/<level>/`: by default with spare gates and wiring alone (`scripts/eco_patch.py` maps the change onto spares, `flow/metal_eco.tcl` reroutes the touched nets), with `ECO_KIND=base` by taking the new netlist with added and sized cells (see `eco/README.rst`); without a patch it does nothing, which is the default |
 | `make equiv-eco` | proves the ECO's final netlists equal to the patched RTL |
 | `make eco-paths` | slack through every load that the metal-only patch moves, on the frozen and on the ECO layouts, slow setup and fast hold |
 | `make gds-layers` | compares each level's ECO GDS with the frozen GDS layer by layer, and fails if a base layer differs |
-| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each, from the ECO's layouts when `eco/` holds a patch (see `doc/integration.rst`, section Views) |
+| `make handoff` | the hand-off views of both levels in `build/handoff/<level>/` with a manifest each, from an ECO's layouts when `ECO_PATCHES` names a patch (see `doc/integration.rst`, section Views) |
 | `make port-budget` | slack of the `rec_` and `reg_` ports with their budgets counted from the mean clock arrival at the registers and from the `core_clk` pin, slow and fast |
-| `make signoff` | everything above, then the sign-off command on the partition and the top, and on the ECO's (`signoff/eco/`) when `eco/` holds a patch, then the own checks below on the layouts handed off; `RELEASE=1` applies the release bars |
+| `make signoff` | the layout of both levels, the sign-off command on the partition and the top, and on an ECO's (`signoff/eco/`) when `ECO_PATCHES` names a patch, then the own checks below on the layouts handed off; `RELEASE=1` applies the release bars |
 | `make clock-report flat-timing` | insertion delay, skew and trunk arrivals, and flat timing of the whole hierarchy, at both corners |
 | `make scan-shift reset-4state` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make idle-power` | idle against workload standard-cell power on the routed netlists |
 | `make check-floorplan` | holds each placed level to its floorplan and scan targets |
 | `make test-enable` | traces the test enable of every clock gate at both levels back to `scan_en`, which each must carry |
 | `make merge-gds-bad` | the GDS merge on small inputs: a matching shared cell is kept once, a differing one stops it |
-| `make gds-layers-bad` `make metal-eco-bad` `make check-floorplan-spares` | the GDS comparison on a copy with one cell moved, the metal-only stage on a patch with a second driver and on a broken layout, and the spare count on a partition with one spare used and one half connected; each must fail |
+| `make check-floorplan-spares` | the spare count on a partition with one spare used and one half connected, which it must fail |
 | `make port-budget-bad` | the port budget check with a `rec_data` budget past its path and `reg_rdata` made a false path, which it must fail |
 | `make equiv` `make equiv-final` | proves the synthesized, placed and routed netlists equal to the RTL, with the clock gates taken as enables and the synthesis hints |
 | `make equiv-bad` | the final partition's proof with one clock gate on another gate's enable, which must fail |
 | `make pd-pictures` `make eco-pictures` | the layout pictures in `doc/images/`, of the frozen and of the ECO's layouts |
 | `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
 | `make bench-4state TEST=name` | one testbench run in the four-state simulator |
+| `make bench-two-banks` | the partition bench built with two banks (STREAMS = 1), for the runs that hold at that size, `banks` among them |
 | `make model` | the protocol models, outside CI (about six minutes) |
 
 Each own check has a `-bad` target that must see the check fail on a faulty
@@ -159,28 +160,32 @@ at the ECO's layouts and the patched sources, as `make signoff` does.
 ## Testing
 
 The test command is `bash .ci/run` (also `make ci`). It runs the sign-off
-command's design, testbench, coverage and mutant checks at both levels in the
-background, synthesizes both levels at full size and takes them through
-detailed routing to GDS, fails on a routed slack or layout fault that
-`signoff/pending` does not list, runs the sign-off's placement, macro, grid,
-routing, antenna, structure and crossing checks on the routed levels, proves
-the final netlists equal to the RTL, takes the ECO on the routed levels and
-judges its routing and slack the same way and proves its netlists equal to
-the patched RTL (with `eco/` empty, the ECO of `tests/cases/eco_trial.patch`,
-which keeps the flow ready), runs the ECO configurations' design and
-testbench checks when `eco/` holds a patch, and for a metal-only ECO the
-floorplan check, the GDS layer comparison and the sign-off's `frozen` check
-on the ECO layouts with the stage's bad cases, runs the early sign-off checks
-on each placed level, holds the floorplan, spare gates and scan chains to
-their targets, and runs the scan shift, test enable, reset, clock, flat
-timing, idle-power, equivalence and port budget checks and the GDS merge
-with their bad inputs. It ends with a line of passed and failed steps, and its logs are
-in `build/ci/`. A known miss stands in `signoff/pending` with its figure and
-reason.
+command's design, testbench, coverage and mutant checks at both levels and
+the two-bank partition bench in the background, synthesizes both levels at
+full size and takes them through detailed routing to GDS, fails on a routed
+slack or layout fault that `signoff/pending` does not list, runs the
+sign-off's placement, macro, grid, routing, antenna, structure and crossing
+checks on the routed levels, proves the final netlists equal to the RTL,
+runs the early sign-off checks on each placed level, holds the floorplan,
+spare gates and scan chains to their targets, and runs the scan shift, test
+enable, reset, clock, flat timing, idle-power, equivalence and port budget
+checks and the GDS merge with their bad inputs. It ends with a line of
+passed and failed steps, and its logs are in `build/ci/`. A known miss
+stands in `signoff/pending` with its figure and reason.
+
+The ECO scripts and patches of release 2.1 stay in the tree outside the
+build and CI: `eco/revision3/`, `scripts/eco_patch.py`,
+`flow/metal_eco.tcl`, `scripts/eco_paths.tcl`, `scripts/gds_layers.py`,
+`signoff/eco/` and their bad cases in `tests/cases/`. They run at commit
+6d59902, where the patches stand in `eco/` and apply to the sources of
+release 2.0 (`make eco`,
+`make equiv-eco`, `make eco-paths`, `make gds-layers`, `make metal-eco-bad`
+and `make gds-layers-bad` there). The layouts of release 2.2 need none of
+them.
 
 The sign-off configurations are `signoff/plf_top.toml` and
-`signoff/plf_link.toml` for the frozen layouts, and `signoff/eco/plf_top.toml`
-and `signoff/eco/plf_link.toml` for the ECO's, which judge the patched
+`signoff/plf_link.toml`, and `signoff/eco/plf_top.toml` and
+`signoff/eco/plf_link.toml` judged the ECO of release 2.1 on its patched
 sources. Each includes its level's common part and its locked limits file,
 which is never edited. The partition's own bench is the partition bench, which drives its ports
 as the top does, and the top's testbench, which tests it where it stands,
