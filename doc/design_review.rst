@@ -766,3 +766,93 @@ of ECO 1 and release 2.0. The runs named below are in run record ECO 2.
      - Both rows are recorded again from the release 2.1 layouts.
      - The ECO configurations' ``record`` check
 
+
+Release 2.2: line bank repair
+=============================
+
+Release 2.2 repairs two faults of the line bank pool that the ``banks`` runs
+of both benches show, in a new layout of both levels with revision 3 in the
+RTL (Design plan, chapter Descriptor storage). The review read the repaired
+rules of the Interface chapter, sections Line banks and Drains, against the
+plan's limits of section Traffic logged without loss and the pool's RTL.
+The runs named below are in run record Line bank repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LB-1
+     - At STREAMS = 1, packet A (30 pixels) holds bank 1 unsent, a 0-pixel
+       packet B takes bank 0 alone and releases it at its read-back, and
+       packet C's slot is placed in bank 0 in that cycle at words 2 to 11.
+       The fill restarts from 0, so packet D (1 to 4 pixels) lands at words
+       10 to 12 over C's payload, and C's record carries D's descriptor
+       word.
+     - serious
+     - A bank that lets its last packet go in the cycle in which it takes a
+       slot keeps its fill and holds the slot.
+     - ``banks`` of both benches (eight lengths each), and of the partition
+       bench at two banks
+   * - LB-2
+     - Links 1 to 3 start 2,048-pixel lines and link 0 sends 80 packets of
+       100 pixels behind them, within both limits. The set-aside rule puts
+       the first packets in different banks, the first sends close each of
+       them until it is empty, and packets 35 to 39 are cut or lost. At two
+       banks the only bank with room is the one being drained when the next
+       slot is due.
+     - serious
+     - A bank is under drain only while a send that names it is
+       outstanding, and a bank under drain takes a slot when no other bank
+       can.
+     - ``banks`` of the top (80, 79 and 36 packets of 100, 92 and 200
+       pixels) and of the partition bench at four and two banks
+   * - LB-3
+     - A slot placed in a bank under drain is written at once. Credits
+       reach the partition 4 cycles after ``drain_hold`` rises, and a packet
+       of 1 to 4 pixels writes its word in the cycle after its slot is
+       placed, so the write meets a drain read. Holding the drain until the
+       packet is written instead stalls it behind every packet of a full-rate
+       burst, because the next header arrives before the hold ends, and the
+       send in progress never finishes.
+     - serious
+     - Every word for a bank under drain is written 5 cycles late and
+       raises ``drain_hold`` for one cycle, so exactly the credit of its
+       write cycle is withheld. Later words take the same delay while any
+       wait, so writes keep their order.
+     - The pool's assertion that no bank is drained and written in one
+       cycle, in every bench run; ``banks`` (two packets placed in a bank
+       whose send is waiting)
+   * - LB-4
+     - A descriptor still in the delay has its place written into the
+       address queue at the normal time, so its read-back would take the
+       bank's old words.
+     - serious
+     - A read-back waits while a descriptor word of its bank is delayed.
+     - ``banks``, every record checked word by word
+   * - LB-5
+     - A late write can take cycle 4 or 5 after a forced read-back's hold
+       in the same bank.
+     - minor
+     - None. Writes come first, and the read-back takes the bank's next
+       free cycle, as the Interface chapter, section Drains, states.
+     - No run aims at it
+   * - LB-6
+     - The delay adds 394 flip-flops to the partition inside the held
+       outline.
+     - minor
+     - The delay's stages load only behind a valid word, so they are clock
+       gated while no word waits.
+     - Floorplan check, sign-off ``power``, ``slack`` and ``routing``
+   * - LB-7
+     - A bank gives its space back only once it is empty, so sent packets
+       of a bank that still holds a waiting one count against the bank
+       limit when the output stops in the middle of a drain.
+     - minor
+     - None. The plan states when the limits hold.
+     - ``banks`` sends at the output's pace; a stopped output in mid-drain
+       is not tested

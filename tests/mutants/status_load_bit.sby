@@ -15,6 +15,6 @@ setundef -init -zero
 
 [files]
 ../../rtl/plf_pkg.sv
-../../build/eco/src/rtl/link/link_status.sv
+../../rtl/link/link_status.sv
 ../../build/mutants/link_status_mutant.sv
 status_load_bit.sv
