@@ -1137,15 +1137,39 @@ module plf_tb;
     // Each burst stays within both limits of the plan, four banks of 18
     // packets of 100 pixels, of 20 of 92 and of 9 of 200, and 79 packets.
     note("banks: lines on links 1 to 3 hold back a burst on link 0, which is drained while it still arrives");
-    held_by_lines(100, 80);
-    held_by_lines(92, 79);
-    held_by_lines(200, 36);
+    held_by_lines(0, 100, 80);
+    held_by_lines(0, 92, 79);
+    held_by_lines(0, 200, 36);
+    note("banks: lines on links 0 to 2 hold back a burst on link 3");
+    held_by_lines(3, 100, 80);
+    late_readback(3);
 
     note("banks: link 1 holds a packet open while link 0 fills three banks and empties the fourth as its next slot is placed");
     reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length + 1) % 4);
     reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+  endtask
+
+  // A record of the link is sent into a stalled output behind a line of
+  // link 0, so its bank stays under drain while three lines fill the other
+  // banks. The next packet then takes that bank and is written late, and its
+  // descriptor is read back as soon as its place is written.
+  task automatic late_readback(int link);
+    plf_packet chosen[$];
+    note($sformatf("banks: link %0d writes a packet late into a bank under drain behind a stalled output", link));
+    ready_mode = READY_STALL;
+    chosen.push_back(send_new(0, 0, LINE));
+    idle(link, 20);
+    chosen.push_back(send_new(link, 0, 400));
+    for (int n = 0; n < 3; n++)
+      chosen.push_back(send_new(link, 0, LINE));
+    chosen.push_back(send_new(link, 0, 100));
+    wait_links_quiet();
+    wait_core(100);
+    ready_mode = READY_ALWAYS;
+    drain();
+    require_full(chosen, $sformatf("banks, a packet of link %0d written late into a bank under drain", link));
   endtask
 
   // Three records of 30 pixels take three banks, and a packet without
@@ -1172,22 +1196,29 @@ module plf_tb;
     require_full(chosen, $sformatf("banks, %0d and %0d pixels behind an emptied bank", length, behind_length));
   endtask
 
-  // Links 1 to 3 start a line each, and three link cycles later link 0
-  // starts its burst at full rate, whose records wait behind the lines
-  task automatic held_by_lines(int length, int count);
+  // The other links start a line each, and three link cycles later the
+  // burst link starts its burst at full rate, whose records wait behind
+  // the lines
+  task automatic held_by_lines(int burst_link, int length, int count);
     plf_packet burst[$];
-    note($sformatf("banks: %0d packets of %0d pixels on link 0 behind three lines", count, length));
-    clear_link_counters(0);
-    for (int link = 1; link < LINKS; link++)
-      void'(send_new(link, 0, LINE));
-    idle(0, 3);
+    string name;
+    name = (burst_link == 0) ? $sformatf("banks_burst_%0d", length)
+                             : $sformatf("banks_burst_%0d_link%0d", length, burst_link);
+    note($sformatf("banks: %0d packets of %0d pixels on link %0d behind three lines", count, length, burst_link));
+    clear_link_counters(burst_link);
+    for (int link = 0; link < LINKS; link++)
+      if (link != burst_link)
+        void'(send_new(link, 0, LINE));
+    idle(burst_link, 3);
     for (int n = 0; n < count; n++)
-      burst.push_back(send_new(0, 0, length));
+      burst.push_back(send_new(burst_link, 0, length));
     drain();
-    require_full(burst, $sformatf("banks, burst of %0d pixels", length));
-    outcome_figures($sformatf("banks_burst_%0d", length), burst);
-    expect_count(link_reg(0, 8'h10), count, $sformatf("banks: PACKETS_0 after the burst of %0d pixels", length));
-    expect_count(link_reg(0, 8'h13), 0, $sformatf("banks: CUT_0 after the burst of %0d pixels", length));
+    require_full(burst, $sformatf("banks, burst of %0d pixels on link %0d", length, burst_link));
+    outcome_figures(name, burst);
+    expect_count(link_reg(burst_link, 8'h10), count,
+                 $sformatf("banks: PACKETS_0 of link %0d after the burst of %0d pixels", burst_link, length));
+    expect_count(link_reg(burst_link, 8'h13), 0,
+                 $sformatf("banks: CUT_0 of link %0d after the burst of %0d pixels", burst_link, length));
   endtask
 
   function automatic void require_full(plf_packet chosen[$], string what);
