@@ -3,19 +3,19 @@ plf_link,bench_cycles,16151
 plf_link,bench_link_gbps,1.6
 plf_link,bench_workload_end_ns,123912
 plf_link,bench_workload_start_ns,21222
-plf_link,cell_area_um2,448133
+plf_link,cell_area_um2,482436
 plf_link,core_area_um2,622294
 plf_link,die_area_um2,1.31001e+06
-plf_link,excepted_endpoints,6954
+plf_link,excepted_endpoints,7742
 plf_link,exceptions,14
-plf_link,hold_slack_ns,0.116336
+plf_link,hold_slack_ns,0.094618
 plf_link,max_delays_ns,8
 plf_link,period_ns,8
-plf_link,power_mw,20.571
-plf_link,setup_slack_ns,0.536854
-plf_link,synth_cells,15841
-plf_link,timed_endpoints,26091
-plf_link,wire_length_um,1.42828e+06
+plf_link,power_mw,21.5661
+plf_link,setup_slack_ns,0.580879
+plf_link,synth_cells,16836
+plf_link,timed_endpoints,28727
+plf_link,wire_length_um,1.44785e+06
 plf_link_eco,bench_cycles,16151
 plf_link_eco,bench_link_gbps,1.6
 plf_link_eco,bench_workload_end_ns,123912
@@ -33,6 +33,22 @@ plf_link_eco,setup_slack_ns,0.536205
 plf_link_eco,synth_cells,15795
 plf_link_eco,timed_endpoints,26091
 plf_link_eco,wire_length_um,1.43285e+06
+plf_top,bench_banks_burst_100_descriptor_only,0
+plf_top,bench_banks_burst_100_full,80
+plf_top,bench_banks_burst_100_link3_descriptor_only,0
+plf_top,bench_banks_burst_100_link3_full,80
+plf_top,bench_banks_burst_100_link3_lost,0
+plf_top,bench_banks_burst_100_link3_sent,80
+plf_top,bench_banks_burst_100_lost,0
+plf_top,bench_banks_burst_100_sent,80
+plf_top,bench_banks_burst_200_descriptor_only,0
+plf_top,bench_banks_burst_200_full,36
+plf_top,bench_banks_burst_200_lost,0
+plf_top,bench_banks_burst_200_sent,36
+plf_top,bench_banks_burst_92_descriptor_only,0
+plf_top,bench_banks_burst_92_full,79
+plf_top,bench_banks_burst_92_lost,0
+plf_top,bench_banks_burst_92_sent,79
 plf_top,bench_cycles,14165
 plf_top,bench_idle_end_ns,10459
 plf_top,bench_idle_start_ns,6459
@@ -66,19 +82,19 @@ plf_top,bench_short_review_lost,0
 plf_top,bench_short_review_sent,68
 plf_top,bench_workload_end_ns,82843
 plf_top,bench_workload_start_ns,16081
-plf_top,cell_area_um2,629557
+plf_top,cell_area_um2,626616
 plf_top,core_area_um2,6.5068e+06
 plf_top,die_area_um2,6.58743e+06
 plf_top,excepted_endpoints,2322
 plf_top,exceptions,12
-plf_top,hold_slack_ns,0.09401
+plf_top,hold_slack_ns,0.070865
 plf_top,max_delays_ns,8
 plf_top,period_ns,8
-plf_top,power_mw,106.229
-plf_top,setup_slack_ns,0.134338
-plf_top,synth_cells,20602
+plf_top,power_mw,111.445
+plf_top,setup_slack_ns,0.09685
+plf_top,synth_cells,20506
 plf_top,timed_endpoints,26697
-plf_top,wire_length_um,3.53096e+06
+plf_top,wire_length_um,3.81803e+06
 plf_top_eco,bench_cycles,14165
 plf_top_eco,bench_idle_end_ns,10459
 plf_top_eco,bench_idle_start_ns,6459
