@@ -111,6 +111,31 @@ if {$level eq "plf_top"} {
   puts "route: $diode_count diodes at partition pins and the gates they drive, $skipped north pins left out"
 }
 
+# Keep the top's wires off the partitions' sides
+# The router holds a narrow wire 0.21 um from a partition's blocked area,
+# while the deck wants 0.24 um from the wide shapes at the partition's edge
+# (M4.e), so a strip of 0.24 um beside each side is blocked on every signal
+# layer. The sides carry no pins.
+if {$level eq "plf_top"} {
+  lassign [split $signal_layers -] lowest highest
+  set tech [ord::get_db_tech]
+  set levels [list [[$tech findLayer $lowest] getRoutingLevel] [[$tech findLayer $highest] getRoutingLevel]]
+  set strip [dbu 0.24]
+  set strips 0
+  foreach partition [find_macros plf_link {u_link}] {
+    set box [$partition getBBox]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING"} { continue }
+      set routing_level [$layer getRoutingLevel]
+      if {$routing_level < [lindex $levels 0] || $routing_level > [lindex $levels 1]} { continue }
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]
+      odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]
+      incr strips 2
+    }
+  }
+  puts "route: $strips strips of 0.24 um blocked beside the partitions' sides"
+}
+
 # Judge the partitions' inputs as sign-off does
 if {$level eq "plf_top"} {
   puts "route: [gate_partition_pins_at_pin_layer plf_link] partition inputs gated from their pin layer"
