@@ -53,6 +53,13 @@ proc read_scene_constraints {{free_scan_enable 1}} {
       set_propagated_clock [all_clocks]
     }
   }
+  if {[info exists ::link_port_arrival]} {
+    set_mode func
+    foreach n {0 1 2 3} {
+      set_input_delay -max [expr {$::link_input_budget + $::link_port_arrival}] -clock lnk_clk$n \
+        [get_ports "lnk${n}_data[*] lnk${n}_valid lnk${n}_sop lnk${n}_eop"]
+    }
+  }
   set_scene func_slow
   source $::rc_script
   set_dont_use $::dont_use_cells

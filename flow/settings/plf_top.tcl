@@ -77,6 +77,15 @@ set reset_sources {u_gates.u_reset_sync u_gates.reset_stage_n*}
 set reset_fanout 8
 set reset_span 800.0
 
+# Link inputs
+# Their budget counts from the mean arrival of the link clock at the port
+# registers, which lie inside the partitions, so the top's own constraints
+# launch them at the clock pin. The layout adds that arrival, 0.83 ns in the
+# partition at the slow corner, to the budget of 4.5 ns, as flat timing
+# counts it.
+set link_input_budget 4.5
+set link_port_arrival 0.83
+
 # clock tree
 set cluster_size 8
 set clock_skew 0.2
