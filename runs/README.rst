@@ -525,3 +525,39 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Revision 3 in the RTL, old bank pool, make all at 05c8724 (Line bank repair)
+     - plf_link
+     - final
+     - +0.495
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 1.310
+   * - Revision 3 in the RTL, old bank pool, make all at 05c8724 (Line bank repair)
+     - plf_top
+     - final
+     - +0.049
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6.587
+   * - Repaired bank pool, at 3e231ab (Line bank repair)
+     - plf_link
+     - final
+     - +0.576
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1.310
+   * - Repaired bank pool, at 3e231ab (Line bank repair)
+     - plf_top
+     - final
+     - +0.061
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 6.587

@@ -15,6 +15,20 @@ and the regional clock gates.
 Both levels are routed to GDS at the specification's clock and judged by
 the sign-off command in both modes and at every corner.
 
+Release 2.2 repairs two faults of the partition's line bank pool, in a new
+layout of both levels inside the outline of release 1.1, with revision 3
+(ID 0x504C4603) now in the RTL. A bank that takes a slot in the cycle in
+which it empties keeps its fill, and a held burst that is sent while it
+still arrives now finds room: a bank is under drain only while a send that
+names it is outstanding, and a bank under drain takes a slot when no other
+bank can, with its words written 5 cycles late so that each withholds the
+one credit of its write cycle (`runs/line_banks.rst`, design review LB-1
+to LB-7). Both testbenches have a `banks` run for these cases, which failed
+before the repair, and the partition bench also runs it with two banks
+(`make bench-two-banks`). The repair adds 394 flip-flops to each partition,
+so its three `core_clk` scan chains hold 1,423 flip-flops against about
+1,200, which stays open in `signoff/pending`.
+
 Release 2.0 recovers the power of the registers and their clock, on revision
 2 of the block (ID 0x504C4602), in a new layout of both levels inside the
 outline of release 1.1. Register groups are clocked through fine-grain clock
@@ -24,7 +38,7 @@ hold spare gates for later ECOs (`runs/power_recovery.rst`). The partition
 takes 20.57 mW and the top with its partitions 106.23 mW under the sign-off
 workload, against 34.51 and 184.37 mW at release 1.1.
 
-Release 2.1 is revision 3 of the block (CTRL bit 1 at each level clears
+Release 2.1 was revision 3 of the block (CTRL bit 1 at each level clears
 every counter of that level, ID 0x504C4603), made as a metal-only ECO on the
 layouts of release 2.0: 35 spare gates in the partition and 9 at the top take
 the change, and only wires and vias change (Metal2 to Metal5 and their vias
@@ -69,7 +83,8 @@ cut one pixel after its header wrote its last word before its slot was
 loaded, which the partition bench's `traffic` run found
 (`runs/partial_word.rst`). For release 2.0 it is frozen again at commit
 8a14b3d, with revision 2, the fine-grain gates and without the dead
-counters. An RTL change needs a reason from a report, a review or a failing
+counters. Release 2.2 takes revision 3 into the RTL (commit 05c8724) and
+repairs the bank pool (commit 3e231ab), for the `banks` runs that failed. An RTL change needs a reason from a report, a review or a failing
 test, named in its commit, and CI runs coverage. The die-area goals are
 derived in `doc/plan.rst`, section Outline at RTL freeze, and the outline of
 release 1.1 is held for chip integration. The partitions are 807.84 x 1,621.62 um (1.310 mm², goal at most
