@@ -82,19 +82,19 @@ plf_top,bench_short_review_lost,0
 plf_top,bench_short_review_sent,68
 plf_top,bench_workload_end_ns,82843
 plf_top,bench_workload_start_ns,16081
-plf_top,cell_area_um2,626616
+plf_top,cell_area_um2,629584
 plf_top,core_area_um2,6.5068e+06
 plf_top,die_area_um2,6.58743e+06
 plf_top,excepted_endpoints,2322
 plf_top,exceptions,12
-plf_top,hold_slack_ns,0.070865
+plf_top,hold_slack_ns,0.079812
 plf_top,max_delays_ns,8
 plf_top,period_ns,8
-plf_top,power_mw,111.445
-plf_top,setup_slack_ns,0.09685
+plf_top,power_mw,110.929
+plf_top,setup_slack_ns,0.153323
 plf_top,synth_cells,20506
 plf_top,timed_endpoints,26697
-plf_top,wire_length_um,3.81803e+06
+plf_top,wire_length_um,3.69714e+06
 plf_top_eco,bench_cycles,14165
 plf_top_eco,bench_idle_end_ns,10459
 plf_top_eco,bench_idle_start_ns,6459
