@@ -473,44 +473,20 @@ group (run record Spare gates).
 Revision 3
 ==========
 
-Release 2.1 is revision 3 of the block (CTRL bit 1 at each level clears
-every counter of that level, ID 0x504C4603), made on the layouts of release
-2.0 with spare gates and wiring alone. Every cell of release 2.0 stays in
-its place and orientation, fill and tie cells included, and so do the
-ports, pins, outline, clock trees, scan chains and the supply grid. Only
-wires and vias changed, so the base masks of release 2.0 serve and only the
-masks in the table below are made again. The table comes from the GDS layer
-comparison (``make gds-layers``) of each level's ECO GDS with release
-2.0's (run record ECO 2). The top's GDS holds the partition's, so its
-list includes the partition's layers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Level
-     - Masks made again
-   * - ``plf_link``
-     - Metal2, Metal3, Metal4 and Metal5, and Via1 to Via4
-   * - ``plf_top``
-     - Metal2 to Metal5, Via1 to Via4, TopVia1 and TopMetal1
-
-Metal1, TopVia2, TopMetal2, the base layers and the supply grid are
-unchanged at both levels. Revision 3 took 35 of the partition's 468 spare
-gates (in 7 of its 36 groups) and 9 of the top's 767 (in 3 of 59), and left
-433 and 758 for later changes. ``metal_patch.rpt`` in ``build/eco/<level>/``
-lists every spare used, with its inputs, its output and its distance to its
-loads, and the floorplan check (``make check-floorplan FINAL=build/eco``)
-counts the spares used and left. Software tells revision 3 by ID
-0x504C4603. Ports, timing views, pin places and power at the workload are
-those of release 2.0 within the figures in the run record.
+Revision 3 (CTRL bit 1 at each level clears every counter of that level, ID
+0x504C4603) was first made in release 2.1 as a metal-only ECO on the layouts
+of release 2.0. Release 2.2 holds it in the RTL, with the line bank pool
+repaired (Interface chapter, section Line banks), and lays out both levels
+anew inside the same outline, with the same ports, pins and pin order. Every
+mask is made again, and no spare gate is used: the partition holds 468 and
+the top 767, as the floorplan check counts them.
 
 Views
 =====
 
 ``make handoff`` builds every view from the final layouts into
-``build/handoff/<level>/``, from the ECO's layouts in ``build/eco/`` when
-``eco/`` holds a patch, beside a ``MANIFEST`` that names for each file
+``build/handoff/<level>/``, from an ECO's layouts in ``build/eco/`` when
+``ECO_PATCHES`` names a patch, beside a ``MANIFEST`` that names for each file
 its corner or mode, the stage file it was made from, a checksum and what it
 rests on. The views are not kept in the repository. The slow corner is
 1.08 V and 125 C, the typical corner 1.20 V and 25 C, and the fast corner
