@@ -561,3 +561,30 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Release 2.2, first release run, at 63f6e5a (Release 2.2)
+     - plf_top
+     - sign-off, FAIL (DRC)
+     - +0.097
+     - 0
+     - +0.071
+     - 0
+     - 60
+     - 6.587
+   * - Release 2.2, line bank repair, sign-off at eb03fb4 (Release 2.2)
+     - plf_link
+     - sign-off, PASS
+     - +0.581
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.2, line bank repair, sign-off at eb03fb4 (Release 2.2)
+     - plf_top
+     - sign-off, PASS
+     - +0.153
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 6.587

@@ -10,9 +10,9 @@ Views, lists the views with the run that last read each one. The views
 themselves are never committed. The two small reports that the hand-off
 asks for are, as ``runs/handoff/trunk.rpt`` and
 ``runs/handoff/idle_power.rpt``, copies of the files that ``make handoff``
-wrote. The copies in the repository now come from the revision 3 ECO
-layouts (``make handoff`` at commit 6d59902, with ``eco/`` holding the
-revision 3 patches), whose figures the Integration notes give. The figures below are
+wrote. The copies in the repository now come from the layouts of release
+2.2 (``make handoff`` at commit eb03fb4, whose final DEFs equal the release
+run's), whose figures the Integration notes give. The figures below are
 those of this record's own run, on the layouts of the ECO stage run.
 
 Every SPEF is extracted with the kit's one rule set and the technology LEF's
