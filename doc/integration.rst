@@ -22,15 +22,16 @@ output buffer at the strip's east end, below the ``rec_`` pins.
    * - Die of ``plf_top``
      - 3,351.36 x 1,965.60 um, 6.587 mm², 1.71:1
      - at most 6,700,000 um²
-     - 74.6% of the strip's rows filled
+     - 65.7% of the strip's rows filled after placement
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
      - at most 1,350,000 um²
-     - 81.4% of its rows filled, synthesized cells at 59.4% (target 63%)
+     - 83.4% of its rows filled after placement, synthesized cells at
+       64.4% (target 63%)
    * - Strip of the top
      - 321.30 um high
      -
-     - synthesized cells at 51.0% (target 60%)
+     - synthesized cells at 50.8% (target 60%)
 
 The floorplan scripts solve the outline from the synthesized cell area of
 the netlist frozen at commit 598ca15 (Design plan, section Outline at RTL
@@ -38,12 +39,12 @@ freeze), and both levels meet their die-area goals. The strip's cells at 60%
 give 317.52 um. The strip is held one row higher, at 321.30 um, because at
 317.52 um the top's global route overflowed by 16,256 tracks once the reset
 trees and the partition with the DR-33 fix were in (run record Floorplan at
-the specification's size, section Strip with the reset trees). Release 2.0
-holds that outline, so its gated netlists (frozen at commit 8a14b3d) fill
-less of it, and the area freed is room for later changes. The last column
-comes from the floorplan check (``make check-floorplan``) on the final
-layouts of release 2.0 (commit d03afe4), which every figure of this chapter
-describes unless it names another.
+the specification's size, section Strip with the reset trees). Releases
+2.0 and 2.2 hold that outline. The top's gated netlist fills less of it, and
+the partition's netlist of release 2.2, with the bank pool's delay of late
+writes, slightly more. The last column comes from the floorplan check
+(``make check-floorplan``) on the layouts of release 2.2 (commit eb03fb4),
+which every figure of this chapter describes unless it names another.
 
 The block's LEF blocks every layer that the block uses, TopMetal2 included,
 so you can route no signal over it.
@@ -106,14 +107,14 @@ Clocks
    * - ``core_clk``
      - 8 ns
      - south edge, west corner
-     - at most 5.1 ns; 3.754 ns slow, 1.660 ns fast
-     - at most 0.8 ns across the 21,291 sinks: 0.424 ns slow, 0.245 ns
-       fast; at most 0.5 ns within a level: top 0.337 / 0.245 ns, each
-       partition 0.238 / 0.093 ns
+     - at most 5.1 ns; 3.728 ns slow, 1.669 ns fast
+     - at most 0.8 ns across the 22,867 sinks: 0.341 ns slow, 0.203 ns
+       fast; at most 0.5 ns within a level: top 0.304 / 0.203 ns, each
+       partition 0.282 / 0.116 ns
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
      - north edge, above partition N
-     - at most 2.7 ns; 0.461 to 0.462 ns slow, 0.203 to 0.204 ns fast
+     - at most 2.7 ns; 0.860 ns slow, 0.376 ns fast
      - not reported separately; the sign-off's clock check holds the
        partition's port registers within its bounds
 
@@ -121,12 +122,12 @@ The ``core_clk`` trunk runs east along the strip from the pin and splits into
 a balanced tree to five regional gates, one below each partition and one for
 the top. The trunk arrivals at the five gates must lie within 0.3 ns of
 each other at both corners. ``make handoff`` writes them to ``trunk.rpt``.
-They spread 0.084 ns at the slow corner and 0.047 ns at the fast corner. The
+They spread 0.086 ns at the slow corner and 0.046 ns at the fast corner. The
 ``clock-report`` target gives the insertion delay and skew of each level at
 the slow and fast corners, also for the registers behind fine-grain clock
 gates. The figures above are its output on these layouts. The mean arrival
-at the partitions' registers is 3.573 to 3.674 ns and at the top's 3.508 ns
-(gated region) and 3.493 ns (ungated branch) at the slow corner.
+at the partitions' registers is 3.607 to 3.639 ns and at the top's 3.537 ns
+(gated region) and 3.422 ns (ungated branch) at the slow corner.
 
 The link clocks are forwarded by the link receivers and are asynchronous to
 ``core_clk`` and to each other. Every crossing inside the block is
@@ -407,11 +408,11 @@ section Power grid).
      - VDD
      - VSS
    * - ``plf_top``
-     - 0.291% (3.49 mV)
-     - 0.253% (3.04 mV)
+     - 0.217% (2.61 mV)
+     - 0.213% (2.55 mV)
    * - ``plf_link``
-     - 0.047% (0.569 mV)
-     - 0.053% (0.632 mV)
+     - 0.046% (0.557 mV)
+     - 0.058% (0.698 mV)
 
 The figures come from the sign-off's IR check in the whole runs of both
 levels on these layouts. The top's worst points lie on the output SRAM's
@@ -421,36 +422,41 @@ Power at the workload
 ---------------------
 
 From release 2.0 the register groups of both levels are clocked through
-fine-grain clock gates below the regional gates: 641 gates for 2,744 of the
-partition's 4,225 registers, inferred by synthesis, and 38 gates for 3,520
+fine-grain clock gates below the regional gates: at release 2.2 777 gates for
+3,423 of the partition's 4,619 registers, inferred by synthesis, and 38
+gates for 3,520
 of the top's 5,774, in the RTL (Design plan, section Fine-grain gates). The
 figures are the sign-off command's, on its workload run at the typical
 corner with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Level
      - Release 1.1
      - Release 2.0
+     - Release 2.2
      - Goal
    * - ``plf_link``, on its own bench
      - 34.51 mW
      - 20.57 mW
+     - 21.57 mW
      - at most 26.0 mW
    * - ``plf_top`` with its four partitions
      - 184.37 mW
      - 106.23 mW
+     - 110.93 mW
      - at most 138.0 mW
    * - The top's own share (top less four partitions)
      - 46.34 mW
      - 23.95 mW
+     - 24.66 mW
      - at most 34.0 mW
 
 With the links quiet, the recorder idle and no register traffic, the
-standard cells take 8.184 mW against 76.288 mW under the workload,
-10.73% (limit 15%, typical corner, ``make idle-power``).
+standard cells take 5.331 mW against 80.722 mW under the workload,
+6.60% (limit 15%, typical corner, ``make idle-power``).
 
 Spare gates
 ===========
@@ -587,37 +593,47 @@ sign-off reads them.
      - Written by ``make idle-power`` through ``make handoff``
 
 The last column names the run record of each read on earlier layouts. The
-layouts of release 2.0 (commit d03afe4) replaced every view, and ``make
-handoff``, the clock report, flat timing, the port budget check and idle
-power read them again. The idle power is 8.184 mW against 76.288 mW of the
-workload's standard-cell power, 10.73% (limit 15%, with the links quiet and
-every regional gate closed, typical corner, ``make idle-power``).
+layouts of release 2.2 (commit eb03fb4) replaced every view, and ``make
+handoff``, the clock report, flat timing and idle power read them again.
+The idle power is 5.331 mW against 80.722 mW of the workload's
+standard-cell power, 6.60% (limit 15%, with the links quiet and every
+regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-You receive the layouts of release 2.0: revision 2 of the block, laid out
-anew with fine-grain clock gates and spare gates inside the outline, pins and
-pin order of release 1.1. Revision 2's registers are unchanged: every
-address, field, reset value and access, and ID 0x504C4602, are those of
-release 1.2 (Interface, section Revisions). GAPS_4 and REPLAYS_4 read 0 as
-they always did, and now hold no register. The partition's LEF and Liberty
-views keep their ports and pins, and their timing and power figures change.
+You receive the layouts of release 2.2: revision 3 of the block with the
+line bank pool repaired, laid out anew inside the outline, pins and pin
+order of release 1.1. Every register, address, field, reset value and
+access is that of revision 3, and ID reads 0x504C4603 (Interface, section
+Revisions). The partition's LEF and Liberty views keep their ports and
+pins, and their timing and power figures change.
 
-Release 2.0's whole sign-off and own checks are in run record Release 2.0.
-Setup and hold slack are +0.134 and +0.094 ns at the top and +0.537 and
-+0.116 ns in the partition. Flat timing over the whole hierarchy gives
-+0.099 ns of setup (slow) and +0.063 ns of hold (fast).
+Release 2.2's whole sign-off and own checks are in run record Release 2.2.
+Setup and hold slack are +0.153 and +0.080 ns at the top and +0.581 and
++0.095 ns in the partition. Flat timing over the whole hierarchy gives
++0.080 ns of setup (slow) and +0.078 ns of hold (fast). The top's layout
+launches the link inputs' budget at the partitions' port registers, as
+flat timing counts it.
 
 These were measured and are not limits of the sign-off, but stand against
 the plan's budgets:
 
-* The regional mean latencies spread 0.181 ns at the slow corner and
-  0.135 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
-  across ``core_clk`` (0.424 ns, limit 0.8 ns) and every slack hold.
-* The top's strip holds its synthesized cells at 51.0% of its rows, 9 points
+* The partition's three ``core_clk`` scan chains hold 1,422 or 1,423
+  flip-flops against about 1,200, since the bank pool's delay of late
+  writes added 394. A fourth chain needs more scan ports at the top, so
+  shift takes about 19% longer than planned (``signoff/pending``).
+* The regional mean latencies spread 0.217 ns at the slow corner and
+  0.099 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
+  across ``core_clk`` (0.341 ns, limit 0.8 ns) and every slack hold.
+* The top's strip holds its synthesized cells at 50.8% of its rows, 9 points
   under the target of 60%, because the outline is held while gating made
   the netlist smaller.
+
+Release 2.1 (commit 6d59902) is revision 3 made as a metal-only ECO on the
+layouts of release 2.0, both signed off (run records Release 2.0 and
+Release 2.1). Release 2.1 has the two faults of the bank pool that release
+2.2 repairs.
 
 Revision 1 is the layouts of release 1.1 (commit f21299c), signed off at
 both levels (run record Release 1.1). Release 1.2 (commit bd2eda2) is

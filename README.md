@@ -29,6 +29,14 @@ before the repair, and the partition bench also runs it with two banks
 so its three `core_clk` scan chains hold 1,423 flip-flops against about
 1,200, which stays open in `signoff/pending`.
 
+Release 2.2 is commit eb03fb4, tagged `v2.2`. A whole `make signoff
+THREADS=8 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS for
+`plf_link` and `plf_top` with the release bars, and every own check passed
+except the floorplan check, which fails only the partition's chain length
+above (`runs/release_2_2.rst`). A first release run, at commit 63f6e5a,
+failed the top's DRC and flat timing, and the top's route stage and link
+input constraints were mended for it.
+
 Release 2.0 recovers the power of the registers and their clock, on revision
 2 of the block (ID 0x504C4602), in a new layout of both levels inside the
 outline of release 1.1. Register groups are clocked through fine-grain clock
@@ -94,41 +102,43 @@ Strip with the reset trees).
 
 ## Targets
 
-The figures come from the release run of release 2.1 (commit 6d59902, 8
-threads), on the ECO layouts that are handed off. The sign-off figures are those recorded in `runs/signoff.csv`,
-and the last column names the stage or run.
+The figures come from the release run of release 2.2 (commit eb03fb4, 8
+threads), on the layouts that are handed off. The sign-off figures are those
+recorded in `runs/signoff.csv`, and the last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.537 ns, hold +0.116 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.134 ns, hold +0.094 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.099 ns (slow), hold +0.063 ns (fast); shift +1.248 / +0.063 ns; clock gate enables +0.163 / +0.207 ns | `make flat-timing` |
-| Power, partition | at most 26.0 mW (goal) | 20.57 mW (34.51 at release 1.1) | sign-off `power` check, `plf_link_eco` |
-| Power, top with partitions | at most 138.0 mW (goal) | 106.24 mW, of which the top's own 23.95 mW (budget 34.0) | sign-off `power` check, `plf_top_eco` |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.754 ns (slow), 1.660 ns (fast); link clocks 0.462 ns | `make clock-report` |
-| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.238 / 0.337 ns and 0.424 ns (slow); 0.093 / 0.245 and 0.245 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | spread 0.084 ns (slow), 0.047 ns (fast) | `make clock-report` |
-| Idle power | at most 15% of workload, standard cells | 8.184 mW against 76.299 mW, 10.73% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.581 ns, hold +0.095 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.153 ns, hold +0.080 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.080 ns (slow), hold +0.078 ns (fast); shift +0.984 / +0.078 ns; clock gate enables +0.172 / +0.225 ns | `make flat-timing` |
+| Power, partition | at most 26.0 mW (goal) | 21.57 mW (20.57 at release 2.0) | sign-off `power` check |
+| Power, top with partitions | at most 138.0 mW (goal) | 110.93 mW, of which the top's own 24.66 mW (budget 34.0) | sign-off `power` check |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.728 ns (slow), 1.669 ns (fast); link clocks 0.860 ns (slow) | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.282 / 0.304 ns and 0.341 ns (slow); 0.116 / 0.203 and 0.203 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | spread 0.086 ns (slow), 0.046 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of workload, standard cells | 5.331 mW against 80.722 mW, 6.60% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
-| Cells per partition | 24,000 (estimate) | 15,238 logic cells, 4,225 flip-flops, 641 clock gates | synthesis |
-| Cells in the top | 24,000 (estimate) | 19,354 logic cells, 5,774 flip-flops, 38 fine-grain clock gates | synthesis |
+| Held bursts | every packet within the plan's limits logged | 80 of 80, 79 of 79 and 36 of 36 packets of 100, 92 and 200 pixels behind three lines, and 80 of 80 on link 3 | top testbench, `banks` run |
+| Cells per partition | 24,000 (estimate) | 16,182 logic cells, 4,619 flip-flops, 777 clock gates | synthesis |
+| Cells in the top | 24,000 (estimate) | 19,280 logic cells, 5,774 flip-flops, 38 fine-grain clock gates | synthesis |
 | SRAMs | 21 | 21 | synthesis |
 | Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um), outline of release 1.1 | floorplan, sign-off goals |
 | Partition area | at most 1.35 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um) | floorplan, sign-off goals |
 | Die shape | about 1.7:1 | 1.71:1 | floorplan check |
-| Utilization | 63% partition, 60% top | 59.4% and 51.0% of the held outline by the synthesized area; 81.4% and 74.6% of the rows in the final layouts | floorplan check |
-| Spare gates | one group within about 100 um of the logic rows | 36 groups in the partition, 59 at the top, farthest row point 79 um; 300 free sites beside the register port; revision 3 used 35 of 468 and 9 of 767 | floorplan check |
+| Utilization | 63% partition, 60% top | 64.4% and 50.8% of the held outline by the synthesized area; 83.4% and 65.7% of the rows after placement | floorplan check |
+| Spare gates | one group within about 100 um of the logic rows | 36 groups in the partition, 59 at the top, farthest row point 79 um, none used; 300 free sites beside the register port | floorplan check |
 | Channels | at most 40 um | 40 um | floorplan check |
-| Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels, also after the ECO (76 and 26 nets rerouted) | final stage, sign-off routing |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.047% (VDD), 0.053% (VSS); top 0.291% and 0.253% | sign-off `ir` check |
+| Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.046% (VDD), 0.058% (VSS); top 0.217% and 0.213% | sign-off `ir` check |
 | DRC and LVS | clean | clean at both levels; the SRAMs are black boxes, the kit's extra rules were not run at this size and density was not checked | release run |
-| Scan chains | about 1,200 flops a chain | partition 1,291 or 1,292 x 3 on core_clk and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts with every clock gate open | `make scan-shift`, `make test-enable` |
+| Scan chains | about 1,200 flops a chain | partition 1,422 or 1,423 x 3 on core_clk (open, `signoff/pending`) and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts with every clock gate open | `make scan-shift`, `make test-enable`, floorplan check |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
-| Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels, clock gates as enables; the ECO netlists against the patched RTL | sign-off, CI |
-| Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 99.0 / 98.1% by its own bench | sign-off `coverage` check, release run |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20 by its own bench; top 27 of 30 and 18 of 20 | sign-off, release run |
+| Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels, clock gates as enables | sign-off, CI |
+| Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 99.0 / 98.2% by its own bench | sign-off `coverage` check, release run |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 16 of 20 by its own bench; top 26 of 30 and 17 of 20 | sign-off, release run |
 
-Open items with their figures are in `signoff/pending`, one row each; at release 2.1 it is empty.
+Open items with their figures are in `signoff/pending`, one row each; at
+release 2.2 it holds the partition's scan chains.
 
 ## Building
 
