@@ -74,16 +74,20 @@ module bank_pool
   localparam logic [10:0] BANK_END = 11'(BANK_WORDS);
 
   // Pool state
+  // Each bank is a ring of 512 words. Slots are placed at its tail, and the
+  // words from the oldest slot still held to the tail are in use.
   logic [BANKS-1:0][COUNT_W-1:0] packets;
-  logic [BANKS-1:0][9:0]         fill;
+  logic [BANKS-1:0][8:0]         tail;
+  logic [BANKS-1:0][9:0]         used;
   logic [BANKS-1:0][2:0]         sends;
   logic                          open_valid;
   logic [1:0]                    open_bank;
 
   // Size the slot in the cycle of the start and place it in the next
-  // The fill of each bank is compared with the slot at the start already. A
-  // bank freed meanwhile has fill 0 and is taken as a free bank, and no other
-  // fill changes between the two cycles.
+  // The words in use of each bank are compared with the slot at the start
+  // already. A bank freed meanwhile is taken as a free bank. Words given back
+  // by a send that ends in the start cycle count only for the next packet,
+  // and no slot is counted between the two cycles.
   logic             start;
   logic [9:0]       payload;
   logic [9:0]       slot_full;
@@ -109,7 +113,7 @@ module bank_pool
         slot_full <= start_slot[9:0];
         oversize <= (start_payload > ALONE_WORDS);
         for (int b = 0; b < BANKS; b++) begin
-          fits_full[b] <= ((11'(fill[b]) + start_slot) <= BANK_END);
+          fits_full[b] <= ((11'(used[b]) + start_slot) <= BANK_END);
         end
       end
     end
@@ -152,7 +156,7 @@ module bank_pool
       free[b] = (packets[b] == '0) && !grow_here[b];
       free_ok[b] = free[b] && !draining[b];
       fits_slot[b] = free[b] || ((packets[b] != COUNT_MAX) && fits_full[b]);
-      fits_desc[b] = (packets[b] != COUNT_MAX) && (fill[b] <= 10'(BANK_WORDS - SLOT_DESC_WORDS));
+      fits_desc[b] = (packets[b] != COUNT_MAX) && (used[b] <= 10'(BANK_WORDS - SLOT_DESC_WORDS));
       takes_full[b] = !draining[b] && fits_slot[b];
       takes_desc[b] = !draining[b] && fits_desc[b];
       shares_full[b] = draining[b] && fits_slot[b];
@@ -199,7 +203,7 @@ module bank_pool
   logic [1:0]  bank_now;
   logic [9:0]  size_now;
   logic [BANKS-1:0] place_here;
-  logic [8:0]  fill_now;
+  logic [8:0]  tail_now;
 
   // Fall back on a bank under drain
   assign choice_full = choose(takes_full, open_here, free_ok);
@@ -227,11 +231,11 @@ module bank_pool
       bank_now = pick_desc[1:0];
       size_now = 10'(SLOT_DESC_WORDS);
     end
-    fill_now = '0;
+    tail_now = '0;
     for (int b = 0; b < BANKS; b++) begin
       place_here[b] = place && (bank_now == 2'(b));
       if (bank_now == 2'(b)) begin
-        fill_now = fill[b][8:0];
+        tail_now = tail[b];
       end
     end
   end
@@ -251,7 +255,7 @@ module bank_pool
       place_payload <= place_alone || (place_whole && (payload != '0));
       place_large <= place_alone;
       place_bank <= bank_now;
-      place_slot <= place_alone ? 9'd0 : fill_now;
+      place_slot <= place_alone ? 9'd0 : tail_now;
     end
   end
 
@@ -267,15 +271,24 @@ module bank_pool
     end
   end
 
-  // Count packets, fill and outstanding sends by bank
-  // A bank gives back its space only once it is empty, so a slot never
-  // overlaps a word that a waiting packet still holds. A bank that lets its
-  // last packet go in the cycle in which it takes a slot keeps its fill,
-  // because the slot was placed at that fill and is counted a cycle later.
+  // Count packets, words in use and outstanding sends by bank
+  // Sends end in the order of the packets, so when a send ends every older
+  // packet of its bank has let its bank go, and the words up to the one after
+  // its last word are given back. A record without payload and a discard let
+  // the bank go at once but give their words back only when a later send of
+  // the bank ends or the bank holds no packet. An empty bank starts again
+  // from word 0. A bank that lets its last packet go in the cycle in which it
+  // takes a slot keeps its tail, because the slot was placed there and is
+  // counted a cycle later.
   logic [BANKS-1:0][COUNT_W-1:0] packets_next;
   logic [BANKS-1:0][2:0]         released;
   logic [BANKS-1:0]              named_here;
   logic [BANKS-1:0]              sent_here;
+  logic [8:0]                    sent_end;
+  logic [BANKS-1:0][8:0]         ring_left;
+  logic [BANKS-1:0][9:0]         used_kept;
+
+  assign sent_end = read_addr + 9'd1;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -285,22 +298,31 @@ module bank_pool
                   + 3'(discard_valid && discard_bank == 2'(b))
                   + 3'(sent_here[b]);
       packets_next[b] = packets[b] - COUNT_W'(released[b]) + COUNT_W'(grow_here[b]);
+      ring_left[b] = tail[b] - sent_end;
+      used_kept[b] = sent_here[b] ? {1'b0, ring_left[b]} : used[b];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packets <= '0;
-      fill <= '0;
+      tail <= '0;
+      used <= '0;
       sends <= '0;
     end else begin
       packets <= packets_next;
       for (int b = 0; b < BANKS; b++) begin
         sends[b] <= sends[b] + 3'(named_here[b]) - 3'(sent_here[b]);
-        if ((packets_next[b] == '0) && !place_here[b]) begin
-          fill[b] <= '0;
+        if (packets_next[b] == '0) begin
+          if (!place_here[b]) begin
+            tail[b] <= '0;
+          end
+          used[b] <= '0;
         end else if (grow_here[b]) begin
-          fill[b] <= fill[b] + grow_size;
+          tail[b] <= tail[b] + grow_size[8:0];
+          used[b] <= used_kept[b] + grow_size;
+        end else begin
+          used[b] <= used_kept[b];
         end
       end
     end
@@ -498,7 +520,8 @@ module bank_pool
   assign busy = !(&free) || (|late_valid);
 
   // Arbitrate each bank's port: writes, then drain reads, then read-back
-  // A read-back waits while its bank's descriptor words are still delayed.
+  // A read-back takes only a cycle without a write, a late one included, and
+  // waits while its bank's descriptor words are still delayed.
   logic [BANKS-1:0]       bank_desc;
   logic [BANKS-1:0]       bank_payload;
   logic [BANKS-1:0]       bank_late;
@@ -524,6 +547,7 @@ module bank_pool
       bank_readback[b] = readback_request && (readback_bank == 2'(b))
                       && !bank_desc[b]
                       && !bank_payload[b]
+                      && !bank_late[b]
                       && !bank_late_desc[b]
                       && !bank_drain[b];
       bank_write[b] = bank_desc[b] || bank_payload[b] || bank_late[b];
@@ -642,6 +666,12 @@ module bank_pool
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_drain[b] && bank_write[b]))
           else $error("bank %0d drained and written in one cycle", b);
+        assert (!(bank_readback[b] && bank_write[b]))
+          else $error("bank %0d read back and written in one cycle", b);
+        assert (!(grow_here[b] && (32'(used[b]) + 32'(grow_size) > BANK_WORDS)))
+          else $error("bank %0d holds more than %0d words", b, BANK_WORDS);
+        assert (!(sent_here[b] && (32'(ring_left[b]) > 32'(used[b]))))
+          else $error("bank %0d gave back words beyond its tail", b);
         assert (!(bank_desc[b] && bank_payload[b]))
           else $error("bank %0d took a descriptor and a payload word in one cycle", b);
         assert (!(bank_late[b] && (bank_desc[b] || bank_payload[b])))
