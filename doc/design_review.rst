@@ -853,6 +853,72 @@ The runs named below are in run record Line bank repair.
        of a bank that still holds a waiting one count against the bank
        limit when the output stops in the middle of a drain.
      - minor
-     - None. The plan states when the limits hold.
+     - None in release 2.2. Repaired in release 2.3 (LB-9).
      - ``banks`` sends at the output's pace; a stopped output in mid-drain
-       is not tested
+       is not tested in release 2.2
+
+Release 2.3: line bank space and read-back
+==========================================
+
+Release 2.3 repairs two faults that release 2.2 left in the line bank pool,
+in a new layout of both levels. The review read the rules of the Interface
+chapter, sections Line banks and Drains, against the plan's section Traffic
+logged without loss and the pool's RTL. The runs named below are in run
+record Line bank space.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LB-8
+     - At STREAMS = 1, 70 packets of 25 pixels arrive with the first 30
+       held. Packet 29 is written late into bank 1 after a send names it,
+       and packet 4's descriptor is read back from bank 1 with its second
+       word in the cycle of a late payload write. The port arbitration let
+       the read-back through against late descriptor words only, the macro
+       wrote, and the read-back took the macro's output of the cycle before,
+       so the descriptor carried word 0 twice. At the top such records were
+       garbled or missing, and in some runs no record left for 400,000
+       cycles.
+     - serious
+     - A read-back takes only a cycle in which its bank has no write, a
+       late write included. An assertion checks that a read-back and a
+       write never meet.
+     - ``banks`` of the partition bench at two and four banks and of the
+       top bench, and the assertion in every run
+   * - LB-9
+     - Held bursts within the plan's limits (60 packets of 100 pixels with
+       35 held at two banks, 89 of 100 and 96 of 92 pixels behind three
+       lines at the top, and a drain that stops for 3,000 cycles after 10
+       records) got OVERFLOW with far fewer unsent packets than the limit.
+       A bank gave its space back only when empty, and the set-aside rule
+       puts the first packets of a burst into different banks.
+     - serious
+     - Each bank is a ring. A send gives back the words up to its last
+       word when its last credit is registered, because sends end in
+       packet order.
+     - ``banks`` of the partition bench at two and four banks and of the
+       top bench
+   * - LB-10
+     - The ring relies on the sends of a partition ending in the order of
+       their packets, a rule that the formatter did not have to keep.
+     - minor
+     - The Interface chapter, section Drains, makes it a rule of the
+       formatter. The window sends the records of one link oldest first,
+       so the top keeps it.
+     - Every record of both benches checked word by word
+   * - LB-11
+     - A record without payload and a discarded copy let their bank go at
+       once, but their words come back only with the next send from the
+       bank or when it empties, because the pool cannot tell whether an
+       older packet of the bank is still unsent.
+     - minor
+     - None. The plan, section Traffic logged without loss, counts such a
+       packet as unsent until then.
+     - No run aims at it
+

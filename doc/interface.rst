@@ -963,19 +963,25 @@ Requests that meet
      - They never meet, because the write's own one-cycle hold withheld the
        credit of that cycle
    * - A discard of a bank that is being drained for another packet
-     - Both complete, because the space of each packet is released on its own
+     - Both complete. The discard lets the bank go at once, and its words
+       come back when a later send from the bank ends or the bank empties
    * - The last packet of a bank is released in the cycle in which a slot is
        placed in that bank
-     - The bank keeps its fill and holds the new slot, so it is not free,
+     - The bank keeps its tail and holds the new slot, so it is not free,
        and the next slot in the bank follows the new one
-   * - A descriptor read-back and a payload or descriptor write in one bank
-       in one cycle
+   * - A send's last credit is registered in the cycle before a slot is
+       placed or in the cycle of its placement
+     - The words that the send gives back are not counted for that slot,
+       which is compared with the words in use before the send ended
+   * - A descriptor read-back and a write in one bank in one cycle, a late
+       write included
      - The write. The read-back takes the next cycle without a write or a
        drain read, and it waits while a descriptor word of its bank is still
        to be written late.
    * - A descriptor write and the next packet's payload write in one cycle
-     - The descriptor word. The payload word is written one or two cycles
-       later, in packet order.
+     - They never meet. The packet before is pushed at this packet's start
+       at the latest, so its descriptor words are written before this
+       packet's first payload word arrives.
    * - A descriptor read-back from a bank under drain
      - The drain reads first. The read-back takes two cycles in which no
        credit is registered, and after 16 cycles without them the partition
@@ -1247,14 +1253,20 @@ packet's end if it ends before that, and it reserves the packet's entry in
 the address queue of 64 entries in the same cycle. A packet that later
 becomes a marker or TRUNC keeps its slot, payload words unused.
 
-A bank is free while it holds no packet, and its fill then is 0. A bank
-whose last packet lets it go in the cycle in which a slot is placed in it
-keeps its fill and holds the new slot, so it is not free. A bank is under
-drain from the cycle in which a send command that names it is registered at
-the partition's input to the cycle in which the last credit of the last
-such send is registered. A bank can take a slot of S words if it holds
-fewer than 63 packets and its fill plus S is at most 512. A slot is placed,
-and its bank becomes the open bank, in the first of these that can take it:
+Each bank is used as a ring. A slot is placed at the bank's tail and runs
+upwards from it, from word 511 on to word 0, and the tail then moves to the
+word after the slot. The words from the oldest slot that still holds them
+(see below) up to the tail are in use. A bank is free while it holds no
+packet, and its tail and its words in use are then 0. A bank whose last
+packet lets it go in the cycle in which a slot is placed in it keeps its
+tail and holds the new slot, so it is not free. A bank is under drain from
+the cycle in which a send command that names it is registered at the
+partition's input to the cycle in which the last credit of the last such
+send is registered. A bank can take a slot of S words if it holds fewer
+than 63 packets and its words in use plus S are at most 512, counting the
+words in use as they stand in the cycle before the slot is placed. A slot is
+placed, and its bank becomes the open bank, in the first of these that can
+take it:
 
 #. the open bank, if it is not under drain,
 #. the lowest-numbered free bank,
@@ -1319,6 +1331,14 @@ A packet holds its bank until its record no longer needs the bank:
 A bank is free from the cycle after its last packet lets it go, unless it
 takes a slot in the cycle in which its last packet lets it go.
 
+Words come back to a bank in two ways. When the last credit of a send is
+registered, every word of its bank up to the send's last word is no longer
+in use, from the next cycle. The partition's sends end in the order of their
+packets (section Drains), so every older packet of the bank has let the bank
+go by then. A record without payload and a discard let the bank go at once,
+as the list above gives, but their words stay in use until a later send from
+the same bank ends or the bank holds no packet.
+
 Drains
 ------
 
@@ -1338,6 +1358,8 @@ The formatter keeps these rules, counted at the partition's pins:
 * no credit arrives in a cycle unless ``drain_hold`` was low 3 cycles before,
 * the first credit of a send arrives at least 5 cycles after its command,
 * the credits of two partitions that share a pair bus never interleave,
+* the sends of a partition name its records in the order in which their
+  descriptors were handed over (a discard may come at any time),
 * a partition's next command may arrive in the cycle of the last credit of
   the record before.
 

@@ -111,8 +111,8 @@ Link partition
    * - ``bank_pool``
      - ``core_clk``
      - max(2, STREAMS) banks of 512 x 64 shared by all lanes, holding each
-       packet's descriptor and payload, open bank, fill and packet count of
-       each bank, the descriptor register, arbitration of each bank's port,
+       packet's descriptor and payload, open bank, tail, words in use and
+       packet count of each bank, the descriptor register, arbitration of each bank's port,
        ``drain_hold``
    * - ``link_drain``
      - ``core_clk``
@@ -188,7 +188,8 @@ Slots
 -----
 
 Every record, with payload or without, takes a slot: two descriptor words
-followed by room for its payload, contiguous in one bank. The slot is placed
+followed by room for its payload, contiguous in one bank, in which word 0
+follows word 511. The slot is placed
 when the header has been checked, and the descriptor words are written once
 the descriptor is final, at most 6 cycles after the decoder's end of packet.
 Placing the slot also reserves the packet's entry in the address queue.
@@ -1338,15 +1339,18 @@ slot of 25 words or less, 4 x 20 = 80 packets), and bank space binds above
 that.
 
 Both limits also hold while a held burst is sent and more of its packets
-still arrive. A bank under drain takes a slot when no other bank can
-(Interface chapter, section Line banks), so the space of every bank stays
-usable during the drain. A bank gives its space back only once it is
-empty, so a packet that has been sent still takes its slot while an older
-or later packet of its bank waits. Sent in packet order at the output's
-pace, the banks of a burst empty in turn before the link refills them, and
-the limits hold as stated. If the output stops in the middle of such a
-drain for long, the sent packets of a bank that still holds a waiting one
-count against the second limit.
+still arrive, at any pace of the output. A bank under drain takes a slot
+when no other bank can (Interface chapter, section Line banks), so the
+space of every bank stays usable during the drain. Each bank is a ring, and
+a send gives back the words of its packet, and of every older slot of its
+bank, when its last credit is registered, because sends end in packet
+order. The words in use of a bank are then exactly the slots of its packets
+not yet sent. With at most B x N unsent packets of L pixels, the new one
+included, where B is the number of banks and N the packets of L pixels that
+one bank holds, some bank holds at most N - 1 of the others and has room
+for the new slot. A record without payload and a discarded copy give their words
+back only with the next send from their bank or when it empties, so until
+then such a packet counts against the second limit as if it were unsent.
 
 A link whose packets are all held back keeps every packet that arrives
 while it is held. Packets of L pixels at full rate arrive every
@@ -1458,9 +1462,10 @@ tests the partitions where they stand.
    * - ``banks``
      - Link 0 bursts of 100, 92 and 200 pixels held behind three full lines
        and sent while they still arrive, each within the limits of section
-       Traffic logged without loss and every packet logged in full, and a
-       slot placed in the cycle in which its bank empties, whose record must
-       carry its own pixels
+       Traffic logged without loss and every packet logged in full, bursts
+       drained with the recorder stalled for a while, a descriptor read back
+       while a late write takes its bank, and a slot placed in the cycle in
+       which its bank empties, whose record must carry its own pixels
    * - ``replay``
      - Retransmissions while the original waits in the window, while it is
        history, and after the original was cut short
