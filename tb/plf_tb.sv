@@ -1135,11 +1135,17 @@ module plf_tb;
   // run: a slot placed as its bank empties, and a held burst drained while it still arrives
   task automatic run_banks();
     // Each burst stays within both limits of the plan, four banks of 18
-    // packets of 100 pixels, of 20 of 92 and of 9 of 200, and 79 packets.
+    // packets of 100 pixels, of 20 of 92 and of 9 of 200, and 79 packets,
+    // which the bench checks at every header. A recorder stall keeps the
+    // lines' records back until about 69 packets of 100 pixels or 76 of 92
+    // have arrived, so that link 0's first record leaves just inside the
+    // limit and its banks are drained while the burst refills them.
     note("banks: lines on links 1 to 3 hold back a burst on link 0, which is drained while it still arrives");
     held_by_lines(0, 100, 80);
     held_by_lines(0, 92, 79);
     held_by_lines(0, 200, 36);
+    held_by_lines(0, 100, 89, 7500);
+    held_by_lines(0, 92, 96, 7670);
     note("banks: lines on links 0 to 2 hold back a burst on link 3");
     held_by_lines(3, 100, 80);
     late_readback(3);
@@ -1198,27 +1204,98 @@ module plf_tb;
 
   // The other links start a line each, and three link cycles later the
   // burst link starts its burst at full rate, whose records wait behind
-  // the lines
-  task automatic held_by_lines(int burst_link, int length, int count);
+  // the lines. With ready_after above 0 the recorder is stalled from before
+  // the lines until that many core cycles after their start.
+  task automatic held_by_lines(int burst_link, int length, int count, int ready_after = 0);
+    plf_packet lines[$];
     plf_packet burst[$];
+    int held[$];
     string name;
+    int limit;
+    int peak;
+    int peak_at;
     name = (burst_link == 0) ? $sformatf("banks_burst_%0d", length)
                              : $sformatf("banks_burst_%0d_link%0d", length, burst_link);
-    note($sformatf("banks: %0d packets of %0d pixels on link %0d behind three lines", count, length, burst_link));
+    if (ready_after > 0)
+      name = {name, "_stalled"};
+    limit = burst_limit(length);
+    if (ready_after > 0)
+      note($sformatf("banks: %0d packets of %0d pixels on link %0d behind three lines, recorder stalled for %0d cycles",
+                     count, length, burst_link, ready_after));
+    else
+      note($sformatf("banks: %0d packets of %0d pixels on link %0d behind three lines", count, length, burst_link));
     clear_link_counters(burst_link);
+    if (ready_after > 0)
+      ready_mode = READY_STALL;
     for (int link = 0; link < LINKS; link++)
       if (link != burst_link)
-        void'(send_new(link, 0, LINE));
+        lines.push_back(send_new(link, 0, LINE));
     idle(burst_link, 3);
     for (int n = 0; n < count; n++)
       burst.push_back(send_new(burst_link, 0, length));
+    fork
+      release_after(lines[0], ready_after);
+    join_none
+    count_held(burst, held);
     drain();
+
+    // Hold the traffic itself to the limits
+    peak = 0;
+    peak_at = 0;
+    foreach (held[n])
+      if (held[n] > peak) begin
+        peak = held[n];
+        peak_at = n;
+      end
+    note($sformatf("banks: at most %0d packets of link %0d held at a header (packet %0d of the burst), limit %0d",
+                   peak, burst_link, peak_at, limit));
+    $display("FIGURE %s_held %0d", name, peak);
+    if (peak > limit)
+      error($sformatf("banks: the burst of %0d pixels held %0d packets of link %0d at the header of its packet %0d, beyond the limit of %0d",
+                      length, peak, burst_link, peak_at, limit));
+    foreach (burst[n])
+      if (burst[n].prediction.matched == 0 || burst[n].prediction.outcome != OUT_FULL)
+        note($sformatf("banks: packet %0d of the burst, %s, found %0d packets of link %0d held at its header",
+                       n, burst[n].describe(), held[n], burst_link));
     require_full(burst, $sformatf("banks, burst of %0d pixels on link %0d", length, burst_link));
     outcome_figures(name, burst);
     expect_count(link_reg(burst_link, 8'h10), count,
                  $sformatf("banks: PACKETS_0 of link %0d after the burst of %0d pixels", burst_link, length));
     expect_count(link_reg(burst_link, 8'h13), 0,
                  $sformatf("banks: CUT_0 of link %0d after the burst of %0d pixels", burst_link, length));
+  endtask
+
+  // Packets of one link that can be held and still be logged in full
+  function automatic int burst_limit(int length);
+    int per_bank = BANK_WORDS / (2 + (length + 3) / 4);
+    if (per_bank > BANK_PACKETS)
+      per_bank = BANK_PACKETS;
+    return (BANKS * per_bank < LINK_HOLDS) ? BANKS * per_bank : LINK_HOLDS;
+  endfunction
+
+  // Take the recorder's stall back a number of core cycles after a packet starts
+  task automatic release_after(plf_packet packet, int cycles);
+    if (cycles <= 0)
+      return;
+    while (packet.prediction == null)
+      @(posedge core_clk);
+    wait_core(cycles);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Count at each packet's last header word the earlier packets of the burst
+  // whose record has not fully left the top, and the packet itself
+  task automatic count_held(plf_packet burst[$], ref int held[$]);
+    held.delete();
+    foreach (burst[n]) begin
+      int waiting = 1;
+      while (burst[n].header_ps[HEADER_WORDS - 1] < 0)
+        @(posedge core_clk);
+      for (int m = 0; m < n; m++)
+        if (burst[m].prediction.matched == 0)
+          waiting++;
+      held.push_back(waiting);
+    end
   endtask
 
   function automatic void require_full(plf_packet chosen[$], string what);
