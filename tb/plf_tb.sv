@@ -188,6 +188,17 @@ module plf_tb;
     return region_probe_on === 1'b1 && $test$plusargs("clock_probe");
   endfunction
 
+  // line bank probe, driven only where plf_pool_probe is bound in, and read
+  // only with +pool_probe as well
+  logic [LINKS-1:0][31:0] pool_late_writes;
+  logic [LINKS-1:0][31:0] pool_readback_met;
+  logic [LINKS-1:0][31:0] pool_readback_granted;
+  logic                   pool_probe_on;
+
+  function automatic bit pool_probe_bound();
+    return pool_probe_on === 1'b1 && $test$plusargs("pool_probe");
+  endfunction
+
   // random numbers, repeatable in every simulator
   function automatic int unsigned random_int();
     rng = rng ^ (rng << 13);
@@ -1134,6 +1145,7 @@ module plf_tb;
 
   // run: a slot placed as its bank empties, and a held burst drained while it still arrives
   task automatic run_banks();
+    int met;
     // Each burst stays within both limits of the plan, four banks of 18
     // packets of 100 pixels, of 20 of 92 and of 9 of 200, and 79 packets,
     // which the bench checks at every header. A recorder stall keeps the
@@ -1150,11 +1162,63 @@ module plf_tb;
     held_by_lines(3, 100, 80);
     late_readback(3);
 
+    note("banks: link 0 writes late into a bank from which descriptors are read back, at three offsets");
+    met = 0;
+    for (int offset = 0; offset < 42; offset += 14)
+      readback_beside_late_writes(offset, met);
+    if (pool_probe_bound() && met == 0)
+      error("banks: no read-back met a late write of its bank, so the read-back cases no longer test that cycle");
+
     note("banks: link 1 holds a packet open while link 0 fills three banks and empties the fourth as its next slot is placed");
     reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length + 1) % 4);
     reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+  endtask
+
+  // Link 1 holds a packet open with the timeout off, so nothing of link 0
+  // leaves. Link 0 puts a record of 400 pixels into bank 0 and one of 2,040
+  // pixels into each other bank, which fills it, and then 25-pixel packets,
+  // which only bank 0 can take. Their descriptors fill the window's share
+  // and wait in the address queue. Link 1's packet ends while they still
+  // arrive, so bank 0 is drained, the next packets are written late into it,
+  // and the head descriptors are read back from it meanwhile. The release
+  // moves by offset core cycles against the packets' arrival.
+  task automatic readback_beside_late_writes(int offset, ref int met);
+    plf_packet blocker;
+    plf_packet chosen[$];
+    logic [31:0] late_before;
+    logic [31:0] met_before;
+    logic [31:0] granted_before;
+    note($sformatf("banks: a read-back from a bank that takes late writes, released %0d cycles after the 17th short packet's header", offset));
+    late_before = pool_late_writes[0];
+    met_before = pool_readback_met[0];
+    granted_before = pool_readback_granted[0];
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 0, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    chosen.push_back(send_new(0, 0, 400));
+    for (int n = 0; n < 3; n++)
+      chosen.push_back(send_new(0, 0, 2040));
+    for (int n = 0; n < 24; n++)
+      chosen.push_back(send_new(0, 0, 25));
+    while (chosen[20].header_ps[HEADER_WORDS - 1] < 0)
+      @(posedge core_clk);
+    wait_core(offset);
+    send_words(blocker, 10, blocker.words.size());
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    chosen.push_back(blocker);
+    require_full(chosen, $sformatf("banks, read-back beside late writes at offset %0d", offset));
+
+    // Report what the probe saw, where it is bound in
+    if (pool_probe_bound()) begin
+      note($sformatf("banks: offset %0d, %0d late writes on link 0, a read-back met one in %0d cycles and was granted in %0d",
+                     offset, pool_late_writes[0] - late_before, pool_readback_met[0] - met_before,
+                     pool_readback_granted[0] - granted_before));
+      met += int'(pool_readback_met[0] - met_before);
+    end
   endtask
 
   // A record of the link is sent into a stalled output behind a line of
