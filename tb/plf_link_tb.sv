@@ -50,6 +50,7 @@ module plf_link_tb;
   typedef struct {
     plf_expect prediction;
     int        bank;
+    int        first;
     int        words;
     int        sent;
     longint    command_cycle;
@@ -627,9 +628,9 @@ module plf_link_tb;
     if (!record.payload) begin
       if (record.bank != 0 || record.first != 0)
         error($sformatf("%s: a record without payload names bank %0d word %0d, not 0 and 0", what, record.bank, record.first));
-    end else if (record.bank >= BANKS || (record.words <= LONG_WORDS && record.first + record.words > BANK_WORDS) ||
-                 (record.words > LONG_WORDS && record.first != 0)) begin
-      error($sformatf("%s: payload of %0d words at bank %0d word %0d does not fit", what, record.words, record.bank, record.first));
+    end else if (record.bank >= BANKS || (record.words > LONG_WORDS && record.first != 0)) begin
+      error($sformatf("%s: payload of %0d words at bank %0d word %0d, a bank that is not built or a long line not at word 0",
+                      what, record.words, record.bank, record.first));
     end
     if (!placed.exists(packet.id))
       return;
@@ -709,6 +710,7 @@ module plf_link_tb;
       pool.start_send(window[index].bank);
     send.prediction = window[index].prediction;
     send.bank = window[index].bank;
+    send.first = window[index].first;
     send.words = window[index].words;
     send.sent = 0;
     send.command_cycle = at;
@@ -741,7 +743,7 @@ module plf_link_tb;
     sends[0].sent++;
     if (word.last) begin
       if (tracked)
-        pool.end_send(sends[0].bank);
+        pool.end_send(sends[0].bank, (sends[0].first + sends[0].words) % BANK_WORDS);
       void'(sends.pop_front());
     end
   endfunction

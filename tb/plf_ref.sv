@@ -419,9 +419,12 @@ package plf_ref_pkg;
   } placement_t;
 
   // Slot placement in the line banks, for phases in which every event of
-  // one packet is over before the next packet's header is checked
+  // one packet is over before the next packet's header is checked. Each bank
+  // is a ring of 512 words whose slots are placed at its tail, and the words
+  // from its oldest slot still held up to the tail are in use.
   class plf_pool;
-    int fill[BANKS];
+    int tail[BANKS];
+    int used[BANKS];
     int held[BANKS];
     int sending[BANKS];
     int open_bank;
@@ -432,8 +435,9 @@ package plf_ref_pkg;
     endfunction
 
     function void reset();
-      foreach (fill[b]) begin
-        fill[b] = 0;
+      foreach (tail[b]) begin
+        tail[b] = 0;
+        used[b] = 0;
         held[b] = 0;
         sending[b] = 0;
       end
@@ -444,8 +448,9 @@ package plf_ref_pkg;
     // Every packet gone, as after a drain: the open bank stays open, since
     // only the end of a packet sets it aside
     function void empty();
-      foreach (fill[b]) begin
-        fill[b] = 0;
+      foreach (tail[b]) begin
+        tail[b] = 0;
+        used[b] = 0;
         held[b] = 0;
         sending[b] = 0;
       end
@@ -457,7 +462,7 @@ package plf_ref_pkg;
     endfunction
 
     function bit can_take(int bank, int words);
-      return held[bank] < BANK_PACKETS && fill[bank] + words <= BANK_WORDS;
+      return held[bank] < BANK_PACKETS && used[bank] + words <= BANK_WORDS;
     endfunction
 
     function bit idle_bank(int bank, int words);
@@ -483,6 +488,7 @@ package plf_ref_pkg;
       return -1;
     endfunction
 
+    // The payload follows the two descriptor words and may wrap past word 511
     function placement_t take(int words, bit overflow);
       placement_t result;
       result.bank = choose(words);
@@ -492,8 +498,9 @@ package plf_ref_pkg;
       result.first = 0;
       if (result.lost)
         return result;
-      result.first = (words > 2) ? fill[result.bank] + 2 : 0;
-      fill[result.bank] += words;
+      result.first = (words > 2) ? (tail[result.bank] + 2) % BANK_WORDS : 0;
+      tail[result.bank] = (tail[result.bank] + words) % BANK_WORDS;
+      used[result.bank] += words;
       held[result.bank]++;
       open_bank = result.bank;
       return result;
@@ -510,7 +517,8 @@ package plf_ref_pkg;
             result.overflow = 0;
             result.lost = 0;
             result.in_register = 1;
-            fill[bank] = payload_words;
+            tail[bank] = payload_words % BANK_WORDS;
+            used[bank] = payload_words;
             held[bank] = 1;
             return result;
           end
@@ -530,12 +538,14 @@ package plf_ref_pkg;
         if (!payload_record) begin
           slot.in_register = 0;
           slot.first = 0;
-          fill[slot.bank] = 2;
+          tail[slot.bank] = 2;
+          used[slot.bank] = 2;
         end else if (register_taken) begin
           slot.overflow = 1;
           slot.in_register = 0;
           slot.first = 0;
-          fill[slot.bank] = 2;
+          tail[slot.bank] = 2;
+          used[slot.bank] = 2;
         end else begin
           register_taken = 1;
         end
@@ -548,12 +558,17 @@ package plf_ref_pkg;
           end
     endfunction
 
+    // A record without payload or a discard only counts its packet out. Its
+    // words come back with the next send of the bank that ends, or when the
+    // bank holds no packet.
     function void let_go(int bank);
       if (bank < 0 || held[bank] == 0)
         return;
       held[bank]--;
-      if (held[bank] == 0)
-        fill[bank] = 0;
+      if (held[bank] == 0) begin
+        tail[bank] = 0;
+        used[bank] = 0;
+      end
     endfunction
 
     // A bank is under drain from a send's command to its last credit
@@ -562,10 +577,16 @@ package plf_ref_pkg;
         sending[bank]++;
     endfunction
 
-    function void end_send(int bank);
-      if (bank >= 0 && sending[bank] > 0)
+    // Sends end in packet order, so the words up to the send's end word
+    // (its first payload word plus its length, modulo 512) come back
+    function void end_send(int bank, int end_word);
+      if (bank < 0)
+        return;
+      if (sending[bank] > 0)
         sending[bank]--;
       let_go(bank);
+      if (held[bank] > 0)
+        used[bank] = (tail[bank] - end_word + BANK_WORDS) % BANK_WORDS;
     endfunction
   endclass
 
