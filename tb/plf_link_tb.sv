@@ -265,6 +265,26 @@ module plf_link_tb;
   longint         credit_gone_cycle;
   longint         drain_busy_cycle;
 
+  // sends and places of the records, by packet
+  int             commands_issued;
+  longint         last_credit_ps[int];
+  longint         taken_ps[int];
+  int             record_bank[int];
+  int             record_first[int];
+
+  // read-backs that wait in a late write cycle, driven only where the pool
+  // probe is bound in (tb/plf_pool_probe.sv) and the run has +pool_probe
+  logic           probe_readback_late;
+  logic [1:0]     probe_readback_bank;
+  logic [8:0]     probe_readback_addr;
+  logic           pool_probe_on;
+  bit             probe_watch;
+  int             late_meetings[$];
+
+  function automatic bit pool_probe_bound();
+    return pool_probe_on === 1'b1 && $test$plusargs("pool_probe");
+  endfunction
+
   // random numbers, repeatable in every simulator
   function automatic int unsigned random_int();
     rng = rng ^ (rng << 13);
@@ -495,6 +515,7 @@ module plf_link_tb;
         drive_idle();
       end else begin
         monitor_descriptor(c);
+        monitor_probe();
         monitor_drain(c);
         monitor_hold(c);
         monitor_order(c);
@@ -587,6 +608,7 @@ module plf_link_tb;
     if (scoreboard.last_match == null)
       return;
     record.prediction = scoreboard.last_match;
+    taken_ps[record.prediction.packet.id] = $time;
     check_after_end(record.prediction.packet);
     record.bank = int'(desc_data[42:41]);
     record.first = int'(desc_data[40:32]);
@@ -597,8 +619,11 @@ module plf_link_tb;
     check_order_snapshots(record.prediction, word_zero[47:0]);
 
     // descriptor-only records need no command
-    if (record.payload)
+    if (record.payload) begin
       window.push_back(record);
+      record_bank[record.prediction.packet.id] = record.bank;
+      record_first[record.prediction.packet.id] = record.first;
+    end
     if (desc_mode == DESC_AUTO)
       ready_owed++;
   endfunction
@@ -697,6 +722,7 @@ module plf_link_tb;
   function automatic void issue(int index, bit discard, longint at);
     send_t send;
     window[index].commanded = 1;
+    commands_issued++;
     drain_cmd_valid <= 1'b1;
     drain_cmd_discard <= discard;
     drain_cmd_bank <= 2'(window[index].bank);
@@ -742,6 +768,7 @@ module plf_link_tb;
     drain_busy_cycle = at;
     sends[0].sent++;
     if (word.last) begin
+      last_credit_ps[sends[0].prediction.packet.id] = $time + core_period_ps;
       if (tracked)
         pool.end_send(sends[0].bank, (sends[0].first + sends[0].words) % BANK_WORDS);
       void'(sends.pop_front());
@@ -764,6 +791,13 @@ module plf_link_tb;
     if (drain_data !== word.data || drain_first !== word.first || drain_last !== word.last)
       error($sformatf("drain word %h first %b last %b, expected %h first %b last %b",
                       drain_data, drain_first, drain_last, word.data, word.first, word.last));
+  endfunction
+
+  // Keep each read-back address that waits in a late payload write cycle
+  function automatic void monitor_probe();
+    if (!probe_watch || !pool_probe_bound() || probe_readback_late !== 1'b1)
+      return;
+    late_meetings.push_back({21'h0, probe_readback_bank, probe_readback_addr});
   endfunction
 
   // drain_hold is high for a write still running in the sent bank, or for two cycles of a read-back
@@ -1559,8 +1593,10 @@ module plf_link_tb;
     drain();
   endtask
 
-  // run: a slot placed as its bank empties, and held bursts sent while more arrive
+  // run: a slot placed as its bank empties, held bursts sent while more arrive,
+  // and bursts held back with their credits
   task automatic run_banks();
+    plf_packet burst[$];
     shared_slots();
 
     note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
@@ -1573,6 +1609,20 @@ module plf_link_tb;
     held_burst(100, BANKS + 18, 2 * (BANKS + 18));
     held_burst(200, BANKS + 8, BANKS + 22);
     held_burst(25, 30, 70);
+
+    // The next bursts hold back the credits as well, so the descriptors
+    // wait in the partition while the banks fill
+    late_write_readback();
+    note("banks: bursts held back to the plan's limits, then sent at once, and one with a pause in the commands");
+
+    // Four banks would hold 72 packets of 100 pixels, but the partition
+    // keeps only 65 descriptors while the credits are held back
+    if (BANKS == 2)
+      held_back_burst(100, 60, 35, 0, 0, burst);
+    else
+      note("banks: 100 pixels held back to the banks' limit needs two banks, not run");
+    held_back_burst(200, BANKS * 15, BANKS * 9 - 1, 0, 0, burst);
+    held_back_burst(100, BANKS * 25, BANKS * 10, BANKS * 5, BANKS * 1500, burst);
   endtask
 
   // A bank under drain takes a slot only when no other bank can. One
@@ -1719,6 +1769,171 @@ module plf_link_tb;
     require_full(burst, $sformatf("banks, burst of %0d pixels", length));
     counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after the burst of %0d pixels", length));
     counter_expect(counter_address(0, 3), $sformatf("CUT_0 after the burst of %0d pixels", length));
+    check_unsent(burst, length, $sformatf("banks, burst of %0d pixels", length));
+  endtask
+
+  // A burst of one length at full rate. The top's side takes the first
+  // descriptor and then neither returns a credit nor sends a command until
+  // the given packet has started. From then on it takes each descriptor at
+  // once and sends each record as soon as the drain rules allow. With
+  // pause_after set, it stops commanding for a while once that many records
+  // were commanded.
+  task automatic held_back_burst(int length, int count, int held, int pause_after, int pause_cycles,
+                                 output plf_packet burst[$]);
+    string what = $sformatf("banks, %0d packets of %0d pixels held back until %0d started", count, length, held);
+    int first_command;
+    if (pause_after > 0)
+      what = $sformatf("%s, commands paused for %0d cycles after %0d records", what, pause_cycles, pause_after);
+    note(what);
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    if (!credit_held)
+      error($sformatf("%s: the partition holds no credit at the start", what));
+    desc_mode = DESC_MANUAL;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < count; n++)
+      burst.push_back(send_new(0, length));
+    while (burst[held - 1].sample_ps < 0)
+      @(posedge core_clk_free);
+    note($sformatf("banks: packet %0d of the burst started, credits and commands from now on", held - 1));
+    first_command = commands_issued;
+    automatic_ready();
+    send_mode = SEND_AUTO;
+    if (pause_after > 0) begin
+      while (commands_issued - first_command < pause_after)
+        @(posedge core_clk_free);
+      send_mode = SEND_MANUAL;
+      note($sformatf("banks: %0d records commanded, no command for %0d cycles", pause_after, pause_cycles));
+      wait_core(pause_cycles);
+      send_mode = SEND_AUTO;
+    end
+    drain(400);
+    require_full(burst, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(burst, length, what);
+  endtask
+
+  // Count at each packet's header the packets of the burst whose last
+  // credit is not yet registered and those whose descriptor is not yet
+  // taken, that one included. The case holds only within the plan's limits,
+  // the banks' space and 79 packets of a link. While the top's side holds
+  // back its credits the partition alone keeps the descriptors, in the
+  // address queue and the head register. The count stops at the first
+  // packet not logged in full, since a partition that fails may stop the
+  // drain.
+  function automatic void check_unsent(plf_packet burst[$], int length, string what);
+    int per_bank = BANK_WORDS / (2 + (length + 3) / 4);
+    int limit = BANKS * ((per_bank < BANK_PACKETS) ? per_bank : BANK_PACKETS);
+    int kept_limit = ADDRESS_QUEUE + 1;
+    int peak = 0;
+    int peak_at = -1;
+    int kept_peak = 0;
+    int kept_at = -1;
+    if (limit > LINK_HOLDS)
+      limit = LINK_HOLDS;
+    foreach (burst[n]) begin
+      longint header_ps = burst[n].header_ps[HEADER_WORDS - 1];
+      int unsent = 0;
+      int kept = 0;
+      for (int m = 0; m <= n; m++) begin
+        if (!last_credit_ps.exists(burst[m].id) || last_credit_ps[burst[m].id] > header_ps)
+          unsent++;
+        if (!taken_ps.exists(burst[m].id) || taken_ps[burst[m].id] > header_ps)
+          kept++;
+      end
+      if (unsent > peak) begin
+        peak = unsent;
+        peak_at = n;
+      end
+      if (kept > kept_peak) begin
+        kept_peak = kept;
+        kept_at = n;
+      end
+      if (burst[n].prediction.matched == 0 || burst[n].prediction.outcome != OUT_FULL) begin
+        note($sformatf("%s: packet %0d is the first not logged in full, with %0d earlier packets unsent at its header",
+                       what, n, unsent - 1));
+        break;
+      end
+    end
+    note($sformatf("%s: at a header at most %0d packets unsent (packet %0d, limit %0d) and %0d descriptors not taken (packet %0d, limit %0d)",
+                   what, peak, peak_at, limit, kept_peak, kept_at, kept_limit));
+    if (peak > limit)
+      error($sformatf("%s: %0d packets unsent at the header of packet %0d, beyond the plan's limit of %0d, so the case proves nothing",
+                      what, peak, peak_at, limit));
+    if (kept_peak > kept_limit)
+      error($sformatf("%s: %0d descriptors not taken at the header of packet %0d, beyond the %0d that the partition keeps, so the case proves nothing",
+                      what, kept_peak, kept_at, kept_limit));
+  endfunction
+
+  // Packets 1 to 29 of a held-back burst fill bank 1 at two banks. Bank 1
+  // comes under drain as packet 29 is written, so its words are written
+  // late, and the read-back of a later descriptor from bank 1 then waits in
+  // the cycles of those writes. The claim needs two banks, because with
+  // more a free bank takes packet 29.
+  task automatic late_write_readback();
+    plf_packet burst[$];
+    int bank_first[BANKS];
+    int bank_last[BANKS];
+    string places = "";
+    string met = "";
+    if (BANKS != 2) begin
+      note("banks: the read-back in a late write cycle needs two banks, not run");
+      return;
+    end
+    note("banks: a descriptor read back from the bank into which a held-back burst's payload is written late");
+    late_meetings.delete();
+    probe_watch = 1;
+    held_back_burst(25, 70, 30, 0, 0, burst);
+    probe_watch = 0;
+
+    // places of the held packets' records, as runs of packets by bank
+    foreach (bank_first[b]) begin
+      bank_first[b] = -1;
+      bank_last[b] = -1;
+    end
+    for (int n = 0; n < 30; n++) begin
+      int bank;
+      if (!record_bank.exists(burst[n].id))
+        continue;
+      bank = record_bank[burst[n].id];
+      if (bank_last[bank] >= 0 && bank_last[bank] != n - 1) begin
+        places = {places, $sformatf(" bank %0d: %0d-%0d", bank, bank_first[bank], bank_last[bank])};
+        bank_first[bank] = -1;
+      end
+      if (bank_first[bank] < 0)
+        bank_first[bank] = n;
+      bank_last[bank] = n;
+    end
+    foreach (bank_first[b])
+      if (bank_first[b] >= 0)
+        places = {places, $sformatf(" bank %0d: %0d-%0d", b, bank_first[b], bank_last[b])};
+    note($sformatf("banks: packets 0 to 29 of the burst by bank,%s", places));
+    if (places != " bank 0: 0-0 bank 1: 1-29")
+      error("banks: packet 0 is not alone in bank 0 with packets 1 to 29 in bank 1, so the case no longer shows what it claims");
+
+    // name each descriptor word that a late payload write met
+    if (!pool_probe_bound()) begin
+      note("banks: the pool probe is not bound in (+pool_probe), so the read-back in a late write cycle is not observed");
+      return;
+    end
+    foreach (late_meetings[i]) begin
+      int bank = late_meetings[i] >> 9;
+      int address = late_meetings[i] & 511;
+      string word = "";
+      if (i > 0 && late_meetings[i] == late_meetings[i - 1])
+        continue;
+      foreach (burst[n])
+        if (record_bank.exists(burst[n].id) && record_bank[burst[n].id] == bank)
+          for (int w = 0; w < 2; w++)
+            if ((record_first[burst[n].id] - 2 + w + BANK_WORDS) % BANK_WORDS == address)
+              word = $sformatf("word %0d of packet %0d", w, n);
+      met = {met, $sformatf(" bank %0d address %0d (%s)", bank, address, word)};
+    end
+    if (late_meetings.size() == 0)
+      error("banks: no descriptor read-back met a late payload write, so the case no longer shows what it claims");
+    else
+      note($sformatf("banks: a read-back met a late payload write in %0d cycles at%s", late_meetings.size(), met));
   endtask
 
   function automatic void require_full(plf_packet chosen[$], string what);
@@ -2642,6 +2857,8 @@ module plf_link_tb;
     word_one_cycle = -10;
     credit_gone_cycle = 0;
     drain_busy_cycle = 0;
+    commands_issued = 0;
+    probe_watch = 0;
     cfg_due = 0;
     cfg_open = 0;
     dropped_events = 0;
