@@ -1602,6 +1602,7 @@ module plf_link_tb;
     note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length - 25) % 4);
+    straddle_slot();
 
     // Each held count brings a slot due while the banks with room are
     // under drain, and each case stays within the plan's limits
@@ -1683,6 +1684,72 @@ module plf_link_tb;
     write_hold = 0;
     tracked = 0;
     require_full(chosen, "banks, two slots in a bank under drain");
+  endtask
+
+  // Slots of 73 words fill a bank to word 510. Once the records before the
+  // bank's second one are sent, the next slot goes to word 511 of the same
+  // bank, so its descriptor straddles the end of the ring and its payload
+  // starts at word 1.
+  task automatic straddle_slot();
+    plf_packet chosen[$];
+    plf_packet packet;
+    placement_t slot;
+    int bank = -1;
+    int oldest = -1;
+    note("banks: slots of 73 words up to word 510 of a bank, then a slot at word 511 once the bank's oldest record is sent");
+
+    // A record without pixels ends with every other bank free, which sets
+    // the open bank aside, so the pool starts as after a reset
+    void'(send_new(0, 0));
+    wait_link_quiet();
+    wait_core(40);
+    tracked = 1;
+    pool.reset();
+    send_mode = SEND_MANUAL;
+    window.delete();
+    while (bank < 0 && chosen.size() < 4 * BANKS + 8) begin
+      packet = make(0, 284);
+      place_one(packet, 1);
+      chosen.push_back(packet);
+      for (int b = 0; b < BANKS; b++)
+        if (pool.tail[b] == BANK_WORDS - 1)
+          bank = b;
+    end
+    if (bank < 0) begin
+      error("banks: no bank reached word 511 with slots of 73 words");
+      send_mode = SEND_AUTO;
+      drain();
+      tracked = 0;
+      return;
+    end
+
+    // send in order up to the bank's oldest record
+    foreach (chosen[n])
+      if (oldest < 0 && placed[chosen[n].id].bank == bank)
+        oldest = n;
+    for (int n = 0; n <= oldest; n++) begin
+      int index = window_index(chosen[n]);
+      if (index < 0) begin
+        error($sformatf("banks: %s has no record to send", chosen[n].describe()));
+        continue;
+      end
+      command(index, 0);
+    end
+    while (sends.size() > 0)
+      @(posedge core_clk_free);
+    wait_core(20);
+
+    packet = make(0, 284);
+    place_one(packet, 1);
+    chosen.push_back(packet);
+    slot = placed[packet.id];
+    if (slot.bank != bank || slot.first != 1)
+      error($sformatf("banks: the placement rules put %s at bank %0d word %0d, not at bank %0d word 1",
+                      packet.describe(), slot.bank, slot.first, bank));
+    send_mode = SEND_AUTO;
+    drain();
+    tracked = 0;
+    require_full(chosen, "banks, a slot across the end of a bank");
   endtask
 
   // Records of 30 pixels hold every bank but one, with their sends withheld.
