@@ -1863,6 +1863,8 @@ module plf_link_tb;
     while (burst[held - 1].sample_ps < 0)
       @(posedge core_clk_free);
     note($sformatf("banks: packet %0d of the burst started, credits and commands from now on", held - 1));
+    late_meetings.delete();
+    probe_watch = 1;
     first_command = commands_issued;
     automatic_ready();
     send_mode = SEND_AUTO;
@@ -1875,6 +1877,8 @@ module plf_link_tb;
       send_mode = SEND_AUTO;
     end
     drain(400);
+    probe_watch = 0;
+    report_meetings(burst);
     require_full(burst, what);
     counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
     counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
@@ -1933,6 +1937,27 @@ module plf_link_tb;
                       what, kept_peak, kept_at, kept_limit));
   endfunction
 
+  // Name each descriptor word whose read-back waited in a late payload write cycle
+  function automatic void report_meetings(plf_packet burst[$]);
+    string met = "";
+    if (!pool_probe_bound())
+      return;
+    foreach (late_meetings[i]) begin
+      int bank = late_meetings[i] >> 9;
+      int address = late_meetings[i] & 511;
+      string word = "";
+      if (i > 0 && late_meetings[i] == late_meetings[i - 1])
+        continue;
+      foreach (burst[n])
+        if (record_bank.exists(burst[n].id) && record_bank[burst[n].id] == bank)
+          for (int w = 0; w < 2; w++)
+            if ((record_first[burst[n].id] - 2 + w + BANK_WORDS) % BANK_WORDS == address)
+              word = $sformatf(" (word %0d of packet %0d)", w, n);
+      met = {met, $sformatf(", bank %0d address %0d%s", bank, address, word)};
+    end
+    note($sformatf("banks: %0d read-back cycles met a late payload write%s", late_meetings.size(), met));
+  endfunction
+
   // Packets 1 to 29 of a held-back burst fill bank 1 at two banks. Bank 1
   // comes under drain as packet 29 is written, so its words are written
   // late, and the read-back of a later descriptor from bank 1 then waits in
@@ -1943,16 +1968,12 @@ module plf_link_tb;
     int bank_first[BANKS];
     int bank_last[BANKS];
     string places = "";
-    string met = "";
     if (BANKS != 2) begin
       note("banks: the read-back in a late write cycle needs two banks, not run");
       return;
     end
     note("banks: a descriptor read back from the bank into which a held-back burst's payload is written late");
-    late_meetings.delete();
-    probe_watch = 1;
     held_back_burst(25, 70, 30, 0, 0, burst);
-    probe_watch = 0;
 
     // places of the held packets' records, as runs of packets by bank
     foreach (bank_first[b]) begin
@@ -1979,28 +2000,10 @@ module plf_link_tb;
     if (places != " bank 0: 0-0 bank 1: 1-29")
       error("banks: packet 0 is not alone in bank 0 with packets 1 to 29 in bank 1, so the case no longer shows what it claims");
 
-    // name each descriptor word that a late payload write met
-    if (!pool_probe_bound()) begin
+    if (!pool_probe_bound())
       note("banks: the pool probe is not bound in (+pool_probe), so the read-back in a late write cycle is not observed");
-      return;
-    end
-    foreach (late_meetings[i]) begin
-      int bank = late_meetings[i] >> 9;
-      int address = late_meetings[i] & 511;
-      string word = "";
-      if (i > 0 && late_meetings[i] == late_meetings[i - 1])
-        continue;
-      foreach (burst[n])
-        if (record_bank.exists(burst[n].id) && record_bank[burst[n].id] == bank)
-          for (int w = 0; w < 2; w++)
-            if ((record_first[burst[n].id] - 2 + w + BANK_WORDS) % BANK_WORDS == address)
-              word = $sformatf("word %0d of packet %0d", w, n);
-      met = {met, $sformatf(" bank %0d address %0d (%s)", bank, address, word)};
-    end
-    if (late_meetings.size() == 0)
+    else if (late_meetings.size() == 0)
       error("banks: no descriptor read-back met a late payload write, so the case no longer shows what it claims");
-    else
-      note($sformatf("banks: a read-back met a late payload write in %0d cycles at%s", late_meetings.size(), met));
   endtask
 
   function automatic void require_full(plf_packet chosen[$], string what);
