@@ -672,6 +672,8 @@ module bank_pool
           else $error("bank %0d holds more than %0d words", b, BANK_WORDS);
         assert (!(sent_here[b] && (32'(ring_left[b]) > 32'(used[b]))))
           else $error("bank %0d gave back words beyond its tail", b);
+        assert (!(sent_here[b] && (32'(ring_left[b]) < 2 * (32'(packets[b]) - 32'(released[b])))))
+          else $error("bank %0d: a send ended before an older send of the bank", b);
         assert (!(bank_desc[b] && bank_payload[b]))
           else $error("bank %0d took a descriptor and a payload word in one cycle", b);
         assert (!(bank_late[b] && (bank_desc[b] || bank_payload[b])))
