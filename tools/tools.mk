@@ -126,9 +126,37 @@ bench-two-banks:
 	@status=0; for test in $(TWO_BANK_TESTS); do \
 	  $(SIM) sim -f $(TWO_BANK_DIR)/plf_link_tb.f +define+PLF_LINK_STREAMS=1 --top plf_link_tb --seed $(SEED) --threads 1 \
 	    +test=$$test +period_ns=8 > $(TWO_BANK_DIR)/$$test.log 2>&1; \
+	  code=$$?; \
 	  result=$$(grep -h '^BENCH ' $(TWO_BANK_DIR)/$$test.log | tail -n 1); \
-	  echo "bench-two-banks: $$test: $${result:-no result}"; \
+	  echo "bench-two-banks: $$test: $${result:-no result}, poppy exit $$code"; \
 	  case "$$result" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	  [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# The banks runs with the line bank probes bound in: each must pass and must
+# bring a descriptor read-back to a cycle with a late write, in the partition
+# bench at four and two banks and in the top bench
+PROBE_DIR = $(BUILD)/bench_probes
+
+.PHONY: bench-probes
+bench-probes:
+	@mkdir -p $(PROBE_DIR)
+	@python3 -c 'import json; d = json.load(open("designs/plf_link.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["tb/plf_link_pool_probe.sv"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(PROBE_DIR)/plf_link_tb.f
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"] + ["tb/plf_pool_probe.sv"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(PROBE_DIR)/plf_tb.f
+	@status=0; for build in link4 link2 top; do \
+	  case $$build in \
+	    link4) args="-f $(PROBE_DIR)/plf_link_tb.f --top plf_link_tb" ;; \
+	    link2) args="-f $(PROBE_DIR)/plf_link_tb.f +define+PLF_LINK_STREAMS=1 --top plf_link_tb" ;; \
+	    top) args="-f $(PROBE_DIR)/plf_tb.f --top plf_tb" ;; \
+	  esac; \
+	  $(SIM) sim $$args --seed $(SEED) --threads 1 +test=banks +pool_probe +period_ns=8 > $(PROBE_DIR)/$$build.log 2>&1; \
+	  code=$$?; \
+	  result=$$(grep -h '^BENCH ' $(PROBE_DIR)/$$build.log | tail -n 1); \
+	  echo "bench-probes: $$build banks: $${result:-no result}, poppy exit $$code"; \
+	  case "$$result" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	  [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
 # simulations of the layouts and the idle power
