@@ -273,7 +273,7 @@ module plf_link_tb;
   int             record_first[int];
 
   // read-backs that wait in a late write cycle, driven only where the pool
-  // probe is bound in (tb/plf_pool_probe.sv) and the run has +pool_probe
+  // probe is bound in (tb/plf_link_pool_probe.sv) and the run has +pool_probe
   logic           probe_readback_late;
   logic [1:0]     probe_readback_bank;
   logic [8:0]     probe_readback_addr;
