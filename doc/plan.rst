@@ -722,7 +722,7 @@ opens every regional gate through its test enable. Each partition has three
 ``core_clk`` chains and one ``lnk_clk`` chain, and the top has five
 ``core_clk`` chains, 21 in all, so that each stays near 1,200 flip-flops.
 The delay of late writes in the bank pool (chapter Descriptor storage)
-made each of the partition's ``core_clk`` chains about 1,420 flip-flops,
+made each of the partition's ``core_clk`` chains about 1,435 flip-flops,
 which stays open: a fourth chain would need a scan port pair more in each
 partition and four more scan ports at the top. The chains are stitched by
 location after the
