@@ -22,12 +22,12 @@ output buffer at the strip's east end, below the ``rec_`` pins.
    * - Die of ``plf_top``
      - 3,351.36 x 1,965.60 um, 6.587 mm², 1.71:1
      - at most 6,700,000 um²
-     - 65.7% of the strip's rows filled after placement
+     - 65.9% of the strip's rows filled after placement
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
      - at most 1,350,000 um²
-     - 83.4% of its rows filled after placement, synthesized cells at
-       64.4% (target 63%)
+     - 83.7% of its rows filled after placement, synthesized cells at
+       64.9% (target 63%)
    * - Strip of the top
      - 321.30 um high
      -
@@ -107,14 +107,14 @@ Clocks
    * - ``core_clk``
      - 8 ns
      - south edge, west corner
-     - at most 5.1 ns; 3.728 ns slow, 1.669 ns fast
-     - at most 0.8 ns across the 22,867 sinks: 0.341 ns slow, 0.203 ns
-       fast; at most 0.5 ns within a level: top 0.304 / 0.203 ns, each
-       partition 0.282 / 0.116 ns
+     - at most 5.1 ns; 3.670 ns slow, 1.645 ns fast
+     - at most 0.8 ns across the 23,011 sinks: 0.354 ns slow, 0.192 ns
+       fast; at most 0.5 ns within a level: top 0.354 / 0.192 ns, each
+       partition 0.254 / 0.109 ns
    * - ``lnk_clk0`` to ``lnk_clk3``
      - 10 ns
      - north edge, above partition N
-     - at most 2.7 ns; 0.860 ns slow, 0.376 ns fast
+     - at most 2.7 ns; 0.591 ns slow, 0.241 ns fast
      - not reported separately; the sign-off's clock check holds the
        partition's port registers within its bounds
 
@@ -422,8 +422,8 @@ Power at the workload
 ---------------------
 
 From release 2.0 the register groups of both levels are clocked through
-fine-grain clock gates below the regional gates: at release 2.2 777 gates for
-3,423 of the partition's 4,619 registers, inferred by synthesis, and 38
+fine-grain clock gates below the regional gates: at release 2.3 718 gates for
+3,125 of the partition's 4,655 registers, inferred by synthesis, and 38
 gates for 3,520
 of the top's 5,774, in the RTL (Design plan, section Fine-grain gates). The
 figures are the sign-off command's, on its workload run at the typical
@@ -436,27 +436,27 @@ corner with extracted parasitics.
    * - Level
      - Release 1.1
      - Release 2.0
-     - Release 2.2
+     - Release 2.3
      - Goal
    * - ``plf_link``, on its own bench
      - 34.51 mW
      - 20.57 mW
-     - 21.57 mW
+     - 21.76 mW
      - at most 26.0 mW
    * - ``plf_top`` with its four partitions
      - 184.37 mW
      - 106.23 mW
-     - 110.93 mW
+     - 111.18 mW
      - at most 138.0 mW
    * - The top's own share (top less four partitions)
      - 46.34 mW
      - 23.95 mW
-     - 24.66 mW
+     - 24.13 mW
      - at most 34.0 mW
 
 With the links quiet, the recorder idle and no register traffic, the
-standard cells take 5.331 mW against 80.722 mW under the workload,
-6.60% (limit 15%, typical corner, ``make idle-power``).
+standard cells take 8.851 mW against 80.569 mW under the workload,
+10.99% (limit 15%, typical corner, ``make idle-power``).
 
 Spare gates
 ===========
@@ -482,10 +482,10 @@ Revision 3
 Revision 3 (CTRL bit 1 at each level clears every counter of that level, ID
 0x504C4603) was first made in release 2.1 as a metal-only ECO on the layouts
 of release 2.0. Release 2.2 holds it in the RTL, with the line bank pool
-repaired (Interface chapter, section Line banks), and lays out both levels
-anew inside the same outline, with the same ports, pins and pin order. Every
-mask is made again, and no spare gate is used: the partition holds 468 and
-the top 767, as the floorplan check counts them.
+repaired, and release 2.3 repairs the pool again (Interface chapter, section
+Line banks). Both lay out both levels anew inside the same outline, with the
+same ports, pins and pin order. Every mask is made again, and no spare gate
+is used.
 
 Views
 =====
@@ -593,47 +593,50 @@ sign-off reads them.
      - Written by ``make idle-power`` through ``make handoff``
 
 The last column names the run record of each read on earlier layouts. The
-layouts of release 2.2 (commit eb03fb4) replaced every view, and ``make
+layouts of release 2.3 replaced every view, and ``make
 handoff``, the clock report, flat timing and idle power read them again.
-The idle power is 5.331 mW against 80.722 mW of the workload's
-standard-cell power, 6.60% (limit 15%, with the links quiet and every
+The idle power is 8.851 mW against 80.569 mW of the workload's
+standard-cell power, 10.99% (limit 15%, with the links quiet and every
 regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-You receive the layouts of release 2.2: revision 3 of the block with the
-line bank pool repaired, laid out anew inside the outline, pins and pin
-order of release 1.1. Every register, address, field, reset value and
+You receive the layouts of release 2.3: revision 3 of the block with the
+line bank pool repaired a second time, laid out anew inside the outline,
+pins and pin order of release 1.1. Every register, address, field, reset value and
 access is that of revision 3, and ID reads 0x504C4603 (Interface, section
 Revisions). The partition's LEF and Liberty views keep their ports and
 pins, and their timing and power figures change.
 
-Release 2.2's whole sign-off and own checks are in run record Release 2.2.
-Setup and hold slack are +0.153 and +0.080 ns at the top and +0.581 and
-+0.095 ns in the partition. Flat timing over the whole hierarchy gives
-+0.080 ns of setup (slow) and +0.078 ns of hold (fast). The top's layout
+Release 2.3's whole sign-off and own checks are in run record Release 2.3.
+Setup and hold slack are +0.179 and +0.098 ns at the top and +0.269 and
++0.109 ns in the partition. Flat timing over the whole hierarchy gives
++0.102 ns of setup (slow) and +0.101 ns of hold (fast). The top's layout
 launches the link inputs' budget at the partitions' port registers, as
 flat timing counts it.
 
 These were measured and are not limits of the sign-off, but stand against
 the plan's budgets:
 
-* The partition's three ``core_clk`` scan chains hold 1,422 or 1,423
+* The partition's three ``core_clk`` scan chains hold 1,434 or 1,435
   flip-flops against about 1,200, since the bank pool's delay of late
-  writes added 394. A fourth chain needs more scan ports at the top, so
+  writes added 394 and its rings 36. A fourth chain needs more scan ports at the top, so
   shift takes about 19% longer than planned (``signoff/pending``).
-* The regional mean latencies spread 0.217 ns at the slow corner and
-  0.099 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
-  across ``core_clk`` (0.341 ns, limit 0.8 ns) and every slack hold.
+* The regional mean latencies spread 0.164 ns at the slow corner and
+  0.095 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
+  across ``core_clk`` (0.354 ns, limit 0.8 ns) and every slack hold.
 * The top's strip holds its synthesized cells at 50.8% of its rows, 9 points
   under the target of 60%, because the outline is held while gating made
   the netlist smaller.
 
-Release 2.1 (commit 6d59902) is revision 3 made as a metal-only ECO on the
-layouts of release 2.0, both signed off (run records Release 2.0 and
-Release 2.1). Release 2.1 has the two faults of the bank pool that release
-2.2 repairs.
+Release 2.2 (commit eb03fb4) is signed off (run record Release 2.2) and
+has the two faults of the bank pool that release 2.3 repairs: a descriptor
+read back in the cycle of a late write can be garbled, and held bursts can
+lose packets within the plan's limits. Release 2.1 (commit 6d59902) is
+revision 3 made as a metal-only ECO on the layouts of release 2.0, both
+signed off (run records Release 2.0 and Release 2.1), and has the faults of
+the bank pool that releases 2.2 and 2.3 repair.
 
 Revision 1 is the layouts of release 1.1 (commit f21299c), signed off at
 both levels (run record Release 1.1). Release 1.2 (commit bd2eda2) is

@@ -913,9 +913,9 @@ With the same definition the frozen netlists fill less of it:
 
 The floorplan check accepts a netlist from 10 points below its target to 3
 points above it, because the area that gating frees is room for later
-changes (section Spare gates). Release 2.2 freezes the RTL at commit
-3e231ab, with revision 3 and the repaired bank pool. Its partition netlist
-(354,914 um², 16,182 logic cells, 4,619 flip-flops) fills 64.4% of the held
+changes (section Spare gates). Release 2.3 freezes the RTL at commit
+f6cb5e6, with revision 3 and the bank pool's rings. Its partition netlist
+(357,293 um², 16,406 logic cells, 4,655 flip-flops) fills 64.9% of the held
 outline, and the top's (19,280 logic cells) 50.8% of its strip.
 
 Partition

@@ -588,3 +588,39 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Rings and read-back, make all at 7698117 (Line bank space)
+     - plf_link
+     - final
+     - +0.238
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1.310
+   * - Rings and read-back, make all at 7698117 (Line bank space)
+     - plf_top
+     - final
+     - +0.102
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 6.587
+   * - Release 2.3, first release run, at f255b39 (Release 2.3)
+     - plf_link
+     - sign-off, FAIL (record)
+     - +0.269
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.3, first release run, at f255b39 (Release 2.3)
+     - plf_top
+     - sign-off, FAIL (levels)
+     - +0.179
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 6.587
