@@ -624,3 +624,21 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Release 2.3, bank rings, sign-off at b8203c8 (Release 2.3)
+     - plf_link
+     - sign-off, PASS
+     - +0.269
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.3, bank rings, sign-off at b8203c8 (Release 2.3)
+     - plf_top
+     - sign-off, PASS
+     - +0.179
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 6.587
