@@ -284,8 +284,9 @@ kinds of request meet there.
    * - Descriptor write
      - Two words in consecutive cycles, into the slot of the packet that
        just ended, or into the descriptor register
-     - Always served. A payload word of the next packet that falls into
-       those two cycles waits in its lane for one or two cycles.
+     - Always served. A packet is pushed at the next packet's start at
+       the latest, so the next packet's payload words come after both of
+       its descriptor words and never meet them.
    * - Drain read
      - One word in each cycle in which a credit is registered at the
        partition's input, with the fixed latency of section Drains in the
