@@ -46,7 +46,9 @@ equal those of the layouts that the figures were recorded from, and the
 record check found every figure within its bound. The top's mutant draw
 caught 26 of 30 with 4 proved equivalent, at the bar, because the proof
 that the replay filter's ``read_addr`` without reset changes nothing did
-not end at 8 threads, as in release 2.2.
+not end at 8 threads, as in release 2.2. A CI run on a clean checkout of
+221277e (release 2.3 with its records), with an empty HOME, passed 39 steps
+and failed none in 2,021 s, ``bench-probes`` among them.
 
 .. list-table:: Figures against release 2.2
    :header-rows: 1
