@@ -39,7 +39,7 @@ and the window's own assertion that a leaving candidate is the oldest::
 A read-back now takes only a cycle in which its bank has no write, late
 writes included, and the pool asserts that a read-back and a write never
 meet. With the probes bound in (``make bench-probes``) the repaired pool's
-read-backs met late writes in 13 cycles of the partition's two-bank run and
+read-backs met late writes in 15 cycles of the 25-pixel burst in the partition's two-bank run and
 in 6, 1 and 3 cycles of the top's three offsets, and were granted in none.
 
 Space given back when each send ends

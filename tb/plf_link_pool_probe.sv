@@ -3,7 +3,7 @@
 // Bound into the partition testbench so that plf_link_tb itself never names a
 // signal inside dut. It shows a descriptor read-back that waits for its bank
 // in a cycle in which a late payload word writes that bank.
-module plf_pool_probe (
+module plf_link_pool_probe (
   input  logic       readback_request,
   input  logic [1:0] readback_bank,
   input  logic [8:0] readback_addr,
@@ -22,7 +22,7 @@ module plf_pool_probe (
 
 endmodule
 
-bind plf_link_tb plf_pool_probe u_pool_probe (
+bind plf_link_tb plf_link_pool_probe u_pool_probe (
   .readback_request   (dut.u_pool.readback_request),
   .readback_bank      (dut.u_pool.readback_bank),
   .readback_addr      (dut.u_pool.readback_addr),
