@@ -39,12 +39,18 @@ module bank_pool
   // Space given back
   input  logic                     readback_release,
   input  logic [1:0]               readback_release_bank,
+  input  logic                     handover_valid,
+  input  logic                     handover_payload,
+  input  logic [1:0]               handover_bank,
+  input  logic [8:0]               handover_slot,
+  input  logic [8:0]               handover_end,
   input  logic                     discard_valid,
   input  logic [1:0]               discard_bank,
   input  logic                     sent_valid,
   input  logic [1:0]               sent_bank,
   input  logic                     named_valid,
   input  logic [1:0]               named_bank,
+  input  logic [8:0]               command_slot,
 
   // Drain reads
   input  logic                     read_valid,
@@ -75,11 +81,21 @@ module bank_pool
 
   // Pool state
   // Each bank is a ring of 512 words. Slots are placed at its tail, and the
-  // words from the oldest slot still held to the tail are in use.
+  // words from the oldest slot still held up to the tail are in use. The
+  // front is the first word of the oldest slot not yet read back, pending
+  // counts the records with payload read back and neither sent nor
+  // discarded, and newest is the first word of the last of those records
+  // read back.
   logic [BANKS-1:0][COUNT_W-1:0] packets;
   logic [BANKS-1:0][8:0]         tail;
   logic [BANKS-1:0][9:0]         used;
+  logic [BANKS-1:0][8:0]         front;
+  logic [BANKS-1:0][COUNT_W-1:0] pending;
+  logic [BANKS-1:0][8:0]         newest;
+  logic [BANKS-1:0]              newest_live;
+  logic [BANKS-1:0]              newest_named;
   logic [BANKS-1:0][2:0]         sends;
+  logic [BANKS-1:0]              alone;
   logic                          open_valid;
   logic [1:0]                    open_bank;
 
@@ -271,35 +287,106 @@ module bank_pool
     end
   end
 
-  // Count packets, words in use and outstanding sends by bank
-  // Sends end in the order of the packets, so when a send ends every older
-  // packet of its bank has let its bank go, and the words up to the one after
-  // its last word are given back. A record without payload and a discard let
-  // the bank go at once but give their words back only when a later send of
-  // the bank ends or the bank holds no packet. An empty bank starts again
-  // from word 0. A bank that lets its last packet go in the cycle in which it
-  // takes a slot keeps its tail, because the slot was placed there and is
-  // counted a cycle later.
+  // Count packets, words in use, outstanding sends and held records by bank
+  // A bank that lets its last packet go in the cycle in which it takes a
+  // slot keeps its tail, because the slot was placed there and is counted a
+  // cycle later. An empty bank otherwise starts again from word 0. A packet
+  // placed alone whose record carries no payload keeps only its descriptor
+  // words 0 and 1 from the first of their writes.
   logic [BANKS-1:0][COUNT_W-1:0] packets_next;
+  logic [BANKS-1:0][COUNT_W-1:0] pending_next;
   logic [BANKS-1:0][2:0]         released;
   logic [BANKS-1:0]              named_here;
   logic [BANKS-1:0]              sent_here;
+  logic [BANKS-1:0]              dropped_here;
+  logic [BANKS-1:0]              handed_here;
+  logic [BANKS-1:0]              changed;
+  logic [BANKS-1:0]              shrink;
+  logic [BANKS-1:0][8:0]         tail_next;
+  logic [BANKS-1:0][8:0]         front_next;
+  logic [BANKS-1:0]              moves;
+  logic [BANKS-1:0][8:0]         first_held;
+  logic [BANKS-1:0][8:0]         ring_used;
+  logic [BANKS-1:0]              to_newest;
+  logic [BANKS-1:0]              newest_only;
+  logic                          command_newest;
   logic [8:0]                    sent_end;
-  logic [BANKS-1:0][8:0]         ring_left;
-  logic [BANKS-1:0][9:0]         used_kept;
+  logic                          handed_valid;
+  logic                          handed_payload;
+  logic [1:0]                    handed_bank;
+  logic [8:0]                    handed_end;
 
   assign sent_end = read_addr + 9'd1;
+
+  // Take each read-back a cycle late
+  // This keeps the descriptor's decoding off the pool's counts. A read-back
+  // that emptied its bank a cycle before is not counted again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handed_valid <= 1'b0;
+      handed_payload <= 1'b0;
+      handed_bank <= '0;
+      handed_end <= '0;
+    end else begin
+      handed_valid <= handover_valid;
+      handed_payload <= handover_payload;
+      handed_bank <= handover_bank;
+      handed_end <= handover_end;
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       named_here[b] = named_valid && (named_bank == 2'(b));
       sent_here[b] = sent_valid && (sent_bank == 2'(b));
+      dropped_here[b] = discard_valid && (discard_bank == 2'(b));
+      handed_here[b] = handed_valid && (handed_bank == 2'(b)) && (packets[b] != '0);
       released[b] = 3'(readback_release && readback_release_bank == 2'(b))
-                  + 3'(discard_valid && discard_bank == 2'(b))
+                  + 3'(dropped_here[b])
                   + 3'(sent_here[b]);
       packets_next[b] = packets[b] - COUNT_W'(released[b]) + COUNT_W'(grow_here[b]);
-      ring_left[b] = tail[b] - sent_end;
-      used_kept[b] = sent_here[b] ? {1'b0, ring_left[b]} : used[b];
+      pending_next[b] = pending[b] + COUNT_W'(handed_here[b] && handed_payload)
+                      - COUNT_W'((sent_here[b] || dropped_here[b]) && !alone[b]);
+      shrink[b] = alone[b] && desc_write && (desc_write_bank == 2'(b));
+      if (grow_here[b]) begin
+        tail_next[b] = tail[b] + grow_size[8:0];
+      end else if (shrink[b]) begin
+        tail_next[b] = 9'(SLOT_DESC_WORDS);
+      end else begin
+        tail_next[b] = tail[b];
+      end
+      front_next[b] = handed_here[b] ? handed_end : front[b];
+    end
+  end
+
+  // Give back the words before the first slot still held
+  // A send ends only after every older record of its bank has been sent or
+  // waits for its discard, which reads no word again, so the words up to the
+  // send's last word come back. When a send or a discard leaves only the
+  // newest held record, and that record is younger than the one let go,
+  // every slot before it has let the bank go. With no record held, every
+  // slot before the front has. Both are applied in the cycle after the
+  // release, read-back or shrink.
+  // A command names the newest record when its slot is the newest's, and
+  // the send that ends is the newest's when that was named and no other send
+  // of the bank is outstanding.
+  assign command_newest = (command_slot == newest[named_bank]);
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      to_newest[b] = newest_live[b] && (pending_next[b] == COUNT_W'(1)) && !handed_here[b]
+                  && ((dropped_here[b] && !command_newest)
+                      || (sent_here[b] && !(newest_named[b] && sends[b] == 3'd1)));
+      moves[b] = 1'b1;
+      if (pending[b] == '0 && changed[b]) begin
+        first_held[b] = front[b];
+      end else if (newest_only[b]) begin
+        first_held[b] = newest[b];
+      end else begin
+        first_held[b] = sent_end;
+        moves[b] = sent_here[b];
+      end
+      ring_used[b] = tail[b] - first_held[b];
     end
   end
 
@@ -308,21 +395,53 @@ module bank_pool
       packets <= '0;
       tail <= '0;
       used <= '0;
+      front <= '0;
+      changed <= '0;
+      pending <= '0;
+      newest <= '0;
+      newest_live <= '0;
+      newest_named <= '0;
+      newest_only <= '0;
       sends <= '0;
+      alone <= '0;
     end else begin
       packets <= packets_next;
+      changed <= handed_here | sent_here | dropped_here | shrink;
+      newest_only <= to_newest;
       for (int b = 0; b < BANKS; b++) begin
         sends[b] <= sends[b] + 3'(named_here[b]) - 3'(sent_here[b]);
         if (packets_next[b] == '0) begin
           if (!place_here[b]) begin
             tail[b] <= '0;
+            front[b] <= '0;
+          end else begin
+            front[b] <= tail[b];
           end
           used[b] <= '0;
-        end else if (grow_here[b]) begin
-          tail[b] <= tail[b] + grow_size[8:0];
-          used[b] <= used_kept[b] + grow_size;
+          pending[b] <= '0;
+          newest_live[b] <= 1'b0;
+          alone[b] <= 1'b0;
         end else begin
-          used[b] <= used_kept[b];
+          tail[b] <= tail_next[b];
+          front[b] <= front_next[b];
+          pending[b] <= pending_next[b];
+          if (handed_here[b] && handed_payload) begin
+            newest[b] <= front[b];
+            newest_live[b] <= 1'b1;
+            newest_named[b] <= 1'b0;
+          end else if ((dropped_here[b] && command_newest)
+                       || (sent_here[b] && newest_named[b] && sends[b] == 3'd1)) begin
+            newest_live[b] <= 1'b0;
+          end else if (named_here[b] && command_newest) begin
+            newest_named[b] <= 1'b1;
+          end
+          used[b] <= (moves[b] ? {1'b0, ring_used[b]} : used[b])
+                   + (grow_here[b] ? grow_size : 10'd0);
+          if (grow_here[b]) begin
+            alone[b] <= place_large;
+          end else if (shrink[b]) begin
+            alone[b] <= 1'b0;
+          end
         end
       end
     end
@@ -670,10 +789,26 @@ module bank_pool
           else $error("bank %0d read back and written in one cycle", b);
         assert (!(grow_here[b] && (32'(used[b]) + 32'(grow_size) > BANK_WORDS)))
           else $error("bank %0d holds more than %0d words", b, BANK_WORDS);
-        assert (!(sent_here[b] && (32'(ring_left[b]) > 32'(used[b]))))
+        assert (!(sent_here[b] && (32'(9'(tail[b] - sent_end)) > 32'(used[b]))))
           else $error("bank %0d gave back words beyond its tail", b);
-        assert (!(sent_here[b] && (32'(ring_left[b]) < 2 * (32'(packets[b]) - 32'(released[b])))))
+        assert (!(sent_here[b] && (32'(9'(tail[b] - sent_end)) < 2 * (32'(packets[b]) - 32'(released[b])))))
           else $error("bank %0d: a send ended before an older send of the bank", b);
+        assert (!(handover_valid && handover_bank == 2'(b) && (handover_slot != front_next[b])))
+          else $error("bank %0d: slot read back at word %0d, but the slot before ended at word %0d",
+                      b, handover_slot, front_next[b]);
+        assert (32'(pending[b]) + 32'(handed_here[b] && handed_payload)
+                >= 32'((sent_here[b] || dropped_here[b]) && !alone[b]))
+          else $error("bank %0d: a record was sent or discarded before it was read back", b);
+        assert (!(named_here[b] && !alone[b]
+                  && ((9'(tail[b] - command_slot) == '0) ? 32'(BANK_WORDS) : 32'(9'(tail[b] - command_slot)))
+                     > 32'(used[b])))
+          else $error("bank %0d: a send names word %0d, which the bank no longer holds", b, command_slot);
+        assert (!(handover_valid && handover_bank == 2'(b)
+                  && ((9'(tail[b] - handover_slot) == '0) ? 32'(BANK_WORDS) : 32'(9'(tail[b] - handover_slot)))
+                     > 32'(used[b])))
+          else $error("bank %0d: a slot at word %0d is read back, but the bank no longer holds it", b, handover_slot);
+        assert (!(packets_next[b] == '0 && pending_next[b] != '0))
+          else $error("bank %0d emptied with records still held", b);
         assert (!(bank_desc[b] && bank_payload[b]))
           else $error("bank %0d took a descriptor and a payload word in one cycle", b);
         assert (!(bank_late[b] && (bank_desc[b] || bank_payload[b])))

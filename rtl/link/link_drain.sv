@@ -51,8 +51,14 @@ module link_drain
   output logic                    packet_push,
   output logic                    readback_release,
   output logic [1:0]              readback_release_bank,
+  output logic                    handover_valid,
+  output logic                    handover_payload,
+  output logic [1:0]              handover_bank,
+  output logic [8:0]              handover_slot,
+  output logic [8:0]              handover_end,
   output logic                    discard_valid,
   output logic [1:0]              discard_bank,
+  output logic [8:0]              command_slot,
   output logic                    sent_valid,
   output logic [1:0]              sent_bank,
   output logic                    named_valid,
@@ -446,6 +452,22 @@ module link_drain
   assign readback_release = readback_valid && received && descriptor_empty;
   assign readback_release_bank = readback_bank;
 
+  // Tell the pool where each slot read back ends
+  // A slot holds the payload words of its header's length unless the packet
+  // had a header error, found no room for its payload (OVERFLOW) or lies
+  // alone in its bank, whose descriptor-only slot takes words 0 and 1.
+  logic [9:0] header_words;
+  logic       short_slot;
+
+  assign header_words = payload_words(slot_length(readback_data));
+  assign short_slot = (slot_status(readback_data) & 6'(STATUS_HDR_ERR | STATUS_OVERFLOW)) != '0
+                   || header_words > 10'(BANK_WORDS - SLOT_DESC_WORDS);
+  assign handover_valid = readback_valid && received;
+  assign handover_payload = !descriptor_empty;
+  assign handover_bank = readback_bank;
+  assign handover_slot = entry[8:0];
+  assign handover_end = entry[8:0] + 9'(SLOT_DESC_WORDS) + (short_slot ? 9'd0 : header_words[8:0]);
+
   // Keep the register for a large packet's descriptor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -579,6 +601,7 @@ module link_drain
   assign named_bank = command_bank;
   assign discard_valid = command_valid && command_discard;
   assign discard_bank = command_bank;
+  assign command_slot = command_addr - 9'(SLOT_DESC_WORDS);
 
   // Queue the sends, the oldest in slot 0
   localparam int SENDS = DRAIN_QUEUE_DEPTH;

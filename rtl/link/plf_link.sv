@@ -352,8 +352,14 @@ module plf_link
   logic        write_holding;
   logic        readback_release;
   logic [1:0]  readback_release_bank;
+  logic        handover_valid;
+  logic        handover_payload;
+  logic [1:0]  handover_bank;
+  logic [8:0]  handover_slot;
+  logic [8:0]  handover_end;
   logic        discard_valid;
   logic [1:0]  discard_bank;
+  logic [8:0]  command_slot;
   logic        sent_valid;
   logic [1:0]  sent_bank;
   logic        named_valid;
@@ -398,8 +404,14 @@ module plf_link
     .packet_push           (packet_push),
     .readback_release      (readback_release),
     .readback_release_bank (readback_release_bank),
+    .handover_valid        (handover_valid),
+    .handover_payload      (handover_payload),
+    .handover_bank         (handover_bank),
+    .handover_slot         (handover_slot),
+    .handover_end          (handover_end),
     .discard_valid         (discard_valid),
     .discard_bank          (discard_bank),
+    .command_slot          (command_slot),
     .sent_valid            (sent_valid),
     .sent_bank             (sent_bank),
     .named_valid           (named_valid),
@@ -464,8 +476,14 @@ module plf_link
     .packet_push           (packet_push),
     .readback_release      (readback_release),
     .readback_release_bank (readback_release_bank),
+    .handover_valid        (handover_valid),
+    .handover_payload      (handover_payload),
+    .handover_bank         (handover_bank),
+    .handover_slot         (handover_slot),
+    .handover_end          (handover_end),
     .discard_valid         (discard_valid),
     .discard_bank          (discard_bank),
+    .command_slot          (command_slot),
     .sent_valid            (sent_valid),
     .sent_bank             (sent_bank),
     .named_valid           (named_valid),
