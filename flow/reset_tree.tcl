@@ -216,6 +216,21 @@ foreach source [expand_sources $reset_sources] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm }
   }
+
+  # Give a reset port that placement left without a buffer its port buffer
+  # The tree is built from a driving pin, which such a port's net lacks.
+  set bterm [[ord::get_db_block] findBTerm $source]
+  if {$driver eq {} && $bterm ne "NULL"} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set point [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -buffer_cell [lindex $::reset_buffers end-1] -net [get_nets [$net getName]] \
+      -location [clear_of_macros $point] -buffer_name reset_port -net_name reset_port
+    set net [source_net $source]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    puts "reset: $source: port buffer added"
+  }
   if {$driver eq {}} { error "reset $source: no driver on [$net getName]" }
 
   # Take out buffers that earlier steps left on the net
