@@ -1174,6 +1174,19 @@ module plf_tb;
     for (int length = 25; length <= 32; length++)
       reuse_emptied_bank(length, 1 + (length + 1) % 4);
     reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+
+    note("banks: markers, dropped copies and a replayed line of link 0 lie in its banks while later packets need their words");
+    markers_oldest();
+    copies_oldest(3);
+    replayed_line();
+  endtask
+
+  // Dropped copies behind an older packet of their bank, which is sent while
+  // more than one younger packet of the bank waits. Release 2.4 keeps the
+  // copies' words until the next of those is sent, so this run fails.
+  task automatic run_banks_behind();
+    note("banks_behind: dropped copies of link 0 lie behind an older packet of their bank while later packets need their words");
+    copies_oldest(4);
   endtask
 
   // Link 1 holds a packet open with the timeout off, so nothing of link 0
@@ -1274,6 +1287,7 @@ module plf_tb;
     plf_packet lines[$];
     plf_packet burst[$];
     int held[$];
+    int limits[$];
     string name;
     int limit;
     int peak;
@@ -1300,7 +1314,7 @@ module plf_tb;
     fork
       release_after(lines[0], ready_after);
     join_none
-    count_held(burst, held);
+    count_unsent(burst, held, limits);
     drain();
 
     // Hold the traffic itself to the limits
@@ -1347,21 +1361,6 @@ module plf_tb;
     ready_mode = READY_ALWAYS;
   endtask
 
-  // Count at each packet's last header word the earlier packets of the burst
-  // whose record has not fully left the top, and the packet itself
-  task automatic count_held(plf_packet burst[$], ref int held[$]);
-    held.delete();
-    foreach (burst[n]) begin
-      int waiting = 1;
-      while (burst[n].header_ps[HEADER_WORDS - 1] < 0)
-        @(posedge core_clk);
-      for (int m = 0; m < n; m++)
-        if (burst[m].prediction.matched == 0)
-          waiting++;
-      held.push_back(waiting);
-    end
-  endtask
-
   function automatic void require_full(plf_packet chosen[$], string what);
     int full = 0;
     foreach (chosen[n])
@@ -1381,6 +1380,329 @@ module plf_tb;
       reg_read(link_reg(link, 8'(address)), data);
       reg_write_word(link_reg(link, 8'(address)), 0);
     end
+  endtask
+
+  // Time from which each watched packet no longer counts as unsent, by packet id
+  longint unsent_until[int];
+
+  // A record counts until its last word has left the top. A dropped copy
+  // leaves no record, so it counts until every older packet of the list has
+  // left, 64 cycles have passed since the last older record left and since
+  // its own end, and 8 cycles since the older copy stopped counting. By then
+  // its descriptor has reached the window, one every 6 cycles at most, and
+  // its discard the partition.
+  function automatic void note_left(plf_packet chosen[$]);
+    foreach (chosen[n]) begin
+      plf_packet packet = chosen[n];
+      longint since;
+      bit older_left;
+      if (unsent_until.exists(packet.id) || packet.prediction == null)
+        continue;
+      if (packet.prediction.matched > 0) begin
+        unsent_until[packet.id] = $time;
+        continue;
+      end
+      if (packet.group == 0 || !scoreboard.group_logged.exists(packet.group) ||
+          scoreboard.group_logged[packet.group] == 0 || packet.end_ps < 0)
+        continue;
+      since = packet.end_ps + 64 * core_period_ps;
+      older_left = 1;
+      for (int m = 0; m < n; m++) begin
+        longint left;
+        if (!unsent_until.exists(chosen[m].id)) begin
+          older_left = 0;
+          continue;
+        end
+        left = unsent_until[chosen[m].id];
+        left += ((chosen[m].prediction.matched > 0) ? 64 : 8) * core_period_ps;
+        if (left > since)
+          since = left;
+      end
+      if (older_left && $time >= since)
+        unsent_until[packet.id] = $time;
+    end
+  endfunction
+
+  // Length that sizes a packet's slot. A packet of more than 510 payload
+  // words whose record carries none keeps only its two descriptor words.
+  function automatic int slot_length(plf_packet packet);
+    if ((int'(packet.length) + 3) / 4 <= LONG_WORDS || packet.prediction == null)
+      return packet.length;
+    foreach (packet.prediction.kinds[i])
+      if (packet.prediction.kinds[i] == OUT_FULL)
+        return packet.length;
+    return 0;
+  endfunction
+
+  // Count at each packet's last header word the earlier packets of the list
+  // that still count as unsent, and the packet itself, and take the limit
+  // that the longest slot among them sets
+  task automatic count_unsent(plf_packet chosen[$], ref int held[$], ref int limits[$]);
+    held.delete();
+    limits.delete();
+    foreach (chosen[n]) begin
+      int waiting = 1;
+      int longest;
+      while (chosen[n].header_ps[HEADER_WORDS - 1] < 0) begin
+        @(posedge core_clk);
+        note_left(chosen);
+      end
+      longest = slot_length(chosen[n]);
+      for (int m = 0; m < n; m++)
+        if (!unsent_until.exists(chosen[m].id)) begin
+          waiting++;
+          if (slot_length(chosen[m]) > longest)
+            longest = slot_length(chosen[m]);
+        end
+      held.push_back(waiting);
+      limits.push_back(burst_limit(longest));
+    end
+  endtask
+
+  // Fail a case whose own traffic leaves the limits, and name the count
+  // that each packet not logged in full found
+  function automatic void check_held(string name, plf_packet chosen[$], int held[$], int limits[$]);
+    int peak = 0;
+    int peak_at = 0;
+    foreach (held[n]) begin
+      if (held[n] > peak) begin
+        peak = held[n];
+        peak_at = n;
+      end
+      if (held[n] > limits[n])
+        error($sformatf("banks: %s held %0d packets of link %0d at the header of %s, beyond the limit of %0d",
+                        name, held[n], chosen[n].link, chosen[n].describe(), limits[n]));
+      if (chosen[n].group == 0 && (chosen[n].prediction.matched == 0 ||
+          (chosen[n].prediction.outcome != OUT_FULL && chosen[n].prediction.outcome != OUT_REPLAY)))
+        note($sformatf("banks: %s, %s, found %0d packets of link %0d held at its header, limit %0d",
+                       name, chosen[n].describe(), held[n], chosen[n].link, limits[n]));
+    end
+    note($sformatf("banks: %s held at most %0d packets of link %0d at a header (packet %0d of %0d), limit %0d",
+                   name, peak, chosen[0].link, peak_at, chosen.size(), limits[peak_at]));
+    $display("FIGURE %s_held %0d", name, peak);
+  endfunction
+
+  // Let link 1's held packet end at a packet's last header word
+  task automatic end_blocker_at(plf_packet packet, plf_packet blocker);
+    while (packet.header_ps[HEADER_WORDS - 1] < 0)
+      @(posedge core_clk);
+    send_words(blocker, 10, blocker.words.size());
+  endtask
+
+  // Start a line on link 3 just after the last early packet of link 0, so
+  // that the early packets leave before it and the later ones after it.
+  // Once every early packet has left, stall the recorder until the last
+  // later packet's header. The line's record then fills the output buffer,
+  // so no send of a later packet can end.
+  task automatic stall_behind_line(plf_packet early[$], plf_packet later[$], plf_packet line);
+    int waiting;
+    while (early[early.size() - 1].sample_ps < 0)
+      @(posedge core_clk);
+    idle(3, 10);
+    send(line);
+    do begin
+      @(posedge core_clk);
+      note_left(early);
+      waiting = -1;
+      foreach (early[n])
+        if (waiting < 0 && !unsent_until.exists(early[n].id))
+          waiting = n;
+    end while (waiting >= 0 && line.end_ps < 0);
+    if (waiting >= 0) begin
+      error($sformatf("banks: %s had not left when the line on link 3 ended, so no send waited behind the line's record",
+                      early[waiting].describe()));
+      return;
+    end
+    ready_mode = READY_STALL;
+    while (later[later.size() - 1].header_ps[HEADER_WORDS - 1] < 0)
+      @(posedge core_clk);
+    wait_core(100);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+  // Link 1's held packet keeps link 0's early packets, and the later ones
+  // placed behind them, in the partition until it ends at the header of
+  // later packet release_at. The early ones then leave, and a line on link 3
+  // and a recorder stall keep the later ones' sends waiting while the rest
+  // of them arrive.
+  task automatic held_then_stalled(string name, plf_packet blocker, plf_packet early[$], plf_packet later[$], int release_at);
+    plf_packet chosen[$];
+    plf_packet line;
+    int held[$];
+    int limits[$];
+    chosen = {early, later};
+    line = make(3, 2, LINE);
+    fork
+      stall_behind_line(early, later, line);
+      end_blocker_at(later[release_at], blocker);
+    join_none
+    count_unsent(chosen, held, limits);
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    check_held(name, chosen, held, limits);
+    outcome_figures(name, chosen);
+  endtask
+
+  // Markers as the oldest slots of their banks. Link 0 logs 32 packets and
+  // sends them again while link 1 holds a packet open, so they become
+  // markers. The first 15 fill the window's share, the landing and the head
+  // register, and the other 17 wait in the address queue while the packets
+  // that follow are placed behind them in their banks.
+  task automatic markers_oldest();
+    plf_packet originals[$];
+    plf_packet markers[$];
+    plf_packet later[$];
+    plf_packet blocker;
+    note($sformatf("banks: 32 markers on link 0, 17 of them in the address queue, then %0d packets of 100 pixels behind them",
+                   burst_limit(100)));
+
+    // Log the originals
+    for (int n = 0; n < WINDOW_SHARE + 2 + 17; n++)
+      originals.push_back(send_new(0, 0, 100));
+    drain();
+    clear_link_counters(0);
+
+    // Hold link 1 open, then send the markers and the packets behind them
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    foreach (originals[n]) begin
+      markers.push_back(retransmit(originals[n], 0));
+      send(markers[n]);
+    end
+    for (int n = 0; n < burst_limit(100); n++)
+      later.push_back(send_new(0, 0, 100));
+    held_then_stalled("banks_markers", blocker, markers, later, 10);
+
+    // Check the outcomes and the counters
+    foreach (markers[n])
+      if (markers[n].prediction.matched == 0 || markers[n].prediction.outcome != OUT_REPLAY)
+        error($sformatf("banks: %s was not logged as a marker", markers[n].describe()));
+    require_full(later, "banks, packets behind markers");
+    expect_count(link_reg(0, 8'h10), markers.size() + later.size(), "banks: PACKETS_0 of link 0 after the markers");
+    expect_count(link_reg(0, 8'h12), markers.size(), "banks: REPLAYS_0 of link 0 after the markers");
+    expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the markers");
+  endtask
+
+  // Dropped copies as the oldest slots of a bank, or behind an older packet
+  // of their bank. While link 1 holds a packet open, link 2 sends the twins,
+  // which wait in the window, and link 0 sends older packets, one a bank,
+  // and then the copies, which the window drops at once. With no bank free,
+  // the copies and the packets that follow them share one bank: the fourth
+  // bank with three older packets, the last older packet's with four.
+  task automatic copies_oldest(int older);
+    plf_packet blocker;
+    plf_packet twins[$];
+    plf_packet copies[$];
+    plf_packet early[$];
+    plf_packet later[$];
+    plf_packet logged[$];
+    int pairs = WINDOW_SHARE - older;
+    string name = $sformatf("banks_copies_%0d", older);
+    note($sformatf("banks: %0d packets of 100 pixels on link 0, %0d copies dropped behind them, then %0d packets",
+                   older, pairs, burst_limit(100)));
+    clear_link_counters(0);
+
+    // Hold link 1 open
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    for (int n = 0; n < older; n++)
+      logged.push_back(make(0, 0, 100));
+
+    // Send the twins with the sequence numbers that link 0 sends next
+    // Group numbers above 100,000 stay clear of the other runs' groups.
+    seq_next[2][0] = seq_next[0][0];
+    idle(2, 20);
+    for (int n = 0; n < pairs; n++) begin
+      plf_packet twin = send_new(2, 0, 100);
+      plf_packet copy = retransmit(twin, 0);
+      twin.group = 100000 + twin.id;
+      copy.group = twin.group;
+      twins.push_back(twin);
+      copies.push_back(copy);
+    end
+    seq_next[0][0] = seq_next[2][0];
+
+    // Start link 0 once the twins have ended
+    idle(0, 40 + pairs * 106);
+    foreach (logged[n]) begin
+      send(logged[n]);
+      early.push_back(logged[n]);
+    end
+    foreach (copies[n]) begin
+      send(copies[n]);
+      early.push_back(copies[n]);
+    end
+    for (int n = 0; n < burst_limit(100); n++)
+      later.push_back(send_new(0, 0, 100));
+    held_then_stalled(name, blocker, early, later, 10);
+
+    // Check the outcomes and the counters
+    foreach (copies[n])
+      if (copies[n].prediction.matched > 0)
+        error($sformatf("banks: %s was logged and its twin dropped, so link 0 held no dropped copy", copies[n].describe()));
+    require_full(twins, $sformatf("banks, twins of the copies behind %0d packets", older));
+    logged = {logged, later};
+    require_full(logged, $sformatf("banks, packets around copies behind %0d packets", older));
+    expect_count(link_reg(0, 8'h10), early.size() + later.size(),
+                 $sformatf("banks: PACKETS_0 of link 0 after the copies behind %0d packets", older));
+    expect_count(link_reg(0, 8'h13), 0, $sformatf("banks: CUT_0 of link 0 after the copies behind %0d packets", older));
+  endtask
+
+  // A replayed line alone in a bank. Link 0 logs a line, and then, while
+  // link 1 holds a packet open, sends 15 packets without pixels, which fill
+  // the window's share, the landing and the head register and let their
+  // banks go. The line follows again as a marker, takes a bank alone and
+  // waits in the address queue. Of the 56 packets of 100 pixels behind it
+  // the other three banks take 54.
+  task automatic replayed_line();
+    plf_packet line;
+    plf_packet again;
+    plf_packet blocker;
+    plf_packet chosen[$];
+    plf_packet later[$];
+    int held[$];
+    int limits[$];
+    note($sformatf("banks: 15 packets without pixels, a replayed line and %0d packets of 100 pixels on link 0 while link 1 holds a packet open",
+                   burst_limit(100) - WINDOW_SHARE - 3));
+
+    // Log the line
+    line = send_new(0, 0, LINE);
+    drain();
+    clear_link_counters(0);
+
+    // Hold link 1 open, then send the fillers, the line again and the packets behind it
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < WINDOW_SHARE + 2; n++)
+      chosen.push_back(send_new(0, 1, 0));
+    again = retransmit(line, 0);
+    send(again);
+    chosen.push_back(again);
+    for (int n = chosen.size(); n < burst_limit(100); n++)
+      later.push_back(send_new(0, 0, 100));
+    chosen = {chosen, later};
+
+    // Count the held packets and end link 1's packet at the last header
+    fork
+      end_blocker_at(later[later.size() - 1], blocker);
+    join_none
+    count_unsent(chosen, held, limits);
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    check_held("banks_replayed_line", chosen, held, limits);
+    outcome_figures("banks_replayed_line", chosen);
+
+    // Check the outcomes and the counters
+    if (again.prediction.matched == 0 || again.prediction.outcome != OUT_REPLAY)
+      error($sformatf("banks: %s, the line sent again, was not logged as a marker", again.describe()));
+    require_full(later, "banks, packets behind a replayed line");
+    expect_count(link_reg(0, 8'h10), 1 + later.size(), "banks: PACKETS_0 of link 0 after the replayed line");
+    expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the replayed line");
   endtask
 
   // A head descriptor that lies in the bank of a long record being drained.
@@ -3047,7 +3369,7 @@ module plf_tb;
   initial begin
     int limit_us;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 1500;
+      limit_us = 2000;
     #(longint'(limit_us) * 1_000_000);
     if (!finished) begin
       $display("ERROR [%s] watchdog: the run did not end within %0d us", now(), limit_us);
@@ -3163,6 +3485,7 @@ module plf_tb;
       "idle": run_idle();
       "random": run_random();
       "banks": run_banks();
+      "banks_behind": run_banks_behind();
       default: error($sformatf("unknown run %s", test));
     endcase
     finish_run();
