@@ -159,6 +159,30 @@ bench-probes:
 	  [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
+# The listed misses of the benches, which must still fail as recorded
+# A run that passes is no longer a miss, and the target fails so that the
+# design review and tb/README.rst are brought up to date.
+MISS_DIR = $(BUILD)/bench_misses
+BENCH_MISSES = banks_behind
+
+.PHONY: bench-misses
+bench-misses:
+	@mkdir -p $(MISS_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(MISS_DIR)/plf_tb.f
+	@status=0; for test in $(BENCH_MISSES); do \
+	  $(SIM) sim -f $(MISS_DIR)/plf_tb.f --top plf_tb --seed $(SEED) --threads 1 \
+	    +test=$$test +period_ns=8 > $(MISS_DIR)/$$test.log 2>&1; \
+	  code=$$?; \
+	  result=$$(grep -h '^BENCH ' $(MISS_DIR)/$$test.log | tail -n 1); \
+	  echo "bench-misses: $$test: $${result:-no result}, poppy exit $$code"; \
+	  case "$$result" in \
+	    "BENCH FAIL"*) echo "bench-misses: $$test is still a listed miss" ;; \
+	    "BENCH PASS"*) echo "bench-misses: $$test passes and is no longer a miss"; status=1 ;; \
+	    *) echo "bench-misses: $$test gave no result"; status=1 ;; \
+	  esac; \
+	done; exit $$status
+
 # simulations of the layouts and the idle power
 -include tools/sim.mk
 -include tools/power.mk
