@@ -267,10 +267,12 @@ module plf_link_tb;
 
   // sends and places of the records, by packet
   int             commands_issued;
-  longint         last_credit_ps[int];
+  longint         released_ps[int];
   longint         taken_ps[int];
   int             record_bank[int];
   int             record_first[int];
+  bit             copies[int];
+  int             handed_peak;
 
   // read-backs that wait in a late write cycle, driven only where the pool
   // probe is bound in (tb/plf_link_pool_probe.sv) and the run has +pool_probe
@@ -618,11 +620,15 @@ module plf_link_tb;
     check_placement(record);
     check_order_snapshots(record.prediction, word_zero[47:0]);
 
-    // descriptor-only records need no command
+    // descriptor-only records need no command and let their bank go
     if (record.payload) begin
       window.push_back(record);
       record_bank[record.prediction.packet.id] = record.bank;
       record_first[record.prediction.packet.id] = record.first;
+      if (window_waiting() + sends.size() > handed_peak)
+        handed_peak = window_waiting() + sends.size();
+    end else begin
+      released_ps[record.prediction.packet.id] = $time;
     end
     if (desc_mode == DESC_AUTO)
       ready_owed++;
@@ -693,6 +699,14 @@ module plf_link_tb;
     drain_cmd_discard <= 1'b0;
     drain_cmd_bank <= 2'b0;
     drain_cmd_addr <= 9'b0;
+
+    // drop each copy as soon as its descriptor is out, in either mode
+    foreach (window[i])
+      if (!window[i].commanded && copies.exists(window[i].prediction.packet.id)) begin
+        issue(i, 1, c + 1);
+        return;
+      end
+
     if (send_mode == SEND_AUTO) begin
       while (window.size() > 0 && window[0].commanded)
         void'(window.pop_front());
@@ -728,8 +742,9 @@ module plf_link_tb;
     drain_cmd_bank <= 2'(window[index].bank);
     drain_cmd_addr <= 9'(window[index].first);
     if (discard) begin
+      released_ps[window[index].prediction.packet.id] = $time + core_period_ps;
       if (tracked)
-        pool.let_go(window[index].bank);
+        pool.let_go(window[index].bank, (window[index].first - 2 + BANK_WORDS) % BANK_WORDS);
       return;
     end
     if (tracked)
@@ -768,7 +783,7 @@ module plf_link_tb;
     drain_busy_cycle = at;
     sends[0].sent++;
     if (word.last) begin
-      last_credit_ps[sends[0].prediction.packet.id] = $time + core_period_ps;
+      released_ps[sends[0].prediction.packet.id] = $time + core_period_ps;
       if (tracked)
         pool.end_send(sends[0].bank, (sends[0].first + sends[0].words) % BANK_WORDS);
       void'(sends.pop_front());
@@ -1538,13 +1553,9 @@ module plf_link_tb;
       place_one(packet, 0);
       held.push_back(packet);
     end
-    // Whether a long header's bank counts its 2 descriptor words or its
-    // whole payload as filled is left open, so later lines are placed by
-    // the rules but their bank is not compared.
     for (int n = 0; n < 12; n++) begin
       packet = make(1, 200);
       place_one(packet, 0);
-      placed.delete(packet.id);
       held.push_back(packet);
     end
     for (int i = 0; i < held.size() + 1; i++)
@@ -1597,34 +1608,74 @@ module plf_link_tb;
   // and bursts held back with their credits
   task automatic run_banks();
     plf_packet burst[$];
-    shared_slots();
+    if (case_on("shared"))
+      shared_slots();
 
-    note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
-    for (int length = 25; length <= 32; length++)
-      reuse_emptied_bank(length, 1 + (length - 25) % 4);
-    straddle_slot();
+    if (case_on("reuse")) begin
+      note($sformatf("banks: %0d line banks, a slot placed in the cycle in which a record without payload releases its bank", BANKS));
+      for (int length = 25; length <= 32; length++)
+        reuse_emptied_bank(length, 1 + (length - 25) % 4);
+    end
+    if (case_on("straddle"))
+      straddle_slot();
 
     // Each held count brings a slot due while the banks with room are
     // under drain, and each case stays within the plan's limits
-    note("banks: held bursts sent at once while more packets arrive");
-    held_burst(100, BANKS + 18, 2 * (BANKS + 18));
-    held_burst(200, BANKS + 8, BANKS + 22);
-    held_burst(25, 30, 70);
+    if (case_on("held")) begin
+      note("banks: held bursts sent at once while more packets arrive");
+      held_burst(100, BANKS + 18, 2 * (BANKS + 18));
+      held_burst(200, BANKS + 8, BANKS + 22);
+      held_burst(25, 30, 70);
+    end
 
     // The next bursts hold back the credits as well, so the descriptors
     // wait in the partition while the banks fill
-    late_write_readback();
-    note("banks: bursts held back to the plan's limits, then sent at once, and one with a pause in the commands");
+    if (case_on("late"))
+      late_write_readback();
+    if (case_on("held_back")) begin
+      note("banks: bursts held back to the plan's limits, then sent at once, and one with a pause in the commands");
 
-    // Four banks would hold 72 packets of 100 pixels, but the partition
-    // keeps only 65 descriptors while the credits are held back
-    if (BANKS == 2)
-      held_back_burst(100, 60, 35, 0, 0, burst);
-    else
-      note("banks: 100 pixels held back to the banks' limit needs two banks, not run");
-    held_back_burst(200, BANKS * 15, BANKS * 9 - 1, 0, 0, burst);
-    held_back_burst(100, BANKS * 25, BANKS * 10, BANKS * 5, BANKS * 1500, burst);
+      // Four banks would hold 72 packets of 100 pixels, but the partition
+      // keeps only 65 descriptors while the credits are held back
+      if (BANKS == 2)
+        held_back_burst(100, 60, 35, 0, 0, 0, burst);
+      else
+        note("banks: 100 pixels held back to the banks' limit needs two banks, not run");
+      held_back_burst(200, BANKS * 15, BANKS * 9 - 1, 0, 0, 0, burst);
+      held_back_burst(100, BANKS * 25, BANKS * 10, BANKS * 5, BANKS * 1500, 0, burst);
+    end
+
+    // Slots let go ahead of packets that wait for their commands
+    note("banks: records without payload and dropped copies ahead of packets that wait for their commands");
+    if (case_on("heads_replay"))
+      heads_without_payload(OUT_REPLAY);
+    if (case_on("heads_trunc"))
+      heads_without_payload(OUT_TRUNC);
+    if (case_on("heads_header"))
+      heads_without_payload(OUT_HEADER);
+    if (case_on("copies"))
+      copies_ahead();
+    if (case_on("copies_behind"))
+      copies_behind_unsent();
+    if (case_on("between_markers"))
+      between_unsent(OUT_REPLAY);
+    if (case_on("between_copies"))
+      between_unsent(OUT_FULL);
+    if (case_on("long_replay"))
+      long_without_payload(OUT_REPLAY);
+    if (case_on("long_trunc"))
+      long_without_payload(OUT_TRUNC);
+    if (case_on("long_overflow"))
+      long_without_payload(OUT_OVERFLOW);
   endtask
+
+  // With +case=NAME the run takes only the named case
+  function automatic bit case_on(string name);
+    string only;
+    if (!$value$plusargs("case=%s", only))
+      return 1;
+    return only == name;
+  endfunction
 
   // A bank under drain takes a slot only when no other bank can. One
   // record's send waits without credits while lines fill every other bank,
@@ -1843,14 +1894,18 @@ module plf_link_tb;
   // descriptor and then neither returns a credit nor sends a command until
   // the given packet has started. From then on it takes each descriptor at
   // once and sends each record as soon as the drain rules allow. With
-  // pause_after set, it stops commanding for a while once that many records
-  // were commanded.
-  task automatic held_back_burst(int length, int count, int held, int pause_after, int pause_cycles,
+  // pause_cycles set, it stops sending for a while once pause_after records
+  // were commanded, or from the start with pause_after at 0. The first
+  // copies of the burst are dropped, each as soon as its descriptor is out.
+  task automatic held_back_burst(int length, int count, int held, int pause_after, int pause_cycles, int copies_first,
                                  output plf_packet burst[$]);
     string what = $sformatf("banks, %0d packets of %0d pixels held back until %0d started", count, length, held);
+    plf_packet packet;
     int first_command;
-    if (pause_after > 0)
-      what = $sformatf("%s, commands paused for %0d cycles after %0d records", what, pause_cycles, pause_after);
+    if (copies_first > 0)
+      what = $sformatf("%s, the first %0d dropped as copies", what, copies_first);
+    if (pause_cycles > 0)
+      what = $sformatf("%s, sends paused for %0d cycles after %0d records", what, pause_cycles, pause_after);
     note(what);
     cfg_write_word(counter_address(0, 0), 16'h0);
     cfg_write_word(counter_address(0, 3), 16'h0);
@@ -1858,26 +1913,34 @@ module plf_link_tb;
       error($sformatf("%s: the partition holds no credit at the start", what));
     desc_mode = DESC_MANUAL;
     send_mode = SEND_MANUAL;
-    for (int n = 0; n < count; n++)
-      burst.push_back(send_new(0, length));
+    for (int n = 0; n < count; n++) begin
+      packet = make(0, length);
+      if (n < copies_first)
+        copies[packet.id] = 1;
+      send(packet);
+      burst.push_back(packet);
+    end
     while (burst[held - 1].sample_ps < 0)
       @(posedge core_clk_free);
     note($sformatf("banks: packet %0d of the burst started, credits and commands from now on", held - 1));
     late_meetings.delete();
     probe_watch = 1;
+    handed_peak = 0;
     first_command = commands_issued;
     automatic_ready();
-    send_mode = SEND_AUTO;
-    if (pause_after > 0) begin
-      while (commands_issued - first_command < pause_after)
-        @(posedge core_clk_free);
+    if (pause_cycles == 0 || pause_after > 0)
+      send_mode = SEND_AUTO;
+    while (commands_issued - first_command < pause_after)
+      @(posedge core_clk_free);
+    if (pause_cycles > 0) begin
       send_mode = SEND_MANUAL;
-      note($sformatf("banks: %0d records commanded, no command for %0d cycles", pause_after, pause_cycles));
+      note($sformatf("banks: %0d records commanded, no send for %0d cycles", commands_issued - first_command, pause_cycles));
       wait_core(pause_cycles);
       send_mode = SEND_AUTO;
     end
     drain(400);
     probe_watch = 0;
+    note($sformatf("%s: at most %0d records with payload handed over and neither sent nor discarded", what, handed_peak));
     report_meetings(burst);
     require_full(burst, what);
     counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
@@ -1885,14 +1948,16 @@ module plf_link_tb;
     check_unsent(burst, length, what);
   endtask
 
-  // Count at each packet's header the packets of the burst whose last
-  // credit is not yet registered and those whose descriptor is not yet
-  // taken, that one included. The case holds only within the plan's limits,
-  // the banks' space and 79 packets of a link. While the top's side holds
-  // back its credits the partition alone keeps the descriptors, in the
-  // address queue and the head register. The count stops at the first
-  // packet not logged in full, since a partition that fails may stop the
-  // drain.
+  // Count at each packet's header the packets of the burst that still hold
+  // their words and those whose descriptor is not yet taken, that one
+  // included. A packet holds its words until its last credit or its discard
+  // is registered, or, without payload, until its descriptor is taken, and
+  // until every older packet of the burst has done so. The case holds only
+  // within the plan's limits, the banks' space and 79 packets of a link.
+  // While the top's side holds back its credits the partition alone keeps
+  // the descriptors, in the address queue and the head register. The count
+  // stops at the first packet not logged in full, since a partition that
+  // fails may stop the drain.
   function automatic void check_unsent(plf_packet burst[$], int length, string what);
     int per_bank = BANK_WORDS / (2 + (length + 3) / 4);
     int limit = BANKS * ((per_bank < BANK_PACKETS) ? per_bank : BANK_PACKETS);
@@ -1907,8 +1972,11 @@ module plf_link_tb;
       longint header_ps = burst[n].header_ps[HEADER_WORDS - 1];
       int unsent = 0;
       int kept = 0;
+      bit holding = 0;
       for (int m = 0; m <= n; m++) begin
-        if (!last_credit_ps.exists(burst[m].id) || last_credit_ps[burst[m].id] > header_ps)
+        if (!released_ps.exists(burst[m].id) || released_ps[burst[m].id] > header_ps)
+          holding = 1;
+        if (holding)
           unsent++;
         if (!taken_ps.exists(burst[m].id) || taken_ps[burst[m].id] > header_ps)
           kept++;
@@ -1921,7 +1989,7 @@ module plf_link_tb;
         kept_peak = kept;
         kept_at = n;
       end
-      if (burst[n].prediction.matched == 0 || burst[n].prediction.outcome != OUT_FULL) begin
+      if (!logged_whole(burst[n])) begin
         note($sformatf("%s: packet %0d is the first not logged in full, with %0d earlier packets unsent at its header",
                        what, n, unsent - 1));
         break;
@@ -1973,7 +2041,7 @@ module plf_link_tb;
       return;
     end
     note("banks: a descriptor read back from the bank into which a held-back burst's payload is written late");
-    held_back_burst(25, 70, 30, 0, 0, burst);
+    held_back_burst(25, 70, 30, 0, 0, 0, burst);
 
     // places of the held packets' records, as runs of packets by bank
     foreach (bank_first[b]) begin
@@ -2006,12 +2074,347 @@ module plf_link_tb;
       error("banks: no descriptor read-back met a late payload write, so the case no longer shows what it claims");
   endtask
 
+  // Records without payload at the heads of the banks. The top's side takes
+  // one descriptor and then holds back its credits and commands while 17
+  // such records arrive (the 17 packets before them again, as markers, or
+  // packets cut short after 40 pixels, as TRUNC) and then new packets of
+  // 100 pixels, until the slots reach the banks' limit (65 descriptors kept
+  // at four banks). It then takes every descriptor at once but sends nothing
+  // for 1,500 cycles, so the new packets find room only if the words of the
+  // records without payload came back as those were read back. Header
+  // errors take 2 words each, so 26 of them come first and the sends wait
+  // until the new packets alone reach the banks' limit, which they then
+  // reach only with the words of the header errors back.
+  task automatic heads_without_payload(outcome_t kind);
+    plf_packet originals[$];
+    plf_packet chosen[$];
+    plf_packet packet;
+    int limit = BANKS * (BANK_WORDS / 27);
+    int held = (limit < ADDRESS_QUEUE + 1) ? limit : ADDRESS_QUEUE + 1;
+    int leading = (kind == OUT_HEADER) ? 26 : 17;
+    int fresh = (kind == OUT_HEADER) ? limit + 10 : held - leading + 24;
+    string what = $sformatf("banks, %0d %s records ahead of %0d packets of 100 pixels, held until %0d slots",
+                            leading, outcome_name(kind), fresh, held);
+    note(what);
+
+    // log the packets that the markers repeat
+    if (kind == OUT_REPLAY) begin
+      for (int n = 0; n < leading; n++)
+        originals.push_back(send_new(0, 100));
+      drain();
+      require_full(originals, $sformatf("%s, first sending", what));
+    end
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    if (!credit_held)
+      error($sformatf("%s: the partition holds no credit at the start", what));
+    desc_mode = DESC_MANUAL;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < leading; n++) begin
+      case (kind)
+        OUT_REPLAY: begin
+          packet = retransmit(originals[n]);
+          send(packet);
+        end
+        OUT_TRUNC: packet = send_new(0, 100, FAULT_EOP_EARLY, HEADER_WORDS + 40);
+        default: packet = send_new(0, 100, FAULT_HEADER_CRC);
+      endcase
+      chosen.push_back(packet);
+    end
+    for (int n = 0; n < fresh; n++)
+      chosen.push_back(send_new(0, 100));
+
+    // every descriptor at once, but no command for a while
+    while (chosen[held - 1].words_sampled < HEADER_WORDS)
+      @(posedge core_clk_free);
+    note($sformatf("banks: %0d slots placed, every descriptor taken from now on", held));
+    handed_peak = 0;
+    automatic_ready();
+    if (kind == OUT_HEADER) begin
+      while (chosen[leading + limit - 1].words_sampled < HEADER_WORDS)
+        @(posedge core_clk_free);
+    end else begin
+      wait_core(1500);
+    end
+    note("banks: commands from now on");
+    send_mode = SEND_AUTO;
+    drain(400);
+    note($sformatf("%s: at most %0d records with payload handed over and neither sent nor discarded", what, handed_peak));
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(chosen, 100, what);
+  endtask
+
+  // Copies at the heads of the banks. The first 17 packets of a held-back
+  // burst are dropped, each as soon as its descriptor is out, and the top's
+  // side sends nothing for 1,500 cycles after the hold, so the others find
+  // room only if the copies' words came back at their discards. More than
+  // 16 records with payload are then handed over and neither sent nor
+  // discarded, more than the top ever holds of a partition.
+  task automatic copies_ahead();
+    plf_packet burst[$];
+    held_back_burst(100, (BANKS == 2) ? 60 : 100, (BANKS == 2) ? 36 : 66, 0, 1500, 17, burst);
+    if (handed_peak <= 16)
+      error($sformatf("banks: at most %0d records handed over and neither sent nor discarded, so the case no longer shows what it claims", handed_peak));
+  endtask
+
+  // Copies dropped behind packets that are not yet sent keep their words
+  // until those are sent. The top's side takes every descriptor at once and
+  // sends nothing until the burst reaches the banks' limit, then sends at
+  // once while the rest arrives. It drops packets 5, 6, 17 and 18 as copies
+  // as soon as their descriptors are out, the last two while more than 16
+  // records are handed over and neither sent nor discarded. Their words
+  // given back early would let a later slot run over the payload of an
+  // older packet.
+  task automatic copies_behind_unsent();
+    plf_packet burst[$];
+    plf_packet packet;
+    int limit = BANKS * (BANK_WORDS / 27);
+    string what = $sformatf("banks, %0d packets of 100 pixels with copies behind unsent packets, held until %0d started", limit + 20, limit);
+    note(what);
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    handed_peak = 0;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < limit + 20; n++) begin
+      packet = make(0, 100);
+      if (n inside {5, 6, 17, 18})
+        copies[packet.id] = 1;
+      send(packet);
+      burst.push_back(packet);
+    end
+    while (burst[limit - 1].words_sampled < HEADER_WORDS)
+      @(posedge core_clk_free);
+    send_mode = SEND_AUTO;
+    drain(400);
+    note($sformatf("%s: at most %0d records with payload handed over and neither sent nor discarded", what, handed_peak));
+    if (handed_peak <= 16)
+      error($sformatf("%s: at most %0d records handed over and neither sent nor discarded, so the case no longer shows what it claims", what, handed_peak));
+    require_full(burst, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(burst, 100, what);
+  endtask
+
+  // A marker or a dropped copy between two packets of its bank that are not
+  // yet sent. Packets held in every other bank keep the bank open for the
+  // older packet, 15 such records and the newer packet. The top's side takes
+  // every descriptor up to the newer packet's and the next one. Once the
+  // newer packet is placed it sends the held packets and the older one, and
+  // it holds the newer one back until one packet more has started than
+  // the banks would take if the 15 slots between the two were still in use.
+  task automatic between_unsent(outcome_t kind);
+    plf_packet originals[$];
+    plf_packet holders[$];
+    plf_packet behind[$];
+    plf_packet chosen[$];
+    plf_packet older;
+    plf_packet newer;
+    plf_packet packet;
+    int stop = (BANKS - 1) * (BANK_WORDS / 27) + 3;
+    string what = $sformatf("banks, 15 %s between two packets of a bank, the newer one held until %0d more started",
+                             (kind == OUT_REPLAY) ? "markers" : "dropped copies", stop + 1);
+    note(what);
+
+    // log the packets that the markers repeat
+    if (kind == OUT_REPLAY) begin
+      for (int n = 0; n < 15; n++)
+        originals.push_back(send_new(0, 100));
+      drain();
+      require_full(originals, $sformatf("%s, first sending", what));
+    end
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < BANKS - 1; n++) begin
+      packet = send_new(0, 100);
+      holders.push_back(packet);
+      chosen.push_back(packet);
+    end
+    older = send_new(0, 100);
+    chosen.push_back(older);
+    for (int n = 0; n < 15; n++) begin
+      if (kind == OUT_REPLAY) begin
+        packet = retransmit(originals[n]);
+      end else begin
+        packet = make(0, 100);
+        copies[packet.id] = 1;
+      end
+      send(packet);
+      chosen.push_back(packet);
+    end
+    newer = send_new(0, 100);
+    chosen.push_back(newer);
+    for (int n = 0; n < stop + 10; n++) begin
+      packet = send_new(0, 100);
+      behind.push_back(packet);
+      chosen.push_back(packet);
+    end
+
+    // send the held packets and the older one
+    while (newer.words_sampled < HEADER_WORDS)
+      @(posedge core_clk_free);
+    holders.push_back(older);
+    foreach (holders[n]) begin
+      int index = window_index(holders[n]);
+      if (index < 0)
+        error($sformatf("%s: %s has no record to send", what, holders[n].describe()));
+      else
+        command(index, 0);
+    end
+
+    // take no descriptor after the next one
+    while (newer.prediction.matched == 0)
+      @(posedge core_clk_free);
+    desc_mode = DESC_MANUAL;
+    while (behind[stop].sample_ps < 0)
+      @(posedge core_clk_free);
+    note($sformatf("banks: %0d packets started behind the newer one, which is commanded from now on", stop + 1));
+    automatic_ready();
+    send_mode = SEND_AUTO;
+    drain(400);
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(chosen, 100, what);
+  endtask
+
+  // A packet of more than 510 payload words whose record carries no payload
+  // holds only the 2-word slot of its descriptor in its own bank. The top's
+  // side takes the first descriptors and then holds back its credits and
+  // commands. A packet of 25 pixels and lines of 2,040 pixels hold every
+  // bank but one, and a packet without pixels, whose descriptor waits in the
+  // head register, leaves the last one free. A line of 2,048 pixels takes it
+  // as REPLAY or TRUNC, and 60 packets of 25 pixels follow at full rate.
+  // For OVERFLOW, two packets without pixels are followed by the lines of
+  // 2,040 pixels and two of 2,048 pixels, the second of which finds the
+  // descriptor register still taken by the first, and then 50 packets of 25
+  // pixels.
+  task automatic long_without_payload(outcome_t kind);
+    plf_packet line;
+    plf_packet first;
+    plf_packet fillers[$];
+    plf_packet chosen[$];
+    plf_packet cut;
+    plf_packet trail[$];
+    plf_packet packet;
+    int count = (kind == OUT_OVERFLOW) ? 50 : 60;
+    int handed;
+    string what = $sformatf("banks, a 2048-pixel %s record in a 2-word slot, then %0d packets of 25 pixels", outcome_name(kind), count);
+    note(what);
+
+    // log the line that the marker repeats
+    if (kind == OUT_REPLAY) begin
+      line = send_new(0, 2048);
+      chosen.push_back(line);
+      drain();
+      require_full(chosen, $sformatf("%s, first sending", what));
+      chosen.delete();
+    end
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    if (!credit_held)
+      error($sformatf("%s: the partition holds no credit at the start", what));
+    desc_mode = DESC_MANUAL;
+    send_mode = SEND_MANUAL;
+    first = send_new(0, (kind == OUT_OVERFLOW) ? 0 : 25);
+    chosen.push_back(first);
+    if (kind == OUT_OVERFLOW) begin
+      chosen.push_back(send_new(0, 0));
+      idle(30);
+    end
+    for (int n = 0; n < BANKS - 2; n++) begin
+      packet = send_new(0, 2040);
+      fillers.push_back(packet);
+      chosen.push_back(packet);
+    end
+    if (kind == OUT_OVERFLOW) begin
+      chosen.push_back(send_new(0, 2048));
+      cut = send_new(0, 2048);
+    end else begin
+      chosen.push_back(send_new(0, 0));
+      idle(30);
+      if (kind == OUT_REPLAY) begin
+        cut = retransmit(line);
+        send(cut);
+      end else begin
+        cut = send_new(0, 2048, FAULT_EOP_EARLY, HEADER_WORDS + 40);
+      end
+    end
+    chosen.push_back(cut);
+    for (int n = 0; n < count; n++) begin
+      packet = send_new(0, 25);
+      trail.push_back(packet);
+      chosen.push_back(packet);
+    end
+
+    // A packet that finds no slot would stop order_valid and the drain, so
+    // the packets of 25 pixels are made optional there, and a loss is
+    // reported by the records and the counters
+    fork
+      foreach (trail[n]) begin
+        while (trail[n].prediction == null)
+          @(posedge core_clk_free);
+        trail[n].prediction.optional = 1;
+      end
+    join_none
+
+    // The lines take the credits that follow the first descriptor, so
+    // that the packet without pixels after them waits in the head register
+    if (kind != OUT_OVERFLOW) begin
+      packet = first;
+      foreach (fillers[n]) begin
+        while (packet.prediction == null || packet.prediction.matched == 0)
+          @(posedge core_clk_free);
+        return_credit();
+        packet = fillers[n];
+      end
+    end
+    if (kind == OUT_OVERFLOW) begin
+      while (cut.prediction == null)
+        @(posedge core_clk_free);
+      require_status(cut, 8'h10);
+    end
+
+    // then every descriptor and record
+    wait_link_quiet();
+    wait_core(100);
+    note("banks: every packet arrived, credits and commands from now on");
+    automatic_ready();
+    send_mode = SEND_AUTO;
+
+    // optional records hold no drain, so wait until the descriptors stop
+    do begin
+      handed = descriptors;
+      drain(400);
+      wait_core(200);
+    end while (descriptors != handed);
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(chosen, 25, what);
+  endtask
+
+  // A record without payload is whole where the packet allows no other
+  function automatic bit logged_whole(plf_packet packet);
+    plf_expect prediction = packet.prediction;
+    if (prediction.matched == 0)
+      return 0;
+    if (prediction.outcome == OUT_FULL)
+      return 1;
+    return prediction.kinds.size() == 1 && prediction.outcome == prediction.kinds[0];
+  endfunction
+
   function automatic void require_full(plf_packet chosen[$], string what);
     int full = 0;
     foreach (chosen[n])
       if (chosen[n].prediction.matched == 0)
         error($sformatf("%s: %s has no record", what, chosen[n].describe()));
-      else if (chosen[n].prediction.outcome != OUT_FULL)
+      else if (!logged_whole(chosen[n]))
         error($sformatf("%s: %s was not logged in full", what, chosen[n].describe()));
       else
         full++;
@@ -2831,7 +3234,7 @@ module plf_link_tb;
     if (!$value$plusargs("test=%s", run))
       run = "";
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = (run == "registers") ? 1500 : 1000;
+      limit_us = (run == "registers") ? 1500 : (run == "banks") ? 2000 : 1000;
     #(longint'(limit_us) * 1_000_000);
     if (!finished) begin
       $display("ERROR [%s] watchdog: the run did not end within %0d us", now(), limit_us);
@@ -2928,6 +3331,7 @@ module plf_link_tb;
     credit_gone_cycle = 0;
     drain_busy_cycle = 0;
     commands_issued = 0;
+    handed_peak = 0;
     probe_watch = 0;
     cfg_due = 0;
     cfg_open = 0;

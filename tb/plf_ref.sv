@@ -421,8 +421,19 @@ package plf_ref_pkg;
   // Slot placement in the line banks, for phases in which every event of
   // one packet is over before the next packet's header is checked. Each bank
   // is a ring of 512 words whose slots are placed at its tail, and the words
-  // from its oldest slot still held up to the tail are in use.
+  // from its oldest slot not yet let go up to the tail are in use. The model
+  // follows every slot, so it also needs phases in which a slot let go
+  // behind an unsent packet has at most one younger record with payload of
+  // its bank handed over and not yet sent or discarded, since only then does
+  // the partition give its words back at once.
   class plf_pool;
+    typedef struct {
+      int start;
+      int words;
+      bit gone;
+    } slot_t;
+
+    slot_t ring[BANKS][$];
     int tail[BANKS];
     int used[BANKS];
     int held[BANKS];
@@ -435,20 +446,15 @@ package plf_ref_pkg;
     endfunction
 
     function void reset();
-      foreach (tail[b]) begin
-        tail[b] = 0;
-        used[b] = 0;
-        held[b] = 0;
-        sending[b] = 0;
-      end
+      empty();
       open_bank = -1;
-      register_taken = 0;
     endfunction
 
     // Every packet gone, as after a drain: the open bank stays open, since
     // only the end of a packet sets it aside
     function void empty();
       foreach (tail[b]) begin
+        ring[b].delete();
         tail[b] = 0;
         used[b] = 0;
         held[b] = 0;
@@ -488,6 +494,30 @@ package plf_ref_pkg;
       return -1;
     endfunction
 
+    // Drop the slots let go at the old end of the ring and count the rest
+    function void trim(int bank);
+      while (ring[bank].size() > 0 && ring[bank][0].gone)
+        void'(ring[bank].pop_front());
+      used[bank] = 0;
+      held[bank] = 0;
+      for (int i = 0; i < ring[bank].size(); i++) begin
+        used[bank] += ring[bank][i].words;
+        if (!ring[bank][i].gone)
+          held[bank]++;
+      end
+      if (held[bank] == 0)
+        tail[bank] = 0;
+    endfunction
+
+    function void add_slot(int bank, int start, int words);
+      slot_t slot;
+      slot.start = start;
+      slot.words = words;
+      slot.gone = 0;
+      ring[bank].push_back(slot);
+      trim(bank);
+    endfunction
+
     // The payload follows the two descriptor words and may wrap past word 511
     function placement_t take(int words, bit overflow);
       placement_t result;
@@ -499,9 +529,8 @@ package plf_ref_pkg;
       if (result.lost)
         return result;
       result.first = (words > 2) ? (tail[result.bank] + 2) % BANK_WORDS : 0;
+      add_slot(result.bank, tail[result.bank], words);
       tail[result.bank] = (tail[result.bank] + words) % BANK_WORDS;
-      used[result.bank] += words;
-      held[result.bank]++;
       open_bank = result.bank;
       return result;
     endfunction
@@ -517,9 +546,8 @@ package plf_ref_pkg;
             result.overflow = 0;
             result.lost = 0;
             result.in_register = 1;
+            add_slot(bank, 0, payload_words);
             tail[bank] = payload_words % BANK_WORDS;
-            used[bank] = payload_words;
-            held[bank] = 1;
             return result;
           end
         return take(2, 1);
@@ -531,21 +559,17 @@ package plf_ref_pkg;
     endfunction
 
     // End of a packet's write: a long packet without payload or finding the
-    // register taken keeps its descriptor in its own bank, and the open bank
-    // is set aside while another bank is free
+    // register taken keeps only its 2-word slot in its own bank, and the
+    // open bank is set aside while another bank is free
     function void end_write(ref placement_t slot, input bit payload_record = 1);
       if (slot.in_register && !slot.lost) begin
-        if (!payload_record) begin
+        if (!payload_record || register_taken) begin
+          slot.overflow = slot.overflow || payload_record;
           slot.in_register = 0;
           slot.first = 0;
+          ring[slot.bank][0].words = 2;
           tail[slot.bank] = 2;
-          used[slot.bank] = 2;
-        end else if (register_taken) begin
-          slot.overflow = 1;
-          slot.in_register = 0;
-          slot.first = 0;
-          tail[slot.bank] = 2;
-          used[slot.bank] = 2;
+          trim(slot.bank);
         end else begin
           register_taken = 1;
         end
@@ -558,17 +582,18 @@ package plf_ref_pkg;
           end
     endfunction
 
-    // A record without payload or a discard only counts its packet out. Its
-    // words come back with the next send of the bank that ends, or when the
-    // bank holds no packet.
-    function void let_go(int bank);
+    // A record without payload or a discard lets its slot go, by default the
+    // one placed last in the bank. Its words come back once every older slot
+    // of the bank is let go.
+    function void let_go(int bank, int start = -1);
       if (bank < 0 || held[bank] == 0)
         return;
-      held[bank]--;
-      if (held[bank] == 0) begin
-        tail[bank] = 0;
-        used[bank] = 0;
-      end
+      for (int i = ring[bank].size() - 1; i >= 0; i--)
+        if (!ring[bank][i].gone && (start < 0 || ring[bank][i].start == start)) begin
+          ring[bank][i].gone = 1;
+          break;
+        end
+      trim(bank);
     endfunction
 
     // A bank is under drain from a send's command to its last credit
@@ -577,16 +602,21 @@ package plf_ref_pkg;
         sending[bank]++;
     endfunction
 
-    // Sends end in packet order, so the words up to the send's end word
-    // (its first payload word plus its length, modulo 512) come back
+    // Sends end in packet order, so the send's slot (the one that ends at
+    // its end word, its first payload word plus its length modulo 512) and
+    // every older slot of the bank are let go
     function void end_send(int bank, int end_word);
+      int last = -1;
       if (bank < 0)
         return;
       if (sending[bank] > 0)
         sending[bank]--;
-      let_go(bank);
-      if (held[bank] > 0)
-        used[bank] = (tail[bank] - end_word + BANK_WORDS) % BANK_WORDS;
+      for (int i = 0; i < ring[bank].size(); i++)
+        if (last < 0 && !ring[bank][i].gone && (ring[bank][i].start + ring[bank][i].words) % BANK_WORDS == end_word)
+          last = i;
+      for (int i = 0; i <= last; i++)
+        ring[bank][i].gone = 1;
+      trim(bank);
     endfunction
   endclass
 
