@@ -914,11 +914,57 @@ record Line bank space.
      - Every record of both benches checked word by word
    * - LB-11
      - A record without payload and a discarded copy let their bank go at
-       once, but their words come back only with the next send from the
-       bank or when it empties, because the pool cannot tell whether an
-       older packet of the bank is still unsent.
-     - minor
-     - None. The plan, section Traffic logged without loss, counts such a
-       packet as unsent until then.
-     - No run aims at it
+       once, but their words came back only with the next send from the
+       bank or when it emptied. At STREAMS = 1, 17 markers ahead of 19 new
+       packets, or 17 copies dropped ahead of 43 held packets, left packets
+       with OVERFLOW at 21 and 20 unsent packets against the limit of 36.
+     - serious
+     - Release 2.4. The first held word of a bank moves to the front when
+       the bank holds no record read back and neither sent nor discarded,
+       and to the newest held record when only that one is left (Interface
+       chapter, section Line banks).
+     - ``banks`` of the partition bench at two banks and of the top bench
 
+Release 2.4: words of records without payload
+=============================================
+
+Release 2.4 gives back the words of markers, other records without payload
+and dropped copies once no older slot of their bank is in use, and lets a
+long packet whose record carries no payload keep only its 2-word slot. The
+review read the Interface chapter's section Line banks against the plan's
+section Traffic logged without loss and the pool's RTL. The runs named below
+are in run record Words of records without payload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LB-12
+     - A packet of more than 510 payload words placed alone whose record
+       carries no payload (a replayed 2,048-pixel line) kept its whole
+       payload's words in use until its descriptor was read back, so 55
+       packets of 25 pixels filled the other bank, 4 got OVERFLOW and one
+       got no record while its bank held only the 2-word slot.
+     - serious
+     - From the first write of its descriptor words the bank's tail is word
+       2 and the bank takes slots behind them.
+     - ``banks`` of the partition bench at two banks and of the top bench
+   * - LB-13
+     - A discarded copy that is the oldest slot of its bank, or any
+       released slot behind a held record, keeps its words while two or
+       more younger records of the bank are held, until the next send of
+       the bank that follows it ends. At the top, 9 copies dropped behind
+       an older packet of their bank, which is sent while later packets of
+       the bank wait, left 9 of 72 later packets with OVERFLOW.
+     - serious
+     - None in release 2.4. The pool keeps no list of its held records,
+       because such a list did not fit the partition's held outline (run
+       record Words of records without payload). The plan, section Traffic
+       logged without loss, counts such a slot as unsent until then.
+     - ``banks_behind`` of the top bench, a listed miss that fails on
+       release 2.4

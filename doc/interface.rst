@@ -964,15 +964,16 @@ Requests that meet
        credit of that cycle
    * - A discard of a bank that is being drained for another packet
      - Both complete. The discard lets the bank go at once, and its words
-       come back when a later send from the bank ends or the bank empties
+       come back as section Line banks gives
    * - The last packet of a bank is released in the cycle in which a slot is
        placed in that bank
      - The bank keeps its tail and holds the new slot, so it is not free,
        and the next slot in the bank follows the new one
-   * - A send's last credit is registered in the cycle before a slot is
-       placed or in the cycle of its placement
-     - The words that the send gives back are not counted for that slot,
-       which is compared with the words in use before the send ended
+   * - A send's last credit, a discard or a read-back shortly before a slot
+       is placed, or in the cycle of its placement
+     - The slot is compared with the words in use in the cycle before its
+       placement, so words that come back later than that (section Line
+       banks) are not counted for it
    * - A descriptor read-back and a write in one bank in one cycle, a late
        write included
      - The write. The read-back takes the next cycle without a write or a
@@ -1297,7 +1298,9 @@ its payload alone, from word 0, which does not change the open bank. If its
 record carries payload, its descriptor goes into the partition's descriptor
 register at its end. If its record carries none (TRUNC, REPLAY, or OVERFLOW
 from the register below), its descriptor is written to words 0 and 1 of its
-own payload bank as a slot of 2 words. If the register still holds a
+own payload bank as a slot of 2 words. From the cycle in which the first of
+them is written, the bank's tail is word 2, so the bank holds only that
+slot and takes further slots behind it. If the register still holds a
 descriptor that has not been read back when a packet whose record would
 carry payload ends, that packet gives up its payload, is logged as OVERFLOW
 (keeping CRC_ERR and SEQ_GAP), and its descriptor goes to words 0 and 1 of
@@ -1331,13 +1334,30 @@ A packet holds its bank until its record no longer needs the bank:
 A bank is free from the cycle after its last packet lets it go, unless it
 takes a slot in the cycle in which its last packet lets it go.
 
-Words come back to a bank in two ways. When the last credit of a send is
-registered, every word of its bank up to the send's last word is no longer
-in use, from the next cycle. The partition's sends end in the order of their
-packets (section Drains), so every older packet of the bank has let the bank
-go by then. A record without payload and a discard let the bank go at once,
-as the list above gives, but their words stay in use until a later send from
-the same bank ends or the bank holds no packet.
+A record with payload is held by its bank from the read-back of its
+descriptor until its last credit or its discard is registered. The words in
+use of a bank run from its first held word up to the tail, and the first
+held word moves forward in three ways:
+
+* When the last credit of a send is registered, to the word after the
+  send's last word, from the next cycle. The partition's sends name its
+  records in the order in which they were handed over and end in that order
+  (section Drains), so an older record that is not yet sent can only be
+  discarded, and its words are never read again.
+* When a read-back, a last credit, a discard or the shrinking of a long
+  packet's slot to 2 words leaves the bank without a held record, to the
+  first word of its oldest slot not yet read back, because every older slot
+  has let the bank go. The move counts from the second cycle after a last
+  credit, a discard or the shrinking, and from the third after a read-back.
+* When a last credit or a discard leaves exactly one held record in the
+  bank and that record is younger than the one let go, to that record's
+  first word, from the second cycle after.
+
+The words of a marker, of any other record without payload and of a
+discarded copy therefore come back once no older slot of their bank is in
+use and at most one younger record of the bank is held. While two or more
+younger records are held, they come back at the latest when the next send of
+the bank that follows them ends, or when the bank holds no record.
 
 Drains
 ------

@@ -111,8 +111,9 @@ Link partition
    * - ``bank_pool``
      - ``core_clk``
      - max(2, STREAMS) banks of 512 x 64 shared by all lanes, holding each
-       packet's descriptor and payload, open bank, tail, words in use and
-       packet count of each bank, the descriptor register, arbitration of each bank's port,
+       packet's descriptor and payload, open bank, tail, words in use,
+       front, packet count and held records of each bank, the descriptor
+       register, arbitration of each bank's port,
        ``drain_hold``
    * - ``link_drain``
      - ``core_clk``
@@ -914,10 +915,12 @@ With the same definition the frozen netlists fill less of it:
 
 The floorplan check accepts a netlist from 10 points below its target to 3
 points above it, because the area that gating frees is room for later
-changes (section Spare gates). Release 2.3 freezes the RTL at commit
-f6cb5e6, with revision 3 and the bank pool's rings. Its partition netlist
-(357,293 um², 16,406 logic cells, 4,655 flip-flops) fills 64.9% of the held
-outline, and the top's (19,280 logic cells) 50.8% of its strip.
+changes (section Spare gates). Release 2.4 freezes the RTL at commit
+d6c1ca1, with revision 3 and the bank pool's rings that give back the words
+of records without payload. Its partition netlist (368,596 um², 17,160 logic
+cells, 4,784 flip-flops) fills 67.0% of the held outline, 1 point above the
+check's bound (run record Words of records without payload), and the top's
+(19,280 logic cells) 50.8% of its strip.
 
 Partition
 ---------
@@ -1345,13 +1348,16 @@ when no other bank can (Interface chapter, section Line banks), so the
 space of every bank stays usable during the drain. Each bank is a ring, and
 a send gives back the words of its packet, and of every older slot of its
 bank, when its last credit is registered, because sends end in packet
-order. The words in use of a bank are then exactly the slots of its packets
-not yet sent. With at most B x N unsent packets of L pixels, the new one
-included, where B is the number of banks and N the packets of L pixels that
-one bank holds, some bank holds at most N - 1 of the others and has room
-for the new slot. A record without payload and a discarded copy give their words
-back only with the next send from their bank or when it empties, so until
-then such a packet counts against the second limit as if it were unsent.
+order. A marker, any other record without payload and a dropped copy count
+against the second limit while an older packet of their bank is unsent.
+While two or more younger packets of the bank have been handed over and are
+not yet sent, such a slot counts until the next of those is sent (Interface
+chapter, section Line banks). A marker's record leaves the top only after
+every older record of its link, so a marker is back by then unless that
+case applies. With at most B x N
+unsent packets of L pixels, the new one and such slots included, where B is
+the number of banks and N the packets of L pixels that one bank holds, some
+bank holds at most N - 1 of the others and has room for the new slot.
 
 A link whose packets are all held back keeps every packet that arrives
 while it is held. Packets of L pixels at full rate arrive every
@@ -1465,8 +1471,10 @@ tests the partitions where they stand.
        and sent while they still arrive, each within the limits of section
        Traffic logged without loss and every packet logged in full, bursts
        drained with the recorder stalled for a while, a descriptor read back
-       while a late write takes its bank, and a slot placed in the cycle in
-       which its bank empties, whose record must carry its own pixels
+       while a late write takes its bank, a slot placed in the cycle in
+       which its bank empties, whose record must carry its own pixels, and
+       markers, dropped copies and a replayed line ahead of packets that
+       need their words
    * - ``replay``
      - Retransmissions while the original waits in the window, while it is
        history, and after the original was cut short
