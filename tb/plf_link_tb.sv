@@ -3245,6 +3245,9 @@ module plf_link_tb;
     end
   end
 
+  bit run_started;
+  bit run_done;
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "traffic";
@@ -3364,22 +3367,112 @@ module plf_link_tb;
 
     $display("[%s] plf_link_tb: run %s, seed %0d, core clock %0d ps, link clock %0d ps", now(), test, seed, period_from_plusargs(), LINK_PERIOD_PS);
     power_on();
-    case (test)
-      "traffic": run_traffic();
-      "sends": run_sends();
-      "pool": run_pool();
-      "banks": run_banks();
-      "readback": run_readback();
-      "order": run_order();
-      "gating": run_gating();
-      "resets": run_resets();
-      "registers": run_registers();
-      "workload": run_workload();
-      "time_carry": run_time_carry();
-      "time_borrow": run_time_borrow();
-      default: error($sformatf("unknown run %s", test));
-    endcase
+    if (!(test inside {"traffic", "sends", "pool", "banks", "readback", "order", "gating", "resets", "registers", "workload", "time_carry", "time_borrow"})) begin
+      error($sformatf("unknown run %s", test));
+      run_done = 1;
+    end
+    run_started = 1;
+    wait (run_done);
     finish_run();
+  end
+
+  // Each run in a process of its own
+  // The simulator compiles every process into one function, so the runs are
+  // kept apart to keep that function small.
+  initial begin
+    wait (run_started);
+    if (test == "traffic") begin
+      run_traffic();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "sends") begin
+      run_sends();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "pool") begin
+      run_pool();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "banks") begin
+      run_banks();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "readback") begin
+      run_readback();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "order") begin
+      run_order();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "gating") begin
+      run_gating();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "registers") begin
+      run_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "time_carry") begin
+      run_time_carry();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "time_borrow") begin
+      run_time_borrow();
+      run_done = 1;
+    end
   end
 
 endmodule

@@ -3380,6 +3380,9 @@ module plf_tb;
     end
   end
 
+  bit run_started;
+  bit run_done;
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -3472,23 +3475,120 @@ module plf_tb;
     check_example();
     power_on();
     run_start_edges = core_edges;
-    case (test)
-      "workload": run_workload();
-      "phase": run_phase();
-      "short": run_short();
-      "replay": run_replay();
-      "alternate": run_alternate();
-      "order": run_order();
-      "link_reset": run_link_reset();
-      "resets": run_resets();
-      "gating": run_gating();
-      "idle": run_idle();
-      "random": run_random();
-      "banks": run_banks();
-      "banks_behind": run_banks_behind();
-      default: error($sformatf("unknown run %s", test));
-    endcase
+    if (!(test inside {"workload", "phase", "short", "replay", "alternate", "order", "link_reset", "resets", "gating", "idle", "random", "banks", "banks_behind"})) begin
+      error($sformatf("unknown run %s", test));
+      run_done = 1;
+    end
+    run_started = 1;
+    wait (run_done);
     finish_run();
+  end
+
+  // Each run in a process of its own
+  // The simulator compiles every process into one function, so the runs are
+  // kept apart to keep that function small.
+  initial begin
+    wait (run_started);
+    if (test == "workload") begin
+      run_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "phase") begin
+      run_phase();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "short") begin
+      run_short();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "replay") begin
+      run_replay();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "alternate") begin
+      run_alternate();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "order") begin
+      run_order();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "link_reset") begin
+      run_link_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "resets") begin
+      run_resets();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "gating") begin
+      run_gating();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "idle") begin
+      run_idle();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "random") begin
+      run_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "banks") begin
+      run_banks();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "banks_behind") begin
+      run_banks_behind();
+      run_done = 1;
+    end
   end
 
 endmodule
