@@ -642,3 +642,48 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - A list of 16 held records (Words of records without payload)
+     - plf_link
+     - placement, FAIL (5,381 sites short)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - none run
+     - 1.310
+   * - Front and count of held records (Words of records without payload)
+     - plf_link
+     - routed ECO, FAIL (reroute overflow)
+     - -0.825
+     - -34.5
+     - not timed
+     - 346,244
+     - none run
+     - 1.310
+   * - Front, count and one kept run (Words of records without payload)
+     - plf_link
+     - routed ECO
+     - -0.159
+     - -2.020
+     - -0.235
+     - not recorded
+     - none run
+     - 1.310
+   * - Front, count and newest record, make all at d6c1ca1 (Words of records without payload)
+     - plf_link
+     - final
+     - +0.253
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.310
+   * - Front, count and newest record, make all at d6c1ca1 (Words of records without payload)
+     - plf_top
+     - final
+     - +0.098
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 6.587

@@ -137,6 +137,12 @@ release 2.3's pool::
    ERROR [1113.059 us] record link 0 stream 0 seq 600 length 100 status 10 ... packet 749 ... expected full status 00/ff
    banks: banks_markers, packet 749 ..., found 58 packets of link 0 held at its header, limit 72
 
+The new cases made the one compiled function of the process that chooses
+a run 217,000 lines long in the sign-off command's build of the partition
+bench, which then took about 26 minutes. Each run now starts in a process
+of its own (commit 1574a82), the largest function holds 96,000 lines and
+the build takes about 8.5 minutes.
+
 Listed miss
 ===========
 
