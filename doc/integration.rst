@@ -26,8 +26,8 @@ output buffer at the strip's east end, below the ``rec_`` pins.
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
      - at most 1,350,000 um²
-     - 83.7% of its rows filled after placement, synthesized cells at
-       64.9% (target 63%)
+     - 86.6% of its rows filled after placement, synthesized cells at
+       66.9% (target 63%)
    * - Strip of the top
      - 321.30 um high
      -
@@ -422,8 +422,8 @@ Power at the workload
 ---------------------
 
 From release 2.0 the register groups of both levels are clocked through
-fine-grain clock gates below the regional gates: at release 2.3 718 gates for
-3,125 of the partition's 4,655 registers, inferred by synthesis, and 38
+fine-grain clock gates below the regional gates: at release 2.4 732 gates for
+3,187 of the partition's 4,784 registers, inferred by synthesis, and 38
 gates for 3,520
 of the top's 5,774, in the RTL (Design plan, section Fine-grain gates). The
 figures are the sign-off command's, on its workload run at the typical
@@ -436,22 +436,22 @@ corner with extracted parasitics.
    * - Level
      - Release 1.1
      - Release 2.0
-     - Release 2.3
+     - Release 2.4
      - Goal
    * - ``plf_link``, on its own bench
      - 34.51 mW
      - 20.57 mW
-     - 21.76 mW
+     - 22.30 mW
      - at most 26.0 mW
    * - ``plf_top`` with its four partitions
      - 184.37 mW
      - 106.23 mW
-     - 111.18 mW
+     - 112.94 mW
      - at most 138.0 mW
    * - The top's own share (top less four partitions)
      - 46.34 mW
      - 23.95 mW
-     - 24.13 mW
+     - 23.75 mW
      - at most 34.0 mW
 
 With the links quiet, the recorder idle and no register traffic, the
@@ -482,9 +482,9 @@ Revision 3
 Revision 3 (CTRL bit 1 at each level clears every counter of that level, ID
 0x504C4603) was first made in release 2.1 as a metal-only ECO on the layouts
 of release 2.0. Release 2.2 holds it in the RTL, with the line bank pool
-repaired, and release 2.3 repairs the pool again (Interface chapter, section
-Line banks). Both lay out both levels anew inside the same outline, with the
-same ports, pins and pin order. Every mask is made again, and no spare gate
+repaired, and releases 2.3 and 2.4 repair the pool again (Interface chapter,
+section Line banks). Each lays out both levels anew inside the same outline,
+with the same ports, pins and pin order. Every mask is made again, and no spare gate
 is used.
 
 Views
