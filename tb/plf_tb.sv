@@ -1160,6 +1160,8 @@ module plf_tb;
     held_by_lines(0, 92, 96, 7670);
     note("banks: lines on links 0 to 2 hold back a burst on link 3");
     held_by_lines(3, 100, 80);
+    note("banks: lines on links 0, 1 and 3 hold back a burst on link 2 with the recorder stalled");
+    held_by_lines(2, 100, 89, 7500);
     late_readback(3);
 
     note("banks: link 0 writes late into a bank from which descriptors are read back, at three offsets");
@@ -1179,6 +1181,9 @@ module plf_tb;
     markers_oldest();
     copies_oldest(3);
     replayed_line();
+
+    note("banks: markers of link 0 lie between a sent record and a younger one of their bank that is held back");
+    markers_between_sends();
   endtask
 
   // Dropped copies behind an older packet of their bank, which is sent while
@@ -1583,6 +1588,97 @@ module plf_tb;
     expect_count(link_reg(0, 8'h10), markers.size() + later.size(), "banks: PACKETS_0 of link 0 after the markers");
     expect_count(link_reg(0, 8'h12), markers.size(), "banks: REPLAYS_0 of link 0 after the markers");
     expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the markers");
+  endtask
+
+  // Markers between two records of one bank. While link 1 holds a packet
+  // open, link 0 puts one packet into each bank, 17 more into each of banks
+  // 3 and 0, which fills them, and then a packet, 6 markers and a second
+  // packet into bank 1. Link 2 opens a packet before the second one starts,
+  // so the window sends the first packet and the markers and keeps the
+  // second back. The 71 packets that follow fit only if the markers' words
+  // came back when the first packet's send ended.
+  task automatic markers_between_sends();
+    plf_packet originals[$];
+    plf_packet early[$];
+    plf_packet markers[$];
+    plf_packet later[$];
+    plf_packet chosen[$];
+    plf_packet second;
+    plf_packet blocker;
+    plf_packet holder;
+    int held[$];
+    int limits[$];
+    note($sformatf("banks: 6 markers between two packets of one bank of link 0, the second held back, then %0d packets of 100 pixels",
+                   burst_limit(100) - 1));
+
+    // Log the originals
+    for (int n = 0; n < 6; n++)
+      originals.push_back(send_new(0, 0, 100));
+    drain();
+    clear_link_counters(0);
+
+    // Build the packets in their order on link 0
+    for (int n = 0; n < BANKS + 2 * (burst_limit(100) / BANKS - 1) + 1; n++)
+      early.push_back(make(0, 0, 100));
+    foreach (originals[n])
+      markers.push_back(retransmit(originals[n], 0));
+    second = make(0, 0, 100);
+    for (int n = 1; n < burst_limit(100); n++)
+      later.push_back(make(0, 0, 100));
+    chosen = {early, markers, second, later};
+
+    // Hold link 1 open, then send the packets before the later ones
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    reg_write_word(link_reg(2, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    holder = make(2, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    foreach (early[n])
+      send(early[n]);
+    foreach (markers[n])
+      send(markers[n]);
+    fork
+      begin
+        // Open link 2's packet between the markers and the second packet
+        while (markers[markers.size() - 1].end_ps < 0)
+          @(posedge core_clk);
+        send_words(holder, 0, 10);
+        wait_core(40);
+        send(second);
+
+        // End link 1's packet once the second one has been read back
+        while (second.end_ps < 0)
+          @(posedge core_clk);
+        wait_core(60);
+        send_words(blocker, 10, blocker.words.size());
+
+        // Send the later packets once the markers have left
+        while (markers[markers.size() - 1].prediction == null ||
+               markers[markers.size() - 1].prediction.matched == 0)
+          @(posedge core_clk);
+        wait_core(20);
+        foreach (later[n])
+          send(later[n]);
+        end_blocker_at(later[later.size() - 1], holder);
+      end
+    join_none
+    count_unsent(chosen, held, limits);
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    reg_write_word(link_reg(2, LINK_TIMEOUT), 4096);
+    check_held("banks_markers_between", chosen, held, limits);
+    outcome_figures("banks_markers_between", chosen);
+
+    // Check the outcomes and the counters
+    foreach (markers[n])
+      if (markers[n].prediction.matched == 0 || markers[n].prediction.outcome != OUT_REPLAY)
+        error($sformatf("banks: %s was not logged as a marker", markers[n].describe()));
+    early = {early, second, later};
+    require_full(early, "banks, packets around markers between two sends");
+    expect_count(link_reg(0, 8'h10), chosen.size(), "banks: PACKETS_0 of link 0 after the markers between two sends");
+    expect_count(link_reg(0, 8'h12), markers.size(), "banks: REPLAYS_0 of link 0 after the markers between two sends");
+    expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the markers between two sends");
   endtask
 
   // Dropped copies as the oldest slots of a bank, or behind an older packet
