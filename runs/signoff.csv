@@ -36,6 +36,11 @@ plf_link_eco,wire_length_um,1.43285e+06
 plf_top,bench_banks_burst_100_descriptor_only,0
 plf_top,bench_banks_burst_100_full,80
 plf_top,bench_banks_burst_100_held,33
+plf_top,bench_banks_burst_100_link2_stalled_descriptor_only,0
+plf_top,bench_banks_burst_100_link2_stalled_full,89
+plf_top,bench_banks_burst_100_link2_stalled_held,69
+plf_top,bench_banks_burst_100_link2_stalled_lost,0
+plf_top,bench_banks_burst_100_link2_stalled_sent,89
 plf_top,bench_banks_burst_100_link3_descriptor_only,0
 plf_top,bench_banks_burst_100_link3_full,80
 plf_top,bench_banks_burst_100_link3_held,33
@@ -68,6 +73,11 @@ plf_top,bench_banks_copies_3_full,75
 plf_top,bench_banks_copies_3_held,72
 plf_top,bench_banks_copies_3_lost,0
 plf_top,bench_banks_copies_3_sent,85
+plf_top,bench_banks_markers_between_descriptor_only,6
+plf_top,bench_banks_markers_between_full,111
+plf_top,bench_banks_markers_between_held,72
+plf_top,bench_banks_markers_between_lost,0
+plf_top,bench_banks_markers_between_sent,117
 plf_top,bench_banks_markers_descriptor_only,32
 plf_top,bench_banks_markers_full,72
 plf_top,bench_banks_markers_held,72
