@@ -2152,7 +2152,7 @@ module plf_link_tb;
   // side sends nothing for 1,500 cycles after the hold, so the others find
   // room only if the copies' words came back at their discards. More than
   // 16 records with payload are then handed over and neither sent nor
-  // discarded, more than the top ever holds of a partition.
+  // discarded.
   task automatic copies_ahead();
     plf_packet burst[$];
     held_back_burst(100, (BANKS == 2) ? 60 : 100, (BANKS == 2) ? 36 : 66, 0, 1500, 17, burst);
