@@ -593,50 +593,63 @@ sign-off reads them.
      - Written by ``make idle-power`` through ``make handoff``
 
 The last column names the run record of each read on earlier layouts. The
-layouts of release 2.3 replaced every view, and ``make
+layouts of release 2.4 replaced every view, and ``make
 handoff``, the clock report, flat timing and idle power read them again.
-The idle power is 8.851 mW against 80.569 mW of the workload's
-standard-cell power, 10.99% (limit 15%, with the links quiet and every
+The idle power is 8.117 mW against 81.448 mW of the workload's
+standard-cell power, 9.97% (limit 15%, with the links quiet and every
 regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-You receive the layouts of release 2.3: revision 3 of the block with the
-line bank pool repaired a second time, laid out anew inside the outline,
+You receive the layouts of release 2.4: revision 3 of the block with the
+line bank pool repaired a third time, laid out anew inside the outline,
 pins and pin order of release 1.1. Every register, address, field, reset value and
 access is that of revision 3, and ID reads 0x504C4603 (Interface, section
 Revisions). The partition's LEF and Liberty views keep their ports and
 pins, and their timing and power figures change.
 
-Release 2.3's whole sign-off and own checks are in run record Release 2.3.
-Setup and hold slack are +0.179 and +0.098 ns at the top and +0.269 and
-+0.109 ns in the partition. Flat timing over the whole hierarchy gives
-+0.102 ns of setup (slow) and +0.101 ns of hold (fast). The top's layout
+Release 2.4's whole sign-off and own checks are in run record Release 2.4.
+Setup and hold slack are +0.098 and +0.095 ns at the top and +0.253 and
++0.080 ns in the partition. Flat timing over the whole hierarchy gives
++0.044 ns of setup (slow) and +0.021 ns of hold (fast). The top's layout
 launches the link inputs' budget at the partitions' port registers, as
 flat timing counts it.
 
 These were measured and are not limits of the sign-off, but stand against
 the plan's budgets:
 
-* The partition's three ``core_clk`` scan chains hold 1,434 or 1,435
+* The partition's three ``core_clk`` scan chains hold 1,477 or 1,478
   flip-flops against about 1,200, since the bank pool's delay of late
-  writes added 394 and its rings 36. A fourth chain needs more scan ports at the top, so
-  shift takes about 19% longer than planned (``signoff/pending``).
-* The regional mean latencies spread 0.164 ns at the slow corner and
-  0.095 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
-  across ``core_clk`` (0.354 ns, limit 0.8 ns) and every slack hold.
+  writes added 394, its rings 36 and its count of read-back records 129. A
+  fourth chain needs more scan ports at the top, so shift takes about 23%
+  longer than planned (``signoff/pending``).
+* The partition's synthesized netlist fills 66.9% of the held outline and
+  its placed cells 86.6% of its rows, above the floorplan check's bounds of
+  66% and 85%. The layout closes at this fill (``signoff/pending``).
+* A dropped copy that lies behind an older packet of its bank while two or
+  more younger packets of the bank are held keeps its words until the next
+  of those is sent (Design review, LB-13). Traffic that depends on those
+  words can lose packets inside the plan's limits as the review states them.
+* The regional mean latencies spread 0.117 ns at the slow corner and
+  0.103 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
+  across ``core_clk`` (0.412 ns, limit 0.8 ns) and every slack hold.
 * The top's strip holds its synthesized cells at 50.8% of its rows, 9 points
   under the target of 60%, because the outline is held while gating made
   the netlist smaller.
 
-Release 2.2 (commit eb03fb4) is signed off (run record Release 2.2) and
-has the two faults of the bank pool that release 2.3 repairs: a descriptor
-read back in the cycle of a late write can be garbled, and held bursts can
-lose packets within the plan's limits. Release 2.1 (commit 6d59902) is
-revision 3 made as a metal-only ECO on the layouts of release 2.0, both
-signed off (run records Release 2.0 and Release 2.1), and has the faults of
-the bank pool that releases 2.2 and 2.3 repair.
+Release 2.3 (commit b8203c8) is signed off (run record Release 2.3) and
+gives the words of markers, other records without payload and dropped
+copies back only with the next send of their bank, and holds a long
+replayed line's whole bank until its descriptor is read back, so packets
+behind them can be lost within the plan's limits. Release 2.2 (commit
+eb03fb4) is signed off (run record Release 2.2) and has in addition the two
+faults of the bank pool that release 2.3 repairs: a descriptor read back in
+the cycle of a late write can be garbled, and held bursts can lose packets
+within the plan's limits. Release 2.1 (commit 6d59902) is revision 3 made as
+a metal-only ECO on the layouts of release 2.0, both signed off (run records
+Release 2.0 and Release 2.1), and has the faults of the bank pool that
+releases 2.2 to 2.4 repair.
 
 Revision 1 is the layouts of release 1.1 (commit f21299c), signed off at
 both levels (run record Release 1.1). Release 1.2 (commit bd2eda2) is

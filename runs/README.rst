@@ -687,3 +687,39 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - Release 2.4, first release run, at 2766f3a (Release 2.4)
+     - plf_link
+     - sign-off, PASS
+     - +0.253
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.4, first release run, at 2766f3a (Release 2.4)
+     - plf_top
+     - sign-off, FAIL (mutants)
+     - +0.098
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 6.587
+   * - Release 2.4, line bank words, sign-off at 97ad3b1 (Release 2.4)
+     - plf_link
+     - sign-off, PASS
+     - +0.253
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.4, line bank words, sign-off at 97ad3b1 (Release 2.4)
+     - plf_top
+     - sign-off, PASS
+     - +0.098
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 6.587

@@ -103,6 +103,34 @@ the three rows of ``signoff/pending``, and every other own check passed.
      - 66.9%, 86.6% (open)
      - floorplan check
 
+The release run
+===============
+
+The top bench's ``banks`` run gained two cases for the two mutants that a
+test can reach (commit 051edde): a 100-pixel burst on link 2 held back
+behind lines on the other links with the recorder stalled, and 6 markers of
+link 0 between two packets of one bank, of which the window sends the first
+and keeps the second back while 71 later packets arrive. Each failed with
+its mutant built into a scratch copy of the pool for that one link and
+passed on the RTL, and the top's figures were recorded again (commit
+97ad3b1). On a clean checkout of 97ad3b1, with an empty build folder and an
+empty HOME, ``make signoff THREADS=8 RELEASE=1`` took 66 minutes
+(3,936 s)::
+
+   SIGNOFF PASS plf_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS plf_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: failed: check-floorplan
+
+The top's draw caught 26 of 30 (4 equivalent) and 16 of 20 control, the
+partition's 26 of 30 and 16 of 20, and coverage was 99.8% and 99.5% at the
+top and 99.1% and 98.3% in the partition. The floorplan check failed only
+on the three rows of ``signoff/pending``, and every other own check passed.
+The final DEFs of both levels equal byte for byte those of the layouts that
+the figures were recorded from, so the figures of the first release run's
+table above hold for this one. A CI run on a clean checkout of 97ad3b1,
+with an empty HOME, passed 40 steps and failed none in 3,035 s,
+``bench-misses`` among them.
+
 The partition's draw now holds a survivor in the new code: a stuck bit of
 the payload words that the read-back gives a slot, which shifts the front
 by 8 words for some lengths. The pool's assertion that each slot read back
