@@ -346,7 +346,8 @@ module bank_pool
                   + 3'(sent_here[b]);
       packets_next[b] = packets[b] - COUNT_W'(released[b]) + COUNT_W'(grow_here[b]);
       pending_next[b] = pending[b] + COUNT_W'(handed_here[b] && handed_payload)
-                      - COUNT_W'((sent_here[b] || dropped_here[b]) && !alone[b]);
+                      - COUNT_W'(sent_here[b] && !alone[b])
+                      - COUNT_W'(dropped_here[b] && !alone[b]);
       shrink[b] = alone[b] && desc_write && (desc_write_bank == 2'(b));
       if (grow_here[b]) begin
         tail_next[b] = tail[b] + grow_size[8:0];
@@ -369,14 +370,16 @@ module bank_pool
   // release, read-back or shrink.
   // A command names the newest record when its slot is the newest's, and
   // the send that ends is the newest's when that was named and no other send
-  // of the bank is outstanding.
+  // of the bank is outstanding. A send's end and a discard in one cycle let
+  // two records go, and neither may be the newest.
   assign command_newest = (command_slot == newest[named_bank]);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       to_newest[b] = newest_live[b] && (pending_next[b] == COUNT_W'(1)) && !handed_here[b]
-                  && ((dropped_here[b] && !command_newest)
-                      || (sent_here[b] && !(newest_named[b] && sends[b] == 3'd1)));
+                  && (dropped_here[b] || sent_here[b])
+                  && !(dropped_here[b] && command_newest)
+                  && !(sent_here[b] && newest_named[b] && sends[b] == 3'd1);
       moves[b] = 1'b1;
       if (pending[b] == '0 && changed[b]) begin
         first_held[b] = front[b];
@@ -797,7 +800,7 @@ module bank_pool
           else $error("bank %0d: slot read back at word %0d, but the slot before ended at word %0d",
                       b, handover_slot, front_next[b]);
         assert (32'(pending[b]) + 32'(handed_here[b] && handed_payload)
-                >= 32'((sent_here[b] || dropped_here[b]) && !alone[b]))
+                >= 32'(sent_here[b] && !alone[b]) + 32'(dropped_here[b] && !alone[b]))
           else $error("bank %0d: a record was sent or discarded before it was read back", b);
         assert (!(named_here[b] && !alone[b]
                   && ((9'(tail[b] - command_slot) == '0) ? 32'(BANK_WORDS) : 32'(9'(tail[b] - command_slot)))

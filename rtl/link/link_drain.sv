@@ -39,6 +39,7 @@ module link_drain
   output logic                    queue_space,
   input  logic                    place_done,
   input  logic                    place_valid,
+  input  logic                    place_payload,
   input  logic                    place_large,
   input  logic [1:0]              place_bank,
   input  logic [8:0]              place_slot,
@@ -123,6 +124,7 @@ module link_drain
   logic        live_stored;
   logic        live_good;
   logic        live_placed;
+  logic        live_payload;
   logic        live_large;
   logic [1:0]  live_bank;
   logic [8:0]  live_slot;
@@ -181,6 +183,7 @@ module link_drain
       live_stored <= 1'b0;
       live_good <= 1'b0;
       live_placed <= 1'b0;
+      live_payload <= 1'b0;
       live_large <= 1'b0;
       live_bank <= '0;
       live_slot <= '0;
@@ -204,6 +207,7 @@ module link_drain
 
       if (place_done) begin
         live_placed <= place_valid;
+        live_payload <= place_payload;
         live_large <= place_large;
         live_bank <= place_bank;
         live_slot <= place_slot;
@@ -290,6 +294,7 @@ module link_drain
   logic [1:0]  stage_bank;
   logic [8:0]  stage_slot;
   logic [63:0] stage_word1;
+  logic        stage_mark;
   logic        stage_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -301,9 +306,11 @@ module link_drain
       stage_bank <= '0;
       stage_slot <= '0;
       stage_word1 <= '0;
+      stage_mark <= 1'b0;
     end else begin
       stage_valid <= push;
       if (push) begin
+        stage_mark <= !live_payload && ((status & 6'(STATUS_TRUNC | STATUS_REPLAY)) != '0);
         stage_placed <= live_placed;
         stage_register <= to_register;
         stage_good <= push_good && !large_cut;
@@ -315,7 +322,17 @@ module link_drain
   end
 
   // Write both words of a bank slot, or the register at once
+  // A TRUNC or REPLAY record whose slot was placed without payload words
+  // carries OVERFLOW in the bank's copy of word 1, so that its read-back
+  // counts the slot as 2 words. The read-back clears the mark again.
+  logic [63:0] bank_word1;
+
   assign stage_write = stage_valid && stage_placed;
+
+  always_comb begin
+    bank_word1 = stage_word1;
+    bank_word1[43 + ST_OVERFLOW] = stage_word1[43 + ST_OVERFLOW] || stage_mark;
+  end
 
   always_comb begin
     desc_write = 1'b0;
@@ -328,7 +345,7 @@ module link_drain
       desc_write = 1'b1;
       desc_write_bank = stage_bank;
       desc_write_addr = stage_slot + 9'd1;
-      desc_write_data = stage_word1;
+      desc_write_data = bank_word1;
     end
   end
 
@@ -468,6 +485,16 @@ module link_drain
   assign handover_slot = entry[8:0];
   assign handover_end = entry[8:0] + 9'(SLOT_DESC_WORDS) + (short_slot ? 9'd0 : header_words[8:0]);
 
+  // Clear the 2-word slot's mark, since TRUNC and REPLAY are set alone
+  logic [63:0] unmarked;
+
+  always_comb begin
+    unmarked = readback_data;
+    if ((slot_status(readback_data) & 6'(STATUS_TRUNC | STATUS_REPLAY)) != '0) begin
+      unmarked[43 + ST_OVERFLOW] = 1'b0;
+    end
+  end
+
   // Keep the register for a large packet's descriptor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -526,7 +553,7 @@ module link_drain
       end else if (readback_valid && !received) begin
         head[63:0] <= readback_data;
       end else if (readback_valid) begin
-        head[127:64] <= readback_data;
+        head[127:64] <= unmarked;
       end
       if (pop) begin
         head_valid <= 1'b1;

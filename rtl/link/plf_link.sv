@@ -466,6 +466,7 @@ module plf_link
     .queue_space           (queue_space),
     .place_done            (place_done),
     .place_valid           (place_valid),
+    .place_payload         (place_payload),
     .place_large           (place_large),
     .place_bank            (place_bank),
     .place_slot            (place_slot),
