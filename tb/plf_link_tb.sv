@@ -273,6 +273,15 @@ module plf_link_tb;
   int             record_first[int];
   bit             copies[int];
   int             handed_peak;
+  int             slot_start[int];
+
+  // A discard held back to the last credit of a send, and the cycles in
+  // which a discard met a last credit of its bank at the pins
+  int             tie_send;
+  int             tie_discard;
+  longint         last_credit_cycle;
+  int             last_credit_bank;
+  int             meetings;
 
   // read-backs that wait in a late write cycle, driven only where the pool
   // probe is bound in (tb/plf_link_pool_probe.sv) and the run has +pool_probe
@@ -522,6 +531,7 @@ module plf_link_tb;
         monitor_hold(c);
         monitor_order(c);
         monitor_config(c);
+        monitor_meetings(c);
         drive_ready(c);
         drive_commands(c);
         drive_credits(c);
@@ -700,6 +710,11 @@ module plf_link_tb;
     drain_cmd_bank <= 2'b0;
     drain_cmd_addr <= 9'b0;
 
+    // leave the port to a discard that goes with the next credit, the last of its send
+    if (tie_send >= 0 && sends.size() > 0 && sends[0].prediction.packet.id == tie_send &&
+        sends[0].sent == sends[0].words - 1)
+      return;
+
     // drop each copy as soon as its descriptor is out, in either mode
     foreach (window[i])
       if (!window[i].commanded && copies.exists(window[i].prediction.packet.id)) begin
@@ -784,10 +799,36 @@ module plf_link_tb;
     sends[0].sent++;
     if (word.last) begin
       released_ps[sends[0].prediction.packet.id] = $time + core_period_ps;
+      last_credit_cycle = at;
+      last_credit_bank = sends[0].bank;
+      if (tie_send == sends[0].prediction.packet.id)
+        discard_with_last(at);
       if (tracked)
         pool.end_send(sends[0].bank, (sends[0].first + sends[0].words) % BANK_WORDS);
       void'(sends.pop_front());
     end
+  endfunction
+
+  // Discard the held-back record in the cycle of the last credit
+  function automatic void discard_with_last(longint at);
+    int index = -1;
+    foreach (window[i])
+      if (window[i].prediction.packet.id == tie_discard && !window[i].commanded)
+        index = i;
+    if (index < 0)
+      error($sformatf("packet %0d was to be discarded with the last credit of packet %0d, but waits for no command",
+                      tie_discard, tie_send));
+    else
+      issue(index, 1, at);
+    tie_send = -1;
+    tie_discard = -1;
+  endfunction
+
+  // Count the discards that meet a last credit of their own bank at the pins
+  function automatic void monitor_meetings(longint c);
+    if (c == last_credit_cycle && drain_credit === 1'b1 && drain_credit_last === 1'b1 &&
+        drain_cmd_valid === 1'b1 && drain_cmd_discard === 1'b1 && drain_cmd_bank === 2'(last_credit_bank))
+      meetings++;
   endfunction
 
   function automatic void monitor_drain(longint c);
@@ -1667,6 +1708,19 @@ module plf_link_tb;
       long_without_payload(OUT_TRUNC);
     if (case_on("long_overflow"))
       long_without_payload(OUT_OVERFLOW);
+
+    // Released slots between held records, and slots that found no room
+    note("banks: slots let go between held records, and 2-word slots of packets that found no room");
+    if (case_on("credit_and_discard"))
+      credit_and_discard();
+    if (case_on("copies_behind_older"))
+      behind_older(OUT_FULL);
+    if (case_on("markers_behind_older"))
+      behind_older(OUT_REPLAY);
+    if (case_on("overflow_trunc"))
+      overflow_kept_short(OUT_TRUNC);
+    if (case_on("overflow_replay"))
+      overflow_kept_short(OUT_REPLAY);
   endtask
 
   // With +case=NAME the run takes only the named case
@@ -1990,8 +2044,13 @@ module plf_link_tb;
         kept_at = n;
       end
       if (!logged_whole(burst[n])) begin
-        note($sformatf("%s: packet %0d is the first not logged in full, with %0d earlier packets unsent at its header",
-                       what, n, unsent - 1));
+        if (unsent <= limit)
+          error($sformatf("%s: packet %0d is the first not logged in full (%s), with %0d earlier packets unsent at its header, within the plan's limit of %0d",
+                          what, n, (burst[n].prediction.matched == 0) ? "no record" : outcome_name(burst[n].prediction.outcome),
+                          unsent - 1, limit));
+        else
+          note($sformatf("%s: packet %0d is the first not logged in full, with %0d earlier packets unsent at its header",
+                         what, n, unsent - 1));
         break;
       end
     end
@@ -2397,6 +2456,442 @@ module plf_link_tb;
     counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
     counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
     check_unsent(chosen, 25, what);
+  endtask
+
+  task automatic wait_header(plf_packet packet);
+    while (packet.words_sampled < HEADER_WORDS)
+      @(posedge core_clk_free);
+  endtask
+
+  task automatic wait_taken(plf_packet packet, string what);
+    longint start_ps = $time;
+    while ((packet.prediction == null || packet.prediction.matched == 0) && $time - start_ps < 200_000_000)
+      @(posedge core_clk_free);
+    if (packet.prediction == null || packet.prediction.matched == 0)
+      error($sformatf("%s: no descriptor of %s within 200 us", what, packet.describe()));
+  endtask
+
+  // A case that starts while an earlier one left records or the credit
+  // behind would only repeat that failure, so it stops there
+  function automatic bit partition_clear(string what);
+    if (credit_held && scoreboard.outstanding() == 0 && sends.size() == 0)
+      return 1;
+    if (!credit_held)
+      error($sformatf("%s: not run, an earlier case left the descriptor credit out", what));
+    else
+      error($sformatf("%s: not run, an earlier case left %0d records outstanding and %0d sends open",
+                      what, scoreboard.outstanding(), sends.size()));
+    return 0;
+  endfunction
+
+  // Send a record without pixels and wait for it. Its end sets the open
+  // bank aside, since every other bank is free, and its read-back frees its
+  // bank, so the pool then stands as after a reset.
+  task automatic clear_open_bank();
+    void'(send_new(0, 0));
+    drain();
+  endtask
+
+  // Place each slot by the rules at its packet's header and set the open
+  // bank aside at the packet's end, for packets that follow at full rate.
+  // A packet that finds no room is logged as OVERFLOW unless it ends as a
+  // record that allows no other status. The model takes the header at the
+  // pins, a few cycles before the partition places the slot, so a case must
+  // keep every release that decides a slot clear of its header.
+  task automatic track_slots(plf_packet list[$], string what);
+    foreach (list[n]) begin
+      placement_t slot;
+      wait_header(list[n]);
+      slot = pool.place(list[n].slot_payload());
+      if (slot.lost) begin
+        error($sformatf("%s: the placement rules find no 2 words for %s", what, list[n].describe()));
+        list[n].prediction.optional = 1;
+        list[n].prediction.drop(OUT_FULL);
+        model.lose(list[n].prediction);
+      end else begin
+        slot_start[list[n].id] = (pool.tail[slot.bank] - (slot.overflow ? 2 : slot_words(list[n])) + BANK_WORDS) % BANK_WORDS;
+      end
+      if (slot.overflow && list[n].prediction.allows(OUT_FULL))
+        require_status(list[n], 8'h10);
+      placed[list[n].id] = slot;
+      while (list[n].end_ps < 0)
+        @(posedge core_clk_free);
+      pool.end_write(slot);
+      placed[list[n].id] = slot;
+    end
+  endtask
+
+  // A packet that finds no room for its slot takes 2 words and keeps them
+  // when it ends as TRUNC, or as REPLAY of a packet logged before. A line of
+  // 1,000 pixels takes bank 0, a packet without pixels frees bank 1 as it is
+  // read back, and lines of 2,040 pixels fill every other bank, so the
+  // header of 1,200 pixels that follows finds no room and takes bank 0
+  // words 252 and 253. 30 packets of 100 pixels go on round bank 0 from
+  // word 254, and the pool model gives OVERFLOW to those that find no room.
+  // The top's side sends the first line after the first short packet's
+  // header, and holds the other descriptors back until 21 short packets
+  // are placed. It then takes those up to the last line's, so that the cut
+  // packet's descriptor is read back while unread slots lie behind its 2
+  // words, and once 7 more are placed it takes every descriptor and sends
+  // every record.
+  task automatic overflow_kept_short(outcome_t kind);
+    plf_packet original;
+    plf_packet first;
+    plf_packet empty;
+    plf_packet lines[$];
+    plf_packet cut;
+    plf_packet trail[$];
+    plf_packet chosen[$];
+    int overflowed = 0;
+    string what = $sformatf("banks, a 1200-pixel header with no room for its slot, ended as %s, then 30 packets of 100 pixels",
+                            outcome_name(kind));
+    note(what);
+    if (!partition_clear(what))
+      return;
+
+    // log the packet that the replay repeats
+    if (kind == OUT_REPLAY) begin
+      original = send_new(0, 1200);
+      chosen.push_back(original);
+      drain();
+      require_full(chosen, $sformatf("%s, first sending", what));
+      chosen.delete();
+    end
+    clear_open_bank();
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    if (!credit_held)
+      error($sformatf("%s: the partition holds no credit at the start", what));
+    // Sends name bank 0 while later packets are still written into it, so
+    // drain_hold may stay high for longer than a read-back's two cycles
+    tracked = 1;
+    write_hold = 1;
+    pool.reset();
+    desc_mode = DESC_MANUAL;
+    send_mode = SEND_MANUAL;
+    first = make(0, 1000);
+    empty = make(0, 0);
+    chosen.push_back(first);
+    chosen.push_back(empty);
+    for (int n = 0; n < BANKS - 1; n++) begin
+      lines.push_back(make(0, 2040));
+      chosen.push_back(lines[n]);
+    end
+    if (kind == OUT_REPLAY)
+      cut = retransmit(original);
+    else
+      cut = make(0, 1200, FAULT_EOP_EARLY, HEADER_WORDS + 12);
+    chosen.push_back(cut);
+    for (int n = 0; n < 30; n++) begin
+      trail.push_back(make(0, 100));
+      chosen.push_back(trail[n]);
+    end
+    fork
+      track_slots(chosen, what);
+    join_none
+
+    // the first line's descriptor taken, the next one left in the landing register
+    send(first);
+    send(empty);
+    wait_taken(first, what);
+    return_credit();
+    wait_taken(empty, what);
+    pool.let_go(placed[empty.id].bank);
+
+    // The lines follow once the empty bank is free, so that the first one fills it
+    foreach (lines[n])
+      send(lines[n]);
+    send(cut);
+    foreach (trail[n])
+      send(trail[n]);
+    wait_header(trail[0]);
+    if (window_index(first) < 0)
+      error($sformatf("%s: %s has no record to send", what, first.describe()));
+    else
+      command(window_index(first), 0);
+
+    // Read the cut packet's descriptor back into the head register
+    wait_header(trail[20]);
+    wait_core(20);
+    note($sformatf("banks: 21 packets placed behind %s, descriptors taken up to the last line's", cut.describe()));
+    for (int n = 0; n < BANKS - 1; n++)
+      return_credit();
+    wait_taken(lines[BANKS - 2], what);
+    wait_core(10);
+    pool.let_go(placed[cut.id].bank, slot_start[cut.id]);
+
+    // then every descriptor and record
+    wait_header(trail[27]);
+    note("banks: 7 more placed, every descriptor taken and every record sent from now on");
+    automatic_ready();
+    send_mode = SEND_AUTO;
+    drain(400);
+    tracked = 0;
+    write_hold = 0;
+
+    // The packets placed after the cut one's read-back find no room by the rules
+    foreach (trail[n])
+      if (placed[trail[n].id].overflow)
+        overflowed++;
+    note($sformatf("%s: the placement rules give %0d of the 30 packets OVERFLOW", what, overflowed));
+    if (!placed[cut.id].overflow || placed[cut.id].bank != 0 || !placed[trail[21].id].overflow)
+      error($sformatf("%s: the cut packet does not lie in 2 words of bank 0 with packet 21 behind it finding no room, so the case no longer shows what it claims",
+                      what));
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+  endtask
+
+  // True where the slot of 27 words before payload word first covers one of
+  // count words from low on, round the ring
+  function automatic bit covers(int first, int low, int count);
+    for (int word = first - 2; word < first + 25; word++)
+      if ((word - low + 2 * BANK_WORDS) % BANK_WORDS < count)
+        return 1;
+    return 0;
+  endfunction
+
+  // A send's last credit and a discard of its bank meet in one cycle. One
+  // packet of 100 pixels held in each other bank keeps the last bank open
+  // for the packets O, C and Y, 12 markers and the first new packet N1.
+  // The top's side takes every descriptor up to the last marker's and then
+  // none, so N1's waits in the landing register. Once N1 is placed it sends
+  // the held packets and O, discards C in the cycle of O's last credit, and
+  // sends Y. N1 is then the only record of the bank read back and neither
+  // sent nor discarded, so the markers' words must come back with Y's last
+  // credit. From then on it takes every descriptor at once but sends
+  // nothing until the header of the new packet two short of the banks'
+  // limit, while the new packets fill the other banks and come back to the
+  // markers' words.
+  task automatic credit_and_discard();
+    plf_packet originals[$];
+    plf_packet holders[$];
+    plf_packet fresh[$];
+    plf_packet chosen[$];
+    plf_packet older;
+    plf_packet dropped;
+    plf_packet younger;
+    plf_packet packet;
+    int limit = BANKS * (BANK_WORDS / 27);
+    int resume = limit - 3;
+    int waited = 0;
+    int bank;
+    int low;
+    bit reached = 0;
+    string what = $sformatf("banks, a discard in the cycle of a last credit of its bank, then new packets held until %0d are unsent", resume + 1);
+    note(what);
+    if (!partition_clear(what))
+      return;
+
+    // log the packets that the markers repeat
+    for (int n = 0; n < 12; n++)
+      originals.push_back(send_new(0, 100));
+    drain();
+    require_full(originals, $sformatf("%s, first sending", what));
+    clear_open_bank();
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    meetings = 0;
+    desc_mode = DESC_AUTO;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < BANKS - 1; n++) begin
+      packet = send_new(0, 100);
+      holders.push_back(packet);
+      chosen.push_back(packet);
+    end
+    older = send_new(0, 100);
+    dropped = send_new(0, 100);
+    younger = send_new(0, 100);
+    chosen.push_back(older);
+    chosen.push_back(dropped);
+    chosen.push_back(younger);
+    foreach (originals[n]) begin
+      packet = retransmit(originals[n]);
+      send(packet);
+      chosen.push_back(packet);
+    end
+    for (int n = 0; n < limit + 4; n++) begin
+      packet = send_new(0, 100);
+      fresh.push_back(packet);
+      chosen.push_back(packet);
+    end
+
+    // no descriptor after the last marker's
+    wait_taken(chosen[BANKS + 13], what);
+    desc_mode = DESC_MANUAL;
+
+    // send the held packets and O once N1 is placed
+    wait_header(fresh[0]);
+    holders.push_back(older);
+    foreach (holders[n])
+      if (window_index(holders[n]) < 0)
+        error($sformatf("%s: %s has no record to send", what, holders[n].describe()));
+      else
+        command(window_index(holders[n]), 0);
+
+    // discard C with O's last credit, then send Y
+    tie_discard = dropped.id;
+    tie_send = older.id;
+    while (tie_send >= 0 && waited < 2000) begin
+      @(posedge core_clk_free);
+      waited++;
+    end
+    if (tie_send >= 0) begin
+      error($sformatf("%s: the last credit of %s did not come within %0d cycles", what, older.describe(), waited));
+      tie_send = -1;
+      tie_discard = -1;
+    end
+    if (window_index(younger) < 0)
+      error($sformatf("%s: %s has no record to send", what, younger.describe()));
+    else
+      command(window_index(younger), 0);
+    while (!released_ps.exists(younger.id) && waited < 4000) begin
+      @(posedge core_clk_free);
+      waited++;
+    end
+    if (fresh[0].prediction.matched == 0)
+      note($sformatf("banks: %s was not handed over before the last credit of %s", fresh[0].describe(), younger.describe()));
+
+    // every descriptor from now on, but no send for a while
+    automatic_ready();
+    wait_header(fresh[resume]);
+    note($sformatf("banks: new packet %0d started, every record sent from now on", resume));
+    send_mode = SEND_AUTO;
+    drain(400);
+    note($sformatf("%s: %0d cycles in which a discard met a last credit of its bank at the pins", what, meetings));
+    if (meetings != 1)
+      error($sformatf("%s: %0d discards met a last credit of their bank at the pins, not 1, so the case no longer shows what it claims",
+                      what, meetings));
+
+    // O, C, Y and N1 in one bank, the markers' slots between Y and N1, and
+    // a new packet over the markers' words before the sends resume
+    bank = record_bank.exists(older.id) ? record_bank[older.id] : -1;
+    low = record_bank.exists(younger.id) ? (record_first[younger.id] + 25) % BANK_WORDS : 0;
+    for (int n = 0; n < resume; n++)
+      if (record_bank.exists(fresh[n].id) && record_bank[fresh[n].id] == bank && covers(record_first[fresh[n].id], low, 12 * 27))
+        reached = 1;
+    if (!record_bank.exists(dropped.id) || !record_bank.exists(younger.id) || !record_bank.exists(fresh[0].id) ||
+        record_bank[dropped.id] != bank || record_bank[younger.id] != bank || record_bank[fresh[0].id] != bank ||
+        record_first[fresh[0].id] != (low + 12 * 27 + 2) % BANK_WORDS)
+      error($sformatf("%s: O, C, Y and N1 do not share one bank with the markers' slots between Y and N1, so the case no longer shows what it claims",
+                      what));
+    else if (!reached && scoreboard.errors == 0)
+      error($sformatf("%s: no new packet went over the markers' words before the sends resumed, so the case no longer shows what it claims",
+                      what));
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(chosen, 100, what);
+  endtask
+
+  // Dropped copies or markers behind an older packet of their bank, with
+  // two or more younger packets held. One packet of 100 pixels held in each
+  // other bank keeps the last bank open for a packet O, 9 copies that are
+  // dropped as soon as their descriptors are out (or 9 markers of packets
+  // logged before) and 3 packets whose descriptors are taken. After the
+  // third one's header the top's side sends the held packets and O and then
+  // nothing until the header of the new packet two short of the banks'
+  // limit. The new packets fill the other banks and come back to the last
+  // one, where they find room only if the 9 slots came back when O was sent.
+  task automatic behind_older(outcome_t kind);
+    plf_packet originals[$];
+    plf_packet holders[$];
+    plf_packet waiting[$];
+    plf_packet fresh[$];
+    plf_packet chosen[$];
+    plf_packet older;
+    plf_packet packet;
+    int limit = BANKS * (BANK_WORDS / 27);
+    int resume = limit - 6;
+    int bank;
+    int low;
+    bit reached = 0;
+    string released = "dropped copies";
+    string what;
+    if (kind == OUT_REPLAY)
+      released = "markers";
+    what = $sformatf("banks, 9 %s behind an older packet of their bank with 3 younger ones held", released);
+    note(what);
+    if (!partition_clear(what))
+      return;
+
+    // log the packets that the markers repeat
+    if (kind == OUT_REPLAY) begin
+      for (int n = 0; n < 9; n++)
+        originals.push_back(send_new(0, 100));
+      drain();
+      require_full(originals, $sformatf("%s, first sending", what));
+    end
+    clear_open_bank();
+
+    cfg_write_word(counter_address(0, 0), 16'h0);
+    cfg_write_word(counter_address(0, 3), 16'h0);
+    desc_mode = DESC_AUTO;
+    send_mode = SEND_MANUAL;
+    for (int n = 0; n < BANKS - 1; n++) begin
+      packet = send_new(0, 100);
+      holders.push_back(packet);
+      chosen.push_back(packet);
+    end
+    older = send_new(0, 100);
+    chosen.push_back(older);
+    for (int n = 0; n < 9; n++) begin
+      if (kind == OUT_REPLAY) begin
+        packet = retransmit(originals[n]);
+      end else begin
+        packet = make(0, 100);
+        copies[packet.id] = 1;
+      end
+      send(packet);
+      chosen.push_back(packet);
+    end
+    for (int n = 0; n < 3; n++) begin
+      packet = send_new(0, 100);
+      waiting.push_back(packet);
+      chosen.push_back(packet);
+    end
+    for (int n = 0; n < limit; n++) begin
+      packet = send_new(0, 100);
+      fresh.push_back(packet);
+      chosen.push_back(packet);
+    end
+
+    // send the held packets and O, then nothing for a while
+    wait_header(waiting[2]);
+    holders.push_back(older);
+    foreach (holders[n])
+      if (window_index(holders[n]) < 0)
+        error($sformatf("%s: %s has no record to send", what, holders[n].describe()));
+      else
+        command(window_index(holders[n]), 0);
+    wait_header(fresh[resume]);
+    note($sformatf("banks: new packet %0d started, every record sent from now on", resume));
+    send_mode = SEND_AUTO;
+    drain(400);
+
+    // O and the 3 packets in one bank, the 9 slots between them, and a new
+    // packet over the 9 slots' words before the sends resume
+    bank = record_bank.exists(older.id) ? record_bank[older.id] : -1;
+    low = record_bank.exists(older.id) ? (record_first[older.id] + 25) % BANK_WORDS : 0;
+    for (int n = 0; n < resume; n++)
+      if (record_bank.exists(fresh[n].id) && record_bank[fresh[n].id] == bank && covers(record_first[fresh[n].id], low, 9 * 27))
+        reached = 1;
+    foreach (waiting[n])
+      if (!record_bank.exists(waiting[n].id) || record_bank[waiting[n].id] != bank ||
+          record_first[waiting[n].id] != (low + 27 * (9 + n) + 2) % BANK_WORDS) begin
+        error($sformatf("%s: O and the 3 younger packets do not share one bank with the 9 slots between them, so the case no longer shows what it claims",
+                        what));
+        break;
+      end
+    if (!reached && scoreboard.errors == 0)
+      error($sformatf("%s: no new packet went over the words of the 9 slots before the sends resumed, so the case no longer shows what it claims",
+                      what));
+    require_full(chosen, what);
+    counter_expect(counter_address(0, 0), $sformatf("PACKETS_0 after %s", what));
+    counter_expect(counter_address(0, 3), $sformatf("CUT_0 after %s", what));
+    check_unsent(chosen, 100, what);
   endtask
 
   // A record without payload is whole where the packet allows no other
@@ -3234,7 +3729,7 @@ module plf_link_tb;
     if (!$value$plusargs("test=%s", run))
       run = "";
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = (run == "registers") ? 1500 : (run == "banks") ? 2000 : 1000;
+      limit_us = (run == "registers") ? 1500 : (run == "banks") ? 3000 : 1000;
     #(longint'(limit_us) * 1_000_000);
     if (!finished) begin
       $display("ERROR [%s] watchdog: the run did not end within %0d us", now(), limit_us);
@@ -3335,6 +3830,11 @@ module plf_link_tb;
     drain_busy_cycle = 0;
     commands_issued = 0;
     handed_peak = 0;
+    tie_send = -1;
+    tie_discard = -1;
+    last_credit_cycle = -10;
+    last_credit_bank = 0;
+    meetings = 0;
     probe_watch = 0;
     cfg_due = 0;
     cfg_open = 0;
