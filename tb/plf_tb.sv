@@ -193,6 +193,7 @@ module plf_tb;
   logic [LINKS-1:0][31:0] pool_late_writes;
   logic [LINKS-1:0][31:0] pool_readback_met;
   logic [LINKS-1:0][31:0] pool_readback_granted;
+  logic [LINKS-1:0][31:0] pool_discard_met;
   logic                   pool_probe_on;
 
   function automatic bit pool_probe_bound();
@@ -1184,6 +1185,18 @@ module plf_tb;
 
     note("banks: markers of link 0 lie between a sent record and a younger one of their bank that is held back");
     markers_between_sends();
+
+    note("banks: link 0 cuts packets that found no room for their slots, while later packets of their bank need the words");
+    overflow_cut("trunc", 1200);
+    overflow_cut("replay", 1200);
+    overflow_cut("reset", 1964);
+
+    note("banks: link 0 drops a copy as the send of an older packet of its bank ends, while later packets need the copy's words");
+    met = 0;
+    for (int length = 8; length <= 16; length += 4)
+      copy_at_send_end(length, met);
+    if (pool_probe_bound() && met == 0)
+      error("banks: no discard met a last credit of its bank, so the copy cases no longer test that cycle");
   endtask
 
   // Dropped copies behind an older packet of their bank, which is sent while
@@ -1192,6 +1205,13 @@ module plf_tb;
   task automatic run_banks_behind();
     note("banks_behind: dropped copies of link 0 lie behind an older packet of their bank while later packets need their words");
     copies_oldest(4);
+  endtask
+
+  // Markers in the place of those copies. Release 2.4 keeps their words in
+  // the same way, so this run fails too.
+  task automatic run_banks_markers_behind();
+    note("banks_markers_behind: markers of link 0 lie behind an older packet of their bank while later packets need their words");
+    markers_behind();
   endtask
 
   // Link 1 holds a packet open with the timeout off, so nothing of link 0
@@ -1681,6 +1701,205 @@ module plf_tb;
     expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the markers between two sends");
   endtask
 
+  // A slot of 2 words for lack of room, behind a marker in the only bank
+  // with space, whose packet is then cut short, a marker itself or cut by a
+  // link reset. While link 1 holds a packet open, link 0 sends 12 packets
+  // without pixels, three lines of 2,040 pixels, which fill three banks,
+  // and the marker of a 1,000-pixel packet, which waits in the address
+  // queue and takes the fourth bank. The cut packet follows with a header
+  // of length pixels, which no bank has room for, then 18 packets of 100
+  // pixels and one of 96 in the same bank. The recorder is stalled, and link
+  // 1's packet ends at the first later header, so the first line's send
+  // stops in the full output buffer, no bank is free, and the marker and the
+  // cut packet are read back. The later packets fill the bank's 512 words
+  // exactly, so each must find every word that the cut packet's slot of 2
+  // words left behind.
+  task automatic overflow_cut(string how, int length);
+    plf_packet blocker;
+    plf_packet marked;
+    plf_packet cut;
+    plf_packet original;
+    plf_packet fillers[$];
+    plf_packet later[$];
+    plf_packet logged[$];
+    string name = {"overflow_cut_", how};
+    string fate = "cut by a link reset";
+    string status = "TRUNC";
+    outcome_t kind = OUT_TRUNC;
+    if (how == "trunc") begin
+      fate = "cut short";
+    end else if (how == "replay") begin
+      fate = "a marker";
+      status = "REPLAY";
+      kind = OUT_REPLAY;
+    end
+    note($sformatf("banks: %s, a header of %0d pixels that finds no room and is %s, then 19 packets that fill its bank",
+                   name, length, fate));
+
+    // Log the packets sent again
+    original = send_new(0, 3, 1000);
+    if (how == "replay")
+      cut = send_new(0, 2, length);
+    drain();
+    clear_link_counters(0);
+
+    // Hold link 1 open with the recorder stalled, and fill the banks
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    ready_mode = READY_STALL;
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < WINDOW_SHARE - 1; n++)
+      fillers.push_back(send_new(0, 1, 0));
+    idle(0, 20);
+    for (int n = 0; n < BANKS - 1; n++)
+      logged.push_back(send_new(0, 0, 2040));
+    marked = retransmit(original, 0);
+    send(marked);
+
+    // Send the packet that finds no room, and cut it unless it is a marker
+    if (how == "trunc") begin
+      cut = send_new(0, 2, length, FAULT_EOP_EARLY, HEADER_WORDS + 12);
+    end else if (how == "replay") begin
+      cut = retransmit(cut, 0);
+      send(cut);
+    end else begin
+      cut = send_new(0, 2, length);
+      while (cut.words_sampled < HEADER_WORDS + 40)
+        @(posedge core_clk);
+      reset_left[0] = LINK_RESET_CYCLES;
+      while (!reset_on[0])
+        @(posedge core_clk);
+      require_trunc(cut);
+      @(link_released[0]);
+      while ($time < settle_until_ps[0])
+        @(posedge core_clk);
+    end
+
+    // Send the later packets, and end link 1's packet at the first header
+    for (int n = 0; n < 18; n++)
+      later.push_back(send_new(0, 0, 100));
+    later.push_back(send_new(0, 0, 96));
+    end_blocker_at(later[0], blocker);
+    while (later[later.size() - 1].end_ps < 0)
+      @(posedge core_clk);
+    wait_core(100);
+    ready_mode = READY_ALWAYS;
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+
+    // Check the outcomes and the counters
+    if (marked.prediction.matched == 0 || marked.prediction.outcome != OUT_REPLAY)
+      error($sformatf("banks: %s: %s was not logged as a marker", name, marked.describe()));
+    if (cut.prediction.matched == 0 || cut.prediction.outcome != kind)
+      error($sformatf("banks: %s: %s was not logged as %s", name, cut.describe(), status));
+    logged = {fillers, logged, later, blocker};
+    require_full(logged, {"banks, ", name});
+    outcome_figures({"banks_", name}, later);
+    expect_count(link_reg(0, 8'h10), BANKS - 1 + later.size(), {"banks: PACKETS_0 of link 0 after ", name});
+    expect_count(link_reg(0, 8'h13), 0, {"banks: CUT_0 of link 0 after ", name});
+    expect_count(link_reg(0, 8'h1A), (kind == OUT_REPLAY) ? 1 : 0, {"banks: REPLAYS_2 of link 0 after ", name});
+    expect_count(link_reg(0, 8'h1B), (kind == OUT_REPLAY) ? 0 : 1, {"banks: CUT_2 of link 0 after ", name});
+    expect_count(link_reg(0, 8'h1E), 1, {"banks: REPLAYS_3 of link 0 after ", name});
+  endtask
+
+  // A copy dropped in the cycle in which the last credit of a send of its
+  // bank is registered. Link 1 holds a packet open, and link 0 sends three
+  // packets of 4 pixels, one a bank, a packet of length pixels into the
+  // fourth bank, 9 packets without pixels, a copy of a packet that link 2
+  // sends meanwhile and, once link 3 has opened a packet, one more packet
+  // of 100 pixels. The copy and the last packet lie in the fourth bank too.
+  // Link 0's share of the window is full, so the copy waits in the landing
+  // register. Link 1's packet ends after the last packet, the window drops
+  // the copy as soon as the first sends leave it room, and the length moves
+  // the last credit of the fourth bank's send against that cycle. Link 3's
+  // packet holds back the last packet and all that follows: three lines
+  // fill the other banks, and 18 packets need every word of the fourth bank
+  // behind the held packet.
+  task automatic copy_at_send_end(int length, ref int met);
+    plf_packet holder;
+    plf_packet closer;
+    plf_packet sent;
+    plf_packet twin;
+    plf_packet copy;
+    plf_packet next;
+    plf_packet keepers[$];
+    plf_packet empties[$];
+    plf_packet lines[$];
+    plf_packet later[$];
+    plf_packet logged[$];
+    logic [31:0] met_before;
+    string name = $sformatf("copy_at_send_end_%0d", length);
+    note($sformatf("banks: %s, a copy dropped as the send of a packet of %0d pixels in its bank ends, then lines and 18 packets that need its words",
+                   name, length));
+    met_before = pool_discard_met[0];
+    clear_link_counters(0);
+
+    // Hold link 1 open, then fill the other banks and the window's share of link 0
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    reg_write_word(link_reg(3, LINK_TIMEOUT), 0);
+    holder = make(1, 1, 64);
+    closer = make(3, 1, 64);
+    send_words(holder, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < BANKS - 1; n++)
+      keepers.push_back(send_new(0, 1, 4));
+    sent = send_new(0, 0, length);
+
+    // Send the twin on link 2 once the packet of the fourth bank has started
+    seq_next[2][0] = seq_next[0][0];
+    twin = make(2, 0, 100);
+    copy = retransmit(twin, 0);
+    twin.group = 100000 + twin.id;
+    copy.group = twin.group;
+    seq_next[0][0] = seq_next[2][0];
+    while (sent.sample_ps < 0)
+      @(posedge core_clk);
+    send(twin);
+    for (int n = 0; n < WINDOW_SHARE - BANKS; n++)
+      empties.push_back(send_new(0, 1, 0));
+    send(copy);
+
+    // Open link 3's packet before the next packet, and end link 1's after it
+    while (copy.sample_ps < 0)
+      @(posedge core_clk);
+    send_words(closer, 0, 10);
+    idle(0, 20);
+    next = send_new(0, 0, 100);
+    while (next.end_ps < 0)
+      @(posedge core_clk);
+    wait_core(20);
+    send_words(holder, 10, holder.words.size());
+
+    // Fill the other banks once their packets have left, then the fourth
+    while (keepers[keepers.size() - 1].prediction.matched == 0)
+      @(posedge core_clk);
+    for (int n = 0; n < BANKS - 1; n++)
+      lines.push_back(send_new(0, 0, 2040));
+    for (int n = 0; n < 17; n++)
+      later.push_back(send_new(0, 0, 100));
+    later.push_back(send_new(0, 0, 96));
+    end_blocker_at(later[later.size() - 1], closer);
+    drain();
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 4096);
+    reg_write_word(link_reg(3, LINK_TIMEOUT), 4096);
+
+    // Check the outcomes and the counters
+    if (copy.prediction.matched > 0)
+      error($sformatf("banks: %s: %s was logged and its twin dropped, so link 0 held no dropped copy", name, copy.describe()));
+    logged = {keepers, sent, twin, empties, next, lines, later, holder, closer};
+    require_full(logged, {"banks, ", name});
+    outcome_figures({"banks_", name}, later);
+    expect_count(link_reg(0, 8'h10), 3 + lines.size() + later.size(), {"banks: PACKETS_0 of link 0 after ", name});
+    expect_count(link_reg(0, 8'h13), 0, {"banks: CUT_0 of link 0 after ", name});
+
+    // Report what the probe saw, where it is bound in
+    if (pool_probe_bound()) begin
+      note($sformatf("banks: %s, a discard met a last credit of its bank in %0d cycles", name, pool_discard_met[0] - met_before));
+      met += int'(pool_discard_met[0] - met_before);
+    end
+  endtask
+
   // Dropped copies as the oldest slots of a bank, or behind an older packet
   // of their bank. While link 1 holds a packet open, link 2 sends the twins,
   // which wait in the window, and link 0 sends older packets, one a bank,
@@ -1745,6 +1964,56 @@ module plf_tb;
     expect_count(link_reg(0, 8'h10), early.size() + later.size(),
                  $sformatf("banks: PACKETS_0 of link 0 after the copies behind %0d packets", older));
     expect_count(link_reg(0, 8'h13), 0, $sformatf("banks: CUT_0 of link 0 after the copies behind %0d packets", older));
+  endtask
+
+  // Markers behind an older packet of their bank. Link 0 logs 9 packets of
+  // 100 pixels, and then, while link 1 holds a packet open, sends 4 packets
+  // of 100 pixels, one a bank, and the 9 again, which become markers and lie
+  // behind the fourth packet in its bank, then 72 packets. The fourth packet
+  // is sent while the later packets of its bank wait.
+  task automatic markers_behind();
+    plf_packet blocker;
+    plf_packet originals[$];
+    plf_packet markers[$];
+    plf_packet early[$];
+    plf_packet later[$];
+    plf_packet logged[$];
+    int older = BANKS;
+    int count = WINDOW_SHARE - older;
+    note($sformatf("banks: %0d packets of 100 pixels on link 0, %0d markers behind them, then %0d packets",
+                   older, count, burst_limit(100)));
+
+    // Log the originals
+    for (int n = 0; n < count; n++)
+      originals.push_back(send_new(0, 0, 100));
+    drain();
+    clear_link_counters(0);
+
+    // Hold link 1 open, then send the older packets, the markers and the later packets
+    reg_write_word(link_reg(1, LINK_TIMEOUT), 0);
+    blocker = make(1, 1, 64);
+    send_words(blocker, 0, 10);
+    idle(0, 20);
+    for (int n = 0; n < older; n++)
+      logged.push_back(send_new(0, 0, 100));
+    foreach (originals[n]) begin
+      markers.push_back(retransmit(originals[n], 0));
+      send(markers[n]);
+    end
+    early = {logged, markers};
+    for (int n = 0; n < burst_limit(100); n++)
+      later.push_back(send_new(0, 0, 100));
+    held_then_stalled("banks_markers_behind", blocker, early, later, 10);
+
+    // Check the outcomes and the counters
+    foreach (markers[n])
+      if (markers[n].prediction.matched == 0 || markers[n].prediction.outcome != OUT_REPLAY)
+        error($sformatf("banks: %s was not logged as a marker", markers[n].describe()));
+    logged = {logged, later};
+    require_full(logged, "banks, packets around markers behind an older packet");
+    expect_count(link_reg(0, 8'h10), early.size() + later.size(), "banks: PACKETS_0 of link 0 after the markers behind an older packet");
+    expect_count(link_reg(0, 8'h12), markers.size(), "banks: REPLAYS_0 of link 0 after the markers behind an older packet");
+    expect_count(link_reg(0, 8'h13), 0, "banks: CUT_0 of link 0 after the markers behind an older packet");
   endtask
 
   // A replayed line alone in a bank. Link 0 logs a line, and then, while
@@ -3462,10 +3731,12 @@ module plf_tb;
   endtask
 
   // watchdog
+  // The banks run takes about 2,400 us, so its limit is longer.
   initial begin
     int limit_us;
+    string name;
     if (!$value$plusargs("watchdog_us=%d", limit_us))
-      limit_us = 2000;
+      limit_us = ($value$plusargs("test=%s", name) && name == "banks") ? 3500 : 2000;
     #(longint'(limit_us) * 1_000_000);
     if (!finished) begin
       $display("ERROR [%s] watchdog: the run did not end within %0d us", now(), limit_us);
@@ -3571,7 +3842,8 @@ module plf_tb;
     check_example();
     power_on();
     run_start_edges = core_edges;
-    if (!(test inside {"workload", "phase", "short", "replay", "alternate", "order", "link_reset", "resets", "gating", "idle", "random", "banks", "banks_behind"})) begin
+    if (!(test inside {"workload", "phase", "short", "replay", "alternate", "order", "link_reset", "resets", "gating", "idle", "random", "banks", "banks_behind",
+                       "banks_markers_behind"})) begin
       error($sformatf("unknown run %s", test));
       run_done = 1;
     end
@@ -3683,6 +3955,14 @@ module plf_tb;
     wait (run_started);
     if (test == "banks_behind") begin
       run_banks_behind();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test == "banks_markers_behind") begin
+      run_banks_markers_behind();
       run_done = 1;
     end
   end
