@@ -160,26 +160,38 @@ bench-probes:
 	done; exit $$status
 
 # The listed misses of the benches, which must still fail as recorded
-# A run that passes is no longer a miss, and the target fails so that the
-# design review and tb/README.rst are brought up to date.
+# Each is a top run (top:TEST) or a case of the partition's banks run at two
+# or four banks (link2:CASE, link4:CASE). A run that passes is no longer a
+# miss, and the target fails so that the design review and tb/README.rst are
+# brought up to date.
 MISS_DIR = $(BUILD)/bench_misses
-BENCH_MISSES = banks_behind
+BENCH_MISSES = top:banks_behind top:banks_markers_behind \
+  link2:copies_behind_older link2:markers_behind_older \
+  link4:copies_behind_older link4:markers_behind_older
 
 .PHONY: bench-misses
 bench-misses:
 	@mkdir -p $(MISS_DIR)
 	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(MISS_DIR)/plf_tb.f
-	@status=0; for test in $(BENCH_MISSES); do \
-	  $(SIM) sim -f $(MISS_DIR)/plf_tb.f --top plf_tb --seed $(SEED) --threads 1 \
-	    +test=$$test +period_ns=8 > $(MISS_DIR)/$$test.log 2>&1; \
+	@python3 -c 'import json; d = json.load(open("designs/plf_link.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | cat <(printf '%s\n' $(BENCH_MODELS)) - > $(MISS_DIR)/plf_link_tb.f
+	@status=0; for miss in $(BENCH_MISSES); do \
+	  name=$${miss%%:*}-$${miss#*:}; \
+	  case $$miss in \
+	    top:*) args="-f $(MISS_DIR)/plf_tb.f --top plf_tb +test=$${miss#*:}" ;; \
+	    link2:*) args="-f $(MISS_DIR)/plf_link_tb.f +define+PLF_LINK_STREAMS=1 --top plf_link_tb +test=banks +case=$${miss#*:}" ;; \
+	    link4:*) args="-f $(MISS_DIR)/plf_link_tb.f --top plf_link_tb +test=banks +case=$${miss#*:}" ;; \
+	    *) echo "bench-misses: $$miss names no bench"; status=1; continue ;; \
+	  esac; \
+	  $(SIM) sim $$args --seed $(SEED) --threads 1 +period_ns=8 > $(MISS_DIR)/$$name.log 2>&1; \
 	  code=$$?; \
-	  result=$$(grep -h '^BENCH ' $(MISS_DIR)/$$test.log | tail -n 1); \
-	  echo "bench-misses: $$test: $${result:-no result}, poppy exit $$code"; \
+	  result=$$(grep -h '^BENCH ' $(MISS_DIR)/$$name.log | tail -n 1); \
+	  echo "bench-misses: $$miss: $${result:-no result}, poppy exit $$code"; \
 	  case "$$result" in \
-	    "BENCH FAIL"*) echo "bench-misses: $$test is still a listed miss" ;; \
-	    "BENCH PASS"*) echo "bench-misses: $$test passes and is no longer a miss"; status=1 ;; \
-	    *) echo "bench-misses: $$test gave no result"; status=1 ;; \
+	    "BENCH FAIL"*) echo "bench-misses: $$miss is still a listed miss" ;; \
+	    "BENCH PASS"*) echo "bench-misses: $$miss passes and is no longer a miss"; status=1 ;; \
+	    *) echo "bench-misses: $$miss gave no result"; status=1 ;; \
 	  esac; \
 	done; exit $$status
 
