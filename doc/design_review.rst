@@ -962,9 +962,57 @@ are in run record Words of records without payload.
        an older packet of their bank, which is sent while later packets of
        the bank wait, left 9 of 72 later packets with OVERFLOW.
      - serious
-     - None in release 2.4. The pool keeps no list of its held records,
-       because such a list did not fit the partition's held outline (run
-       record Words of records without payload). The plan, section Traffic
-       logged without loss, counts such a slot as unsent until then.
-     - ``banks_behind`` of the top bench, a listed miss that fails on
-       release 2.4
+     - None in releases 2.4 and 2.5. The pool keeps no list of its held
+       records, because such a list did not fit the partition's held
+       outline (run records Words of records without payload and Slot
+       sizes and releases). The plan, section Traffic logged without loss,
+       counts such a slot as unsent until then.
+     - Listed misses that fail on releases 2.4 and 2.5 and that
+       ``make bench-misses`` runs: ``banks_behind`` and
+       ``banks_markers_behind`` of the top bench, and the cases
+       ``copies_behind_older`` and ``markers_behind_older`` of the
+       partition bench's ``banks`` run at two and four banks
+
+Release 2.5: slot sizes and releases
+====================================
+
+Release 2.5 repairs two counts of the line bank pool that release 2.4
+introduced. The review read the Interface chapter's sections Line banks,
+Drains and Requests that meet against the pool's and the drain's RTL. The
+runs named below are in run record Slot sizes and releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 10 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LB-14
+     - A packet that found no room took a 2-word slot, but when it was then
+       cut short or was a replay, its record said TRUNC or REPLAY alone and
+       the read-back counted the slot at its header's length. At STREAMS =
+       1, a 1,200-pixel header behind a full bank set the bank's front 300
+       words past its slot, and later slots were placed over unread
+       records, whose descriptors came out as pixel data.
+     - serious
+     - The slot keeps the size with which it was placed. Such a record
+       carries OVERFLOW in the bank's copy of word 1, which the read-back
+       counts and clears.
+     - ``overflow_trunc`` and ``overflow_replay`` of the partition bench's
+       ``banks`` run, and ``overflow_cut_trunc``, ``overflow_cut_replay``
+       and ``overflow_cut_reset`` of the top bench's
+   * - LB-15
+     - A last credit and a discard of the same bank in one cycle counted
+       as one release, so the count of held records stayed one too high
+       and the first held word moved only as sends ended. At STREAMS = 1,
+       packet 40 got OVERFLOW while 24 packets were unsent against 36.
+     - serious
+     - Both count, and the first held word moves to the newest record only
+       if neither names it.
+     - ``credit_and_discard`` of the partition bench's ``banks`` run at two
+       and four banks, which checks that the two meet at the pins, and the
+       copy rounds of the top bench's ``banks`` run
+

@@ -965,6 +965,10 @@ Requests that meet
    * - A discard of a bank that is being drained for another packet
      - Both complete. The discard lets the bank go at once, and its words
        come back as section Line banks gives
+   * - A discard and the last credit of a send of the same bank in one
+       cycle
+     - Both records let the bank go in that cycle, and the first held word
+       moves as section Line banks gives for the two together
    * - The last packet of a bank is released in the cycle in which a slot is
        placed in that bank
      - The bank keeps its tail and holds the new slot, so it is not free,
@@ -1308,7 +1312,9 @@ its own bank.
 
 A packet that finds no place for its slot (or no free bank, with more than
 510 payload words) is logged as OVERFLOW and takes a slot of 2 words by the
-same rule. If no bank can take that either, or if all 64 entries of the
+same rule. A slot keeps the size with which it was placed: if such a packet
+is then cut short or found to be a replay, its record says TRUNC or REPLAY
+alone (section Status), and its slot is still 2 words. If no bank can take that either, or if all 64 entries of the
 address queue are taken or reserved when the slot would be placed, it gets
 no slot and no record (section Packets held in a partition). Such a packet,
 of any length, holds no bank and no entry and releases nothing.
@@ -1335,8 +1341,9 @@ A bank is free from the cycle after its last packet lets it go, unless it
 takes a slot in the cycle in which its last packet lets it go.
 
 A record with payload is held by its bank from the read-back of its
-descriptor until its last credit or its discard is registered. The words in
-use of a bank run from its first held word up to the tail, and the first
+descriptor until its last credit or its discard is registered. A last credit
+and a discard of the same bank in one cycle let two records go. The words
+in use of a bank run from its first held word up to the tail, and the first
 held word moves forward in three ways:
 
 * When the last credit of a send is registered, to the word after the
@@ -1349,9 +1356,9 @@ held word moves forward in three ways:
   first word of its oldest slot not yet read back, because every older slot
   has let the bank go. The move counts from the second cycle after a last
   credit, a discard or the shrinking, and from the third after a read-back.
-* When a last credit or a discard leaves exactly one held record in the
-  bank and that record is younger than the one let go, to that record's
-  first word, from the second cycle after.
+* When a last credit or a discard, or both in one cycle, leave exactly one
+  held record in the bank, and that record is younger than those let go, to
+  that record's first word, from the second cycle after.
 
 The words of a marker, of any other record without payload and of a
 discarded copy therefore come back once no older slot of their bank is in
@@ -1362,8 +1369,8 @@ the bank that follows them ends, or when the bank holds no record.
 Drains
 ------
 
-A drain command is valid for one cycle. A discard releases the packet's
-space at once. A send is queued in order, and the partition holds up to 4.
+A drain command is valid for one cycle. A discard lets the packet's bank
+go at once, and its words come back as section Line banks gives. A send is queued in order, and the partition holds up to 4.
 The formatter counts the sends that it has commanded and whose last credit
 it has not yet sent, and never lets that count exceed 4 for a partition.
 
