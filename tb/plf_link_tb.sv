@@ -2708,9 +2708,9 @@ module plf_link_tb;
     meetings = 0;
     desc_mode = DESC_AUTO;
     send_mode = SEND_MANUAL;
-    // At four banks the held packets carry 4 pixels, so that their sends
-    // end as soon as Z's does at two banks and N2 is not yet read back when
-    // Y's last credit comes
+    // Give the held packets 4 pixels at four banks, so that their sends end
+    // as early as the one held packet's at two banks, and N2 is not yet read
+    // back when Y's last credit comes
     for (int n = 0; n < BANKS - 1; n++) begin
       packet = send_new(0, (BANKS == 2) ? 100 : 4);
       holders.push_back(packet);
