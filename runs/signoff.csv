@@ -3,19 +3,19 @@ plf_link,bench_cycles,16151
 plf_link,bench_link_gbps,1.6
 plf_link,bench_workload_end_ns,123912
 plf_link,bench_workload_start_ns,21222
-plf_link,cell_area_um2,499263
+plf_link,cell_area_um2,500060
 plf_link,core_area_um2,622294
 plf_link,die_area_um2,1.31001e+06
-plf_link,excepted_endpoints,8072
+plf_link,excepted_endpoints,8076
 plf_link,exceptions,14
-plf_link,hold_slack_ns,0.08031
+plf_link,hold_slack_ns,0.099799
 plf_link,max_delays_ns,8
 plf_link,period_ns,8
-plf_link,power_mw,22.2972
-plf_link,setup_slack_ns,0.252713
-plf_link,synth_cells,17694
-plf_link,timed_endpoints,29627
-plf_link,wire_length_um,1.66911e+06
+plf_link,power_mw,22.9418
+plf_link,setup_slack_ns,0.151288
+plf_link,synth_cells,17790
+plf_link,timed_endpoints,29641
+plf_link,wire_length_um,1.66873e+06
 plf_link_eco,bench_cycles,16151
 plf_link_eco,bench_link_gbps,1.6
 plf_link_eco,bench_workload_end_ns,123912
@@ -73,6 +73,18 @@ plf_top,bench_banks_copies_3_full,75
 plf_top,bench_banks_copies_3_held,72
 plf_top,bench_banks_copies_3_lost,0
 plf_top,bench_banks_copies_3_sent,85
+plf_top,bench_banks_copy_at_send_end_12_descriptor_only,0
+plf_top,bench_banks_copy_at_send_end_12_full,18
+plf_top,bench_banks_copy_at_send_end_12_lost,0
+plf_top,bench_banks_copy_at_send_end_12_sent,18
+plf_top,bench_banks_copy_at_send_end_16_descriptor_only,0
+plf_top,bench_banks_copy_at_send_end_16_full,18
+plf_top,bench_banks_copy_at_send_end_16_lost,0
+plf_top,bench_banks_copy_at_send_end_16_sent,18
+plf_top,bench_banks_copy_at_send_end_8_descriptor_only,0
+plf_top,bench_banks_copy_at_send_end_8_full,18
+plf_top,bench_banks_copy_at_send_end_8_lost,0
+plf_top,bench_banks_copy_at_send_end_8_sent,18
 plf_top,bench_banks_markers_between_descriptor_only,6
 plf_top,bench_banks_markers_between_full,111
 plf_top,bench_banks_markers_between_held,72
@@ -83,6 +95,18 @@ plf_top,bench_banks_markers_full,72
 plf_top,bench_banks_markers_held,72
 plf_top,bench_banks_markers_lost,0
 plf_top,bench_banks_markers_sent,104
+plf_top,bench_banks_overflow_cut_replay_descriptor_only,0
+plf_top,bench_banks_overflow_cut_replay_full,19
+plf_top,bench_banks_overflow_cut_replay_lost,0
+plf_top,bench_banks_overflow_cut_replay_sent,19
+plf_top,bench_banks_overflow_cut_reset_descriptor_only,0
+plf_top,bench_banks_overflow_cut_reset_full,19
+plf_top,bench_banks_overflow_cut_reset_lost,0
+plf_top,bench_banks_overflow_cut_reset_sent,19
+plf_top,bench_banks_overflow_cut_trunc_descriptor_only,0
+plf_top,bench_banks_overflow_cut_trunc_full,19
+plf_top,bench_banks_overflow_cut_trunc_lost,0
+plf_top,bench_banks_overflow_cut_trunc_sent,19
 plf_top,bench_banks_replayed_line_descriptor_only,1
 plf_top,bench_banks_replayed_line_full,71
 plf_top,bench_banks_replayed_line_held,72
@@ -121,19 +145,19 @@ plf_top,bench_short_review_lost,0
 plf_top,bench_short_review_sent,68
 plf_top,bench_workload_end_ns,82843
 plf_top,bench_workload_start_ns,16081
-plf_top,cell_area_um2,622885
+plf_top,cell_area_um2,622622
 plf_top,core_area_um2,6.5068e+06
 plf_top,die_area_um2,6.58743e+06
 plf_top,excepted_endpoints,2322
 plf_top,exceptions,12
-plf_top,hold_slack_ns,0.094566
+plf_top,hold_slack_ns,0.09722
 plf_top,max_delays_ns,8
 plf_top,period_ns,8
-plf_top,power_mw,112.941
-plf_top,setup_slack_ns,0.098405
+plf_top,power_mw,116.44
+plf_top,setup_slack_ns,0.152013
 plf_top,synth_cells,20506
 plf_top,timed_endpoints,26697
-plf_top,wire_length_um,3.38876e+06
+plf_top,wire_length_um,3.5912e+06
 plf_top_eco,bench_cycles,14165
 plf_top_eco,bench_idle_end_ns,10459
 plf_top_eco,bench_idle_start_ns,6459
