@@ -22,12 +22,12 @@ output buffer at the strip's east end, below the ``rec_`` pins.
    * - Die of ``plf_top``
      - 3,351.36 x 1,965.60 um, 6.587 mm², 1.71:1
      - at most 6,700,000 um²
-     - 65.9% of the strip's rows filled after placement
+     - 65.8% of the strip's rows filled after placement
    * - Partition ``plf_link``
      - 807.84 x 1,621.62 um, 1.310 mm²
      - at most 1,350,000 um²
-     - 86.6% of its rows filled after placement, synthesized cells at
-       66.9% (target 63%)
+     - 86.4% of its rows filled after placement, synthesized cells at
+       67.1% (target 63%)
    * - Strip of the top
      - 321.30 um high
      -
@@ -422,8 +422,8 @@ Power at the workload
 ---------------------
 
 From release 2.0 the register groups of both levels are clocked through
-fine-grain clock gates below the regional gates: at release 2.4 732 gates for
-3,187 of the partition's 4,784 registers, inferred by synthesis, and 38
+fine-grain clock gates below the regional gates: at release 2.5 733 gates for
+3,189 of the partition's 4,786 registers, inferred by synthesis, and 38
 gates for 3,520
 of the top's 5,774, in the RTL (Design plan, section Fine-grain gates). The
 figures are the sign-off command's, on its workload run at the typical
@@ -436,27 +436,27 @@ corner with extracted parasitics.
    * - Level
      - Release 1.1
      - Release 2.0
-     - Release 2.4
+     - Release 2.5
      - Goal
    * - ``plf_link``, on its own bench
      - 34.51 mW
      - 20.57 mW
-     - 22.30 mW
+     - 22.94 mW
      - at most 26.0 mW
    * - ``plf_top`` with its four partitions
      - 184.37 mW
      - 106.23 mW
-     - 112.94 mW
+     - 116.44 mW
      - at most 138.0 mW
    * - The top's own share (top less four partitions)
      - 46.34 mW
      - 23.95 mW
-     - 23.75 mW
+     - 24.67 mW
      - at most 34.0 mW
 
 With the links quiet, the recorder idle and no register traffic, the
-standard cells take 8.851 mW against 80.569 mW under the workload,
-10.99% (limit 15%, typical corner, ``make idle-power``).
+standard cells take 9.903 mW against 84.980 mW under the workload,
+11.65% (limit 15%, typical corner, ``make idle-power``).
 
 Spare gates
 ===========
@@ -482,7 +482,7 @@ Revision 3
 Revision 3 (CTRL bit 1 at each level clears every counter of that level, ID
 0x504C4603) was first made in release 2.1 as a metal-only ECO on the layouts
 of release 2.0. Release 2.2 holds it in the RTL, with the line bank pool
-repaired, and releases 2.3 and 2.4 repair the pool again (Interface chapter,
+repaired, and releases 2.3 to 2.5 repair the pool again (Interface chapter,
 section Line banks). Each lays out both levels anew inside the same outline,
 with the same ports, pins and pin order. Every mask is made again, and no spare gate
 is used.
@@ -593,52 +593,60 @@ sign-off reads them.
      - Written by ``make idle-power`` through ``make handoff``
 
 The last column names the run record of each read on earlier layouts. The
-layouts of release 2.4 replaced every view, and ``make
+layouts of release 2.5 replaced every view, and ``make
 handoff``, the clock report, flat timing and idle power read them again.
-The idle power is 8.117 mW against 81.448 mW of the workload's
-standard-cell power, 9.97% (limit 15%, with the links quiet and every
+The idle power is 9.903 mW against 84.980 mW of the workload's
+standard-cell power, 11.65% (limit 15%, with the links quiet and every
 regional gate closed, typical corner, ``make idle-power``).
 
 Open items
 ==========
 
-You receive the layouts of release 2.4: revision 3 of the block with the
-line bank pool repaired a third time, laid out anew inside the outline,
+You receive the layouts of release 2.5: revision 3 of the block with the
+line bank pool repaired a fourth time, laid out anew inside the outline,
 pins and pin order of release 1.1. Every register, address, field, reset value and
 access is that of revision 3, and ID reads 0x504C4603 (Interface, section
 Revisions). The partition's LEF and Liberty views keep their ports and
 pins, and their timing and power figures change.
 
-Release 2.4's whole sign-off and own checks are in run record Release 2.4.
-Setup and hold slack are +0.098 and +0.095 ns at the top and +0.253 and
-+0.080 ns in the partition. Flat timing over the whole hierarchy gives
-+0.044 ns of setup (slow) and +0.021 ns of hold (fast). The top's layout
+Release 2.5's whole sign-off and own checks are in run record Release 2.5.
+Setup and hold slack are +0.152 and +0.097 ns at the top and +0.151 and
++0.100 ns in the partition. Flat timing over the whole hierarchy gives
++0.077 ns of setup (slow) and +0.001 ns of hold (fast), the latter on the
+path from the top's reset stage of region 3 to a register of link 3's
+pool. The top's layout
 launches the link inputs' budget at the partitions' port registers, as
 flat timing counts it.
 
 These were measured and are not limits of the sign-off, but stand against
 the plan's budgets:
 
-* The partition's three ``core_clk`` scan chains hold 1,477 or 1,478
+* The partition's three ``core_clk`` scan chains hold 1,478 or 1,479
   flip-flops against about 1,200, since the bank pool's delay of late
   writes added 394, its rings 36 and its count of read-back records 129. A
   fourth chain needs more scan ports at the top, so shift takes about 23%
   longer than planned (``signoff/pending``).
-* The partition's synthesized netlist fills 66.9% of the held outline and
-  its placed cells 86.6% of its rows, above the floorplan check's bounds of
+* The partition's synthesized netlist fills 67.1% of the held outline and
+  its placed cells 86.4% of its rows, above the floorplan check's bounds of
   66% and 85%. The layout closes at this fill (``signoff/pending``).
 * A dropped copy that lies behind an older packet of its bank while two or
   more younger packets of the bank are held keeps its words until the next
   of those is sent (Design review, LB-13). Traffic that depends on those
   words can lose packets inside the plan's limits as the review states them.
-* The regional mean latencies spread 0.117 ns at the slow corner and
-  0.103 ns at the fast corner, against the plan's budget of 0.1 ns. The skew
-  across ``core_clk`` (0.412 ns, limit 0.8 ns) and every slack hold.
+  Release 2.5 does not mend it.
+* The regional mean latencies spread 0.090 ns at the slow corner and
+  0.065 ns at the fast corner, within the plan's budget of 0.1 ns. The skew
+  across ``core_clk`` is 0.371 ns (limit 0.8 ns).
 * The top's strip holds its synthesized cells at 50.8% of its rows, 9 points
   under the target of 60%, because the outline is held while gating made
   the netlist smaller.
 
-Release 2.3 (commit b8203c8) is signed off (run record Release 2.3) and
+Release 2.4 (commit 97ad3b1) is signed off (run record Release 2.4) and
+has the two faults of the pool that release 2.5 repairs: a packet that
+found no room and was then cut short or was a replay can let later slots
+be placed over unread records, and a last credit and a discard of one bank
+in one cycle leave the pool counting one record too many (Design review,
+LB-14 and LB-15). Release 2.3 (commit b8203c8) is signed off (run record Release 2.3) and
 gives the words of markers, other records without payload and dropped
 copies back only with the next send of their bank, and holds a long
 replayed line's whole bank until its descriptor is read back, so packets
@@ -649,7 +657,7 @@ the cycle of a late write can be garbled, and held bursts can lose packets
 within the plan's limits. Release 2.1 (commit 6d59902) is revision 3 made as
 a metal-only ECO on the layouts of release 2.0, both signed off (run records
 Release 2.0 and Release 2.1), and has the faults of the bank pool that
-releases 2.2 to 2.4 repair.
+releases 2.2 to 2.5 repair.
 
 Revision 1 is the layouts of release 1.1 (commit f21299c), signed off at
 both levels (run record Release 1.1). Release 1.2 (commit bd2eda2) is

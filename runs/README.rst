@@ -723,3 +723,48 @@ synthesis count.
      - 0
      - 0
      - 6.587
+   * - List of 5 held records, make pd-link (Slot sizes and releases)
+     - plf_link
+     - final
+     - +0.237
+     - 0
+     - -0.100
+     - 0
+     - 0
+     - 1.310
+   * - Slot sizes and releases, make all at 03dddb2 (Slot sizes and releases)
+     - plf_link
+     - final
+     - +0.077
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1.310
+   * - Slot sizes and releases, make all at 03dddb2 (Slot sizes and releases)
+     - plf_top
+     - final
+     - +0.103
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 6.587
+   * - Release 2.5, slot sizes and releases, sign-off at ffb1c55 (Release 2.5)
+     - plf_link
+     - sign-off, PASS
+     - +0.151
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1.310
+   * - Release 2.5, slot sizes and releases, sign-off at ffb1c55 (Release 2.5)
+     - plf_top
+     - sign-off, PASS
+     - +0.152
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 6.587

@@ -11,8 +11,8 @@ themselves are never committed. The two small reports that the hand-off
 asks for are, as ``runs/handoff/trunk.rpt`` and
 ``runs/handoff/idle_power.rpt``, copies of the files that ``make handoff``
 wrote. The copies in the repository now come from the layouts of release
-2.2 (``make handoff`` at commit eb03fb4, whose final DEFs equal the release
-run's), whose figures the Integration notes give. The figures below are
+2.5 (``make handoff`` on the release run's checkout of ffb1c55), whose
+figures the Integration notes give. The figures below are
 those of this record's own run, on the layouts of the ECO stage run.
 
 Every SPEF is extracted with the kit's one rule set and the technology LEF's

@@ -15,30 +15,41 @@ and the regional clock gates.
 Both levels are routed to GDS at the specification's clock and judged by
 the sign-off command in both modes and at every corner.
 
-Release 2.4 gives the words of markers, other records without payload and
-dropped copies back to their line bank once no older slot of the bank is in
-use and at most one younger record of the bank is held, and a long line
-whose record carries no payload keeps only its 2-word slot, so the packets
-behind such slots are logged in full within the plan's limits
-(`runs/bank_words.rst`, design review LB-11 and LB-12). Both levels are laid
-out anew inside the outline of release 1.1, with the same ports, pins and
-revision 3. A dropped copy, or a marker, that lies behind an older packet of
-its bank while two or more younger packets of the bank are held still keeps
-its words until the next of those is sent (LB-13), because a list of held
-records did not fit the held outline; the top bench's `banks_behind` run
-shows it and is a listed miss, which `make bench-misses` runs. The
-partition's netlist fills 66.9% of the held outline and its placed cells
-86.6% of the rows, above the floorplan check's bounds of 66% and 85%, and
-its three `core_clk` scan chains hold 1,477 or 1,478 flip-flops against
-about 1,200; all three stay open in `signoff/pending`.
+Release 2.5 repairs two counts of the line bank pool that release 2.4
+introduced (`runs/slot_sizes.rst`, design review LB-14 and LB-15). A packet
+that found no room keeps its 2-word slot when it is then cut short or is a
+replay, so later slots are no longer placed over unread records, and a last
+credit and a discard of one bank in one cycle let two records go. Both
+levels are laid out anew inside the outline of release 1.1, with the same
+ports, pins and revision 3.
 
-Release 2.4 is commit 97ad3b1. A whole `make signoff THREADS=8
+LB-13 is not mended. A dropped copy, or a marker, that lies behind an older
+packet of its bank while two or more younger packets of the bank are held
+still keeps its words until the next of those is sent. A pool that keeps a
+list of its held records passed the cases that show it, but its layouts
+with 5 to 8 entries did not close in the held outline, and with 5 it lost
+packets where release 2.4's rule for one younger record is needed
+(`runs/held_records.patch`, which is not built). The top bench's
+`banks_behind` and `banks_markers_behind` runs and the partition bench's
+cases `copies_behind_older` and `markers_behind_older` show it; they are
+listed misses, which `make bench-misses` runs and which fail as recorded.
+The partition's netlist fills 67.1% of the held outline and its placed
+cells 86.4% of the rows, above the floorplan check's bounds of 66% and
+85%, and its three `core_clk` scan chains hold 1,478 or 1,479 flip-flops
+against about 1,200; all three stay open in `signoff/pending`.
+
+Release 2.5 is commit ffb1c55. A whole `make signoff THREADS=8
 RELEASE=1` on a clean checkout of it ended SIGNOFF PASS for `plf_link` and
 `plf_top` with the release bars, and every own check passed except the
 floorplan check, which fails only on the three rows above
-(`runs/release_2_4.rst`). A first release run, at commit 2766f3a, failed
-only the top's mutant draw (24 of 30 against 26), which two new cases of
-the top bench's `banks` run now catch.
+(`runs/release_2_5.rst`).
+
+Release 2.4 (commit 97ad3b1, tag `v2.4`) gave the words of markers, other
+records without payload and dropped copies back once no older slot of their
+bank is in use and at most one younger record of the bank is held, and a
+long line whose record carries no payload kept only its 2-word slot; its
+release run ended SIGNOFF PASS at both levels (`runs/release_2_4.rst`,
+`runs/bank_words.rst`). It has the two faults that release 2.5 repairs.
 
 Release 2.3 (commit b8203c8, tag `v2.3`) made each bank a ring whose words
 come back as each send ends, and kept a descriptor read-back away from the
@@ -106,8 +117,8 @@ loaded, which the partition bench's `traffic` run found
 8a14b3d, with revision 2, the fine-grain gates and without the dead
 counters. Release 2.2 takes revision 3 into the RTL (commit 05c8724) and
 repairs the bank pool (commit 3e231ab), release 2.3 repairs it again
-(commits 7698117 and f6cb5e6), and release 2.4 once more (commit d6c1ca1),
-each for `banks` runs that failed. An RTL change needs a reason from a report, a review or a failing
+(commits 7698117 and f6cb5e6), release 2.4 once more (commit d6c1ca1),
+and release 2.5 again (commit 03dddb2), each for `banks` runs that failed. An RTL change needs a reason from a report, a review or a failing
 test, named in its commit, and CI runs coverage. The die-area goals are
 derived in `doc/plan.rst`, section Outline at RTL freeze, and the outline of
 release 1.1 is held for chip integration. The partitions are 807.84 x 1,621.62 um (1.310 mm², goal at most
@@ -117,43 +128,43 @@ Strip with the reset trees).
 
 ## Targets
 
-The figures come from the release runs of release 2.4 (8 threads), on the
+The figures come from the release run of release 2.5 (8 threads), on the
 layouts that are handed off. The sign-off figures are those recorded in
 `runs/signoff.csv`, and the last column names the stage or run.
 
 | Target | Specification | Measured | Stage, run |
 |---|---|---|---|
-| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.253 ns, hold +0.080 ns, both modes, slow and fast | sign-off run of the partition |
-| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.098 ns, hold +0.095 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
-| Flat timing, whole hierarchy | no negative slack | func setup +0.044 ns (slow), hold +0.021 ns (fast); shift +0.672 / +0.021 ns; clock gate enables +0.061 / +0.243 ns | `make flat-timing` |
-| Power, partition | at most 26.0 mW (goal) | 22.30 mW (20.57 at release 2.0) | sign-off `power` check |
-| Power, top with partitions | at most 138.0 mW (goal) | 112.94 mW, of which the top's own 23.75 mW (budget 34.0) | sign-off `power` check |
-| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.599 ns (slow), 1.608 ns (fast); link clocks 0.554 ns (slow) | `make clock-report` |
-| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.366 / 0.304 ns and 0.412 ns (slow); 0.147 / 0.147 and 0.190 ns (fast) | `make clock-report` |
-| Trunk arrival at the five gates | within 0.3 ns | spread 0.084 ns (slow), 0.040 ns (fast) | `make clock-report` |
-| Idle power | at most 15% of workload, standard cells | 8.117 mW against 81.448 mW, 9.97% (typical corner, routed netlists, extracted) | `make idle-power` |
+| Clock, partition | 8 ns at 1.08 V, 125 C | setup +0.151 ns, hold +0.100 ns, both modes, slow and fast | sign-off run of the partition |
+| Clock, top | 8 ns at 1.08 V, 125 C | setup +0.152 ns, hold +0.097 ns, both modes, slow and fast (partitions by their views) | sign-off run of the top |
+| Flat timing, whole hierarchy | no negative slack | func setup +0.077 ns (slow), hold +0.001 ns (fast); shift +0.608 / +0.001 ns; clock gate enables +0.129 / +0.229 ns | `make flat-timing` |
+| Power, partition | at most 26.0 mW (goal) | 22.94 mW (20.57 at release 2.0) | sign-off `power` check |
+| Power, top with partitions | at most 138.0 mW (goal) | 116.44 mW, of which the top's own 24.67 mW (budget 34.0) | sign-off `power` check |
+| Insertion delay | core_clk 5.1 ns, link clocks 2.7 ns | 3.715 ns (slow), 1.667 ns (fast); link clocks 0.695 ns (slow) | `make clock-report` |
+| Skew | 0.5 ns in a partition or the top, 0.8 ns across | 0.320 / 0.254 ns and 0.371 ns (slow); 0.143 / 0.198 and 0.198 ns (fast) | `make clock-report` |
+| Trunk arrival at the five gates | within 0.3 ns | spread 0.028 ns (slow), 0.013 ns (fast) | `make clock-report` |
+| Idle power | at most 15% of workload, standard cells | 9.903 mW against 84.980 mW, 11.65% (typical corner, routed netlists, extracted) | `make idle-power` |
 | Throughput | 6.4 Gbit/s in | 6.402 Gbit/s, no loss | testbench, workload run |
-| Held bursts | every packet within the plan's limits logged | 80 of 80, 79 of 79 and 36 of 36 packets of 100, 92 and 200 pixels behind three lines, 80 of 80 on link 3, 89 of 89 and 96 of 96 drained after a recorder stall, 89 of 89 on link 2; 72 later packets behind 32 markers or 10 dropped copies, 56 behind a replayed line, 111 around 6 markers between two sends; not the 72 behind 9 copies dropped behind an older packet (`banks_behind`, listed miss) | top testbench, `banks` and `banks_behind` runs |
-| Cells per partition | 24,000 (estimate) | 17,160 logic cells, 4,784 flip-flops, 732 clock gates | synthesis |
+| Held bursts | every packet within the plan's limits logged | 80 of 80, 79 of 79 and 36 of 36 packets of 100, 92 and 200 pixels behind three lines, 80 of 80 on link 3, 89 of 89 and 96 of 96 drained after a recorder stall, 89 of 89 on link 2; 72 later packets behind 32 markers or 10 dropped copies, 56 behind a replayed line, 111 around 6 markers between two sends, 19 of 19 behind a packet in a 2-word slot cut short, replayed or cut by a link reset, 18 of 18 after a copy's discard at a last credit of its bank; not the 72 behind 9 copies dropped, or 9 markers, behind an older packet (`banks_behind`, `banks_markers_behind`, listed misses) | top testbench, `banks`, `banks_behind` and `banks_markers_behind` runs |
+| Cells per partition | 24,000 (estimate) | 17,188 logic cells, 4,786 flip-flops, 733 clock gates | synthesis |
 | Cells in the top | 24,000 (estimate) | 19,280 logic cells, 5,774 flip-flops, 38 fine-grain clock gates | synthesis |
 | SRAMs | 21 | 21 | synthesis |
 | Die area | at most 6.7 mm² (goal) | 6.587 mm² (3,351 x 1,966 um), outline of release 1.1 | floorplan, sign-off goals |
 | Partition area | at most 1.35 mm² (goal) | 1.310 mm² (807.84 x 1,621.62 um) | floorplan, sign-off goals |
 | Die shape | about 1.7:1 | 1.71:1 | floorplan check |
-| Utilization | 63% partition, 60% top | 66.9% and 50.8% of the held outline by the synthesized area; 86.6% and 65.9% of the rows after placement (partition open, `signoff/pending`) | floorplan check |
+| Utilization | 63% partition, 60% top | 67.1% and 50.8% of the held outline by the synthesized area; 86.4% and 65.8% of the rows after placement (partition open, `signoff/pending`) | floorplan check |
 | Spare gates | one group within about 100 um of the logic rows | 36 groups in the partition, 59 at the top, farthest row point 77 um, none used; 300 free sites beside the register port | floorplan check |
 | Channels | at most 40 um | 40 um | floorplan check |
 | Routing | no overflow, no violation | 0 markers, 0 antenna faults, 0 wiring faults at both levels | final stage, sign-off routing |
-| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.054% (VDD), 0.068% (VSS); top 0.177% and 0.245% | sign-off `ir` check |
+| Static IR drop | 1.5% in the partition, 1.5% in the top | partition 0.046% (VDD), 0.077% (VSS); top 0.214% and 0.226% | sign-off `ir` check |
 | DRC and LVS | clean | clean at both levels; the SRAMs are black boxes, the kit's extra rules were not run at this size and density was not checked | release run |
-| Scan chains | about 1,200 flops a chain | partition 1,477 or 1,478 x 3 on core_clk (open, `signoff/pending`) and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts with every clock gate open | `make scan-shift`, `make test-enable`, floorplan check |
+| Scan chains | about 1,200 flops a chain | partition 1,478 or 1,479 x 3 on core_clk (open, `signoff/pending`) and 347 on lnk_clk; top 1,153 to 1,154 x 5; every chain shifts with every clock gate open | `make scan-shift`, `make test-enable`, floorplan check |
 | Reset | no unknown control output after reset | none, from unknown and random starts, both levels | `make reset-4state` |
 | Equivalence | netlists equal to the RTL | proved, synthesized and routed netlists, both levels, clock gates as enables | sign-off, CI |
 | Coverage | 90% of lines and branches | 99.8 / 99.5% top; partition 99.1 / 98.3% by its own bench | sign-off `coverage` check, release run |
 | Mutants | 26 of 30, 14 of 20 control | partition 26 of 30 and 16 of 20 by its own bench; top 26 of 30 and 16 of 20 | sign-off, release run |
 
 Open items with their figures are in `signoff/pending`, one row each; at
-release 2.4 it holds the partition's scan chains, netlist fill and placed
+release 2.5 it holds the partition's scan chains, netlist fill and placed
 fill.
 
 ## Building
@@ -191,7 +202,8 @@ sources changes.
 | `make checks` `make early` | the sign-off checks of the design and testbench, and its early checks on the placed levels |
 | `make bench-4state TEST=name` | one testbench run in the four-state simulator |
 | `make bench-two-banks` | the partition bench built with two banks (STREAMS = 1), for the runs that hold at that size, `banks` among them |
-| `make bench-probes` | `banks` with the line bank probes bound in, in the partition bench at four and two banks and in the top bench; each run must bring a read-back to a late write cycle |
+| `make bench-probes` | `banks` with the line bank probes bound in, in the partition bench at four and two banks and in the top bench; each run must bring a read-back to a late write cycle, and the top's a copy's discard to a last credit of its bank |
+| `make bench-misses` | the listed misses of LB-13: the top runs `banks_behind` and `banks_markers_behind`, and the partition cases `copies_behind_older` and `markers_behind_older` at two and four banks; fails if any of them passes |
 | `make model` | the protocol models, outside CI (about six minutes) |
 
 Each own check has a `-bad` target that must see the check fail on a faulty
