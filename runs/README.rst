@@ -732,6 +732,15 @@ synthesis count.
      - 0
      - 0
      - 1.310
+   * - List of 5 held records and the rule for one younger record, make pd-link (Slot sizes and releases)
+     - plf_link
+     - final
+     - -0.086
+     - -0.224
+     - +0.002
+     - 0
+     - 0
+     - 1.310
    * - Slot sizes and releases, make all at 03dddb2 (Slot sizes and releases)
      - plf_link
      - final

@@ -91,7 +91,9 @@ kept no newer record until it held none. That version passed all six
 listed misses of LB-13 (``make bench-misses`` then failed, as it must),
 but with 5 entries it failed ``credit_and_discard`` at four banks and the
 top's copy rounds, because it had dropped the rule that moves to the one
-younger record, and the list was full when that record was read back.
+younger record, and the list was full when that record was read back. A
+second version kept that rule beside a list of 5 entries. It passed every
+bench run at both levels and at two banks, and all six listed misses.
 
 .. list-table:: Partition layouts of the list (8 threads)
    :header-rows: 1
@@ -118,6 +120,17 @@ younger record, and the list was full when that record was read back.
      - 4,809
      - 88.2%
      - setup +0.24 ns, hold -0.10 ns at the fast corner on 78 ends
+   * - 5, with the rule for one younger record
+     - 382,885 um²
+     - 4,855
+     - 89.2%
+     - setup -0.09 ns in the flow's own timing; at sign-off setup +0.010 ns
+       and hold -0.004 ns on one end, a late write into bank 3
+   * - The same, with the head entry's bank registered
+     - 385,975 um²
+     - 4,857
+     - 89.8%
+     - setup -0.11 ns and hold -0.01 ns before the routed ECO
    * - Release 2.5 (commit 03dddb2)
      - 369,343 um²
      - 4,786
@@ -128,13 +141,19 @@ In each list layout global placement moved the address queue's 768
 flip-flops from the north half of the spine to the south, and the pool's
 counters up next to the replay filter's SRAM. The hold buffers of the
 SRAM's data pins then found no room, as with the kept run of release 2.4.
-The 5-entry version also registered the head entry's bank for the release
-of a read-back record and restructured the count of words in use, which
-took its setup slack to +0.24 ns. The list with 5 entries and release
-2.4's rule for one younger record would cost about 3,000 um² more. The
-version with 5 entries and the ECO's fallback that lets neighbours move is
-``runs/held_records.patch``, which applies to commit f6b0208 and is not
-built or tested by CI.
+The first 5-entry version also registered the head entry's bank for the
+release of a read-back record and restructured the count of words in use,
+which took its setup slack to +0.24 ns. The version with release 2.4's
+rule missed hold at sign-off by 0.004 ns on one path, where the routed ECO
+found no room for a hold buffer beside the bank's data pins. Registering
+the head entry's bank again moved the whole placement and left it further
+from closing. A fence that held the pool's 297 count registers in a band
+of the spine's south half, where release 2.4's layout had them, failed
+detailed placement, 4,413 sites short while other cells could share the
+band and 4,815 while it kept them out. The version with the rule is
+``runs/held_records.patch``, which applies to commit fd5437f and is not
+built or tested by CI; its netlist fills 69.5% of the held outline against
+release 2.5's 67.1%.
 
 Release 2.5's layouts
 =====================
@@ -152,4 +171,5 @@ Not checked or not mended
   ``markers_behind_older`` of the partition and ``banks_behind`` and
   ``banks_markers_behind`` of the top fail on release 2.5 and are listed
   misses.
-* No layout of the list was carried to sign-off.
+* No layout of the list was carried to a whole sign-off. The one that came
+  closest was checked with the sign-off command's slack check alone.
