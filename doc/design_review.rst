@@ -965,9 +965,9 @@ are in run record Words of records without payload.
      - None in releases 2.4 and 2.5. The pool keeps no list of its held
        records, because such a list did not fit the partition's held
        outline: with 5 entries beside the rule for one younger record it
-       passed every bench run and these cases, and its layout missed hold
-       by 0.004 ns (run records Words of records without payload and Slot
-       sizes and releases). The plan, section Traffic logged without loss,
+       passed every bench run and these cases, but the partition's timing
+       views missed by 0.078 ns at the top (run records Words of records
+       without payload and Slot sizes and releases). The plan, section Traffic logged without loss,
        counts such a slot as unsent until then.
      - Listed misses that fail on releases 2.4 and 2.5 and that
        ``make bench-misses`` runs: ``banks_behind`` and

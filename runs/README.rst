@@ -741,6 +741,15 @@ synthesis count.
      - 0
      - 0
      - 1.310
+   * - The same with the ECO's last hold pass, make pd-link (Slot sizes and releases)
+     - plf_link
+     - final
+     - -0.078
+     - -0.078
+     - +0.026
+     - 0
+     - 0
+     - 1.310
    * - Slot sizes and releases, make all at 03dddb2 (Slot sizes and releases)
      - plf_link
      - final

@@ -150,8 +150,17 @@ the head entry's bank again moved the whole placement and left it further
 from closing. A fence that held the pool's 297 count registers in a band
 of the spine's south half, where release 2.4's layout had them, failed
 detailed placement, 4,413 sites short while other cells could share the
-band and 4,815 while it kept them out. The version with the rule is
-``runs/held_records.patch``, which applies to commit fd5437f and is not
+band and 4,815 while it kept them out. A last pass of the routed ECO that lets cells make way for hold
+cells at the ends within 0.01 ns of a miss (with the full 0.1 ns margin it
+added so many that 6,549 sites were short) took the partition to +0.046 ns
+of setup and +0.021 ns of hold at the sign-off command's slack check. The
+top's slack check then failed on the partition's minimum period, -0.078
+ns: the flow's own timing, from which the partition's timing views are
+written, still missed by that much on the read-back's slot end into the
+pool. Computing that slot end in the pool from its front moved the
+placement again, and global routing then overflowed. The version that came
+closest, with its ECO pass and its bench and CI changes, is
+``runs/held_records.patch``, which applies to commit 75001d3 and is not
 built or tested by CI; its netlist fills 69.5% of the held outline against
 release 2.5's 67.1%.
 

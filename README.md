@@ -27,9 +27,11 @@ LB-13 is not mended. A dropped copy, or a marker, that lies behind an older
 packet of its bank while two or more younger packets of the bank are held
 still keeps its words until the next of those is sent. A pool that keeps a
 list of its 5 oldest held records beside release 2.4's rule for one younger
-record passed every bench run and the cases that show LB-13, but its layout
-missed hold at sign-off by 0.004 ns on one path, and the lists of 5 to 8
-entries tried before did not close in the held outline either
+record passed every bench run and the cases that show LB-13, and with a
+last ECO pass its partition passed the sign-off command's slack check, but
+the top's then failed on the partition's minimum period (-0.078 ns in the
+flow's own timing), and the lists of 5 to 8 entries tried before did not
+close in the held outline either
 (`runs/slot_sizes.rst`; `runs/held_records.patch`, which is not built). The top bench's
 `banks_behind` and `banks_markers_behind` runs and the partition bench's
 cases `copies_behind_older` and `markers_behind_older` show it; they are
