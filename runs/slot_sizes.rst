@@ -137,10 +137,12 @@ bench run at both levels and at two banks, and all six listed misses.
      - 86.4%
      - setup +0.15 ns, hold +0.10 ns at sign-off
 
-In each list layout global placement moved the address queue's 768
-flip-flops from the north half of the spine to the south, and the pool's
-counters up next to the replay filter's SRAM. The hold buffers of the
-SRAM's data pins then found no room, as with the kept run of release 2.4.
+In the one list layout whose placement was measured (5 entries, without
+the rule), global placement had moved the address queue's 768 flip-flops
+from the north half of the spine to the south, and the pool's counters up
+next to the replay filter's SRAM, where release 2.4 and 2.5 keep the queue
+north and the counters south. The hold buffers of the SRAM's data pins then
+found no room, as with the kept run of release 2.4.
 The first 5-entry version also registered the head entry's bank for the
 release of a read-back record and restructured the count of words in use,
 which took its setup slack to +0.24 ns. The version with release 2.4's
